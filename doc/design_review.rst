@@ -1,0 +1,175 @@
+=========================
+Oise-MXU design review
+=========================
+
+The plan was reviewed twice by reviewers who had no part in it and had only the
+requirements and the plan to go on. They worked concrete cases through it and
+reported the faults they could show. R1 to R13 come from the review of the
+first plan, and R14 to R17 from a second review once the unit timing was fixed.
+Every finding was accepted and fixed in the Oise-MXU specification and the
+Oise-MXU interface. Bench runs are named by their ``test=`` argument, and
+"open" marks a check that has not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 9 26 15
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - TOKEN_LEN is 256 and a write of 1024 lands during the next token's fill,
+       so that token takes 64 beats and every later token is misframed. BANK
+       written five cycles after a token's last beat changes the weights of a
+       token already sent.
+     - serious
+     - Length and bank are latched at the token's first beat and kept in its
+       descriptor. A write applies to first beats from ``clk`` edge A + 3 on.
+     - test=lengths, test=axi
+   * - R2
+     - Tokens of 1,024, 256 and 256 elements. The third token's amax and r
+       overwrite the second's before the second is read, so it is quantized and
+       rescaled with the wrong values.
+     - serious
+     - One descriptor per buffer holds length, bank, amax, r and the zero and
+       non-finite flags.
+     - test=lengths, test=random +seed=1, test=random +seed=2
+   * - R3
+     - A slot is held about L/16 + 20 cycles. At L = 256 two result slots give a
+       token every 18 cycles instead of 16, and the first operand arrives 29
+       cycles after the last beat.
+     - moderate
+     - Four result slots. The back-end depth is fixed, and the latency is
+       measured with ``res_ready`` high for every length.
+     - test=workload, test=lengths
+   * - R4
+     - A write-1-to-clear registered on ``axi_clk`` stays high for two ``clk``
+       edges. A non-finite token closing at the first sets NONFINITE and the
+       second clears it. Decoding the clear from the pins leaves 65 ps.
+     - moderate
+     - AXI inputs are registered first. The clear is a one-cycle pulse at
+       ``clk`` edge A + 3, and a set at that edge or later wins.
+     - test=axi, test=numbers
+   * - R5
+     - After a bank switch under continuous traffic the old bank stays in use
+       for the last token's rescale while STATUS already shows the new bank, so
+       reload beats are dropped. A write in the cycle of the first read meets
+       it at the single-ported macro.
+     - moderate
+     - A bank is in use from the first beat of a token that latched it to that
+       token's last weight read, with the scales copied at engine start. STATUS
+       has one in-use bit per bank, and a read in the same cycle counts.
+     - test=chain_bank
+   * - R6
+     - amax = 0 with an Inf scale was both 0x0000 and 0x7E00. acc = 0 with a
+       negative scale gave +0 where FP16(acc * scale) gives 0x8000.
+     - moderate
+     - One ordered rule: non-finite token, zero amax, non-finite scale, then
+       IEEE arithmetic with signed zero. A non-finite scale always sets
+       NONFINITE.
+     - test=numbers and the model's tests
+   * - R7
+     - During a core reset the AXI slave, in its own domain, still answers
+       reads and writes of STATUS while those registers are being reset.
+     - serious
+     - A flag on ``axi_clk`` covers the core's reset window, and the slave
+       accepts no new transfer while it is set.
+     - test=core_reset
+   * - R8
+     - A 300 ps tree at SS is about 180 ps at FF. With 250 to 350 ps and 80 ps
+       of skew, a north-west pass-through register at 348 ps is 48 ps from a
+       300 ps mean, beyond the 47 ps that sign-off allows for port registers.
+     - serious
+     - The window applies at SS. Registers on port paths stay within 25 ps of
+       their clock's mean at every corner.
+     - sign-off clocks and timing, the clock window script (open)
+   * - R9
+     - The 1,848 SRAM input pins need 50 ps of hold (55 ps with the derate),
+       about 9,000 buffers. Pass-through registers right under their pins need
+       about 40 ps more at FF, and scan shift adds about 800 buffers per 2,900
+       flops. None of this was in the cell or area budget.
+     - moderate
+     - SRAM clock pins about 40 ps early, crossing registers 40 um below the
+       north edge, and 6,000 hold and repair buffers counted in the 50,000
+       cells.
+     - sign-off timing at FF, hold buffer count of the routed run (open)
+   * - R10
+     - At about 1.5 W/mm2 an M9 parent grid reads 1.3% to 2.7% in the kit's
+       experience, against 0.5% planned, while a block fed over its own pins
+       reads about 0.2%.
+     - moderate
+     - 1.0% for the block and 2.0% for the pair's grid, which is fed at
+       points spaced like the bumps.
+     - sign-off ir of the block and the pair (open)
+   * - R11
+     - With ``COLUMNS`` = 6, channels 6 and 7 read zero, although eight output
+       channels are required.
+     - moderate
+     - With 6 or 7 columns each token is read twice, and the second pass
+       computes the remaining channels.
+     - the ``COLUMNS`` = 6 bench, case c6
+   * - R12
+     - With ``scan_en`` held at 1 the flow's timer passes no edge through the
+       clock gates, and with it held at 0 no scan path is timed, so sign-off
+       would find shift hold misses at FF.
+     - moderate
+     - The flow's constraints leave ``scan_en`` free. Only the sign-off modes
+       set it by case analysis.
+     - sign-off timing in ``shift`` at FF, scan shift simulation (open)
+   * - R13
+     - The port table adds up to 3,143 ports, not the 3,183 stated.
+     - minor
+     - Corrected.
+     - pin placement script's count (open)
+   * - R14
+     - Tokens of 256 elements back to back. Token 0's buffer is released at
+       its last activation read, and token 3's first beat arrives there at the
+       same edge and latches its own length and bank. Token 0 still has five
+       weight reads and its rescale to go, and reading the buffer's descriptor
+       gives it token 3's bank and amax.
+     - serious
+     - At engine start the descriptor and the bank's eight scales are copied
+       into an engine context that travels with the token to the rescaler.
+     - test=lengths, test=chain_bank, test=random +seed=1, test=random +seed=2
+   * - R15
+     - Paths between ``clk`` and ``axi_clk`` are timed with the 10 ps hold and
+       28 ps setup uncertainty alone. A parent that delivers ``axi_clk`` 30 ps
+       after ``clk`` takes 30 ps from the hold of the STATUS copy and from the
+       setup of the AXI values into the core, which sign-off never sees.
+     - moderate
+     - The pin skew between ``clk`` and ``axi_clk`` is limited to 30 ps in the
+       Oise-MXU integration notes, and the functional constraints add 30 ps to the
+       uncertainty between the two clocks (58 ps setup, 40 ps hold).
+     - sign-off timing in ``func`` at SS and FF (open)
+   * - R16
+     - A token of 1,024 elements followed right away by one of 256. The short
+       token's last beat comes at edge 16 of the long token's count, its first
+       read can start only at edge 81, and its first operand arrives 71 cycles
+       after its last beat.
+     - serious
+     - ``act_ready`` is held low for a token's last beat while more than 21
+       activation reads are left ahead of it. The first operand then arrives
+       at most 28 cycles after the last beat, and equal lengths are never
+       held.
+     - test=lengths, test=workload
+   * - R17
+     - With two core reset stages, ``rst_n`` sampled low at an ``axi_clk`` edge
+       e resets the units at e + 2, but the flag, set from the pin register,
+       rises only after e + 2, so an AXI transfer is accepted at e + 2. After a
+       one-cycle pulse the pin register is high again by e + 2, and the flag is
+       never set.
+     - serious
+     - A third core reset stage, so the units are reset at e + 3, and a flag
+       set while any of the three stages is low. It is up after the first
+       ``axi_clk`` edge after e in either phase.
+     - test=core_reset, in both phases and with a one-cycle pulse
+
+The reviewers checked and found sound the latency table of 23 cycles, the 26
+quotient bits and the correct rounding of r, FP32(1/127) = 0x3C010204, the
+normal range of r, s_a and the scales, the unreachable clamp, the accumulator
+headroom, the weight layout of 512 bits a cycle and 64 contiguous bits a
+column, the 4-bit hop, the macro area and core size, the pin capacity of the
+north edge at about 19% of the M5 and M7 tracks, and the SRAM read path with its
+derate.

@@ -1,0 +1,431 @@
+==================
+Oise-MXU interface
+==================
+
+Oise-MXU has four streams and one register slave. FP16 activations come in on
+the west edge and FP16 results leave on the east edge, both as valid/ready
+streams on ``clk``. The weight chain and the write-back bus enter at the north
+edge and leave at the south edge one cycle later, so that instances abut. The
+AXI4-Lite slave on the east edge runs on ``axi_clk``. This document gives what
+is seen at the ports in every cycle. The pipeline behind it is in the Oise-MXU
+specification, section Token pipeline.
+
+
+Conventions
+===========
+
+Edges are rising edges of ``clk``, numbered in order. ``axi_clk`` rises with
+every other ``clk`` edge, and an ``axi_clk`` edge carries the number of the
+``clk`` edge it coincides with, so consecutive ``axi_clk`` edges are A and
+A + 2.
+
+- A signal sampled at edge k is its value in the cycle that ends at edge k.
+- A value "after edge k" holds in the cycle that starts at edge k.
+- A signal "low from edge j to edge k" is low in every cycle that starts at or
+  after edge j and ends at or before edge k.
+- A transfer takes place at an edge where valid and ready are both sampled
+  high.
+
+Each token has these edges:
+
+======  ==================================================================
+name    edge
+======  ==================================================================
+S       its first beat is transferred
+E       its last beat is transferred
+F       its first operand is loaded at the multipliers
+R       its result enters the result queue, the result edge of the
+        Oise-MXU specification, section Back-end depth
+======  ==================================================================
+
+Here n is the token's number of beats. When the result port has taken every
+earlier result as it came, ``res_valid`` rises after edge R, so R can be read
+at the ports. The rules below that depend on F are written against R. They
+hold for ``COLUMNS`` = 8.
+
+
+Ports
+=====
+
+Budgets are input and output delays against the named clock, counted from its
+mean arrival at the registers, with a minimum of zero.
+
+===================  =====  ===  ===============  ===========  ======  ========================================
+port                 width  dir  edge, layers     clock        budget  meaning
+===================  =====  ===  ===============  ===========  ======  ========================================
+``chain_in_valid``   1      in   north, M5 M7     ``clk``      375 ps  beat present
+``chain_in_hop``     4      in   north, M5 M7     ``clk``      375 ps  instances to pass before the target
+``chain_in_bank``    1      in   north, M5 M7     ``clk``      375 ps  bank written
+``chain_in_addr``    8      in   north, M5 M7     ``clk``      375 ps  word address
+``chain_in_data``    256    in   north, M5 M7     ``clk``      375 ps  weight word or scales
+``chain_out_valid``  1      out  south, as input  ``clk``      375 ps  forwarded beat present
+``chain_out_hop``    4      out  south, as input  ``clk``      375 ps  hop of the forwarded beat
+``chain_out_bank``   1      out  south, as input  ``clk``      375 ps  forwarded bank
+``chain_out_addr``   8      out  south, as input  ``clk``      375 ps  forwarded address
+``chain_out_data``   256    out  south, as input  ``clk``      375 ps  forwarded data
+``pt_in``            1,040  in   north, M5 M7     ``clk``      375 ps  write-back bus from the north
+``pt_out``           1,040  out  south, as input  ``clk``      375 ps  write-back bus, one cycle later
+``act_valid``        1      in   west, M6 (M4)    ``clk``      470 ps  beat present
+``act_ready``        1      out  west, M6 (M4)    ``clk``      470 ps  beat can be taken
+``act_data``         256    in   west, M6 (M4)    ``clk``      470 ps  16 FP16 elements
+``res_valid``        1      out  east, M4 M6      ``clk``      470 ps  result present
+``res_ready``        1      in   east, M4 M6      ``clk``      470 ps  result can be taken
+``res_data``         128    out  east, M4 M6      ``clk``      470 ps  eight FP16 results
+``axi_awvalid``      1      in   east, M4 M6      ``axi_clk``  845 ps  write address valid
+``axi_awready``      1      out  east, M4 M6      ``axi_clk``  845 ps  write address ready
+``axi_awaddr``       8      in   east, M4 M6      ``axi_clk``  845 ps  write byte address
+``axi_wvalid``       1      in   east, M4 M6      ``axi_clk``  845 ps  write data valid
+``axi_wready``       1      out  east, M4 M6      ``axi_clk``  845 ps  write data ready
+``axi_wdata``        32     in   east, M4 M6      ``axi_clk``  845 ps  write data
+``axi_wstrb``        4      in   east, M4 M6      ``axi_clk``  845 ps  byte strobes
+``axi_bvalid``       1      out  east, M4 M6      ``axi_clk``  845 ps  write response valid
+``axi_bready``       1      in   east, M4 M6      ``axi_clk``  845 ps  write response ready
+``axi_bresp``        2      out  east, M4 M6      ``axi_clk``  845 ps  OKAY (00) or SLVERR (10)
+``axi_arvalid``      1      in   east, M4 M6      ``axi_clk``  845 ps  read address valid
+``axi_arready``      1      out  east, M4 M6      ``axi_clk``  845 ps  read address ready
+``axi_araddr``       8      in   east, M4 M6      ``axi_clk``  845 ps  read byte address
+``axi_rvalid``       1      out  east, M4 M6      ``axi_clk``  845 ps  read data valid
+``axi_rready``       1      in   east, M4 M6      ``axi_clk``  845 ps  read data ready
+``axi_rdata``        32     out  east, M4 M6      ``axi_clk``  845 ps  read data
+``axi_rresp``        2      out  east, M4 M6      ``axi_clk``  845 ps  OKAY (00) or SLVERR (10)
+``axi_aresetn``      1      in   east, M4 M6      ``axi_clk``  845 ps  AXI reset, active low
+``clk``              1      in   east, middle                          core clock, 938 ps
+``axi_clk``          1      in   east, middle                          AXI clock, 1,876 ps
+``rst_n``            1      in   east, middle     ``clk``      470 ps  core reset, active low
+``scan_en``          1      in   east, M4 M6      ``clk``      470 ps  1 in ``shift``, 0 in ``func``
+``scan_in``          16     in   east, M4 M6      ``clk``      470 ps  scan chain inputs
+``scan_out``         16     out  east, M4 M6      ``clk``      470 ps  scan chain outputs
+===================  =====  ===  ===============  ===========  ======  ========================================
+
+That is 3,143 signal ports. Each south pin stands at the same x and on the same
+layer as its north counterpart. In ``shift`` the scan ports have 4 ns against
+either clock. The AXI ports leave out AWPROT and ARPROT.
+
+
+Activation stream
+=================
+
+A token is n = TOKEN_LEN/16 consecutive beats. The first beat after a core reset
+ends starts a token, and so does the beat after a token's last beat. Beat j
+(0 to n - 1) carries elements 16j to 16j + 15, with element i of the beat in
+``act_data[16i+15:16i]``. A token takes the TOKEN_LEN and BANK values that the
+registers hold after edge S - 1, and keeps them however the registers change
+later.
+
+``act_ready`` never depends on ``act_valid``. It is low while the core's
+internal reset is active (section Resets). Otherwise it is high, with two
+exceptions:
+
+- When the next beat starts a token, ``act_ready`` is low while three tokens
+  hold activation buffers. A token holds its buffer from edge S until its last
+  activation read at edge R - 22, and that edge can already take the next
+  first beat. A first beat can therefore be transferred at edge X only if
+  fewer than three tokens have S <= X - 1 and R - 22 > X.
+- When the next beat ends a token, ``act_ready`` is low while the last-beat
+  hold applies (Oise-MXU specification, section Last-beat hold), which counts
+  the activation reads of the tokens ahead at edges after the beat. The reads
+  of a token are at edges R - n - 21 to R - 22.
+
+With ``res_ready`` high, a stream of tokens of 1,024 elements is taken at one
+beat per cycle without a gap.
+
+
+Result port
+===========
+
+Every token that a core reset does not drop gives one result, and results
+leave in token order. Channel c is in ``res_data[16c+15:16c]`` as FP16.
+
+A result is presented from the cycle after edge max(R, T), where T is the edge
+at which the previous result was transferred. It stays presented, with
+``res_data`` unchanged, until the edge at which it is transferred. With
+``res_ready`` high every result is transferred at R + 1.
+
+``res_ready`` may stay low for any time. A token holds one of four result
+slots from its engine start until its result is transferred, and the engine
+starts no token while all four are held. The buffers then fill and
+``act_ready`` falls. No result is lost or reordered.
+
+
+Weight chain
+============
+
+A beat is {``valid``, ``hop``, ``bank``, ``addr``, ``data``}. The chain samples
+``chain_in_*`` at every edge. A valid beat with hop 0 is consumed by this
+instance, and every other beat is passed on one cycle later with its hop
+decreased by one. The tensor core therefore reaches instance k (k = 0 at the
+north end) with hop = k, and the beat reaches that instance's ``chain_in`` k
+cycles after it enters the column. In every cycle:
+
+- ``chain_out_hop``, ``chain_out_bank``, ``chain_out_addr`` and
+  ``chain_out_data`` equal the ``chain_in`` fields sampled at the previous
+  edge, with the hop decreased by one modulo 16.
+- ``chain_out_valid`` is high when ``chain_in_valid`` was sampled high with a
+  hop other than 0 at the previous edge, and is forced low while the core's
+  internal reset is active.
+
+A beat consumed at edge e writes its bank at edge e + 2, unless the bank is in
+use (next section). The address selects what is written:
+
+===========  ==================================================================
+address      written
+===========  ==================================================================
+0 to 127     a weight word, with ``addr[6]`` the half and ``addr[5:0]`` the row
+128          the bank's eight FP16 scales, scale c in ``data[16c+15:16c]``
+129 to 255   nothing, and no drop
+===========  ==================================================================
+
+Row k of half h holds elements 16k to 16k + 15 for channels 4h to 4h + 3. The
+INT4 weight of channel 4h + j and element 16k + e is the two's complement value
+in ``data[(16j+e)*4+3:(16j+e)*4]``. For example, the weight of channel 5 and
+element 37 (h = 1, j = 1, k = 2, e = 5) is at address 66 in ``data[87:84]``.
+A token of n beats uses rows 0 to n - 1 of both halves of its bank. A core reset
+sets the scales to +0 and leaves the weights in place.
+
+
+Banks in use
+============
+
+A token that latched bank b uses it from edge S + 1 through its last weight read
+at edge R - 17. The token computes with the weights and scales that the bank
+holds after edge S.
+
+A beat for bank b consumed at edge e is dropped when a token that latched b
+uses the bank at edge e + 2, that is when
+
+    S - 1 <= e <= R - 19
+
+for such a token. A dropped beat writes nothing and sets STATUS.CHAIN_DROP at
+edge e + 2. Every other beat is written at e + 2. A beat consumed at S - 2 is
+written at edge S, and the token uses it. A beat consumed at R - 18 is written
+one edge after the last weight read.
+
+For example, a token of 256 elements on bank 1 with S = 100 and E = 115 and the
+engine free has F = 138 and R = 169. Beats for bank 1 consumed at edges 99 to
+150 are dropped. Beats consumed at 98 and at 151 are written.
+
+STATUS shows the window in its in-use bits. A read accepted at edge A returns
+BANKb_IN_USE = 1 when a token that latched b uses the bank at edge A, that is
+when S + 1 <= A <= R - 17, which is also when a beat consumed at A - 2 would be
+dropped. When ``res_ready`` has been low, R can't be read at the ports, and
+software waits for the in-use bit to clear before it reloads a bank.
+
+
+Registers
+=========
+
+The AXI4-Lite slave decodes all eight address bits, so every address other
+than the three below, unaligned ones included, answers SLVERR.
+
+======  ===========  ======  =======  ===========================================
+offset  name         access  reset    content
+======  ===========  ======  =======  ===========================================
+0x00    TOKEN_LEN    RW      1024     [10:0] elements per token, 256 to 1024 in
+                                      steps of 16, other bits read 0
+0x04    BANK         RW      0        [0] bank for the next token, other bits
+                                      read 0
+0x08    STATUS       W1C/RO  0        bits below
+other                                 SLVERR on write and read, reads 0
+======  ===========  ======  =======  ===========================================
+
+===  ==============  ======  ====================================================
+bit  name            access  set
+===  ==============  ======  ====================================================
+0    NONFINITE       W1C     at edge E + 3 of a token with an Inf or NaN element,
+                             and at edge R of a token rescaled with an Inf or
+                             NaN scale
+1    CHAIN_DROP      W1C     at edge e + 2 of a dropped chain beat
+4    BANK0_IN_USE    RO      bank 0 in use at the edge of the read
+5    BANK1_IN_USE    RO      bank 1 in use at the edge of the read
+9    BUSY            RO      a token is in the block, from edge S until its
+                             result is transferred
+===  ==============  ======  ====================================================
+
+Other STATUS bits read 0. NONFINITE and CHAIN_DROP are cleared by a write with
+``wstrb[0]`` high and a 1 in their bit, and only by that and a core reset.
+
+Writes are handled as follows:
+
+- TOKEN_LEN: the bytes whose strobe is low keep the register's bytes, and the
+  merged 32-bit value is then checked. A value from 256 to 1024 that is a
+  multiple of 16 is written with OKAY. Any other value is refused with SLVERR
+  and changes nothing. For example, with TOKEN_LEN at 1024, a write of
+  0x00000100 with strobes 0011 sets 256, while the same data with strobes 0001
+  merges to 1024 and is accepted unchanged.
+- BANK: bit 0 is written when ``wstrb[0]`` is high. Other bits are ignored.
+  The response is OKAY.
+- STATUS: other bits are ignored and the response is OKAY.
+- Other offsets: nothing changes and the response is SLVERR.
+
+``axi_bresp``, ``axi_rresp`` and ``axi_rdata`` are 0 while their valid is low.
+
+
+AXI timing
+==========
+
+All edges here are ``axi_clk`` edges, except where a ``clk`` edge is named.
+The slave holds at most one write and one read at a time.
+
+``axi_awready`` is high in every cycle in which the AXI reset is not active,
+the core reset flag is clear, no write is in progress and no write address is
+held. ``axi_wready`` follows the same rule with write data. The address and the
+data may transfer at the same edge or at different edges, and the write is
+accepted at the edge at which the later of the two transfers. It is in
+progress from then until the edge at which its response transfers.
+``axi_arready`` is high in every cycle in which the AXI reset is not active,
+the flag is clear and no read is in progress, and a read is accepted at the
+edge at which its address transfers. The read and write channels are
+independent, so a read and a write can be accepted at the same edge.
+
+For example, a write whose address and data are both valid before edge 40,
+with the slave idle, is accepted at 40. Its response is presented after edge 42
+and can be taken at 44, and the next write can then be accepted at 46.
+
+==============================================  ===============================
+event, for a transfer accepted at A             edge
+==============================================  ===============================
+TOKEN_LEN or BANK written                       A + 2
+first beat that uses the new value              S >= ``clk`` edge A + 3
+STATUS bits cleared by a write of 1             ``clk`` edge A + 3
+``axi_bvalid`` high with the response           after A + 2, until transferred
+``axi_rvalid`` high with the data               after A + 2, until transferred
+==============================================  ===============================
+
+A read accepted at A returns TOKEN_LEN and BANK as they stand after edge A, so
+it sees a write accepted at A - 2 and not one accepted at A. STATUS is read
+through a copy of the core's bits taken at every ``axi_clk`` edge, and a read
+accepted at A returns the core's bits as they stand after ``clk`` edge A - 1.
+A bit set at ``clk`` edge k is therefore seen by reads accepted at k + 1 and
+later.
+
+``axi_bready`` and ``axi_rready`` may stay low for any time. The response
+stays presented, and no new transfer of that kind is accepted until it is
+taken.
+
+
+Requests that meet
+==================
+
+================================================  =============================================
+requests                                          outcome
+================================================  =============================================
+read and write of one register accepted at A      the read returns the value before the write
+write of 1 to a STATUS bit accepted at A, and     a set at ``clk`` edge A + 2 or earlier is
+a set of that bit                                 cleared, and a set at A + 3 or later stays
+TOKEN_LEN or BANK write accepted at A, and a      the token takes the old value when S <= A + 2
+token's first beat at S                           and the new one when S >= A + 3
+TOKEN_LEN or BANK write, and a token after its    no effect on that token
+first beat
+chain beat for bank b consumed at e, and a        dropped when S - 1 <= e <= R - 19, written at
+token that latched b                              e + 2 otherwise
+chain beat and a token on the other bank          written at e + 2
+two chain beats for one address                   written in the order consumed, the later
+                                                  wins
+last beat, and the engine's work ahead of it      held as the last-beat hold requires
+AXI reset at a, and a token's first beat at S     the token takes the values held before the
+                                                  reset when S <= a + 4 and the reset values
+                                                  when S >= a + 5
+================================================  =============================================
+
+
+Resets
+======
+
+Core reset
+----------
+
+Let ``rst_n`` be sampled low first at edge e and sampled high first again at
+edge f, where f >= e + 1. A single low cycle is a full reset.
+
+==============================================  ===============================
+event                                           edges
+==============================================  ===============================
+units reset                                     e + 3 to f + 2
+``act_ready``, ``res_valid``,                   low from edge e + 2 to edge f + 2,
+``chain_out_valid``                             and ``chain_out_valid`` to f + 3
+tokens whose result is not transferred by       dropped, no result appears
+edge e + 2
+chain beats sampled at e or earlier             forwarded or written as usual
+chain beat sampled at e + 1                     forwarded if its hop is not 0,
+                                                lost if it is consumed
+chain beats sampled at e + 2 to f + 2           lost, CHAIN_DROP not set
+STATUS bits, BUSY and in-use included           0 after e + 3
+scales                                          +0 after e + 3
+first beat accepted, first chain beat taken     f + 3
+==============================================  ===============================
+
+The AXI slave accepts nothing while the core reset flag is set. Let A1 be the
+first ``axi_clk`` edge after e (e + 1 or e + 2) and A2 the first ``axi_clk``
+edge at or after f + 3. The flag is set after A1 and cleared after A2, so
+
+- a transfer can still be accepted at A1, and none is accepted from A1 + 2
+  through A2,
+- the first transfer after the reset is accepted at A2 + 2,
+- a response due while the flag is set rises after A2 instead, with the data
+  as of its acceptance edge.
+
+For example, with ``axi_clk`` edges at even numbers, a one-cycle pulse sampled
+at e = 100 gives A1 = 102 and A2 = 104, and the first AXI transfer after it is
+at 106. The same pulse sampled at e = 101 gives A1 = 102 and A2 = 106, and the
+first transfer is at 108. In both cases no transfer is accepted at an edge at
+which the core is in reset.
+
+The TOKEN_LEN and BANK registers keep their values, and the SRAMs keep the
+weights. ``pt_out`` keeps following ``pt_in``.
+
+AXI reset
+---------
+
+Let ``axi_aresetn`` be sampled low first at ``axi_clk`` edge a and sampled high
+first again at edge g, where g >= a + 2.
+
+================================================  ==================================
+event                                             edges
+================================================  ==================================
+slave reset                                       a + 4 to g + 2
+``axi_awready``, ``axi_wready``,                  low from edge a + 2 to edge g + 2
+``axi_arready``, ``axi_bvalid``, ``axi_rvalid``
+TOKEN_LEN 1024, BANK 0                            after a + 4
+write accepted at a                               takes effect at a + 2, and a write
+                                                  of 1 to STATUS clears at ``clk``
+                                                  edge a + 3. TOKEN_LEN and BANK
+                                                  return to reset at a + 4.
+write accepted at a + 2                           no effect
+response not transferred by a + 2                 lost
+first transfer accepted                           g + 4
+================================================  ==================================
+
+The core keeps running. Tokens keep the length and bank they latched, and the
+STATUS bits are unaffected.
+
+After power-up both resets must be applied. From then on every control output
+is 0 or 1 in every cycle.
+
+
+Outputs between transfers
+=========================
+
+============================  ==================================================
+output                        value
+============================  ==================================================
+``act_ready``                 as in section Activation stream, in every cycle
+``res_data``                  unchanged in every cycle in which ``res_valid`` is
+                              low. It may be unknown before the first result
+                              after power-up.
+``axi_bresp``                 0 while ``axi_bvalid`` is low
+``axi_rdata``, ``axi_rresp``  0 while ``axi_rvalid`` is low
+``chain_out_*`` fields        the ``chain_in`` fields of the previous cycle, hop
+                              less one, in every cycle, reset included
+``pt_out``                    ``pt_in`` of the previous cycle, in every cycle,
+                              reset included
+``scan_out``                  0 while ``scan_en`` is 0
+============================  ==================================================
+
+
+Scan
+====
+
+In ``shift`` both clocks run at 100 MHz and ``scan_en`` is 1. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]``. One chain holds only the ``axi_clk`` flops.
+The chains and their order come from placement and are written with the
+netlist.

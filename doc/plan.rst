@@ -1,0 +1,609 @@
+======================
+Oise-MXU specification
+======================
+
+Oise-MXU is the matrix slice of a mobile NPU's tensor core. The tensor core
+stacks 16 instances in one column, and each instance works on a token stream
+of its own. It takes FP16 activations from the west, quantizes each token to
+INT8 with a per-token scale, multiplies the token with INT4 weights for eight
+output channels and sends eight FP16 results per token out of the east edge.
+Accumulation is output stationary and every output channel has its own scale,
+as in the tensor unit of the Qualcomm Hexagon NPU (Hot Chips presentation,
+sections Tensor and Tensor Data Locality).
+
+The block runs at 1.0667 GHz (938 ps) at the SS corner of ASAP7, which is one
+eighth of the LPDDR5X rate of 8,533 MT/s, so the tensor core's DMA needs no
+rate converter. It is hardened as a macro that abuts its neighbors north and
+south. Two buses cross it from north to south through one register stage:
+the 256-bit weight chain, which loads the weights and scales of every
+instance, and the vector unit's 1,040-bit write-back bus to scratchpad. A
+32-bit AXI4-Lite slave holds the token length, the bank select and the status.
+The ports and their cycle timing are given in the Oise-MXU interface.
+
+
+Data flow
+=========
+
+A token of L elements (256 to 1,024 in steps of 16) arrives as n = L/16 beats
+of 16 FP16 elements. The beats are written into one of three activation
+buffers, and on the way a 16-lane magnitude tree and a running maximum find
+the token's amax. Once the last beat is in, a divider forms r = 127/amax. The
+engine then reads the buffer back one word per cycle, the quantizer turns every
+element into INT8, and the 16 operands are broadcast to eight columns. Each
+column multiplies them with 16 INT4 weights of its channel and adds the sum
+into a 24-bit accumulator. After the token's last word the eight sums go to
+the rescaler, which scales one channel per cycle, and the result leaves through
+a four-entry queue.
+
+::
+
+    act_data, 256 b
+         |
+         v
+    input register ------------> activation buffers A0, A1, A2
+         |                                |
+         v                                | one word a cycle
+    magnitude tree, running max           v
+         |                         quantizer, 16 lanes
+         v                                ^     |
+    divider, r = 127/amax ------ r -------+     |
+                                                v
+                                       operand broadcast
+                                                |
+                                                v
+    weight chain --> banks 0, 1 --------> 8 columns of 16 MACs,
+                     512 b a cycle        24-bit accumulators
+                                                |
+                     scales ------------> rescaler, one channel a cycle
+                                                |
+                                                v
+                                       result queue --> res_data, 128 b
+
+Eight columns of 16 multipliers give 128 MACs per cycle. A token of 1,024
+elements needs 1,024 x 8 = 8,192 MACs, so the block takes one such token per 64
+cycles, which is also the rate at which its 64 beats can arrive.
+
+
+Units
+=====
+
+The top is ``oise_mxu`` with one parameter, ``COLUMNS`` (6 to 8, default 8).
+Every module has a file of its own.
+
+===================  ===========================================================
+module               function
+===================  ===========================================================
+``mxu_act_in``       input register, beat counter, buffer write, magnitude
+                     tree, running max in one cycle, non-finite flag
+``mxu_act_buf``      buffers A0 to A2 with their states (free, filling,
+                     waiting, reading), read multiplexer, one descriptor per
+                     buffer (length, bank, amax, r, zero and non-finite flags)
+``mxu_recip``        r = RN32(127/amax), two quotient bits per cycle
+``mxu_quant``        16 lanes of saturate(RNE(RN32(x * r))), four stages
+``mxu_weight_buf``   four weight SRAMs (two banks of two halves), chain
+                     writes, bank conflict rule, 2 x 8 scale registers
+``mxu_chain``        chain register, hop decode and decrement, forwarding
+``mxu_passthru``     1,040-bit register stage without reset or gating
+``mxu_mac_column``   16 INT8 x INT4 multipliers, adder tree, 24-bit
+                     accumulator in one cycle, sum held after the token
+``mxu_rescale``      s_a, per-channel scale, FP16(acc * scale), one channel a
+                     cycle for all columns
+``mxu_result_out``   four-entry result queue on the result port
+``mxu_axi_regs``     AXI4-Lite slave and registers on ``axi_clk``
+``mxu_ctrl``         token scheduler, engine context, result slots, bank
+                     in-use state, sticky status, reset distribution
+``mxu_sram_64x256``  wrapper around the kit's ``fakeram7_64x256`` macro
+``mxu_clock_gate``   wrapper around the kit's integrated clock gate
+===================  ===========================================================
+
+Wide register groups with an enable are clocked through ``mxu_clock_gate``,
+whose test enable takes ``scan_en``. Only control registers have a reset, and
+of the datapath only the accumulators and the scale registers. The other
+datapath registers and the pass-through bus have none.
+
+
+Token pipeline
+==============
+
+Edges are rising edges of ``clk``. In this section edge 0 is the edge at which
+a token's last beat is transferred, and F is the edge at which the token's first
+INT8 operand is loaded into the operand broadcast register, which is the
+register that feeds the multipliers.
+
+Quantization latency
+--------------------
+
+With the engine free, the first operand reaches the multipliers 23 edges after
+the last beat. The requirement is 28.
+
+========================================  ========  ======
+step                                      edges     cycles
+========================================  ========  ======
+magnitude tree, two levels per cycle      1, 2      2
+running max and token close               3         1
+amax normalization for subnormals         4         1
+26 quotient bits, two per cycle           5 to 17   13
+round and pack r                          18        1
+quantizer                                 19 to 22  4
+operand broadcast register                23        1
+total                                               23
+========================================  ========  ======
+
+The quotient needs 24 significand bits, one bit because the quotient of two
+significands can fall below 1, and a round bit. The remainder gives the sticky
+bit, so r is correctly rounded. The first activation read takes place at edge
+17, and its data wait in a register while r is packed at edge 18.
+
+Back-end depth
+--------------
+
+From F on, the pipeline runs at a fixed depth for ``COLUMNS`` = 8. For a token
+of n beats:
+
+==============================================================  ===========
+event                                                           edge
+==============================================================  ===========
+first activation read, engine start, context copy               F - 6
+activation read of beat j                                       F - 6 + j
+weight read of beat j (SRAM edge, requested one edge earlier)   F - 1 + j
+operand and weights of beat j at the multipliers                F + j
+last activation read, open to a new token's first beat          F + n - 7
+last weight read, bank released                                 F + n - 2
+column sums final                                               F + n + 2
+result enters the queue, ``res_valid`` high after this edge     F + n + 15
+==============================================================  ===========
+
+We call F + n + 15 the token's result edge R. The 13 edges after the column
+sums are the rescaler (eight channels, one per cycle, behind its multiplier)
+and the queue entry. When the result port has taken every earlier result,
+``res_valid`` rises after edge R, and with ``res_ready`` high the result is
+transferred at R + 1.
+
+For example, a token of 1,024 elements whose last beat arrives at edge 0, with
+the engine free, has F = 23. Its last operand is at edge 86, its last weight
+read at 85, ``res_valid`` rises after edge 102 and the result is transferred at
+edge 103.
+
+Measuring the latency at the ports
+----------------------------------
+
+The testbench sees the last beat's edge E and, with ``res_ready`` held high,
+the edge R after which ``res_valid`` rises for that token. Because the back-end
+depth is fixed, the quantization latency is
+
+    latency = R - E - n - 15
+
+which is 23 with the engine free and must never exceed 28. The workload run
+reports the largest value over its tokens as ``quant_latency_cycles`` and the
+mean spacing of results in steady state as ``token_cycles``. The limits are 28
+and 64.
+
+Engine, buffers and result slots
+--------------------------------
+
+The engine starts a token at the first edge at which three conditions hold:
+the token's last beat was at least 17 edges earlier, the previous token's last
+activation read has taken place, and a result slot is reserved for it.
+Reads of consecutive tokens run back to back, so the multiplier pipeline never
+stalls inside a token.
+
+At engine start the token's descriptor (length, bank, amax, r, zero and
+non-finite flags) and the eight scales of its bank are copied into an engine
+context that travels with the token through the weight reads and the rescaler.
+The buffer and its descriptor are free for a new token once the last
+activation read is issued, so the next token's first beat can arrive at the
+edge of that read, five edges before the last weight read and 22 before the
+result edge.
+
+A buffer is held from a token's first beat to its last activation read, which
+is n edges of fill, 16 of close and divide, and n reads, and the next first
+beat comes at the edge of the last read, 2n + 15 edges after the first.
+Three rotating buffers therefore keep up with one beat per cycle while
+3n >= 2n + 15, which holds down to L = 256 with one edge to spare. Because the
+fill, the divide and the
+reads of different tokens overlap in the three buffers, the 28-cycle bound
+doesn't limit throughput at any allowed length.
+
+A result slot is held from engine start until the result leaves, which is
+n + 22 cycles with ``res_ready`` high. At L = 256 that is 38 cycles against a
+token every 16, so three slots are in use and the fourth is spare. When
+``res_ready`` stays low, four results wait, the engine stops starting tokens,
+the buffers fill and ``act_ready`` falls.
+
+Last-beat hold
+--------------
+
+A short token that follows a long one would wait for the engine and miss the
+latency bound. For example, a token of 1,024 elements has its reads at edges 17
+to 80 after its last beat. A token of 256 elements streamed right behind it
+has its last beat at edge 16 and could start only at edge 81, so its first
+operand would arrive at edge 87, 71 cycles after its last beat.
+
+To avoid this, we hold ``act_ready`` low for a token's last beat while the
+engine still has too much work ahead of it. Let W be the number of
+activation reads that the tokens ahead still have to issue after the edge at
+which the last beat would be transferred. The last beat is taken only when
+
+    W <= 21
+
+The reads ahead run back to back from the next edge on, and the token's own
+first read comes no earlier than 17 edges after its last beat, so its first
+operand arrives max(23, W + 7) edges after the last beat, at most 28. In the
+example the 256-element token's last beat is held until edge 59 of the long
+token's count, where W = 21, and its first operand arrives at edge 87, 28
+cycles later.
+
+A stream of equal lengths never triggers the rule. Its last beats arrive n
+edges apart and the reads of the token ahead end 16 edges after the next last
+beat, so W is 16. The rule also never idles the engine, because a held beat is
+released as soon as W = 21, when the token's own first read can still follow
+the reads ahead directly. The bound holds for every length while ``res_ready``
+takes each result as it comes.
+
+
+Number rules
+============
+
+FP16 is IEEE 754 binary16 and FP32 is binary32. RN16 and RN32 round an exact
+value to FP16 or FP32, and every rounding is to nearest, ties to even.
+
+For a token whose elements are all finite:
+
+1. amax is the largest magnitude among the token's elements. Subnormal
+   elements count with their value, and -0 counts as zero.
+2. r = RN32(127/amax). For amax from 2^-24 to 65504, r lies between 127 x 2^24
+   and about 0.0019 and is a normal FP32 number.
+3. Each element x becomes q = saturate(RNE(RN32(x * r))), where RNE rounds to
+   the nearest integer with ties to even and saturate clamps to [-128, 127].
+4. acc_c is the sum over the token of q times the INT4 weight of channel c.
+5. s_a = RN32(amax * 0x3C010204), where 0x3C010204 is RN32(1/127).
+6. scale_c = RN32(s_a * s_w[c]), with s_w[c] the FP16 scale of channel c in
+   the token's bank.
+7. result_c = RN16(acc_c * scale_c), the exact product rounded once. Results
+   overflow to infinity and underflow gradually. An accumulator of zero is +0,
+   so its result is a zero with the sign of the scale.
+
+For example, with amax = 2.0 the divider gives r = 63.5 exactly. The element
+1.0 becomes 63.5 and rounds to 64, and -1.0 rounds to -64, both ties going to
+the even integer.
+
+Special cases
+-------------
+
+The special cases apply in this order, and the first that matches decides
+every channel it covers:
+
+===  ======================================  ===================================
+#    case                                    results
+===  ======================================  ===================================
+1    any element is Inf or NaN               all eight channels 0x7E00, and
+                                             STATUS.NONFINITE is set
+2    otherwise amax is zero                  r = 0, all eight channels 0x0000
+3    otherwise scale s_w[c] is Inf or NaN    channel c is 0x7E00
+4    otherwise                               the rules above
+===  ======================================  ===================================
+
+A token rescaled with a bank that holds a non-finite scale sets
+STATUS.NONFINITE in all three of the first cases, including a zero token. A
+non-finite token sets NONFINITE at its close as well, so it can set the bit
+twice.
+
+The clamp never acts
+--------------------
+
+For finite inputs the magnitude of RN32(x * r) stays below 127.5, so q lies in
+[-127, 127]. The clamp is built all the same.
+
+Take amax > 0 and a finite element x with abs(x) <= amax. The quotient
+127/amax is a normal FP32 value, so rounding it to nearest changes it by at
+most half a unit in the last place, which is a relative error of at most
+2^-24. Hence::
+
+    r <= (127/amax) * (1 + 2^-24)
+
+    abs(x) * r <= amax * r <= 127 + 127 * 2^-24 < 127 + 2^-17
+
+In [64, 128) the FP32 numbers are 2^-17 apart, so 127 + 2^-17 is the FP32
+number right above 127. Rounding is monotonic and symmetric about zero, so::
+
+    abs(RN32(x * r)) = RN32(abs(x) * r) <= 127 + 2^-17 < 127.5
+
+Rounding to the nearest integer then gives a magnitude of at most 127. When
+amax is zero every element is a zero, r = 0, and q = 0. Note that x = amax
+always gives q = 127, because amax * r lies within 127 * 2^-24 of 127, and
+x = -amax gives -127.
+
+Accumulator headroom
+--------------------
+
+With abs(q) <= 127, INT4 weights in [-8, 7] and at most 1,024 elements, an
+accumulator reaches at most 1,024 x 127 x 8 = 1,040,384 in magnitude, which is
+below 2^20. Even with the clamp's -128 the bound is 2^20. A signed value of 21
+bits would do, so the 24-bit accumulator can't overflow, and every sum is exact
+in FP32.
+
+
+Weights and banks
+=================
+
+The weight buffer holds two banks. Each bank is two SRAMs of 64 x 256 bits,
+half 0 for channels 0 to 3 and half 1 for channels 4 to 7, so one read of a bank
+gives 512 bits, which are 16 elements for all eight channels. A bank holds 1,024
+weights per channel and eight FP16 scales in registers. The weight chain writes
+one 256-bit word per beat, and the beat format, layout and timing are in the
+Oise-MXU interface, section Weight chain.
+
+A bank is in use from the first beat of a token that latched it until that
+token's last weight read. A chain write to a bank in use is dropped and sets
+STATUS.CHAIN_DROP, so the SRAMs never see a read and a write in one cycle and a
+token never sees its weights change. Software reloads a bank once its in-use
+bit in STATUS is clear.
+
+
+Fewer columns
+=============
+
+``COLUMNS`` = 8 is the shipped value and the only one that meets 128 MACs per
+cycle. With 6 or 7 columns the engine reads each token twice. Column c computes
+channel c in the first pass and channel c + ``COLUMNS`` in the second, so with
+6 columns channels 6 and 7 are computed on columns 0 and 1. The rescaler still
+sees eight sums and the results are unchanged, but a token takes 2n cycles. The
+last-beat hold counts every read twice, and neither the latency bound nor the
+back-end depth applies. A regression at ``COLUMNS`` = 6 checks only the
+function.
+
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+=============  ========  =========  ==============================================
+clock          port      period     use
+=============  ========  =========  ==============================================
+``clk``        clk       938 ps     core, every datapath register
+``axi_clk``    axi_clk   1,876 ps   AXI4-Lite slave and its registers
+=============  ========  =========  ==============================================
+
+``axi_clk`` is divided from the core clock outside the block, and its rising
+edges coincide with rising edges of ``clk`` at the pins. Both come from one
+source, so paths between them are timed as synchronous single-cycle paths of
+938 ps and there is no synchronizer. The parent may skew the two pins by up to
+30 ps, so the functional constraints add 30 ps to the setup and hold
+uncertainty of paths between ``clk`` and ``axi_clk`` in both directions, giving
+58 ps for setup and 40 ps for hold.
+
+We register every AXI input on ``axi_clk`` before the core sees it, because
+a direct path into a ``clk`` register would have 938 - 845 - 28 = 65 ps for
+logic. The core takes TOKEN_LEN, BANK and a write-1-to-clear request from
+``axi_clk`` registers, and the slave reads STATUS through an ``axi_clk`` copy of
+the core's bits. A write-1-to-clear reaches the core as a pulse one ``clk``
+cycle wide, and a set in either core cycle of that AXI cycle wins over the
+clear.
+
+Core reset
+----------
+
+``rst_n`` is registered at the pin, passed through a second stage and then
+through regional copies, one per group of units. All three stages are plain
+``clk`` flops without reset. The units are reset on the third edge after
+``rst_n`` is sampled low and leave reset three edges after it is sampled high
+again, so a single low cycle is a full reset. The internal reset is active
+while the regional copies are low.
+
+A core reset alone does the following:
+
+- Every port of the core refuses transfers while the internal reset is active.
+  ``act_ready``, ``res_valid`` and ``chain_out_valid`` are low and consumed
+  chain beats are lost.
+- Every token in the block is dropped and the result queue is emptied. No
+  result of a dropped token ever appears.
+- The accumulators, the scale registers (to +0), the chain register's valid
+  bit, the sticky status bits and all control state are cleared.
+- The SRAMs keep their contents, so the weights survive but the scales don't.
+  A token after a core reset without a scale reload gives zero results.
+- The AXI registers keep their values, and the pass-through bus keeps running.
+
+Because STATUS lives in the core, the AXI slave must accept nothing while the
+core is in reset. A flag on ``axi_clk``, which has no reset, samples at every
+``axi_clk`` edge whether any of the three core stages is low. While it is set,
+the slave raises no ready and no new response. The pin register is low after
+the edge that samples ``rst_n`` low, and the flag samples it at the next
+``axi_clk`` edge, one or two edges later. The flag is therefore up before the
+units are reset at the third edge, in either phase of ``axi_clk``. A one-cycle pulse moves through all three stages, one of which
+is low at whichever ``axi_clk`` edge follows it, so the flag catches it too.
+The flag clears only when all three stages are high again.
+
+AXI reset
+---------
+
+``axi_aresetn`` is registered at the pin and passed through one regional copy,
+both on ``axi_clk``. An AXI reset alone returns TOKEN_LEN and BANK to their
+reset values, withdraws every response that has not been taken, and refuses
+transfers while it is active. The core keeps running. Tokens already accepted
+keep the length and bank that they latched at their first beat, and the STATUS
+bits, which are core state, are unaffected.
+
+The edges of both resets are in the Oise-MXU interface, section Resets.
+
+Modes
+-----
+
+There are two modes. In ``func``, ``scan_en`` is 0. In ``shift``, both clocks
+run at 100 MHz (10 ns) and ``scan_en`` is 1 by case analysis. The block has
+full scan with 16 chains, which are stitched by location after placement. The
+``axi_clk`` flops are on a chain of their own. Each ``scan_out`` bit is gated
+with ``scan_en`` so that it stays 0 in ``func``. The flow's constraints leave
+``scan_en`` free, so that hold is repaired on shift paths through the clock
+gates. Only the sign-off modes set it by case analysis.
+
+
+Sizes and margins
+=================
+
+Area
+----
+
+The figures below are the planning estimate. The outline is fixed from the
+area that synthesis measures at RTL freeze.
+
+===========================================  ========  =========
+item                                         count     um2
+===========================================  ========  =========
+flops with their scan multiplexers           9,000     3,240
+hold and repair buffers                      6,000     420
+other logic                                  35,000    3,340
+standard cells                               50,000    7,000
+SRAM macros, 33.25 x 46.8 um                 7         10,890
+cells and macros                                       17,890
+===========================================  ========  =========
+
+At 53% starting utilization the core is 17,890 / 0.53 = 33,750 um2. With north
+and south edges 1.6 times the east and west edges, the height is
+sqrt(33,750 / 1.6) = 145 um and the width 232 um.
+
+The hold and repair buffers cover what the hold plan below leaves to repair.
+That is the rest of the hold at the 1,848 SRAM input pins (264 on each macro),
+the crossing registers at FF with a minimum port delay of zero, and scan shift,
+which adds about 800 buffers per 2,900 flops.
+
+Pins
+----
+
+The block has 3,143 signal ports. The 1,310 chain and pass-through inputs leave
+the north edge on M5 (48 nm pitch) and M7 (64 nm pitch) from about x = 40 um
+eastward. Those 192 um hold about 4,000 M5 and 3,000 M7 tracks, so the pins use
+about 19% of them. The outputs leave the south edge at the same x and layer.
+The activation port crosses the activation SRAMs on M6, which the macros leave
+free because they block only M1 to M4.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the registers, with a minimum
+delay of zero on every input and output. What is left inside the block is the
+period less the budget and the 28 ps setup uncertainty. A register on a port
+path may sit up to 25 ps from the mean, which comes out of the same margin.
+
+============================  ========  ========  =============  ==============
+ports                         budget    period    left           after 25 ps
+============================  ========  ========  =============  ==============
+``chain_*``, ``pt_*``         375 ps    938 ps    535 ps         510 ps
+``act_*``, ``res_*``,         470 ps    938 ps    440 ps         415 ps
+``rst_n``, scan in ``func``
+``axi_*``                     845 ps    1,876 ps  1,003 ps       978 ps
+scan in ``shift``             4 ns      10 ns     5,972 ps       5,947 ps
+============================  ========  ========  =============  ==============
+
+The chain and pass-through ports face an abutted neighbor. The two 535 ps
+margins together exceed one cycle, so the block budgets alone don't close the
+path between two instances. It closes because each crossing register stands
+about 40 um below the north edge, close under its input pin, and its output
+runs straight down to the south pin. The abutted path is then one instance
+height of wire between two registers. Flat timing of two abutted instances
+checks it.
+
+``act_ready`` has 415 ps from its registers to the pin, so it is formed from
+registered state (the beat counter, the buffer states and the last-beat hold)
+through a few gates, and it never depends on ``act_valid``.
+
+Clock window
+------------
+
+The clock tree is rooted at ``clk`` on the east edge. We aim at 300 ps of
+insertion delay at SS, where the 250 to 350 ps window applies at every
+register. The same tree gives about 225 ps at TT and 180 ps at FF. Skew stays
+within 80 ps. Registers on port paths stay within 25 ps of their clock's mean
+at every corner, so the port registers of two abutted neighbors differ by at
+most 50 ps, which the wire between them has to cover at FF with a minimum port
+delay of zero. The ``axi_clk``
+tree is delayed into the same window, so the paths between the two clocks see
+little skew.
+
+Hold plan
+---------
+
+The SRAM clock pins hang on the register tree about 40 ps ahead of the
+registers, at about 260 ps at SS. That covers most of the macro's 50 ps hold on
+its 1,848 input pins, which would otherwise need about 9,000 buffers. The
+SRAM inputs come straight from registers beside the pins, so the 40 ps they
+lose at setup are there to spare, and the read paths gain the 40 ps. The
+advance shrinks with the tree at FF, where the rest of the hold is repaired
+with buffers.
+
+The chain and pass-through registers stand in a band about 40 um below the
+north edge, each under its own pin's x. The 40 um of wire above them and the
+105 um below cover most of their hold at FF on both sides of an abutment.
+
+IR drop
+-------
+
+Static IR drop is held to 3% per rail between the block and its parent, since
+their drops add. The block takes 1.0% and the grid that feeds it 2.0%. The
+parent's M9 grid takes the larger share because it carries the current of the
+whole column from its bumps. Each SRAM counts at 2.5 mW, so the seven macros
+draw 17.5 mW per block. The pair of abutted instances is fed at points spaced
+like the tensor core's bumps, so its figure stands for the parent.
+
+
+Floorplan
+=========
+
+::
+
+            north: chain_in_*, pt_in on M5 and M7, from about x = 40 um eastward
+    +------+----------+----------------------------------------------+--------+
+    |  A0  | act in   | chain and pass-through registers, 40 um down | AXI    |
+    |   >  | amax     +----------+-----------------------+-----------+ slave  |
+    |      | divider  | columns  | operands to 4 to 7    | columns   |        |
+    +------+ quant    | 0 to 3   +-----------+-----------+ 4 to 7    | result |
+    |  A1  |          |          | W b0 h0 < | > W b0 h1 |           | queue  |
+    |   >  |          |          |           |           |           |        |
+    +------+          |          +-----------+-----------+           | clock  |
+    |  A2  |          |          | W b1 h0 < | > W b1 h1 |           | entry  |
+    |   >  |          |          |           |           | rescaler  |        |
+    +------+----------+----------+-----------+-----------+-----------+--------+
+            south: chain_out_*, pt_out at the same x and layer
+    west: act_*                  east: res_*, axi_*, clk, axi_clk, rst_n, scan_*
+
+    > and < mark the side of each SRAM that carries its pins
+
+The three activation SRAMs stand flush against the west edge, mirrored so that
+their pins face east into the input and quantizer logic. Stacked, they are
+140.4 um tall. If the frozen core is under 144 um tall, A2 moves east of the
+input logic with its pins facing west instead.
+
+The four weight SRAMs form a central block of two back-to-back pairs against
+the south edge, 66.5 um wide and 93.6 um tall. Half 0 faces west into columns 0
+to 3 and half 1 faces east into columns 4 to 7, with the bank multiplexer next
+to the pins. The operands for columns 4 to 7 pass north of that block. Nothing
+else is placed in the channels between macros.
+
+The chain and pass-through registers stand in the band below the north edge
+described under the hold plan. The rescaler, the result queue, the AXI slave
+and the clock entry are at the east edge, where their ports are.
+
+Routing
+-------
+
+Signals route on M1 to M7, with pins on M4 to M7. Pins on the north and south
+edges are on M5 and M7, and pins on the west and east edges are on M4 and M6.
+M8 carries only the supply.
+
+Power grid
+----------
+
+The standard-cell rows have VDD and VSS rails on M1 and M2. Straps run on M5
+and M6, with coarser straps on M7. The SRAMs have their supply pins on M4, and
+the M5 straps run across them to reach those pins. The block's VDD and VSS pins
+are M8 straps, which the parent's M9 grid joins from above. The strap pitches
+follow from the 1.0% drop budget and are set in the power grid script.
+
+
+References
+==========
+
+- Qualcomm Hexagon NPU, Hot Chips presentation, sections Tensor and Tensor
+  Data Locality.
+- Qualcomm's Hexagon DSP, and now, NPU, article, section Tensor.
