@@ -26,19 +26,23 @@ module mxu_chain (
 );
 
   logic hop_zero;
+  logic forward_valid;
 
   assign hop_zero = (chain_in_hop == 4'd0);
 
   // Valid bits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      chain_out_valid <= 1'b0;
+      forward_valid <= 1'b0;
       wr_valid <= 1'b0;
     end else begin
-      chain_out_valid <= chain_in_valid & ~hop_zero;
+      forward_valid <= chain_in_valid & ~hop_zero;
       wr_valid <= chain_in_valid & hop_zero;
     end
   end
+
+  // A beat registered at the edge where the reset copy falls would otherwise leave in the first reset cycle
+  assign chain_out_valid = forward_valid & rst_n;
 
   // Beat fields
   always_ff @(posedge clk) begin

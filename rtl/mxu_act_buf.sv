@@ -1,0 +1,168 @@
+// Three activation buffers A0 to A2 with their ownership states and token descriptors. A buffer
+// goes from free to filling at a token's first beat, to waiting at its last beat, to reading when
+// the engine starts the token, and back to free when its last row is read. Each descriptor keeps
+// the token's beat count, bank, amax and r, and reads pass one mux into the read data register.
+
+module mxu_act_buf (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  // Fill side
+  input  logic [2:0]   fill_buf,
+  input  logic         accept_first,
+  input  logic         accept_last,
+  input  logic [6:0]   fill_beats,
+  input  logic         fill_bank,
+
+  input  logic         wr_valid,
+  input  logic [2:0]   wr_buf,
+  input  logic [5:0]   wr_row,
+  input  logic [255:0] wr_data,
+
+  input  logic         close_valid,
+  input  logic [2:0]   close_buf,
+  input  logic [14:0]  close_amax,
+
+  input  logic         r_valid,
+  input  logic [2:0]   r_buf,
+  input  logic [31:0]  r_value,
+
+  // Read side
+  input  logic [2:0]   read_buf,
+  input  logic         read_start,
+  input  logic         read_end,
+
+  input  logic         rd_valid,
+  input  logic [2:0]   rd_buf,
+  input  logic [5:0]   rd_row,
+  output logic [255:0] rd_data,
+
+  // Buffer states and descriptors
+  output logic [1:0]   state [3],
+  output logic [6:0]   desc_beats [3],
+  output logic         desc_bank [3],
+  output logic [14:0]  desc_amax [3],
+  output logic [31:0]  desc_r [3]
+);
+
+  localparam logic [1:0] FREE = 2'd0;
+  localparam logic [1:0] FILLING = 2'd1;
+  localparam logic [1:0] WAITING = 2'd2;
+  localparam logic [1:0] READING = 2'd3;
+
+  logic [255:0] sram_rdata [3];
+
+  for (genvar index = 0; index < 3; index++) begin : gen_buffer
+    logic       beat_here;
+    logic [1:0] read_state;
+
+    // Ownership state. The accepted beat comes late in the cycle, so it only picks between
+    // its own next state and the one that the read side gives.
+    assign beat_here = (accept_first | accept_last) & fill_buf[index];
+
+    always_comb begin
+      if (read_start && read_buf[index]) begin
+        read_state = READING;
+      end else if (read_end && read_buf[index]) begin
+        read_state = FREE;
+      end else begin
+        read_state = state[index];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        state[index] <= FREE;
+      end else if (beat_here) begin
+        state[index] <= accept_last ? WAITING : FILLING;
+      end else begin
+        state[index] <= read_state;
+      end
+    end
+
+    // Descriptor
+    always_ff @(posedge clk) begin
+      if (accept_last && fill_buf[index]) begin
+        desc_beats[index] <= fill_beats;
+        desc_bank[index] <= fill_bank;
+      end
+      if (close_valid && close_buf[index]) begin
+        desc_amax[index] <= close_amax;
+      end
+      if (r_valid && r_buf[index]) begin
+        desc_r[index] <= r_value;
+      end
+    end
+  end
+
+  // Each buffer is written while filling and read while reading, never both in one cycle
+  logic [2:0] sram_write;
+  logic [2:0] sram_read;
+
+  assign sram_write = {3{wr_valid}} & wr_buf;
+  assign sram_read = {3{rd_valid}} & rd_buf;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((sram_write & sram_read) == 3'b000);
+    end
+  end
+
+  // Activation SRAMs
+  mxu_sram_64x256 u_sram_a0 (
+    .clk   (clk),
+    .ce    (sram_write[0] | sram_read[0]),
+    .we    (sram_write[0]),
+    .addr  (sram_write[0] ? wr_row : rd_row),
+    .wdata (wr_data),
+    .rdata (sram_rdata[0])
+  );
+
+  mxu_sram_64x256 u_sram_a1 (
+    .clk   (clk),
+    .ce    (sram_write[1] | sram_read[1]),
+    .we    (sram_write[1]),
+    .addr  (sram_write[1] ? wr_row : rd_row),
+    .wdata (wr_data),
+    .rdata (sram_rdata[1])
+  );
+
+  mxu_sram_64x256 u_sram_a2 (
+    .clk   (clk),
+    .ce    (sram_write[2] | sram_read[2]),
+    .we    (sram_write[2]),
+    .addr  (sram_write[2] ? wr_row : rd_row),
+    .wdata (wr_data),
+    .rdata (sram_rdata[2])
+  );
+
+  // Read mux and read data register
+  logic       read_done;
+  logic [2:0] read_done_buf;
+  logic       read_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= rd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_done_buf <= rd_buf;
+  end
+
+  mxu_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rd_data <= ({256{read_done_buf[0]}} & sram_rdata[0]) | ({256{read_done_buf[1]}} & sram_rdata[1]) | ({256{read_done_buf[2]}} & sram_rdata[2]);
+  end
+
+endmodule
