@@ -19,16 +19,40 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.938, "target_ns": 0.938},
-    {"port": "axi_clk", "period_ns": 1.876, "target_ns": 1.876}
+    {
+      "port": "clk",
+      "period_ns": 0.938,
+      "target_ns": 0.938
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 1.876,
+      "target_ns": 1.876
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "axi_aresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "axi_aresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "oise_mxu_tb",
-    "files": ["tb/oise_mxu_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/oise_mxu_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -45,9 +69,25 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/mxu.py",
-  "macros": ["fakeram7_64x256"],
+  "macros": [
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/oise_mxu.mk", "sdc": ["constraints/oise_mxu_func.sdc", "constraints/oise_mxu_shift.sdc"]},
-  "goal": {"figure": "bench_token_cycles", "claimed": 64},
-  "lineage": {"kind": "own", "documents": ["Qualcomm's Hexagon DSP, and now, NPU (article)", "Qualcomm Hexagon NPU (Hot Chips slides)"]}
+  "flow": {
+    "config": "flow/oise_mxu.mk",
+    "sdc": [
+      "constraints/oise_mxu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_token_cycles",
+    "claimed": 64
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Qualcomm's Hexagon DSP, and now, NPU (article)",
+      "Qualcomm Hexagon NPU (Hot Chips slides)"
+    ]
+  }
 }

@@ -1,0 +1,85 @@
+# Oise-MXU block
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+BLOCK := oise_mxu
+FLOW_HOME ?= /opt/orfs/flow
+
+DESIGN_JSON := designs/$(BLOCK).json
+BUILD_DIR := build/$(BLOCK)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+THREADS ?= 4
+SDC := constraints/$(BLOCK)_func.sdc
+NETLIST := $(BUILD_DIR)/synth/synth.v
+PLACED_NETLIST ?= $(BUILD_DIR)/place/place.v
+PLACED_DEF ?= $(BUILD_DIR)/place/place.def
+STAMPS := $(BUILD_DIR)/stamps
+export DESIGN_JSON BUILD_DIR PLATFORM_DIR THREADS SDC NETLIST
+
+# $(call design_field,KEY): one field of the design description, a list joined by blanks
+design_field = $(shell python3 -c 'import json, sys; v = json.load(open(sys.argv[1]))[sys.argv[2]] or []; print(v if isinstance(v, str) else " ".join(v))' $(DESIGN_JSON) $(1))
+RTL_TOP := $(call design_field,top)
+RTL_FILES := $(call design_field,files)
+RTL_INCLUDES := $(call design_field,inc)
+export RTL_TOP RTL_FILES RTL_INCLUDES
+TB_MODELS := $(wildcard tb/models/*.sv)
+
+include tools/tools.mk
+-include flow/$(BLOCK).mk
+
+.PHONY: synth floorplan place equiv equiv-place model-test bench early ci signoff regress-c6 clean FORCE
+
+# Synthesis
+synth: $(NETLIST)
+
+$(STAMPS)/synth: FORCE
+	python3 scripts/stamp.py $@ $(DESIGN_JSON) $(RTL_FILES) $(SDC) tools/synth.tcl --text "$(SYNTH_VERSION)"
+
+$(NETLIST): $(STAMPS)/synth
+	mkdir -p $(@D)
+	$(SYNTH) 2>&1 | tee $(@D)/synth.log
+
+# Equivalence with the RTL
+equiv: $(BUILD_DIR)/equiv/synth/passed
+
+$(BUILD_DIR)/equiv/synth/passed: $(NETLIST)
+	$(EQUIV) synth $(NETLIST) --stages $(BUILD_DIR)/synth/stages
+	touch $@
+
+# The placed netlist carries the stitched scan chains.
+equiv-place: place
+	$(EQUIV) place $(PLACED_NETLIST) --stages $(BUILD_DIR)/synth/stages
+
+# Reference model and testbench
+model-test:
+	python3 -m pytest model/tests
+
+BENCH_CHECKS ?= lock,design,bench
+
+bench:
+	signoff run signoff/$(BLOCK).toml --only $(BENCH_CHECKS) --out build/signoff-bench
+
+regress-c6:
+	mkdir -p build/regress-c6
+	$(call sim_run,oise_mxu_c6_tb,$(RTL_FILES) $(TB_MODELS) tb/oise_mxu_c6_tb.sv) 2>&1 | tee build/regress-c6/sim.log
+	tail -n 1 build/regress-c6/sim.log | grep -qx 'BENCH PASS'
+
+# Constraints and taps on the placed block
+early: place
+	signoff run signoff/$(BLOCK).toml --early $(PLACED_DEF)
+
+# Continuous integration
+ci: model-test bench place equiv-place early floorplan-check
+
+# Full sign-off from a clean checkout
+signoff: final
+	signoff run signoff/$(BLOCK).toml
+	signoff run signoff/mxu_pair.toml
+
+clean:
+	rm -rf $(BUILD_DIR) build/signoff-bench build/regress-c6
+
+FORCE:
