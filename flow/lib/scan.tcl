@@ -1,0 +1,219 @@
+# Scan flops and chains
+
+# Swap every DFFHQNx1..3 for the SDFH of the same drive and Vt. The two
+# masters differ in pin count, so each flop is rebuilt under its own name
+# with D, CLK and QN on their old nets and SE on the scan enable.
+proc scan_replace_flops {scan_enable_port} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set enable_net [$block findNet $scan_enable_port]
+  if {$enable_net eq "NULL"} {
+    flow_fail "no net on port $scan_enable_port"
+  }
+
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx([123])_ASAP7_75t_(L|SL|R)$} $master_name -> drive vt]} {
+      continue
+    }
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    if {$scan_master eq "NULL"} {
+      flow_fail "no scan twin for $master_name"
+    }
+
+    set name [$inst getName]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+
+    set scan_inst [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $nets {
+      [$scan_inst findITerm $pin] connect $net
+    }
+    [$scan_inst findITerm SE] connect $enable_net
+    incr swapped
+  }
+
+  # Any other flop left here would break a chain
+  foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^(DFF|DHL|DLL|SDFL)} $master_name]} {
+      flow_fail "flop [$inst getName] ($master_name) has no scan twin"
+    }
+  }
+  puts "scan: $swapped flops replaced by scan flops"
+  return $swapped
+}
+
+proc scan_flops_of_clock {clock} {
+  set flops {}
+  foreach cell [all_registers -clock [get_clocks $clock] -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Snake through one strip: westward along its upper half, then back
+# eastward along its lower half, so both ends of the chain face the east
+# edge where the scan ports are.
+proc order_strip {flops} {
+  set by_y [lsort -integer -decreasing -index 2 [lmap inst $flops {list $inst {*}[inst_center $inst]}]]
+  set half [expr {[llength $by_y] / 2}]
+  set upper [lsort -integer -decreasing -index 1 [lrange $by_y 0 [expr {$half - 1}]]]
+  set lower [lsort -integer -increasing -index 1 [lrange $by_y $half end]]
+  return [lmap item [concat $upper $lower] {lindex $item 0}]
+}
+
+proc disconnect_port {port_name} {
+  set bterm [[ord::get_db_block] findBTerm $port_name]
+  set net [$bterm getNet]
+  if {$net ne "NULL"} {
+    $bterm disconnect
+    remove_dead_logic $net
+  }
+  return $bterm
+}
+
+# Remove a net that drives nothing, with the tie or buffer behind it
+proc remove_dead_logic {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      return
+    }
+  }
+  odb::dbNet_destroy $net
+  if {$driver eq "" || ![regexp {^(TIE|BUF|INV)} [[$driver getMaster] getName]]} {
+    return
+  }
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $driver
+  foreach input $inputs {
+    remove_dead_logic $input
+  }
+}
+
+proc net_of_pin {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "scan_[$inst getId]_$pin"]
+    [$inst findITerm $pin] connect $net
+  }
+  return $net
+}
+
+# A buffer between a scan port and its chain, placed at the port's pin
+proc scan_port_buffer {port_name master_name {inner ""}} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port_name]
+  set plain_name [string map {[ _ ] {}} $port_name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "${plain_name}_buffer"]
+  if {$inner eq ""} {
+    set inner [odb::dbNet_create $block "${plain_name}_inner"]
+  }
+  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect [$bterm getNet]
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm Y] connect [$bterm getNet]
+    [$buffer findITerm A] connect $inner
+  }
+  return $inner
+}
+
+# Stitch placed scan flops into chains. The flops of the divided clock form
+# the last chain alone. The core-clock flops are cut into horizontal strips
+# of equal count, one chain each, and each strip goes to the chain whose
+# ports lie at the nearest height. Every scan port gets its own buffer.
+proc scan_stitch {chain_count core_clock divided_clock buffer_master list_file} {
+  set block [ord::get_db_block]
+
+  set core_flops [scan_flops_of_clock $core_clock]
+  set divided_flops [scan_flops_of_clock $divided_clock]
+  set all_flops 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      incr all_flops
+    }
+  }
+  if {[llength $core_flops] + [llength $divided_flops] != $all_flops} {
+    flow_fail "scan: $all_flops scan flops, but [llength $core_flops] on $core_clock and [llength $divided_flops] on $divided_clock"
+  }
+
+  set strip_count [expr {$chain_count - 1}]
+  set by_height [lsort -integer -decreasing -index 2 [lmap inst $core_flops {list $inst {*}[inst_center $inst]}]]
+  set port_heights {}
+  for {set k 0} {$k < $strip_count} {incr k} {
+    lappend port_heights [list $k [lindex [[$block findBTerm "scan_in\[$k\]"] getFirstPinLocation] 2]]
+  }
+  set ports_by_height [lsort -integer -decreasing -index 1 $port_heights]
+
+  set chains {}
+  set start 0
+  for {set strip 0} {$strip < $strip_count} {incr strip} {
+    set end [expr {($strip + 1) * [llength $by_height] / $strip_count}]
+    set members [lmap item [lrange $by_height $start [expr {$end - 1}]] {lindex $item 0}]
+    set start $end
+    dict set chains [lindex $ports_by_height $strip 0] [list $core_clock [order_strip $members]]
+  }
+  dict set chains $strip_count [list $divided_clock [order_strip $divided_flops]]
+
+  set list [open $list_file w]
+  puts $list "# chain index, clock, length, scan input, scan output, then its flops from scan_in to scan_out"
+  puts $list "# each flop passes QN to the next SI, so the data is inverted at every stage"
+  foreach k [lsort -integer [dict keys $chains]] {
+    lassign [dict get $chains $k] clock flops
+    set in_port "scan_in\[$k\]"
+    set out_port "scan_out\[$k\]"
+
+    set in_bterm [$block findBTerm $in_port]
+    if {[$in_bterm getNet] eq "NULL"} {
+      $in_bterm connect [odb::dbNet_create $block $in_port]
+    }
+    set previous [scan_port_buffer $in_port $buffer_master]
+    foreach inst $flops {
+      [$inst findITerm SI] connect $previous
+      set previous [net_of_pin $inst QN]
+    }
+    set out_bterm [disconnect_port $out_port]
+    set out_net_name $out_port
+    if {[$block findNet $out_net_name] ne "NULL"} {
+      set out_net_name "${out_port}_port"
+    }
+    $out_bterm connect [odb::dbNet_create $block $out_net_name]
+    scan_port_buffer $out_port $buffer_master $previous
+
+    puts $list "chain $k $clock [llength $flops] $in_port $out_port"
+    foreach inst $flops {
+      puts $list "  [string map {\\ {}} [$inst getName]]"
+    }
+  }
+  close $list
+  puts "scan: [dict size $chains] chains stitched, list in $list_file"
+}

@@ -1,0 +1,503 @@
+#!/usr/bin/env python3
+"""Hold the placed Oise-MXU block and the layout settings to the floorplan and scan targets."""
+
+import argparse
+import glob
+import re
+import sys
+from collections import defaultdict
+
+ASPECT = 1.6
+UTILIZATION = (0.51, 0.55)
+MIN_CHANNEL = 10.0
+NORTH_PIN_START = 38.0
+BAND_DEPTH = (30.0, 50.0)
+CHAIN_COUNT = 16
+PIN_LAYERS = {"M4", "M5", "M6", "M7"}
+TOP_SIGNAL_LAYER = 7
+SRAM = "fakeram7_64x256"
+
+
+def read_lef_macros(paths):
+    macros = {}
+    for path in paths:
+        name = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                    macros[name] = {"class": "", "size": (0.0, 0.0)}
+                elif name and words[0] == "CLASS":
+                    macros[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+                elif name and words[0] == "SIZE":
+                    macros[name]["size"] = (float(words[1]), float(words[3]))
+                elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+                    name = None
+    return macros
+
+
+def clean(name):
+    return name.replace("\\", "")
+
+
+class Def:
+    """The parts of a DEF that the checks read, in microns."""
+
+    def __init__(self, path):
+        self.units = 1000.0
+        self.die = None
+        self.rows = []
+        self.components = {}
+        self.pins = {}
+        self.nets = {}
+        self.blockages = []
+        self.wire_layers = set()
+        section = None
+        statement = []
+        with open(path) as text:
+            for line in text:
+                words = line.split()
+                if not words:
+                    continue
+                if section is None:
+                    if words[0] == "UNITS":
+                        self.units = float(words[3])
+                    elif words[0] == "DIEAREA":
+                        numbers = [float(w) for w in words if re.fullmatch(r"-?\d+", w)]
+                        self.die = [n / self.units for n in numbers[:4]]
+                    elif words[0] == "ROW":
+                        self.read_row(words)
+                    elif words[0] in ("COMPONENTS", "PINS", "NETS", "BLOCKAGES"):
+                        section = words[0]
+                    continue
+                if words[0] == "END" and len(words) > 1 and words[1] == section:
+                    section = None
+                    continue
+                statement.extend(words)
+                if words[-1] == ";":
+                    getattr(self, "read_" + section.lower())(statement)
+                    statement = []
+
+    def um(self, value):
+        return float(value) / self.units
+
+    def read_row(self, words):
+        x, y = self.um(words[3]), self.um(words[4])
+        count, step = int(words[7]), self.um(words[11])
+        self.rows.append((x, y, x + count * step, y + 0.27))
+
+    def read_components(self, words):
+        if words[0] != "-":
+            return
+        name, master = clean(words[1]), words[2]
+        place = None
+        for status in ("PLACED", "FIXED", "FIRM"):
+            if status in words:
+                at = words.index(status)
+                place = (self.um(words[at + 2]), self.um(words[at + 3]), words[at + 5])
+        self.components[name] = (master, place)
+
+    def read_pins(self, words):
+        if words[0] != "-":
+            return
+        name = clean(words[1])
+        pin = {"direction": "", "layer": None, "at": None, "use": ""}
+        if "DIRECTION" in words:
+            pin["direction"] = words[words.index("DIRECTION") + 1]
+        if "USE" in words:
+            pin["use"] = words[words.index("USE") + 1]
+        if "LAYER" in words:
+            at = words.index("LAYER")
+            pin["layer"] = words[at + 1]
+            shape = [self.um(words[at + k]) for k in (3, 4, 7, 8)]
+            pin["shape"] = shape
+        for status in ("PLACED", "FIXED"):
+            if status in words:
+                at = words.index(status)
+                pin["at"] = (self.um(words[at + 2]), self.um(words[at + 3]))
+        self.pins[name] = pin
+
+    def read_nets(self, words):
+        if words[0] != "-":
+            return
+        name = clean(words[1])
+        connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(words))
+        self.nets[name] = [(clean(inst), pin) for inst, pin in connections if not re.fullmatch(r"-?\d+|\*", inst)]
+        for at, word in enumerate(words):
+            if word in ("ROUTED", "NEW", "FIXED", "COVER") and at + 1 < len(words):
+                self.wire_layers.add(words[at + 1])
+
+    def read_blockages(self, words):
+        if "PLACEMENT" in words and "RECT" in words:
+            numbers = [float(w) for w in words if re.fullmatch(r"-?\d+", w)]
+            self.blockages.append([n / self.units for n in numbers[:4]])
+
+    def core(self, macros):
+        """The rows and the macros among them; rows under a macro are cut away."""
+        boxes = list(self.rows)
+        for name, (master, place) in self.components.items():
+            if place and macros[master]["class"].startswith("BLOCK"):
+                boxes.append(self.box(name, macros))
+        return (min(b[0] for b in boxes), min(b[1] for b in boxes),
+                max(b[2] for b in boxes), max(b[3] for b in boxes))
+
+    def box(self, name, macros):
+        master, place = self.components[name]
+        width, height = macros[master]["size"]
+        x, y, orient = place
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return (x, y, x + width, y + height)
+
+
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, ok, label, detail=""):
+        if ok:
+            self.passed += 1
+            print(f"PASS {label}")
+        else:
+            self.failed += 1
+            print(f"FAIL {label}{': ' + detail if detail else ''}")
+
+
+def overlaps(one, two):
+    return one[0] < two[2] and two[0] < one[2] and one[1] < two[3] and two[1] < one[3]
+
+
+def srams_by_role(layout):
+    roles = {}
+    for name, (master, place) in layout.components.items():
+        match = re.search(r"u_sram_(a[0-2]|b[01]h[01])[./]u_macro$", name)
+        if master == SRAM and match:
+            roles[match.group(1)] = name
+    return roles
+
+
+def check_outline(report, plan, macros):
+    x0, y0, x1, y1 = plan.die
+    aspect = (x1 - x0) / (y1 - y0)
+    report.check(abs(aspect - ASPECT) <= 0.01 * ASPECT, "outline aspect 1.6 : 1", f"{aspect:.4f}")
+
+    core = plan.core(macros)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    used = 0.0
+    for master, _ in plan.components.values():
+        kind = macros[master]["class"]
+        if kind.startswith("BLOCK") or (kind.startswith("CORE") and "WELLTAP" not in kind):
+            width, height = macros[master]["size"]
+            used += width * height
+    utilization = used / core_area
+    report.check(UTILIZATION[0] <= utilization <= UTILIZATION[1],
+                 "starting utilization about 53%", f"{100 * utilization:.1f}%")
+
+
+def check_macros(report, layout, macros):
+    core = layout.core(macros)
+    roles = srams_by_role(layout)
+    report.check(len(roles) == 7, "seven SRAMs found by role", ", ".join(sorted(roles)))
+    if len(roles) != 7:
+        return {}
+    boxes = {role: layout.box(name, macros) for role, name in roles.items()}
+    orient = {role: layout.components[name][1][2] for role, name in roles.items()}
+
+    names = sorted(boxes)
+    clash = [f"{a}/{b}" for i, a in enumerate(names) for b in names[i + 1:] if overlaps(boxes[a], boxes[b])]
+    report.check(not clash, "SRAMs do not overlap", " ".join(clash))
+    outside = [r for r, b in boxes.items() if b[0] < core[0] - 1e-6 or b[1] < core[1] - 1e-6
+               or b[2] > core[2] + 1e-6 or b[3] > core[3] + 1e-6]
+    report.check(not outside, "SRAMs inside the core", " ".join(outside))
+
+    # Pins on the west edge in N, the east edge in FN. The 10 um in front of
+    # them must be core area free of other SRAMs.
+    blocked = []
+    for role, box in boxes.items():
+        if orient[role] == "N":
+            front = (box[0] - MIN_CHANNEL, box[1], box[0], box[3])
+        elif orient[role] == "FN":
+            front = (box[2], box[1], box[2] + MIN_CHANNEL, box[3])
+        else:
+            blocked.append(f"{role} in {orient[role]}")
+            continue
+        if front[0] < core[0] or front[2] > core[2] or any(overlaps(front, boxes[o]) for o in boxes if o != role):
+            blocked.append(role)
+    report.check(not blocked, "SRAM pins face the logic", " ".join(blocked))
+
+    west = [r for r in ("a0", "a1") if abs(boxes[r][0] - core[0]) > 0.01 or orient[r] != "FN"]
+    stacked = boxes["a0"][1] >= boxes["a1"][3] - 1e-6
+    report.check(not west and stacked, "A0 and A1 flush west, mirrored, A0 on top", " ".join(west))
+    core_height = core[3] - core[1]
+    if abs(boxes["a2"][0] - core[0]) <= 0.01:
+        report.check(orient["a2"] == "FN" and boxes["a1"][1] >= boxes["a2"][3] - 1e-6,
+                     "A2 flush west under A1, mirrored")
+    else:
+        report.check(core_height < 144.0 and orient["a2"] == "N" and boxes["a2"][1] - core[1] < 0.1,
+                     "A2 east of the act logic, facing west, only in a core under 144 um",
+                     f"core height {core_height:.2f} um")
+
+    south = all(boxes[r][1] - core[1] < 0.1 for r in ("b1h0", "b1h1"))
+    banks = all(abs(boxes[f"b0h{h}"][1] - boxes[f"b1h{h}"][3]) < 0.01 for h in (0, 1))
+    halves = all(orient[f"b{b}h0"] == "N" and orient[f"b{b}h1"] == "FN"
+                 and abs(boxes[f"b{b}h0"][2] - boxes[f"b{b}h1"][0]) < 0.01 for b in (0, 1))
+    report.check(south and banks and halves,
+                 "weight SRAMs back to back on the south edge, bank 0 on top, half 0 facing west")
+    return boxes
+
+
+def channels(boxes):
+    """Gaps under the minimum channel width between two SRAMs."""
+    found = []
+    items = list(boxes.values())
+    for box in items:
+        x0, y0, x1, y1 = box
+        for other in items:
+            ox0, oy0, ox1, oy1 = other
+            if max(x0, ox0) < min(x1, ox1) and y1 <= oy0 < y1 + MIN_CHANNEL:
+                found.append((max(x0, ox0), y1, min(x1, ox1), oy0))
+            if max(y0, oy0) < min(y1, oy1) and x1 <= ox0 < x1 + MIN_CHANNEL:
+                found.append((x1, max(y0, oy0), ox0, min(y1, oy1)))
+    return [gap for gap in found if gap[2] > gap[0] and gap[3] > gap[1]]
+
+
+def check_keepouts(report, layout, macros, boxes):
+    gaps = channels(boxes)
+    intruders = []
+    for name, (master, place) in layout.components.items():
+        kind = macros[master]["class"]
+        if not kind.startswith("CORE") or "WELLTAP" in kind or place is None:
+            continue
+        width, height = macros[master]["size"]
+        cell = (place[0], place[1], place[0] + width, place[1] + height)
+        if any(overlaps(cell, box) for box in boxes.values()) or any(overlaps(cell, gap) for gap in gaps):
+            intruders.append(name)
+    report.check(not intruders, f"no cell in the {len(gaps)} channels or on an SRAM",
+                 f"{len(intruders)} cells, such as {intruders[:3]}")
+
+
+def pin_side(layout, pin):
+    x, y = pin["at"]
+    die = layout.die
+    distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+    return min(distances, key=distances.get), min(distances.values())
+
+
+def check_pins(report, layout, boxes):
+    signal = {n: p for n, p in layout.pins.items() if p["use"] not in ("POWER", "GROUND")}
+    report.check(len(signal) == 3143, "3,143 signal ports", str(len(signal)))
+    unplaced = [n for n, p in signal.items() if p["at"] is None or p["layer"] is None]
+    report.check(not unplaced, "every port has a pin", " ".join(unplaced[:5]))
+    if unplaced:
+        return
+
+    wrong_layer = [n for n, p in signal.items() if p["layer"] not in PIN_LAYERS]
+    report.check(not wrong_layer, "pins on M4 to M7 only", " ".join(wrong_layer[:5]))
+
+    expected = {}
+    for name in signal:
+        if name.startswith(("chain_in_", "pt_in")):
+            expected[name] = ("north", {"M5", "M7"})
+        elif name.startswith(("chain_out_", "pt_out")):
+            expected[name] = ("south", {"M5", "M7"})
+        elif name.startswith("act_"):
+            expected[name] = ("west", {"M4", "M6"})
+        else:
+            expected[name] = ("east", {"M4", "M6"})
+    misplaced = []
+    for name, (side, layers) in expected.items():
+        actual, distance = pin_side(layout, signal[name])
+        if actual != side or distance > 0.5 or signal[name]["layer"] not in layers:
+            misplaced.append(f"{name} {actual} {signal[name]['layer']}")
+    report.check(not misplaced, "pin sides and layers", "; ".join(misplaced[:5]))
+
+    unmatched = []
+    for name, pin in signal.items():
+        if expected[name][0] != "north":
+            continue
+        twin = name.replace("chain_in_", "chain_out_").replace("pt_in", "pt_out")
+        other = signal.get(twin)
+        if other is None or abs(other["at"][0] - pin["at"][0]) > 1e-6 or other["layer"] != pin["layer"]:
+            unmatched.append(name)
+    report.check(not unmatched, "south pins at the x and layer of their north pins", " ".join(unmatched[:5]))
+
+    early = [n for n, (side, _) in expected.items() if side == "north" and signal[n]["at"][0] < NORTH_PIN_START]
+    report.check(not early, "north pins from about 40 um eastward", " ".join(early[:5]))
+
+    # M4 on the west edge only where no SRAM stands in front
+    shielded = [b for b in boxes.values() if b[0] - layout.die[0] < 5.0]
+    covered = [n for n, p in signal.items() if expected[n][0] == "west" and p["layer"] == "M4"
+               and any(b[1] <= p["at"][1] <= b[3] for b in shielded)]
+    report.check(not covered, "west M4 pins only where no SRAM stands in front", " ".join(covered[:5]))
+
+
+def driver(layout, net_name, index):
+    for inst, pin in layout.nets.get(net_name, []):
+        if inst == "PIN":
+            continue
+        if pin in ("Y", "QN", "GCLK", "CON", "SN"):
+            return inst, pin
+    return None
+
+
+def through_buffers(layout, index, inst, pin, depth=6):
+    """Follow a net from a cell input back through buffers and inverters."""
+    net = index.get((inst, pin))
+    for _ in range(depth):
+        if net is None:
+            return None, None
+        found = driver(layout, net, index)
+        if found is None:
+            return net, None
+        cell, out = found
+        master = layout.components[cell][0]
+        if re.match(r"(BUF|INV|HB)", master):
+            net = index.get((cell, "A"))
+            continue
+        return net, found
+    return net, None
+
+
+def clock_root(layout, index, inst):
+    net = index.get((inst, "CLK"))
+    for _ in range(40):
+        if net is None:
+            return None
+        ports = [pin for cell, pin in layout.nets.get(net, []) if cell == "PIN"]
+        if ports:
+            return ports[0]
+        found = driver(layout, net, index)
+        if found is None:
+            return None
+        cell, _ = found
+        master = layout.components[cell][0]
+        net = index.get((cell, "CLK")) if master.startswith("ICG") else index.get((cell, "A"))
+    return None
+
+
+def check_band(report, layout, index):
+    die_top = layout.die[3]
+    strays = []
+    count = 0
+    for name, pin in layout.pins.items():
+        if not name.startswith(("pt_out", "chain_out_")):
+            continue
+        net = index.get(("PIN", name))
+        found = driver(layout, net, index) if net else None
+        while found and re.match(r"(BUF|INV|HB)", layout.components[found[0]][0]):
+            found = driver(layout, index.get((found[0], "A")), index)
+        if found is None or not layout.components[found[0]][0].startswith("SDFH"):
+            strays.append(f"{name} (no register)")
+            continue
+        count += 1
+        x, y, _ = layout.components[found[0]][1]
+        depth = die_top - y
+        if not BAND_DEPTH[0] <= depth <= BAND_DEPTH[1] or abs(x - pin["at"][0]) > 10.0:
+            strays.append(f"{name} at {x:.1f}, {depth:.1f} um down")
+    report.check(count > 0 and not strays,
+                 f"{count} chain and pass-through registers in the band under their pins", "; ".join(strays[:5]))
+
+
+def check_chains(report, layout, index, chain_file):
+    chains = []
+    with open(chain_file) as text:
+        for line in text:
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if words[0] == "chain":
+                chains.append({"index": int(words[1]), "clock": words[2], "length": int(words[3]),
+                               "in": words[4], "out": words[5], "flops": []})
+            else:
+                chains[-1]["flops"].append(clean(words[0]))
+
+    report.check(len(chains) == CHAIN_COUNT, f"{CHAIN_COUNT} scan chains", str(len(chains)))
+    scan_flops = {n for n, (master, _) in layout.components.items() if master.startswith("SDFH")}
+    listed = [f for chain in chains for f in chain["flops"]]
+    report.check(len(listed) == len(set(listed)) and set(listed) == scan_flops,
+                 "every scan flop on exactly one chain", f"{len(set(listed))} listed, {len(scan_flops)} in the layout")
+
+    divided = [c for c in chains if c["clock"] == "axi_clk"]
+    report.check(len(divided) == 1, "one chain for the axi_clk flops")
+
+    broken = []
+    mixed = []
+    for chain in chains:
+        previous = ("PIN", chain["in"])
+        for flop in chain["flops"]:
+            net, source = through_buffers(layout, index, flop, "SI")
+            pins = layout.nets.get(net, [])
+            if previous[0] == "PIN":
+                if ("PIN", previous[1]) not in pins:
+                    broken.append(f"chain {chain['index']} start")
+            elif source != previous:
+                broken.append(f"chain {chain['index']} at {flop}")
+                break
+            previous = (flop, "QN")
+            if clock_root(layout, index, flop) != chain["clock"]:
+                mixed.append(f"{flop} on chain {chain['index']}")
+        out_net = index.get(("PIN", chain["out"]))
+        source = driver(layout, out_net, index) if out_net else None
+        while source and re.match(r"(BUF|INV|HB)", layout.components[source[0]][0]):
+            source = driver(layout, index.get((source[0], "A")), index)
+        if source != previous:
+            broken.append(f"chain {chain['index']} end")
+    report.check(not broken, "chains connected in the layout as listed", "; ".join(broken[:5]))
+    report.check(not mixed, "no chain crosses clocks", "; ".join(mixed[:5]))
+
+
+def check_settings(report, layout, flow_dir):
+    top = None
+    for path in sorted(glob.glob(f"{flow_dir}/**/*.tcl", recursive=True)):
+        with open(path) as script:
+            for line in script:
+                match = re.match(r"\s*set_routing_layers\s.*-signal\s+M(\d+)-M(\d+)", line)
+                if match:
+                    top = int(match.group(2))
+    report.check(top == TOP_SIGNAL_LAYER, "the flow routes signals up to M7", f"top M{top}")
+    high = [layer for layer in layout.wire_layers if re.fullmatch(r"M(\d+)", layer) and int(layer[1:]) > TOP_SIGNAL_LAYER]
+    report.check(not high, "no signal wire above M7", " ".join(sorted(high)))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and SRAM LEF files")
+    parser.add_argument("--floorplan-def", required=True)
+    parser.add_argument("--placed-def", required=True)
+    parser.add_argument("--chains", required=True, help="chain list written by the scan stitching")
+    parser.add_argument("--flow-dir", required=True, help="folder of the layout scripts")
+    args = parser.parse_args()
+
+    macros = read_lef_macros(args.lef)
+    plan = Def(args.floorplan_def)
+    layout = Def(args.placed_def)
+    missing = sorted({m for d in (plan, layout) for m, _ in d.components.values()} - set(macros))
+    if missing:
+        print(f"FAIL no LEF for {', '.join(missing[:5])}")
+        return 1
+
+    index = {}
+    for net, connections in layout.nets.items():
+        for connection in connections:
+            index[connection] = net
+
+    report = Report()
+    check_outline(report, plan, macros)
+    boxes = check_macros(report, layout, macros)
+    if boxes:
+        check_keepouts(report, layout, macros, boxes)
+    check_pins(report, layout, boxes)
+    check_band(report, layout, index)
+    check_chains(report, layout, index, args.chains)
+    check_settings(report, layout, args.flow_dir)
+
+    print(f"{report.passed} passed, {report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
