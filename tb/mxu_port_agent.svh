@@ -170,7 +170,14 @@ interface mxu_port_agent (input logic clk, input logic axi_clk, input logic driv
     return token;
   endfunction
 
-  // Tokens sent, one serial number each
+  // Tokens sent, one serial number each, and the driver's place in the stream
+  int current = -1;
+  int current_beat = 0;
+  int gap_left = 0;
+  bit presenting = 1'b0;
+  int gap_permille = 0;
+  int gap_longest = 1;
+  int abort_edge = -1;
   int serial_count = 0;
   int serial_token [MAX_SERIALS];
   int serial_expect [MAX_SERIALS];
@@ -184,7 +191,7 @@ interface mxu_port_agent (input logic clk, input logic axi_clk, input logic driv
   int send_queue [$];
   int pending [$];
 
-  // Queues a token; start_edge is the earliest edge of its first beat, hold_edge that of its last
+  // Queues a token. start_edge is the earliest edge of its first beat, hold_edge that of its last.
   function automatic int send(int token, int expect_kind = EXPECT_EXACT, int start_edge = 0, int hold_edge = 0);
     int serial;
     serial = serial_count++;
@@ -201,10 +208,6 @@ interface mxu_port_agent (input logic clk, input logic axi_clk, input logic driv
     return serial;
   endfunction
 
-  function automatic void cancel_queued();
-    while (send_queue.size() > 0) serial_dropped[send_queue.pop_front()] = 1'b1;
-  endfunction
-
   function automatic bit serial_done(int serial);
     return serial_taken[serial] != 0 || serial_dropped[serial];
   endfunction
@@ -219,14 +222,6 @@ interface mxu_port_agent (input logic clk, input logic axi_clk, input logic driv
   endfunction
 
   // Activation driver
-  int current = -1;
-  int current_beat = 0;
-  int gap_left = 0;
-  bit presenting = 1'b0;
-  int gap_permille = 0;
-  int gap_longest = 1;
-  int abort_edge = -1;
-
   always @(posedge drive_tick) begin
     int serial;
     int token;
@@ -443,8 +438,6 @@ interface mxu_port_agent (input logic clk, input logic axi_clk, input logic driv
   int reads_accepted = 0;
   int write_accept_edge = 0;
   int read_accept_edge = 0;
-  int write_response_edge = 0;
-  int read_response_edge = 0;
 
   // Returns the response, or RESPONSE_LOST when an AXI reset took the transfer away. The address
   // and data go out address_delay and data_delay cycles after the call.
@@ -511,7 +504,6 @@ interface mxu_port_agent (input logic clk, input logic axi_clk, input logic driv
         if (axi_bready) begin
           taken = 1'b1;
           response = int'(axi_bresp);
-          write_response_edge = edge_count + 1;
         end else if (hold > 0) begin
           hold--;
         end
@@ -573,7 +565,6 @@ interface mxu_port_agent (input logic clk, input logic axi_clk, input logic driv
           taken = 1'b1;
           data = axi_rdata;
           response = int'(axi_rresp);
-          read_response_edge = edge_count + 1;
         end else if (hold > 0) begin
           hold--;
         end

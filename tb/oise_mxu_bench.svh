@@ -139,7 +139,7 @@
     axi_aresetn = 1'b1;
   endtask
 
-  // Registers
+  // Run state
   bit background_done = 1'b0;
   bit judge_reads = 1'b0;
   bit judge_ready = 1'b0;
@@ -330,6 +330,9 @@
       port.set_registers(port.token_length(token), port.token_bank(token));
       serial = port.send(token);
       port.wait_result(serial);
+      if (port.latency(serial) != 23)
+        fail($sformatf("token %0d alone: quantization latency %0d, the specification gives 23",
+                       token, port.latency(serial)));
       cycles(4);
       nonfinite = port.meta[token][17] | port.meta[token][18];
       expect_status(32'(nonfinite), STATUS_BITS, $sformatf("after token %0d", token));
@@ -470,7 +473,8 @@
     expect_status(32'h0, STATUS_BITS, "at the end");
   endtask
 
-  // Sets CHAIN_DROP (kind 0) or NONFINITE (kind 1) at edge A + offset around a clear accepted at A.
+  // Sets CHAIN_DROP (kind 0), or NONFINITE at a token's close (kind 1) or at the result edge R of a
+  // zero token rescaled with an Inf scale (kind 2), at edge A + offset around a clear accepted at A.
   // The clear is presented so that it is accepted at the chosen axi_clk edge when ready is high
   // there, and the outcome is judged from the edges actually seen.
   task automatic clear_race(int kind, int offset, inout bit [7:0] covered);
@@ -483,19 +487,22 @@
     bit want;
     int status_bit;
     status_bit = kind == 0 ? CHAIN_DROP : NONFINITE;
-    target = axi_edge_from(edge_count + 24);
+    target = axi_edge_from(edge_count + (kind == 2 ? 80 : 24));
     set_edge = target + offset;
     if (kind == 0) begin
       chain_at(chain_beat(0, 0, 7, draw_word()), set_edge - 2);
-    end else begin
+    end else if (kind == 1) begin
       token = port.add_uniform_token(256, 0, FP16_ONE, FP16_INF, ALL_NAN, 32'h0002_0000);
       serial = port.send(token, EXACT, 0, set_edge - 3);
+    end else begin
+      token = port.add_uniform_token(256, 1, 16'h0000, 16'h0000, 128'h0, 32'h000C_0000);
+      serial = port.send(token, EXACT, 0, set_edge - 16 - 38);
     end
     wait_edge(target - 2);
     port.axi_write(STATUS, 32'(1) << status_bit, 4'hF, response);
-    if (kind == 1) begin
+    if (kind != 0) begin
       port.wait_last_beat(serial);
-      set_edge = port.serial_last[serial] + 3;
+      set_edge = port.serial_last[serial] + (kind == 1 ? 3 : 16 + 38);
     end
     wait_edge(set_edge > port.write_accept_edge + 3 ? set_edge + 1 : port.write_accept_edge + 4);
     cycles(2);
@@ -507,7 +514,10 @@
       fail($sformatf("STATUS bit %0d is %b with its set at edge %0d and a clear accepted at %0d",
                      status_bit, status[status_bit], set_edge, port.write_accept_edge));
     if (status[status_bit]) clear_status(32'(1) << status_bit);
-    if (kind == 1) port.wait_result(serial);
+    if (kind != 0) port.wait_result(serial);
+    if (kind == 2 && port.serial_present[serial] != set_edge)
+      fail($sformatf("zero token on an Inf scale: res_valid after edge %0d, expected %0d",
+                     port.serial_present[serial], set_edge));
   endtask
 
   task automatic run_axi();
@@ -610,7 +620,10 @@
       port.write_check(BANK, 32'd1);
       port.axi_read(BANK, data, read_response);
     join
-    if (port.write_accept_edge == port.read_accept_edge && data !== 32'd0)
+    if (port.write_accept_edge != port.read_accept_edge)
+      fail($sformatf("read and write presented together were accepted at edges %0d and %0d",
+                     port.read_accept_edge, port.write_accept_edge));
+    else if (data !== 32'd0)
       fail($sformatf("read accepted with a write of BANK returned %0d, expected the old 0", data));
     port.read_check(BANK, 32'd1);
     port.write_check(BANK, 32'd0);
@@ -671,14 +684,25 @@
     if (!(covered[2] && covered[3] && covered[4]))
       fail($sformatf("NONFINITE clear race covered only offsets %b", covered));
     port.wait_idle();
+
+    // Clears racing NONFINITE from a zero token rescaled with an Inf scale of bank 1
+    chain_at(chain_beat(0, 1, 128, {112'h0, 16'h3C00, 16'hFC00, 16'h7C00}));
+    wait_chain();
+    port.write_check(BANK, 32'd1);
+    covered = '0;
+    for (int attempt = 0; attempt < 6 && !(covered[2] && covered[3] && covered[4]); attempt++)
+      clear_race(2, 2 + attempt % 3, covered);
+    if (!(covered[2] && covered[3] && covered[4]))
+      fail($sformatf("NONFINITE clear race at the result edge covered only offsets %b", covered));
+    port.wait_idle();
     expect_status(32'h0, STATUS_BITS, "at the end");
   endtask
 
   // rst_n alone in the middle of traffic. Each round sets both sticky bits first, takes rst_n low
-  // while a token is half in, holds an AXI access from inside the reset to its end, and sends a
-  // first beat and a chain beat in the first cycle after it. The token after the reset has no
-  // scales and gives zeros. The chain beat writes the other bank's scales, which the next token
-  // then uses.
+  // while a token is half in, has an AXI transfer accepted at the last edge before the reset flag
+  // and another held from inside the reset to its end, and sends a first beat and a chain beat in
+  // the first cycle after it. The token after the reset has no scales and gives zeros. The chain
+  // beat writes the other bank's scales, which the next token then uses.
   task automatic core_reset_round(int round, int parity, int low_cycles, int nonfinite_token);
     int previous;
     int serial;
@@ -726,6 +750,20 @@
     chain_at(chain_beat(draw_range(1, 15), 0, 0, draw_word()), high_edge + 2);
     chain_at(port.weights[scale_beat[1 - bank]], high_edge + 3);
     chain_at(chain_beat(draw_range(1, 15), 1, 0, draw_word()), high_edge + 4);
+
+    // A transfer accepted at A1, the last edge before the flag, is answered only after A2
+    background_done = 1'b0;
+    fork
+      begin
+        wait_edge(port.flag_set - 2);
+        if (round == 2) port.read_check(TOKEN_LEN, 32'(port.shadow_length));
+        else port.write_check(TOKEN_LEN, 32'(port.shadow_length));
+        if ((round == 2 ? port.read_accept_edge : port.write_accept_edge) != port.flag_set)
+          fail($sformatf("transfer presented before the core reset flag accepted at edge %0d, expected %0d",
+                         round == 2 ? port.read_accept_edge : port.write_accept_edge, port.flag_set));
+        background_done = 1'b1;
+      end
+    join_none
     fork
       core_reset_end();
       begin
@@ -741,6 +779,7 @@
                          round == 2 ? port.write_accept_edge : port.read_accept_edge, port.flag_clear + 2));
       end
     join
+    while (!background_done) @(negedge clk);
     port.wait_first_beat(serial);
     if (port.serial_first[serial] != high_edge + 3)
       fail($sformatf("first beat after the core reset accepted at edge %0d, expected %0d",
@@ -762,7 +801,6 @@
 
   task automatic run_core_reset();
     int nonfinite_token;
-    int previous;
     bench_start("short");
     load_weights();
     chain_noise_permille = 200;
@@ -771,7 +809,6 @@
     core_reset_round(1, 0, 4, nonfinite_token);
     core_reset_round(2, 1, 1, nonfinite_token);
     core_reset_round(3, 0, 1, nonfinite_token);
-    previous = -1;
     port.stream_case(0, port.token_count - 1);
     port.wait_idle();
   endtask
@@ -789,9 +826,13 @@
     int long_token;
     int write_response;
     int read_response;
+    int bank_token;
     logic [31:0] data;
     bench_start("short");
     load_weights();
+    bank_token = -1;
+    for (int token = port.token_count - 1; token >= 0; token--)
+      if (port.token_bank(token) == 1 && port.token_length(token) == 256) bank_token = token;
     nonfinite_token = port.add_uniform_token(256, 0, FP16_ONE, FP16_INF, ALL_NAN, 32'h0002_0000);
     long_token = port.add_uniform_token(1024, 0, 16'h0000, 16'h0000, 128'h0, 32'h0008_0000);
 
@@ -848,7 +889,7 @@
       port.set_registers(256, 1);
       low_edge = axi_edge_from(edge_count + 6);
       high_edge = low_edge + 2;
-      serial = port.send(round == 1 ? 1 : long_token, EXACT, low_edge + 3 + round);
+      serial = port.send(round == 1 ? bank_token : long_token, EXACT, low_edge + 3 + round);
       background_done = 1'b0;
       fork
         begin

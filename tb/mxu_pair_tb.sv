@@ -1,0 +1,228 @@
+`timescale 1ns/1ps
+`include "mxu_port_agent.svh"
+
+// Two abutted instances: the weight chain and the write-back bus across both, and a token stream
+// through each
+module mxu_pair_tb;
+
+`include "mxu_bench_common.svh"
+
+  // Pair ports outside the agents
+  logic [15:0]   scan_north_in = '0;
+  logic [15:0]   scan_north_out;
+  logic [15:0]   scan_south_in = '0;
+  logic [15:0]   scan_south_out;
+  logic          chain_out_valid;
+  logic [3:0]    chain_out_hop;
+  logic          chain_out_bank;
+  logic [7:0]    chain_out_addr;
+  logic [255:0]  chain_out_data;
+  logic [1039:0] pt_out;
+
+  mxu_port_agent north (clk, axi_clk, drive_tick, probe);
+  mxu_port_agent south (clk, axi_clk, drive_tick, probe);
+
+  mxu_pair dut (
+    .clk               (clk),
+    .axi_clk           (axi_clk),
+    .rst_n             (rst_n),
+    .axi_aresetn       (axi_aresetn),
+    .scan_en           (scan_en),
+    .chain_in_valid    (chain_in_valid),
+    .chain_in_hop      (chain_in_hop),
+    .chain_in_bank     (chain_in_bank),
+    .chain_in_addr     (chain_in_addr),
+    .chain_in_data     (chain_in_data),
+    .pt_in             (pt_in),
+    .chain_out_valid   (chain_out_valid),
+    .chain_out_hop     (chain_out_hop),
+    .chain_out_bank    (chain_out_bank),
+    .chain_out_addr    (chain_out_addr),
+    .chain_out_data    (chain_out_data),
+    .pt_out            (pt_out),
+    .act_north_valid   (north.act_valid),
+    .act_north_ready   (north.act_ready),
+    .act_north_data    (north.act_data),
+    .res_north_valid   (north.res_valid),
+    .res_north_ready   (north.res_ready),
+    .res_north_data    (north.res_data),
+    .axi_north_awvalid (north.axi_awvalid),
+    .axi_north_awready (north.axi_awready),
+    .axi_north_awaddr  (north.axi_awaddr),
+    .axi_north_wvalid  (north.axi_wvalid),
+    .axi_north_wready  (north.axi_wready),
+    .axi_north_wdata   (north.axi_wdata),
+    .axi_north_wstrb   (north.axi_wstrb),
+    .axi_north_bvalid  (north.axi_bvalid),
+    .axi_north_bready  (north.axi_bready),
+    .axi_north_bresp   (north.axi_bresp),
+    .axi_north_arvalid (north.axi_arvalid),
+    .axi_north_arready (north.axi_arready),
+    .axi_north_araddr  (north.axi_araddr),
+    .axi_north_rvalid  (north.axi_rvalid),
+    .axi_north_rready  (north.axi_rready),
+    .axi_north_rdata   (north.axi_rdata),
+    .axi_north_rresp   (north.axi_rresp),
+    .scan_north_in     (scan_north_in),
+    .scan_north_out    (scan_north_out),
+    .act_south_valid   (south.act_valid),
+    .act_south_ready   (south.act_ready),
+    .act_south_data    (south.act_data),
+    .res_south_valid   (south.res_valid),
+    .res_south_ready   (south.res_ready),
+    .res_south_data    (south.res_data),
+    .axi_south_awvalid (south.axi_awvalid),
+    .axi_south_awready (south.axi_awready),
+    .axi_south_awaddr  (south.axi_awaddr),
+    .axi_south_wvalid  (south.axi_wvalid),
+    .axi_south_wready  (south.axi_wready),
+    .axi_south_wdata   (south.axi_wdata),
+    .axi_south_wstrb   (south.axi_wstrb),
+    .axi_south_bvalid  (south.axi_bvalid),
+    .axi_south_bready  (south.axi_bready),
+    .axi_south_bresp   (south.axi_bresp),
+    .axi_south_arvalid (south.axi_arvalid),
+    .axi_south_arready (south.axi_arready),
+    .axi_south_araddr  (south.axi_araddr),
+    .axi_south_rvalid  (south.axi_rvalid),
+    .axi_south_rready  (south.axi_rready),
+    .axi_south_rdata   (south.axi_rdata),
+    .axi_south_rresp   (south.axi_rresp),
+    .scan_south_in     (scan_south_in),
+    .scan_south_out    (scan_south_out)
+  );
+
+  function automatic void report();
+    int total;
+    total = errors + north.errors + south.errors;
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test=%s", total, test_name);
+      $error("%0d errors in test=%s", total, test_name);
+    end
+    $finish;
+  endfunction
+
+  // Chain and bus across both instances: two cycles later, hop less two. Beats with hop 0 and 1
+  // stay in the pair. Both resets are low from time zero, rst_n sampled low at edges 1 to 6.
+  logic [1039:0] pt_seen [2];
+  logic [268:0]  chain_seen [2];
+  logic          chain_seen_valid [2];
+  int            primed = 0;
+  bit            valid_checks = 1'b0;
+
+  always @(posedge probe) begin
+    int next;
+    logic [3:0] hop;
+    logic chain_valid;
+    next = edge_count + 1;
+    if (scan_north_out !== '0 || scan_south_out !== '0) fail("scan_out not 0 in functional mode");
+
+    if (primed >= 2) begin
+      if (pt_out !== pt_seen[1]) fail("pt_out differs from pt_in of two cycles before");
+      hop = chain_seen[1][268:265] - 4'd2;
+      if ({chain_out_hop, chain_out_bank, chain_out_addr, chain_out_data} !== {hop, chain_seen[1][264:0]})
+        fail($sformatf("chain_out fields hop %h addr %h, expected hop %h addr %h",
+                       chain_out_hop, chain_out_addr, hop, chain_seen[1][263:256]));
+      chain_valid = chain_seen_valid[1] && chain_seen[1][268:266] != 3'd0 && next > 12;
+      if (valid_checks && chain_out_valid !== chain_valid)
+        fail($sformatf("chain_out_valid %b, expected %b", chain_out_valid, chain_valid));
+    end
+    pt_seen[1] = pt_seen[0];
+    chain_seen[1] = chain_seen[0];
+    chain_seen_valid[1] = chain_seen_valid[0];
+    pt_seen[0] = pt_in;
+    chain_seen[0] = {chain_in_hop, chain_in_bank, chain_in_addr, chain_in_data};
+    chain_seen_valid[0] = chain_in_valid;
+    if (primed < 2) primed++;
+
+    if (valid_checks && next <= 9) begin
+      if (north.act_ready !== 1'b0 || south.act_ready !== 1'b0) fail("act_ready high during core reset");
+      if (north.res_valid !== 1'b0 || south.res_valid !== 1'b0) fail("res_valid high during core reset");
+    end
+    if (edge_count > watchdog_edges) begin
+      fail($sformatf("watchdog: still running after %0d cycles", watchdog_edges));
+      report();
+    end
+    if (errors + north.errors + south.errors > 40) report();
+  end
+
+  task automatic stream_both(int gap_permille, int stall_permille);
+    north.gap_permille = gap_permille;
+    south.gap_permille = gap_permille;
+    north.gap_longest = 6;
+    south.gap_longest = 6;
+    north.res_stall_permille = stall_permille;
+    south.res_stall_permille = stall_permille;
+    north.res_stall_longest = 16;
+    south.res_stall_longest = 16;
+    fork
+      north.stream_case(0, north.token_count - 1);
+      south.stream_case(0, south.token_count - 1);
+    join
+    north.wait_idle();
+    south.wait_idle();
+  endtask
+
+  initial begin
+    int waited;
+    test_name = "pair";
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state ^= 32'(seed) * 32'h85EB_CA6B;
+    north.name = "north";
+    south.name = "south";
+    south.random_state = 32'h1B87_3593 ^ 32'(seed);
+    north.load_case("pair_north");
+    south.load_case("pair_south");
+
+    // Resets, as seen by both agents
+    north.flag_set = 3;
+    north.flag_clear = 11;
+    north.axi_reset_low = 1;
+    north.axi_reset_high = 7;
+    north.flush_edge = 4;
+    north.reset_quiet_from = 1;
+    north.reset_quiet_to = 10;
+    south.flag_set = 3;
+    south.flag_clear = 11;
+    south.axi_reset_low = 1;
+    south.axi_reset_high = 7;
+    south.flush_edge = 4;
+    south.reset_quiet_from = 1;
+    south.reset_quiet_to = 10;
+    wait_edge(6);
+    rst_n = 1'b1;
+    axi_aresetn = 1'b1;
+    valid_checks = 1'b1;
+    wait_edge(12);
+    north.result_checks = 1'b1;
+    south.result_checks = 1'b1;
+    north.axi_checks = 1'b1;
+    south.axi_checks = 1'b1;
+    north.act_checks = 1'b1;
+    south.act_checks = 1'b1;
+    north.res_enable = 1'b1;
+    south.res_enable = 1'b1;
+
+    // Weights of both instances in one pass down the chain, with beats for instances further south
+    chain_noise_permille = 150;
+    chain_noise_hop = 2;
+    for (int i = 0; i < north.weight_count; i++) chain_at(north.weights[i]);
+    for (int i = 0; i < south.weight_count; i++) chain_at(south.weights[i]);
+    wait_chain();
+
+    stream_both(0, 0);
+    stream_both(250, 200);
+    waited = 0;
+    while (!(north.idle() && south.idle()) && waited < 4000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!(north.idle() && south.idle())) fail("tokens still without a result");
+    cycles(8);
+    report();
+  end
+
+endmodule
