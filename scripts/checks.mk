@@ -1,0 +1,106 @@
+# Own checks of the block, beside the sign-off run
+
+CHECK_DIR := build/checks
+SELFTEST_DIR := $(CHECK_DIR)/selftest
+FLOORPLAN_DEF ?= $(BUILD_DIR)/floorplan/floorplan.def
+FINAL_DEF ?= $(BUILD_DIR)/final/final.def
+SCAN_CHAINS ?= $(BUILD_DIR)/place/chains.txt
+SRAM_MODEL := tb/models/fakeram7_64x256.sv
+CELL_MODELS := $(CHECK_DIR)/cells/asap7_cells.v
+
+.PHONY: check-cells check-cells-final check-reset-x check-reset-x-netlist check-scan
+.PHONY: selftest-checks selftest-cells selftest-reset-x selftest-scan
+
+# SLVT share and utilization
+# The SLVT limit is the specification's. The outline is derived for 53% starting utilization and
+# rounded to the row and track grid, so the floorplan may lie up to one point away from it.
+MAX_SLVT_PCT := 28
+START_UTILIZATION_PCT := 53
+UTILIZATION_TOLERANCE := 1.0
+CELL_CHECK := python3 scripts/check_cells.py --max-slvt-pct $(MAX_SLVT_PCT) \
+  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  --lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+
+check-cells: $(FLOORPLAN_DEF) $(PLACED_DEF)
+	mkdir -p $(CHECK_DIR)/cells
+	$(CELL_CHECK) $(FLOORPLAN_DEF) --utilization-pct $(START_UTILIZATION_PCT) \
+	  --utilization-tolerance $(UTILIZATION_TOLERANCE) | tee $(CHECK_DIR)/cells/floorplan.txt
+	$(CELL_CHECK) $(PLACED_DEF) | tee $(CHECK_DIR)/cells/place.txt
+
+check-cells-final: $(FINAL_DEF)
+	mkdir -p $(CHECK_DIR)/cells
+	$(CELL_CHECK) $(FINAL_DEF) | tee $(CHECK_DIR)/cells/final.txt
+
+# Control outputs after reset with unknown data inputs, four-state
+check-reset-x:
+	mkdir -p $(CHECK_DIR)/reset_x
+	$(call sim_run,reset_x_tb,$(RTL_FILES) $(TB_MODELS) tb/reset_x_tb.sv) 2>&1 | tee $(CHECK_DIR)/reset_x/rtl.log
+	grep -q '^RESET X PASS' $(CHECK_DIR)/reset_x/rtl.log
+
+check-reset-x-netlist: $(PLACED_NETLIST) $(CELL_MODELS)
+	mkdir -p $(CHECK_DIR)/reset_x
+	$(call sim_run,reset_x_tb,$(PLACED_NETLIST) $(CELL_MODELS) $(SRAM_MODEL) tb/reset_x_tb.sv) 2>&1 \
+	  | tee $(CHECK_DIR)/reset_x/netlist.log
+	grep -q '^RESET X PASS' $(CHECK_DIR)/reset_x/netlist.log
+
+# Scan shift through every chain of the placed netlist, and scan_out held at 0 out of shift
+$(CELL_MODELS): scripts/cell_models.py
+	python3 scripts/cell_models.py --platform-dir $(PLATFORM_DIR) --out $@
+
+SCAN_FLUSH = python3 scripts/scan_flush.py --models $(CELL_MODELS) --models $(SRAM_MODEL) --threads $(THREADS)
+
+check-scan: $(CELL_MODELS) $(PLACED_NETLIST) $(SCAN_CHAINS)
+	$(SCAN_FLUSH) --chains $(SCAN_CHAINS) --netlist $(PLACED_NETLIST) --out-dir $(CHECK_DIR)/scan
+
+# Each check on a damaged copy of its input
+# $(call expect_failure,NAME,COMMAND,MESSAGE): the check must fail, and for its own reason
+expect_failure = if $(2) > $(SELFTEST_DIR)/$(1).log 2>&1; then \
+    echo "$(1): the check passed a damaged input"; exit 1; \
+  elif grep -q '$(3)' $(SELFTEST_DIR)/$(1).log; then \
+    echo "$(1): failed as expected"; \
+  else \
+    echo "$(1): failed without '$(3)', see $(SELFTEST_DIR)/$(1).log"; exit 1; \
+  fi
+
+comma := ,
+
+# $(call damaged,ORIGINAL,COPY): stops when the damage left the copy unchanged
+damaged = if cmp -s $(1) $(2); then echo "$(2) is not damaged"; exit 1; fi
+
+selftest-checks: selftest-cells selftest-reset-x selftest-scan
+
+selftest-cells: $(FLOORPLAN_DEF) $(PLACED_DEF)
+	mkdir -p $(SELFTEST_DIR)
+	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /g' $(PLACED_DEF) > $(SELFTEST_DIR)/all_slvt.def
+	$(call damaged,$(PLACED_DEF),$(SELFTEST_DIR)/all_slvt.def)
+	$(call expect_failure,cells_slvt,$(CELL_CHECK) $(SELFTEST_DIR)/all_slvt.def,SLVT share [0-9.]*% is over)
+	sed '/^COMPONENTS/,/^END COMPONENTS/s/^\( *- \)\([^ ]*\)\(.*\)$$/&\n\1\2_copy\3/' $(FLOORPLAN_DEF) \
+	  > $(SELFTEST_DIR)/doubled.def
+	$(call damaged,$(FLOORPLAN_DEF),$(SELFTEST_DIR)/doubled.def)
+	$(call expect_failure,cells_utilization,$(CELL_CHECK) $(SELFTEST_DIR)/doubled.def \
+	  --utilization-pct $(START_UTILIZATION_PCT) --utilization-tolerance $(UTILIZATION_TOLERANCE),points from)
+
+# The result queue without its reset leaves res_valid unknown
+selftest-reset-x:
+	mkdir -p $(SELFTEST_DIR)
+	sed "s/if (!rst_n) begin/if (1'b0) begin/" rtl/mxu_result_out.sv > $(SELFTEST_DIR)/mxu_result_out.sv
+	$(call damaged,rtl/mxu_result_out.sv,$(SELFTEST_DIR)/mxu_result_out.sv)
+	$(call expect_failure,reset_x,$(call sim_run,reset_x_tb,$(filter-out rtl/mxu_result_out.sv,$(RTL_FILES)) \
+	  $(SELFTEST_DIR)/mxu_result_out.sv $(TB_MODELS) tb/reset_x_tb.sv),RESET X FAIL)
+
+# One flop taken off its chain by its scan enable, and one chain listed backwards
+selftest-scan: $(CELL_MODELS) $(PLACED_NETLIST) $(SCAN_CHAINS)
+	mkdir -p $(SELFTEST_DIR)
+	sed "0,/\.SE([^)]*)/s//.SE(1'b0)/" $(PLACED_NETLIST) > $(SELFTEST_DIR)/scan_enable_cut.v
+	$(call damaged,$(PLACED_NETLIST),$(SELFTEST_DIR)/scan_enable_cut.v)
+	$(call expect_failure,scan_enable,$(SCAN_FLUSH) --chains $(SCAN_CHAINS) \
+	  --netlist $(SELFTEST_DIR)/scan_enable_cut.v --out-dir $(SELFTEST_DIR)/scan_enable,is [01] after [0-9]* edges)
+	awk '/^chain /{flush(); reverse = ($$2 == 0)} \
+	  reverse && /^[ \t]/{held[count++] = $$0; next} {flush(); print} END{flush()} \
+	  function flush() {while (count > 0) print held[--count]}' $(SCAN_CHAINS) > $(SELFTEST_DIR)/chains_reversed.txt
+	$(call damaged,$(SCAN_CHAINS),$(SELFTEST_DIR)/chains_reversed.txt)
+	$(call expect_failure,scan_order,$(SCAN_FLUSH) --chains $(SELFTEST_DIR)/chains_reversed.txt \
+	  --netlist $(PLACED_NETLIST) --out-dir $(SELFTEST_DIR)/scan_order,holds [01]$(comma) expected)
