@@ -147,6 +147,22 @@ proc scan_port_buffer {port_name master_name {inner ""}} {
   return $inner
 }
 
+# The last QN of a chain reaches its port through an AND with the scan
+# enable, so scan_out stays 0 in functional mode as the RTL's tie gives it.
+proc scan_output_gate {port_name chain_end scan_enable_net} {
+  set block [ord::get_db_block]
+  set plain_name [string map {[ _ ] {}} $port_name]
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_L] "${plain_name}_gate"]
+  set gated [odb::dbNet_create $block "${plain_name}_gated"]
+  set pin_box [lindex [[lindex [[$block findBTerm $port_name] getBPins] 0] getBoxes] 0]
+  $gate setLocation [$pin_box xMin] [$pin_box yMin]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $chain_end
+  [$gate findITerm B] connect $scan_enable_net
+  [$gate findITerm Y] connect $gated
+  return $gated
+}
+
 # Stitch placed scan flops into chains. The flops of the divided clock form
 # the last chain alone. The core-clock flops are cut into horizontal strips
 # of equal count, one chain each, and each strip goes to the chain whose
@@ -207,7 +223,8 @@ proc scan_stitch {chain_count core_clock divided_clock buffer_master list_file} 
       set out_net_name "${out_port}_port"
     }
     $out_bterm connect [odb::dbNet_create $block $out_net_name]
-    scan_port_buffer $out_port $buffer_master $previous
+    set gated [scan_output_gate $out_port $previous [[[lindex $flops 0] findITerm SE] getNet]]
+    scan_port_buffer $out_port $buffer_master $gated
 
     puts $list "chain $k $clock [llength $flops] $in_port $out_port"
     foreach inst $flops {
