@@ -148,6 +148,26 @@ module mxu_pair_tb;
     if (errors + north.errors + south.errors > 40) report();
   end
 
+  event start_streams;
+  bit north_streaming;
+  bit south_streaming;
+
+  initial begin
+    forever begin
+      @(start_streams);
+      north.stream_case(0, north.token_count - 1);
+      north_streaming = 1'b0;
+    end
+  end
+
+  initial begin
+    forever begin
+      @(start_streams);
+      south.stream_case(0, south.token_count - 1);
+      south_streaming = 1'b0;
+    end
+  end
+
   task automatic stream_both(int gap_permille, int stall_permille);
     north.gap_permille = gap_permille;
     south.gap_permille = gap_permille;
@@ -157,10 +177,14 @@ module mxu_pair_tb;
     south.res_stall_permille = stall_permille;
     north.res_stall_longest = 16;
     south.res_stall_longest = 16;
-    fork
-      north.stream_case(0, north.token_count - 1);
-      south.stream_case(0, south.token_count - 1);
-    join
+    // The two streams run in processes of their own. A fork in this long initial block breaks
+    // the simulator's build once it splits the block into several functions.
+    north_streaming = 1'b1;
+    south_streaming = 1'b1;
+    -> start_streams;
+    while (north_streaming || south_streaming) begin
+      @(posedge clk);
+    end
     north.wait_idle();
     south.wait_idle();
   endtask

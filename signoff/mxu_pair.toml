@@ -1,0 +1,81 @@
+include = "signoff/mxu_pair.limits.toml"
+design = "design.json"
+
+# axi_clk is divided from clk outside the pair, with coincident rising edges
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/mxu_pair/synth/synth.v"
+def = "build/mxu_pair/final/final.def"
+gds = "build/mxu_pair/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mxu_pair_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mxu_pair_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# The hardened block, from its own level's run
+[[macro]]
+name = "oise_mxu"
+lef = "build/oise_mxu/views/oise_mxu.lef"
+gds = "build/oise_mxu/final/final.gds"
+lib = { slow = "build/oise_mxu/views/oise_mxu_ss.lib", typical = "build/oise_mxu/views/oise_mxu_tt.lib", fast = "build/oise_mxu/views/oise_mxu_ff.lib" }
+
+# Port budgets of the pair, as the block's: the pair's north and south ports face abutted
+# neighbours, the west and east ports the tensor core
+[[timing.port]]
+name = ["clk", "axi_clk"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["chain_*", "pt_*"]
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 2.0
+
+[[timing.port]]
+name = ["act_*", "res_*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["axi_*"]
+modes = ["func"]
+input_ns = [0.0, 0.845]
+output_ns = [0.0, 0.845]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 3.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_*_in*", "scan_*_out*"]
+stage = "layout"
+reason = "the blocks' scan chains are stitched in their own layouts"
