@@ -9,7 +9,9 @@ PNR_VERSION := $(shell laypnr --version 2>/dev/null)
 
 SIM = poppy sim
 # $(call sim_run,TOP,FILES): one seeded four-state run, with tb/ as include folder
-sim_run = $(SIM) --seed 1 -I tb --top $(1) $(2)
+sim_run = $(SIM) --seed 1 --threads $(THREADS) -I tb --top $(1) $(2)
 
 EQUIV = python3 tools/equiv.py
 EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+
+PAIR_SYNTH = gatesyn tools/synth_pair.tcl
