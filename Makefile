@@ -28,9 +28,10 @@ export RTL_TOP RTL_FILES RTL_INCLUDES
 TB_MODELS := $(wildcard tb/models/*.sv)
 
 include tools/tools.mk
--include flow/$(BLOCK).mk
+include flow/$(BLOCK).mk
+include scripts/checks.mk
 
-.PHONY: synth floorplan place equiv equiv-place model-test bench early ci signoff regress-c6 clean FORCE
+.PHONY: synth floorplan place equiv equiv-place model-test bench bench-pair early ci signoff regress-c6 clean FORCE
 
 # Synthesis
 synth: $(NETLIST)
@@ -57,10 +58,14 @@ equiv-place: place
 model-test:
 	python3 -m pytest model/tests
 
-BENCH_CHECKS ?= lock,design,bench
+# Mutants join the bench once it passes; coverage joins at RTL freeze
+BENCH_CHECKS ?= lock,design,bench,mutants
 
 bench:
 	signoff run signoff/$(BLOCK).toml --only $(BENCH_CHECKS) --out build/signoff-bench
+
+bench-pair:
+	signoff run signoff/mxu_pair.toml --only lock,design,bench --out build/signoff-bench-pair
 
 regress-c6:
 	mkdir -p build/regress-c6
@@ -69,10 +74,21 @@ regress-c6:
 
 # Constraints and taps on the placed block
 early: place
-	signoff run signoff/$(BLOCK).toml --early $(PLACED_DEF)
+	signoff run signoff/$(BLOCK).toml --early $(PLACED_DEF) --out build/signoff-early
 
-# Continuous integration
-ci: model-test bench place equiv-place early floorplan-check
+# Continuous integration: every step runs, and the last line counts them
+CI_STEPS := model-test bench bench-pair regress-c6 check-reset-x place equiv-place early \
+  floorplan-check check-cells
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Full sign-off from a clean checkout
 signoff: final
