@@ -130,8 +130,9 @@ Oise-MXU interface. Bench runs are named by their ``test=`` argument, and
        weight reads and its rescale to go, and reading the buffer's descriptor
        gives it token 3's bank and amax.
      - serious
-     - At engine start the descriptor and the bank's eight scales are copied
-       into an engine context that travels with the token to the rescaler.
+     - At the token's last activation read, the descriptor and the bank's
+       eight scales are copied into an engine context that travels with the
+       token through its last weight reads and the rescaler.
      - test=lengths, test=chain_bank, test=random +seed=1, test=random +seed=2
    * - R15
      - Paths between ``clk`` and ``axi_clk`` are timed with the 10 ps hold and

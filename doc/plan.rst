@@ -143,11 +143,11 @@ of n beats:
 ==============================================================  ===========
 event                                                           edge
 ==============================================================  ===========
-first activation read, engine start, context copy               F - 6
+first activation read, engine start                             F - 6
 activation read of beat j                                       F - 6 + j
 weight read of beat j (SRAM edge, requested one edge earlier)   F - 1 + j
 operand and weights of beat j at the multipliers                F + j
-last activation read, open to a new token's first beat          F + n - 7
+last activation read, context copy, buffer open to a new token  F + n - 7
 last weight read, bank released                                 F + n - 2
 column sums final                                               F + n + 2
 result enters the queue, ``res_valid`` high after this edge     F + n + 15
@@ -187,13 +187,17 @@ activation read has taken place, and a result slot is reserved for it.
 Reads of consecutive tokens run back to back, so the multiplier pipeline never
 stalls inside a token.
 
-At engine start the token's descriptor (length, bank, amax, r, zero and
-non-finite flags) and the eight scales of its bank are copied into an engine
-context that travels with the token through the weight reads and the rescaler.
-The buffer and its descriptor are free for a new token once the last
-activation read is issued, so the next token's first beat can arrive at the
+While the token is read, the engine takes its bank and r from the buffer's
+descriptor. At the edge of the last activation read, the descriptor (length,
+bank, amax, r, zero and non-finite flags) and the eight scales of the bank are
+copied into an engine context that travels with the token through its last
+weight reads and the rescaler. The buffer and its descriptor are free for a
+new token from that edge on, so the next token's first beat can arrive at the
 edge of that read, five edges before the last weight read and 22 before the
-result edge.
+result edge. The copy at the last read rather than at engine start saves a
+second context register, and the ports can't tell the two apart: the bank is
+in use from the first beat to the last weight read, so its scales can't change
+in between.
 
 A buffer is held from a token's first beat to its last activation read, which
 is n edges of fill, 16 of close and divide, and n reads, and the next first
