@@ -38,6 +38,12 @@ if {!([info exists ::flow_scan_free] && $::flow_scan_free)} {
     # Functional mode: scan_en is held low so that every clock gate passes its enable. The layout
     # flow sets ::flow_scan_free to leave it free, so that shift paths get hold repair as well.
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # Layout flow only. The AND that holds each scan output at 0 outside shift makes a path from
+    # scan_en straight to scan_out, which the two 470 ps port budgets leave no time for. scan_en is
+    # 0 by case analysis in func and 1 in shift, so the path never switches in a sign-off mode; it
+    # is cut here so that placement and repair don't chase it.
+    set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
 }
 
 # Port groups
