@@ -390,6 +390,14 @@ def check_band(report, layout, index):
         found = driver(layout, net, index) if net else None
         while found and re.match(r"(BUF|INV|HB)", layout.components[found[0]][0]):
             found = driver(layout, index.get((found[0], "A")), index)
+        if found and name == "chain_out_valid" and not layout.components[found[0]][0].startswith("SDFH"):
+            # The forwarded valid is gated by the core reset behind its register
+            gate = found[0]
+            found = None
+            for gate_pin in ("A", "B", "A1", "A2"):
+                _, source = through_buffers(layout, index, gate, gate_pin)
+                if source and layout.components[source[0]][0].startswith("SDFH"):
+                    found = source
         if found is None or not layout.components[found[0]][0].startswith("SDFH"):
             strays.append(f"{name} (no register)")
             continue
@@ -444,6 +452,13 @@ def check_chains(report, layout, index, chain_file):
         source = driver(layout, out_net, index) if out_net else None
         while source and re.match(r"(BUF|INV|HB)", layout.components[source[0]][0]):
             source = driver(layout, index.get((source[0], "A")), index)
+        # The chain's last QN reaches scan_out through an AND with the scan enable
+        if source and layout.components[source[0]][0].startswith("AND2"):
+            gate = source[0]
+            _, source = through_buffers(layout, index, gate, "A")
+            enable_net, enable_driver = through_buffers(layout, index, gate, "B")
+            if enable_driver is not None or ("PIN", "scan_en") not in layout.nets.get(enable_net, []):
+                broken.append(f"chain {chain['index']} output gate not on scan_en")
         if source != previous:
             broken.append(f"chain {chain['index']} end")
     report.check(not broken, "chains connected in the layout as listed", "; ".join(broken[:5]))
