@@ -196,6 +196,7 @@ module mxu_quant (
             logic        guard;
             logic        sticky;
             logic [24:0] rounded;
+            logic [31:0] rounded_wide;
             logic [3:0]  exponent;
             logic [3:0]  shift;
             logic [7:0]  fraction_mask;
@@ -218,7 +219,9 @@ module mxu_quant (
             fraction_mask = 8'((9'd1 << shift) - 9'd1);
 
             integer_part_next[lane] = rounded[24:17] >> shift;
-            round_bit_next[lane] = rounded[5'd16 + 5'(shift)];
+            // Zero-extended, so that no shift value can index past the end
+            rounded_wide = {7'd0, rounded};
+            round_bit_next[lane] = rounded_wide[5'd16 + 5'(shift)];
             sticky_bit_next[lane] = (rounded[15:0] != 16'd0) || ((rounded[23:16] & fraction_mask) != 8'd0);
             align_saturate_next[lane] = product_saturate[lane] || (exponent > 4'd8);
         end
