@@ -1,0 +1,7 @@
+run,date,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,cells,area um2,record
+s1,2026-12-19,synthesis,-29.9,-405.7,,,,"39,841","5,832",001
+s2,2026-12-19,placement (three synthesis settings),+13.2 (best),,,,,"45,689",,002
+p1,2026-12-19,floorplan (check failed),,,,,,"47,465",,003
+p2,2026-12-19,placement,-17.4,-156.6,+11.5,,,"47,465","6,548",003
+p3,2026-12-19,placement (scan outputs gated),-133.3,-8636.6,+10.2,,,"45,993",,004
+p4,2026-12-19,placement (scan_en to scan_out cut in the flow),-30.6,-34.8,+10.3,,,"45,846","6,913",004
