@@ -456,7 +456,7 @@ def check_chains(report, layout, index, chain_file):
         if source and layout.components[source[0]][0].startswith("AND2"):
             gate = source[0]
             _, source = through_buffers(layout, index, gate, "A")
-            enable_net, enable_driver = through_buffers(layout, index, gate, "B")
+            enable_net, enable_driver = through_buffers(layout, index, gate, "B", depth=20)
             if enable_driver is not None or ("PIN", "scan_en") not in layout.nets.get(enable_net, []):
                 broken.append(f"chain {chain['index']} output gate not on scan_en")
         if source != previous:
