@@ -7,8 +7,8 @@
 interface mxu_port_agent (input logic clk, input logic axi_clk, input logic drive_tick, input logic probe);
 
   localparam int MAX_BEATS = 8192;
-  localparam int MAX_TOKENS = 128;
-  localparam int MAX_SERIALS = 256;
+  localparam int MAX_TOKENS = 512;
+  localparam int MAX_SERIALS = 512;
   localparam int MAX_CHAIN = 512;
   localparam int EXPECT_EXACT = 0;
   localparam int EXPECT_ZERO = 1;
@@ -107,41 +107,48 @@ interface mxu_port_agent (input logic clk, input logic axi_clk, input logic driv
     return int'(meta[token][16]);
   endfunction
 
-  // A missing or short file leaves the fill pattern in place, which the counts below catch.
   task automatic load_case(string case_name);
-    string folder;
-    int needed;
-    folder = {"tests/cases/", case_name, "/"};
+    int first;
     for (int i = 0; i < MAX_TOKENS; i++) begin
       meta[i] = '1;
       expected[i] = '1;
     end
     for (int i = 0; i < MAX_BEATS; i++) beats[i] = '1;
-    for (int i = 0; i < MAX_CHAIN; i++) begin
-      weights[i] = '1;
-      reload[i] = '1;
-    end
-    $readmemh({folder, "meta.hex"}, meta);
-    $readmemh({folder, "results.hex"}, expected);
-    $readmemh({folder, "tokens.hex"}, beats);
+    for (int i = 0; i < MAX_CHAIN; i++) reload[i] = '1;
+    token_count = 0;
+    beat_count = 0;
+    append_case(case_name, first);
+  endtask
+
+  // Adds a case's tokens behind those already loaded, and puts its chain beats in place of the
+  // old ones. A missing or short file leaves the fill pattern in place, which the counts below
+  // catch.
+  task automatic append_case(input string case_name, output int first);
+    string folder;
+    int needed;
+    folder = {"tests/cases/", case_name, "/"};
+    for (int i = 0; i < MAX_CHAIN; i++) weights[i] = '1;
+    $readmemh({folder, "meta.hex"}, meta, token_count);
+    $readmemh({folder, "results.hex"}, expected, token_count);
+    $readmemh({folder, "tokens.hex"}, beats, beat_count);
     $readmemh({folder, "weights.hex"}, weights);
 
-    token_count = 0;
-    while (token_count < MAX_TOKENS && meta[token_count] !== '1) token_count++;
-    needed = 0;
-    for (int token = 0; token < token_count; token++) begin
-      beat_offset[token] = needed;
-      if (token_length(token) < 256 || token_length(token) > 1024 || token_length(token) % 16 != 0)
-        fail($sformatf("case %s token %0d has length %0d", case_name, token, token_length(token)));
-      if (expected[token] === '1)
-        fail($sformatf("case %s has no result for token %0d", case_name, token));
-      needed += token_beats(token);
+    first = token_count;
+    needed = beat_count;
+    while (token_count < MAX_TOKENS && meta[token_count] !== '1) begin
+      beat_offset[token_count] = needed;
+      if (token_length(token_count) < 256 || token_length(token_count) > 1024 || token_length(token_count) % 16 != 0)
+        fail($sformatf("case %s token %0d has length %0d", case_name, token_count - first, token_length(token_count)));
+      if (expected[token_count] === '1)
+        fail($sformatf("case %s has no result for token %0d", case_name, token_count - first));
+      needed += token_beats(token_count);
+      token_count++;
     end
     weight_count = 0;
     while (weight_count < MAX_CHAIN && weights[weight_count][271:270] === 2'b00) weight_count++;
-    if (token_count == 0) fail($sformatf("case %s has no tokens", case_name));
-    if (needed == 0 || beats[needed - 1] === '1 || beats[needed] !== '1)
-      fail($sformatf("case %s has not exactly %0d activation beats", case_name, needed));
+    if (token_count == first) fail($sformatf("case %s has no tokens", case_name));
+    if (needed == beat_count || needed >= MAX_BEATS || beats[needed - 1] === '1 || beats[needed] !== '1)
+      fail($sformatf("case %s has not exactly %0d activation beats", case_name, needed - beat_count));
     if (weight_count == 0) fail($sformatf("case %s has no chain beats", case_name));
     beat_count = needed;
   endtask

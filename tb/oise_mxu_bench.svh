@@ -298,7 +298,39 @@
     end
     port.wait_idle();
     check_latencies(first, previous, largest);
-    $display("largest quantization latency over %0d tokens: %0d cycles", port.token_count, largest);
+    $display("FIGURE quant_latency_cycles %0d", largest);
+  endtask
+
+  // With res_ready held low the engine starts no token while four results wait in the queue,
+  // and act_ready then stays low. Results whose edge R has passed leave at consecutive edges once
+  // res_ready rises.
+  localparam int QUEUED_RESULTS = 4;
+  localparam int STALL_CYCLES = 400;
+
+  task automatic hold_results(int round, int release_count);
+    int stalled;
+    int waited;
+    int taken;
+    int oldest;
+    stalled = 0;
+    waited = 0;
+    while (stalled < STALL_CYCLES && waited < 10 * STALL_CYCLES) begin
+      @(negedge clk);
+      stalled = port.act_valid && port.act_ready !== 1'b1 ? stalled + 1 : 0;
+      waited++;
+    end
+    if (stalled < STALL_CYCLES) fail($sformatf("round %0d: act_ready kept rising with res_ready low", round));
+    if (port.res_valid !== 1'b1) fail($sformatf("round %0d: no result presented with res_ready low", round));
+
+    taken = port.results_taken;
+    oldest = port.pending[0];
+    port.res_enable = 1'b1;
+    while (port.results_taken < taken + release_count) @(negedge clk);
+    port.res_enable = 1'b0;
+    for (int i = 1; i < release_count && i < QUEUED_RESULTS; i++)
+      if (port.serial_taken[oldest + i] != port.serial_taken[oldest] + i)
+        fail($sformatf("round %0d: queued result %0d taken at edge %0d, expected %0d", round, i,
+                       port.serial_taken[oldest + i], port.serial_taken[oldest] + i));
   endtask
 
   task automatic run_backpressure();
@@ -311,12 +343,34 @@
     chain_noise_permille = 300;
     port.stream_case(0, port.token_count - 1);
     port.wait_idle();
+
+    // Full result queue. Each round takes a different number of results before the next hold,
+    // so the queue fills at every position of its pointers.
+    port.gap_permille = 0;
+    port.res_stall_permille = 0;
+    port.res_enable = 1'b0;
+    background_done = 1'b0;
+    fork
+      begin
+        int previous;
+        previous = -1;
+        for (int pass = 0; pass < 2; pass++)
+          for (int token = 0; token < port.token_count; token++) port.stream_token(token, previous);
+        background_done = 1'b1;
+      end
+    join_none
+    for (int round = 0; round < QUEUED_RESULTS; round++) hold_results(round, round + 1);
+    hold_results(QUEUED_RESULTS, QUEUED_RESULTS);
+    port.res_enable = 1'b1;
+    while (!background_done) @(negedge clk);
+    port.wait_idle();
   endtask
 
   // Every special case, one token at a time, with NONFINITE read and cleared after each
   task automatic run_numbers();
     int previous;
     int serial;
+    int first;
     bit nonfinite;
     bit strobe_tried;
     logic [31:0] status;
@@ -346,6 +400,15 @@
         expect_status(32'h0, STATUS_BITS, $sformatf("after clearing token %0d", token));
       end
     end
+
+    // Magnitude tree: the largest element in every lane, against the same magnitude with one
+    // bit cleared in the other lanes, back to back on weights of their own
+    port.wait_idle();
+    port.append_case("amax_lanes", first);
+    load_weights();
+    port.stream_case(first, port.token_count - 1);
+    port.wait_idle();
+    expect_status(32'h0, STATUS_BITS, "after the magnitude tree tokens");
   endtask
 
   // Chain writes at the edges where bank 1 enters and leaves use, then its reload. A beat for a
