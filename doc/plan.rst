@@ -176,7 +176,9 @@ depth is fixed, the quantization latency is
 which is 23 with the engine free and must never exceed 28. The workload run
 reports the largest value over its tokens as ``quant_latency_cycles`` and the
 mean spacing of results in steady state as ``token_cycles``. The limits are 28
-and 64.
+and 64. The lengths run reports its own largest latency the same way, and
+there the last-beat hold brings it to exactly 28 when a short token follows a
+long one.
 
 Engine, buffers and result slots
 --------------------------------
