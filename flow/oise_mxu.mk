@@ -56,3 +56,121 @@ floorplan-check-fails: $(BUILD_DIR)/place/place.odb
 	  $(BUILD_DIR)/place/place.def $(BUILD_DIR)/place/moved_pin.def
 	! $(FLOORPLAN_CHECK) --placed-def $(BUILD_DIR)/place/moved_pin.def > $(BUILD_DIR)/place/moved_pin_check.txt
 	grep -q '^FAIL south pins at the x and layer of their north pins' $(BUILD_DIR)/place/moved_pin_check.txt
+
+# Clock tree, routing, ECO, fill and hand-off views
+
+BACKEND_SCRIPTS := $(LAYOUT_SCRIPTS) flow/lib/corners.tcl flow/lib/report.tcl
+GDS_DIR := $(PLATFORM_DIR)/gds
+VIEW_CORNERS := ss tt ff
+
+.PHONY: cts route route-pictures eco finish final views
+
+cts: $(BUILD_DIR)/cts/cts.odb
+
+$(BUILD_DIR)/cts/cts.odb: flow/$(BLOCK)/cts.tcl flow/lib/clock.tcl $(BACKEND_SCRIPTS) $(BUILD_DIR)/place/place.odb
+	$(call layout_stage,cts,cts)
+
+route: $(BUILD_DIR)/route/route.odb route-pictures
+
+$(BUILD_DIR)/route/groute.odb: flow/$(BLOCK)/groute.tcl $(BACKEND_SCRIPTS) $(BUILD_DIR)/cts/cts.odb
+	$(call layout_stage,route,groute)
+
+$(BUILD_DIR)/route/groute.def $(BUILD_DIR)/route/groute.segments: $(BUILD_DIR)/route/groute.odb ;
+
+$(BUILD_DIR)/route/route.odb: flow/$(BLOCK)/route.tcl $(BACKEND_SCRIPTS) $(BUILD_DIR)/route/groute.odb
+	$(call layout_stage,route,route)
+
+# Congestion map and picture of the globally routed block
+route-pictures: $(BUILD_DIR)/route/congestion.png $(BUILD_DIR)/route/groute.png
+
+$(BUILD_DIR)/route/congestion.png: $(BUILD_DIR)/route/groute.segments $(BUILD_DIR)/route/groute.def scripts/congestion_map.py
+	python3 scripts/congestion_map.py --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+	  --def $(BUILD_DIR)/route/groute.def --segments $< --gcell 0.57 --png $@ --report $(@D)/congestion.txt
+
+$(BUILD_DIR)/route/groute.png: $(BUILD_DIR)/route/groute.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$< LAYOUT_PNG=$@ \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(@D)/picture.log 2>&1 || { tail -n 20 $(@D)/picture.log; exit 1; }
+
+eco: $(BUILD_DIR)/eco/eco.odb
+
+$(BUILD_DIR)/eco/eco.odb: flow/$(BLOCK)/eco.tcl flow/lib/eco.tcl $(BACKEND_SCRIPTS) $(BUILD_DIR)/route/route.odb
+	$(call layout_stage,eco,eco)
+
+# Fill, the final database and DEF, and the GDS with the kit's cell layouts.
+# The SRAM has no layout and stays an empty cell.
+finish: $(BUILD_DIR)/final/final.gds
+
+$(BUILD_DIR)/final/final.odb: flow/$(BLOCK)/finish.tcl $(BACKEND_SCRIPTS) $(BUILD_DIR)/eco/eco.odb
+	$(call layout_stage,final,finish)
+
+$(BUILD_DIR)/final/final.def $(BUILD_DIR)/final/final.v: $(BUILD_DIR)/final/final.odb ;
+
+$(BUILD_DIR)/final/final.gds: $(BUILD_DIR)/final/final.def scripts/merge_gds.py
+	python3 scripts/merge_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PLATFORM_LEFS) \
+	  --gds $(foreach vt,R L SL,$(GDS_DIR)/asap7sc7p5t_28_$(vt)_220121a.gds) --empty fakeram7_64x256 --out $@ \
+	  > $(@D)/merge_gds.log 2>&1 || { tail -n 20 $(@D)/merge_gds.log; exit 1; }
+
+$(BUILD_DIR)/final/final.png: $(BUILD_DIR)/final/final.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$< LAYOUT_PNG=$@ \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(@D)/picture.log 2>&1 || { tail -n 20 $(@D)/picture.log; exit 1; }
+
+final: finish views $(BUILD_DIR)/final/final.png
+
+# Hand-off views: Liberty and SPEF at each corner, LEF, netlist, the
+# constraints of both modes as resolved on the layout, and the pin order
+VIEWS := $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views/$(BLOCK)_$(corner).lib) \
+  $(BUILD_DIR)/views/$(BLOCK)_func.sdc $(BUILD_DIR)/views/$(BLOCK)_shift.sdc $(BUILD_DIR)/views/pin_order.txt
+
+views: $(VIEWS)
+
+$(BUILD_DIR)/views/$(BLOCK)_%.lib: flow/$(BLOCK)/views.tcl $(BACKEND_SCRIPTS) $(BUILD_DIR)/final/final.odb
+	mkdir -p $(@D)
+	VIEW_CORNER=$* VIEW_MODE=func VIEW_KIND=model $(LAYOUT_ENV) $(PNR) $< > $(@D)/model_$*.log 2>&1 || { tail -n 40 $(@D)/model_$*.log; exit 1; }
+
+$(BUILD_DIR)/views/$(BLOCK)_%.sdc: flow/$(BLOCK)/views.tcl $(BACKEND_SCRIPTS) $(BUILD_DIR)/final/final.odb constraints/$(BLOCK)_%.sdc
+	mkdir -p $(@D)
+	VIEW_CORNER=ss VIEW_MODE=$* VIEW_KIND=sdc $(LAYOUT_ENV) $(PNR) $< > $(@D)/sdc_$*.log 2>&1 || { tail -n 40 $(@D)/sdc_$*.log; exit 1; }
+
+$(BUILD_DIR)/views/pin_order.txt: $(BUILD_DIR)/floorplan/pins.odb
+	mkdir -p $(@D)
+	cp $(BUILD_DIR)/floorplan/pin_order.txt $@
+
+# Clock insertion window, skew and port-register spread on the final layout
+CLOCK_LATENCIES := $(BUILD_DIR)/final/clock_latency.tsv
+
+$(CLOCK_LATENCIES): $(BUILD_DIR)/final/final.odb ;
+
+.PHONY: check-clocks selftest-clocks
+
+check-clocks: $(CLOCK_LATENCIES) selftest-clocks
+	python3 scripts/check_clock_window.py $< | tee $(BUILD_DIR)/final/clock_check.txt
+
+# The check must fail when one port register at FF stands 60 ps later
+selftest-clocks: $(CLOCK_LATENCIES)
+	awk -F '\t' 'BEGIN { OFS = "\t" } !done && $$2 == "ff" && $$4 == "1" { $$3 += 60; done = 1 } { print }' $< \
+	  > $(BUILD_DIR)/final/clock_latency_late.tsv
+	! python3 scripts/check_clock_window.py $(BUILD_DIR)/final/clock_latency_late.tsv > $(BUILD_DIR)/final/clock_check_late.txt
+	grep -q '^FAIL .* at ff: .* port registers within 25 ps of the mean' $(BUILD_DIR)/final/clock_check_late.txt
+
+# Port slacks of each timing model against its extracted netlist
+MODEL_CHECK = python3 scripts/check_timing_model.py --netlist $(BUILD_DIR)/views/$(BLOCK).v \
+  --libs $(foreach vt,LVT SLVT RVT,"$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*") \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib --sdc $(BUILD_DIR)/views/model_func.sdc
+
+.PHONY: check-models selftest-models
+
+check-models: $(VIEWS) selftest-models
+	$(foreach corner,$(VIEW_CORNERS),$(call MODEL_CHECK,$(shell echo $(corner) | tr a-z A-Z)) \
+	  --spef $(BUILD_DIR)/views/$(BLOCK)_$(corner).spef --model $(BUILD_DIR)/views/$(BLOCK)_$(corner).lib \
+	  --out-dir $(BUILD_DIR)/views/check_$(corner) &&) true
+
+# The check must fail on an SS model whose first setup table is 20 ps looser
+selftest-models: $(VIEWS)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  start = text.index("timing_type : setup_rising"); end = text.index("}", text.index("values", start)); \
+	  part = re.sub(r"-?\d+\.\d+", lambda m: "%.4f" % (float(m.group(0)) - 20.0), text[start:end]); \
+	  open(sys.argv[2], "w").write(text[:start] + part + text[end:])' \
+	  $(BUILD_DIR)/views/$(BLOCK)_ss.lib $(BUILD_DIR)/views/loose_ss.lib
+	! $(call MODEL_CHECK,SS) --spef $(BUILD_DIR)/views/$(BLOCK)_ss.spef --model $(BUILD_DIR)/views/loose_ss.lib \
+	  --out-dir $(BUILD_DIR)/views/check_loose > $(BUILD_DIR)/views/check_loose.txt
+	grep -q '^FAIL port slacks of the model' $(BUILD_DIR)/views/check_loose.txt

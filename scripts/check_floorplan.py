@@ -12,6 +12,7 @@ UTILIZATION = (0.51, 0.55)
 MIN_CHANNEL = 10.0
 NORTH_PIN_START = 38.0
 BAND_DEPTH = (30.0, 50.0)
+STACK_GAP = 0.48
 CHAIN_COUNT = 16
 PIN_LAYERS = {"M4", "M5", "M6", "M7"}
 TOP_SIGNAL_LAYER = 7
@@ -242,7 +243,8 @@ def check_macros(report, layout, macros):
                      f"core height {core_height:.2f} um")
 
     south = all(boxes[r][1] - core[1] < 0.1 for r in ("b1h0", "b1h1"))
-    banks = all(abs(boxes[f"b0h{h}"][1] - boxes[f"b1h{h}"][3]) < 0.01 for h in (0, 1))
+    # Bank 0 stands on bank 1 with at most the stacking gap between them
+    banks = all(0.0 <= boxes[f"b0h{h}"][1] - boxes[f"b1h{h}"][3] <= STACK_GAP + 0.01 for h in (0, 1))
     halves = all(orient[f"b{b}h0"] == "N" and orient[f"b{b}h1"] == "FN"
                  and abs(boxes[f"b{b}h0"][2] - boxes[f"b{b}h1"][0]) < 0.01 for b in (0, 1))
     report.check(south and banks and halves,
@@ -344,7 +346,7 @@ def driver(layout, net_name, index):
     return None
 
 
-def through_buffers(layout, index, inst, pin, depth=6):
+def through_buffers(layout, index, inst, pin, depth=20):
     """Follow a net from a cell input back through buffers and inverters."""
     net = index.get((inst, pin))
     for _ in range(depth):

@@ -75,6 +75,11 @@ set sram_height [microns [[[sram_by_role a0] getMaster] getHeight]]
 # origin on a multiple of 48 nm puts every pin on an M4 track (offset 12 nm).
 set pin_grid 0.048
 
+# Stacked SRAMs stand 0.48 um apart. Abutted, the lowest pin of the upper
+# macro lies 48 nm above the lower macro's M4 obstruction, where the wide
+# metal rule asks for 72 nm.
+set stack_gap 0.48
+
 proc place_sram {role x y orientation} {
   set inst [sram_by_role $role]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
@@ -87,8 +92,8 @@ proc place_sram {role x y orientation} {
 # instead, facing west.
 set act_logic_width 20.0
 set a0_y [snap_down [expr {$core_y1 - $sram_height}] $pin_grid]
-set a1_y [expr {$a0_y - $sram_height}]
-set a2_y [expr {$a1_y - $sram_height}]
+set a1_y [expr {$a0_y - $sram_height - $stack_gap}]
+set a2_y [expr {$a1_y - $sram_height - $stack_gap}]
 place_sram a0 $core_x0 $a0_y MY
 place_sram a1 $core_x0 $a1_y MY
 if {$core_height >= 144.0} {
@@ -105,7 +110,7 @@ if {$core_height >= 144.0} {
 # west into columns 0 to 3 and half 1 east into columns 4 to 7.
 set spine_x [snap_down [expr {($act_column_east + $core_x1) / 2.0}] $site_width]
 set b1_y [snap_up $core_y0 $pin_grid]
-set b0_y [expr {$b1_y + $sram_height}]
+set b0_y [expr {$b1_y + $sram_height + $stack_gap}]
 place_sram b0h0 [expr {$spine_x - $sram_width}] $b0_y R0
 place_sram b0h1 $spine_x $b0_y MY
 place_sram b1h0 [expr {$spine_x - $sram_width}] $b1_y R0

@@ -1,0 +1,89 @@
+# Oise-MXU clock tree
+
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/lib/setup.tcl
+source $flow_dir/lib/corners.tcl
+source $flow_dir/lib/clock.tcl
+source $flow_dir/lib/report.tcl
+
+read_corner_liberty {ss ff}
+read_stage_db place place
+read_flow_sdc
+set_tree_parasitics_model
+set_repair_cells
+file mkdir $build_dir/cts
+
+# SRAM clock pins stay off the tree while it is built. Left on, the builder
+# gives the macros a tree of their own, far from the registers' latency.
+set detached [detach_clock_pins $sram_master clk]
+if {[llength $detached] != 7} {
+  flow_fail "expected 7 SRAM clock pins, found [llength $detached]"
+}
+foreach item $detached {
+  if {[lindex $item 1] ne "clk"} {
+    flow_fail "[[lindex $item 0] getName] is clocked by [lindex $item 1], not clk"
+  }
+}
+
+# Register trees
+set cts_tool_options {}
+source_hook cts
+estimate_parasitics -placement
+clock_tree_synthesis {*}$cts_tool_options \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+estimate_parasitics -placement
+report_clock_window {clk axi_clk} {ss ff}
+
+# SRAM clock pins hang on the register tree about 40 ps ahead of the
+# registers. That covers most of the macros' hold on their inputs, and
+# the read paths have the slack.
+set sram_advance 40.0
+set tree_mean [mean_of [dict values [register_latencies clk ss]]]
+set tree_nets [ungated_tree_nets clk]
+foreach item $detached {
+  hang_clock_pin [lindex $item 0] clk $tree_nets clk [expr {$tree_mean - $sram_advance}] ss \
+    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+}
+
+# The tree alone lands near the bottom of the 250 to 350 ps window, so a
+# few buffers behind the clk pin bring its mean to 300 ps at SS. They delay
+# the SRAMs alike.
+set target_latency 300.0
+set clk_mean [delay_clock_root clk clk $target_latency ss BUFx12f_ASAP7_75t_L]
+
+# The axi_clk tree is short, so it is delayed to the core tree's mean and
+# the crossing paths see little skew.
+delay_clock_root axi_clk axi_clk $clk_mean ss BUFx4_ASAP7_75t_L
+
+# Port budgets from here on count from the tree's mean arrival
+set ::clock_tree_built 1
+read_flow_sdc
+estimate_parasitics -placement
+report_clock_window {clk axi_clk} {ss ff}
+
+# Timing repair, setup at SS and hold at both corners. Hold repair may use
+# the kit's delay cells (HB1xp67 to HB4xp67), which the repair list bars
+# with the other fractional cells. The input ports need them most, since
+# their zero minimum delay counts from the early arrival at a reference
+# register and the capture register is timed late.
+repair_timing -setup -setup_margin 10
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+repair_timing -hold -hold_margin 5
+set_repair_cells
+detailed_placement
+check_placement -verbose
+
+# Supplies of the new cells
+global_connect
+check_supply_pins
+
+# Reports
+estimate_parasitics -placement
+report_clock_window {clk axi_clk} {ss ff}
+write_clock_latencies $build_dir/cts/clock_latency.tsv {clk axi_clk} {ss ff}
+tee -file $build_dir/cts/clock.rpt {report_cts}
+tee -file $build_dir/cts/clock.rpt -append {report_clock_skew}
+report_stage cts cts
+
+write_stage cts cts
