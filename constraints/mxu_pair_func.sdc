@@ -1,0 +1,141 @@
+# Oise-MXU pair, functional mode (ps, fF)
+
+# Clocks
+# Both blocks share clk and axi_clk. axi_clk is divided from clk outside the pair and its rising
+# edges coincide with those of clk at the pins.
+create_clock -name clk -period 938 [get_ports clk]
+create_clock -name axi_clk -period 1876 [get_ports axi_clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# The parent may put up to 30 ps between the clk and axi_clk pins, so paths between the two
+# clocks carry that skew on top of the usual margin, in both directions.
+set_clock_uncertainty -from clk -to axi_clk -setup 58
+set_clock_uncertainty -from clk -to axi_clk -hold 40
+set_clock_uncertainty -from axi_clk -to clk -setup 58
+set_clock_uncertainty -from axi_clk -to clk -hold 40
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAMs are seen only where the blocks are timed flat, from their netlists. Their view is
+# characterized at one typical point, so their arcs get 10% either way and their checks grow by
+# 10% in both analyses.
+set sram_cells [get_lib_cells -quiet */fakeram7_64x256]
+if {[llength $sram_cells] > 0} {
+    set_timing_derate -early -cell_delay 0.90 $sram_cells
+    set_timing_derate -late -cell_delay 1.10 $sram_cells
+    set_timing_derate -early -cell_check 1.10 $sram_cells
+    set_timing_derate -late -cell_check 1.10 $sram_cells
+}
+
+# Scan enable and constant block outputs
+# The blocks tie bit 0 of both AXI responses and the read data bits that no register drives to 0,
+# and their views carry no arc on these pins. Case analysis states the value, so that the ports
+# behind them do not count as untimed.
+set constant_pins {}
+foreach instance {u_north u_south} {
+    foreach pin {axi_bresp[0] axi_rresp[0] axi_rdata[2] axi_rdata[3]} {
+        lappend constant_pins $instance/$pin
+    }
+    for {set bit 11} {$bit < 32} {incr bit} {
+        lappend constant_pins $instance/axi_rdata\[$bit\]
+    }
+}
+set_case_analysis 0 [get_pins $constant_pins]
+
+if {!([info exists ::flow_scan_free] && $::flow_scan_free)} {
+    # Functional mode: scan_en is held low in both blocks, and so is every scan output, which
+    # each block gates with scan_en. The block views carry no arc on the scan outputs either.
+    # The layout flow leaves both free, so that their ports get buffers.
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_pins {u_north/scan_out[*] u_south/scan_out[*]}]
+}
+
+# Port groups
+set chain_inputs [get_ports {chain_in_valid chain_in_hop[*] chain_in_bank chain_in_addr[*] chain_in_data[*] pt_in[*]}]
+set chain_outputs [get_ports {chain_out_valid chain_out_hop[*] chain_out_bank chain_out_addr[*] chain_out_data[*] pt_out[*]}]
+set stream_inputs [get_ports {act_*_valid act_*_data[*] res_*_ready}]
+set stream_outputs [get_ports {act_*_ready res_*_valid res_*_data[*]}]
+set axi_inputs [get_ports {axi_aresetn axi_*_awvalid axi_*_awaddr[*] axi_*_wvalid axi_*_wdata[*] axi_*_wstrb[*] axi_*_bready axi_*_arvalid axi_*_araddr[*] axi_*_rready}]
+set axi_outputs [get_ports {axi_*_awready axi_*_wready axi_*_bvalid axi_*_bresp[*] axi_*_arready axi_*_rvalid axi_*_rdata[*] axi_*_rresp[*]}]
+set control_inputs [get_ports {rst_n scan_en scan_*_in[*]}]
+set control_outputs [get_ports {scan_*_out[*]}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk axi_clk}]
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $chain_inputs
+set_load 2.0 $chain_outputs
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $stream_inputs
+set_load 4.0 $stream_outputs
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $axi_inputs
+set_load 3.0 $axi_outputs
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $control_inputs
+set_load 4.0 $control_outputs
+
+# Port budgets
+# Budgets count from the mean clock arrival at the registers. Timed flat, that is a reference
+# register near the mean inside the blocks. With the blocks as macros and an ideal clock, the block
+# views already take their clock tree paths off, so their registers stand at the clock edge. Once
+# the clock is propagated their arcs hold the trees again, and the budgets then count from the
+# middle of the clock latency of the blocks' registers, behind the pair's own tree. Without that
+# shift every input would show the blocks' trees as a hold miss of about 250 ps.
+source /opt/signoff/sdc.tcl
+
+# A clock that reaches no block view (the netlist read without its views) has no latency line,
+# and its budgets are left unshifted.
+proc block_register_latency {clock} {
+    with_output_to_variable text [list report_clock_latency -include_internal_latency -clock $clock]
+    if {![regexp {rise -> rise\s+min\s+max.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency\n} $text -> early late]} {
+        return 0.0
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc port_reference {clock} {
+    set reference [at_mean_arrival $clock]
+    set propagated [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+    if {"-reference_pin" in $reference || !$propagated} {
+        return [list $reference 0.0]
+    }
+    return [list $reference [block_register_latency $clock]]
+}
+
+lassign [port_reference clk] core_outside core_latency
+lassign [port_reference axi_clk] axi_outside axi_latency
+
+# Weight chain and pass-through bus, facing the abutted neighbors north and south
+set_input_delay {*}$core_outside -max [expr {375 + $core_latency}] $chain_inputs
+set_input_delay {*}$core_outside -min [expr {0 + $core_latency}] $chain_inputs
+set_output_delay {*}$core_outside -max [expr {375 - $core_latency}] $chain_outputs
+set_output_delay {*}$core_outside -min [expr {0 - $core_latency}] $chain_outputs
+
+# Activation streams and results of both blocks
+set_input_delay {*}$core_outside -max [expr {470 + $core_latency}] $stream_inputs
+set_input_delay {*}$core_outside -min [expr {0 + $core_latency}] $stream_inputs
+set_output_delay {*}$core_outside -max [expr {470 - $core_latency}] $stream_outputs
+set_output_delay {*}$core_outside -min [expr {0 - $core_latency}] $stream_outputs
+
+# AXI4-Lite slaves on axi_clk
+set_input_delay {*}$axi_outside -max [expr {845 + $axi_latency}] $axi_inputs
+set_input_delay {*}$axi_outside -min [expr {0 + $axi_latency}] $axi_inputs
+set_output_delay {*}$axi_outside -max [expr {845 - $axi_latency}] $axi_outputs
+set_output_delay {*}$axi_outside -min [expr {0 - $axi_latency}] $axi_outputs
+
+# Core reset and scan ports
+set_input_delay {*}$core_outside -max [expr {470 + $core_latency}] $control_inputs
+set_input_delay {*}$core_outside -min [expr {0 + $core_latency}] $control_inputs
+set_output_delay {*}$core_outside -max [expr {470 - $core_latency}] $control_outputs
+set_output_delay {*}$core_outside -min [expr {0 - $core_latency}] $control_outputs

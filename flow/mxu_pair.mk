@@ -1,0 +1,126 @@
+# Layout of the abutted pair and its flat timing
+
+PAIR_BUILD_DIR := build/mxu_pair
+PAIR_SDC := constraints/mxu_pair_func.sdc
+PAIR_SHIFT_SDC := constraints/mxu_pair_shift.sdc
+PAIR_NETLIST := $(PAIR_BUILD_DIR)/synth/synth.v
+PAIR_STAGE_SCRIPTS := flow/lib/setup.tcl flow/lib/corners.tcl flow/mxu_pair/setup.tcl
+
+# Views of the hardened block
+BLOCK_VIEWS ?= build/oise_mxu/views
+BLOCK_LEF ?= $(BLOCK_VIEWS)/oise_mxu.lef
+BLOCK_LIB_SS ?= $(BLOCK_VIEWS)/oise_mxu_ss.lib
+BLOCK_LIB_TT ?= $(BLOCK_VIEWS)/oise_mxu_tt.lib
+BLOCK_LIB_FF ?= $(BLOCK_VIEWS)/oise_mxu_ff.lib
+BLOCK_GDS ?= build/oise_mxu/final/final.gds
+BLOCK_NETLIST ?= $(BLOCK_VIEWS)/oise_mxu.v
+BLOCK_SPEF_SS ?= $(BLOCK_VIEWS)/oise_mxu_ss.spef
+BLOCK_SPEF_FF ?= $(BLOCK_VIEWS)/oise_mxu_ff.spef
+BLOCK_VIEW_FILES := $(BLOCK_LEF) $(BLOCK_LIB_SS) $(BLOCK_LIB_TT) $(BLOCK_LIB_FF)
+
+PAIR_ENV := BUILD_DIR=$(PAIR_BUILD_DIR) NETLIST=$(PAIR_NETLIST) SDC=$(PAIR_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+  THREADS=$(THREADS) BLOCK_LEF=$(BLOCK_LEF) BLOCK_LIB_SS=$(BLOCK_LIB_SS) BLOCK_LIB_TT=$(BLOCK_LIB_TT) \
+  BLOCK_LIB_FF=$(BLOCK_LIB_FF)
+
+# $(call pair_stage,FOLDER,STAGE): run one stage script of the pair, its log beside its database
+define pair_stage
+	mkdir -p $(PAIR_BUILD_DIR)/$(1)
+	$(PAIR_ENV) $(PNR) flow/mxu_pair/$(2).tcl > $(PAIR_BUILD_DIR)/$(1)/$(2).log 2>&1 || { tail -n 40 $(PAIR_BUILD_DIR)/$(1)/$(2).log; exit 1; }
+endef
+
+.PHONY: pair-synth pair-floorplan pair-place pair-route pair-final pair-flat-timing pair-flat-timing-fails
+
+# Synthesis, with the block as a black box
+pair-synth: $(PAIR_NETLIST)
+
+$(PAIR_NETLIST): rtl/mxu_pair.sv rtl/oise_mxu.sv $(PAIR_SDC) tools/synth_pair.tcl
+	mkdir -p $(@D)
+	PAIR_BUILD_DIR=$(PAIR_BUILD_DIR) PAIR_SDC=$(PAIR_SDC) $(PAIR_SYNTH) 2>&1 | tee $(@D)/synth.log
+
+# Floorplan, power grid and pins
+pair-floorplan: $(PAIR_BUILD_DIR)/floorplan/pins.odb
+
+$(PAIR_BUILD_DIR)/floorplan/floorplan.odb: flow/mxu_pair/floorplan.tcl $(PAIR_STAGE_SCRIPTS) $(PAIR_NETLIST) $(PAIR_SDC) $(BLOCK_VIEW_FILES)
+	$(call pair_stage,floorplan,floorplan)
+
+$(PAIR_BUILD_DIR)/floorplan/pdn.odb: flow/mxu_pair/pdn.tcl $(PAIR_BUILD_DIR)/floorplan/floorplan.odb
+	$(call pair_stage,floorplan,pdn)
+
+$(PAIR_BUILD_DIR)/floorplan/pins.odb: flow/mxu_pair/pins.tcl $(PAIR_BUILD_DIR)/floorplan/pdn.odb
+	$(call pair_stage,floorplan,pins)
+
+# Port buffers, clock buffers and repair
+pair-place: $(PAIR_BUILD_DIR)/place/place.odb
+
+$(PAIR_BUILD_DIR)/place/place.odb: flow/mxu_pair/place.tcl $(PAIR_BUILD_DIR)/floorplan/pins.odb
+	$(call pair_stage,place,place)
+
+# Routing
+pair-route: $(PAIR_BUILD_DIR)/route/route.odb
+
+$(PAIR_BUILD_DIR)/route/route.odb: flow/mxu_pair/route.tcl $(PAIR_BUILD_DIR)/place/place.odb
+	$(call pair_stage,route,route)
+
+# Fill, final database, netlist, parasitics, GDS and timing reports. The
+# GDS merge reads relative paths from the DEF's folder, so the block's
+# views are given in full.
+PAIR_FINAL := $(PAIR_BUILD_DIR)/final
+PAIR_TIMING_CASES := func-ss func-ff shift-ss shift-ff
+PAIR_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $(BLOCK_LEF))
+PAIR_GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+pair-final: $(PAIR_FINAL)/final.gds $(foreach case,$(PAIR_TIMING_CASES),$(PAIR_FINAL)/$(subst -,_,$(case))_summary.rpt)
+
+$(PAIR_FINAL)/final.odb $(PAIR_FINAL)/final.def $(PAIR_FINAL)/final.v $(PAIR_FINAL)/final.spef &: flow/mxu_pair/final.tcl $(PAIR_BUILD_DIR)/route/route.odb
+	$(call pair_stage,final,final)
+
+$(PAIR_FINAL)/final.gds: $(PAIR_FINAL)/final.def $(BLOCK_GDS) $(BLOCK_LEF) scripts/merge_gds.py
+	python3 scripts/merge_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PAIR_GDS_LEFS) \
+	  --gds $(PAIR_GDS_CELLS) $(abspath $(BLOCK_GDS)) --empty fakeram7_64x256 --out $@ \
+	  > $(PAIR_FINAL)/merge.log 2>&1 || { tail -n 20 $(PAIR_FINAL)/merge.log; exit 1; }
+
+# $(call pair_report,MODE,CORNER): timing of the final database in one mode and corner
+define pair_report
+	$(PAIR_ENV) SDC=constraints/mxu_pair_$(1).sdc MODE=$(1) CORNER=$(2) $(PNR) flow/mxu_pair/report.tcl \
+	  > $(PAIR_FINAL)/report_$(1)_$(2).log 2>&1 || { tail -n 40 $(PAIR_FINAL)/report_$(1)_$(2).log; exit 1; }
+endef
+
+$(PAIR_FINAL)/func_%_summary.rpt: flow/mxu_pair/report.tcl $(PAIR_FINAL)/final.spef $(PAIR_SDC)
+	$(call pair_report,func,$*)
+
+$(PAIR_FINAL)/shift_%_summary.rpt: flow/mxu_pair/report.tcl $(PAIR_FINAL)/final.spef $(PAIR_SHIFT_SDC)
+	$(call pair_report,shift,$*)
+
+# Flat timing of the chain and pass-through paths between the two blocks,
+# one session for each mode and corner
+PAIR_FLAT_DIR := $(PAIR_BUILD_DIR)/flat
+PAIR_FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) PAIR_NETLIST=$(PAIR_FINAL)/final.v \
+  BLOCK_NETLIST=$(BLOCK_NETLIST) PAIR_SPEF=$(PAIR_FINAL)/final.spef
+
+# $(call flat_timing,MODE,CORNER,SDC,BLOCK_SPEF,REPORT,BLOCK_PATHS): one flat timing session
+flat_timing = $(PAIR_FLAT_ENV) MODE=$(1) CORNER=$(2) SDC=$(3) BLOCK_SPEF=$(4) REPORT=$(5) BLOCK_SPEF_PATHS="$(or $(6),u_north u_south)" \
+  $(PNR) scripts/flat_timing.tcl > $(5:.rpt=.log) 2>&1
+
+pair-flat-timing: $(foreach case,$(PAIR_TIMING_CASES),$(PAIR_FLAT_DIR)/$(case).rpt) pair-flat-timing-fails
+
+$(PAIR_FLAT_DIR)/func-%.rpt: $(PAIR_FINAL)/final.v $(BLOCK_NETLIST) $(PAIR_SDC) scripts/flat_timing.tcl FORCE
+	mkdir -p $(@D)
+	$(call flat_timing,func,$*,$(PAIR_SDC),$(BLOCK_SPEF_$(subst ss,SS,$(subst ff,FF,$*))),$@) || { tail -n 30 $(@:.rpt=.log); exit 1; }
+
+$(PAIR_FLAT_DIR)/shift-%.rpt: $(PAIR_FINAL)/final.v $(BLOCK_NETLIST) $(PAIR_SHIFT_SDC) scripts/flat_timing.tcl FORCE
+	mkdir -p $(@D)
+	$(call flat_timing,shift,$*,$(PAIR_SHIFT_SDC),$(BLOCK_SPEF_$(subst ss,SS,$(subst ff,FF,$*))),$@) || { tail -n 30 $(@:.rpt=.log); exit 1; }
+
+# The flat timing must fail when the south block's parasitics are read
+# under a wrong instance path or left out, and when the clock is tightened
+# to 400 ps.
+pair-flat-timing-fails: $(PAIR_FINAL)/final.v $(BLOCK_NETLIST)
+	mkdir -p $(PAIR_FLAT_DIR)/fails
+	! $(call flat_timing,func,ss,$(PAIR_SDC),$(BLOCK_SPEF_SS),$(PAIR_FLAT_DIR)/fails/wrong_path.rpt,u_north u_middle)
+	grep -q '^FAIL parasitics of u_middle' $(PAIR_FLAT_DIR)/fails/wrong_path.log
+	! $(call flat_timing,func,ss,$(PAIR_SDC),$(BLOCK_SPEF_SS),$(PAIR_FLAT_DIR)/fails/north_only.rpt,u_north)
+	grep -q '^FAIL .* drivers with loads' $(PAIR_FLAT_DIR)/fails/north_only.log
+	sed 's/-period 938 /-period 400 /' $(PAIR_SDC) > $(PAIR_FLAT_DIR)/fails/tight_clock.sdc
+	! $(call flat_timing,func,ss,$(PAIR_FLAT_DIR)/fails/tight_clock.sdc,$(BLOCK_SPEF_SS),$(PAIR_FLAT_DIR)/fails/tight_clock.rpt)
+	grep -q '^FAIL setup' $(PAIR_FLAT_DIR)/fails/tight_clock.log
