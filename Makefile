@@ -29,9 +29,10 @@ TB_MODELS := $(wildcard tb/models/*.sv)
 
 include tools/tools.mk
 include flow/$(BLOCK).mk
+include flow/mxu_pair.mk
 include scripts/checks.mk
 
-.PHONY: synth floorplan place equiv equiv-place model-test bench bench-pair early ci signoff regress-c6 clean FORCE
+.PHONY: synth floorplan place equiv equiv-place model-test bench bench-pair early ci signoff signoff-block signoff-pair regress-c6 clean FORCE
 
 # Synthesis
 synth: $(NETLIST)
@@ -90,10 +91,28 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Full sign-off from a clean checkout
-signoff: final
-	signoff run signoff/$(BLOCK).toml
-	signoff run signoff/mxu_pair.toml
+# Full sign-off from a clean checkout: every level to GDS, the sign-off command on each, and our
+# own checks. Every step runs, and the last line counts them.
+SIGNOFF_STEPS := final signoff-block check-scan check-reset-x-netlist check-cells-final check-clocks \
+  check-models selftest-checks pair-final pair-flat-timing signoff-pair
+
+signoff-block: final
+	signoff run signoff/$(BLOCK).toml --out build/signoff/$(BLOCK) -j $(SIGNOFF_CORES)
+
+signoff-pair: pair-final
+	signoff run signoff/mxu_pair.toml --out build/signoff/mxu_pair -j $(SIGNOFF_CORES)
+
+SIGNOFF_CORES ?= 8
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD_DIR) build/signoff-bench build/regress-c6
