@@ -111,7 +111,7 @@ $(BUILD_DIR)/final/final.gds: $(BUILD_DIR)/final/final.def scripts/merge_gds.py
 	  > $(@D)/merge_gds.log 2>&1 || { tail -n 20 $(@D)/merge_gds.log; exit 1; }
 
 $(BUILD_DIR)/final/final.png: $(BUILD_DIR)/final/final.def scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$< LAYOUT_PNG=$@ \
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_WIRES=1 \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(@D)/picture.log 2>&1 || { tail -n 20 $(@D)/picture.log; exit 1; }
 
 final: finish views $(BUILD_DIR)/final/final.png

@@ -21,12 +21,15 @@ if {[info exists ::env(LAYOUT_WIDTH)]} {
 }
 file delete $::env(LAYOUT_PNG)
 
-# Cells, macros and pins, without the supply grid and signal wires
+# Cells, macros and pins, without the supply grid. A routed layout shows its
+# signal and clock wires instead of the fill cells.
+set wires [expr {[info exists ::env(LAYOUT_WIRES)] && $::env(LAYOUT_WIRES)}]
 save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal false} \
-  -display_option {Nets/Clock false} \
+  -display_option [list Nets/Signal $wires] \
+  -display_option [list Nets/Clock $wires] \
+  -display_option [list "Instances/Physical/Fill cell" [expr {!$wires}]] \
   -display_option {Misc/Instances/Names false} \
   -display_option [list "Misc/Scale bar" true] \
   $::env(LAYOUT_PNG)
