@@ -24,6 +24,10 @@ set sdc_file [flow_require_file [file dirname [flow_env SDC]]/oise_mxu_$mode.sdc
 if {$kind eq "model"} {
   set source_sdc [open $sdc_file]
   set model_sdc [open $views_dir/model_$mode.sdc w]
+  # scan_en stays free in the model, as in the flow, so that the views carry
+  # the scan ports' arcs for the parent's shift mode; the parent's own case
+  # analysis picks the mode.
+  puts $model_sdc "set ::flow_scan_free 1"
   foreach line [split [read $source_sdc] \n] {
     if {![string match set_driving_cell* [string trim $line]]} {
       puts $model_sdc $line
