@@ -59,8 +59,8 @@ equiv-place: place
 model-test:
 	python3 -m pytest model/tests
 
-# Mutants join the bench once it passes; coverage joins at RTL freeze
-BENCH_CHECKS ?= lock,design,bench,mutants
+# Mutants run since the bench first passed, coverage since RTL freeze
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench:
 	signoff run signoff/$(BLOCK).toml --only $(BENCH_CHECKS) --out build/signoff-bench

@@ -469,6 +469,29 @@ At 53% starting utilization the core is 17,890 / 0.53 = 33,750 um2. With north
 and south edges 1.6 times the east and west edges, the height is
 sqrt(33,750 / 1.6) = 145 um and the width 232 um.
 
+RTL freeze
+----------
+
+The RTL was frozen at commit ``dfbb06b``. Synthesis of the frozen RTL gives
+39,834 standard cells (6,356 um2 with the scan flops swapped in) and the seven
+SRAMs take 10,893 um2. At 53% starting utilization and 1.6 : 1, rounded to the
+row and track grid, the frozen outline is:
+
+=======================  ==================
+item                     value
+=======================  ==================
+die                      231.552 x 144.72 um
+core                     229.392 x 142.56 um
+starting utilization     52.8%
+=======================  ==================
+
+The core is under 144 um tall, so A2 stands east of the act logic and faces
+west. The layout flow takes the die from ``DIE_WIDTH`` and ``DIE_HEIGHT``,
+which hold these values. From the freeze on, an RTL change needs a reason from
+a report, a review or a failing test, and the bench's line and branch coverage
+(90% each) runs in CI.
+
+
 The hold and repair buffers cover what the hold plan below leaves to repair.
 That is the rest of the hold at the 1,848 SRAM input pins (264 on each macro),
 the crossing registers at FF with a minimum port delay of zero, and scan shift,

@@ -1,6 +1,10 @@
 # Layout of the block through placement
 
 LAYOUT_SCRIPTS := flow/lib/setup.tcl flow/lib/scan.tcl
+
+# Outline frozen at RTL freeze (Oise-MXU specification, section RTL freeze)
+DIE_WIDTH ?= 231.552
+DIE_HEIGHT ?= 144.72
 LAYOUT_ENV := BUILD_DIR=$(BUILD_DIR) NETLIST=$(NETLIST) SDC=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
   DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT)
 PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
