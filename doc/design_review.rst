@@ -84,7 +84,9 @@ Oise-MXU interface. Bench runs are named by their ``test=`` argument, and
      - serious
      - The window applies at SS. Registers on port paths stay within 25 ps of
        their clock's mean at every corner.
-     - sign-off clocks and timing, the clock window script (open)
+     - sign-off clocks and timing (pass, release run r1), our clock check (pass
+       in r1: port registers within 11.3 ps of their clock's mean at SS, TT
+       and FF)
    * - R9
      - The 1,848 SRAM input pins need 50 ps of hold (55 ps with the derate),
        about 9,000 buffers. Pass-through registers right under their pins need
@@ -94,7 +96,8 @@ Oise-MXU interface. Bench runs are named by their ``test=`` argument, and
      - SRAM clock pins about 40 ps early, crossing registers 40 um below the
        north edge, and 6,000 hold and repair buffers counted in the 50,000
        cells.
-     - sign-off timing at FF, hold buffer count of the routed run (open)
+     - sign-off timing at FF (pass in r1, hold +7.0 ps). r1 holds 7,726 delay
+       cells, more than the 6,000 planned; their split by cause is open
    * - R10
      - At about 1.5 W/mm2 an M9 parent grid reads 1.3% to 2.7% in the kit's
        experience, against 0.5% planned, while a block fed over its own pins
@@ -102,7 +105,8 @@ Oise-MXU interface. Bench runs are named by their ``test=`` argument, and
      - moderate
      - 1.0% for the block and 2.0% for the pair's grid, which is fed at
        points spaced like the bumps.
-     - sign-off ir of the block and the pair (open)
+     - sign-off ir of the block (pass in r1, 0.63%) and of the pair (0.95%
+       on an estimated block power, pair run)
    * - R11
      - With ``COLUMNS`` = 6, channels 6 and 7 read zero, although eight output
        channels are required.
@@ -117,12 +121,13 @@ Oise-MXU interface. Bench runs are named by their ``test=`` argument, and
      - moderate
      - The flow's constraints leave ``scan_en`` free. Only the sign-off modes
        set it by case analysis.
-     - sign-off timing in ``shift`` at FF, scan shift simulation (open)
+     - sign-off timing in ``shift`` at FF (pass in r1), scan flush of the
+       routed netlist (pass in r1, 16 chains)
    * - R13
      - The port table adds up to 3,143 ports, not the 3,183 stated.
      - minor
      - Corrected.
-     - pin placement script's count (open)
+     - the floorplan check's port count (3,143)
    * - R14
      - Tokens of 256 elements back to back. Token 0's buffer is released at
        its last activation read, and token 3's first beat arrives there at the
@@ -143,7 +148,7 @@ Oise-MXU interface. Bench runs are named by their ``test=`` argument, and
      - The pin skew between ``clk`` and ``axi_clk`` is limited to 30 ps in the
        Oise-MXU integration notes, and the functional constraints add 30 ps to the
        uncertainty between the two clocks (58 ps setup, 40 ps hold).
-     - sign-off timing in ``func`` at SS and FF (open)
+     - sign-off timing in ``func`` at SS and FF (pass in r1)
    * - R16
      - A token of 1,024 elements followed right away by one of 256. The short
        token's last beat comes at edge 16 of the long token's count, its first
