@@ -21,6 +21,14 @@ orientation, the next instance's inputs touch those outputs and connect without
 wires. The pin-order file lists every north and south pin with its x and
 layer, so the parent can check the match.
 
+The frozen die is 231.552 x 144.72 um. The height is a multiple of the row
+height and of the M4 and M5 pitches, but not of the M6 pitch, so in a stack
+the M6 pins of every instance but one stand a quarter pitch off a single set
+of M6 tracks. The pair gives its north block a second set of M6 tracks for its
+west and east pins, and a parent must do the same or route to those pins off
+track. A height of 146.88 um (a multiple of 8.64 um) would avoid this at the
+cost of about 2 points of starting utilization; it was not taken at freeze.
+
 The chain gives each instance its own weights. The tensor core enters a beat at
 the top instance with hop = k to load instance k, counted from 0 at the north
 end, and the beat reaches it k cycles later. A hop of 4 bits covers the 16
