@@ -22,7 +22,7 @@ wires. The pin-order file lists every north and south pin with its x and
 layer, so the parent can check the match.
 
 The frozen die is 231.552 x 144.72 um. The height is a multiple of the row
-height and of the M4 and M5 pitches, but not of the M6 pitch, so in a stack
+height and of the M4 pitch, but not of the M6 pitch, so in a stack
 the M6 pins of every instance but one stand a quarter pitch off a single set
 of M6 tracks. The pair gives its north block a second set of M6 tracks for its
 west and east pins, and a parent must do the same or route to those pins off
