@@ -30,6 +30,7 @@ TB_MODELS := $(wildcard tb/models/*.sv)
 include tools/tools.mk
 include flow/$(BLOCK).mk
 include flow/mxu_pair.mk
+include flow/early_views.mk
 include scripts/checks.mk
 
 .PHONY: synth floorplan place equiv equiv-place model-test bench bench-pair early ci signoff signoff-block signoff-pair regress-c6 clean FORCE
@@ -78,7 +79,7 @@ early: place
 	signoff run signoff/$(BLOCK).toml --early $(PLACED_DEF) --out build/signoff-early
 
 # Continuous integration: every step runs, and the last line counts them
-CI_STEPS := model-test bench bench-pair regress-c6 check-reset-x place equiv-place early \
+CI_STEPS := model-test bench bench-pair regress-c6 check-reset-x place equiv-place early early-pair \
   floorplan-check check-cells
 
 ci:

@@ -1,6 +1,6 @@
 # Layout of the abutted pair and its flat timing
 
-PAIR_BUILD_DIR := build/mxu_pair
+PAIR_BUILD_DIR ?= build/mxu_pair
 PAIR_SDC := constraints/mxu_pair_func.sdc
 PAIR_SHIFT_SDC := constraints/mxu_pair_shift.sdc
 PAIR_NETLIST := $(PAIR_BUILD_DIR)/synth/synth.v

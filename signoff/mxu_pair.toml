@@ -4,6 +4,10 @@ design = "design.json"
 # axi_clk is divided from clk outside the pair, with coincident rising edges
 related_clocks = [["clk", "axi_clk"]]
 
+# Views of the hardened block. CI points this at the early views of the placed block.
+[vars]
+block_views = "build/oise_mxu/views"
+
 [files]
 synth = "build/mxu_pair/synth/synth.v"
 def = "build/mxu_pair/final/final.def"
@@ -24,9 +28,9 @@ model = ["tb/models/fakeram7_64x256.sv"]
 # The hardened block, from its own level's run
 [[macro]]
 name = "oise_mxu"
-lef = "build/oise_mxu/views/oise_mxu.lef"
+lef = "$block_views/oise_mxu.lef"
 gds = "build/oise_mxu/final/final.gds"
-lib = { slow = "build/oise_mxu/views/oise_mxu_ss.lib", typical = "build/oise_mxu/views/oise_mxu_tt.lib", fast = "build/oise_mxu/views/oise_mxu_ff.lib" }
+lib = { slow = "$block_views/oise_mxu_ss.lib", typical = "$block_views/oise_mxu_tt.lib", fast = "$block_views/oise_mxu_ff.lib" }
 
 # Pair ports. Their registers sit in the blocks, behind the blocks' own clock trees, which this
 # level sees only inside the Liberty arcs (about 300 ps at SS, 225 at TT and 180 at FF). The

@@ -1,0 +1,22 @@
+# Early views of the placed block, and the pair laid out and judged against them
+
+EARLY_VIEWS_DIR := $(BUILD_DIR)/early_views
+EARLY_PAIR_BUILD_DIR := build/mxu_pair_early
+EARLY_VIEWS := $(EARLY_VIEWS_DIR)/oise_mxu.lef $(foreach corner,$(VIEW_CORNERS),$(EARLY_VIEWS_DIR)/$(BLOCK)_$(corner).lib)
+
+.PHONY: early-views early-pair
+
+early-views: $(EARLY_VIEWS)
+
+$(EARLY_VIEWS_DIR)/$(BLOCK)_%.lib: flow/$(BLOCK)/early_views.tcl $(BACKEND_SCRIPTS) $(BUILD_DIR)/place/place.odb constraints/$(BLOCK)_func.sdc
+	mkdir -p $(@D)
+	VIEW_CORNER=$* $(LAYOUT_ENV) $(PNR) $< > $(@D)/model_$*.log 2>&1 || { tail -n 40 $(@D)/model_$*.log; exit 1; }
+
+$(EARLY_VIEWS_DIR)/oise_mxu.lef: $(EARLY_VIEWS_DIR)/$(BLOCK)_ss.lib ;
+
+# The pair's synthesis and placement run in a folder of their own, so that
+# the views of the routed block never meet these.
+early-pair: $(EARLY_VIEWS)
+	$(MAKE) --no-print-directory PAIR_BUILD_DIR=$(EARLY_PAIR_BUILD_DIR) BLOCK_VIEWS=$(EARLY_VIEWS_DIR) pair-place
+	signoff run signoff/mxu_pair.toml --early $(EARLY_PAIR_BUILD_DIR)/place/place.def \
+	  -D block_views=$(EARLY_VIEWS_DIR) --out build/signoff-early-pair
