@@ -77,11 +77,6 @@ output_ns = [0.0, 3.60]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
-# Register bits that the map defines as 0, and OKAY/SLVERR, whose low bit is always 0
-[[allow]]
-what = "constant_output"
-names = ["axi_north_bresp[0]", "axi_north_rresp[0]", "axi_north_rdata[2]", "axi_north_rdata[3]", "axi_north_rdata[11]", "axi_north_rdata[12]", "axi_north_rdata[13]", "axi_north_rdata[14]", "axi_north_rdata[15]", "axi_north_rdata[16]", "axi_north_rdata[17]", "axi_north_rdata[18]", "axi_north_rdata[19]", "axi_north_rdata[20]", "axi_north_rdata[21]", "axi_north_rdata[22]", "axi_north_rdata[23]", "axi_north_rdata[24]", "axi_north_rdata[25]", "axi_north_rdata[26]", "axi_north_rdata[27]", "axi_north_rdata[28]", "axi_north_rdata[29]", "axi_north_rdata[30]", "axi_north_rdata[31]", "axi_south_bresp[0]", "axi_south_rresp[0]", "axi_south_rdata[2]", "axi_south_rdata[3]", "axi_south_rdata[11]", "axi_south_rdata[12]", "axi_south_rdata[13]", "axi_south_rdata[14]", "axi_south_rdata[15]", "axi_south_rdata[16]", "axi_south_rdata[17]", "axi_south_rdata[18]", "axi_south_rdata[19]", "axi_south_rdata[20]", "axi_south_rdata[21]", "axi_south_rdata[22]", "axi_south_rdata[23]", "axi_south_rdata[24]", "axi_south_rdata[25]", "axi_south_rdata[26]", "axi_south_rdata[27]", "axi_south_rdata[28]", "axi_south_rdata[29]", "axi_south_rdata[30]", "axi_south_rdata[31]"]
-reason = "the register map reads 0 in AXI data bits 2, 3 and 11 to 31, and the slave answers only OKAY (00) or SLVERR (10)"
 
 [[inserted]]
 hold = { scan_en = 0 }
