@@ -6,3 +6,5 @@ p2,2026-12-19,placement,-17.4,-156.6,+11.5,,,"47,465","6,548",003
 p3,2026-12-19,placement (scan outputs gated),-133.3,-8636.6,+10.2,,,"45,993",,004
 p4,2026-12-19,placement (scan_en to scan_out cut in the flow),-30.6,-34.8,+10.3,,,"45,846","6,913",004
 r1,2026-12-20,sign-off (release run from a clean checkout),+40.3,0,+7.3,0,0,"53,080","7,370",005
+r1-record,2026-12-20,sign-off of the r1 build with --record: SIGNOFF PASS,+40.3,0,+7.3,0,0,"53,080","7,370",006
+r1-pair,2026-12-20,pair sign-off (views with scan arcs): 23 passed and 6 failed,,,,0,0,"3,615 (own)",,006
