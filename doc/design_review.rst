@@ -105,8 +105,8 @@ Oise-MXU interface. Bench runs are named by their ``test=`` argument, and
      - moderate
      - 1.0% for the block and 2.0% for the pair's grid, which is fed at
        points spaced like the bumps.
-     - sign-off ir of the block (pass in r1, 0.63%) and of the pair (0.95%
-       on an estimated block power, pair run)
+     - sign-off ir of the block (pass in r1, 0.63%) and of the pair (0.94%
+       at 147 mW, pass on the r1 pair)
    * - R11
      - With ``COLUMNS`` = 6, channels 6 and 7 read zero, although eight output
        channels are required.
