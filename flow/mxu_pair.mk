@@ -70,7 +70,13 @@ PAIR_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $(BLOCK_LEF))
 PAIR_GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-pair-final: $(PAIR_FINAL)/final.gds $(foreach case,$(PAIR_TIMING_CASES),$(PAIR_FINAL)/$(subst -,_,$(case))_summary.rpt)
+pair-final: $(PAIR_FINAL)/final.gds $(foreach case,$(PAIR_TIMING_CASES),$(PAIR_FINAL)/$(subst -,_,$(case))_summary.rpt) \
+  $(PAIR_FINAL)/final.png
+
+# Picture of the routed pair, with the blocks as their abstracts
+$(PAIR_FINAL)/final.png: $(PAIR_FINAL)/final.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_LEFS=$(BLOCK_LEF) LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_WIRES=1 \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(@D)/picture.log 2>&1 || { tail -n 20 $(@D)/picture.log; exit 1; }
 
 $(PAIR_FINAL)/final.odb $(PAIR_FINAL)/final.def $(PAIR_FINAL)/final.v $(PAIR_FINAL)/final.spef &: flow/mxu_pair/final.tcl $(PAIR_BUILD_DIR)/route/route.odb
 	$(call pair_stage,final,final)

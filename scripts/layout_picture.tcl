@@ -13,6 +13,11 @@ foreach vt {R L SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform_dir/lef/fakeram7_64x256.lef
+if {[info exists ::env(LAYOUT_LEFS)]} {
+  foreach lef $::env(LAYOUT_LEFS) {
+    read_lef $lef
+  }
+}
 read_def $::env(LAYOUT_DEF)
 
 set width 1000
