@@ -36,6 +36,10 @@ static IR drop at 147 mW (both blocks)       0.94%, limit 2.0%
 sign-off                                     23 passed, 6 failed
 ===========================================  ==================================
 
+.. image:: ../doc/images/mxu_pair_routed.png
+   :width: 300
+   :alt: the routed pair, two blocks abutted north to south in a ring of port buffers
+
 The failures::
 
     FAIL  structure    fail listed: 50 [[allow]] names that match no finding
