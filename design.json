@@ -56,7 +56,11 @@
     ],
     "seconds": 20,
     "plusargs": [
-      "+test=pair"
+      "+test=pair",
+      "+test=registers",
+      "+test=numbers",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2"
     ]
   },
   "spec": "doc/plan.rst",
