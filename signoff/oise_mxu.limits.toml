@@ -93,3 +93,11 @@ max = 64
 [[goal]]
 figure = "bench_quant_latency_cycles"
 max = 28
+
+# Outline fixed at RTL freeze: 231.552 x 144.72 um (north and south edges 1.6
+# times east and west), from 53% starting utilization on the 2.16 um grid of
+# rows and M4 tracks
+[[goal]]
+figure = "die_area_um2"
+min = 33510.1
+max = 33510.3
