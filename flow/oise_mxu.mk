@@ -156,6 +156,15 @@ selftest-clocks: $(CLOCK_LATENCIES)
 	! python3 scripts/check_clock_window.py $(BUILD_DIR)/final/clock_latency_late.tsv > $(BUILD_DIR)/final/clock_check_late.txt
 	grep -q '^FAIL .* at ff: .* port registers within 25 ps of the mean' $(BUILD_DIR)/final/clock_check_late.txt
 
+# Hold delay cells of the routed block, by the endpoints they serve
+.PHONY: report-delay-cells
+
+report-delay-cells: $(BUILD_DIR)/final/delay_cells.txt
+
+$(BUILD_DIR)/final/delay_cells.txt: scripts/delay_cells.tcl $(BACKEND_SCRIPTS) $(BUILD_DIR)/final/final.odb
+	$(LAYOUT_ENV) $(PNR) scripts/delay_cells.tcl > $(@D)/delay_cells.log 2>&1 || { tail -n 20 $(@D)/delay_cells.log; exit 1; }
+	cat $@
+
 # Port slacks of each timing model against its extracted netlist
 MODEL_CHECK = python3 scripts/check_timing_model.py --netlist $(BUILD_DIR)/views/$(BLOCK).v \
   --libs $(foreach vt,LVT SLVT RVT,"$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*") \
