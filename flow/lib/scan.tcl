@@ -66,15 +66,93 @@ proc inst_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Snake through one strip: westward along its upper half, then back
-# eastward along its lower half, so both ends of the chain face the east
-# edge where the scan ports are.
-proc order_strip {flops} {
-  set by_y [lsort -integer -decreasing -index 2 [lmap inst $flops {list $inst {*}[inst_center $inst]}]]
-  set half [expr {[llength $by_y] / 2}]
-  set upper [lsort -integer -decreasing -index 1 [lrange $by_y 0 [expr {$half - 1}]]]
-  set lower [lsort -integer -increasing -index 1 [lrange $by_y $half end]]
-  return [lmap item [concat $upper $lower] {lindex $item 0}]
+# Clock gate above a flop before the tree is built: the driver of its
+# clock net, through any buffers, or the clock port for an ungated flop
+proc clock_branch {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [$net getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  flow_fail "scan: [$inst getName] has no clock"
+}
+
+# Snake through the flops of one branch in horizontal bands, starting at the
+# corner nearest to where the chain stands. Returns the ordered flops and
+# the point where the snake ends.
+proc order_branch {flops from_x from_y band_height} {
+  set items [lmap inst $flops {list $inst {*}[inst_center $inst]}]
+  set ys [lmap item $items {lindex $item 2}]
+  set xs [lmap item $items {lindex $item 1}]
+  set low_y [tcl::mathfunc::min {*}$ys]
+  set high_y [tcl::mathfunc::max {*}$ys]
+  set downward [expr {abs($from_y - $high_y) <= abs($from_y - $low_y)}]
+  set westward [expr {abs($from_x - [tcl::mathfunc::max {*}$xs]) <= abs($from_x - [tcl::mathfunc::min {*}$xs])}]
+
+  set bands [dict create]
+  foreach item $items {
+    set offset [expr {$downward ? $high_y - [lindex $item 2] : [lindex $item 2] - $low_y}]
+    dict lappend bands [expr {int($offset / $band_height)}] $item
+  }
+  set ordered {}
+  foreach band [lsort -integer [dict keys $bands]] {
+    set direction [expr {$westward ? "-decreasing" : "-increasing"}]
+    foreach item [lsort -integer $direction -index 1 [dict get $bands $band]] {
+      lappend ordered [lindex $item 0]
+      set last $item
+    }
+    set westward [expr {!$westward}]
+  }
+  return [list $ordered [lindex $last 1] [lindex $last 2]]
+}
+
+# One path through all flops of a clock. The flops of each clock branch
+# stay together, so that neighbours in a chain hang on one clock gate and
+# later on nearby leaves of its tree. A step between two gated branches
+# sees their whole skew and takes a delay cell or two, which is why the
+# branches are not mixed by location. The branches follow each other by
+# the nearest centre, from the north-east corner, where the scan ports are.
+proc order_by_branch {flops band_height} {
+  set branches [dict create]
+  foreach inst $flops {
+    dict lappend branches [clock_branch $inst] $inst
+  }
+  set centres [dict create]
+  dict for {branch members} $branches {
+    set xs [lmap inst $members {lindex [inst_center $inst] 0}]
+    set ys [lmap inst $members {lindex [inst_center $inst] 1}]
+    dict set centres $branch [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  }
+
+  set die [[ord::get_db_block] getDieArea]
+  set at_x [$die xMax]
+  set at_y [$die yMax]
+  set ordered {}
+  while {[dict size $centres] > 0} {
+    set nearest ""
+    dict for {branch centre} $centres {
+      set gap [expr {abs([lindex $centre 0] - $at_x) + abs([lindex $centre 1] - $at_y)}]
+      if {$nearest eq "" || $gap < $nearest_gap} {
+        set nearest $branch
+        set nearest_gap $gap
+      }
+    }
+    lassign [order_branch [dict get $branches $nearest] $at_x $at_y $band_height] members at_x at_y
+    lappend ordered {*}$members
+    dict unset centres $nearest
+  }
+  return [list $ordered [dict size $branches]]
 }
 
 proc disconnect_port {port_name} {
@@ -164,9 +242,10 @@ proc scan_output_gate {port_name chain_end scan_enable_net} {
 }
 
 # Stitch placed scan flops into chains. The flops of the divided clock form
-# the last chain alone. The core-clock flops are cut into horizontal strips
-# of equal count, one chain each, and each strip goes to the chain whose
-# ports lie at the nearest height. Every scan port gets its own buffer.
+# the last chain alone. The core-clock flops are put on one path by clock
+# branch and cut into chains of equal length, and each chain goes to the
+# ports at the height nearest its own mean. Every scan port gets its own
+# buffer.
 proc scan_stitch {chain_count core_clock divided_clock buffer_master list_file} {
   set block [ord::get_db_block]
 
@@ -182,23 +261,34 @@ proc scan_stitch {chain_count core_clock divided_clock buffer_master list_file} 
     flow_fail "scan: $all_flops scan flops, but [llength $core_flops] on $core_clock and [llength $divided_flops] on $divided_clock"
   }
 
-  set strip_count [expr {$chain_count - 1}]
-  set by_height [lsort -integer -decreasing -index 2 [lmap inst $core_flops {list $inst {*}[inst_center $inst]}]]
+  set band_height [dbu 5.4]
+  lassign [order_by_branch $core_flops $band_height] path branch_count
+  puts "scan: $branch_count clock branches of $core_clock"
+
+  set core_count [expr {$chain_count - 1}]
+  set pieces {}
+  set start 0
+  for {set piece 0} {$piece < $core_count} {incr piece} {
+    set end [expr {($piece + 1) * [llength $path] / $core_count}]
+    set members [lrange $path $start [expr {$end - 1}]]
+    set start $end
+    set mean_y [expr {[tcl::mathop::+ {*}[lmap inst $members {lindex [inst_center $inst] 1}]] / [llength $members]}]
+    lappend pieces [list $members $mean_y]
+  }
+  set pieces [lsort -real -decreasing -index 1 $pieces]
+
   set port_heights {}
-  for {set k 0} {$k < $strip_count} {incr k} {
+  for {set k 0} {$k < $core_count} {incr k} {
     lappend port_heights [list $k [lindex [[$block findBTerm "scan_in\[$k\]"] getFirstPinLocation] 2]]
   }
   set ports_by_height [lsort -integer -decreasing -index 1 $port_heights]
 
   set chains {}
-  set start 0
-  for {set strip 0} {$strip < $strip_count} {incr strip} {
-    set end [expr {($strip + 1) * [llength $by_height] / $strip_count}]
-    set members [lmap item [lrange $by_height $start [expr {$end - 1}]] {lindex $item 0}]
-    set start $end
-    dict set chains [lindex $ports_by_height $strip 0] [list $core_clock [order_strip $members]]
+  foreach piece $pieces port $ports_by_height {
+    dict set chains [lindex $port 0] [list $core_clock [lindex $piece 0]]
   }
-  dict set chains $strip_count [list $divided_clock [order_strip $divided_flops]]
+  lassign [order_by_branch $divided_flops $band_height] divided_path
+  dict set chains $core_count [list $divided_clock $divided_path]
 
   set list [open $list_file w]
   puts $list "# chain index, clock, length, scan input, scan output, then its flops from scan_in to scan_out"
