@@ -161,11 +161,56 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 set port_buffer BUFx2_ASAP7_75t_L
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
+# An input that goes straight to one register (the band, act_data) has
+# nothing but its buffer and wire against a hold check that counts from
+# the early arrival at the reference register to the late arrival at its
+# own, about 45 ps at FF. Its port buffer is made the largest delay cell,
+# so hold repair only tops it up instead of stacking two or three small
+# delay cells behind a plain buffer.
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set delay_buffer [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+set delayed_inputs 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [string match scan_* [$bterm getName]]} {
+    continue
+  }
+  if {[$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set loads [net_loads [$bterm getNet]]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {[[$buffer getMaster] getName] ne $port_buffer} {
+    continue
+  }
+  set sinks [net_loads [[$buffer findITerm Y] getNet]]
+  if {[llength $sinks] != 1} {
+    continue
+  }
+  set sink [lindex $sinks 0]
+  if {[[$sink getMTerm] getName] eq "D" && [string match SDFH* [[[$sink getInst] getMaster] getName]]} {
+    $buffer swapMaster $delay_buffer
+    incr delayed_inputs
+  }
+}
+puts "place: $delayed_inputs input port buffers are delay cells"
+
 # Global placement
 global_placement -timing_driven -density 0.6
 
-# Scan chains, stitched by location, then placement of the new buffers and
-# electrical repair
+# Scan chains, stitched by clock branch and location, then placement of
+# the new buffers and electrical repair
 scan_stitch 16 clk axi_clk $port_buffer $build_dir/place/chains.txt
 global_placement -incremental -timing_driven -density 0.6
 estimate_parasitics -placement
