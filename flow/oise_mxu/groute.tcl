@@ -40,7 +40,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 0
 set_repair_cells
 detailed_placement
 check_placement -verbose
