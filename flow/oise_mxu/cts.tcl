@@ -68,8 +68,8 @@ report_clock_window {clk axi_clk} {ss ff}
 # their zero minimum delay counts from the early arrival at a reference
 # register and the capture register is timed late. The 10 ps hold
 # uncertainty of the constraints is the margin, so repair aims at zero
-# slack here and on the global routes, and only the ECO adds a little for
-# the wires that the router draws again.
+# slack here, and only the ECO adds a little for the wires that the
+# router draws again.
 repair_timing -setup -setup_margin 10
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin 0
