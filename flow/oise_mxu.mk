@@ -118,7 +118,11 @@ $(BUILD_DIR)/final/final.png: $(BUILD_DIR)/final/final.def scripts/layout_pictur
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_WIRES=1 \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(@D)/picture.log 2>&1 || { tail -n 20 $(@D)/picture.log; exit 1; }
 
-final: finish views $(BUILD_DIR)/final/final.png
+# Floorplan picture for the README: SRAMs by name and the units' regions, no wires
+$(BUILD_DIR)/final/floorplan.png: $(BUILD_DIR)/final/final.def scripts/block_picture.py
+	python3 scripts/block_picture.py $< $@ --macro-lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef > $(@D)/floorplan_picture.log
+
+final: finish views $(BUILD_DIR)/final/final.png $(BUILD_DIR)/final/floorplan.png
 
 # Hand-off views: Liberty and SPEF at each corner, LEF, netlist, the
 # constraints of both modes as resolved on the layout, and the pin order
