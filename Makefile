@@ -93,25 +93,38 @@ ci:
 	test $$failed -eq 0
 
 # Full sign-off from a clean checkout: every level to GDS, the sign-off command on each, and our
-# own checks. Every step runs, and the last line counts them.
-SIGNOFF_STEPS := final signoff-block check-scan check-reset-x-netlist check-cells-final check-clocks \
-  check-models selftest-checks pair-final pair-flat-timing signoff-pair
+# own checks. After the block's layout, its sign-off and checks run beside the pair's layout; the
+# pair's sign-off reads the block's run, so it comes last. Each step's output goes to its own log,
+# and the last line counts the steps. SIGNOFF_ARGS takes --record or --release.
+SIGNOFF_ARGS ?=
+SIGNOFF_CORES ?= 8
+SIGNOFF_LOGS := build/signoff-steps
+BLOCK_STEPS := signoff-block check-scan check-reset-x-netlist check-cells-final check-clocks check-models \
+  selftest-checks
+PAIR_STEPS := pair-final pair-flat-timing
 
 signoff-block: final
-	signoff run signoff/$(BLOCK).toml --out build/signoff/$(BLOCK) -j $(SIGNOFF_CORES)
+	signoff run signoff/$(BLOCK).toml --out build/signoff/$(BLOCK) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 signoff-pair: pair-final
-	signoff run signoff/mxu_pair.toml --out build/signoff/mxu_pair -j $(SIGNOFF_CORES)
+	signoff run signoff/mxu_pair.toml --out build/signoff/mxu_pair -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
-SIGNOFF_CORES ?= 8
+# $(call run_steps,STEPS): each step in turn, a line per step, and a failed step's log tail
+run_steps = for step in $(1); do \
+    if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then echo "== $$step passed"; \
+    else echo "== $$step FAILED"; tail -n 15 $(SIGNOFF_LOGS)/$$step.log; fi; \
+  done
 
 signoff:
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
-	done; \
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
+	{ $(call run_steps,final); } | tee $(SIGNOFF_LOGS)/summary.txt; \
+	{ $(call run_steps,$(BLOCK_STEPS)); } > $(SIGNOFF_LOGS)/block_steps.txt & block=$$!; \
+	{ $(call run_steps,$(PAIR_STEPS)); } > $(SIGNOFF_LOGS)/pair_steps.txt & pair=$$!; \
+	wait $$block $$pair; \
+	cat $(SIGNOFF_LOGS)/block_steps.txt $(SIGNOFF_LOGS)/pair_steps.txt | tee -a $(SIGNOFF_LOGS)/summary.txt; \
+	{ $(call run_steps,signoff-pair); } | tee -a $(SIGNOFF_LOGS)/summary.txt; \
+	passed=$$(grep -c ' passed$$' $(SIGNOFF_LOGS)/summary.txt || true); \
+	failed=$$(grep -c ' FAILED$$' $(SIGNOFF_LOGS)/summary.txt || true); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
