@@ -30,6 +30,10 @@ $(BUILD_DIR)/floorplan/pdn.odb: flow/$(BLOCK)/pdn.tcl $(LAYOUT_SCRIPTS) $(BUILD_
 $(BUILD_DIR)/floorplan/pins.odb: flow/$(BLOCK)/pins.tcl $(LAYOUT_SCRIPTS) $(BUILD_DIR)/floorplan/pdn.odb
 	$(call layout_stage,floorplan,pins)
 
+$(BUILD_DIR)/floorplan/pins.odb: flow/$(BLOCK)/pin_order.txt
+
+$(BUILD_DIR)/floorplan/pin_positions.txt: $(BUILD_DIR)/floorplan/pins.odb ;
+
 place: $(BUILD_DIR)/place/place.odb layout-picture
 
 $(BUILD_DIR)/place/place.odb: flow/$(BLOCK)/place.tcl $(LAYOUT_SCRIPTS) $(BUILD_DIR)/floorplan/pins.odb
@@ -135,9 +139,9 @@ $(BUILD_DIR)/views/$(BLOCK)_%.sdc: flow/$(BLOCK)/views.tcl $(BACKEND_SCRIPTS) $(
 	mkdir -p $(@D)
 	VIEW_CORNER=ss VIEW_MODE=$* VIEW_KIND=sdc $(LAYOUT_ENV) $(PNR) $< > $(@D)/sdc_$*.log 2>&1 || { tail -n 40 $(@D)/sdc_$*.log; exit 1; }
 
-$(BUILD_DIR)/views/pin_order.txt: $(BUILD_DIR)/floorplan/pins.odb
+$(BUILD_DIR)/views/pin_order.txt: flow/$(BLOCK)/pin_order.txt
 	mkdir -p $(@D)
-	cp $(BUILD_DIR)/floorplan/pin_order.txt $@
+	cp $< $@
 
 # Clock insertion window, skew and port-register spread on the final layout
 CLOCK_LATENCIES := $(BUILD_DIR)/final/clock_latency.tsv

@@ -11,35 +11,6 @@ set die_width [microns [$die xMax]]
 set die_height [microns [$die yMax]]
 set core [$block getCoreArea]
 
-# Port lists, in order along an edge
-proc bus_bits {base} {
-  set bits {}
-  foreach bterm [$::block getBTerms] {
-    set name [$bterm getName]
-    if {$name eq $base} {
-      lappend bits [list $name -1]
-    } elseif {[regexp "^${base}\\\[(\[0-9\]+)\\\]\$" $name -> index]} {
-      lappend bits [list $name $index]
-    }
-  }
-  if {[llength $bits] == 0} {
-    flow_fail "no port named $base"
-  }
-  return [lmap bit [lsort -integer -index 1 $bits] {lindex $bit 0}]
-}
-
-proc ports_in_order {bases} {
-  set names {}
-  foreach base $bases {
-    lappend names {*}[bus_bits $base]
-  }
-  return $names
-}
-
-set chain_fields {valid hop bank addr data}
-set chain_in [ports_in_order [lmap field $chain_fields {string cat chain_in_ $field}]]
-set pass_in [bus_bits pt_in]
-
 # Free tracks along an edge. A track is free where no supply wire of the
 # same layer comes within 5 um of the die edge, with 0.1 um clearance.
 proc supply_intervals {layer_name edge} {
@@ -141,8 +112,9 @@ proc spread_pins {names layers slots low high} {
   return $placed
 }
 
+
 set pin_depth 0.2
-set order_lines {}
+set position_lines {}
 
 proc place_edge_pin {edge name layer_name position} {
   set layer [$::tech findLayer $layer_name]
@@ -155,134 +127,143 @@ proc place_edge_pin {edge name layer_name position} {
     east  { set location [list [expr {$::die_width - $::pin_depth / 2}] $at]; set size [list $::pin_depth $width] }
   }
   place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size
-  lappend ::order_lines [format "%s %s %.3f %s" $edge $layer_name $at $name]
+  lappend ::position_lines [format "%s %s %.3f %s" $edge $layer_name $at $name]
 }
 
-# North and south: chain and pass-through buses on M5 and M7 from 40 um
-# eastward. The chain group is centred over the weight SRAMs, which take its
-# data, and the pass-through bits fill the rest in order. Each output takes
-# the x and layer of its input, so that instances abut.
-set vertical_low 40.0
-set vertical_high [expr {[microns [$core xMax]] - 1.0}]
-set vertical_slots [dict create]
-foreach layer {M5 M7} {
-  dict set vertical_slots $layer [free_tracks $layer {north south} $vertical_low $vertical_high]
-}
-
-set weight_east 0
-set weight_west $die_width
-foreach role {b0h0 b0h1 b1h0 b1h1} {
-  set box [[sram_by_role $role] getBBox]
-  set weight_west [expr {min($weight_west, [microns [$box xMin]])}]
-  set weight_east [expr {max($weight_east, [microns [$box xMax]])}]
-}
-set spine [expr {($weight_west + $weight_east) / 2.0}]
-set north_count [expr {[llength $chain_in] + [llength $pass_in]}]
-set pitch [expr {($vertical_high - $vertical_low) / $north_count}]
-set chain_start [expr {round(($spine - $vertical_low) / $pitch) - [llength $chain_in] / 2}]
-set chain_start [expr {max(0, min($chain_start, [llength $pass_in]))}]
-set north_names [concat [lrange $pass_in 0 [expr {$chain_start - 1}]] $chain_in [lrange $pass_in $chain_start end]]
-
-foreach pin [spread_pins $north_names {M5 M7} $vertical_slots $vertical_low $vertical_high] {
-  lassign $pin name layer position
-  place_edge_pin north $name $layer $position
-  if {[string match chain_in_* $name]} {
-    set output [string map {chain_in_ chain_out_} $name]
-  } else {
-    set output [string map {pt_in pt_out} $name]
+# Pin order file
+proc expand_ports {token} {
+  if {![regexp {^([A-Za-z_][A-Za-z0-9_]*)(\[([0-9]+):([0-9]+)\])?$} $token -> base range first last]} {
+    flow_fail "cannot read the port list entry $token"
   }
-  place_edge_pin south $output $layer $position
+  if {$range eq ""} {
+    return [list $base]
+  }
+  set step [expr {$last >= $first ? 1 : -1}]
+  set names {}
+  for {set bit $first} {$bit != $last + $step} {incr bit $step} {
+    lappend names "$base\[$bit\]"
+  }
+  return $names
 }
 
-# West: the activation stream on M6 across the activation SRAMs, and on
-# M4 and M6 where no SRAM stands in front
-set horizontal_low [expr {[microns [$core yMin]] + 1.0}]
-set horizontal_high [expr {[microns [$core yMax]] - 1.0}]
-set west_slots [dict create]
-foreach layer {M4 M6} {
-  dict set west_slots $layer [free_tracks $layer west $horizontal_low $horizontal_high]
+set order_path [flow_require_file $flow_dir/oise_mxu/pin_order.txt]
+set order_file [open $order_path]
+set spans {}
+set span_ports [dict create]
+set span_layers [dict create]
+set listed [dict create]
+foreach line [split [read $order_file] \n] {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  set words [regexp -all -inline {\S+} $line]
+  if {[llength $words] < 4} {
+    flow_fail "cannot read the pin order line: $line"
+  }
+  lassign $words edge span layers
+  if {$edge ni {north south west east}} {
+    flow_fail "unknown edge $edge in the pin order"
+  }
+  set key "$edge $span"
+  if {![dict exists $span_ports $key]} {
+    lappend spans $key
+    dict set span_ports $key {}
+    dict set span_layers $key [split $layers ,]
+  } elseif {[dict get $span_layers $key] ne [split $layers ,]} {
+    flow_fail "the groups of span $key name different layers"
+  }
+  foreach token [lrange $words 3 end] {
+    foreach name [expand_ports $token] {
+      if {[$block findBTerm $name] eq "NULL"} {
+        flow_fail "the pin order lists $name, which is no port"
+      }
+      if {[dict exists $listed $name]} {
+        flow_fail "the pin order lists $name twice"
+      }
+      dict set listed $name 1
+      dict lappend span_ports $key $name
+    }
+  }
 }
+close $order_file
+
+# Free tracks. On the west edge the activation SRAMs stand against the
+# edge and block M1 to M4, so M4 tracks in front of them are taken out.
 set shielded {}
 foreach inst [sram_instances] {
   set box [$inst getBBox]
   if {[$box xMin] - [$core xMin] < [dbu 5.0]} {
-    lappend shielded [list [$box yMin] [$box yMax]]
+    lappend shielded [list [expr {[$box yMin] - [dbu 0.5]}] [expr {[$box yMax] + [dbu 0.5]}]]
   }
 }
-set open_m4 {}
-foreach track [dict get $west_slots M4] {
-  set covered 0
-  foreach span $shielded {
-    if {$track >= [lindex $span 0] && $track <= [lindex $span 1]} {
-      set covered 1
-    }
-  }
-  if {!$covered} {
-    lappend open_m4 $track
-  }
-}
-dict set west_slots M4 $open_m4
 
-set act_data [bus_bits act_data]
-set west_names [concat [lreverse [lrange $act_data 128 end]] {act_valid act_ready} [lreverse [lrange $act_data 0 127]]]
-set west_count [llength $west_names]
-set west_step [expr {double($horizontal_high - $horizontal_low) / $west_count}]
-set west_used [dict create]
-set index 0
-foreach name $west_names {
-  set target [dbu [expr {$horizontal_high - ($index + 0.5) * $west_step}]]
-  set layer M6
-  if {$index % 2 == 1} {
-    foreach track $open_m4 {
-      if {abs($track - $target) < [dbu $west_step]} {
-        set layer M4
-        break
+proc edge_slots {edge layers low high} {
+  set slots [dict create]
+  set reach [expr {$edge in {north south} ? {north south} : $edge}]
+  foreach layer $layers {
+    set tracks [free_tracks $layer $reach $low $high]
+    if {$edge eq "west" && $layer eq "M4"} {
+      set open {}
+      foreach track $tracks {
+        set covered 0
+        foreach span $::shielded {
+          if {$track >= [lindex $span 0] && $track <= [lindex $span 1]} {
+            set covered 1
+          }
+        }
+        if {!$covered} {
+          lappend open $track
+        }
       }
+      set tracks $open
     }
+    dict set slots $layer $tracks
   }
-  set best ""
-  foreach track [dict get $west_slots $layer] {
-    if {[dict exists $west_used $layer,$track]} {
-      continue
-    }
-    if {$best eq "" || abs($track - $target) < abs($best - $target)} {
-      set best $track
-    }
-  }
-  dict set west_used $layer,$best 1
-  place_edge_pin west $name $layer $best
-  incr index
+  return $slots
 }
 
-# East: AXI4-Lite and results above the clock entry, scan below it. The
-# clocks and the core reset stand at mid-height.
-set east_slots [dict create]
-foreach layer {M4 M6} {
-  dict set east_slots $layer [free_tracks $layer east $horizontal_low $horizontal_high]
+# Spread spans first, so that the south edge can follow the north
+set north_pins [dict create]
+foreach key $spans {
+  lassign $key edge span
+  if {$span eq "north"} {
+    continue
+  }
+  if {![regexp {^([0-9.]+)\.\.([0-9.]+)$} $span -> low high]} {
+    flow_fail "cannot read the span $span"
+  }
+  set layers [dict get $span_layers $key]
+  set slots [edge_slots $edge $layers $low $high]
+  foreach pin [spread_pins [dict get $span_ports $key] $layers $slots $low $high] {
+    lassign $pin name layer position
+    place_edge_pin $edge $name $layer $position
+    if {$edge eq "north"} {
+      dict set north_pins $name [list $layer $position]
+    }
+  }
 }
-set middle [expr {($horizontal_low + $horizontal_high) / 2.0}]
-set axi_ports {axi_awvalid axi_awready axi_awaddr axi_wvalid axi_wready axi_wdata axi_wstrb
-               axi_bvalid axi_bready axi_bresp axi_arvalid axi_arready axi_araddr
-               axi_rvalid axi_rready axi_rdata axi_rresp axi_aresetn}
-set upper_names [lreverse [ports_in_order [concat $axi_ports {res_valid res_ready res_data}]]]
-set clock_names {axi_clk clk rst_n}
-set scan_names {scan_en}
-foreach name [bus_bits scan_in] {
-  lappend scan_names $name [string map {scan_in scan_out} $name]
-}
-set scan_names [lreverse $scan_names]
 
-foreach pin [spread_pins $upper_names {M4 M6} $east_slots [expr {$middle + 2.0}] $horizontal_high] {
-  lassign $pin name layer position
-  place_edge_pin east $name $layer $position
-}
-foreach pin [spread_pins $clock_names {M6 M6 M4} $east_slots [expr {$middle - 0.5}] [expr {$middle + 0.5}]] {
-  lassign $pin name layer position
-  place_edge_pin east $name $layer $position
-}
-foreach pin [spread_pins $scan_names {M4 M6} $east_slots $horizontal_low [expr {$middle - 2.0}]] {
-  lassign $pin name layer position
-  place_edge_pin east $name $layer $position
+# South outputs stand at the x and layer of their inputs, so that instances abut
+foreach key $spans {
+  lassign $key edge span
+  if {$span ne "north"} {
+    continue
+  }
+  if {$edge ne "south"} {
+    flow_fail "only south groups can follow the north edge"
+  }
+  foreach name [dict get $span_ports $key] {
+    set input [string map {chain_out_ chain_in_ pt_out pt_in} $name]
+    if {![dict exists $north_pins $input]} {
+      flow_fail "$name has no north input $input"
+    }
+    lassign [dict get $north_pins $input] layer position
+    if {$layer ni [dict get $span_layers $key]} {
+      flow_fail "$name would go on $layer, which its group does not name"
+    }
+    place_edge_pin south $name $layer $position
+  }
 }
 
 # Every signal port placed once, on M4 to M7 and on the die edge
@@ -293,6 +274,9 @@ foreach bterm [$block getBTerms] {
     continue
   }
   incr signal_count
+  if {![dict exists $listed [$bterm getName]]} {
+    flow_fail "[$bterm getName] is not in the pin order"
+  }
   set pins [$bterm getBPins]
   if {[llength $pins] != 1} {
     flow_fail "[$bterm getName] has [llength $pins] pins"
@@ -305,16 +289,18 @@ foreach bterm [$block getBTerms] {
   }
   incr placed_count
 }
-if {$placed_count != [llength $order_lines]} {
-  flow_fail "$placed_count ports, [llength $order_lines] pins placed"
+if {$placed_count != [llength $position_lines]} {
+  flow_fail "$placed_count ports, [llength $position_lines] pins placed"
 }
 puts "pins: $placed_count of $signal_count signal ports placed"
 
-set order_file [open $build_dir/floorplan/pin_order.txt w]
-puts $order_file "# edge layer position_um port (x on north and south, y on west and east)"
-foreach line $order_lines {
-  puts $order_file $line
+# Pin positions as placed, beside the database
+set positions [open $build_dir/floorplan/pin_positions.txt w]
+puts $positions "# Oise-MXU pin positions, written by flow/oise_mxu/pins.tcl from flow/oise_mxu/pin_order.txt"
+puts $positions "# edge layer position_um port (x on north and south, y on west and east)"
+foreach line $position_lines {
+  puts $positions $line
 }
-close $order_file
+close $positions
 
 write_stage floorplan pins
