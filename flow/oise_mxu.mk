@@ -55,7 +55,8 @@ FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef $(PLATFORM_LEFS) --fl
 floorplan-check: $(BUILD_DIR)/place/place.odb floorplan-check-fails
 	$(FLOORPLAN_CHECK) --placed-def $(BUILD_DIR)/place/place.def | tee $(BUILD_DIR)/place/floorplan_check.txt
 
-# The check must fail on a copy of the layout with one south pin moved by ten tracks
+# The check must fail on a copy of the layout with one south pin moved by ten tracks, and on
+# one with a west pin moved half an M4 track off the grid
 floorplan-check-fails: $(BUILD_DIR)/place/place.odb
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	  start = text.index("- pt_out[0] + NET"); end = text.index(";", start); \
@@ -64,6 +65,13 @@ floorplan-check-fails: $(BUILD_DIR)/place/place.odb
 	  $(BUILD_DIR)/place/place.def $(BUILD_DIR)/place/moved_pin.def
 	! $(FLOORPLAN_CHECK) --placed-def $(BUILD_DIR)/place/moved_pin.def > $(BUILD_DIR)/place/moved_pin_check.txt
 	grep -q '^FAIL south pins at the x and layer of their north pins' $(BUILD_DIR)/place/moved_pin_check.txt
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  start = text.index("- act_data[0] + NET"); end = text.index(";", start); \
+	  pin = re.sub(r"FIXED \( (-?\d+) (-?\d+) ", lambda m: "FIXED ( %s %d " % (m.group(1), int(m.group(2)) + 24), text[start:end]); \
+	  open(sys.argv[2], "w").write(text[:start] + pin + text[end:])' \
+	  $(BUILD_DIR)/place/place.def $(BUILD_DIR)/place/off_grid_pin.def
+	! $(FLOORPLAN_CHECK) --placed-def $(BUILD_DIR)/place/off_grid_pin.def > $(BUILD_DIR)/place/off_grid_pin_check.txt
+	grep -q '^FAIL .* west and east pins on the M4 track grid: 1 off it' $(BUILD_DIR)/place/off_grid_pin_check.txt
 
 # Clock tree, routing, ECO, fill and hand-off views
 

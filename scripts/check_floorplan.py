@@ -15,6 +15,7 @@ BAND_DEPTH = (30.0, 50.0)
 STACK_GAP = 0.48
 CHAIN_COUNT = 16
 PIN_LAYERS = {"M4", "M5", "M6", "M7"}
+SIDE_LAYER = "M4"
 TOP_SIGNAL_LAYER = 7
 SRAM = "fakeram7_64x256"
 
@@ -56,6 +57,7 @@ class Def:
         self.nets = {}
         self.blockages = []
         self.wire_layers = set()
+        self.tracks = {}
         section = None
         statement = []
         with open(path) as text:
@@ -71,6 +73,8 @@ class Def:
                         self.die = [n / self.units for n in numbers[:4]]
                     elif words[0] == "ROW":
                         self.read_row(words)
+                    elif words[0] == "TRACKS":
+                        self.read_tracks(words)
                     elif words[0] in ("COMPONENTS", "PINS", "NETS", "BLOCKAGES"):
                         section = words[0]
                     continue
@@ -89,6 +93,15 @@ class Def:
         x, y = self.um(words[3]), self.um(words[4])
         count, step = int(words[7]), self.um(words[11])
         self.rows.append((x, y, x + count * step, y + 0.27))
+
+    def read_tracks(self, words):
+        """Track grids in database units, by layer and the coordinate that they fix."""
+        if len(words) < 9 or words[3] != "DO" or words[5] != "STEP" or words[7] != "LAYER":
+            raise ValueError(f"cannot read the track line: {' '.join(words)}")
+        axis, start, count, step = words[1], int(words[2]), int(words[4]), int(words[6])
+        for layer in words[8:]:
+            if layer != ";":
+                self.tracks.setdefault((layer, axis), []).append((start, count, step))
 
     def read_components(self, words):
         if words[0] != "-":
@@ -307,9 +320,9 @@ def check_pins(report, layout, boxes):
         elif name.startswith(("chain_out_", "pt_out")):
             expected[name] = ("south", {"M5", "M7"})
         elif name.startswith("act_"):
-            expected[name] = ("west", {"M4", "M6"})
+            expected[name] = ("west", {SIDE_LAYER})
         else:
-            expected[name] = ("east", {"M4", "M6"})
+            expected[name] = ("east", {SIDE_LAYER})
     misplaced = []
     for name, (side, layers) in expected.items():
         actual, distance = pin_side(layout, signal[name])
@@ -335,6 +348,35 @@ def check_pins(report, layout, boxes):
     covered = [n for n, p in signal.items() if expected[n][0] == "west" and p["layer"] == "M4"
                and any(b[1] <= p["at"][1] <= b[3] for b in shielded)]
     report.check(not covered, "west M4 pins only where no SRAM stands in front", " ".join(covered[:5]))
+
+    check_side_grid(report, layout, {n: p for n, p in signal.items() if expected[n][0] in ("west", "east")})
+
+
+def check_side_grid(report, layout, pins):
+    """West and east pins on the horizontal track grid of their layer, and
+    that grid the same in every instance of a stack at the die height."""
+    grids = layout.tracks.get((SIDE_LAYER, "Y"), [])
+    report.check(len(grids) == 1, f"one {SIDE_LAYER} track grid in y", f"{len(grids)} grids")
+    if len(grids) != 1:
+        return
+    start, count, step = grids[0]
+    units = layout.units
+
+    off = []
+    for name, pin in sorted(pins.items()):
+        centre = round((pin["at"][1] + (pin["shape"][1] + pin["shape"][3]) / 2) * units)
+        track, rest = divmod(centre - start, step)
+        if pin["layer"] != SIDE_LAYER or rest != 0 or not 0 <= track < count:
+            off.append(f"{name} at y {centre / units:.3f}")
+    report.check(not off, f"{len(pins)} west and east pins on the {SIDE_LAYER} track grid",
+                 f"{len(off)} off it, such as {'; '.join(off[:3])}")
+
+    height = round((layout.die[3] - layout.die[1]) * units)
+    tracks, rest = divmod(height, step)
+    report.check(rest == 0 and count == tracks,
+                 f"{SIDE_LAYER} grid repeats at the die height, {tracks} tracks of {step / units:.3f} um "
+                 f"in {height / units:.3f} um",
+                 f"{rest / units:.3f} um left over, {count} tracks in the DEF")
 
 
 def driver(layout, net_name, index):
