@@ -79,39 +79,40 @@ proc free_tracks {layer_name edges low high} {
 }
 
 # Spread pins evenly over a span, cycling through the layers given, each
-# pin on the free track of its layer nearest its share of the span.
+# pin on the free track of its layer nearest its share of the span. A pin
+# only takes a track above the last pin of its layer, so that the pins of
+# every layer keep the listed order where straps crowd them.
 # Returns {name layer position} with the position in dbu.
 proc spread_pins {names layers slots low high} {
   set count [llength $names]
   set step [expr {double([dbu $high] - [dbu $low]) / $count}]
   set placed {}
-  set used [dict create]
+  set last [dict create]
   set index 0
   foreach name $names {
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
     set target [expr {[dbu $low] + ($index + 0.5) * $step}]
     set best ""
     foreach track [dict get $slots $layer] {
-      if {[dict exists $used $layer,$track]} {
+      if {[dict exists $last $layer] && $track <= [dict get $last $layer]} {
         continue
       }
       if {$best eq "" || abs($track - $target) < abs($best - $target)} {
         set best $track
       }
-      if {$track > $target && $best ne ""} {
+      if {$track > $target} {
         break
       }
     }
     if {$best eq ""} {
       flow_fail "no free $layer track for $name"
     }
-    dict set used $layer,$best 1
+    dict set last $layer $best
     lappend placed [list $name $layer $best]
     incr index
   }
   return $placed
 }
-
 
 set pin_depth 0.2
 set position_lines {}
