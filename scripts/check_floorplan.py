@@ -18,6 +18,8 @@ PIN_LAYERS = {"M4", "M5", "M6", "M7"}
 SIDE_LAYER = "M4"
 TOP_SIGNAL_LAYER = 7
 SRAM = "fakeram7_64x256"
+# Repair also buffers data nets with the kit's clock inverters
+BUFFERS = r"(BUF|INV|HB|CKINVDC)"
 
 
 def read_lef_macros(paths):
@@ -399,7 +401,7 @@ def through_buffers(layout, index, inst, pin, depth=20):
             return net, None
         cell, out = found
         master = layout.components[cell][0]
-        if re.match(r"(BUF|INV|HB)", master):
+        if re.match(BUFFERS, master):
             net = index.get((cell, "A"))
             continue
         return net, found
@@ -432,7 +434,7 @@ def check_band(report, layout, index):
             continue
         net = index.get(("PIN", name))
         found = driver(layout, net, index) if net else None
-        while found and re.match(r"(BUF|INV|HB)", layout.components[found[0]][0]):
+        while found and re.match(BUFFERS, layout.components[found[0]][0]):
             found = driver(layout, index.get((found[0], "A")), index)
         if found and name == "chain_out_valid" and not layout.components[found[0]][0].startswith("SDFH"):
             # The forwarded valid is gated by the core reset behind its register
@@ -494,7 +496,7 @@ def check_chains(report, layout, index, chain_file):
                 mixed.append(f"{flop} on chain {chain['index']}")
         out_net = index.get(("PIN", chain["out"]))
         source = driver(layout, out_net, index) if out_net else None
-        while source and re.match(r"(BUF|INV|HB)", layout.components[source[0]][0]):
+        while source and re.match(BUFFERS, layout.components[source[0]][0]):
             source = driver(layout, index.get((source[0], "A")), index)
         # The chain's last QN reaches scan_out through an AND with the scan enable
         if source and layout.components[source[0]][0].startswith("AND2"):
