@@ -151,6 +151,30 @@ $(BUILD_DIR)/views/pin_order.txt: flow/$(BLOCK)/pin_order.txt
 	mkdir -p $(@D)
 	cp $< $@
 
+# Hand-off folder: the views above with the merged GDS, the pin positions as placed, and a
+# manifest that names the run (RUN=r2) and the commit that made them
+RUN ?= unnamed
+HANDOFF_FILES := $(VIEWS) $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views/$(BLOCK)_$(corner).spef) \
+  $(BUILD_DIR)/views/$(BLOCK).lef $(BUILD_DIR)/views/$(BLOCK).v $(BUILD_DIR)/views/$(BLOCK).gds \
+  $(BUILD_DIR)/views/pin_positions.txt
+
+views: $(BUILD_DIR)/views/manifest.csv
+
+$(BUILD_DIR)/views/$(BLOCK).lef $(BUILD_DIR)/views/$(BLOCK).v: $(BUILD_DIR)/views/$(BLOCK)_ss.lib ;
+
+$(BUILD_DIR)/views/$(BLOCK)_%.spef: $(BUILD_DIR)/views/$(BLOCK)_%.lib ;
+
+$(BUILD_DIR)/views/$(BLOCK).gds: $(BUILD_DIR)/final/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(BUILD_DIR)/views/pin_positions.txt: $(BUILD_DIR)/floorplan/pin_positions.txt
+	mkdir -p $(@D)
+	cp $< $@
+
+$(BUILD_DIR)/views/manifest.csv: $(HANDOFF_FILES) scripts/views_manifest.py
+	python3 scripts/views_manifest.py --run $(RUN) --commit "$$(git describe --always --dirty)" --out $@ $(HANDOFF_FILES)
+
 # Clock insertion window, skew and port-register spread on the final layout
 CLOCK_LATENCIES := $(BUILD_DIR)/final/clock_latency.tsv
 
