@@ -104,3 +104,43 @@ selftest-scan: $(CELL_MODELS) $(PLACED_NETLIST) $(SCAN_CHAINS)
 	$(call damaged,$(SCAN_CHAINS),$(SELFTEST_DIR)/chains_reversed.txt)
 	$(call expect_failure,scan_order,$(SCAN_FLUSH) --chains $(SELFTEST_DIR)/chains_reversed.txt \
 	  --netlist $(PLACED_NETLIST) --out-dir $(SELFTEST_DIR)/scan_order,holds [01]$(comma) expected)
+
+# Hand-off views against each other, the pin order and the frozen outline
+VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+VIEWS_CHECK = $(VIEWS_PYTHON) scripts/check_views.py --block $(BLOCK) --die $(DIE_WIDTH) $(DIE_HEIGHT) \
+  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --corners $(VIEW_CORNERS)
+VIEWS_SELFTEST_DIR := $(SELFTEST_DIR)/views
+
+.PHONY: check-views selftest-views
+
+check-views: $(BUILD_DIR)/views/manifest.csv selftest-views
+	mkdir -p $(CHECK_DIR)
+	$(VIEWS_CHECK) --views-dir $(BUILD_DIR)/views | tee $(CHECK_DIR)/views.txt
+
+# $(call damaged_views,FOLDER,FILE): FOLDER holds links to the views with a writable FILE and a
+# fresh manifest, so that the check meets only the damage done to FILE
+damaged_views = rm -rf $(1) && mkdir -p $(1) && \
+  for file in $(notdir $(HANDOFF_FILES)); do ln -s $(abspath $(BUILD_DIR)/views)/$$file $(1)/$$file; done && \
+  rm $(1)/$(2) && cp $(BUILD_DIR)/views/$(2) $(1)/$(2)
+
+# One south pin moved by ten M5 tracks in the LEF, and one pin dropped from the TT Liberty
+selftest-views: $(BUILD_DIR)/views/manifest.csv
+	mkdir -p $(SELFTEST_DIR)
+	$(call damaged_views,$(VIEWS_SELFTEST_DIR)/moved_pin,$(BLOCK).lef)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  start = text.index("PIN pt_out[0]\n"); end = text.index("END pt_out[0]", start); \
+	  pin = re.sub(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)", lambda m: "RECT  %.3f %s %.3f" % (float(m.group(1)) + 0.48, m.group(2), float(m.group(3)) + 0.48), text[start:end]); \
+	  open(sys.argv[1], "w").write(text[:start] + pin + text[end:])' $(VIEWS_SELFTEST_DIR)/moved_pin/$(BLOCK).lef
+	$(call damaged,$(BUILD_DIR)/views/$(BLOCK).lef,$(VIEWS_SELFTEST_DIR)/moved_pin/$(BLOCK).lef)
+	python3 scripts/views_manifest.py --run selftest --commit none --out $(VIEWS_SELFTEST_DIR)/moved_pin/manifest.csv \
+	  $(addprefix $(VIEWS_SELFTEST_DIR)/moved_pin/,$(notdir $(HANDOFF_FILES))) > /dev/null
+	$(call expect_failure,views_moved_pin,$(VIEWS_CHECK) --views-dir $(VIEWS_SELFTEST_DIR)/moved_pin,^FAIL .* north and south pin pairs at matched x and layer in the LEF: pt_in\[0\])
+	$(call damaged_views,$(VIEWS_SELFTEST_DIR)/dropped_pin,$(BLOCK)_tt.lib)
+	python3 -c 'import sys; text = open(sys.argv[1]).read(); \
+	  start = text.index("    pin(\"res_valid\") {"); depth = 0; end = start; \
+	  end = next(i for i in range(start, len(text)) if text[i] in "{}" and (depth := depth + (1 if text[i] == "{" else -1)) == 0) + 1; \
+	  open(sys.argv[1], "w").write(text[:start] + text[end:])' $(VIEWS_SELFTEST_DIR)/dropped_pin/$(BLOCK)_tt.lib
+	$(call damaged,$(BUILD_DIR)/views/$(BLOCK)_tt.lib,$(VIEWS_SELFTEST_DIR)/dropped_pin/$(BLOCK)_tt.lib)
+	python3 scripts/views_manifest.py --run selftest --commit none --out $(VIEWS_SELFTEST_DIR)/dropped_pin/manifest.csv \
+	  $(addprefix $(VIEWS_SELFTEST_DIR)/dropped_pin/,$(notdir $(HANDOFF_FILES))) > /dev/null
+	$(call expect_failure,views_dropped_pin,$(VIEWS_CHECK) --views-dir $(VIEWS_SELFTEST_DIR)/dropped_pin,^FAIL ports of the TT Liberty match the netlist: 1 missing (res_valid))
