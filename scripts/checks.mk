@@ -113,6 +113,8 @@ VIEWS_SELFTEST_DIR := $(SELFTEST_DIR)/views
 
 .PHONY: check-views selftest-views
 
+selftest-checks: selftest-views
+
 check-views: $(BUILD_DIR)/views/manifest.csv selftest-views
 	mkdir -p $(CHECK_DIR)
 	$(VIEWS_CHECK) --views-dir $(BUILD_DIR)/views | tee $(CHECK_DIR)/views.txt
@@ -123,7 +125,8 @@ damaged_views = rm -rf $(1) && mkdir -p $(1) && \
   for file in $(notdir $(HANDOFF_FILES)); do ln -s $(abspath $(BUILD_DIR)/views)/$$file $(1)/$$file; done && \
   rm $(1)/$(2) && cp $(BUILD_DIR)/views/$(2) $(1)/$(2)
 
-# One south pin moved by ten M5 tracks in the LEF, and one pin dropped from the TT Liberty
+# One south pin moved by ten M5 tracks in the LEF, one pin dropped from the TT Liberty, and
+# the GDS missing
 selftest-views: $(BUILD_DIR)/views/manifest.csv
 	mkdir -p $(SELFTEST_DIR)
 	$(call damaged_views,$(VIEWS_SELFTEST_DIR)/moved_pin,$(BLOCK).lef)
@@ -144,3 +147,8 @@ selftest-views: $(BUILD_DIR)/views/manifest.csv
 	python3 scripts/views_manifest.py --run selftest --commit none --out $(VIEWS_SELFTEST_DIR)/dropped_pin/manifest.csv \
 	  $(addprefix $(VIEWS_SELFTEST_DIR)/dropped_pin/,$(notdir $(HANDOFF_FILES))) > /dev/null
 	$(call expect_failure,views_dropped_pin,$(VIEWS_CHECK) --views-dir $(VIEWS_SELFTEST_DIR)/dropped_pin,^FAIL ports of the TT Liberty match the netlist: 1 missing (res_valid))
+	$(call damaged_views,$(VIEWS_SELFTEST_DIR)/missing_gds,$(BLOCK).gds)
+	rm $(VIEWS_SELFTEST_DIR)/missing_gds/$(BLOCK).gds
+	python3 scripts/views_manifest.py --run selftest --commit none --out $(VIEWS_SELFTEST_DIR)/missing_gds/manifest.csv \
+	  $(addprefix $(VIEWS_SELFTEST_DIR)/missing_gds/,$(filter-out $(BLOCK).gds,$(notdir $(HANDOFF_FILES)))) > /dev/null
+	$(call expect_failure,views_missing_gds,$(VIEWS_CHECK) --views-dir $(VIEWS_SELFTEST_DIR)/missing_gds,^FAIL [0-9]* view files present: .*$(BLOCK).gds)
