@@ -30,6 +30,10 @@ $(BUILD_DIR)/floorplan/pdn.odb: flow/$(BLOCK)/pdn.tcl $(LAYOUT_SCRIPTS) $(BUILD_
 $(BUILD_DIR)/floorplan/pins.odb: flow/$(BLOCK)/pins.tcl $(LAYOUT_SCRIPTS) $(BUILD_DIR)/floorplan/pdn.odb
 	$(call layout_stage,floorplan,pins)
 
+$(BUILD_DIR)/floorplan/pins.odb: flow/$(BLOCK)/pin_order.txt
+
+$(BUILD_DIR)/floorplan/pin_positions.txt: $(BUILD_DIR)/floorplan/pins.odb ;
+
 place: $(BUILD_DIR)/place/place.odb layout-picture
 
 $(BUILD_DIR)/place/place.odb: flow/$(BLOCK)/place.tcl $(LAYOUT_SCRIPTS) $(BUILD_DIR)/floorplan/pins.odb
@@ -51,7 +55,8 @@ FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef $(PLATFORM_LEFS) --fl
 floorplan-check: $(BUILD_DIR)/place/place.odb floorplan-check-fails
 	$(FLOORPLAN_CHECK) --placed-def $(BUILD_DIR)/place/place.def | tee $(BUILD_DIR)/place/floorplan_check.txt
 
-# The check must fail on a copy of the layout with one south pin moved by ten tracks
+# The check must fail on a copy of the layout with one south pin moved by ten tracks, and on
+# one with a west pin moved half an M4 track off the grid
 floorplan-check-fails: $(BUILD_DIR)/place/place.odb
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	  start = text.index("- pt_out[0] + NET"); end = text.index(";", start); \
@@ -60,6 +65,13 @@ floorplan-check-fails: $(BUILD_DIR)/place/place.odb
 	  $(BUILD_DIR)/place/place.def $(BUILD_DIR)/place/moved_pin.def
 	! $(FLOORPLAN_CHECK) --placed-def $(BUILD_DIR)/place/moved_pin.def > $(BUILD_DIR)/place/moved_pin_check.txt
 	grep -q '^FAIL south pins at the x and layer of their north pins' $(BUILD_DIR)/place/moved_pin_check.txt
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  start = text.index("- act_data[0] + NET"); end = text.index(";", start); \
+	  pin = re.sub(r"FIXED \( (-?\d+) (-?\d+) ", lambda m: "FIXED ( %s %d " % (m.group(1), int(m.group(2)) + 24), text[start:end]); \
+	  open(sys.argv[2], "w").write(text[:start] + pin + text[end:])' \
+	  $(BUILD_DIR)/place/place.def $(BUILD_DIR)/place/off_grid_pin.def
+	! $(FLOORPLAN_CHECK) --placed-def $(BUILD_DIR)/place/off_grid_pin.def > $(BUILD_DIR)/place/off_grid_pin_check.txt
+	grep -q '^FAIL .* west and east pins on the M4 track grid: 1 off it' $(BUILD_DIR)/place/off_grid_pin_check.txt
 
 # Clock tree, routing, ECO, fill and hand-off views
 
@@ -139,9 +151,33 @@ $(BUILD_DIR)/views/$(BLOCK)_%.sdc: flow/$(BLOCK)/views.tcl $(BACKEND_SCRIPTS) $(
 	mkdir -p $(@D)
 	VIEW_CORNER=ss VIEW_MODE=$* VIEW_KIND=sdc $(LAYOUT_ENV) $(PNR) $< > $(@D)/sdc_$*.log 2>&1 || { tail -n 40 $(@D)/sdc_$*.log; exit 1; }
 
-$(BUILD_DIR)/views/pin_order.txt: $(BUILD_DIR)/floorplan/pins.odb
+$(BUILD_DIR)/views/pin_order.txt: flow/$(BLOCK)/pin_order.txt
 	mkdir -p $(@D)
-	cp $(BUILD_DIR)/floorplan/pin_order.txt $@
+	cp $< $@
+
+# Hand-off folder: the views above with the merged GDS, the pin positions as placed, and a
+# manifest that names the run (RUN=r2) and the commit that made them
+RUN ?= unnamed
+HANDOFF_FILES := $(VIEWS) $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views/$(BLOCK)_$(corner).spef) \
+  $(BUILD_DIR)/views/$(BLOCK).lef $(BUILD_DIR)/views/$(BLOCK).v $(BUILD_DIR)/views/$(BLOCK).gds \
+  $(BUILD_DIR)/views/pin_positions.txt
+
+views: $(BUILD_DIR)/views/manifest.csv
+
+$(BUILD_DIR)/views/$(BLOCK).lef $(BUILD_DIR)/views/$(BLOCK).v: $(BUILD_DIR)/views/$(BLOCK)_ss.lib ;
+
+$(BUILD_DIR)/views/$(BLOCK)_%.spef: $(BUILD_DIR)/views/$(BLOCK)_%.lib ;
+
+$(BUILD_DIR)/views/$(BLOCK).gds: $(BUILD_DIR)/final/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(BUILD_DIR)/views/pin_positions.txt: $(BUILD_DIR)/floorplan/pin_positions.txt
+	mkdir -p $(@D)
+	cp $< $@
+
+$(BUILD_DIR)/views/manifest.csv: $(HANDOFF_FILES) scripts/views_manifest.py
+	python3 scripts/views_manifest.py --run $(RUN) --commit "$$(git describe --always --dirty)" --out $@ $(HANDOFF_FILES)
 
 # Clock insertion window, skew and port-register spread on the final layout
 CLOCK_LATENCIES := $(BUILD_DIR)/final/clock_latency.tsv
