@@ -99,7 +99,7 @@ ci:
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES ?= 8
 SIGNOFF_LOGS := build/signoff-steps
-BLOCK_STEPS := signoff-block check-scan check-reset-x-netlist check-cells-final check-clocks check-models \
+BLOCK_STEPS := signoff-block check-views check-scan check-reset-x-netlist check-cells-final check-clocks check-models \
   selftest-checks
 PAIR_STEPS := pair-final pair-flat-timing
 
