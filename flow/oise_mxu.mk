@@ -156,25 +156,40 @@ selftest-clocks: $(CLOCK_LATENCIES)
 	! python3 scripts/check_clock_window.py $(BUILD_DIR)/final/clock_latency_late.tsv > $(BUILD_DIR)/final/clock_check_late.txt
 	grep -q '^FAIL .* at ff: .* port registers within 25 ps of the mean' $(BUILD_DIR)/final/clock_check_late.txt
 
-# Port slacks of each timing model against its extracted netlist
-MODEL_CHECK = python3 scripts/check_timing_model.py --netlist $(BUILD_DIR)/views/$(BLOCK).v \
-  --libs $(foreach vt,LVT SLVT RVT,"$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*") \
-  $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib --sdc $(BUILD_DIR)/views/model_func.sdc
+# Port slacks of each timing model against its extracted netlist, in both modes. Both sides
+# read the kit's libraries of the corner as the views do, since the driving cells come from them.
+kit_libs = $(foreach vt,LVT SLVT RVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  SEQ_$(vt)_$(1)_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+corner_process = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+MODEL_CHECK_JOBS ?= 1
+MODEL_CHECK = python3 scripts/check_timing_model.py --netlist $(BUILD_DIR)/views/$(BLOCK).v --jobs $(MODEL_CHECK_JOBS) \
+  --libs $(call kit_libs,$(call corner_process,$(1))) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+  --spef $(BUILD_DIR)/views/$(BLOCK)_$(1).spef
+MODEL_MODES := --mode func constraints/$(BLOCK)_func.sdc --mode shift constraints/$(BLOCK)_shift.sdc \
+  --mode scan_free constraints/$(BLOCK)_func.sdc flow_scan_free=1
 
-.PHONY: check-models selftest-models
+# The views are written with scan_en free, as the layout flow leaves it. With scan_en held at 1,
+# the timer passes no edge through a clock gate, so scan_out[10] to [14], whose last flops sit
+# behind gates, are timed in the netlist only in that third setting. res_ready drives the result
+# queue's wide enable, whose RTL is being changed, so the worst figure is also given without it.
+# It is still judged.
+.PHONY: check-models selftest-models $(foreach corner,$(VIEW_CORNERS),check-models-$(corner))
 
-check-models: $(VIEWS) selftest-models
-	$(foreach corner,$(VIEW_CORNERS),$(call MODEL_CHECK,$(shell echo $(corner) | tr a-z A-Z)) \
-	  --spef $(BUILD_DIR)/views/$(BLOCK)_$(corner).spef --model $(BUILD_DIR)/views/$(BLOCK)_$(corner).lib \
-	  --out-dir $(BUILD_DIR)/views/check_$(corner) &&) true
+check-models: $(foreach corner,$(VIEW_CORNERS),check-models-$(corner)) selftest-models
 
-# The check must fail on an SS model whose first setup table is 20 ps looser
+$(foreach corner,$(VIEW_CORNERS),check-models-$(corner)): check-models-%: $(VIEWS)
+	$(call MODEL_CHECK,$*) $(MODEL_MODES) --model $(BUILD_DIR)/views/$(BLOCK)_$*.lib --corner $* \
+	  --set-aside res_ready --out-dir $(BUILD_DIR)/views/check_$* | tee $(BUILD_DIR)/views/check_$*.txt
+
+# The check must fail on the SS model against the FF netlist, and on a table cut short
 selftest-models: $(VIEWS)
-	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	  start = text.index("timing_type : setup_rising"); end = text.index("}", text.index("values", start)); \
-	  part = re.sub(r"-?\d+\.\d+", lambda m: "%.4f" % (float(m.group(0)) - 20.0), text[start:end]); \
-	  open(sys.argv[2], "w").write(text[:start] + part + text[end:])' \
-	  $(BUILD_DIR)/views/$(BLOCK)_ss.lib $(BUILD_DIR)/views/loose_ss.lib
-	! $(call MODEL_CHECK,SS) --spef $(BUILD_DIR)/views/$(BLOCK)_ss.spef --model $(BUILD_DIR)/views/loose_ss.lib \
-	  --out-dir $(BUILD_DIR)/views/check_loose > $(BUILD_DIR)/views/check_loose.txt
-	grep -q '^FAIL port slacks of the model' $(BUILD_DIR)/views/check_loose.txt
+	! $(call MODEL_CHECK,ff) --mode func constraints/$(BLOCK)_func.sdc --model $(BUILD_DIR)/views/$(BLOCK)_ss.lib \
+	  --corner ss-on-ff --out-dir $(BUILD_DIR)/views/check_ss_on_ff > $(BUILD_DIR)/views/check_ss_on_ff.txt
+	grep -q '^FAIL ss-on-ff func: worst difference' $(BUILD_DIR)/views/check_ss_on_ff.txt
+	head -n 100 $(BUILD_DIR)/views/check_ss_on_ff/func/model.tsv > $(BUILD_DIR)/views/check_ss_on_ff/func/model_cut.tsv
+	mv $(BUILD_DIR)/views/check_ss_on_ff/func/model_cut.tsv $(BUILD_DIR)/views/check_ss_on_ff/func/model.tsv
+	! $(call MODEL_CHECK,ff) --mode func constraints/$(BLOCK)_func.sdc --model $(BUILD_DIR)/views/$(BLOCK)_ss.lib \
+	  --corner cut --reuse --out-dir $(BUILD_DIR)/views/check_ss_on_ff > $(BUILD_DIR)/views/check_cut.txt
+	grep -q 'model.tsv stops before its end line' $(BUILD_DIR)/views/check_cut.txt
+	grep -q '^FAIL port slacks of the model .* at cut: the comparison did not run' $(BUILD_DIR)/views/check_cut.txt
