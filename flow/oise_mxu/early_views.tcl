@@ -18,6 +18,9 @@ read_stage_db place place
 set ::clock_tree_built 0
 set_parasitics_model
 
+# The timer's own settings, as for the hand-off views
+source_hook views
+
 # Model constraints, without set_driving_cell, as for the hand-off views
 set sdc_file [flow_require_file [file dirname [flow_env SDC]]/oise_mxu_func.sdc]
 set source_sdc [open $sdc_file]

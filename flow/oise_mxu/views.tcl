@@ -18,12 +18,16 @@ read_corner_liberty [list $corner]
 read_stage_db final final
 set ::clock_tree_built 1
 
+# The timer's own settings for the views. The model must be timed as the
+# sign-off timer times the extracted netlist, one gate input at a time.
+source_hook views
+
 # A timing model is written from constraints without set_driving_cell,
 # which would count the driver of the clock port into every arc.
 set sdc_file [flow_require_file [file dirname [flow_env SDC]]/oise_mxu_$mode.sdc]
 if {$kind eq "model"} {
   set source_sdc [open $sdc_file]
-  set model_sdc [open $views_dir/model_$mode.sdc w]
+  set model_sdc [open $views_dir/model_${mode}_$corner.sdc w]
   # scan_en stays free in the model, as in the flow, so that the views carry
   # the scan ports' arcs for the parent's shift mode; the parent's own case
   # analysis picks the mode.
@@ -35,7 +39,7 @@ if {$kind eq "model"} {
   }
   close $source_sdc
   close $model_sdc
-  set sdc_file $views_dir/model_$mode.sdc
+  set sdc_file $views_dir/model_${mode}_$corner.sdc
 }
 
 if {$kind eq "sdc"} {
