@@ -10,14 +10,16 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 CONDITIONS = """\
-Both sides are timed in OpenSTA from the same constraints file of the mode, read unchanged: the same
-clocks, uncertainties and derates, the same input and output delays, the same driving cells on the
-inputs and clock pins (taken from the kit's libraries of the corner, which both sessions load) and
-the same loads on the outputs. Clocks are propagated on both sides, through the routed tree in the
-netlist and by the model's own arcs, which hold the tree. Port delays count from the clock edge at
-the clock pin on both sides, because the model has no registers to refer to. That moves both slacks
-of a port by the same amount and leaves their difference as it is. Each port is judged by its worst
-path for setup and for hold."""
+Both sides are timed in OpenSTA from the same constraints file of the mode, read unchanged. They get
+the same clocks, uncertainties and derates, the same input and output delays, the same driving cells
+on the inputs and clock pins and the same loads on the outputs. The driving cells come from the kit's
+libraries of the corner, which both sessions load. Clocks are propagated on both sides, through the
+routed tree in the netlist and by the model's own arcs, which contain the tree. Port delays count from
+the clock edge at the clock pin on both sides, because the model has no registers to refer to. That
+moves both slacks of a port by the same amount and leaves their difference as it is. The netlist
+carries the extracted parasitics of the corner and the model only its pin capacitances, so a driver
+sees the port's wire as a lumped load on the model's side. Each port is judged by its worst path for
+setup and for hold, in every mode given."""
 
 SESSION = r"""
 set ::clock_tree_built 0
