@@ -15,7 +15,10 @@ BLOCK_LIB_FF ?= $(BLOCK_VIEWS)/oise_mxu_ff.lib
 BLOCK_GDS ?= build/oise_mxu/final/final.gds
 BLOCK_NETLIST ?= $(BLOCK_VIEWS)/oise_mxu.v
 BLOCK_SPEF_SS ?= $(BLOCK_VIEWS)/oise_mxu_ss.spef
+BLOCK_SPEF_TT ?= $(BLOCK_VIEWS)/oise_mxu_tt.spef
 BLOCK_SPEF_FF ?= $(BLOCK_VIEWS)/oise_mxu_ff.spef
+# $(call block_spef,CORNER): the block's parasitics at ss, tt or ff
+block_spef = $(BLOCK_SPEF_$(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1)))))
 BLOCK_VIEW_FILES := $(BLOCK_LEF) $(BLOCK_LIB_SS) $(BLOCK_LIB_TT) $(BLOCK_LIB_FF)
 
 PAIR_ENV := BUILD_DIR=$(PAIR_BUILD_DIR) NETLIST=$(PAIR_NETLIST) SDC=$(PAIR_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -65,7 +68,7 @@ $(PAIR_BUILD_DIR)/route/route.odb: flow/mxu_pair/route.tcl $(PAIR_BUILD_DIR)/pla
 # GDS merge reads relative paths from the DEF's folder, so the block's
 # views are given in full.
 PAIR_FINAL := $(PAIR_BUILD_DIR)/final
-PAIR_TIMING_CASES := func-ss func-ff shift-ss shift-ff
+PAIR_TIMING_CASES := func-ss func-tt func-ff shift-ss shift-ff
 PAIR_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $(BLOCK_LEF))
 PAIR_GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -99,34 +102,40 @@ $(PAIR_FINAL)/shift_%_summary.rpt: flow/mxu_pair/report.tcl $(PAIR_FINAL)/final.
 	$(call pair_report,shift,$*)
 
 # Flat timing of the chain and pass-through paths between the two blocks,
-# one session for each mode and corner
+# one session for each mode and corner, and of the block alone for
+# comparison
 PAIR_FLAT_DIR := $(PAIR_BUILD_DIR)/flat
 PAIR_FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) PAIR_NETLIST=$(PAIR_FINAL)/final.v \
   BLOCK_NETLIST=$(BLOCK_NETLIST) PAIR_SPEF=$(PAIR_FINAL)/final.spef
 
-# $(call flat_timing,MODE,CORNER,SDC,BLOCK_SPEF,REPORT,BLOCK_PATHS): one flat timing session
-flat_timing = $(PAIR_FLAT_ENV) MODE=$(1) CORNER=$(2) SDC=$(3) BLOCK_SPEF=$(4) REPORT=$(5) BLOCK_SPEF_PATHS="$(or $(6),u_north u_south)" \
-  $(PNR) scripts/flat_timing.tcl > $(5:.rpt=.log) 2>&1
+# $(call flat_timing,MODE,CORNER,SDC,REPORT,BLOCK_PATHS): one flat timing session
+flat_timing = $(PAIR_FLAT_ENV) MODE=$(1) CORNER=$(2) SDC=$(3) BLOCK_SPEF=$(call block_spef,$(2)) REPORT=$(4) \
+  BLOCK_SPEF_PATHS="$(or $(5),u_north u_south)" $(PNR) scripts/flat_timing.tcl > $(4:.rpt=.log) 2>&1
 
-pair-flat-timing: $(foreach case,$(PAIR_TIMING_CASES),$(PAIR_FLAT_DIR)/$(case).rpt) pair-flat-timing-fails
+pair-flat-timing: $(foreach case,$(PAIR_TIMING_CASES),$(PAIR_FLAT_DIR)/$(case).rpt) \
+  $(foreach corner,ss tt ff,$(PAIR_FLAT_DIR)/block-func-$(corner).rpt) pair-flat-timing-fails
 
 $(PAIR_FLAT_DIR)/func-%.rpt: $(PAIR_FINAL)/final.v $(BLOCK_NETLIST) $(PAIR_SDC) scripts/flat_timing.tcl FORCE
 	mkdir -p $(@D)
-	$(call flat_timing,func,$*,$(PAIR_SDC),$(BLOCK_SPEF_$(subst ss,SS,$(subst ff,FF,$*))),$@) || { tail -n 30 $(@:.rpt=.log); exit 1; }
+	$(call flat_timing,func,$*,$(PAIR_SDC),$@) || { tail -n 30 $(@:.rpt=.log); exit 1; }
 
 $(PAIR_FLAT_DIR)/shift-%.rpt: $(PAIR_FINAL)/final.v $(BLOCK_NETLIST) $(PAIR_SHIFT_SDC) scripts/flat_timing.tcl FORCE
 	mkdir -p $(@D)
-	$(call flat_timing,shift,$*,$(PAIR_SHIFT_SDC),$(BLOCK_SPEF_$(subst ss,SS,$(subst ff,FF,$*))),$@) || { tail -n 30 $(@:.rpt=.log); exit 1; }
+	$(call flat_timing,shift,$*,$(PAIR_SHIFT_SDC),$@) || { tail -n 30 $(@:.rpt=.log); exit 1; }
+
+$(PAIR_FLAT_DIR)/block-func-%.rpt: $(BLOCK_NETLIST) constraints/oise_mxu_func.sdc scripts/flat_timing.tcl FORCE
+	mkdir -p $(@D)
+	LEVEL=block $(call flat_timing,func,$*,constraints/oise_mxu_func.sdc,$@) || { tail -n 30 $(@:.rpt=.log); exit 1; }
 
 # The flat timing must fail when the south block's parasitics are read
 # under a wrong instance path or left out, and when the clock is tightened
 # to 400 ps.
 pair-flat-timing-fails: $(PAIR_FINAL)/final.v $(BLOCK_NETLIST)
 	mkdir -p $(PAIR_FLAT_DIR)/fails
-	! $(call flat_timing,func,ss,$(PAIR_SDC),$(BLOCK_SPEF_SS),$(PAIR_FLAT_DIR)/fails/wrong_path.rpt,u_north u_middle)
+	! $(call flat_timing,func,ss,$(PAIR_SDC),$(PAIR_FLAT_DIR)/fails/wrong_path.rpt,u_north u_middle)
 	grep -q '^FAIL parasitics of u_middle' $(PAIR_FLAT_DIR)/fails/wrong_path.log
-	! $(call flat_timing,func,ss,$(PAIR_SDC),$(BLOCK_SPEF_SS),$(PAIR_FLAT_DIR)/fails/north_only.rpt,u_north)
+	! $(call flat_timing,func,ss,$(PAIR_SDC),$(PAIR_FLAT_DIR)/fails/north_only.rpt,u_north)
 	grep -q '^FAIL .* drivers with loads' $(PAIR_FLAT_DIR)/fails/north_only.log
 	sed 's/-period 938 /-period 400 /' $(PAIR_SDC) > $(PAIR_FLAT_DIR)/fails/tight_clock.sdc
-	! $(call flat_timing,func,ss,$(PAIR_FLAT_DIR)/fails/tight_clock.sdc,$(BLOCK_SPEF_SS),$(PAIR_FLAT_DIR)/fails/tight_clock.rpt)
+	! $(call flat_timing,func,ss,$(PAIR_FLAT_DIR)/fails/tight_clock.sdc,$(PAIR_FLAT_DIR)/fails/tight_clock.rpt)
 	grep -q '^FAIL setup' $(PAIR_FLAT_DIR)/fails/tight_clock.log

@@ -27,6 +27,13 @@ set report [setting REPORT]
 set process [dict get {ss SS tt TT ff FF} $corner]
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
+# LEVEL=block times one block alone in the same way, from its own
+# constraints, as the reference that the pair is compared with.
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "pair"}]
+if {$level ni {pair block}} {
+  fail "LEVEL is $level, expected pair or block"
+}
+
 # Kit cells and the SRAM view at this corner only. The kit's cells come
 # first, because the first library sets the units (ps, fF).
 set lib_dir $platform_dir/lib/NLDM
@@ -43,25 +50,31 @@ foreach vt {LVT SLVT RVT} {
 }
 read_liberty $lib_dir/fakeram7_64x256.lib
 
-# Both blocks from the block's routed netlist, linked under the pair's
-read_verilog [input_file BLOCK_NETLIST]
-read_verilog [input_file PAIR_NETLIST]
-link_design mxu_pair
-
-# Parasitics: each block's under its instance path, then the pair's own.
-# The pair's file is read again after the constraints, whose port loads it
-# would otherwise miss.
+# Parasitics, then the constraints, then the parasitics of the top again,
+# whose port loads the constraints would otherwise leave out
 set block_spef [input_file BLOCK_SPEF]
-set pair_spef [input_file PAIR_SPEF]
-foreach path [setting BLOCK_SPEF_PATHS] {
-  if {[catch {read_spef -path $path $block_spef} message]} {
-    fail "parasitics of $path: $message"
-  }
-}
-read_spef $pair_spef
+read_verilog [input_file BLOCK_NETLIST]
 set ::clock_tree_built 1
-read_sdc [input_file SDC]
-read_spef $pair_spef
+if {$level eq "block"} {
+  link_design oise_mxu
+  read_spef $block_spef
+  read_sdc [input_file SDC]
+  read_spef $block_spef
+} else {
+  # Both blocks from the block's routed netlist, linked under the pair's,
+  # each with the block's parasitics under its instance path
+  read_verilog [input_file PAIR_NETLIST]
+  link_design mxu_pair
+  set pair_spef [input_file PAIR_SPEF]
+  foreach path [setting BLOCK_SPEF_PATHS] {
+    if {[catch {read_spef -path $path $block_spef} message]} {
+      fail "parasitics of $path: $message"
+    }
+  }
+  read_spef $pair_spef
+  read_sdc [input_file SDC]
+  read_spef $pair_spef
+}
 
 # Every driver with a load must have its parasitics, or a block file went
 # to the wrong place or missed nets. Outputs that drive nothing (the spare
@@ -81,6 +94,119 @@ foreach name [split [string trim $listed] \n] {
 puts "parasitics: $count drivers unannotated, [llength $missing] of them with loads, $partial in part"
 if {[llength $missing] > 0 || $partial > 0} {
   fail "[llength $missing] drivers with loads and $partial in part have no parasitics, such as [lrange $missing 0 4]"
+}
+
+# Clock arrival at the blocks' registers, the mean of the early and the
+# mean of the late arrivals. Macros and clock gates are no sinks of the
+# tree.
+proc register_arrivals {clock} {
+  set early 0.0
+  set late 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} {
+      continue
+    }
+    set gate 0
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[sta::is_clock $output]} {
+        set gate 1
+      }
+    }
+    if {$gate} {
+      continue
+    }
+    set early [expr {$early + [get_property $pin arrival_min_rise]}]
+    set late [expr {$late + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    fail "no register is clocked by $clock"
+  }
+  return [list [format %.1f [expr {$early / $count}]] [format %.1f [expr {$late / $count}]]]
+}
+
+set register_latency {}
+foreach clock {clk axi_clk} {
+  dict set register_latency $clock [register_arrivals $clock]
+}
+
+# Five worst endpoints of one kind over the whole design. An input port's
+# launch is the arrival at the reference register that its budget counts
+# from, because that register's clock path shares no credit for
+# reconvergence with the capturing one.
+proc clock_pin_of {pin} {
+  foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
+    if {[get_property $other is_register_clock]} {
+      return $other
+    }
+  }
+  return ""
+}
+
+proc worst_endpoints {delay} {
+  set edge [expr {$delay eq "max" ? "arrival_max_rise" : "arrival_min_rise"}]
+  set path_ends [find_timing_paths -path_delay $delay -group_path_count 5 -endpoint_path_count 1 -sort_by_slack]
+  set rows {}
+  foreach path_end $path_ends {
+    set start [$path_end startpoint]
+    set launch "-"
+    if {[get_property $start is_port]} {
+      set outside [expr {[string match axi_* [get_full_name $start]] ? $::axi_outside : $::core_outside}]
+      set at [lsearch $outside -reference_pin]
+      if {$at >= 0} {
+        set launch [format "%.1f ref" [get_property [lindex $outside $at+1] $edge]]
+      }
+    } elseif {[set clock_pin [clock_pin_of $start]] ne ""} {
+      set launch [format %.1f [get_property $clock_pin $edge]]
+    }
+    set target [$path_end target_clk_path]
+    set capture [expr {$target eq "NULL" ? "-" : [format %.1f [sta::time_sta_ui [$target arrival]]]}]
+    lappend rows [list [sta::time_sta_ui [$path_end slack]] [sta::time_sta_ui [$path_end check_crpr]] \
+      $launch $capture [get_full_name $start] [get_full_name [$path_end pin]]]
+  }
+  return [lrange [lsort -real -index 0 $rows] 0 4]
+}
+
+set worst_setup [worst_endpoints max]
+set worst_hold [worst_endpoints min]
+set all_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set all_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
+# The same with reconvergence pessimism left in, for comparison only
+sta::set_crpr_enabled 0
+set no_crpr_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set no_crpr_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+sta::set_crpr_enabled 1
+
+set out [open $report w]
+puts $out "flat timing of $level, mode $mode, corner $corner"
+if {$level eq "block"} {
+  puts $out "block netlist [setting BLOCK_NETLIST], parasitics $block_spef"
+} else {
+  puts $out "block netlist [setting BLOCK_NETLIST], parasitics $block_spef under [setting BLOCK_SPEF_PATHS]"
+  puts $out "pair netlist [setting PAIR_NETLIST], parasitics $pair_spef"
+}
+dict for {clock arrivals} $register_latency {
+  lassign $arrivals early late
+  puts $out [format "register latency of %s: early %.1f ps, late %.1f ps, mean %.1f ps" $clock $early $late [expr {($early + $late) / 2}]]
+}
+puts $out [format "whole design: setup worst slack %.1f ps, hold worst slack %.1f ps" $all_setup $all_hold]
+puts $out [format "whole design without CRPR: setup worst slack %.1f ps, hold worst slack %.1f ps" $no_crpr_setup $no_crpr_hold]
+foreach {kind arrivals rows} [list setup "launch late, capture early" $worst_setup hold "launch early, capture late" $worst_hold] {
+  puts $out "\nworst $kind endpoints (ps; clock arrivals with $arrivals)"
+  puts $out [format "%8s %6s %9s %8s  %s" slack crpr launch capture "start -> end"]
+  foreach row $rows {
+    lassign $row slack crpr launch capture start end
+    puts $out [format "%8.1f %6.1f %9s %8s  %s -> %s" $slack $crpr $launch $capture $start $end]
+  }
+}
+close $out
+
+if {$level eq "block"} {
+  puts [format "PASS flat timing of the block %s %s: setup %.1f ps, hold %.1f ps" $mode $corner $all_setup $all_hold]
+  exit 0
 }
 
 # Pins where the blocks meet
@@ -106,18 +232,9 @@ proc crossing_slack {delay} {
 lassign [crossing_slack max] setup_count setup_slack
 lassign [crossing_slack min] hold_count hold_slack
 
-# The whole pair, for reference only: paths inside a block are the block's
-# own sign-off
-set all_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set all_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-
-set out [open $report w]
-puts $out "flat timing of mxu_pair, mode $mode, corner $corner"
-puts $out "block netlist [setting BLOCK_NETLIST], parasitics $block_spef under [setting BLOCK_SPEF_PATHS]"
-puts $out "pair netlist [setting PAIR_NETLIST], parasitics $pair_spef"
-puts $out [format "setup: %d endpoints, worst slack %.1f ps" $setup_count $setup_slack]
-puts $out [format "hold: %d endpoints, worst slack %.1f ps" $hold_count $hold_slack]
-puts $out [format "whole pair: setup worst slack %.1f ps, hold worst slack %.1f ps" $all_setup $all_hold]
+set out [open $report a]
+puts $out [format "\nbetween the blocks, setup: %d endpoints, worst slack %.1f ps" $setup_count $setup_slack]
+puts $out [format "between the blocks, hold: %d endpoints, worst slack %.1f ps\n" $hold_count $hold_slack]
 close $out
 report_checks -through $crossing -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 >> $report
 report_checks -through $crossing -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 >> $report
