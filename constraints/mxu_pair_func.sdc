@@ -90,52 +90,59 @@ set_load 4.0 $control_outputs
 # register near the mean inside the blocks. With the blocks as macros and an ideal clock, the block
 # views already take their clock tree paths off, so their registers stand at the clock edge. Once
 # the clock is propagated their arcs hold the trees again, and the budgets then count from the
-# middle of the clock latency of the blocks' registers, behind the pair's own tree. Without that
-# shift every input would show the blocks' trees as a hold miss of about 250 ps.
+# clock latency of the blocks' registers, behind the pair's own tree. Without that shift every
+# input would show the blocks' trees as a hold miss of about 250 ps. The late latency goes with an
+# input's maximum and an output's minimum and the early one with the others, as the reference
+# register's own clock path would when the pair is timed flat.
+#
+# Both latencies come from flat timing of the pair at each corner, kept in mxu_pair_latency.sdc,
+# and flat timing fails once they no longer hold. The views' own clock tree arcs can't give them:
+# their early end is the SRAM clock pins, which hang about 40 ps ahead of the registers.
 source /opt/signoff/sdc.tcl
-
-# A clock that reaches no block view (the netlist read without its views) has no latency line,
-# and its budgets are left unshifted.
-proc block_register_latency {clock} {
-    with_output_to_variable text [list report_clock_latency -include_internal_latency -clock $clock]
-    if {![regexp {rise -> rise\s+min\s+max.*?\n\s*([-0-9.]+)\s+([-0-9.]+) latency\n} $text -> early late]} {
-        return 0.0
-    }
-    return [expr {($early + $late) / 2.0}]
-}
 
 proc port_reference {clock} {
     set reference [at_mean_arrival $clock]
     set propagated [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
     if {"-reference_pin" in $reference || !$propagated} {
-        return [list $reference 0.0]
+        return [list $reference 0.0 0.0]
     }
-    return [list $reference [block_register_latency $clock]]
+
+    # The corner is that of the one block view that is loaded
+    set views [get_libs -quiet oise_mxu_*]
+    if {[llength $views] != 1} {
+        error "the pair's port budgets need the block views of one corner, found [llength $views] libraries"
+    }
+    set corner [string range [get_name [lindex $views 0]] [string length oise_mxu_] end]
+    source constraints/mxu_pair_latency.sdc
+    if {![dict exists $::pair_register_latency $corner $clock]} {
+        error "constraints/mxu_pair_latency.sdc has no latency of $clock at $corner"
+    }
+    return [list $reference {*}[dict get $::pair_register_latency $corner $clock]]
 }
 
-lassign [port_reference clk] core_outside core_latency
-lassign [port_reference axi_clk] axi_outside axi_latency
+lassign [port_reference clk] core_outside core_early core_late
+lassign [port_reference axi_clk] axi_outside axi_early axi_late
 
 # Weight chain and pass-through bus, facing the abutted neighbors north and south
-set_input_delay {*}$core_outside -max [expr {375 + $core_latency}] $chain_inputs
-set_input_delay {*}$core_outside -min [expr {0 + $core_latency}] $chain_inputs
-set_output_delay {*}$core_outside -max [expr {375 - $core_latency}] $chain_outputs
-set_output_delay {*}$core_outside -min [expr {0 - $core_latency}] $chain_outputs
+set_input_delay {*}$core_outside -max [expr {375 + $core_late}] $chain_inputs
+set_input_delay {*}$core_outside -min [expr {0 + $core_early}] $chain_inputs
+set_output_delay {*}$core_outside -max [expr {375 - $core_early}] $chain_outputs
+set_output_delay {*}$core_outside -min [expr {0 - $core_late}] $chain_outputs
 
 # Activation streams and results of both blocks
-set_input_delay {*}$core_outside -max [expr {470 + $core_latency}] $stream_inputs
-set_input_delay {*}$core_outside -min [expr {0 + $core_latency}] $stream_inputs
-set_output_delay {*}$core_outside -max [expr {470 - $core_latency}] $stream_outputs
-set_output_delay {*}$core_outside -min [expr {0 - $core_latency}] $stream_outputs
+set_input_delay {*}$core_outside -max [expr {470 + $core_late}] $stream_inputs
+set_input_delay {*}$core_outside -min [expr {0 + $core_early}] $stream_inputs
+set_output_delay {*}$core_outside -max [expr {470 - $core_early}] $stream_outputs
+set_output_delay {*}$core_outside -min [expr {0 - $core_late}] $stream_outputs
 
 # AXI4-Lite slaves on axi_clk
-set_input_delay {*}$axi_outside -max [expr {845 + $axi_latency}] $axi_inputs
-set_input_delay {*}$axi_outside -min [expr {0 + $axi_latency}] $axi_inputs
-set_output_delay {*}$axi_outside -max [expr {845 - $axi_latency}] $axi_outputs
-set_output_delay {*}$axi_outside -min [expr {0 - $axi_latency}] $axi_outputs
+set_input_delay {*}$axi_outside -max [expr {845 + $axi_late}] $axi_inputs
+set_input_delay {*}$axi_outside -min [expr {0 + $axi_early}] $axi_inputs
+set_output_delay {*}$axi_outside -max [expr {845 - $axi_early}] $axi_outputs
+set_output_delay {*}$axi_outside -min [expr {0 - $axi_late}] $axi_outputs
 
 # Core reset and scan ports
-set_input_delay {*}$core_outside -max [expr {470 + $core_latency}] $control_inputs
-set_input_delay {*}$core_outside -min [expr {0 + $core_latency}] $control_inputs
-set_output_delay {*}$core_outside -max [expr {470 - $core_latency}] $control_outputs
-set_output_delay {*}$core_outside -min [expr {0 - $core_latency}] $control_outputs
+set_input_delay {*}$core_outside -max [expr {470 + $core_late}] $control_inputs
+set_input_delay {*}$core_outside -min [expr {0 + $core_early}] $control_inputs
+set_output_delay {*}$core_outside -max [expr {470 - $core_early}] $control_outputs
+set_output_delay {*}$core_outside -min [expr {0 - $core_late}] $control_outputs

@@ -97,8 +97,8 @@ if {[llength $missing] > 0 || $partial > 0} {
 }
 
 # Clock arrival at the blocks' registers, the mean of the early and the
-# mean of the late arrivals. Macros and clock gates are no sinks of the
-# tree.
+# mean of the late arrivals, over the registers that the port budgets
+# count from. Macros and clock gates are no sinks of the tree.
 proc register_arrivals {clock} {
   set early 0.0
   set late 0.0
@@ -130,6 +130,18 @@ proc register_arrivals {clock} {
 set register_latency {}
 foreach clock {clk axi_clk} {
   dict set register_latency $clock [register_arrivals $clock]
+}
+
+# LATENCY_OUT only records those arrivals for the pair's constraints
+if {[info exists ::env(LATENCY_OUT)] && $::env(LATENCY_OUT) ne ""} {
+  if {$level ne "pair"} {
+    fail "LATENCY_OUT is for the pair"
+  }
+  set out [open $::env(LATENCY_OUT) w]
+  puts $out "    $corner {$register_latency}"
+  close $out
+  puts "register latency at $corner: $register_latency"
+  exit 0
 }
 
 # Five worst endpoints of one kind over the whole design. An input port's
@@ -207,6 +219,24 @@ close $out
 if {$level eq "block"} {
   puts [format "PASS flat timing of the block %s %s: setup %.1f ps, hold %.1f ps" $mode $corner $all_setup $all_hold]
   exit 0
+}
+
+# The budgets of the pair's ports count from the register latency in the
+# pair's own table, which must still hold for these blocks. A drift of
+# 2 ps is let pass, far inside the 25 ps that a port register may stand
+# from the mean.
+set latency_table [input_file LATENCY_TABLE]
+source $latency_table
+if {![dict exists $::pair_register_latency $corner]} {
+  fail "$latency_table has no latency at $corner"
+}
+foreach clock {clk axi_clk} {
+  foreach side {early late} measured [dict get $register_latency $clock] stated [dict get $::pair_register_latency $corner $clock] {
+    if {abs($measured - $stated) > 2.0} {
+      fail [format "register latency of %s at %s is %.1f ps %s, the pair's constraints state %.1f ps" \
+        $clock $corner $measured $side $stated]
+    }
+  }
 }
 
 # Pins where the blocks meet

@@ -24,4 +24,5 @@ set untimed 0
 regexp {There are (\d+) unconstrained endpoints} $setup_log -> untimed
 set summary [open $build_dir/final/${mode}_${corner}_summary.rpt a]
 puts $summary "untimed_endpoints $untimed"
+puts $summary [format "port_budget_shift_ps clk %.1f %.1f axi_clk %.1f %.1f" $::core_early $::core_late $::axi_early $::axi_late]
 close $summary
