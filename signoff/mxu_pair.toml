@@ -33,47 +33,53 @@ gds = "build/oise_mxu/final/final.gds"
 lib = { slow = "$block_views/oise_mxu_ss.lib", typical = "$block_views/oise_mxu_tt.lib", fast = "$block_views/oise_mxu_ff.lib" }
 
 # Pair ports. Their registers sit in the blocks, behind the blocks' own clock trees, which this
-# level sees only inside the Liberty arcs (about 300 ps at SS, 225 at TT and 180 at FF). The
-# pair's constraints count the budgets from that latency where the views give it, so these
-# limits are the block's budgets with room for a shift of up to 375 ps on clk and 400 ps on
-# axi_clk.
+# level sees only inside the Liberty arcs. The pair's constraints count each budget from the
+# blocks' register latency that flat timing measured (constraints/mxu_pair_latency.sdc): the late
+# latency for an input's maximum and an output's minimum, the early one for the others. One entry
+# holds at every corner, so each bound below is the value that the constraints state at the corner
+# where that bound binds: the minimum input delays and the maximum output delays at SS, the
+# maximum input delays and the minimum output delays at FF. At the other corners the same bounds
+# pass with room (at FF an input minimum of 191.7 ps against 305.0), and there the table is held
+# by the flat timing check instead, which fails when a latency moves by more than 2 ps.
 [[timing.port]]
 name = ["clk", "axi_clk", "rst_n", "scan_*"]
 modes = ["func"]
-input_ns = [0.375, 0.47]
-output_ns = [0.0, 0.095]
+input_ns = [0.3050, 0.6917]
+output_ns = [-0.2217, 0.1650]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = ["chain_*", "pt_*"]
 modes = ["func"]
-input_ns = [0.375, 0.375]
-output_ns = [0.0, 0.0]
+input_ns = [0.3050, 0.5967]
+output_ns = [-0.2217, 0.0700]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 2
 
 [[timing.port]]
 name = ["act_*", "res_*"]
 modes = ["func"]
-input_ns = [0.375, 0.47]
-output_ns = [0.0, 0.095]
+input_ns = [0.3050, 0.6917]
+output_ns = [-0.2217, 0.1650]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = ["axi_*"]
 modes = ["func"]
-input_ns = [0.40, 0.845]
-output_ns = [0.0, 0.445]
+input_ns = [0.3132, 1.0542]
+output_ns = [-0.2092, 0.5318]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3
 
+# In shift one entry covers both clocks, so its bounds come from axi_clk, whose early latency
+# at SS is the larger and whose late latency at FF the smaller.
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.40, 4.0]
-output_ns = [0.0, 3.60]
+input_ns = [0.3132, 4.2092]
+output_ns = [-0.2092, 3.6868]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
