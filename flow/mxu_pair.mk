@@ -3,6 +3,7 @@
 PAIR_BUILD_DIR ?= build/mxu_pair
 PAIR_SDC := constraints/mxu_pair_func.sdc
 PAIR_SHIFT_SDC := constraints/mxu_pair_shift.sdc
+PAIR_LATENCY := constraints/mxu_pair_latency.sdc
 PAIR_NETLIST := $(PAIR_BUILD_DIR)/synth/synth.v
 PAIR_STAGE_SCRIPTS := flow/lib/setup.tcl flow/lib/corners.tcl flow/mxu_pair/setup.tcl
 
@@ -95,17 +96,16 @@ define pair_report
 	  > $(PAIR_FINAL)/report_$(1)_$(2).log 2>&1 || { tail -n 40 $(PAIR_FINAL)/report_$(1)_$(2).log; exit 1; }
 endef
 
-$(PAIR_FINAL)/func_%_summary.rpt: flow/mxu_pair/report.tcl $(PAIR_FINAL)/final.spef $(PAIR_SDC)
+$(PAIR_FINAL)/func_%_summary.rpt: flow/mxu_pair/report.tcl $(PAIR_FINAL)/final.spef $(PAIR_SDC) $(PAIR_LATENCY)
 	$(call pair_report,func,$*)
 
-$(PAIR_FINAL)/shift_%_summary.rpt: flow/mxu_pair/report.tcl $(PAIR_FINAL)/final.spef $(PAIR_SHIFT_SDC)
+$(PAIR_FINAL)/shift_%_summary.rpt: flow/mxu_pair/report.tcl $(PAIR_FINAL)/final.spef $(PAIR_SHIFT_SDC) $(PAIR_LATENCY)
 	$(call pair_report,shift,$*)
 
 # Flat timing of the chain and pass-through paths between the two blocks,
 # one session for each mode and corner, and of the block alone for
 # comparison
 PAIR_FLAT_DIR := $(PAIR_BUILD_DIR)/flat
-PAIR_LATENCY := constraints/mxu_pair_latency.sdc
 PAIR_FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) PAIR_NETLIST=$(PAIR_FINAL)/final.v \
   BLOCK_NETLIST=$(BLOCK_NETLIST) PAIR_SPEF=$(PAIR_FINAL)/final.spef
 
