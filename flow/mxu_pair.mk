@@ -3,6 +3,7 @@
 PAIR_BUILD_DIR ?= build/mxu_pair
 PAIR_SDC := constraints/mxu_pair_func.sdc
 PAIR_SHIFT_SDC := constraints/mxu_pair_shift.sdc
+PAIR_LATENCY := constraints/mxu_pair_latency.sdc
 PAIR_NETLIST := $(PAIR_BUILD_DIR)/synth/synth.v
 PAIR_STAGE_SCRIPTS := flow/lib/setup.tcl flow/lib/corners.tcl flow/mxu_pair/setup.tcl
 
@@ -15,7 +16,10 @@ BLOCK_LIB_FF ?= $(BLOCK_VIEWS)/oise_mxu_ff.lib
 BLOCK_GDS ?= build/oise_mxu/final/final.gds
 BLOCK_NETLIST ?= $(BLOCK_VIEWS)/oise_mxu.v
 BLOCK_SPEF_SS ?= $(BLOCK_VIEWS)/oise_mxu_ss.spef
+BLOCK_SPEF_TT ?= $(BLOCK_VIEWS)/oise_mxu_tt.spef
 BLOCK_SPEF_FF ?= $(BLOCK_VIEWS)/oise_mxu_ff.spef
+# $(call block_spef,CORNER): the block's parasitics at ss, tt or ff
+block_spef = $(BLOCK_SPEF_$(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1)))))
 BLOCK_VIEW_FILES := $(BLOCK_LEF) $(BLOCK_LIB_SS) $(BLOCK_LIB_TT) $(BLOCK_LIB_FF)
 
 PAIR_ENV := BUILD_DIR=$(PAIR_BUILD_DIR) NETLIST=$(PAIR_NETLIST) SDC=$(PAIR_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -28,7 +32,7 @@ define pair_stage
 	$(PAIR_ENV) $(PNR) flow/mxu_pair/$(2).tcl > $(PAIR_BUILD_DIR)/$(1)/$(2).log 2>&1 || { tail -n 40 $(PAIR_BUILD_DIR)/$(1)/$(2).log; exit 1; }
 endef
 
-.PHONY: pair-synth pair-floorplan pair-place pair-route pair-final pair-flat-timing pair-flat-timing-fails
+.PHONY: pair-synth pair-floorplan pair-place pair-route pair-final pair-flat-timing pair-flat-timing-fails pair-latency
 
 # Synthesis, with the block as a black box
 pair-synth: $(PAIR_NETLIST)
@@ -65,7 +69,7 @@ $(PAIR_BUILD_DIR)/route/route.odb: flow/mxu_pair/route.tcl $(PAIR_BUILD_DIR)/pla
 # GDS merge reads relative paths from the DEF's folder, so the block's
 # views are given in full.
 PAIR_FINAL := $(PAIR_BUILD_DIR)/final
-PAIR_TIMING_CASES := func-ss func-ff shift-ss shift-ff
+PAIR_TIMING_CASES := func-ss func-tt func-ff shift-ss shift-ff
 PAIR_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(abspath $(BLOCK_LEF))
 PAIR_GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -92,41 +96,66 @@ define pair_report
 	  > $(PAIR_FINAL)/report_$(1)_$(2).log 2>&1 || { tail -n 40 $(PAIR_FINAL)/report_$(1)_$(2).log; exit 1; }
 endef
 
-$(PAIR_FINAL)/func_%_summary.rpt: flow/mxu_pair/report.tcl $(PAIR_FINAL)/final.spef $(PAIR_SDC)
+$(PAIR_FINAL)/func_%_summary.rpt: flow/mxu_pair/report.tcl $(PAIR_FINAL)/final.spef $(PAIR_SDC) $(PAIR_LATENCY)
 	$(call pair_report,func,$*)
 
-$(PAIR_FINAL)/shift_%_summary.rpt: flow/mxu_pair/report.tcl $(PAIR_FINAL)/final.spef $(PAIR_SHIFT_SDC)
+$(PAIR_FINAL)/shift_%_summary.rpt: flow/mxu_pair/report.tcl $(PAIR_FINAL)/final.spef $(PAIR_SHIFT_SDC) $(PAIR_LATENCY)
 	$(call pair_report,shift,$*)
 
 # Flat timing of the chain and pass-through paths between the two blocks,
-# one session for each mode and corner
+# one session for each mode and corner, and of the block alone for
+# comparison
 PAIR_FLAT_DIR := $(PAIR_BUILD_DIR)/flat
 PAIR_FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) PAIR_NETLIST=$(PAIR_FINAL)/final.v \
   BLOCK_NETLIST=$(BLOCK_NETLIST) PAIR_SPEF=$(PAIR_FINAL)/final.spef
 
-# $(call flat_timing,MODE,CORNER,SDC,BLOCK_SPEF,REPORT,BLOCK_PATHS): one flat timing session
-flat_timing = $(PAIR_FLAT_ENV) MODE=$(1) CORNER=$(2) SDC=$(3) BLOCK_SPEF=$(4) REPORT=$(5) BLOCK_SPEF_PATHS="$(or $(6),u_north u_south)" \
-  $(PNR) scripts/flat_timing.tcl > $(5:.rpt=.log) 2>&1
+# $(call flat_timing,MODE,CORNER,SDC,REPORT,BLOCK_PATHS,LATENCY_TABLE): one flat timing session
+flat_timing = $(PAIR_FLAT_ENV) MODE=$(1) CORNER=$(2) SDC=$(3) BLOCK_SPEF=$(call block_spef,$(2)) REPORT=$(4) \
+  BLOCK_SPEF_PATHS="$(or $(5),u_north u_south)" LATENCY_TABLE=$(or $(6),$(PAIR_LATENCY)) \
+  $(PNR) scripts/flat_timing.tcl > $(4:.rpt=.log) 2>&1
 
-pair-flat-timing: $(foreach case,$(PAIR_TIMING_CASES),$(PAIR_FLAT_DIR)/$(case).rpt) pair-flat-timing-fails
+pair-flat-timing: $(foreach case,$(PAIR_TIMING_CASES),$(PAIR_FLAT_DIR)/$(case).rpt) \
+  $(foreach corner,ss tt ff,$(PAIR_FLAT_DIR)/block-func-$(corner).rpt) pair-flat-timing-fails
 
-$(PAIR_FLAT_DIR)/func-%.rpt: $(PAIR_FINAL)/final.v $(BLOCK_NETLIST) $(PAIR_SDC) scripts/flat_timing.tcl FORCE
+$(PAIR_FLAT_DIR)/func-%.rpt: $(PAIR_FINAL)/final.v $(BLOCK_NETLIST) $(PAIR_SDC) $(PAIR_LATENCY) scripts/flat_timing.tcl FORCE
 	mkdir -p $(@D)
-	$(call flat_timing,func,$*,$(PAIR_SDC),$(BLOCK_SPEF_$(subst ss,SS,$(subst ff,FF,$*))),$@) || { tail -n 30 $(@:.rpt=.log); exit 1; }
+	$(call flat_timing,func,$*,$(PAIR_SDC),$@) || { tail -n 30 $(@:.rpt=.log); exit 1; }
 
-$(PAIR_FLAT_DIR)/shift-%.rpt: $(PAIR_FINAL)/final.v $(BLOCK_NETLIST) $(PAIR_SHIFT_SDC) scripts/flat_timing.tcl FORCE
+$(PAIR_FLAT_DIR)/shift-%.rpt: $(PAIR_FINAL)/final.v $(BLOCK_NETLIST) $(PAIR_SHIFT_SDC) $(PAIR_LATENCY) scripts/flat_timing.tcl FORCE
 	mkdir -p $(@D)
-	$(call flat_timing,shift,$*,$(PAIR_SHIFT_SDC),$(BLOCK_SPEF_$(subst ss,SS,$(subst ff,FF,$*))),$@) || { tail -n 30 $(@:.rpt=.log); exit 1; }
+	$(call flat_timing,shift,$*,$(PAIR_SHIFT_SDC),$@) || { tail -n 30 $(@:.rpt=.log); exit 1; }
+
+$(PAIR_FLAT_DIR)/block-func-%.rpt: $(BLOCK_NETLIST) constraints/oise_mxu_func.sdc scripts/flat_timing.tcl FORCE
+	mkdir -p $(@D)
+	LEVEL=block $(call flat_timing,func,$*,constraints/oise_mxu_func.sdc,$@) || { tail -n 30 $(@:.rpt=.log); exit 1; }
 
 # The flat timing must fail when the south block's parasitics are read
-# under a wrong instance path or left out, and when the clock is tightened
-# to 400 ps.
+# under a wrong instance path or left out, when the clock is tightened to
+# 400 ps, and when the latency table no longer fits the blocks.
 pair-flat-timing-fails: $(PAIR_FINAL)/final.v $(BLOCK_NETLIST)
 	mkdir -p $(PAIR_FLAT_DIR)/fails
-	! $(call flat_timing,func,ss,$(PAIR_SDC),$(BLOCK_SPEF_SS),$(PAIR_FLAT_DIR)/fails/wrong_path.rpt,u_north u_middle)
+	! $(call flat_timing,func,ss,$(PAIR_SDC),$(PAIR_FLAT_DIR)/fails/wrong_path.rpt,u_north u_middle)
 	grep -q '^FAIL parasitics of u_middle' $(PAIR_FLAT_DIR)/fails/wrong_path.log
-	! $(call flat_timing,func,ss,$(PAIR_SDC),$(BLOCK_SPEF_SS),$(PAIR_FLAT_DIR)/fails/north_only.rpt,u_north)
+	! $(call flat_timing,func,ss,$(PAIR_SDC),$(PAIR_FLAT_DIR)/fails/north_only.rpt,u_north)
 	grep -q '^FAIL .* drivers with loads' $(PAIR_FLAT_DIR)/fails/north_only.log
 	sed 's/-period 938 /-period 400 /' $(PAIR_SDC) > $(PAIR_FLAT_DIR)/fails/tight_clock.sdc
-	! $(call flat_timing,func,ss,$(PAIR_FLAT_DIR)/fails/tight_clock.sdc,$(BLOCK_SPEF_SS),$(PAIR_FLAT_DIR)/fails/tight_clock.rpt)
+	! $(call flat_timing,func,ss,$(PAIR_FLAT_DIR)/fails/tight_clock.sdc,$(PAIR_FLAT_DIR)/fails/tight_clock.rpt)
 	grep -q '^FAIL setup' $(PAIR_FLAT_DIR)/fails/tight_clock.log
+	sed 's/ss {clk {[0-9.]*/ss {clk {300.0/' $(PAIR_LATENCY) > $(PAIR_FLAT_DIR)/fails/stale_latency.sdc
+	! $(call flat_timing,func,ss,$(PAIR_SDC),$(PAIR_FLAT_DIR)/fails/stale_latency.rpt,,$(PAIR_FLAT_DIR)/fails/stale_latency.sdc)
+	grep -q '^FAIL register latency of clk at ss' $(PAIR_FLAT_DIR)/fails/stale_latency.log
+
+# The blocks' register latency behind the pair's clock tree, which the
+# pair's port budgets count from. Run it after a change of the block or of
+# the pair's clock tree, and commit the table.
+pair-latency: $(PAIR_FINAL)/final.v $(BLOCK_NETLIST)
+	mkdir -p $(PAIR_FLAT_DIR)
+	$(foreach corner,ss tt ff,LATENCY_OUT=$(PAIR_FLAT_DIR)/latency-$(corner).txt \
+	  $(call flat_timing,func,$(corner),$(PAIR_SDC),$(PAIR_FLAT_DIR)/latency-$(corner).rpt) || \
+	  { tail -n 30 $(PAIR_FLAT_DIR)/latency-$(corner).log; exit 1; };)
+	{ echo "# Oise-MXU pair: early and late clock latency of the blocks' registers (ps), each a mean over the"; \
+	  echo "# registers, generated by make pair-latency from flat timing of the routed pair at each corner."; \
+	  echo "# Regenerate it, rather than edit it, after the block or the pair's clock tree changes."; \
+	  echo 'set ::pair_register_latency {'; \
+	  cat $(foreach corner,ss tt ff,$(PAIR_FLAT_DIR)/latency-$(corner).txt); \
+	  echo '}'; } > $(PAIR_LATENCY)

@@ -30,6 +30,10 @@ $(BUILD_DIR)/floorplan/pdn.odb: flow/$(BLOCK)/pdn.tcl $(LAYOUT_SCRIPTS) $(BUILD_
 $(BUILD_DIR)/floorplan/pins.odb: flow/$(BLOCK)/pins.tcl $(LAYOUT_SCRIPTS) $(BUILD_DIR)/floorplan/pdn.odb
 	$(call layout_stage,floorplan,pins)
 
+$(BUILD_DIR)/floorplan/pins.odb: flow/$(BLOCK)/pin_order.txt
+
+$(BUILD_DIR)/floorplan/pin_positions.txt: $(BUILD_DIR)/floorplan/pins.odb ;
+
 place: $(BUILD_DIR)/place/place.odb layout-picture
 
 $(BUILD_DIR)/place/place.odb: flow/$(BLOCK)/place.tcl $(LAYOUT_SCRIPTS) $(BUILD_DIR)/floorplan/pins.odb
@@ -51,7 +55,8 @@ FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef $(PLATFORM_LEFS) --fl
 floorplan-check: $(BUILD_DIR)/place/place.odb floorplan-check-fails
 	$(FLOORPLAN_CHECK) --placed-def $(BUILD_DIR)/place/place.def | tee $(BUILD_DIR)/place/floorplan_check.txt
 
-# The check must fail on a copy of the layout with one south pin moved by ten tracks
+# The check must fail on a copy of the layout with one south pin moved by ten tracks, and on
+# one with a west pin moved half an M4 track off the grid
 floorplan-check-fails: $(BUILD_DIR)/place/place.odb
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	  start = text.index("- pt_out[0] + NET"); end = text.index(";", start); \
@@ -60,6 +65,13 @@ floorplan-check-fails: $(BUILD_DIR)/place/place.odb
 	  $(BUILD_DIR)/place/place.def $(BUILD_DIR)/place/moved_pin.def
 	! $(FLOORPLAN_CHECK) --placed-def $(BUILD_DIR)/place/moved_pin.def > $(BUILD_DIR)/place/moved_pin_check.txt
 	grep -q '^FAIL south pins at the x and layer of their north pins' $(BUILD_DIR)/place/moved_pin_check.txt
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  start = text.index("- act_data[0] + NET"); end = text.index(";", start); \
+	  pin = re.sub(r"FIXED \( (-?\d+) (-?\d+) ", lambda m: "FIXED ( %s %d " % (m.group(1), int(m.group(2)) + 24), text[start:end]); \
+	  open(sys.argv[2], "w").write(text[:start] + pin + text[end:])' \
+	  $(BUILD_DIR)/place/place.def $(BUILD_DIR)/place/off_grid_pin.def
+	! $(FLOORPLAN_CHECK) --placed-def $(BUILD_DIR)/place/off_grid_pin.def > $(BUILD_DIR)/place/off_grid_pin_check.txt
+	grep -q '^FAIL .* west and east pins on the M4 track grid: 1 off it' $(BUILD_DIR)/place/off_grid_pin_check.txt
 
 # Clock tree, routing, ECO, fill and hand-off views
 
@@ -118,7 +130,11 @@ $(BUILD_DIR)/final/final.png: $(BUILD_DIR)/final/final.def scripts/layout_pictur
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_WIRES=1 \
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(@D)/picture.log 2>&1 || { tail -n 20 $(@D)/picture.log; exit 1; }
 
-final: finish views $(BUILD_DIR)/final/final.png
+# Floorplan picture for the README: SRAMs by name and the units' regions, no wires
+$(BUILD_DIR)/final/floorplan.png: $(BUILD_DIR)/final/final.def scripts/block_picture.py
+	python3 scripts/block_picture.py $< $@ --macro-lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef > $(@D)/floorplan_picture.log
+
+final: finish views $(BUILD_DIR)/final/final.png $(BUILD_DIR)/final/floorplan.png
 
 # Hand-off views: Liberty and SPEF at each corner, LEF, netlist, the
 # constraints of both modes as resolved on the layout, and the pin order
@@ -135,9 +151,33 @@ $(BUILD_DIR)/views/$(BLOCK)_%.sdc: flow/$(BLOCK)/views.tcl $(BACKEND_SCRIPTS) $(
 	mkdir -p $(@D)
 	VIEW_CORNER=ss VIEW_MODE=$* VIEW_KIND=sdc $(LAYOUT_ENV) $(PNR) $< > $(@D)/sdc_$*.log 2>&1 || { tail -n 40 $(@D)/sdc_$*.log; exit 1; }
 
-$(BUILD_DIR)/views/pin_order.txt: $(BUILD_DIR)/floorplan/pins.odb
+$(BUILD_DIR)/views/pin_order.txt: flow/$(BLOCK)/pin_order.txt
 	mkdir -p $(@D)
-	cp $(BUILD_DIR)/floorplan/pin_order.txt $@
+	cp $< $@
+
+# Hand-off folder: the views above with the merged GDS, the pin positions as placed, and a
+# manifest that names the run (RUN=r2) and the commit that made them
+RUN ?= unnamed
+HANDOFF_FILES := $(VIEWS) $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views/$(BLOCK)_$(corner).spef) \
+  $(BUILD_DIR)/views/$(BLOCK).lef $(BUILD_DIR)/views/$(BLOCK).v $(BUILD_DIR)/views/$(BLOCK).gds \
+  $(BUILD_DIR)/views/pin_positions.txt
+
+views: $(BUILD_DIR)/views/manifest.csv
+
+$(BUILD_DIR)/views/$(BLOCK).lef $(BUILD_DIR)/views/$(BLOCK).v: $(BUILD_DIR)/views/$(BLOCK)_ss.lib ;
+
+$(BUILD_DIR)/views/$(BLOCK)_%.spef: $(BUILD_DIR)/views/$(BLOCK)_%.lib ;
+
+$(BUILD_DIR)/views/$(BLOCK).gds: $(BUILD_DIR)/final/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(BUILD_DIR)/views/pin_positions.txt: $(BUILD_DIR)/floorplan/pin_positions.txt
+	mkdir -p $(@D)
+	cp $< $@
+
+$(BUILD_DIR)/views/manifest.csv: $(HANDOFF_FILES) scripts/views_manifest.py
+	python3 scripts/views_manifest.py --run $(RUN) --commit "$$(git describe --always --dirty)" --out $@ $(HANDOFF_FILES)
 
 # Clock insertion window, skew and port-register spread on the final layout
 CLOCK_LATENCIES := $(BUILD_DIR)/final/clock_latency.tsv
@@ -165,25 +205,40 @@ $(BUILD_DIR)/final/delay_cells.txt: scripts/delay_cells.tcl $(BACKEND_SCRIPTS) $
 	$(LAYOUT_ENV) $(PNR) scripts/delay_cells.tcl > $(@D)/delay_cells.log 2>&1 || { tail -n 20 $(@D)/delay_cells.log; exit 1; }
 	cat $@
 
-# Port slacks of each timing model against its extracted netlist
-MODEL_CHECK = python3 scripts/check_timing_model.py --netlist $(BUILD_DIR)/views/$(BLOCK).v \
-  --libs $(foreach vt,LVT SLVT RVT,"$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*") \
-  $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib --sdc $(BUILD_DIR)/views/model_func.sdc
+# Port slacks of each timing model against its extracted netlist, in both modes. Both sides
+# read the kit's libraries of the corner as the views do, since the driving cells come from them.
+kit_libs = $(foreach vt,LVT SLVT RVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  SEQ_$(vt)_$(1)_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
+corner_process = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+MODEL_CHECK_JOBS ?= 1
+MODEL_CHECK = python3 scripts/check_timing_model.py --netlist $(BUILD_DIR)/views/$(BLOCK).v --jobs $(MODEL_CHECK_JOBS) \
+  --libs $(call kit_libs,$(call corner_process,$(1))) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+  --spef $(BUILD_DIR)/views/$(BLOCK)_$(1).spef
+MODEL_MODES := --mode func constraints/$(BLOCK)_func.sdc --mode shift constraints/$(BLOCK)_shift.sdc \
+  --mode scan_free constraints/$(BLOCK)_func.sdc flow_scan_free=1
 
-.PHONY: check-models selftest-models
+# The views are written with scan_en free, as the layout flow leaves it. With scan_en held at 1,
+# the timer passes no edge through a clock gate, so scan_out[10] to [14], whose last flops sit
+# behind gates, are timed in the netlist only in that third setting. res_ready drives the result
+# queue's wide enable, whose RTL is being changed, so the worst figure is also given without it.
+# It is still judged.
+.PHONY: check-models selftest-models $(foreach corner,$(VIEW_CORNERS),check-models-$(corner))
 
-check-models: $(VIEWS) selftest-models
-	$(foreach corner,$(VIEW_CORNERS),$(call MODEL_CHECK,$(shell echo $(corner) | tr a-z A-Z)) \
-	  --spef $(BUILD_DIR)/views/$(BLOCK)_$(corner).spef --model $(BUILD_DIR)/views/$(BLOCK)_$(corner).lib \
-	  --out-dir $(BUILD_DIR)/views/check_$(corner) &&) true
+check-models: $(foreach corner,$(VIEW_CORNERS),check-models-$(corner)) selftest-models
 
-# The check must fail on an SS model whose first setup table is 20 ps looser
+$(foreach corner,$(VIEW_CORNERS),check-models-$(corner)): check-models-%: $(VIEWS)
+	$(call MODEL_CHECK,$*) $(MODEL_MODES) --model $(BUILD_DIR)/views/$(BLOCK)_$*.lib --corner $* \
+	  --set-aside res_ready --out-dir $(BUILD_DIR)/views/check_$* | tee $(BUILD_DIR)/views/check_$*.txt
+
+# The check must fail on the SS model against the FF netlist, and on a table cut short
 selftest-models: $(VIEWS)
-	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	  start = text.index("timing_type : setup_rising"); end = text.index("}", text.index("values", start)); \
-	  part = re.sub(r"-?\d+\.\d+", lambda m: "%.4f" % (float(m.group(0)) - 20.0), text[start:end]); \
-	  open(sys.argv[2], "w").write(text[:start] + part + text[end:])' \
-	  $(BUILD_DIR)/views/$(BLOCK)_ss.lib $(BUILD_DIR)/views/loose_ss.lib
-	! $(call MODEL_CHECK,SS) --spef $(BUILD_DIR)/views/$(BLOCK)_ss.spef --model $(BUILD_DIR)/views/loose_ss.lib \
-	  --out-dir $(BUILD_DIR)/views/check_loose > $(BUILD_DIR)/views/check_loose.txt
-	grep -q '^FAIL port slacks of the model' $(BUILD_DIR)/views/check_loose.txt
+	! $(call MODEL_CHECK,ff) --mode func constraints/$(BLOCK)_func.sdc --model $(BUILD_DIR)/views/$(BLOCK)_ss.lib \
+	  --corner ss-on-ff --out-dir $(BUILD_DIR)/views/check_ss_on_ff > $(BUILD_DIR)/views/check_ss_on_ff.txt
+	grep -q '^FAIL ss-on-ff func: worst difference' $(BUILD_DIR)/views/check_ss_on_ff.txt
+	head -n 100 $(BUILD_DIR)/views/check_ss_on_ff/func/model.tsv > $(BUILD_DIR)/views/check_ss_on_ff/func/model_cut.tsv
+	mv $(BUILD_DIR)/views/check_ss_on_ff/func/model_cut.tsv $(BUILD_DIR)/views/check_ss_on_ff/func/model.tsv
+	! $(call MODEL_CHECK,ff) --mode func constraints/$(BLOCK)_func.sdc --model $(BUILD_DIR)/views/$(BLOCK)_ss.lib \
+	  --corner cut --reuse --out-dir $(BUILD_DIR)/views/check_ss_on_ff > $(BUILD_DIR)/views/check_cut.txt
+	grep -q 'model.tsv stops before its end line' $(BUILD_DIR)/views/check_cut.txt
+	grep -q '^FAIL port slacks of the model .* at cut: the comparison did not run' $(BUILD_DIR)/views/check_cut.txt
