@@ -24,7 +24,14 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
-repair_timing -hold -hold_margin 2
+
+# Hold inside the block reads up to 6 ps worse in flat timing of the
+# abutted pair than in the block alone, and the sign-off timer reads the
+# worst end about 2 ps below this one, so repair keeps 8 ps. Only ends under
+# that margin are repaired, and none is padded.
+set ::hold_repair_options {}
+source_hook hold
+repair_timing -hold -hold_margin 8 {*}$::hold_repair_options
 set_repair_cells
 
 set locked [lock_unchanged $before [instance_snapshot]]
