@@ -55,6 +55,18 @@ proc is_band_port {name} {
   return [regexp {^(chain_(in|out)_|pt_(in|out)\[)} $name]
 }
 
+# A port buffer drives from an input port or into an output port. Where
+# repair resized one into a delay cell it is counted, and shown apart.
+proc is_port_buffer {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getSigType] eq "SIGNAL" && $net ne "NULL" && [llength [$net getBTerms]] > 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc pin_of {inst direction} {
   foreach iterm [$inst getITerms] {
     set signal [expr {$direction eq "out" ? [$iterm isOutputSignal] : [$iterm isInputSignal]}]
@@ -121,15 +133,17 @@ proc slack_through {pin corner} {
 # Every delay cell, followed forward to its endpoints and back to its
 # startpoints
 set counts [dict create]
+set buffer_counts [dict create]
 set areas [dict create]
 set worst [dict create]
 foreach class [concat $class_order unreached] {
   dict set counts $class 0
+  dict set buffer_counts $class 0
   dict set areas $class 0.0
   dict set worst $class {ss "" ff ""}
 }
 set per_cell [open $cell_file w]
-puts $per_cell "cell\tmaster\tclass\tendpoints\tfirst_endpoint\tstartpoint\tslack_ss_ps\tslack_ff_ps"
+puts $per_cell "cell\tmaster\tclass\tport_buffer\tendpoints\tfirst_endpoint\tstartpoint\tslack_ss_ps\tslack_ff_ps"
 foreach inst $delay_cells {
   set name [$inst getName]
   set master [$inst getMaster]
@@ -180,9 +194,13 @@ foreach inst $delay_cells {
   }
 
   dict incr counts $class
+  set port_buffer [is_port_buffer $inst]
+  if {$port_buffer} {
+    dict incr buffer_counts $class
+  }
   dict set areas $class [expr {[dict get $areas $class] + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   set first_end [expr {[llength $endpoints] > 0 ? [get_full_name [lindex $endpoints 0]] : "-"}]
-  puts $per_cell [format "%s\t%s\t%s\t%d\t%s\t%s\t%s\t%s" $name [$master getName] $class [llength $endpoints] \
+  puts $per_cell [format "%s\t%s\t%s\t%d\t%d\t%s\t%s\t%s\t%s" $name [$master getName] $class $port_buffer [llength $endpoints] \
     $first_end [expr {$first_start eq "" ? "-" : $first_start}] \
     [expr {[dict get $slacks ss] eq "" ? "-" : [format %.1f [dict get $slacks ss]]}] \
     [expr {[dict get $slacks ff] eq "" ? "-" : [format %.1f [dict get $slacks ff]]}]]
@@ -195,29 +213,36 @@ proc slack_text {value} {
 }
 set out [open $report_file w]
 puts $out "# delay cells of $stage_folder/$stage_name by the endpoints they serve, counted once in the order"
-puts $out "# [join $class_order {, }]; slack is the worst hold slack through a cell of the class, in ps"
-puts $out [format "%-36s %7s %9s %9s %9s" class cells area_um2 slack_ss slack_ff]
+puts $out "# [join $class_order {, }]; port_buffers are port buffers among the cells, slack is the worst"
+puts $out "# hold slack through a cell of the class, in ps"
+puts $out [format "%-36s %7s %12s %9s %9s %9s" class cells port_buffers area_um2 slack_ss slack_ff]
 set total 0
+set total_buffers 0
 set total_area 0.0
 foreach class [concat $class_order unreached] {
   set title [expr {[dict exists $class_titles $class] ? [dict get $class_titles $class] : "no endpoint reached"}]
-  puts $out [format "%-36s %7d %9.2f %9s %9s" $title [dict get $counts $class] [dict get $areas $class] \
+  puts $out [format "%-36s %7d %12d %9.2f %9s %9s" $title [dict get $counts $class] [dict get $buffer_counts $class] \
+    [dict get $areas $class] \
     [slack_text [dict get $worst $class ss]] [slack_text [dict get $worst $class ff]]]
   incr total [dict get $counts $class]
+  incr total_buffers [dict get $buffer_counts $class]
   set total_area [expr {$total_area + [dict get $areas $class]}]
 }
-puts $out [format "%-36s %7d %9.2f" total $total $total_area]
+puts $out [format "%-36s %7d %12d %9.2f" total $total $total_buffers $total_area]
 
 # The block's own figures, each corner timed alone
 set cells 0
+set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
     incr cells
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
 }
 puts $out ""
 puts $out "cells $cells"
+puts $out [format "cell_area_um2 %.1f" $cell_area]
 puts $out [format "setup_ws_ss_ps %.2f" [worst_slack -max -scene ss]]
 puts $out [format "hold_ws_ss_ps %.2f" [worst_slack -min -scene ss]]
 puts $out [format "hold_ws_ff_ps %.2f" [worst_slack -min -scene ff]]
