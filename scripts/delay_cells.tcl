@@ -230,16 +230,21 @@ foreach class [concat $class_order unreached] {
 }
 puts $out [format "%-36s %7d %12d %9.2f" total $total $total_buffers $total_area]
 
-# The block's own figures, each corner timed alone
+# Cells without taps and fillers, area with taps, as the table of runs counts them
 set cells 0
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
+  if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master getType] ne "CORE_WELLTAP"} {
     incr cells
-    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
 }
+
+# The block's own figures, each corner timed alone
 puts $out ""
 puts $out "cells $cells"
 puts $out [format "cell_area_um2 %.1f" $cell_area]
