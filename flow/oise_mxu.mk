@@ -55,8 +55,9 @@ FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef $(PLATFORM_LEFS) --fl
 floorplan-check: $(BUILD_DIR)/place/place.odb floorplan-check-fails
 	$(FLOORPLAN_CHECK) --placed-def $(BUILD_DIR)/place/place.def | tee $(BUILD_DIR)/place/floorplan_check.txt
 
-# The check must fail on a copy of the layout with one south pin moved by ten tracks, and on
-# one with a west pin moved half an M4 track off the grid
+# The check must fail on a copy of the layout with one south pin moved by ten tracks, on one
+# with a west pin moved half an M4 track off the grid, and on one with the register behind
+# chain_out_valid moved 13 um up, out of the band
 floorplan-check-fails: $(BUILD_DIR)/place/place.odb
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	  start = text.index("- pt_out[0] + NET"); end = text.index(";", start); \
@@ -72,6 +73,13 @@ floorplan-check-fails: $(BUILD_DIR)/place/place.odb
 	  $(BUILD_DIR)/place/place.def $(BUILD_DIR)/place/off_grid_pin.def
 	! $(FLOORPLAN_CHECK) --placed-def $(BUILD_DIR)/place/off_grid_pin.def > $(BUILD_DIR)/place/off_grid_pin_check.txt
 	grep -q '^FAIL .* west and east pins on the M4 track grid: 1 off it' $(BUILD_DIR)/place/off_grid_pin_check.txt
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  start = text.index("- u_chain.forward_valid$$"); end = text.index(";", start); \
+	  cell = re.sub(r"\( (-?\d+) (-?\d+) \)", lambda m: "( %s %d )" % (m.group(1), int(m.group(2)) + 12960), text[start:end]); \
+	  open(sys.argv[2], "w").write(text[:start] + cell + text[end:])' \
+	  $(BUILD_DIR)/place/place.def $(BUILD_DIR)/place/valid_out_of_band.def
+	! $(FLOORPLAN_CHECK) --placed-def $(BUILD_DIR)/place/valid_out_of_band.def > $(BUILD_DIR)/place/valid_out_of_band_check.txt
+	grep -q '^FAIL .* registers in the band under their pins: chain_out_valid at' $(BUILD_DIR)/place/valid_out_of_band_check.txt
 
 # Clock tree, routing, ECO, fill and hand-off views
 

@@ -437,13 +437,15 @@ def check_band(report, layout, index):
         while found and re.match(BUFFERS, layout.components[found[0]][0]):
             found = driver(layout, index.get((found[0], "A")), index)
         if found and name == "chain_out_valid" and not layout.components[found[0]][0].startswith("SDFH"):
-            # The forwarded valid is gated by the core reset behind its register
+            # The forwarded valid is gated by the core reset behind its register. The gate's other
+            # input comes from a register of the reset tree, so only the chain's own register counts.
             gate = found[0]
             found = None
             for gate_pin in ("A", "B", "A1", "A2"):
                 _, source = through_buffers(layout, index, gate, gate_pin)
-                if source and layout.components[source[0]][0].startswith("SDFH"):
+                if source and source[0].startswith("u_chain.") and layout.components[source[0]][0].startswith("SDFH"):
                     found = source
+                    break
         if found is None or not layout.components[found[0]][0].startswith("SDFH"):
             strays.append(f"{name} (no register)")
             continue
