@@ -12,8 +12,10 @@ set_tree_parasitics_model
 
 # Every gap in the ring's rows gets a filler, and the taps stay. The taps
 # are RVT, so the gaps beside them take RVT fillers to keep the implant
-# continuous.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# continuous. Repair may size a port buffer into SLVT, so SLVT fillers are
+# offered too.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 check_supply_pins
