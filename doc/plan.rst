@@ -565,6 +565,19 @@ The chain and pass-through registers stand in a band about 40 um below the
 north edge, each under its own pin's x. The 40 um of wire above them and the
 105 um below cover most of their hold at FF on both sides of an abutment.
 
+Every input that goes straight to one register (the band and ``act_data``)
+has the kit's largest delay cell, HB4xp67, as its port buffer. Its hold check
+counts from the early arrival at the budgets' reference register to the late
+arrival at its own register, about 38 ps at FF before any wire, and the
+buffer gives about 37 ps of that.
+
+Hold repair aims at zero slack after the tree and on global routes, because
+the 10 ps hold uncertainty is the margin there. The ECO on extracted wires
+keeps 8 ps on every end and pads none that meets it. Flat timing of the
+abutted pair can read hold inside a block up to 6 ps worse than the block
+alone, and the sign-off timer reads register paths up to 2 ps below the
+flow, which makes the 8 ps.
+
 IR drop
 -------
 
