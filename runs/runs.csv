@@ -8,3 +8,6 @@ p4,2026-12-19,placement (scan_en to scan_out cut in the flow),-30.6,-34.8,+10.3,
 r1,2026-12-20,sign-off (release run from a clean checkout),+40.3,0,+7.3,0,0,"53,080","7,370",005
 r1-record,2026-12-20,sign-off of the r1 build with --record: SIGNOFF PASS,+40.3,0,+7.3,0,0,"53,080","7,370",006
 r1-pair,2026-12-20,pair sign-off (views with scan arcs): 23 passed and 6 failed,,,,0,0,"3,615 (own)",,006
+h-before,2026-12-20,"sign-off slack, electrical and power (main at eb2ddc1)",+29.6,0,+4.2,,,"52,413","7,429",007
+h-a1,2026-12-20,sign-off slack and electrical,+36.9,0,+2.9,,,"48,846","7,208",007
+h-after,2026-12-20,"sign-off slack, electrical and power",+37.2,0,+1.8,,,"48,051","7,162",007
