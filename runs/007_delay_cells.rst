@@ -88,8 +88,9 @@ The hold margin
 With the ECO's old 2 ps margin, h-a1 signed off at +2.9 ps at FF (shift).
 That is under +5 ps, which puts the pair at risk, because flat timing of the
 pair can read hold inside a block up to 6 ps worse than the block alone. The
-ECO therefore keeps 8 ps, which is those 6 ps and the 1 to 2 ps by which the
-sign-off timer reads register paths below the flow.
+ECO therefore keeps 8 ps, which is those 6 ps and 2 ps for the sign-off
+timer. Its cell and wire delays differed from the flow's by about 1 ps on the
+one path that we took apart (below).
 
 Sign-off still reads input ports lower. On h-after the worst end is
 ``pt_in[713]`` at +1.8 ps (shift, FF), which the flow reads at +8.0 ps with
@@ -173,7 +174,10 @@ Checks
 ------
 
 On h-after the sign-off command's slack and electrical checks passed (36 and
-13 items), as did power. The scan flush passed (16 chains, 1,435 outputs
+13 items), as did power. In the checks that CI runs after placement, the
+placed netlist is equivalent to the RTL (``equiv-place``), the cell check
+passes, and the early sign-off run passes placement, exceptions, constrained
+and sdc. The scan flush passed (16 chains, 1,435 outputs
 compared, 7,191 flops probed). The floorplan check first failed on one item::
 
     FAIL 1310 chain and pass-through registers in the band under their pins: chain_out_valid at 144.7, 29.2 um down
