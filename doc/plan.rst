@@ -575,8 +575,8 @@ Hold repair aims at zero slack after the tree and on global routes, because
 the 10 ps hold uncertainty is the margin there. The ECO on extracted wires
 keeps 8 ps on every end and pads none that meets it. Flat timing of the
 abutted pair can read hold inside a block up to 6 ps worse than the block
-alone, and the sign-off timer reads register paths up to 2 ps below the
-flow, which makes the 8 ps.
+alone, and 2 ps more are kept for the sign-off timer, whose cell and wire
+delays differ from the flow's by about 1 ps.
 
 IR drop
 -------

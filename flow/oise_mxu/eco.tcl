@@ -26,12 +26,9 @@ repair_timing -setup -setup_margin 0
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 
 # Hold inside the block reads up to 6 ps worse in flat timing of the
-# abutted pair than in the block alone, and the sign-off timer reads
-# register paths up to 2 ps below this one, so repair keeps 8 ps. Only ends
-# under that margin are repaired, and none is padded. Input ports read about
-# 4 ps lower at sign-off, which takes another reference register for their
-# budgets. That is left alone, because the pair times the chain inputs as
-# abutted paths and its own ports with budgets of its own.
+# abutted pair than alone, so repair keeps 8 ps and pads no end that
+# meets it. Sign-off reads input ports about 4 ps lower, through another
+# reference register, and the pair replaces those paths with its own.
 set ::hold_repair_options {}
 source_hook hold
 repair_timing -hold -hold_margin 8 {*}$::hold_repair_options
