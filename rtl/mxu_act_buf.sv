@@ -103,11 +103,22 @@ module mxu_act_buf (
   assign sram_write = {3{wr_valid}} & wr_buf;
   assign sram_read = {3{rd_valid}} & rd_buf;
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert ((sram_write & sram_read) == 3'b000);
+  // Collision check
+  // A run may start every register at any value, so the check waits for the first edge that
+  // sees the internal reset low. The flag is a simulation variable with its own initializer,
+  // which no start-state fill overrides, and it is never cleared, so later resets of either
+  // domain keep the check on.
+`ifndef SYNTHESIS
+  bit check_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      check_armed <= 1'b1;
+    end else if (check_armed) begin
+      assert ((sram_write & sram_read) == 3'b000) else $error("activation buffer written and read in one cycle");
     end
   end
+`endif
 
   // Activation SRAMs
   mxu_sram_64x256 u_sram_a0 (

@@ -78,6 +78,30 @@ module mxu_recip (
         end
     end
 
+    // Handshake check
+    // busy must stay high for exactly the 14 cycles of a division after each start, and a new
+    // start begins the count again. Nothing outside uses busy, so a fault on it shows only here.
+    // The check is armed by the first edge that sees the internal reset, as in the activation
+    // buffer.
+`ifndef SYNTHESIS
+    bit check_armed = 1'b0;
+    int busy_cycles_left = 0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            check_armed <= 1'b1;
+            busy_cycles_left <= 0;
+        end else if (check_armed) begin
+            assert (busy == (busy_cycles_left != 0)) else $error("divider busy out of step with its division");
+            if (start) begin
+                busy_cycles_left <= int'(LAST_STEP) + 1;
+            end else if (busy_cycles_left != 0) begin
+                busy_cycles_left <= busy_cycles_left - 1;
+            end
+        end
+    end
+`endif
+
     // Divider state
     logic        divider_clk;
     logic [10:0] divisor;

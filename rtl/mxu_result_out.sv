@@ -92,10 +92,18 @@ module mxu_result_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(push_valid && count == 2'd3 && !(out_free && queue_filled)));
+  // Queue overflow check, armed by the first edge that sees the internal reset, as in the
+  // activation buffer
+`ifndef SYNTHESIS
+  bit check_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      check_armed <= 1'b1;
+    end else if (check_armed) begin
+      assert (!(push_valid && count == 2'd3 && !(out_free && queue_filled))) else $error("result pushed into a full queue");
     end
   end
+`endif
 
 endmodule

@@ -105,12 +105,21 @@ module mxu_weight_buf (
     assign macro_addr[index] = macro_write[index] ? write_row : read_row;
   end
 
-  // The control's bank_busy must cover every read, so a macro never sees a read and a write together
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert ((macro_write & macro_read) == 4'b0000);
+  // Collision check
+  // The control's bank_busy must cover every read, so a macro never sees a read and a write
+  // together. The check is armed as in the activation buffer, by the first edge that sees the
+  // internal reset, with a simulation flag that starts at 0 whatever the registers start at.
+`ifndef SYNTHESIS
+  bit check_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      check_armed <= 1'b1;
+    end else if (check_armed) begin
+      assert ((macro_write & macro_read) == 4'b0000) else $error("weight macro written and read in one cycle");
     end
   end
+`endif
 
   // Weight SRAMs
   mxu_sram_64x256 u_sram_b0h0 (
