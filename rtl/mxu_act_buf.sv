@@ -1,6 +1,7 @@
 // Three activation buffers A0 to A2 with their ownership states and token descriptors. A buffer
-// goes from free to filling at a token's first beat, to waiting at its last beat, to reading when
-// the engine starts the token, and back to free when its last row is read. Each descriptor keeps
+// goes from free to filling one edge after a token's first beat, to waiting one edge after its
+// last beat, to reading when the engine starts the token, and back to free when its last row is
+// read. Each descriptor keeps
 // the token's beat count, bank, amax and r, and reads pass one mux into the read data register.
 
 module mxu_act_buf (
@@ -8,10 +9,9 @@ module mxu_act_buf (
   input  logic         rst_n,
   input  logic         scan_en,
 
-  // Fill side
-  input  logic [2:0]   fill_buf,
-  input  logic         accept_first,
-  input  logic         accept_last,
+  // Fill side, from the input register
+  input  logic         beat_first,
+  input  logic         beat_last,
   input  logic [6:0]   fill_beats,
   input  logic         fill_bank,
 
@@ -57,9 +57,8 @@ module mxu_act_buf (
     logic       beat_here;
     logic [1:0] read_state;
 
-    // Ownership state. The accepted beat comes late in the cycle, so it only picks between
-    // its own next state and the one that the read side gives.
-    assign beat_here = (accept_first | accept_last) & fill_buf[index];
+    // Ownership state
+    assign beat_here = (beat_first | beat_last) & wr_buf[index];
 
     always_comb begin
       if (read_start && read_buf[index]) begin
@@ -75,7 +74,7 @@ module mxu_act_buf (
       if (!rst_n) begin
         state[index] <= FREE;
       end else if (beat_here) begin
-        state[index] <= accept_last ? WAITING : FILLING;
+        state[index] <= beat_last ? WAITING : FILLING;
       end else begin
         state[index] <= read_state;
       end
@@ -83,7 +82,7 @@ module mxu_act_buf (
 
     // Descriptor
     always_ff @(posedge clk) begin
-      if (accept_last && fill_buf[index]) begin
+      if (beat_last && wr_buf[index]) begin
         desc_beats[index] <= fill_beats;
         desc_bank[index] <= fill_bank;
       end

@@ -1,12 +1,14 @@
 // Activation input. Every accepted beat is captured in the input register and written to its
-// row of the filling buffer on the next edge. The token length and bank are latched at the
-// first beat, and a beat counter marks the last one. A 16-lane magnitude tree, two levels per
-// cycle, feeds a running maximum that gives the token's amax three edges after its last beat.
+// row of the filling buffer on the next edge. A beat counter marks the last beat, and the token
+// length and bank are latched from the registered first beat, so act_valid reaches only the
+// counter's clock gate and a few flops. A 16-lane magnitude tree, two levels per cycle, feeds a
+// running maximum that gives the token's amax three edges after its last beat.
 
 module mxu_act_in (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         port_rst_n,
+  input  logic         scan_en,
 
   // Activation stream
   input  logic         act_valid,
@@ -22,9 +24,10 @@ module mxu_act_in (
   input  logic         fill_open,
   input  logic         last_allowed,
 
-  // Accepted beats
+  // Accepted beats, and the same beats one edge later
   output logic         accept_first,
-  output logic         accept_last,
+  output logic         beat_first,
+  output logic         beat_last,
   output logic [6:0]   fill_beats,
   output logic         fill_bank,
 
@@ -48,20 +51,29 @@ module mxu_act_in (
   logic       last_next;
   logic       accept;
   logic       last_candidate;
+  logic       count_clk;
 
-  // The first beat is never the last, because a token has at least 16 beats
-  assign last_candidate = (count != 6'd0) & ({1'b0, count} + 7'd2 == fill_beats);
+  // The length is latched one edge after the first beat, so the compare waits for the third
+  // beat. A token has at least 16 beats, so no last beat is missed.
+  assign last_candidate = (count[5:1] != 5'd0) & ({1'b0, count} + 7'd2 == fill_beats);
 
   assign act_ready = port_rst_n & fill_open & (~last_next | last_allowed);
   assign accept = act_valid & act_ready;
   assign accept_first = accept & (count == 6'd0);
-  assign accept_last = accept & last_next;
 
-  always_ff @(posedge clk) begin
+  // The gate opens during reset so that the synchronous clear reaches the counter
+  mxu_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (accept | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       count <= 6'd0;
       last_next <= 1'b0;
-    end else if (accept) begin
+    end else begin
       if (last_next) begin
         count <= 6'd0;
         last_next <= 1'b0;
@@ -72,20 +84,15 @@ module mxu_act_in (
     end
   end
 
-  // Token settings
-  always_ff @(posedge clk) begin
-    if (accept_first) begin
-      fill_beats <= token_len[10:4];
-      fill_bank <= bank_sel;
-    end
-  end
-
   // Input register
   logic       in_valid;
   logic       in_first;
   logic       in_last;
   logic [2:0] in_buf;
   logic [5:0] in_row;
+  logic [6:0] setting_beats;
+  logic       setting_bank;
+  logic       held_bank;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -102,7 +109,23 @@ module mxu_act_in (
     in_last <= last_next;
     in_buf <= fill_buf;
     in_row <= count;
+    setting_beats <= token_len[10:4];
+    setting_bank <= bank_sel;
   end
+
+  assign beat_first = in_valid & in_first;
+  assign beat_last = in_valid & in_last;
+
+  // Token settings, as sampled with the first beat. Until they are latched the bank is passed
+  // on from the input register, so that the bank counts as in use from the first edge on.
+  always_ff @(posedge clk) begin
+    if (beat_first) begin
+      fill_beats <= setting_beats;
+      held_bank <= setting_bank;
+    end
+  end
+
+  assign fill_bank = beat_first ? setting_bank : held_bank;
 
   assign wr_valid = in_valid;
   assign wr_buf = in_buf;

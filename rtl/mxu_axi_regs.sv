@@ -8,6 +8,7 @@
 module mxu_axi_regs (
   input  logic        axi_clk,
   input  logic        axi_aresetn,
+  input  logic        scan_en,
 
   input  logic        axi_awvalid,
   output logic        axi_awready,
@@ -100,14 +101,32 @@ module mxu_axi_regs (
     end
   end
 
-  always_ff @(posedge axi_clk) begin
-    if (aw_handshake) begin
-      write_addr <= axi_awaddr;
-    end
-    if (w_handshake) begin
-      write_data <= axi_wdata;
-      write_strobe <= axi_wstrb;
-    end
+  // Address and data are captured on clocks gated by their handshake, so that a valid port
+  // meets one gate enable instead of the load enables of every captured bit.
+  logic aw_clk;
+  logic w_clk;
+
+  mxu_clock_gate u_aw_gate (
+    .clk         (axi_clk),
+    .enable      (aw_handshake),
+    .test_enable (scan_en),
+    .gated_clk   (aw_clk)
+  );
+
+  mxu_clock_gate u_w_gate (
+    .clk         (axi_clk),
+    .enable      (w_handshake),
+    .test_enable (scan_en),
+    .gated_clk   (w_clk)
+  );
+
+  always_ff @(posedge aw_clk) begin
+    write_addr <= axi_awaddr;
+  end
+
+  always_ff @(posedge w_clk) begin
+    write_data <= axi_wdata;
+    write_strobe <= axi_wstrb;
   end
 
   // Write decode, strobes merged before the length check
@@ -218,10 +237,17 @@ module mxu_axi_regs (
     end
   end
 
-  always_ff @(posedge axi_clk) begin
-    if (ar_handshake) begin
-      read_addr <= axi_araddr;
-    end
+  logic ar_clk;
+
+  mxu_clock_gate u_ar_gate (
+    .clk         (axi_clk),
+    .enable      (ar_handshake),
+    .test_enable (scan_en),
+    .gated_clk   (ar_clk)
+  );
+
+  always_ff @(posedge ar_clk) begin
+    read_addr <= axi_araddr;
   end
 
   // Read decode, register bits 10 to 4 and 1 to 0 only, since the others always read as zero

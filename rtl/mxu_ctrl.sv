@@ -25,7 +25,8 @@ module mxu_ctrl #(
   output logic               fill_open,
   output logic               last_allowed,
   input  logic               accept_first,
-  input  logic               accept_last,
+  input  logic               beat_first,
+  input  logic               beat_last,
   input  logic [6:0]         fill_beats,
   input  logic               fill_bank,
   input  logic               bank_sel,
@@ -157,16 +158,20 @@ module mxu_ctrl #(
     assign buf_reading[index] = (state[index] == READING);
   end
 
-  // Buffer pointers, one-hot and turning A0, A1, A2
+  // Buffer pointers, one-hot and turning A0, A1, A2. The fill pointer turns one edge after a
+  // last beat, and in the cycle between it is shown turned already, so that a beat taken there
+  // goes to the next buffer.
+  logic [2:0] fill_buf_held;
   logic [2:0] fill_buf_after;
 
+  assign fill_buf = beat_last ? {fill_buf_held[1:0], fill_buf_held[2]} : fill_buf_held;
   assign fill_buf_after = {fill_buf[1:0], fill_buf[2]};
 
   always_ff @(posedge clk) begin
     if (!rst_engine_n) begin
-      fill_buf <= 3'b001;
-    end else if (accept_last) begin
-      fill_buf <= fill_buf_after;
+      fill_buf_held <= 3'b001;
+    end else begin
+      fill_buf_held <= fill_buf;
     end
   end
 
@@ -190,19 +195,20 @@ module mxu_ctrl #(
   logic [3:0] wait_count;
   logic [2:0] wait_buf;
 
+  // The timer starts one edge after the last beat, one count short
   always_ff @(posedge clk) begin
     if (!rst_engine_n) begin
       wait_count <= 4'd0;
-    end else if (accept_last) begin
-      wait_count <= WAIT_EDGES;
+    end else if (beat_last) begin
+      wait_count <= WAIT_EDGES - 4'd1;
     end else if (wait_count != 4'd0) begin
       wait_count <= wait_count - 4'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept_last) begin
-      wait_buf <= fill_buf;
+    if (beat_last) begin
+      wait_buf <= fill_buf_held;
     end
   end
 
@@ -322,9 +328,9 @@ module mxu_ctrl #(
     end
   end
 
-  // Reads ahead and the last-beat rule. The reads of a token are added one edge after its last
+  // Reads ahead and the last-beat rule. The reads of a token are added two edges after its last
   // beat, which keeps act_valid off the adder. That is safe because the next last beat comes at
-  // least 15 edges later and the token's own first read at least 16. The issue decision comes
+  // least 16 edges later and the token's own first read at least 16. The issue decision comes
   // late, so it only picks between results formed for both cases.
   logic [7:0] reads_added;
   logic [8:0] reads_ahead;
@@ -340,26 +346,33 @@ module mxu_ctrl #(
       reads_ahead <= 9'd0;
       last_allowed <= 1'b1;
     end else begin
-      reads_added <= accept_last ? 8'(fill_beats) * 8'(PASSES) : 8'd0;
+      reads_added <= beat_last ? 8'(fill_beats) * 8'(PASSES) : 8'd0;
       reads_ahead <= issue ? reads_issued : reads_kept;
       last_allowed <= issue ? (reads_ahead <= READS_AHEAD_LIMIT + 9'd1) : (reads_ahead <= READS_AHEAD_LIMIT);
     end
   end
 
-  // Fill buffer availability, chosen by the accepted beat late in the cycle
+  // Fill buffer availability for both outcomes of the current beat, picked after the edge by
+  // the registered last beat
   logic open_same;
   logic open_after;
+  logic fill_open_same;
+  logic fill_open_after;
 
   assign open_same = |(fill_buf & (buf_free | buf_filling | ({3{read_end}} & read_buf)));
   assign open_after = |(fill_buf_after & (buf_free | ({3{read_end}} & read_buf)));
 
   always_ff @(posedge clk) begin
     if (!rst_engine_n) begin
-      fill_open <= 1'b1;
+      fill_open_same <= 1'b1;
+      fill_open_after <= 1'b1;
     end else begin
-      fill_open <= accept_last ? open_after : open_same;
+      fill_open_same <= open_same;
+      fill_open_after <= open_after;
     end
   end
+
+  assign fill_open = beat_last ? fill_open_after : fill_open_same;
 
   // Bank use, for the SRAM edge after the next one
   logic [1:0] bank_next;
@@ -378,7 +391,8 @@ module mxu_ctrl #(
       assign read_use[stage] = tag_valid[stage] & (tag_bank[stage] == BANK);
     end
 
-    assign bank_next[bank] = (accept_first & (bank_sel == BANK)) | (|buffer_use) | (|read_use);
+    // The first beat marks its bank at its own edge and, from the input register, at the next
+    assign bank_next[bank] = (accept_first & (bank_sel == BANK)) | (beat_first & (fill_bank == BANK)) | (|buffer_use) | (|read_use);
   end
 
   always_ff @(posedge clk) begin
@@ -560,7 +574,9 @@ module mxu_ctrl #(
     end
   end
 
-  // A token is in the block from its first beat until its result leaves
-  assign status_busy = ~&buf_free | (slots_used != 3'd0);
+  // A token is in the block from its first beat until its result leaves. The result port
+  // reports a transfer one edge late, so a slot still counted for a result that has just left
+  // is not shown as busy.
+  assign status_busy = ~&buf_free | beat_first | (slots_used != {2'd0, result_leave});
 
 endmodule

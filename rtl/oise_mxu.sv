@@ -83,6 +83,7 @@ module oise_mxu #(
   mxu_axi_regs u_axi_regs (
     .axi_clk        (axi_clk),
     .axi_aresetn    (axi_aresetn),
+    .scan_en        (scan_en),
     .axi_awvalid    (axi_awvalid),
     .axi_awready    (axi_awready),
     .axi_awaddr     (axi_awaddr),
@@ -115,7 +116,8 @@ module oise_mxu #(
   logic         fill_open;
   logic         last_allowed;
   logic         accept_first;
-  logic         accept_last;
+  logic         beat_first;
+  logic         beat_last;
   logic [6:0]   fill_beats;
   logic         fill_bank;
   logic         act_wr_valid;
@@ -131,6 +133,7 @@ module oise_mxu #(
     .clk             (clk),
     .rst_n           (rst_input_n),
     .port_rst_n      (rst_port_n),
+    .scan_en         (scan_en),
     .act_valid       (act_valid),
     .act_ready       (act_ready),
     .act_data        (act_data),
@@ -140,7 +143,8 @@ module oise_mxu #(
     .fill_open       (fill_open),
     .last_allowed    (last_allowed),
     .accept_first    (accept_first),
-    .accept_last     (accept_last),
+    .beat_first      (beat_first),
+    .beat_last       (beat_last),
     .fill_beats      (fill_beats),
     .fill_bank       (fill_bank),
     .wr_valid        (act_wr_valid),
@@ -174,9 +178,8 @@ module oise_mxu #(
     .clk          (clk),
     .rst_n        (rst_input_n),
     .scan_en      (scan_en),
-    .fill_buf     (fill_buf),
-    .accept_first (accept_first),
-    .accept_last  (accept_last),
+    .beat_first   (beat_first),
+    .beat_last    (beat_last),
     .fill_beats   (fill_beats),
     .fill_bank    (fill_bank),
     .wr_valid     (act_wr_valid),
@@ -328,7 +331,8 @@ module oise_mxu #(
     .fill_open           (fill_open),
     .last_allowed        (last_allowed),
     .accept_first        (accept_first),
-    .accept_last         (accept_last),
+    .beat_first          (beat_first),
+    .beat_last           (beat_last),
     .fill_beats          (fill_beats),
     .fill_bank           (fill_bank),
     .bank_sel            (bank_sel),
