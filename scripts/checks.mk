@@ -104,3 +104,53 @@ selftest-scan: $(CELL_MODELS) $(PLACED_NETLIST) $(SCAN_CHAINS)
 	$(call damaged,$(SCAN_CHAINS),$(SELFTEST_DIR)/chains_reversed.txt)
 	$(call expect_failure,scan_order,$(SCAN_FLUSH) --chains $(SELFTEST_DIR)/chains_reversed.txt \
 	  --netlist $(PLACED_NETLIST) --out-dir $(SELFTEST_DIR)/scan_order,holds [01]$(comma) expected)
+
+# Register pins behind each input port
+# A port of an arrayable macro should meet one register, or a few next to its pin, so that the
+# block's Liberty model of the port path stays close to extraction. A valid or ready port meets
+# its own capture gate and control flops, and a hop field its decode, which stay within 8. The
+# clocks and scan_en are left out, since they drive trees by design.
+MAX_PORT_PINS := 8
+PORT_FANOUT = MAX_PINS=$(MAX_PORT_PINS) openroad -no_init -no_splash -exit scripts/port_fanout.tcl
+
+.PHONY: check-port-fanout selftest-port-fanout check-assertions
+
+check-port-fanout: $(NETLIST)
+	mkdir -p $(CHECK_DIR)/port_fanout
+	NETLIST=$(NETLIST) $(PORT_FANOUT) > $(CHECK_DIR)/port_fanout/report.log 2>&1 \
+	  || { grep -v '^\[' $(CHECK_DIR)/port_fanout/report.log; exit 1; }
+	grep -v '^\[' $(CHECK_DIR)/port_fanout/report.log
+	tail -n 1 $(CHECK_DIR)/port_fanout/report.log | grep -qx 'PORT FANOUT PASS'
+
+# The clock-gate test enables moved onto a functional port
+selftest-port-fanout: $(NETLIST)
+	mkdir -p $(SELFTEST_DIR)
+	sed 's/\.SE(scan_en)/.SE(chain_in_valid)/' $(NETLIST) > $(SELFTEST_DIR)/test_enable_moved.v
+	$(call damaged,$(NETLIST),$(SELFTEST_DIR)/test_enable_moved.v)
+	$(call expect_failure,port_fanout,NETLIST=$(SELFTEST_DIR)/test_enable_moved.v $(PORT_FANOUT),FAIL input chain_in_valid)
+
+# Each RTL assertion on a copy of rtl/ in which its hazard is forced, and none on rtl/ itself
+ASSERTION_DIR := $(CHECK_DIR)/assertions
+ASSERTION_TEST := +test=workload
+
+# $(call assertion_copy,NAME,FILE,SED): rtl/ copied to the named folder, one file edited
+assertion_copy = rm -rf $(ASSERTION_DIR)/$(1) && mkdir -p $(ASSERTION_DIR)/$(1) && cp rtl/*.sv $(ASSERTION_DIR)/$(1)/ && \
+  sed -i '$(3)' $(ASSERTION_DIR)/$(1)/$(2) && $(call damaged,rtl/$(2),$(ASSERTION_DIR)/$(1)/$(2))
+
+# $(call assertion_bench,NAME): the bench on that copy
+assertion_bench = $(call sim_run,oise_mxu_tb,$(patsubst rtl/%,$(ASSERTION_DIR)/$(1)/%,$(filter rtl/%,$(RTL_FILES))) \
+  $(TB_MODELS) tb/oise_mxu_tb.sv $(ASSERTION_TEST))
+
+check-assertions:
+	mkdir -p $(SELFTEST_DIR)
+	rm -rf $(ASSERTION_DIR)/intact && mkdir -p $(ASSERTION_DIR)/intact && cp rtl/*.sv $(ASSERTION_DIR)/intact/
+	$(call assertion_bench,intact) > $(ASSERTION_DIR)/intact.log 2>&1 || { tail -n 20 $(ASSERTION_DIR)/intact.log; exit 1; }
+	tail -n 1 $(ASSERTION_DIR)/intact.log | grep -qx 'BENCH PASS'
+	$(call assertion_copy,act_buf,mxu_act_buf.sv,s/assign sram_read = {3{rd_valid}} & rd_buf;/assign sram_read = ({3{rd_valid}} \& rd_buf) | sram_write;/)
+	$(call expect_failure,assert_act_buf,$(call assertion_bench,act_buf),activation buffer written and read in one cycle)
+	$(call assertion_copy,weight_buf,mxu_weight_buf.sv,s/assign macro_read\[index\] = /&macro_write[index] | /)
+	$(call expect_failure,assert_weight_buf,$(call assertion_bench,weight_buf),weight macro written and read in one cycle)
+	$(call assertion_copy,result_out,mxu_result_out.sv,s/assign available = push_valid | queue_filled;/assign available = 1'"'"'b0;/)
+	$(call expect_failure,assert_result_out,$(call assertion_bench,result_out),result pushed into a full queue)
+	$(call assertion_copy,recip,mxu_recip.sv,/else if (pack)/{n;s/busy <= 1.b0;/busy <= busy;/})
+	$(call expect_failure,assert_recip,$(call assertion_bench,recip),divider busy out of step with its division)
