@@ -142,9 +142,13 @@ at which the previous result was transferred. It stays presented, with
 ``res_ready`` high every result is transferred at R + 1.
 
 ``res_ready`` may stay low for any time. A token holds one of four result
-slots from its engine start until its result is transferred, and the engine
-starts no token while all four are held. The buffers then fill and
-``act_ready`` falls. No result is lost or reordered.
+slots from its engine start until the edge after its result is transferred,
+and the engine starts no token while all four are held. The buffers then fill
+and ``act_ready`` falls. No result is lost or reordered.
+
+For example, if all four slots are held and a result is transferred at edge
+T, a waiting token can start the engine at T + 2 at the earliest, so its first
+activation read is at T + 2 and its edge F at T + 8.
 
 
 Weight chain

@@ -88,7 +88,8 @@ module               function
                      accumulator in one cycle, sum held after the token
 ``mxu_rescale``      s_a, per-channel scale, FP16(acc * scale), one channel a
                      cycle for all columns
-``mxu_result_out``   four-entry result queue on the result port
+``mxu_result_out``   four-entry result queue on the result port: two output
+                     registers and two entries behind them
 ``mxu_axi_regs``     AXI4-Lite slave and registers on ``axi_clk``
 ``mxu_ctrl``         token scheduler, engine context, result slots, bank
                      in-use state, sticky status, reset distribution
@@ -210,9 +211,10 @@ fill, the divide and the
 reads of different tokens overlap in the three buffers, the 28-cycle bound
 doesn't limit throughput at any allowed length.
 
-A result slot is held from engine start until the result leaves, which is
-n + 22 cycles with ``res_ready`` high. At L = 256 that is 38 cycles against a
-token every 16, so three slots are in use and the fourth is spare. When
+A result slot is held from engine start until the edge after the result
+leaves, which is n + 23 cycles with ``res_ready`` high. At L = 256 that is 39
+cycles against a token every 16, so three slots are in use and the fourth is
+spare. When
 ``res_ready`` stays low, four results wait, the engine stops starting tokens,
 the buffers fill and ``act_ready`` falls.
 
@@ -298,7 +300,11 @@ The clamp never acts
 --------------------
 
 For finite inputs the magnitude of RN32(x * r) stays below 127.5, so q lies in
-[-127, 127]. The clamp is built all the same.
+[-127, 127]. The clamp is built all the same. Its saturation flag is therefore
+set only for Inf or NaN elements, and such a token gives 0x7E00 on every
+channel whatever its INT8 values, so a fault in the clamp can't be seen at the
+ports. The sign-off mutant that holds the flag at 0 is equivalent for finite
+inputs and is left as a survivor.
 
 Take amax > 0 and a finite element x with abs(x) <= amax. The quotient
 127/amax is a normal FP32 value, so rounding it to nearest changes it by at
@@ -490,6 +496,96 @@ west. The layout flow takes the die from ``DIE_WIDTH`` and ``DIE_HEIGHT``,
 which hold these values. From the freeze on, an RTL change needs a reason from
 a report, a review or a failing test, and the bench's line and branch coverage
 (90% each) runs in CI.
+
+Changes after the freeze
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The changes below were made after ``dfbb06b``. The commit of the new freeze
+is set when the block has been laid out again.
+
+=================================  ================================================
+change                             reason
+=================================  ================================================
+RTL assertions armed by reset      gate-level simulation of the pair from all
+                                   ones: the activation buffer's collision
+                                   assertion fired before the internal reset had
+                                   acted
+divider handshake assertion        the sign-off mutant that holds the divider's
+                                   ``busy`` at 1 survived every bench run
+registered-ready result port,      the check of the block's Liberty models against
+act_valid and AXI valid inputs     full extraction in release run r1:
+on few register pins               ``res_ready`` setup differed by 14.1 ps,
+                                   against 5 ps
+=================================  ================================================
+
+Assertions. Every register of a gate-level run can start at any value, so the
+collision assertions in ``mxu_act_buf`` and ``mxu_weight_buf`` and the queue
+overflow assertion in ``mxu_result_out`` checked state that no reset had set
+yet. Each is now armed at the first edge that samples its unit's internal
+reset low, and stays armed through every later reset of either domain. It is
+not checked while that reset is low, as before. The arming flag is a
+simulation variable outside synthesis with a declaration initializer of 0.
+The sign-off command's start-state fill covers only variables without an
+initializer, and Verilator applies a declaration initializer at time 0 over
+its own random start values, so the flag can't start armed there. The
+four-state simulator also applies it at time 0, before the first edge.
+Because the flag is never cleared, a
+later reset can't disarm it. ``make check-assertions`` forces each hazard in a
+copy of the RTL and requires its assertion to fire.
+
+The divider's ``busy`` has no load outside ``mxu_recip``, and held at 1 it only
+repeats ``done`` with the same r, so no port can show it. An assertion now
+requires ``busy`` to be high for exactly the 14 cycles of a division after each
+start, with a new start beginning the count again.
+
+Port cones. A port of an arrayable macro should reach one register, or a few
+registers next to its pin, because the Liberty model of a port path through a
+buffer tree drifts from extraction. At the freeze ``res_ready`` reached 140
+register pins through 366 gates, ``act_valid`` 66, ``axi_wvalid`` 40,
+``axi_awvalid`` 12 and ``axi_arvalid`` 10 (in the synthesized netlist). We
+changed three places:
+
+- The result port has two output registers, and a registered select presents
+  one of them on ``res_data``. A transfer only clears the presented register's
+  valid bit and moves the select, and free registers are refilled from the
+  queue or the rescaler on the next edge from registered state. The queue
+  behind them has two entries, so the four slots are unchanged. The port
+  reports a transfer to the slot counter one edge later, so a slot is freed at
+  T + 1 instead of T. With ``res_ready`` high nothing changes at the ports.
+  When all four slots were held, the engine starts the next token one edge
+  later than before.
+- ``act_valid`` reaches the beat counter's clock gate, the input register's
+  valid bit and the bank-use flags of the first beat. The buffer states, the
+  descriptors, the token settings, the fill pointer, the wait timer and the
+  reads ahead now take the first and last beat from the input register, one
+  edge later. ``act_ready`` picks between the two registered availabilities of
+  the fill buffer with that registered last beat, and bank use and BUSY cover
+  the edge between with the registered first beat. The cycle behaviour at the
+  ports is unchanged.
+- The AXI slave captures address, data and strobes on clocks gated by their
+  handshakes, so each valid reaches one clock gate and a few control flops.
+
+``make check-port-fanout`` fails when an input other than the clocks and
+``scan_en`` reaches more than 8 register or clock-gate pins, and lists the
+outputs that are more than one gate from their registers. The check on the
+synthesized netlists of the frozen and the changed RTL gives these largest
+input cones:
+
+===============  ================  ==================
+port             pins at freeze    pins after change
+===============  ================  ==================
+``res_ready``    140               7
+``act_valid``    66                4
+``axi_wvalid``   40                5
+``axi_awvalid``  12                5
+``axi_arvalid``  10                3
+===============  ================  ==================
+
+The output side lost a little. ``res_data`` is now a multiplexer behind four
+copies of the select, each driving 32 bits through a buffer, where it came
+straight from registers before, and ``act_ready`` has one more gate for the
+fill availability it picks. These port paths must be checked again in the
+block's Liberty models after the next layout.
 
 
 The hold and repair buffers cover what the hold plan below leaves to repair.
