@@ -110,6 +110,7 @@ module mxu_result_out (
     logic         out_clk;
     logic         load;
     logic [127:0] load_data;
+    logic [127:0] data;
 
     if (index == 0) begin : gen_reset_copy
       assign load = rst_n ? fill[0] : out_select;
@@ -127,8 +128,10 @@ module mxu_result_out (
     );
 
     always_ff @(posedge out_clk) begin
-      out_data[index] <= load_data;
+      data <= load_data;
     end
+
+    assign out_data[index] = data;
   end
 
   // Output control. A transfer moves the select on when the other register holds the next
