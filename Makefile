@@ -64,7 +64,7 @@ model-test:
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench:
-	signoff run signoff/$(BLOCK).toml --only $(BENCH_CHECKS) --out build/signoff-bench
+	signoff run signoff/$(BLOCK).toml --only $(BENCH_CHECKS) --out build/signoff-bench -j $(THREADS)
 
 bench-pair:
 	signoff run signoff/mxu_pair.toml --only lock,design,bench --out build/signoff-bench-pair
