@@ -122,9 +122,10 @@ exceptions:
   first beat. A first beat can therefore be transferred at edge X only if
   fewer than three tokens have S <= X - 1 and R - 22 > X.
 - When the next beat ends a token, ``act_ready`` is low while the last-beat
-  hold applies (Oise-MXU specification, section Last-beat hold), which counts
-  the activation reads of the tokens ahead at edges after the beat. The reads
-  of a token are at edges R - n - 21 to R - 22.
+  hold applies (Oise-MXU specification, section Last-beat hold). A last beat
+  can be transferred at edge X only if the tokens ahead of it have at most 21
+  activation reads at edges after X. The reads of a token are at edges
+  R - n - 21 to R - 22, and a token that has not started counts all n.
 
 With ``res_ready`` high, a stream of tokens of 1,024 elements is taken at one
 beat per cycle without a gap.
@@ -141,14 +142,44 @@ at which the previous result was transferred. It stays presented, with
 ``res_data`` unchanged, until the edge at which it is transferred. With
 ``res_ready`` high every result is transferred at R + 1.
 
-``res_ready`` may stay low for any time. A token holds one of four result
-slots from its engine start until the edge after its result is transferred,
-and the engine starts no token while all four are held. The buffers then fill
-and ``act_ready`` falls. No result is lost or reordered.
+``res_ready`` may stay low for any time. The block has four result slots. A
+token takes a slot at the edge before its first activation read, edge
+R - n - 22, and returns it at edge T + 1, where T is the edge at which its
+result is transferred. A token can make its first activation read at edge X
+only if a slot was free after edge X - 2, because the engine decides the start
+one edge before the read. While all four slots are held no token starts, the
+buffers fill and ``act_ready`` falls. No result is lost or reordered.
 
-For example, if all four slots are held and a result is transferred at edge
-T, a waiting token can start the engine at T + 2 at the earliest, so its first
-activation read is at T + 2 and its edge F at T + 8.
+The slot comes back one edge after the transfer because ``res_ready`` reaches
+only a few control flops of the port's output registers, and the slot count
+learns of the transfer from those flops at the next edge. With ``res_ready``
+high this changes nothing at the ports. With all four slots held, a transfer
+at edge T lets a waiting token make its first activation read at T + 3 at the
+earliest.
+
+For example, tokens of 256 elements (n = 16) are streamed with ``res_ready``
+low. Four tokens hold the slots, the fifth and the sixth wait in their
+buffers, and the seventh fills the third buffer up to its last beat. The
+last-beat hold keeps that beat back, since the fifth and sixth tokens have 32
+reads ahead of it. ``act_valid`` stays high, and a single result is then
+transferred at edge T:
+
+===========================================================  ================
+event                                                        edge
+===========================================================  ================
+result transferred                                           T
+slot returned                                                T + 1
+fifth token's start decided                                  T + 2
+fifth token's activation reads                               T + 3 to T + 18
+fifth token's first operand at the multipliers (F)           T + 9
+seventh token's last beat transferred                        T + 13
+===========================================================  ================
+
+The sixth token gets no slot until another result is transferred, but all 16
+of its reads count as reads ahead. For X = T + 12 the fifth token has 6 reads
+at later edges (T + 13 to T + 18), which makes 22 with the sixth token's. For
+X = T + 13 it has 5, which makes 21, so the last beat is transferred at
+T + 13.
 
 
 Weight chain

@@ -211,12 +211,12 @@ fill, the divide and the
 reads of different tokens overlap in the three buffers, the 28-cycle bound
 doesn't limit throughput at any allowed length.
 
-A result slot is held from engine start until the edge after the result
-leaves, which is n + 23 cycles with ``res_ready`` high. At L = 256 that is 39
-cycles against a token every 16, so three slots are in use and the fourth is
-spare. When
-``res_ready`` stays low, four results wait, the engine stops starting tokens,
-the buffers fill and ``act_ready`` falls.
+A result slot is taken at the edge before the first activation read and
+returned at the edge after the result is transferred, which is n + 24 cycles
+with ``res_ready`` high. At L = 256 that is 40 cycles against a token every 16,
+so three slots are in use and the fourth is spare. When ``res_ready`` stays
+low, four results wait, the engine stops starting tokens, the buffers fill and
+``act_ready`` falls.
 
 Last-beat hold
 --------------
@@ -552,8 +552,15 @@ changed three places:
   behind them has two entries, so the four slots are unchanged. The port
   reports a transfer to the slot counter one edge later, so a slot is freed at
   T + 1 instead of T. With ``res_ready`` high nothing changes at the ports.
-  When all four slots were held, the engine starts the next token one edge
-  later than before.
+  When all four slots were held, the next first activation read comes at
+  T + 3 instead of T + 2, and a last beat that the last-beat hold keeps behind
+  it moves by one edge too (T + 13 instead of T + 12 in the example of the
+  Oise-MXU interface, section Result port). We changed the text rather than
+  the RTL.
+  The edge is lost only while results wait at the port, so throughput with
+  ``res_ready`` high is unchanged, and taking it back would feed the port's
+  transfer into the engine's start decision within the same cycle, which is
+  already the latest signal of the scheduler.
 - ``act_valid`` reaches the beat counter's clock gate, the input register's
   valid bit and the bank-use flags of the first beat. The buffer states, the
   descriptors, the token settings, the fill pointer, the wait timer and the
