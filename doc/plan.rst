@@ -536,7 +536,14 @@ copy of the RTL and requires its assertion to fire.
 The divider's ``busy`` has no load outside ``mxu_recip``, and held at 1 it only
 repeats ``done`` with the same r, so no port can show it. An assertion now
 requires ``busy`` to be high for exactly the 14 cycles of a division after each
-start, with a new start beginning the count again.
+start, with a new start beginning the count again. It fires on a copy of the
+RTL whose ``busy`` stays high after the pack cycle
+(``make check-assertions``). The sign-off command builds its mutants from the
+RTL as Yosys reads it, with assertions ignored, so it can't see this check.
+Its bench run on the RTL of ``8af8dc6`` (``make bench``) drew the same fault
+as control mutant 97, the constant of ``busy <= 1'b0`` inverted, and all ten
+runs passed on it. It stays a survivor beside the clamp's. That run caught 29
+of 30 mutants overall and 19 of 20 in control logic.
 
 Port cones. A port of an arrayable macro should reach one register, or a few
 registers next to its pin, because the Liberty model of a port path through a
