@@ -475,6 +475,11 @@ At 53% starting utilization the core is 17,890 / 0.53 = 33,750 um2. With north
 and south edges 1.6 times the east and west edges, the height is
 sqrt(33,750 / 1.6) = 145 um and the width 232 um.
 
+The hold and repair buffers cover what the hold plan below leaves to repair.
+That is the rest of the hold at the 1,848 SRAM input pins (264 on each macro),
+the crossing registers at FF with a minimum port delay of zero, and scan shift,
+which adds about 800 buffers per 2,900 flops.
+
 RTL freeze
 ----------
 
@@ -601,11 +606,10 @@ straight from registers before, and ``act_ready`` has one more gate for the
 fill availability it picks. These port paths must be checked again in the
 block's Liberty models after the next layout.
 
-
-The hold and repair buffers cover what the hold plan below leaves to repair.
-That is the rest of the hold at the 1,848 SRAM input pins (264 on each macro),
-the crossing registers at FF with a minimum port delay of zero, and scan shift,
-which adds about 800 buffers per 2,900 flops.
+Synthesis of the changed RTL (``make synth`` on ``8af8dc6``) gives 39,114
+cells, 720 fewer than at the freeze. The result queue and output registers
+come out as 512 data flops behind four clock gates and 15 control flops, with
+no latch, and the netlist is proved equal to the RTL (``make equiv``).
 
 Pins
 ----
