@@ -133,6 +133,26 @@ def main():
         top.shapes(text_layer).insert(text)
     top.shapes(outline_layer).insert(db.Box(*die))
 
+    # Legend under the outline, two columns
+    legend_layer = layout.layer(90, 0)
+    entries = [(label, index + 1) for index, (label, _, _) in enumerate(UNITS)]
+    entries += [("other logic", 50), ("SRAM", 60)]
+    swatch = int(4 * units)
+    row_pitch = int(7 * units)
+    column_pitch = (die[2] - die[0]) // 2
+    rows = (len(entries) + 1) // 2
+    legend_top = die[1] - int(4 * units)
+    for position, (label, layer_number) in enumerate(entries):
+        x = die[0] + (position // rows) * column_pitch
+        y = legend_top - (position % rows) * row_pitch - swatch
+        top.shapes(layout.layer(layer_number, 0)).insert(db.Box(x, y, x + swatch, y + swatch))
+        text = db.Text(label, db.Trans(db.Vector(x + swatch + int(2 * units), y + swatch // 2)))
+        text.size = text_size
+        text.halign = db.HAlign.HAlignLeft
+        text.valign = db.VAlign.VAlignCenter
+        top.shapes(legend_layer).insert(text)
+    legend_bottom = legend_top - rows * row_pitch
+
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
@@ -162,10 +182,14 @@ def main():
     text_node.frame_color = 0xFFFFFF
     text_node.text_color = 0xFFFFFF
     view.insert_layer(view.end_layers(), text_node)
+    legend_node = lay.LayerPropertiesNode()
+    legend_node.source = "90/0@1"
+    legend_node.text_color = 0x000000
+    view.insert_layer(view.end_layers(), legend_node)
 
     view.max_hier()
-    view.zoom_box(db.DBox(die[0] / units - 2, die[1] / units - 2, die[2] / units + 2, die[3] / units + 2))
-    height = int(args.width * (die[3] - die[1] + 4 * units) / (die[2] - die[0] + 4 * units))
+    view.zoom_box(db.DBox(die[0] / units - 2, legend_bottom / units - 2, die[2] / units + 2, die[3] / units + 2))
+    height = int(args.width * (die[3] - legend_bottom + 4 * units) / (die[2] - die[0] + 4 * units))
     view.save_image(args.png, args.width, height)
 
     for index, (label, _, colour) in enumerate(UNITS):
