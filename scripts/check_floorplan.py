@@ -437,12 +437,13 @@ def check_band(report, layout, index):
         while found and re.match(BUFFERS, layout.components[found[0]][0]):
             found = driver(layout, index.get((found[0], "A")), index)
         if found and name == "chain_out_valid" and not layout.components[found[0]][0].startswith("SDFH"):
-            # The forwarded valid is gated by the core reset behind its register
+            # The forwarded valid is gated by the core reset behind its register. The
+            # reset comes from a register in the control unit, so take the chain's own.
             gate = found[0]
             found = None
             for gate_pin in ("A", "B", "A1", "A2"):
                 _, source = through_buffers(layout, index, gate, gate_pin)
-                if source and layout.components[source[0]][0].startswith("SDFH"):
+                if source and layout.components[source[0]][0].startswith("SDFH") and source[0].startswith("u_chain."):
                     found = source
         if found is None or not layout.components[found[0]][0].startswith("SDFH"):
             strays.append(f"{name} (no register)")
