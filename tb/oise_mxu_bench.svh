@@ -364,6 +364,64 @@
     port.res_enable = 1'b1;
     while (!background_done) @(negedge clk);
     port.wait_idle();
+    check_slot_release();
+  endtask
+
+  // Seven tokens of 256 elements with res_ready low: four hold the result slots, two wait in their
+  // buffers, and the seventh's last beat is held by the last-beat rule. A transfer at edge T frees
+  // its slot from T + 1, the engine starts the older waiting token at T + 2, and its reads at T + 2
+  // to T + 17 bring the reads ahead down to 21 at edge T + 12, where the held beat is taken.
+  localparam int HELD_TOKENS = 7;
+  localparam int HELD_BEAT_EDGES = 12;
+
+  task automatic check_slot_release();
+    int first;
+    int held;
+    int oldest;
+    int taken;
+    int stalled;
+    int waited;
+    int transfer;
+    port.append_case("short", first);
+    load_weights();
+    port.res_enable = 1'b0;
+    background_done = 1'b0;
+    fork
+      begin
+        int previous;
+        previous = -1;
+        for (int token = first; token < first + HELD_TOKENS; token++) port.stream_token(token, previous);
+        background_done = 1'b1;
+      end
+    join_none
+    while (!background_done) @(negedge clk);
+
+    held = port.serial_count - 1;
+    stalled = 0;
+    waited = 0;
+    while (stalled < 40 && waited < 2000) begin
+      @(negedge clk);
+      if (port.current == held && port.current_beat == port.token_beats(port.serial_token[held]) - 1
+          && port.act_valid && port.act_ready !== 1'b1)
+        stalled++;
+      else
+        stalled = 0;
+      waited++;
+    end
+    if (stalled < 40) fail("slot release: the seventh token's last beat was not held");
+
+    taken = port.results_taken;
+    oldest = port.pending[0];
+    port.res_enable = 1'b1;
+    while (port.results_taken == taken) @(negedge clk);
+    port.res_enable = 1'b0;
+    transfer = port.serial_taken[oldest];
+    port.wait_last_beat(held);
+    if (port.serial_last[held] != transfer + HELD_BEAT_EDGES)
+      fail($sformatf("slot release: held last beat taken at edge %0d, %0d edges after the transfer, expected %0d",
+                     port.serial_last[held], port.serial_last[held] - transfer, HELD_BEAT_EDGES));
+    port.res_enable = 1'b1;
+    port.wait_idle();
   endtask
 
   // Every special case, one token at a time, with NONFINITE read and cleared after each
