@@ -368,11 +368,11 @@
   endtask
 
   // Seven tokens of 256 elements with res_ready low: four hold the result slots, two wait in their
-  // buffers, and the seventh's last beat is held by the last-beat rule. A transfer at edge T frees
-  // its slot from T + 1, the engine starts the older waiting token at T + 2, and its reads at T + 2
-  // to T + 17 bring the reads ahead down to 21 at edge T + 12, where the held beat is taken.
+  // buffers, and the seventh's last beat is held by the last-beat rule. A transfer at edge T returns
+  // its slot at T + 1, the start of the older waiting token is decided at T + 2, and its reads at
+  // T + 3 to T + 18 bring the reads ahead down to 21 at edge T + 13, where the held beat is taken.
   localparam int HELD_TOKENS = 7;
-  localparam int HELD_BEAT_EDGES = 12;
+  localparam int HELD_BEAT_EDGES = 13;
 
   task automatic check_slot_release();
     int first;
