@@ -79,7 +79,7 @@ early: place
 	signoff run signoff/$(BLOCK).toml --early $(PLACED_DEF) --out build/signoff-early
 
 # Continuous integration: every step runs, and the last line counts them
-CI_STEPS := model-test bench bench-pair regress-c6 check-reset-x place equiv-place early early-pair \
+CI_STEPS := model-test bench bench-pair regress-c6 check-reset-x prove-close-buf place equiv-place early early-pair \
   floorplan-check check-cells
 
 ci:

@@ -70,7 +70,7 @@ comma := ,
 # $(call damaged,ORIGINAL,COPY): stops when the damage left the copy unchanged
 damaged = if cmp -s $(1) $(2); then echo "$(2) is not damaged"; exit 1; fi
 
-selftest-checks: selftest-cells selftest-reset-x selftest-scan
+selftest-checks: selftest-cells selftest-reset-x selftest-scan selftest-close-buf
 
 selftest-cells: $(FLOORPLAN_DEF) $(PLACED_DEF)
 	mkdir -p $(SELFTEST_DIR)
@@ -154,3 +154,54 @@ check-assertions:
 	$(call expect_failure,assert_result_out,$(call assertion_bench,result_out),result pushed into a full queue)
 	$(call assertion_copy,recip,mxu_recip.sv,/else if (pack)/{n;s/busy <= 1.b0;/busy <= busy;/})
 	$(call expect_failure,assert_recip,$(call assertion_bench,recip),divider busy out of step with its division)
+
+# The close_buf mutant of the input unit
+# Three steps show that inverting the load condition of close_buf changes no port: while
+# close_valid is high the inverted register holds the same buffer (k-induction), the buffer unit
+# and the scheduler ignore close_buf while close_valid is low (equivalence), and these two are
+# its only loads in the block.
+CLOSE_BUF_DIR := $(CHECK_DIR)/close_buf
+BLACKBOXED := $(foreach file,$(filter-out rtl/$(BLOCK).sv,$(RTL_FILES)),--blackboxed-module $(basename $(notdir $(file))))
+
+# $(call close_buf_shadow,SBY,PREFIX): both tasks, each with its status
+close_buf_shadow = { sby -f $(1) --prefix $(2) && test "$$(cat $(2)_prove/status $(2)_cover/status | grep -c '^PASS')" -eq 2; }
+
+# $(call close_buf_loads,SCRIPT,LOG)
+close_buf_loads = yosys -q -l $(2) -s $(1)
+
+# $(call close_buf_nets,FILES,LOG): three instances on close_buf, each through its own close_buf port
+close_buf_nets = yosys -q -l $(2) -p "read_slang -D SYNTHESIS --top $(BLOCK) $(BLACKBOXED) $(TB_MODELS) $(1); \
+  hierarchy -top $(BLOCK); \
+  select -assert-count 3 $(BLOCK)/w:close_buf %x:+[close_buf] $(BLOCK)/c:* %i; \
+  select -assert-none $(BLOCK)/w:close_buf %x:-[close_buf] $(BLOCK)/c:* %i"
+
+.PHONY: prove-close-buf selftest-close-buf
+
+prove-close-buf:
+	mkdir -p $(CLOSE_BUF_DIR)
+	$(call close_buf_shadow,tb/formal/close_buf_shadow.sby,$(CLOSE_BUF_DIR)/shadow) > $(CLOSE_BUF_DIR)/shadow.log 2>&1 \
+	  || { grep 'summary\|DONE\|ERROR' $(CLOSE_BUF_DIR)/shadow.log; exit 1; }
+	$(call close_buf_loads,tb/formal/close_buf_loads.ys,$(CLOSE_BUF_DIR)/loads.log) > /dev/null 2>&1 \
+	  || { grep -A8 'EQUIV_STATUS\|ERROR' $(CLOSE_BUF_DIR)/loads.log; exit 1; }
+	$(call close_buf_nets,$(RTL_FILES),$(CLOSE_BUF_DIR)/nets.log)
+	@echo "CLOSE_BUF PASS"
+
+# Every beat after a first last beat made a last beat, the scheduler's r_buf loaded at every edge,
+# and close_buf taken into the buffer unit as its r_buf
+selftest-close-buf:
+	mkdir -p $(SELFTEST_DIR)/close_buf
+	sed '/if (last_next) begin/,/end else begin/s/last_next <= 1.b0;/last_next <= 1'"'"'b1;/' \
+	  rtl/mxu_act_in.sv > $(SELFTEST_DIR)/close_buf/mxu_act_in.sv
+	$(call damaged,rtl/mxu_act_in.sv,$(SELFTEST_DIR)/close_buf/mxu_act_in.sv)
+	sed 's#rtl/mxu_act_in.sv#$(SELFTEST_DIR)/close_buf/mxu_act_in.sv#' tb/formal/close_buf_shadow.sby \
+	  > $(SELFTEST_DIR)/close_buf/shadow.sby
+	$(call expect_failure,close_buf_shadow,$(call close_buf_shadow,$(SELFTEST_DIR)/close_buf/shadow.sby,$(SELFTEST_DIR)/close_buf/shadow),DONE .FAIL)
+	sed "s/if (close_valid) begin/if (1'b1) begin/" rtl/mxu_ctrl.sv > $(SELFTEST_DIR)/close_buf/mxu_ctrl.sv
+	$(call damaged,rtl/mxu_ctrl.sv,$(SELFTEST_DIR)/close_buf/mxu_ctrl.sv)
+	sed 's#rtl/mxu_ctrl.sv#$(SELFTEST_DIR)/close_buf/mxu_ctrl.sv#g' tb/formal/close_buf_loads.ys \
+	  > $(SELFTEST_DIR)/close_buf/loads.ys
+	$(call expect_failure,close_buf_loads,$(call close_buf_loads,$(SELFTEST_DIR)/close_buf/loads.ys,$(SELFTEST_DIR)/close_buf/loads.yosys.log),unproven .equiv)
+	sed 's/\.r_buf        (recip_buf),/.r_buf        (close_buf),/' rtl/$(BLOCK).sv > $(SELFTEST_DIR)/close_buf/$(BLOCK).sv
+	$(call damaged,rtl/$(BLOCK).sv,$(SELFTEST_DIR)/close_buf/$(BLOCK).sv)
+	$(call expect_failure,close_buf_nets,$(call close_buf_nets,$(filter-out rtl/$(BLOCK).sv,$(RTL_FILES)) \
+	  $(SELFTEST_DIR)/close_buf/$(BLOCK).sv,$(SELFTEST_DIR)/close_buf/nets.log),Assertion failed)
