@@ -67,7 +67,7 @@ bench:
 	signoff run signoff/$(BLOCK).toml --only $(BENCH_CHECKS) --out build/signoff-bench -j $(THREADS)
 
 bench-pair:
-	signoff run signoff/mxu_pair.toml --only lock,design,bench --out build/signoff-bench-pair
+	signoff run signoff/mxu_pair.toml --only lock,design,bench --out build/signoff-bench-pair -j $(THREADS)
 
 regress-c6:
 	mkdir -p build/regress-c6
