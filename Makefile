@@ -78,18 +78,20 @@ regress-c6:
 early: place
 	signoff run signoff/$(BLOCK).toml --early $(PLACED_DEF) --out build/signoff-early
 
-# Continuous integration: every step runs, and the last line counts them
-CI_STEPS := model-test bench bench-pair regress-c6 check-reset-x check-assertions prove-close-buf place \
-  check-port-fanout selftest-port-fanout equiv-place early early-pair \
-  floorplan-check check-cells
+# Continuous integration: the simulations and the flow through placement run side by side, each
+# step with its own log, and the last line counts the steps
+CI_SIM_STEPS := model-test bench bench-pair regress-c6 check-reset-x check-assertions prove-close-buf
+CI_FLOW_STEPS := place check-port-fanout selftest-port-fanout equiv-place early early-pair floorplan-check check-cells
+CI_LOGS := build/ci-steps
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "== $$step FAILED"; fi; \
-	done; \
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
+	{ $(call run_steps,$(CI_SIM_STEPS),$(CI_LOGS)); } > $(CI_LOGS)/sim_steps.txt & sim=$$!; \
+	{ $(call run_steps,$(CI_FLOW_STEPS),$(CI_LOGS)); } > $(CI_LOGS)/flow_steps.txt & flow=$$!; \
+	wait $$sim $$flow; \
+	cat $(CI_LOGS)/sim_steps.txt $(CI_LOGS)/flow_steps.txt | tee $(CI_LOGS)/summary.txt; \
+	passed=$$(grep -c ' passed$$' $(CI_LOGS)/summary.txt || true); \
+	failed=$$(grep -c ' FAILED$$' $(CI_LOGS)/summary.txt || true); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -110,20 +112,20 @@ signoff-block: final
 signoff-pair: pair-final
 	signoff run signoff/mxu_pair.toml --out build/signoff/mxu_pair -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
-# $(call run_steps,STEPS): each step in turn, a line per step, and a failed step's log tail
+# $(call run_steps,STEPS,LOGS): each step in turn, a line per step, and a failed step's log tail
 run_steps = for step in $(1); do \
-    if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then echo "== $$step passed"; \
-    else echo "== $$step FAILED"; tail -n 15 $(SIGNOFF_LOGS)/$$step.log; fi; \
+    if $(MAKE) --no-print-directory $$step > $(2)/$$step.log 2>&1; then echo "== $$step passed"; \
+    else echo "== $$step FAILED"; tail -n 15 $(2)/$$step.log; fi; \
   done
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
-	{ $(call run_steps,final); } | tee $(SIGNOFF_LOGS)/summary.txt; \
-	{ $(call run_steps,$(BLOCK_STEPS)); } > $(SIGNOFF_LOGS)/block_steps.txt & block=$$!; \
-	{ $(call run_steps,$(PAIR_STEPS)); } > $(SIGNOFF_LOGS)/pair_steps.txt & pair=$$!; \
+	{ $(call run_steps,final,$(SIGNOFF_LOGS)); } | tee $(SIGNOFF_LOGS)/summary.txt; \
+	{ $(call run_steps,$(BLOCK_STEPS),$(SIGNOFF_LOGS)); } > $(SIGNOFF_LOGS)/block_steps.txt & block=$$!; \
+	{ $(call run_steps,$(PAIR_STEPS),$(SIGNOFF_LOGS)); } > $(SIGNOFF_LOGS)/pair_steps.txt & pair=$$!; \
 	wait $$block $$pair; \
 	cat $(SIGNOFF_LOGS)/block_steps.txt $(SIGNOFF_LOGS)/pair_steps.txt | tee -a $(SIGNOFF_LOGS)/summary.txt; \
-	{ $(call run_steps,signoff-pair); } | tee -a $(SIGNOFF_LOGS)/summary.txt; \
+	{ $(call run_steps,signoff-pair,$(SIGNOFF_LOGS)); } | tee -a $(SIGNOFF_LOGS)/summary.txt; \
 	passed=$$(grep -c ' passed$$' $(SIGNOFF_LOGS)/summary.txt || true); \
 	failed=$$(grep -c ' FAILED$$' $(SIGNOFF_LOGS)/summary.txt || true); \
 	echo "$$passed passed, $$failed failed"; \
