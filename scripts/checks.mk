@@ -70,7 +70,7 @@ comma := ,
 # $(call damaged,ORIGINAL,COPY): stops when the damage left the copy unchanged
 damaged = if cmp -s $(1) $(2); then echo "$(2) is not damaged"; exit 1; fi
 
-selftest-checks: selftest-cells selftest-reset-x selftest-scan
+selftest-checks: selftest-cells selftest-reset-x selftest-scan selftest-close-buf
 
 selftest-cells: $(FLOORPLAN_DEF) $(PLACED_DEF)
 	mkdir -p $(SELFTEST_DIR)
@@ -152,3 +152,104 @@ selftest-views: $(BUILD_DIR)/views/manifest.csv
 	python3 scripts/views_manifest.py --run selftest --commit none --out $(VIEWS_SELFTEST_DIR)/missing_gds/manifest.csv \
 	  $(addprefix $(VIEWS_SELFTEST_DIR)/missing_gds/,$(filter-out $(BLOCK).gds,$(notdir $(HANDOFF_FILES)))) > /dev/null
 	$(call expect_failure,views_missing_gds,$(VIEWS_CHECK) --views-dir $(VIEWS_SELFTEST_DIR)/missing_gds,^FAIL [0-9]* view files present: .*$(BLOCK).gds)
+
+# Register pins behind each input port
+# A port of an arrayable macro should meet one register, or a few next to its pin, so that the
+# block's Liberty model of the port path stays close to extraction. A valid or ready port meets
+# its own capture gate and control flops, and a hop field its decode, which stay within 8. The
+# clocks and scan_en are left out, since they drive trees by design.
+MAX_PORT_PINS := 8
+PORT_FANOUT = MAX_PINS=$(MAX_PORT_PINS) openroad -no_init -no_splash -exit scripts/port_fanout.tcl
+
+.PHONY: check-port-fanout selftest-port-fanout check-assertions
+
+check-port-fanout: $(NETLIST)
+	mkdir -p $(CHECK_DIR)/port_fanout
+	NETLIST=$(NETLIST) $(PORT_FANOUT) > $(CHECK_DIR)/port_fanout/report.log 2>&1 \
+	  || { grep -v '^\[' $(CHECK_DIR)/port_fanout/report.log; exit 1; }
+	grep -v '^\[' $(CHECK_DIR)/port_fanout/report.log
+	tail -n 1 $(CHECK_DIR)/port_fanout/report.log | grep -qx 'PORT FANOUT PASS'
+
+# The clock-gate test enables moved onto a functional port
+selftest-port-fanout: $(NETLIST)
+	mkdir -p $(SELFTEST_DIR)
+	sed 's/\.SE(scan_en)/.SE(chain_in_valid)/' $(NETLIST) > $(SELFTEST_DIR)/test_enable_moved.v
+	$(call damaged,$(NETLIST),$(SELFTEST_DIR)/test_enable_moved.v)
+	$(call expect_failure,port_fanout,NETLIST=$(SELFTEST_DIR)/test_enable_moved.v $(PORT_FANOUT),FAIL input chain_in_valid)
+
+# Each RTL assertion on a copy of rtl/ in which its hazard is forced, and none on rtl/ itself
+ASSERTION_DIR := $(CHECK_DIR)/assertions
+ASSERTION_TEST := +test=workload
+
+# $(call assertion_copy,NAME,FILE,SED): rtl/ copied to the named folder, one file edited
+assertion_copy = rm -rf $(ASSERTION_DIR)/$(1) && mkdir -p $(ASSERTION_DIR)/$(1) && cp rtl/*.sv $(ASSERTION_DIR)/$(1)/ && \
+  sed -i '$(3)' $(ASSERTION_DIR)/$(1)/$(2) && $(call damaged,rtl/$(2),$(ASSERTION_DIR)/$(1)/$(2))
+
+# $(call assertion_bench,NAME): the bench on that copy
+assertion_bench = $(call sim_run,oise_mxu_tb,$(patsubst rtl/%,$(ASSERTION_DIR)/$(1)/%,$(filter rtl/%,$(RTL_FILES))) \
+  $(TB_MODELS) tb/oise_mxu_tb.sv $(ASSERTION_TEST))
+
+check-assertions:
+	mkdir -p $(SELFTEST_DIR)
+	rm -rf $(ASSERTION_DIR)/intact && mkdir -p $(ASSERTION_DIR)/intact && cp rtl/*.sv $(ASSERTION_DIR)/intact/
+	$(call assertion_bench,intact) > $(ASSERTION_DIR)/intact.log 2>&1 || { tail -n 20 $(ASSERTION_DIR)/intact.log; exit 1; }
+	tail -n 1 $(ASSERTION_DIR)/intact.log | grep -qx 'BENCH PASS'
+	$(call assertion_copy,act_buf,mxu_act_buf.sv,s/assign sram_read = {3{rd_valid}} & rd_buf;/assign sram_read = ({3{rd_valid}} \& rd_buf) | sram_write;/)
+	$(call expect_failure,assert_act_buf,$(call assertion_bench,act_buf),activation buffer written and read in one cycle)
+	$(call assertion_copy,weight_buf,mxu_weight_buf.sv,s/assign macro_read\[index\] = /&macro_write[index] | /)
+	$(call expect_failure,assert_weight_buf,$(call assertion_bench,weight_buf),weight macro written and read in one cycle)
+	$(call assertion_copy,result_out,mxu_result_out.sv,s/assign available = push_valid | queue_filled;/assign available = 1'"'"'b0;/)
+	$(call expect_failure,assert_result_out,$(call assertion_bench,result_out),result pushed into a full queue)
+	$(call assertion_copy,recip,mxu_recip.sv,/else if (pack)/{n;s/busy <= 1.b0;/busy <= busy;/})
+	$(call expect_failure,assert_recip,$(call assertion_bench,recip),divider busy out of step with its division)
+
+# The close_buf mutant of the input unit
+# Three steps show that inverting the load condition of close_buf changes no port: while
+# close_valid is high the inverted register holds the same buffer (k-induction), the buffer unit
+# and the scheduler ignore close_buf while close_valid is low (equivalence), and these two are
+# its only loads in the block.
+CLOSE_BUF_DIR := $(CHECK_DIR)/close_buf
+BLACKBOXED := $(foreach file,$(filter-out rtl/$(BLOCK).sv,$(RTL_FILES)),--blackboxed-module $(basename $(notdir $(file))))
+
+# $(call close_buf_shadow,SBY,PREFIX): both tasks, each with its status
+close_buf_shadow = { sby -f $(1) --prefix $(2) && test "$$(cat $(2)_prove/status $(2)_cover/status | grep -c '^PASS')" -eq 2; }
+
+# $(call close_buf_loads,SCRIPT,LOG)
+close_buf_loads = yosys -q -l $(2) -s $(1)
+
+# $(call close_buf_nets,FILES,LOG): three instances on close_buf, each through its own close_buf port
+close_buf_nets = yosys -q -l $(2) -p "read_slang -D SYNTHESIS --top $(BLOCK) $(BLACKBOXED) $(TB_MODELS) $(1); \
+  hierarchy -top $(BLOCK); \
+  select -assert-count 3 $(BLOCK)/w:close_buf %x:+[close_buf] $(BLOCK)/c:* %i; \
+  select -assert-none $(BLOCK)/w:close_buf %x:-[close_buf] $(BLOCK)/c:* %i"
+
+.PHONY: prove-close-buf selftest-close-buf
+
+prove-close-buf:
+	mkdir -p $(CLOSE_BUF_DIR)
+	$(call close_buf_shadow,tb/formal/close_buf_shadow.sby,$(CLOSE_BUF_DIR)/shadow) > $(CLOSE_BUF_DIR)/shadow.log 2>&1 \
+	  || { grep 'summary\|DONE\|ERROR' $(CLOSE_BUF_DIR)/shadow.log; exit 1; }
+	$(call close_buf_loads,tb/formal/close_buf_loads.ys,$(CLOSE_BUF_DIR)/loads.log) > /dev/null 2>&1 \
+	  || { grep -A8 'EQUIV_STATUS\|ERROR' $(CLOSE_BUF_DIR)/loads.log; exit 1; }
+	$(call close_buf_nets,$(RTL_FILES),$(CLOSE_BUF_DIR)/nets.log)
+	@echo "CLOSE_BUF PASS"
+
+# Every beat after a first last beat made a last beat, the scheduler's r_buf loaded at every edge,
+# and close_buf taken into the buffer unit as its r_buf
+selftest-close-buf:
+	mkdir -p $(SELFTEST_DIR)/close_buf
+	sed '/if (last_next) begin/,/end else begin/s/last_next <= 1.b0;/last_next <= 1'"'"'b1;/' \
+	  rtl/mxu_act_in.sv > $(SELFTEST_DIR)/close_buf/mxu_act_in.sv
+	$(call damaged,rtl/mxu_act_in.sv,$(SELFTEST_DIR)/close_buf/mxu_act_in.sv)
+	sed 's#rtl/mxu_act_in.sv#$(SELFTEST_DIR)/close_buf/mxu_act_in.sv#' tb/formal/close_buf_shadow.sby \
+	  > $(SELFTEST_DIR)/close_buf/shadow.sby
+	$(call expect_failure,close_buf_shadow,$(call close_buf_shadow,$(SELFTEST_DIR)/close_buf/shadow.sby,$(SELFTEST_DIR)/close_buf/shadow),DONE .FAIL)
+	sed "s/if (close_valid) begin/if (1'b1) begin/" rtl/mxu_ctrl.sv > $(SELFTEST_DIR)/close_buf/mxu_ctrl.sv
+	$(call damaged,rtl/mxu_ctrl.sv,$(SELFTEST_DIR)/close_buf/mxu_ctrl.sv)
+	sed 's#rtl/mxu_ctrl.sv#$(SELFTEST_DIR)/close_buf/mxu_ctrl.sv#g' tb/formal/close_buf_loads.ys \
+	  > $(SELFTEST_DIR)/close_buf/loads.ys
+	$(call expect_failure,close_buf_loads,$(call close_buf_loads,$(SELFTEST_DIR)/close_buf/loads.ys,$(SELFTEST_DIR)/close_buf/loads.yosys.log),unproven .equiv)
+	sed 's/\.r_buf        (recip_buf),/.r_buf        (close_buf),/' rtl/$(BLOCK).sv > $(SELFTEST_DIR)/close_buf/$(BLOCK).sv
+	$(call damaged,rtl/$(BLOCK).sv,$(SELFTEST_DIR)/close_buf/$(BLOCK).sv)
+	$(call expect_failure,close_buf_nets,$(call close_buf_nets,$(filter-out rtl/$(BLOCK).sv,$(RTL_FILES)) \
+	  $(SELFTEST_DIR)/close_buf/$(BLOCK).sv,$(SELFTEST_DIR)/close_buf/nets.log),Assertion failed)
