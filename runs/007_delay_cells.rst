@@ -27,7 +27,10 @@ run            what was built
 h-before       a clean clone of main at ``eb2ddc1``, through routing, ECO and fill
 h-a1           this branch after the merge of main (``b94321b``), the same stages
 h-after        this branch at ``5125aa7``, from a clean build folder. Later
-               commits change only comments, the report and the checks.
+               commits up to the second merge of main change only comments,
+               the report, the checks and the pair's files.
+h-before2      a clean clone of main at ``2ee87ce``, after main moved again
+h-m            this branch after that second merge (``bbffd5c``)
 =============  ==================================================================
 
 Every layout ran with 4 threads. Sign-off figures come from ``signoff run
@@ -152,6 +155,47 @@ Hold at SS falls to +9.5 ps (``scan_in[12]`` to an SI pin), since no end is
 padded past its margin any more. The power falls by 0.79 mW (1.1%), almost all
 of it in combinational cells (18.71 to 17.72 mW). The SRAMs take 38.9 mW in
 both runs.
+
+After the second merge of main
+-----------------------------
+
+Main moved during this work (result port, assertions, CI). After merging it
+(``bbffd5c``) we built main's head (``2ee87ce``, run h-before2) and the merged
+branch (h-m) through fill, and ran the report on both. Only h-m got the
+sign-off timing run, below.
+
+=====================================  ===============  ===============
+class (of them port buffers)           h-before2        h-m
+=====================================  ===============  ===============
+scan shift (SI pins)                   2,714 (13)       83 (4)
+SRAM input pins                        296              88
+crossings between clk and axi_clk      56               24
+chain and pass-through band            2,999 (816)      2,438 (1,307)
+other port paths                       630 (56)         679 (312)
+register to register                   690              125
+total                                  7,385 (885)      3,437 (1,623)
+cells                                  51,842           47,819
+cell area, taps included               7,390 um2        7,128 um2
+=====================================  ===============  ===============
+
+The band takes 1,131 inserted cells on h-m, against 13 on h-after. Its
+registers now stand 2.3 ps behind the clock's mean at FF (177.8 against
+175.5 ps, up to 187.8), where they stood 2.5 ps ahead on h-after. The ECO
+found 845 ends under its 8 ps, nearly all band inputs, and inserted 857
+cells. This is the band's cause that is still open: the tree builder does not
+hold the band registers at or ahead of the mean, and a shift of about 5 ps
+there cost about 850 cells at this margin. Leaves of their own for the band,
+hung a few ps ahead of the mean as the SRAM clock pins are, are the next
+step. They were not tried here, and the 25 ps that port registers may stand
+from the mean bounds how far ahead they can go.
+
+On h-m the sign-off command's slack and electrical checks passed, with setup
+at +35.4 ps at SS and hold at +22.2 ps at SS and +7.3 and +6.4 ps at FF (func
+and shift). The worst end in func is a register path
+(``u_weight_buf.gen_scale[1].scale_value[68]`` to
+``u_ctrl.context_scales[68]``), which sign-off reads 0.7 ps under the ECO's
+8 ps, as the margin allows for. Power, the scan flush, the floorplan check
+and the pair were not run on h-m or h-before2.
 
 Classes left as they are
 ------------------------

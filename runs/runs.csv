@@ -11,3 +11,5 @@ r1-pair,2026-12-20,pair sign-off (views with scan arcs): 23 passed and 6 failed,
 h-before,2026-12-20,"sign-off slack, electrical and power (main at eb2ddc1)",+29.6,0,+4.2,,,"52,413","7,429",007
 h-a1,2026-12-20,sign-off slack and electrical,+36.9,0,+2.9,,,"48,846","7,208",007
 h-after,2026-12-20,"sign-off slack, electrical and power",+37.2,0,+1.8,,,"48,051","7,162",007
+h-before2,2026-12-20,fill (flow report; main at 2ee87ce),+31.9,0,+7.3,,,"51,842","7,390",007
+h-m,2026-12-20,sign-off slack and electrical (after the second merge of main),+35.4,0,+6.4,,,"47,819","7,128",007
