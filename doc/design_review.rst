@@ -97,9 +97,9 @@ Oise-MXU interface. Bench runs are named by their ``test=`` argument, and
        north edge, and 6,000 hold and repair buffers counted in the 50,000
        cells.
      - sign-off timing at FF (pass in r1, hold +7.0 ps). r1 holds 7,726 delay
-       cells, more than the 6,000 planned. Record 007 splits them by cause:
-       the rebuilt block holds 2,112, of them 1,586 port buffers (hold +1.8
-       ps at FF on an input port)
+       cells, more than the 6,000 planned. Record 007 splits them by cause.
+       The current RTL holds 3,437, of them 1,623 port buffers (run h-m, hold
+       +6.4 ps at FF), and the band's clock arrival is still open
    * - R10
      - At about 1.5 W/mm2 an M9 parent grid reads 1.3% to 2.7% in the kit's
        experience, against 0.5% planned, while a block fed over its own pins
