@@ -19,7 +19,7 @@ needs its buffer anyway.
 Runs
 ----
 
-The runs are named by their build folder.
+Each run had a build folder of its own, under the name below.
 
 =============  ==================================================================
 run            what was built
