@@ -65,36 +65,36 @@ port                 width  dir  edge, layers     clock        budget  meaning
 ``chain_out_data``   256    out  south, as input  ``clk``      375 ps  forwarded data
 ``pt_in``            1,040  in   north, M5 M7     ``clk``      375 ps  write-back bus from the north
 ``pt_out``           1,040  out  south, as input  ``clk``      375 ps  write-back bus, one cycle later
-``act_valid``        1      in   west, M6 (M4)    ``clk``      470 ps  beat present
-``act_ready``        1      out  west, M6 (M4)    ``clk``      470 ps  beat can be taken
-``act_data``         256    in   west, M6 (M4)    ``clk``      470 ps  16 FP16 elements
-``res_valid``        1      out  east, M4 M6      ``clk``      470 ps  result present
-``res_ready``        1      in   east, M4 M6      ``clk``      470 ps  result can be taken
-``res_data``         128    out  east, M4 M6      ``clk``      470 ps  eight FP16 results
-``axi_awvalid``      1      in   east, M4 M6      ``axi_clk``  845 ps  write address valid
-``axi_awready``      1      out  east, M4 M6      ``axi_clk``  845 ps  write address ready
-``axi_awaddr``       8      in   east, M4 M6      ``axi_clk``  845 ps  write byte address
-``axi_wvalid``       1      in   east, M4 M6      ``axi_clk``  845 ps  write data valid
-``axi_wready``       1      out  east, M4 M6      ``axi_clk``  845 ps  write data ready
-``axi_wdata``        32     in   east, M4 M6      ``axi_clk``  845 ps  write data
-``axi_wstrb``        4      in   east, M4 M6      ``axi_clk``  845 ps  byte strobes
-``axi_bvalid``       1      out  east, M4 M6      ``axi_clk``  845 ps  write response valid
-``axi_bready``       1      in   east, M4 M6      ``axi_clk``  845 ps  write response ready
-``axi_bresp``        2      out  east, M4 M6      ``axi_clk``  845 ps  OKAY (00) or SLVERR (10)
-``axi_arvalid``      1      in   east, M4 M6      ``axi_clk``  845 ps  read address valid
-``axi_arready``      1      out  east, M4 M6      ``axi_clk``  845 ps  read address ready
-``axi_araddr``       8      in   east, M4 M6      ``axi_clk``  845 ps  read byte address
-``axi_rvalid``       1      out  east, M4 M6      ``axi_clk``  845 ps  read data valid
-``axi_rready``       1      in   east, M4 M6      ``axi_clk``  845 ps  read data ready
-``axi_rdata``        32     out  east, M4 M6      ``axi_clk``  845 ps  read data
-``axi_rresp``        2      out  east, M4 M6      ``axi_clk``  845 ps  OKAY (00) or SLVERR (10)
-``axi_aresetn``      1      in   east, M4 M6      ``axi_clk``  845 ps  AXI reset, active low
-``clk``              1      in   east, middle                          core clock, 938 ps
-``axi_clk``          1      in   east, middle                          AXI clock, 1,876 ps
-``rst_n``            1      in   east, middle     ``clk``      470 ps  core reset, active low
-``scan_en``          1      in   east, M4 M6      ``clk``      470 ps  1 in ``shift``, 0 in ``func``
-``scan_in``          16     in   east, M4 M6      ``clk``      470 ps  scan chain inputs
-``scan_out``         16     out  east, M4 M6      ``clk``      470 ps  scan chain outputs
+``act_valid``        1      in   west, M4         ``clk``      470 ps  beat present
+``act_ready``        1      out  west, M4         ``clk``      470 ps  beat can be taken
+``act_data``         256    in   west, M4         ``clk``      470 ps  16 FP16 elements
+``res_valid``        1      out  east, M4         ``clk``      470 ps  result present
+``res_ready``        1      in   east, M4         ``clk``      470 ps  result can be taken
+``res_data``         128    out  east, M4         ``clk``      470 ps  eight FP16 results
+``axi_awvalid``      1      in   east, M4         ``axi_clk``  845 ps  write address valid
+``axi_awready``      1      out  east, M4         ``axi_clk``  845 ps  write address ready
+``axi_awaddr``       8      in   east, M4         ``axi_clk``  845 ps  write byte address
+``axi_wvalid``       1      in   east, M4         ``axi_clk``  845 ps  write data valid
+``axi_wready``       1      out  east, M4         ``axi_clk``  845 ps  write data ready
+``axi_wdata``        32     in   east, M4         ``axi_clk``  845 ps  write data
+``axi_wstrb``        4      in   east, M4         ``axi_clk``  845 ps  byte strobes
+``axi_bvalid``       1      out  east, M4         ``axi_clk``  845 ps  write response valid
+``axi_bready``       1      in   east, M4         ``axi_clk``  845 ps  write response ready
+``axi_bresp``        2      out  east, M4         ``axi_clk``  845 ps  OKAY (00) or SLVERR (10)
+``axi_arvalid``      1      in   east, M4         ``axi_clk``  845 ps  read address valid
+``axi_arready``      1      out  east, M4         ``axi_clk``  845 ps  read address ready
+``axi_araddr``       8      in   east, M4         ``axi_clk``  845 ps  read byte address
+``axi_rvalid``       1      out  east, M4         ``axi_clk``  845 ps  read data valid
+``axi_rready``       1      in   east, M4         ``axi_clk``  845 ps  read data ready
+``axi_rdata``        32     out  east, M4         ``axi_clk``  845 ps  read data
+``axi_rresp``        2      out  east, M4         ``axi_clk``  845 ps  OKAY (00) or SLVERR (10)
+``axi_aresetn``      1      in   east, M4         ``axi_clk``  845 ps  AXI reset, active low
+``clk``              1      in   east, M4                              core clock, 938 ps, mid-height
+``axi_clk``          1      in   east, M4                              AXI clock, 1,876 ps, mid-height
+``rst_n``            1      in   east, M4         ``clk``      470 ps  core reset, active low, mid-height
+``scan_en``          1      in   east, M4         ``clk``      470 ps  1 in ``shift``, 0 in ``func``
+``scan_in``          16     in   east, M4         ``clk``      470 ps  scan chain inputs
+``scan_out``         16     out  east, M4         ``clk``      470 ps  scan chain outputs
 ===================  =====  ===  ===============  ===========  ======  ========================================
 
 That is 3,143 signal ports. Each south pin stands at the same x and on the same

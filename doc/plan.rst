@@ -504,8 +504,26 @@ The block has 3,143 signal ports. The 1,310 chain and pass-through inputs leave
 the north edge on M5 (48 nm pitch) and M7 (64 nm pitch) from about x = 40 um
 eastward. Those 192 um hold about 4,000 M5 and 3,000 M7 tracks, so the pins use
 about 19% of them. The outputs leave the south edge at the same x and layer.
-The activation port crosses the activation SRAMs on M6, which the macros leave
-free because they block only M1 to M4.
+
+Every west and east pin is on M4. Its pitch of 48 nm goes exactly 3,015 times
+into the die height of 144.72 um, so in a stack of instances every pin on
+those edges stays on one M4 track grid. M6 would not do, because its 64 nm
+pitch leaves a quarter pitch over at each instance. The M4 pins stand on the
+die edge, 0.2 um deep.
+
+The SRAMs block M1 to M4, so no M4 pin can cross them. A0 and A1 stand against
+the west edge from y = 49.5 um to the top of the core, and A2 stands east of
+the input logic. The 258 activation pins are therefore spread between
+y = 1.7 and 48.8 um, below A1, which is one pin every 3.8 M4 tracks. On the east
+edge the 33 scan pins take y = 2.1 to 70.4 um, ``axi_clk``, ``clk`` and
+``rst_n`` stand at mid-height (72.0, 72.3 and 72.7 um), and the 229 result and
+AXI pins take y = 74.4 to 142.6 um.
+
+The order of every edge is kept in a pin-order file
+(``flow/oise_mxu/pin_order.txt``). Each line names an edge, a span, the layers
+and a group of ports, and the pin script spreads each group over its span in
+the listed order, on free tracks. The south groups follow the north pins
+instead of a span. The positions as placed go with the hand-off views.
 
 Port budgets
 ------------
@@ -617,7 +635,7 @@ Routing
 -------
 
 Signals route on M1 to M7, with pins on M4 to M7. Pins on the north and south
-edges are on M5 and M7, and pins on the west and east edges are on M4 and M6.
+edges are on M5 and M7, and pins on the west and east edges are on M4 only.
 M8 carries only the supply.
 
 Power grid
