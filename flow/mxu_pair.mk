@@ -32,7 +32,7 @@ define pair_stage
 	$(PAIR_ENV) $(PNR) flow/mxu_pair/$(2).tcl > $(PAIR_BUILD_DIR)/$(1)/$(2).log 2>&1 || { tail -n 40 $(PAIR_BUILD_DIR)/$(1)/$(2).log; exit 1; }
 endef
 
-.PHONY: pair-synth pair-floorplan pair-place pair-route pair-final pair-flat-timing pair-flat-timing-fails pair-latency
+.PHONY: pair-synth pair-floorplan pair-floorplan-fails pair-place pair-route pair-final pair-flat-timing pair-flat-timing-fails pair-latency
 
 # Synthesis, with the block as a black box
 pair-synth: $(PAIR_NETLIST)
@@ -52,6 +52,23 @@ $(PAIR_BUILD_DIR)/floorplan/pdn.odb: flow/mxu_pair/pdn.tcl $(PAIR_BUILD_DIR)/flo
 
 $(PAIR_BUILD_DIR)/floorplan/pins.odb: flow/mxu_pair/pins.tcl $(PAIR_BUILD_DIR)/floorplan/pdn.odb
 	$(call pair_stage,floorplan,pins)
+
+# The floorplan must stop on a block view with one east pin moved to M6,
+# which the north block would hold a quarter pitch off the M6 tracks
+pair-floorplan-fails: $(PAIR_NETLIST) $(BLOCK_VIEW_FILES)
+	mkdir -p $(PAIR_BUILD_DIR)/fails/floorplan
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  start = text.index("  PIN res_valid\n"); end = text.index("    END\n", start); \
+	  x0, y0, x1, y1 = re.search(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", text[start:end]).groups(); \
+	  centre = 0.016 + 0.064 * round(((float(y0) + float(y1)) / 2 - 0.016) / 0.064); \
+	  pin = "  PIN res_valid\n    DIRECTION OUTPUT ;\n    USE SIGNAL ;\n    PORT\n      LAYER M6 ;\n" \
+	    "        RECT %s %.3f %s %.3f ;\n" % (x0, centre - 0.016, x1, centre + 0.016); \
+	  open(sys.argv[2], "w").write(text[:start] + pin + text[end:])' \
+	  $(BLOCK_LEF) $(PAIR_BUILD_DIR)/fails/m6_pin.lef
+	! $(PAIR_ENV) BUILD_DIR=$(PAIR_BUILD_DIR)/fails BLOCK_LEF=$(PAIR_BUILD_DIR)/fails/m6_pin.lef \
+	  $(PNR) flow/mxu_pair/floorplan.tcl > $(PAIR_BUILD_DIR)/fails/floorplan/floorplan.log 2>&1
+	grep -q "^ERROR: 1 block pins off the pair's tracks, such as u_north/res_valid on M6" \
+	  $(PAIR_BUILD_DIR)/fails/floorplan/floorplan.log
 
 # Port buffers, clock buffers and repair
 pair-place: $(PAIR_BUILD_DIR)/place/place.odb

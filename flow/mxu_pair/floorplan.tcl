@@ -15,7 +15,8 @@ read_flow_sdc
 # least common multiple of the row height, the site width and the track
 # pitches of M1 to M9, so each block's origin, and with it every pin of
 # the south block, stands on the pair's grids. The north block sits one
-# block height higher, which is off the M6 grid by a quarter pitch.
+# block height higher. 144.72 um is a whole number of rows and of M2, M4
+# and M8 pitches, but leaves a quarter of the M6 pitch.
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster $block_master]
 set block_width [microns [$master getWidth]]
@@ -29,14 +30,6 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 source [flow_require_file $platform_dir/openRoad/make_tracks.tcl]
-
-# A block height that is no multiple of the M6 pitch puts the north
-# block off the M6 tracks (144.72 um leaves a quarter pitch), so its M6
-# pins get a second set of M6 tracks of their own.
-set north_offset [expr {fmod($ring + $block_height, 0.064)}]
-if {$north_offset > 0.001 && $north_offset < 0.063} {
-  make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset [expr {0.016 + $north_offset}] -y_pitch 0.064
-}
 
 # Blocks, abutted north to south in the same orientation, so that the
 # south pins of u_north touch the north pins of u_south
@@ -79,6 +72,38 @@ if {$joined != 1310} {
   flow_fail "$joined nets joined by abutment, expected 1310"
 }
 puts "floorplan: $joined nets joined by abutment"
+
+# Block pins on the pair's tracks. The west and east pins are on M4, so the
+# north block's quarter-pitch offset on M6 touches no pin. A block pin on
+# M6 would stand off the tracks in one of the two blocks and stops here.
+set tech [ord::get_db_tech]
+set track_sets [dict create]
+set pin_count 0
+set off_track {}
+foreach inst [block_instances] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lassign [iterm_pin_box $iterm] layer_name x0 y0 x1 y1
+    set layer [$tech findLayer $layer_name]
+    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+    if {![dict exists $track_sets $layer_name]} {
+      set grid [$block findTrackGrid $layer]
+      set tracks [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
+      dict set track_sets $layer_name [dict create {*}[concat {*}[lmap track $tracks {list $track 1}]]]
+    }
+    set centre [expr {$vertical ? ($x0 + $x1) / 2 : ($y0 + $y1) / 2}]
+    if {![dict exists [dict get $track_sets $layer_name] $centre]} {
+      lappend off_track "[$inst getName]/[[$iterm getMTerm] getName] on $layer_name"
+    }
+    incr pin_count
+  }
+}
+if {[llength $off_track] > 0} {
+  flow_fail "[llength $off_track] block pins off the pair's tracks, such as [join [lrange $off_track 0 4] {, }]"
+}
+puts "floorplan: $pin_count block pins on the pair's tracks"
 
 # Rows around the blocks, cut with a halo that keeps cells four rows off
 # the block edges. The rows beside the blocks are 6.48 um long, too short
