@@ -10,10 +10,12 @@ set ::clock_tree_built 1
 read_flow_sdc
 set_tree_parasitics_model
 
-# Every gap in the ring's rows gets a filler, and the taps stay. The taps
-# are RVT, so the gaps beside them take RVT fillers to keep the implant
-# continuous.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Every gap in the ring's rows gets a filler, and the taps stay. Each gap
+# takes fillers of the threshold voltage beside it, to keep the implant
+# continuous: RVT by the taps, and SLVT where repair has sized a port
+# buffer up.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 check_supply_pins
