@@ -2,57 +2,62 @@
 Oise-MXU integration notes
 ===========================
 
-Oise-MXU is hardened once and placed 16 times in one column of the tensor core,
-each instance abutting the next north to south. The weight chain and the
-write-back bus pass from instance to instance by abutment, with one register
-stage in each, and need no routing in the parent. The activation stream, the
-result port, the AXI4-Lite slave, the clocks, the resets and the scan ports
-are routed by the parent to the west and east edges of each instance. The
-ports and their timing are in the Oise-MXU interface.
+The tensor core places 16 Oise-MXU instances in one column, all in the same
+orientation (R0), each abutting the next north to south. The weight chain and
+the write-back bus pass from instance to instance by abutment, through one
+register stage in each, and need no routing in the parent. The parent routes
+the activation stream to the west edge of every instance, and the results,
+the AXI4-Lite slave, the clocks, the resets and the scan ports to the east
+edge. It joins the M8 supply straps of the block from its M9 grid. What the
+ports do cycle by cycle is in the Oise-MXU interface, and the block itself is
+described in the Oise-MXU specification.
+
+Figures measured on a build are collected in section Figures, each with the
+run that made it.
 
 
-Abutment
-========
+The stack
+=========
 
-Every ``chain_out_*`` and ``pt_out`` pin on the south edge stands at the same x,
-on the same layer (M5 or M7) and with the same shape as its ``chain_in_*`` or
-``pt_in`` counterpart on the north edge. Placed directly below, with the same
-orientation, the next instance's inputs touch those outputs and connect without
-wires. The pin-order file lists every north and south pin with its x and
-layer, so the parent can check the match.
+The block is 231.552 x 144.72 um. Every instance of the column stands at the
+same x, and instance k (k = 0 at the north end) stands 144.72 um lower than
+instance k - 1, so the south edge of one is the north edge of the next.
 
-The frozen die is 231.552 x 144.72 um. The height is a multiple of the row
-height and of the M4 pitch, but not of the M6 pitch, so in a stack
-the M6 pins of every instance but one stand a quarter pitch off a single set
-of M6 tracks. The pair gives its north block a second set of M6 tracks for its
-west and east pins, and a parent must do the same or route to those pins off
-track. A height of 146.88 um (a multiple of 8.64 um) would avoid this at the
-cost of about 2 points of starting utilization; it was not taken at freeze.
+=====  ======================================  ===========  ========================
+edge   ports                                   layers       position
+=====  ======================================  ===========  ========================
+north  ``chain_in_*``, ``pt_in`` (1,310)       M5, M7       x = 40 to 229.5 um
+south  ``chain_out_*``, ``pt_out`` (1,310)     M5, M7       x and layer of the input
+west   ``act_*`` (258)                         M4           y = 1.7 to 48.8 um
+east   ``res_*``, ``axi_*``, clocks, resets,   M4           y = 2.1 to 142.6 um
+       scan (265)
+top    ``VDD``, ``VSS``                        M8 straps    13 each, 10.8 um apart
+=====  ======================================  ===========  ========================
 
-The chain gives each instance its own weights. The tensor core enters a beat at
-the top instance with hop = k to load instance k, counted from 0 at the north
-end, and the beat reaches it k cycles later. A hop of 4 bits covers the 16
-instances. The write-back bus reaches the south end of the column 16 cycles
-after it enters the top.
+Each south pin has the same x, layer and width as its north counterpart, so
+the outputs of one instance touch the inputs of the next and connect without
+wires. M5 and M7 run north to south, so the block height does not move
+these pins off their tracks.
 
-The chain and pass-through budgets of 375 ps on each side assume a neighbor
-clocked at the same time. Two abutted instances are built and timed flat as
-``mxu_pair``, which is the check that the chain paths between instances meet
-setup and hold. A parent that skews the ``clk`` pins of neighbors must time the
-chain paths flat with that skew.
+The west and east pins are on M4, whose pitch is 48 nm. The block height is
+exactly 3,015 M4 pitches, 536 rows and 1,809 M8 pitches, so once the lowest
+instance stands on the parent grids, every west and east pin of every
+instance is on a parent M4 track. For example, ``act_data[0]`` stands
+1.692 um above the south edge of its instance. In the lowest instance it is
+on some parent M4 track, and in each instance above it stands another 3,015
+tracks higher. The block has no pin on M6, whose 64 nm pitch would leave a
+quarter pitch over at each instance. The pair floorplan checks that every
+pin of both blocks lies on a track of the pair, and a parent can run the same
+check on the column.
 
+The LEF blocks M1 to M8 over the whole outline, so the parent routes nothing
+over the column below M9. The pin order and the positions as placed come with
+the hand-off views (section Hand-off views).
 
-The pair
-========
-
-``mxu_pair`` holds two hardened instances, ``u_north`` and ``u_south``, with a
-ring of rows for port buffers. ``u_north``'s chain and pass-through outputs
-drive ``u_south``'s inputs by abutment. The pair's ports are the north
-instance's north ports, the south instance's south ports, and the west and
-east ports of both, named with ``north_`` or ``south_`` after the port's prefix
-(``act_north_data``, ``res_south_valid``, ``axi_north_awvalid``,
-``scan_south_in``). ``clk``, ``axi_clk``, ``rst_n``, ``axi_aresetn`` and
-``scan_en`` are shared. The pair is also where the 2.0% grid budget is checked.
+The chain addresses instance k with hop = k, and the beat reaches it k cycles
+after it enters the top instance. A hop of 4 bits covers the 16 instances.
+The write-back bus leaves the south end of the column 16 cycles after it
+enters the top.
 
 
 Clocks
@@ -63,79 +68,288 @@ The parent must deliver:
 - ``clk`` at 938 ps and ``axi_clk`` at 1,876 ps from one source, with every
   rising edge of ``axi_clk`` on a rising edge of ``clk``.
 - At most 30 ps between the arrival of ``clk`` and ``axi_clk`` at the pins of
-  one instance, at every corner. The block's constraints count on it.
-- An AXI master that runs on ``axi_clk``, or on a clock in phase with it,
-  because the AXI ports are timed against ``axi_clk``.
+  one instance, at every corner. The block constraints add this skew to the
+  uncertainty of the paths between the two clocks (58 ps setup, 40 ps hold).
+- An AXI master that runs on ``axi_clk``, or on a clock in phase with it.
 
-Inside the block the insertion delay is 250 to 350 ps at SS, and the Liberty
-models give it at each corner. The clock pins are on the east edge near the
-middle of its height.
+The clock pins are on the east edge at mid-height, with ``axi_clk`` at
+y = 72.012 um, ``clk`` at 72.348 um and ``rst_n`` at 72.684 um. A spine
+running down the east side of the column reaches the clock pins of every
+instance at the same offset. The pair drives both blocks from one buffer per
+clock, placed on its east edge where the blocks meet, so that both branches
+have the same length.
+
+Inside the block the clock tree puts every register 250 to 350 ps behind the
+pin at SS, and the SRAM clock pins hang on the tree about 40 ps ahead of the
+registers. The measured insertion delay at each corner is in section Figures.
+
+The Liberty models carry the tree as minimum and maximum clock tree arcs on
+``clk`` and ``axi_clk``, and their setup, hold and clock-to-output arcs count
+from the clock pin, with the tree inside. At SS the setup arc of ``act_valid``
+is about 40 ps and its hold arc about 190 ps, because the registers see the
+edge some 280 ps after the pin. The block budgets, however, count from the
+mean clock arrival at its registers. A parent that times the views with a
+propagated clock must therefore shift every budget by the blocks' register
+latency behind its own tree. The late latency goes with an input's maximum
+delay and an output's minimum, and the early latency with the other two. For
+example, with the SS latency of run n1 the pair gives ``act_north_valid`` a
+maximum input delay of 815.2 ps (470 + 345.2) and a minimum of 296.2 ps
+(0 + 296.2) against ``clk``. The pair does
+this with a table that flat timing measures at each corner
+(``constraints/mxu_pair_latency.sdc``, written by ``make pair-latency``). The
+tree arcs of the views can't give this latency, because their early end is
+the SRAM clock pins.
 
 
 Resets
 ======
 
 ``rst_n`` is synchronous to ``clk`` and ``axi_aresetn`` to ``axi_clk``, both
-active low. Each may be applied alone, and the Oise-MXU specification, section
-Clocks, resets and modes, says what each does. A single low cycle of ``rst_n``
-is a full core reset. After power-up both must be applied.
+active low, with budgets of 470 ps and 845 ps. Both are registered at the pin
+and act only on clock edges, so both clocks must run while a reset is
+applied. After power-up both resets must be applied. Later, either may be
+applied alone, in either order, and released in either order, because the
+AXI slave accepts nothing while the core is in reset. A single low cycle of
+``rst_n`` is a full core reset. The Oise-MXU interface, section Resets, gives
+the edge at which each port stops and starts again.
 
-A core reset clears the scale registers but not the weight SRAMs. Software
-reloads the eight scales of each bank (address 128 of the chain) after every
-core reset, or the following tokens give zero results.
-
-
-Power
-=====
-
-The block's VDD and VSS pins are straps on M8. The parent's M9 grid joins them
-from above and must not leave any M8 strap unconnected. Signals use M1 to M7
-only, so nothing of the parent may route over the block below M9.
-
-Static IR drop is budgeted at 3% per rail in all. The block takes 1.0%, counted
-with each SRAM at 2.5 mW, and the parent's grid takes 2.0%. The pair is fed at
-points spaced like the tensor core's bumps, so that its figure stands for the
-parent's grid.
+The parent should deliver each reset to all 16 instances in the same cycle,
+so that the column leaves reset at one edge. A chain beat that reaches an
+instance during its core reset can be lost without CHAIN_DROP being set, so
+the tensor core keeps the chain idle until the reset has ended. A core reset
+also clears the scale registers but not the weight SRAMs, so software reloads
+the eight scales of each bank (chain address 128) after every core reset, or
+the following tokens give zero results.
 
 
 Scan
 ====
 
-``scan_en`` must be 0 in functional operation. In shift both clocks run at
-100 MHz and 16 chains run from ``scan_in`` to ``scan_out``, one of them holding
-only the ``axi_clk`` flops. ``scan_out`` stays 0 while ``scan_en`` is 0.
+Every instance has 16 scan chains from ``scan_in[i]`` to ``scan_out[i]``.
+Chains 0 to 14 hold the ``clk`` flops and chain 15 holds only the ``axi_clk``
+flops. In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz, with
+4 ns budgets on every scan port. The chain lengths are in section Figures.
+
+Each flop feeds its inverted output (QN) to the next scan input, so the data
+is inverted at every stage, and a chain of odd length delivers the complement
+of what was shifted in. The chains are stitched by location at every build,
+so their lengths and order can change between runs. The netlist of the
+hand-off holds the chains, and the test patterns must be traced from it.
+
+``scan_en`` must be 0 in functional operation, where it has a 470 ps budget.
+Every ``scan_out`` bit is gated with ``scan_en``, so it stays 0 in functional
+mode and the parent can leave the chains connected.
+
+
+Power
+=====
+
+The ``VDD`` and ``VSS`` pins of the block are 13 M8 straps each, 1.6 um wide and
+running east to west across the block. They repeat every 10.8 um, with VSS
+from y = 2.98 um and VDD from y = 6.18 um. The M9 grid of the parent must cross
+and join every strap. Signals use M1 to M7 only.
+
+Static IR drop is budgeted at 3% per rail in all, because the drops of the
+block and of the grid that feeds it add. The block takes 1.0% of it, counted
+with each SRAM at 2.5 mW, and the parent grid takes 2.0%, because its M9
+carries the current of the whole column from the bumps. The pair checks the
+grid's share. It is fed at points spaced like the tensor core's bumps, 16 um
+pads in columns 50 um apart with VDD and VSS rows alternating every 25 um, so
+that each rail has a bump every 50 um both ways. Each pad feeds every M9
+strap of its net under it, at its centre and 6 um above and below. The
+parent grid must meet 2.0% with its own bumps and the power of the column.
+
+
+Chain paths between neighbours
+==============================
+
+The chain and pass-through ports have 375 ps on each side, and the two
+margins that this leaves inside the blocks together exceed a cycle. The views
+alone therefore can't close the path between two instances. It closes because
+every crossing register stands close under its pin and drives the south pin
+over a straight wire, so the abutted path is one block height of wire between
+two registers.
+
+The flat timing of the pair (``make pair-flat-timing``) reads both routed
+block netlists, each with the block parasitics under its instance path, the
+pair netlist and parasitics, and times every path through the 1,310 pins where
+the blocks meet. A parent must repeat this check on its column with its own
+clock tree, because the margins depend on the skew that the parent puts
+between the ``clk`` pins of neighbours. A south neighbour whose clock arrives
+later eats into the hold margin, and one whose clock arrives earlier eats into
+the setup margin. The margins in section Figures show how much skew that
+leaves, but derates on a longer tree change them, so a flat run on the
+parent decides.
+
+
+The pair
+========
+
+``mxu_pair`` holds two hardened instances, ``u_north`` and ``u_south``, in a
+ring of rows 8.64 um wide that holds the port buffers and the clock buffers.
+The die is 248.832 x 306.72 um. ``u_north``'s chain and pass-through outputs
+drive ``u_south``'s inputs by abutment. The pair's ports are the north
+instance's north ports, the south instance's south ports, and the west and
+east ports of both, named with ``north_`` or ``south_`` after the port's
+prefix (``act_north_data``, ``res_south_valid``, ``axi_north_awvalid``,
+``scan_south_in``). ``clk``, ``axi_clk``, ``rst_n``, ``axi_aresetn`` and
+``scan_en`` are shared, and stand on the east edge where the blocks meet.
+
+The pair is the model for the column. Its flat timing is the check of the
+chain paths, and its grid is the check of the 2.0% IR share of the parent.
 
 
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout.
+The Makefile builds every view from a clean checkout (``make final``), and the
+hand-off folder holds a manifest that names the run and the commit.
 
 =============================  ==============================================
 view                           content
 =============================  ==============================================
 GDS                            the routed block, which refers to the SRAM
                                macro by name
-LEF                            outline, pins and blockages for placement
-Liberty SS, TT, FF             timing from the routed, extracted block, with
-                               port paths within 5 ps of full extraction
-netlist                        the routed netlist with scan chains
+LEF                            outline, pins, and obstructions on M1 to M8
+                               over the whole outline
+Liberty SS, TT, FF             timing of the ports from the routed, extracted
+                               block, with the clock tree arcs
+netlist                        the routed netlist with the scan chains
 SDC                            constraints of the ``func`` and ``shift`` modes
-SPEF                           parasitics of the routed block
-pin-order file                 the order and position of the pins on each
-                               edge, with their layers
+SPEF                           parasitics of the routed block, one file a
+                               corner
+pin order, pin positions       the order of the pins on each edge with their
+                               layers, and each pin's position as placed
 =============================  ==============================================
 
 The SS corner is 0.63 V and 100 C, TT is 0.7 V and 25 C, and FF is 0.77 V and
 0 C.
 
 
-Estimates
-=========
+What the views leave out
+========================
 
-The kit provides the SRAM macro as an abstract view, without layout, and a
-timing model at the typical corner only, which serves at every corner. Figures that rest on them
-are estimates: timing of paths into and out of the SRAMs at SS and FF, the
-SRAM power, which is counted at 2.5 mW per macro, and the checks of layout and
-connectivity, which can't see inside the macro. A real macro must be checked
-again in the parent.
+- The Liberty models are boundary models. Paths inside the block appear only
+  as the minimum period of each clock, so timing the views in a parent says
+  nothing about them, and the sign-off of the block stands for them.
+- The kit provides the SRAM macro as an abstract without layout and with a
+  timing model at the typical corner only, which serves at every corner with
+  10% derates. Timing of paths into and out of the SRAMs at SS and FF is
+  therefore an estimate, and so is the SRAM power. The GDS holds the SRAMs as
+  empty cells, so DRC and LVS of the parent can't see inside them, and a real
+  macro must be checked again in the parent.
+- The port paths of the models must lie within 5 ps of full extraction. Our
+  check of this misses on one port, ``res_ready``, whose setup arc is
+  pessimistic by 14.1 ps at SS (run r1). It stands in ``signoff/pending``.
+- AXI output bits that the register map holds at 0 (``axi_bresp[0]``,
+  ``axi_rresp[0]``, ``axi_rdata[2]``, ``axi_rdata[3]`` and ``axi_rdata[11]``
+  to ``axi_rdata[31]``) have no arc. The pair states their value by case
+  analysis, so that its ports behind them are not untimed, and a parent must
+  do the same.
+- The views are written with ``scan_en`` free, so they carry the arcs of both
+  modes. Case analysis on ``scan_en`` in the parent picks the mode.
+- The kit has one set of extraction rules, so the three SPEF files hold the
+  same parasitics, up to rounding in a few hundred values.
+- No scan description comes with the views. The chain order and the inversion
+  at every stage are only in the netlist.
+- The views carry no power. The power figure below comes from the workload
+  run of the block.
+
+
+Figures
+=======
+
+Every figure in this section names the run that made it. Run n1 is a build of
+the block and the pair from commit ``bdc834a``, r1 is the release run of
+record 005 and r1-pair the pair run of record 006 (``runs/``).
+
+Clock insertion
+---------------
+
+Clock arrival at the registers from the clock pins of the block, over all
+registers, from the clock check of the block (run n1).
+
+=======  ======  ========  ========  ========  =======
+clock    corner  mean      earliest  latest    skew
+=======  ======  ========  ========  ========  =======
+clk      SS      284.2 ps  271.0 ps  298.7 ps  27.7 ps
+clk      TT      214.6 ps  203.7 ps  225.9 ps  22.2 ps
+clk      FF      175.2 ps  165.4 ps  185.3 ps  19.9 ps
+axi_clk  SS      296.2 ps  295.2 ps  297.3 ps  2.1 ps
+axi_clk  TT      218.3 ps  217.3 ps  219.4 ps  2.1 ps
+axi_clk  FF      172.3 ps  171.4 ps  173.4 ps  2.0 ps
+=======  ======  ========  ========  ========  =======
+
+Scan chains
+-----------
+
+==========================================  ===========  ==================
+chains                                      clock        flops (run n1)
+==========================================  ===========  ==================
+0, 1, 3, 4, 6, 7, 9, 10, 12, 13             ``clk``      473 each
+2, 5, 8, 11, 14                             ``clk``      474 each
+15                                          ``axi_clk``  91
+all                                                      7,191
+==========================================  ===========  ==================
+
+Pair timing
+-----------
+
+Flat timing of the pair against the block alone, in ``func`` with extracted
+parasitics and 5% derates (run n1, ``make pair-flat-timing``). The block alone
+is timed from its own constraints, and the pair from constraints whose
+budgets count from the register latency of the blocks behind the pair clock
+buffers.
+
+==================================  ==========  ==========  ==========
+worst slack                         SS          TT          FF
+==================================  ==========  ==========  ==========
+whole pair, setup                   +23.5 ps    +143.6 ps   +202.5 ps
+block alone, setup                  +23.5 ps    +164.7 ps   +219.0 ps
+whole pair, hold                    +26.7 ps    +13.6 ps    +7.4 ps
+block alone, hold                   +26.7 ps    +13.6 ps    +6.0 ps
+chain paths between blocks, setup   +323.5 ps   +506.3 ps   +608.4 ps
+chain paths between blocks, hold    +157.5 ps   +107.3 ps   +75.7 ps
+==================================  ==========  ==========  ==========
+
+At SS the worst paths of the pair lie inside a block (``u_quant`` for setup,
+and for hold the scan input of a column sum register), with the same slack as
+the block alone. At TT and FF the worst setup path of the pair is
+``res_north_ready`` to ``u_north/u_result_out.res_data[125]``, which the block
+alone meets with 21.1 ps more at TT and 16.5 ps more at FF. At TT the pair
+port buffer on ``res_north_ready`` and its wires add 17.7 ps to the data path.
+The pair clock buffer costs 3.9 ps, because its delay counts late at the
+launch and early at the capture, and the launch, counted from a reference
+register, earns no credit for the shared path. Timed without the parasitics
+of the pair, the same path has 148.3 ps, so the pair wires account for
+4.7 ps of the difference.
+
+The outputs of the two clock buffers arrive within 0.3 ps of each other, and
+``clk`` and ``axi_clk`` reach the pins of each block within 1.2 ps of each
+other at every corner, against the 30 ps allowed. ``clk`` reaches ``u_north``
+and ``u_south`` within 0.3 ps. The block alone has its worst hold at FF on
+``pt_in`` with a minimum input delay of zero. In the pair those inputs come
+from the neighbour or through a port buffer, so the worst hold of the pair is a
+path inside a block.
+
+The chain paths are timed over 1,311 endpoints in each mode. In ``shift`` they
+have the same hold margins as in ``func``. Against the committed latency
+table, the blocks' ``clk`` latency in the pair came out 7.4 to 10.5 ps lower at
+every corner (at SS 296.2 and 345.2 ps against 305.0 and 355.7 ps), and
+``axi_clk`` within 0.6 ps. The figures above were therefore timed with the
+table regenerated on this build.
+
+Power and IR drop
+-----------------
+
+=========================================  ========================  =========
+figure                                     value                     run
+=========================================  ========================  =========
+block power on the workload run            72.5 mW                   r1
+of which the seven SRAMs                   38.9 mW                   r1
+block static IR drop (limit 1.0%)          0.63% (4.4 mV)            r1
+pair grid static IR drop (limit 2.0%)      0.94% at 147 mW           r1-pair
+=========================================  ========================  =========
+
+At the r1 figure the column of 16 draws about 1.16 W. Like the SRAM part, this
+is an estimate, because the SRAM power rests on the typical-only view.
