@@ -26,10 +26,10 @@ instance k - 1, so the south edge of one is the north edge of the next.
 =====  ======================================  ===========  ========================
 edge   ports                                   layers       position
 =====  ======================================  ===========  ========================
-north  ``chain_in_*``, ``pt_in`` (1,310)       M5, M7       x = 40 to 229.5 um
+north  ``chain_in_*``, ``pt_in`` (1,310)       M5, M7       x = 40.0 to 229.4 um
 south  ``chain_out_*``, ``pt_out`` (1,310)     M5, M7       x and layer of the input
 west   ``act_*`` (258)                         M4           y = 1.7 to 48.8 um
-east   ``res_*``, ``axi_*``, clocks, resets,   M4           y = 2.1 to 142.6 um
+east   ``res_*``, ``axi_*``, clocks, resets,   M4           y = 3.1 to 142.5 um
        scan (265)
 top    ``VDD``, ``VSS``                        M8 straps    13 each, 10.8 um apart
 =====  ======================================  ===========  ========================

@@ -515,9 +515,9 @@ The SRAMs block M1 to M4, so no M4 pin can cross them. A0 and A1 stand against
 the west edge from y = 49.5 um to the top of the core, and A2 stands east of
 the input logic. The 258 activation pins are therefore spread between
 y = 1.7 and 48.8 um, below A1, which is one pin every 3.8 M4 tracks. On the east
-edge the 33 scan pins take y = 2.1 to 70.4 um, ``axi_clk``, ``clk`` and
-``rst_n`` stand at mid-height (72.0, 72.3 and 72.7 um), and the 229 result and
-AXI pins take y = 74.4 to 142.6 um.
+edge the 33 scan pins stand between y = 3.1 and 69.3 um, ``axi_clk``, ``clk``
+and ``rst_n`` at mid-height (72.0, 72.3 and 72.7 um), and the 229 result and
+AXI pins between y = 74.5 and 142.5 um.
 
 The order of every edge is kept in a pin-order file
 (``flow/oise_mxu/pin_order.txt``). Each line names an edge, a span, the layers
