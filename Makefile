@@ -101,7 +101,7 @@ SIGNOFF_CORES ?= 8
 SIGNOFF_LOGS := build/signoff-steps
 BLOCK_STEPS := signoff-block check-views check-scan check-reset-x-netlist check-cells-final check-clocks check-models \
   selftest-checks
-PAIR_STEPS := pair-final pair-flat-timing
+PAIR_STEPS := pair-final pair-floorplan-fails pair-flat-timing
 
 signoff-block: final
 	signoff run signoff/$(BLOCK).toml --out build/signoff/$(BLOCK) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
