@@ -8,3 +8,5 @@ p4,2026-12-19,placement (scan_en to scan_out cut in the flow),-30.6,-34.8,+10.3,
 r1,2026-12-20,sign-off (release run from a clean checkout),+40.3,0,+7.3,0,0,"53,080","7,370",005
 r1-record,2026-12-20,sign-off of the r1 build with --record: SIGNOFF PASS,+40.3,0,+7.3,0,0,"53,080","7,370",006
 r1-pair,2026-12-20,pair sign-off (views with scan arcs): 23 passed and 6 failed,,,,0,0,"3,615 (own)",,006
+n1,2026-12-20,block to views on a new machine (no block sign-off),+23.5,0,+26.7,,,"52,413","7,429",007
+n1-pair,2026-12-20,pair to flat timing without the second M6 track set; layout checks of the sign-off command pass,,,,,0,"3,616 (own)",,007
