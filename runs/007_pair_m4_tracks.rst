@@ -59,6 +59,20 @@ The sign-off command on the n1 pair, with only its layout checks
             note: the deck ran on 155 of the die's 775 windows; --seed draws others
     SIGNOFF PARTIAL mxu_pair (not signed off): 6 passed; not applicable: antenna; ...
 
+With the regenerated table, the timing checks of the pair
+(``--only sdc,slack,clocks,electrical``) passed slack (setup +35.2 ps, hold
++13.6 ps, on the block views as given), clocks and electrical, and failed
+``sdc``::
+
+    FAIL  sdc          17 of 21 items passed, 389 s
+            fail input_delay/func: act_north_data[0], ... [0.1843, 0.6829] ns against the mean
+            clock arrival at FF (min at most 0.305, max at least 0.6917); ...
+
+The port bounds of ``signoff/mxu_pair.toml`` were taken from the committed
+table at the corner where each binds, so they fail as soon as the latency
+moves by more than a few tenths of a picosecond. They must be set again from
+the table whenever it is regenerated, on the release build too.
+
 Antenna is not applicable on this kit. The DRC deck saw a fifth of the die,
 and LVS traced the metal to the pins of the cells and of both blocks without
 looking inside them. The pair's IR drop, function, equivalence and record
