@@ -68,10 +68,11 @@ With the regenerated table, the timing checks of the pair
             fail input_delay/func: act_north_data[0], ... [0.1843, 0.6829] ns against the mean
             clock arrival at FF (min at most 0.305, max at least 0.6917); ...
 
-The port bounds of ``signoff/mxu_pair.toml`` were taken from the committed
-table at the corner where each binds, so they fail as soon as the latency
-moves by more than a few tenths of a picosecond. They must be set again from
-the table whenever it is regenerated, on the release build too.
+Each port bound of ``signoff/mxu_pair.toml`` equals the value that the
+committed table gives at the corner where the bound binds, so any move of the
+latency the wrong way fails it. Here the late latency at FF fell by 8.8 ps, and
+the maximum input delays fell with it. The bounds must be set again from the
+table whenever it is regenerated, on the release build too.
 
 Antenna is not applicable on this kit. The DRC deck saw a fifth of the die,
 and LVS traced the metal to the pins of the cells and of both blocks without
