@@ -15,11 +15,8 @@ the block LEF with ``res_valid`` moved to M6 the floorplan stops
 
     ERROR: 1 block pins off the pair's tracks, such as u_north/res_valid on M6
 
-The first pair run then stopped at fill::
-
-    [ERROR DPL-0050] No fillers found for SLVTN.
-
-Repair had sized the shared ``scan_en`` port buffer to an SLVT cell
+The first pair run then stopped at fill, which found no filler for the SLVT
+implant. Repair had sized the shared ``scan_en`` port buffer to an SLVT cell
 (``input1943``, BUFx2_ASAP7_75t_SL), and the filler list held only LVT and
 RVT cells. The same placement made with the old floorplan script, M6 tracks
 and all, sizes the same buffer to SLVT, so the n1 block views caused this, not
