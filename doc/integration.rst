@@ -260,7 +260,7 @@ Figures
 =======
 
 Every figure in this section names the run that made it. Run n1 is a build of
-the block and the pair from commit ``bdc834a``, r1 is the release run of
+the block and the pair from commit ``a9def48``, r1 is the release run of
 record 005 and r1-pair the pair run of record 006 (``runs/``).
 
 Clock insertion
