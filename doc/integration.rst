@@ -239,8 +239,10 @@ What the views leave out
   empty cells, so DRC and LVS of the parent can't see inside them, and a real
   macro must be checked again in the parent.
 - The port paths of the models must lie within 5 ps of full extraction. Our
-  check of this misses on one port, ``res_ready``, whose setup arc is
-  pessimistic by 14.1 ps at SS (run r1). It stands in ``signoff/pending``.
+  check of this (``make check-models``) missed on ``res_ready`` in run r1,
+  whose setup arc was pessimistic by 14.1 ps at SS, and it stands in
+  ``signoff/pending`` for that run. On run n1 every port passes at all three
+  corners, the worst by 2.8 ps (``scan_in[15]`` setup at TT).
 - AXI output bits that the register map holds at 0 (``axi_bresp[0]``,
   ``axi_rresp[0]``, ``axi_rdata[2]``, ``axi_rdata[3]`` and ``axi_rdata[11]``
   to ``axi_rdata[31]``) have no arc. The pair states their value by case
