@@ -344,14 +344,19 @@ table regenerated on this build.
 Power and IR drop
 -----------------
 
+Power on the workload run of the block's testbench at TT, and static IR drop
+at that power, from the sign-off command (``--only power,ir`` on run n1, the
+sign-off run of the pair for r1-pair).
+
 =========================================  ========================  =========
 figure                                     value                     run
 =========================================  ========================  =========
-block power on the workload run            72.5 mW                   r1
-of which the seven SRAMs                   38.9 mW                   r1
-block static IR drop (limit 1.0%)          0.63% (4.4 mV)            r1
+block power on the workload run            72.3 mW                   n1
+of which the seven SRAMs                   38.9 mW                   n1
+block static IR drop (limit 1.0%)          0.79% (5.6 mV)            n1
 pair grid static IR drop (limit 2.0%)      0.94% at 147 mW           r1-pair
 =========================================  ========================  =========
 
-At the r1 figure the column of 16 draws about 1.16 W. Like the SRAM part, this
-is an estimate, because the SRAM power rests on the typical-only view.
+The SRAM part is 21.4 mW from the typical-only view of the macro and the
+2.5 mW per macro that the limits add, so it is an estimate, and so is the
+total. At this figure the column of 16 draws about 1.16 W.

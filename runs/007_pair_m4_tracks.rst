@@ -82,9 +82,13 @@ The worst differences were 2.41, 2.76 and 2.45 ps at SS, TT and FF, all on
 ``scan_in[15]`` setup, and ``res_ready`` itself was within 0.1 ps at SS. The
 check's own self-test was not run on n1.
 
+The block's power and IR checks on n1 (``--only power,ir``) passed at
+72.3 mW on the workload run, of which 38.9 mW are the SRAMs, with a static
+drop of 0.79% (5.6 mV) against 1.0%. In r1 the drop was 0.63% at 72.5 mW.
+
 Antenna is not applicable on this kit. The DRC deck saw a fifth of the die,
 and LVS traced the metal to the pins of the cells and of both blocks without
 looking inside them. The pair's IR drop, function, equivalence and record
-checks were not run on n1, and neither was the block's sign-off. The
+checks were not run on n1, and of the block's sign-off only power and IR. The
 whole-pair figures of n1 were timed with the regenerated latency table, so
 they don't stand for the committed constraints.
