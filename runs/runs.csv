@@ -13,3 +13,5 @@ h-a1,2026-12-20,sign-off slack and electrical,+36.9,0,+2.9,,,"48,846","7,208",00
 h-after,2026-12-20,"sign-off slack, electrical and power",+37.2,0,+1.8,,,"48,051","7,162",007
 h-before2,2026-12-20,fill (flow report; main at 2ee87ce),+31.9,0,+7.3,,,"51,842","7,390",007
 h-m,2026-12-20,sign-off slack and electrical (after the second merge of main),+35.4,0,+6.4,,,"47,819","7,128",007
+n1,2026-12-20,block to views on a new machine (flat timing script; no block sign-off),+23.5,0,+6.0,,,"52,413","7,429",008
+n1-pair,2026-12-20,pair to flat timing without the second M6 track set; layout checks of the sign-off command pass,,,,,0,"3,616 (own)",,008
