@@ -164,7 +164,8 @@ pair-flat-timing-fails: $(PAIR_FINAL)/final.v $(BLOCK_NETLIST)
 
 # The blocks' register latency behind the pair's clock tree, which the
 # pair's port budgets count from. Run it after a change of the block or of
-# the pair's clock tree, and commit the table.
+# the pair's clock tree, and commit the table with the port bounds of the
+# pair's sign-off configuration, which it writes from the table.
 pair-latency: $(PAIR_FINAL)/final.v $(BLOCK_NETLIST)
 	mkdir -p $(PAIR_FLAT_DIR)
 	$(foreach corner,ss tt ff,LATENCY_OUT=$(PAIR_FLAT_DIR)/latency-$(corner).txt \
@@ -176,3 +177,4 @@ pair-latency: $(PAIR_FINAL)/final.v $(BLOCK_NETLIST)
 	  echo 'set ::pair_register_latency {'; \
 	  cat $(foreach corner,ss tt ff,$(PAIR_FLAT_DIR)/latency-$(corner).txt); \
 	  echo '}'; } > $(PAIR_LATENCY)
+	python3 scripts/pair_port_bounds.py $(PAIR_LATENCY) signoff/mxu_pair.toml

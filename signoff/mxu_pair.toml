@@ -39,37 +39,40 @@ lib = { slow = "$block_views/oise_mxu_ss.lib", typical = "$block_views/oise_mxu_
 # holds at every corner, so each bound below is the value that the constraints state at the corner
 # where that bound binds: the minimum input delays and the maximum output delays at SS, the
 # maximum input delays and the minimum output delays at FF. At the other corners the same bounds
-# pass with room (at FF an input minimum of 191.7 ps against 305.0), and there the table is held
+# pass with room (at FF the input minimum is the FF early latency, about 115 ps below the SS one),
+# and there the table is held
 # by the flat timing check instead, which fails when a latency moves by more than 2 ps.
+# The input_ns and output_ns lines below are written by make pair-latency
+# (scripts/pair_port_bounds.py) from the table; don't edit them by hand.
 [[timing.port]]
 name = ["clk", "axi_clk", "rst_n", "scan_*"]
 modes = ["func"]
-input_ns = [0.3050, 0.6917]
-output_ns = [-0.2217, 0.1650]
+input_ns = [0.3045, 0.6894]
+output_ns = [-0.2194, 0.1655]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = ["chain_*", "pt_*"]
 modes = ["func"]
-input_ns = [0.3050, 0.5967]
-output_ns = [-0.2217, 0.0700]
+input_ns = [0.3045, 0.5944]
+output_ns = [-0.2194, 0.0705]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 2
 
 [[timing.port]]
 name = ["act_*", "res_*"]
 modes = ["func"]
-input_ns = [0.3050, 0.6917]
-output_ns = [-0.2217, 0.1650]
+input_ns = [0.3045, 0.6894]
+output_ns = [-0.2194, 0.1655]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = ["axi_*"]
 modes = ["func"]
-input_ns = [0.3132, 1.0542]
-output_ns = [-0.2092, 0.5318]
+input_ns = [0.3172, 1.0575]
+output_ns = [-0.2125, 0.5278]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3
 
@@ -78,8 +81,8 @@ load_ff = 3
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.3132, 4.2092]
-output_ns = [-0.2092, 3.6868]
+input_ns = [0.3172, 4.2125]
+output_ns = [-0.2125, 3.6828]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
