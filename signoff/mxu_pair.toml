@@ -40,8 +40,8 @@ lib = { slow = "$block_views/oise_mxu_ss.lib", typical = "$block_views/oise_mxu_
 # where that bound binds: the minimum input delays and the maximum output delays at SS, the
 # maximum input delays and the minimum output delays at FF. At the other corners the same bounds
 # pass with room (at FF the input minimum is the FF early latency, about 115 ps below the SS one),
-# and there the table is held
-# by the flat timing check instead, which fails when a latency moves by more than 2 ps.
+# and there the table is held by the flat timing check instead, which fails when a latency moves
+# by more than 2 ps.
 # The input_ns and output_ns lines below are written by make pair-latency
 # (scripts/pair_port_bounds.py) from the table; don't edit them by hand.
 [[timing.port]]
