@@ -158,7 +158,7 @@ pair-flat-timing-fails: $(PAIR_FINAL)/final.v $(BLOCK_NETLIST)
 	sed 's/-period 938 /-period 400 /' $(PAIR_SDC) > $(PAIR_FLAT_DIR)/fails/tight_clock.sdc
 	! $(call flat_timing,func,ss,$(PAIR_FLAT_DIR)/fails/tight_clock.sdc,$(PAIR_FLAT_DIR)/fails/tight_clock.rpt)
 	grep -q '^FAIL setup' $(PAIR_FLAT_DIR)/fails/tight_clock.log
-	sed 's/ss {clk {[0-9.]*/ss {clk {300.0/' $(PAIR_LATENCY) > $(PAIR_FLAT_DIR)/fails/stale_latency.sdc
+	sed 's/ss {clk {[0-9.]*/ss {clk {250.0/' $(PAIR_LATENCY) > $(PAIR_FLAT_DIR)/fails/stale_latency.sdc
 	! $(call flat_timing,func,ss,$(PAIR_SDC),$(PAIR_FLAT_DIR)/fails/stale_latency.rpt,,$(PAIR_FLAT_DIR)/fails/stale_latency.sdc)
 	grep -q '^FAIL register latency of clk at ss' $(PAIR_FLAT_DIR)/fails/stale_latency.log
 

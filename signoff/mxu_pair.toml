@@ -47,32 +47,32 @@ lib = { slow = "$block_views/oise_mxu_ss.lib", typical = "$block_views/oise_mxu_
 [[timing.port]]
 name = ["clk", "axi_clk", "rst_n", "scan_*"]
 modes = ["func"]
-input_ns = [0.3045, 0.6894]
-output_ns = [-0.2194, 0.1655]
+input_ns = [0.2989, 0.6831]
+output_ns = [-0.2131, 0.1711]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = ["chain_*", "pt_*"]
 modes = ["func"]
-input_ns = [0.3045, 0.5944]
-output_ns = [-0.2194, 0.0705]
+input_ns = [0.2989, 0.5881]
+output_ns = [-0.2131, 0.0761]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 2
 
 [[timing.port]]
 name = ["act_*", "res_*"]
 modes = ["func"]
-input_ns = [0.3045, 0.6894]
-output_ns = [-0.2194, 0.1655]
+input_ns = [0.2989, 0.6831]
+output_ns = [-0.2131, 0.1711]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = ["axi_*"]
 modes = ["func"]
-input_ns = [0.3172, 1.0575]
-output_ns = [-0.2125, 0.5278]
+input_ns = [0.3072, 1.0508]
+output_ns = [-0.2058, 0.5378]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3
 
@@ -81,8 +81,8 @@ load_ff = 3
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.3172, 4.2125]
-output_ns = [-0.2125, 3.6828]
+input_ns = [0.3072, 4.2058]
+output_ns = [-0.2058, 3.6928]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
