@@ -505,8 +505,8 @@ a report, a review or a failing test, and the bench's line and branch coverage
 Changes after the freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The changes below were made after ``dfbb06b``. The commit of the new freeze
-is set when the block has been laid out again.
+The changes below were made after ``dfbb06b``. The RTL was frozen again at
+``8af8dc6``, the last of them, and the block was laid out again from it.
 
 =================================  ================================================
 change                             reason
