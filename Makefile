@@ -96,14 +96,14 @@ ci:
 	test $$failed -eq 0
 
 # Full sign-off from a clean checkout: every level to GDS, the sign-off command on each, and our
-# own checks. After the block's layout, its sign-off and checks run beside the pair's layout; the
-# pair's sign-off reads the block's run, so it comes last. Each step's output goes to its own log,
-# and the last line counts the steps. SIGNOFF_ARGS takes --record or --release.
+# own checks. After the block's layout, its sign-off, our checks, the model check and the pair's
+# layout run side by side; the pair's sign-off reads the block's run, so it comes last. Each
+# step's output goes to its own log, and the last line counts the steps. SIGNOFF_ARGS takes
+# --record or --release.
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES ?= 8
 SIGNOFF_LOGS := build/signoff-steps
-BLOCK_STEPS := signoff-block check-views check-scan check-reset-x-netlist check-cells-final check-clocks check-models \
-  selftest-checks
+CHECK_STEPS := check-views check-scan check-reset-x-netlist check-cells-final check-clocks selftest-checks
 PAIR_STEPS := pair-final pair-floorplan-fails pair-flat-timing
 
 signoff-block: final
@@ -121,10 +121,13 @@ run_steps = for step in $(1); do \
 signoff:
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
 	{ $(call run_steps,final,$(SIGNOFF_LOGS)); } | tee $(SIGNOFF_LOGS)/summary.txt; \
-	{ $(call run_steps,$(BLOCK_STEPS),$(SIGNOFF_LOGS)); } > $(SIGNOFF_LOGS)/block_steps.txt & block=$$!; \
+	{ $(call run_steps,signoff-block,$(SIGNOFF_LOGS)); } > $(SIGNOFF_LOGS)/block_steps.txt & block=$$!; \
+	{ $(call run_steps,$(CHECK_STEPS),$(SIGNOFF_LOGS)); } > $(SIGNOFF_LOGS)/check_steps.txt & checks=$$!; \
+	{ $(call run_steps,check-models,$(SIGNOFF_LOGS)); } > $(SIGNOFF_LOGS)/model_steps.txt & models=$$!; \
 	{ $(call run_steps,$(PAIR_STEPS),$(SIGNOFF_LOGS)); } > $(SIGNOFF_LOGS)/pair_steps.txt & pair=$$!; \
-	wait $$block $$pair; \
-	cat $(SIGNOFF_LOGS)/block_steps.txt $(SIGNOFF_LOGS)/pair_steps.txt | tee -a $(SIGNOFF_LOGS)/summary.txt; \
+	wait $$block $$checks $$models $$pair; \
+	cat $(addprefix $(SIGNOFF_LOGS)/,block_steps.txt check_steps.txt model_steps.txt pair_steps.txt) \
+	  | tee -a $(SIGNOFF_LOGS)/summary.txt; \
 	{ $(call run_steps,signoff-pair,$(SIGNOFF_LOGS)); } | tee -a $(SIGNOFF_LOGS)/summary.txt; \
 	passed=$$(grep -c ' passed$$' $(SIGNOFF_LOGS)/summary.txt || true); \
 	failed=$$(grep -c ' FAILED$$' $(SIGNOFF_LOGS)/summary.txt || true); \

@@ -228,16 +228,14 @@ MODEL_MODES := --mode func constraints/$(BLOCK)_func.sdc --mode shift constraint
 
 # The views are written with scan_en free, as the layout flow leaves it. With scan_en held at 1,
 # the timer passes no edge through a clock gate, so scan_out[10] to [14], whose last flops sit
-# behind gates, are timed in the netlist only in that third setting. res_ready drives the result
-# queue's wide enable, whose RTL is being changed, so the worst figure is also given without it.
-# It is still judged.
+# behind gates, are timed in the netlist only in that third setting.
 .PHONY: check-models selftest-models $(foreach corner,$(VIEW_CORNERS),check-models-$(corner))
 
 check-models: $(foreach corner,$(VIEW_CORNERS),check-models-$(corner)) selftest-models
 
 $(foreach corner,$(VIEW_CORNERS),check-models-$(corner)): check-models-%: $(VIEWS)
 	$(call MODEL_CHECK,$*) $(MODEL_MODES) --model $(BUILD_DIR)/views/$(BLOCK)_$*.lib --corner $* \
-	  --set-aside res_ready --out-dir $(BUILD_DIR)/views/check_$* | tee $(BUILD_DIR)/views/check_$*.txt
+	  --out-dir $(BUILD_DIR)/views/check_$* | tee $(BUILD_DIR)/views/check_$*.txt
 
 # The check must fail on the SS model against the FF netlist, and on a table cut short
 selftest-models: $(VIEWS)
