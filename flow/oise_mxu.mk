@@ -223,12 +223,14 @@ MODEL_CHECK_JOBS ?= 1
 MODEL_CHECK = python3 scripts/check_timing_model.py --netlist $(BUILD_DIR)/views/$(BLOCK).v --jobs $(MODEL_CHECK_JOBS) \
   --libs $(call kit_libs,$(call corner_process,$(1))) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
   --spef $(BUILD_DIR)/views/$(BLOCK)_$(1).spef
-MODEL_MODES := --mode func constraints/$(BLOCK)_func.sdc --mode shift constraints/$(BLOCK)_shift.sdc \
+MODEL_MODES := --mode func constraints/$(BLOCK)_func.sdc --mode shift constraints/$(BLOCK)_shift.sdc flow_scan_free=1 \
   --mode scan_free constraints/$(BLOCK)_func.sdc flow_scan_free=1
 
-# The views are written with scan_en free, as the layout flow leaves it. With scan_en held at 1,
-# the timer passes no edge through a clock gate, so scan_out[10] to [14], whose last flops sit
-# behind gates, are timed in the netlist only in that third setting.
+# The views are written with scan_en free, as the layout flow leaves it, and shift is compared
+# with scan_en free on both sides too. With scan_en held at 1 the timer passes no edge through a
+# clock gate, so the netlist side would lose every register behind a gate (the result port's
+# output registers, the last flops of scan_out[10] to [14]), while the model keeps them. The
+# sign-off command times shift with the gates open. The third setting is func with scan_en free.
 .PHONY: check-models selftest-models $(foreach corner,$(VIEW_CORNERS),check-models-$(corner))
 
 check-models: $(foreach corner,$(VIEW_CORNERS),check-models-$(corner)) selftest-models

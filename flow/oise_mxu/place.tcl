@@ -212,7 +212,32 @@ global_placement -timing_driven -density 0.6
 # Scan chains, stitched by clock branch and location, then placement of
 # the new buffers and electrical repair
 scan_stitch 16 clk axi_clk $port_buffer $build_dir/place/chains.txt
+
+# Scan port buffers stay at their pins, out of repair's reach. A chain
+# starts and ends wherever its clock branch lies, so timing-driven placement
+# pulled these buffers inward and replaced some with inverter pairs, which
+# left scan_in[11] driving 25 fF of wire straight from its pin. The block's
+# timing model lumps such a wire, and its arc then missed extraction by 11 ps.
+set scan_port_buffers {}
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_in\[*} [$bterm getName]] && ![string match {scan_out\[*} [$bterm getName]]} {
+    continue
+  }
+  set cells [lmap iterm [[$bterm getNet] getITerms] {$iterm getInst}]
+  if {[llength $cells] != 1 || ![string match BUF* [[[lindex $cells 0] getMaster] getName]]} {
+    flow_fail "[$bterm getName] has no single port buffer: [lmap cell $cells {list [$cell getName] [[$cell getMaster] getName]}]"
+  }
+  lappend scan_port_buffers [list [lindex $cells 0] $bterm]
+}
+set_dont_touch [lmap item $scan_port_buffers {[lindex $item 0] getName}]
+
 global_placement -incremental -timing_driven -density 0.6
+foreach item $scan_port_buffers {
+  lassign $item buffer bterm
+  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+}
+puts "place: [llength $scan_port_buffers] scan port buffers at their pins"
 estimate_parasitics -placement
 repair_design
 
