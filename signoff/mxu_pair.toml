@@ -47,32 +47,32 @@ lib = { slow = "$block_views/oise_mxu_ss.lib", typical = "$block_views/oise_mxu_
 [[timing.port]]
 name = ["clk", "axi_clk", "rst_n", "scan_*"]
 modes = ["func"]
-input_ns = [0.2989, 0.6831]
-output_ns = [-0.2131, 0.1711]
+input_ns = [0.2994, 0.6848]
+output_ns = [-0.2148, 0.1706]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = ["chain_*", "pt_*"]
 modes = ["func"]
-input_ns = [0.2989, 0.5881]
-output_ns = [-0.2131, 0.0761]
+input_ns = [0.2994, 0.5898]
+output_ns = [-0.2148, 0.0756]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 2
 
 [[timing.port]]
 name = ["act_*", "res_*"]
 modes = ["func"]
-input_ns = [0.2989, 0.6831]
-output_ns = [-0.2131, 0.1711]
+input_ns = [0.2994, 0.6848]
+output_ns = [-0.2148, 0.1706]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = ["axi_*"]
 modes = ["func"]
-input_ns = [0.3072, 1.0508]
-output_ns = [-0.2058, 0.5378]
+input_ns = [0.3076, 1.0508]
+output_ns = [-0.2058, 0.5374]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3
 
@@ -81,8 +81,8 @@ load_ff = 3
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.3072, 4.2058]
-output_ns = [-0.2058, 3.6928]
+input_ns = [0.3076, 4.2058]
+output_ns = [-0.2058, 3.6924]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
