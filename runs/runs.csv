@@ -15,3 +15,6 @@ h-before2,2026-12-20,fill (flow report; main at 2ee87ce),+31.9,0,+7.3,,,"51,842"
 h-m,2026-12-20,sign-off slack and electrical (after the second merge of main),+35.4,0,+6.4,,,"47,819","7,128",007
 n1,2026-12-20,block to views on a new machine (flat timing script; no block sign-off),+23.5,0,+6.0,,,"52,413","7,429",008
 n1-pair,2026-12-20,pair to flat timing without the second M6 track set; layout checks of the sign-off command pass,,,,,0,"3,616 (own)",,008
+a,2026-12-20,"make signoff --record from a clean clone: block SIGNOFF PASS, model check failed (scan_in[11] 11.0 ps)",+35.4,0,+6.4,0,0,"47,819","7,028",009
+b,2026-12-20,pair on the block of run a with a new latency table: SIGNOFF PASS with --record,+66.7,0,+16.3,0,0,"3,618 (own)",264,009
+c,2026-12-20,block from placement with the scan port buffers at their pins: model check passes (2.46 ps),+27.5 (flow),0,+7.0 (flow),,,"46,446",,009
