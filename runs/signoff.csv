@@ -4,10 +4,10 @@ mxu_pair,core_area_um2,75126.4
 mxu_pair,die_area_um2,76321.8
 mxu_pair,excepted_endpoints,0
 mxu_pair,exceptions,5
-mxu_pair,hold_slack_ns,0.016265
+mxu_pair,hold_slack_ns,0.015011
 mxu_pair,period_ns,0.938
 mxu_pair,power_mw,144.98
-mxu_pair,setup_slack_ns,0.066652
+mxu_pair,setup_slack_ns,0.018534
 mxu_pair,synth_cells,0
 mxu_pair,timed_endpoints,9808
 mxu_pair,wire_length_um,32927.2
