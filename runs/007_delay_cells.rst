@@ -157,7 +157,7 @@ of it in combinational cells (18.71 to 17.72 mW). The SRAMs take 38.9 mW in
 both runs.
 
 After the second merge of main
------------------------------
+------------------------------
 
 Main moved during this work (result port, assertions, CI). After merging it
 (``bbffd5c``) we built main's head (``2ee87ce``, run h-before2) and the merged

@@ -28,18 +28,18 @@ Run a gave ``SIGNOFF PASS`` on the block, and wrote its figures to
     N/A   record       14 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS oise_mxu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-========================================  ==============
-figure (sign-off command, run a)          value
-========================================  ==============
-setup slack, SS (func)                    +35.4 ps
-hold slack, SS / TT / FF (func)           +22.2 / +13.6 / +7.3 ps
-hold slack, FF (shift)                    +6.4 ps
-placed cells, logic cells after synthesis 47,819, 39,107
-cell area                                 7,028 um2
-power on the workload run (SRAMs)         71.4 mW (38.9 mW)
-static IR drop                            0.78% (5.4 mV)
-clock skew, port registers to their mean  26.7 ps, 13.9 ps
-========================================  ==============
+=========================================  =======================
+figure (sign-off command, run a)           value
+=========================================  =======================
+setup slack, SS (func)                     +35.4 ps
+hold slack, SS / TT / FF (func)            +22.2 / +13.6 / +7.3 ps
+hold slack, FF (shift)                     +6.4 ps
+placed cells, logic cells after synthesis  47,819, 39,107
+cell area                                  7,028 um2
+power on the workload run (SRAMs)          71.4 mW (38.9 mW)
+static IR drop                             0.78% (5.4 mV)
+clock skew, port registers to their mean   26.7 ps, 13.9 ps
+=========================================  =======================
 
 The model check missed
 ----------------------
