@@ -92,10 +92,10 @@ mean clock arrival at its registers. A parent that times the views with a
 propagated clock must therefore shift every budget by the blocks' register
 latency behind its own tree. The late latency goes with an input's maximum
 delay and an output's minimum, and the early latency with the other two. For
-example, with the SS latency of run n1 the pair gives ``act_north_valid`` a
-maximum input delay of 815.2 ps (470 + 345.2) and a minimum of 296.2 ps
-(0 + 296.2) against ``clk``. The pair does
-this with a table that flat timing measures at each corner
+example, with the SS latency of release run r3 the pair gives
+``act_north_valid`` a maximum input delay of 819.0 ps (470 + 349.0) and a
+minimum of 299.4 ps (0 + 299.4) against ``clk``. The pair does this with a
+table that flat timing measures at each corner
 (``constraints/mxu_pair_latency.sdc``, written by ``make pair-latency``). The
 tree arcs of the views can't give this latency, because their early end is
 the SRAM clock pins.
@@ -238,11 +238,11 @@ What the views leave out
   therefore an estimate, and so is the SRAM power. The GDS holds the SRAMs as
   empty cells, so DRC and LVS of the parent can't see inside them, and a real
   macro must be checked again in the parent.
-- The port paths of the models must lie within 5 ps of full extraction. Our
-  check of this (``make check-models``) missed on ``res_ready`` in run r1,
-  whose setup arc was pessimistic by 14.1 ps at SS, and it stands in
-  ``signoff/pending`` for that run. On run n1 every port passes at all three
-  corners, the worst by 2.8 ps (``scan_in[15]`` setup at TT).
+- The port paths of the models lie within 5 ps of full extraction at SS, TT
+  and FF, in ``func``, in ``shift`` and with ``scan_en`` free (``make
+  check-models``). On release run r3 the worst difference is 2.46 ps
+  (``act_valid`` hold at TT). The models time the scan outputs in ``func``
+  too, where the netlist holds them at 0.
 - AXI output bits that the register map holds at 0 (``axi_bresp[0]``,
   ``axi_rresp[0]``, ``axi_rdata[2]``, ``axi_rdata[3]`` and ``axi_rdata[11]``
   to ``axi_rdata[31]``) have no arc. The pair states their value by case
@@ -261,102 +261,91 @@ What the views leave out
 Figures
 =======
 
-Every figure in this section names the run that made it. Run n1 is a build of
-the block and the pair from commit ``a9def48``, r1 is the release run of
-record 005 and r1-pair the pair run of record 006 (``runs/``).
+Every figure in this section comes from release run r3, a ``make signoff``
+from a clean checkout of commit ``271ec21`` (record 010 in ``runs/``).
 
 Clock insertion
 ---------------
 
 Clock arrival at the registers from the clock pins of the block, over all
-registers, from the clock check of the block (run n1).
+registers, from our clock check (``make check-clocks``).
 
 =======  ======  ========  ========  ========  =======
 clock    corner  mean      earliest  latest    skew
 =======  ======  ========  ========  ========  =======
-clk      SS      284.2 ps  271.0 ps  298.7 ps  27.7 ps
-clk      TT      214.6 ps  203.7 ps  225.9 ps  22.2 ps
-clk      FF      175.2 ps  165.4 ps  185.3 ps  19.9 ps
-axi_clk  SS      296.2 ps  295.2 ps  297.3 ps  2.1 ps
-axi_clk  TT      218.3 ps  217.3 ps  219.4 ps  2.1 ps
-axi_clk  FF      172.3 ps  171.4 ps  173.4 ps  2.0 ps
+clk      SS      287.7 ps  275.1 ps  298.1 ps  23.0 ps
+clk      TT      216.9 ps  207.5 ps  225.7 ps  18.2 ps
+clk      FF      177.1 ps  169.1 ps  185.2 ps  16.1 ps
+axi_clk  SS      291.7 ps  290.2 ps  293.9 ps  3.7 ps
+axi_clk  TT      214.6 ps  213.7 ps  215.6 ps  1.9 ps
+axi_clk  FF      169.5 ps  168.8 ps  170.2 ps  1.4 ps
 =======  ======  ========  ========  ========  =======
+
+The 1,841 port registers of ``clk`` lie within 12.6 ps of its mean at SS, and
+the 74 of ``axi_clk`` within 2.2 ps.
 
 Scan chains
 -----------
 
 ==========================================  ===========  ==================
-chains                                      clock        flops (run n1)
+chains                                      clock        flops
 ==========================================  ===========  ==================
-0, 1, 3, 4, 6, 7, 9, 10, 12, 13             ``clk``      473 each
-2, 5, 8, 11, 14                             ``clk``      474 each
+0, 3, 4, 7, 9                               ``clk``      475 each
+1, 2, 5, 6, 8, 10 to 14                     ``clk``      474 each
 15                                          ``axi_clk``  91
-all                                                      7,191
+all                                                      7,206
 ==========================================  ===========  ==================
 
 Pair timing
 -----------
 
 Flat timing of the pair against the block alone, in ``func`` with extracted
-parasitics and 5% derates (run n1, ``make pair-flat-timing``). The block alone
-is timed from its own constraints, and the pair from constraints whose
-budgets count from the register latency of the blocks behind the pair clock
+parasitics and 5% derates (``make pair-flat-timing``). The block alone is
+timed from its own constraints, and the pair from constraints whose budgets
+count from the register latency of the blocks behind the pair's clock
 buffers.
 
 ==================================  ==========  ==========  ==========
 worst slack                         SS          TT          FF
 ==================================  ==========  ==========  ==========
-whole pair, setup                   +23.5 ps    +143.6 ps   +202.5 ps
-block alone, setup                  +23.5 ps    +164.7 ps   +219.0 ps
-whole pair, hold                    +26.7 ps    +13.6 ps    +7.4 ps
-block alone, hold                   +26.7 ps    +13.6 ps    +6.0 ps
-chain paths between blocks, setup   +323.5 ps   +506.3 ps   +608.4 ps
-chain paths between blocks, hold    +157.5 ps   +107.3 ps   +75.7 ps
+whole pair, setup                   +22.6 ps    +145.6 ps   +210.2 ps
+block alone, setup                  +27.5 ps    +190.7 ps   +241.3 ps
+whole pair, hold                    +27.3 ps    +15.4 ps    +7.3 ps
+block alone, hold                   +25.0 ps    +15.4 ps    +6.4 ps
+chain paths between blocks, setup   +313.5 ps   +490.3 ps   +591.4 ps
+chain paths between blocks, hold    +173.1 ps   +117.5 ps   +84.1 ps
 ==================================  ==========  ==========  ==========
 
-At SS the worst paths of the pair lie inside a block (``u_quant`` for setup,
-and for hold the scan input of a column sum register), with the same slack as
-the block alone. At TT and FF the worst setup path of the pair is
-``res_north_ready`` to ``u_north/u_result_out.res_data[125]``, which the block
-alone meets with 21.1 ps more at TT and 16.5 ps more at FF. At TT the pair
-port buffer on ``res_north_ready`` and its wires add 17.7 ps to the data path.
-The pair clock buffer costs 3.9 ps, because its delay counts late at the
-launch and early at the capture, and the launch, counted from a reference
-register, earns no credit for the shared path. Timed without the parasitics
-of the pair, the same path has 148.3 ps, so the pair wires account for
-4.7 ps of the difference.
-
-The outputs of the two clock buffers arrive within 0.3 ps of each other, and
-``clk`` and ``axi_clk`` reach the pins of each block within 1.2 ps of each
-other at every corner, against the 30 ps allowed. ``clk`` reaches ``u_north``
-and ``u_south`` within 0.3 ps. The block alone has its worst hold at FF on
-``pt_in`` with a minimum input delay of zero. In the pair those inputs come
-from the neighbour or through a port buffer, so the worst hold of the pair is a
-path inside a block.
+The worst setup paths of the pair end at its own output ports, where the pair
+adds a port buffer and its wires to the block's path, and start from a block
+register whose clock arrives late (``u_north/u_ctrl.rst_port_n`` to
+``act_north_ready``: launch at 351.3 ps, capture reference at 299.0 ps at SS).
+The pair's worst setup slack is therefore 4.9 ps below the block's at SS and
+45.1 ps below it at TT. Paths inside the blocks read the same in the pair as
+in the block alone. Without reconvergence credit on the pair's clock
+buffers the pair would read -6.3 ps of setup and -22.3 ps of hold at SS, so a
+parent's timer must take the credit (CRPR) as ours does.
 
 The chain paths are timed over 1,311 endpoints in each mode. In ``shift`` they
-have the same hold margins as in ``func``. Against the committed latency
-table, the blocks' ``clk`` latency in the pair came out 7.4 to 10.5 ps lower at
-every corner (at SS 296.2 and 345.2 ps against 305.0 and 355.7 ps), and
-``axi_clk`` within 0.6 ps. The figures above were therefore timed with the
-table regenerated on this build.
+have the same hold margins as in ``func``. They leave about 84 ps of hold at
+FF and 313 ps of setup at SS for the clock skew that a parent puts between
+the ``clk`` pins of neighbours.
 
 Power and IR drop
 -----------------
 
 Power on the workload run of the block's testbench at TT, and static IR drop
-at that power, from the sign-off command (``--only power,ir`` on run n1, the
-sign-off run of the pair for r1-pair).
+at that power, from the sign-off command.
 
-=========================================  ========================  =========
-figure                                     value                     run
-=========================================  ========================  =========
-block power on the workload run            72.3 mW                   n1
-of which the seven SRAMs                   38.9 mW                   n1
-block static IR drop (limit 1.0%)          0.79% (5.6 mV)            n1
-pair grid static IR drop (limit 2.0%)      0.94% at 147 mW           r1-pair
-=========================================  ========================  =========
+=========================================  ========================
+figure                                     value
+=========================================  ========================
+block power on the workload run            71.2 mW
+of which the seven SRAMs                   38.9 mW
+block static IR drop (limit 1.0%)          0.71% (4.9 mV)
+pair grid static IR drop (limit 2.0%)      0.92% (6.4 mV) at 144.5 mW
+=========================================  ========================
 
-The SRAM part is 21.4 mW from the typical-only view of the macro and the
-2.5 mW per macro that the limits add, so it is an estimate, and so is the
-total. At this figure the column of 16 draws about 1.16 W.
+The SRAM part comes from the typical-only view of the macro and the 2.5 mW per
+macro that the limits add, so it is an estimate, and so is the total. At this
+figure the column of 16 draws about 1.14 W.

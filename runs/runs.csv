@@ -18,3 +18,5 @@ n1-pair,2026-12-20,pair to flat timing without the second M6 track set; layout c
 a,2026-12-20,"make signoff --record from a clean clone: block SIGNOFF PASS, model check failed (scan_in[11] 11.0 ps)",+35.4,0,+6.4,0,0,"47,819","7,028",009
 b,2026-12-20,pair on the block of run a with a new latency table: SIGNOFF PASS with --record,+66.7,0,+16.3,0,0,"3,618 (own)",264,009
 c,2026-12-20,block from placement with the scan port buffers at their pins: model check passes (2.46 ps),+27.5 (flow),0,+7.0 (flow),,,"46,446",,009
+r2,2026-12-20,"release run from a clean checkout of 838521f: block SIGNOFF PASS, pair failed its record only",+36.2,0,+3.0,0,0,"46,446","6,953",010
+r3,2026-12-20,release 1.0 from a clean checkout of 271ec21: SIGNOFF PASS on block and pair with --release,+36.2,0,+3.0,0,0,"46,446","6,953",010
