@@ -31,6 +31,7 @@ include tools/tools.mk
 include flow/$(BLOCK).mk
 include flow/mxu_pair.mk
 include flow/early_views.mk
+include flow/oise_mxu_eco.mk
 include scripts/checks.mk
 
 .PHONY: synth floorplan place equiv equiv-place model-test bench bench-pair early ci signoff signoff-block signoff-pair regress-c6 clean FORCE
