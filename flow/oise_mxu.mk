@@ -39,6 +39,8 @@ place: $(BUILD_DIR)/place/place.odb layout-picture
 $(BUILD_DIR)/place/place.odb: flow/$(BLOCK)/place.tcl $(LAYOUT_SCRIPTS) $(BUILD_DIR)/floorplan/pins.odb
 	$(call layout_stage,place,place)
 
+$(BUILD_DIR)/place/place.odb: flow/lib/spares.tcl
+
 $(BUILD_DIR)/place/place.def $(BUILD_DIR)/place/place.v $(BUILD_DIR)/place/chains.txt: $(BUILD_DIR)/place/place.odb ;
 
 # Picture of the placed block

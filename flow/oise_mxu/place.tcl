@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/lib/setup.tcl
 source $flow_dir/lib/scan.tcl
+source $flow_dir/lib/spares.tcl
 
 read_slow_liberty
 read_stage_db floorplan pins
@@ -209,6 +210,19 @@ puts "place: $delayed_inputs input port buffers are delay cells"
 # Global placement
 global_placement -timing_driven -density 0.6
 
+# Spare groups over each unit's region, placed where the unit's cells lie.
+# Their flops are scan flops and join the chains below, so the block keeps
+# full scan when a change brings one into use (Oise-MXU specification,
+# section Spare cells).
+add_spare_cells {
+  act_path    {u_act_in u_act_buf u_quant} 2 2 {clk clk}
+  mac_columns {gen_column}                 2 2 {clk clk}
+  rescaler    {u_rescale u_recip}          2 1 {clk clk}
+  result_port {u_result_out}               1 2 {clk clk}
+  axi_slave   {u_axi_regs}                 1 2 {axi_clk axi_clk axi_clk clk}
+  control     {u_ctrl}                     2 1 {clk clk}
+}
+
 # Scan chains, stitched by clock branch and location, then placement of
 # the new buffers and electrical repair
 scan_stitch 16 clk axi_clk $port_buffer $build_dir/place/chains.txt
@@ -238,6 +252,7 @@ foreach item $scan_port_buffers {
   $buffer setLocation [$pin_box xMin] [$pin_box yMin]
 }
 puts "place: [llength $scan_port_buffers] scan port buffers at their pins"
+restore_spare_places
 estimate_parasitics -placement
 repair_design
 
