@@ -270,14 +270,20 @@ bit  name            access  set
                              and at edge R of a token rescaled with an Inf or
                              NaN scale
 1    CHAIN_DROP      W1C     at edge e + 2 of a dropped chain beat
+2    DONE            W1C     at edge T at which a result is transferred on the
+                             result port, from release 1.1 on
 4    BANK0_IN_USE    RO      bank 0 in use at the edge of the read
 5    BANK1_IN_USE    RO      bank 1 in use at the edge of the read
 9    BUSY            RO      a token is in the block, from edge S until its
                              result is transferred
 ===  ==============  ======  ====================================================
 
-Other STATUS bits read 0. NONFINITE and CHAIN_DROP are cleared by a write with
-``wstrb[0]`` high and a 1 in their bit, and only by that and a core reset.
+Other STATUS bits read 0. Release 1.0 has no DONE and reads bit 2 as 0 as
+well. NONFINITE, CHAIN_DROP and DONE are cleared by a write with ``wstrb[0]``
+high and a 1 in their bit, and only by that and a core reset. DONE is set by
+every transfer on the result port and doesn't count them, so after a clear it
+tells software that at least one result has left the block since the clear
+took effect.
 
 Writes are handled as follows:
 
@@ -321,7 +327,8 @@ event, for a transfer accepted at A             edge
 ==============================================  ===============================
 TOKEN_LEN or BANK written                       A + 2
 first beat that uses the new value              S >= ``clk`` edge A + 3
-STATUS bits cleared by a write of 1             ``clk`` edge A + 3
+NONFINITE, CHAIN_DROP or DONE cleared by a      ``clk`` edge A + 3
+write of 1
 ``axi_bvalid`` high with the response           after A + 2, until transferred
 ``axi_rvalid`` high with the data               after A + 2, until transferred
 ==============================================  ===============================
@@ -331,7 +338,9 @@ it sees a write accepted at A - 2 and not one accepted at A. STATUS is read
 through a copy of the core's bits taken at every ``axi_clk`` edge, and a read
 accepted at A returns the core's bits as they stand after ``clk`` edge A - 1.
 A bit set at ``clk`` edge k is therefore seen by reads accepted at k + 1 and
-later.
+later. For example, with ``axi_clk`` edges at even numbers, a result
+transferred at ``clk`` edge 61 sets DONE at 61. A read accepted at 62 returns
+it, and one accepted at 60 returns DONE as it stood after edge 59.
 
 ``axi_bready`` and ``axi_rready`` may stay low for any time. The response
 stays presented, and no new transfer of that kind is accepted until it is
@@ -346,7 +355,13 @@ requests                                          outcome
 ================================================  =============================================
 read and write of one register accepted at A      the read returns the value before the write
 write of 1 to a STATUS bit accepted at A, and     a set at ``clk`` edge A + 2 or earlier is
-a set of that bit                                 cleared, and a set at A + 3 or later stays
+a set of that bit (for DONE, a result             cleared, and a set at A + 3 or later stays
+transferred at ``clk`` edge T)
+write of 1 to a STATUS bit accepted at A, and     the read returns the bit as it was before
+a read of STATUS accepted at A + 2                the clear. Reads accepted at A + 4 or
+                                                  later, which includes every read accepted
+                                                  once the write's response is taken, see
+                                                  the clear.
 TOKEN_LEN or BANK write accepted at A, and a      the token takes the old value when S <= A + 2
 token's first beat at S                           and the new one when S >= A + 3
 TOKEN_LEN or BANK write, and a token after its    no effect on that token
@@ -384,7 +399,7 @@ chain beats sampled at e or earlier             forwarded or written as usual
 chain beat sampled at e + 1                     forwarded if its hop is not 0,
                                                 lost if it is consumed
 chain beats sampled at e + 2 to f + 2           lost, CHAIN_DROP not set
-STATUS bits, BUSY and in-use included           0 after e + 3
+STATUS bits, DONE, BUSY and in-use included     0 after e + 3
 scales                                          +0 after e + 3
 first beat accepted, first chain beat taken     f + 3
 ==============================================  ===============================
@@ -431,7 +446,8 @@ first transfer accepted                           g + 4
 ================================================  ==================================
 
 The core keeps running. Tokens keep the length and bank they latched, and the
-STATUS bits are unaffected.
+STATUS bits are unaffected. A result transferred during an AXI reset still
+sets DONE.
 
 After power-up both resets must be applied. From then on every control output
 is 0 or 1 in every cycle.
