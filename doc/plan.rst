@@ -775,6 +775,55 @@ are M8 straps, which the parent's M9 grid joins from above. The strap pitches
 follow from the 1.0% drop budget and are set in the power grid script.
 
 
+Release 1.1
+===========
+
+Release 1.1 adds one bit to STATUS. Bit 2, DONE, is set at the edge at which
+a result is transferred on the result port. Like NONFINITE it is cleared by a
+write of 1 or a core reset, and a set in the clearing cycle wins. Its edges
+and the read rule are in the Oise-MXU interface, section Registers. Nothing
+else of the function, the ports or the register map changes, and release 1.0
+reads bit 2 as 0.
+
+The block of release 1.1 is made as a metal-only ECO on the routed database
+of release 1.0, which make rebuilds from the frozen RTL and scripts. Every cell
+of that base keeps its kind and place, and the logic of DONE is built from
+spare cells of the base, connected by new wires and vias only.
+
+The RTL in ``rtl/`` stays that of ``8af8dc6``. The change is a patch in
+``eco/``, and ``make eco-source`` copies the RTL, the testbench, the model and
+the design descriptions to ``build/eco``, applies every patch there, and points
+the copied descriptions into the copy. The ECO's bench and sign-off read that
+copy, and the frozen sources are never edited. The patch touches three
+modules:
+
+==================  ===========================================================
+module              change
+==================  ===========================================================
+``oise_mxu``        the transfer on the result port (``res_valid`` and
+                    ``res_ready`` high) goes to ``mxu_ctrl``, and DONE to the
+                    slave
+``mxu_ctrl``        the DONE flop beside NONFINITE and CHAIN_DROP, with its own
+                    bit of the write-1-to-clear request
+``mxu_axi_regs``    a third write-1-to-clear request bit, an ``axi_clk`` copy of
+                    DONE, and a read data flop of its own for bit 2
+==================  ===========================================================
+
+DONE gets a read data flop of its own rather than a wider read register,
+because widening the register would renumber the read data flops of the base.
+
+The ECO has its own sign-off configuration (``signoff/oise_mxu_eco.toml``)
+with the block's limits. It starts from the final layout of the base and holds
+the base layers, the pins, the pin order and the outline to those of the base,
+and no cell may be added, removed or moved.
+
+Spare cells
+-----------
+
+This section will give the spare cells that the change needs, their kinds and
+count, and where they stand in the base.
+
+
 References
 ==========
 
