@@ -244,10 +244,10 @@ What the views leave out
   (``act_valid`` hold at TT). The models time the scan outputs in ``func``
   too, where the netlist holds them at 0.
 - AXI output bits that the register map holds at 0 (``axi_bresp[0]``,
-  ``axi_rresp[0]``, ``axi_rdata[2]``, ``axi_rdata[3]`` and ``axi_rdata[11]``
-  to ``axi_rdata[31]``) have no arc. The pair states their value by case
-  analysis, so that its ports behind them are not untimed, and a parent must
-  do the same.
+  ``axi_rresp[0]``, ``axi_rdata[3]`` and ``axi_rdata[11]`` to
+  ``axi_rdata[31]``, and in release 1.0 ``axi_rdata[2]`` too) have no arc.
+  The pair states their value by case analysis, so that its ports behind them
+  are not untimed, and a parent must do the same.
 - The views are written with ``scan_en`` free, so they carry the arcs of both
   modes. Case analysis on ``scan_en`` in the parent picks the mode.
 - The kit has one set of extraction rules, so the three SPEF files hold the
@@ -258,11 +258,34 @@ What the views leave out
   run of the block.
 
 
+Release 1.1
+===========
+
+Release 1.1 changes the register map only. STATUS bit 2 is DONE, a
+write-1-to-clear bit that is set when a result is transferred on the result
+port and cleared like NONFINITE (Oise-MXU interface, section Registers).
+Release 1.0 reads the bit as 0. The block is changed in its metal only
+(Oise-MXU specification, section Release 1.1), so the ports, their budgets,
+the pins and their positions, the outline, the supply straps and the set of
+hand-off views stay as in release 1.0.
+
+A parent moving to release 1.1 should note two things:
+
+- ``axi_rdata[2]`` now carries DONE, so a parent must no longer hold it at 0
+  by case analysis (section What the views leave out).
+- Software that clears STATUS by writing ones to every bit clears DONE as
+  well.
+
+Release 1.1 has no release run yet, so the figures below are those of
+release 1.0.
+
+
 Figures
 =======
 
-Every figure in this section comes from release run r3, a ``make signoff``
-from a clean checkout of commit ``271ec21`` (record 010 in ``runs/``).
+Every figure in this section comes from release run r3 of release 1.0, a
+``make signoff`` from a clean checkout of commit ``271ec21`` (record 010 in
+``runs/``).
 
 Clock insertion
 ---------------
