@@ -9,7 +9,15 @@ BLOCK := oise_mxu
 FLOW_HOME ?= /opt/orfs/flow
 
 DESIGN_JSON := designs/$(BLOCK).json
-BUILD_DIR := build/$(BLOCK)
+# LAYOUT=eco builds the metal-only change of release 1.1 on the base's final layout, from
+# the patched copy of the sources, and the same views and checks on it
+LAYOUT ?= base
+BASE_BUILD_DIR := build/$(BLOCK)
+ifeq ($(LAYOUT),eco)
+BUILD_DIR := build/$(BLOCK)_eco
+else
+BUILD_DIR := $(BASE_BUILD_DIR)
+endif
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS ?= 4
 SDC := constraints/$(BLOCK)_func.sdc
@@ -23,6 +31,9 @@ export DESIGN_JSON BUILD_DIR PLATFORM_DIR THREADS SDC NETLIST
 design_field = $(shell python3 -c 'import json, sys; v = json.load(open(sys.argv[1]))[sys.argv[2]] or []; print(v if isinstance(v, str) else " ".join(v))' $(DESIGN_JSON) $(1))
 RTL_TOP := $(call design_field,top)
 RTL_FILES := $(call design_field,files)
+ifeq ($(LAYOUT),eco)
+RTL_FILES := $(addprefix build/eco/,$(RTL_FILES))
+endif
 RTL_INCLUDES := $(call design_field,inc)
 export RTL_TOP RTL_FILES RTL_INCLUDES
 TB_MODELS := $(wildcard tb/models/*.sv)
@@ -67,7 +78,7 @@ BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
 	signoff run signoff/$(BLOCK).toml --only $(BENCH_CHECKS) --out build/signoff-bench -j $(THREADS)
 
-bench-pair:
+bench-pair: eco-source
 	signoff run signoff/mxu_pair.toml --only lock,design,bench --out build/signoff-bench-pair -j $(THREADS)
 
 regress-c6:

@@ -43,12 +43,13 @@ if {!([info exists ::flow_scan_free] && $::flow_scan_free)} {
 }
 
 # Constant block outputs
-# The blocks tie bit 0 of both AXI responses and the read data bits that no register drives to 0,
+# The blocks tie bit 0 of both AXI responses and the read data bits that no register drives to 0
+# (from release 1.1 on, bit 2 carries STATUS.DONE),
 # and their views carry no arc on these pins. Case analysis states the value, so that the ports
 # behind them do not count as untimed.
 set constant_pins {}
 foreach instance {u_north u_south} {
-    foreach pin {axi_bresp[0] axi_rresp[0] axi_rdata[2] axi_rdata[3]} {
+    foreach pin {axi_bresp[0] axi_rresp[0] axi_rdata[3]} {
         lappend constant_pins $instance/$pin
     }
     for {set bit 11} {$bit < 32} {incr bit} {

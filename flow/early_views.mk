@@ -16,7 +16,7 @@ $(EARLY_VIEWS_DIR)/oise_mxu.lef: $(EARLY_VIEWS_DIR)/$(BLOCK)_ss.lib ;
 
 # The pair's synthesis and placement run in a folder of their own, so that
 # the views of the routed block never meet these.
-early-pair: $(EARLY_VIEWS)
+early-pair: $(EARLY_VIEWS) eco-source
 	$(MAKE) --no-print-directory PAIR_BUILD_DIR=$(EARLY_PAIR_BUILD_DIR) BLOCK_VIEWS=$(EARLY_VIEWS_DIR) pair-place
 	signoff run signoff/mxu_pair.toml --early $(EARLY_PAIR_BUILD_DIR)/place/place.def \
 	  -D block_views=$(EARLY_VIEWS_DIR) --out build/signoff-early-pair

@@ -58,8 +58,9 @@ floorplan-check: $(BUILD_DIR)/place/place.odb floorplan-check-fails
 	$(FLOORPLAN_CHECK) --placed-def $(BUILD_DIR)/place/place.def | tee $(BUILD_DIR)/place/floorplan_check.txt
 
 # The check must fail on a copy of the layout with one south pin moved by ten tracks, on one
-# with a west pin moved half an M4 track off the grid, and on one with the register behind
-# chain_out_valid moved 13 um up, out of the band
+# with a west pin moved half an M4 track off the grid, on one with the register behind
+# chain_out_valid moved 13 um up, out of the band, and on one with a spare gate of the AXI
+# slave moved 150 um west, out of its region
 floorplan-check-fails: $(BUILD_DIR)/place/place.odb
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	  start = text.index("- pt_out[0] + NET"); end = text.index(";", start); \
@@ -82,6 +83,13 @@ floorplan-check-fails: $(BUILD_DIR)/place/place.odb
 	  $(BUILD_DIR)/place/place.def $(BUILD_DIR)/place/valid_out_of_band.def
 	! $(FLOORPLAN_CHECK) --placed-def $(BUILD_DIR)/place/valid_out_of_band.def > $(BUILD_DIR)/place/valid_out_of_band_check.txt
 	grep -q '^FAIL .* registers in the band under their pins: chain_out_valid at' $(BUILD_DIR)/place/valid_out_of_band_check.txt
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  start = text.index("- spare_axi_slave_0_nand2_0 "); end = text.index(";", start); \
+	  cell = re.sub(r"\( (-?\d+) (-?\d+) \)", lambda m: "( %d %s )" % (int(m.group(1)) - 150000, m.group(2)), text[start:end]); \
+	  open(sys.argv[2], "w").write(text[:start] + cell + text[end:])' \
+	  $(BUILD_DIR)/place/place.def $(BUILD_DIR)/place/spare_moved.def
+	! $(FLOORPLAN_CHECK) --placed-def $(BUILD_DIR)/place/spare_moved.def > $(BUILD_DIR)/place/spare_moved_check.txt
+	grep -q '^FAIL spare cells among .*: spare_axi_slave_0_nand2_0 at' $(BUILD_DIR)/place/spare_moved_check.txt
 
 # Clock tree, routing, ECO, fill and hand-off views
 
@@ -126,8 +134,10 @@ $(BUILD_DIR)/eco/eco.odb: flow/$(BLOCK)/eco.tcl flow/lib/eco.tcl $(BACKEND_SCRIP
 # The SRAM has no layout and stays an empty cell.
 finish: $(BUILD_DIR)/final/final.gds
 
+ifneq ($(LAYOUT),eco)
 $(BUILD_DIR)/final/final.odb: flow/$(BLOCK)/finish.tcl $(BACKEND_SCRIPTS) $(BUILD_DIR)/eco/eco.odb
 	$(call layout_stage,final,finish)
+endif
 
 $(BUILD_DIR)/final/final.def $(BUILD_DIR)/final/final.v: $(BUILD_DIR)/final/final.odb ;
 
@@ -182,7 +192,7 @@ $(BUILD_DIR)/views/$(BLOCK).gds: $(BUILD_DIR)/final/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(BUILD_DIR)/views/pin_positions.txt: $(BUILD_DIR)/floorplan/pin_positions.txt
+$(BUILD_DIR)/views/pin_positions.txt: $(BASE_BUILD_DIR)/floorplan/pin_positions.txt
 	mkdir -p $(@D)
 	cp $< $@
 

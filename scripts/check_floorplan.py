@@ -513,6 +513,82 @@ def check_chains(report, layout, index, chain_file):
     report.check(not mixed, "no chain crosses clocks", "; ".join(mixed[:5]))
 
 
+# Spare groups by region, the units whose cells make each region, and the clocks of each
+# group's flops (Oise-MXU specification, section Spare cells)
+SPARE_REGIONS = {
+    "act_path": (4, ("u_act_in", "u_act_buf", "u_quant"), ["clk", "clk"]),
+    "mac_columns": (4, ("gen_column",), ["clk", "clk"]),
+    "rescaler": (2, ("u_rescale", "u_recip"), ["clk", "clk"]),
+    "result_port": (2, ("u_result_out",), ["clk", "clk"]),
+    "axi_slave": (2, ("u_axi_regs",), ["axi_clk", "axi_clk", "axi_clk", "clk"]),
+    "control": (2, ("u_ctrl",), ["clk", "clk"]),
+}
+SPARE_GATES = {"inv": 3, "nand2": 2, "nor2": 2, "and2": 2, "or2": 1, "aoi21": 1, "oai21": 1, "ao22": 1,
+               "buf": 1, "delay": 1}
+SPARE_REACH = 10.0
+SPARE_NEIGHBOURS = 10
+
+
+def check_spares(report, layout, index):
+    groups = defaultdict(lambda: defaultdict(list))
+    for name, (master, place) in layout.components.items():
+        found = re.fullmatch(r"spare_([a-z_]+)_(\d+)_([a-z0-9]+)_(\d+)", name)
+        if found:
+            region, group, kind = found.group(1), int(found.group(2)), found.group(3)
+            groups[(region, group)][kind].append(name)
+
+    counts = defaultdict(int)
+    for region, _ in groups:
+        counts[region] += 1
+    wrong = [f"{region} {counts[region]} for {expected}" for region, (expected, _, _) in SPARE_REGIONS.items()
+             if counts[region] != expected]
+    wrong += [f"unknown region {region}" for region in counts if region not in SPARE_REGIONS]
+    report.check(not wrong, f"{sum(n for n, _, _ in SPARE_REGIONS.values())} spare groups by region",
+                 "; ".join(wrong) or ", ".join(f"{r} {counts[r]}" for r in SPARE_REGIONS))
+
+    short = []
+    for (region, group), kinds in sorted(groups.items()):
+        want = dict(SPARE_GATES, flop=len(SPARE_REGIONS.get(region, (0, (), []))[2]))
+        for kind, count in want.items():
+            if len(kinds.get(kind, [])) != count:
+                short.append(f"{region}_{group} has {len(kinds.get(kind, []))} {kind} for {count}")
+    report.check(not short, "each spare group holds its mix", "; ".join(short[:5]))
+
+    strays = []
+    for (region, group), kinds in sorted(groups.items()):
+        if region not in SPARE_REGIONS:
+            continue
+        prefixes = SPARE_REGIONS[region][1]
+        points = [place[:2] for name, (master, place) in layout.components.items()
+                  if place and name.startswith(prefixes)]
+        for kind, names in kinds.items():
+            for name in names:
+                x, y = layout.components[name][1][:2]
+                near = sum(1 for px, py in points if abs(px - x) <= SPARE_REACH and abs(py - y) <= SPARE_REACH)
+                if near < SPARE_NEIGHBOURS:
+                    strays.append(f"{name} at ({x:.1f}, {y:.1f}) with {near} cells of {region} near")
+    report.check(not strays, f"spare cells among at least {SPARE_NEIGHBOURS} cells of their region within {SPARE_REACH:.0f} um", "; ".join(strays[:5]))
+
+    loose = []
+    clocks = []
+    ties = {net for net, connections in layout.nets.items()
+            if any(inst != "PIN" and layout.components[inst][0].startswith("TIELO") and pin == "L"
+                   for inst, pin in connections)}
+    for (region, group), kinds in sorted(groups.items()):
+        for kind, names in kinds.items():
+            if kind == "tie":
+                continue
+            for name in names:
+                tied = ["D"] if kind == "flop" else [pin for (inst, pin) in index if inst == name and pin != "Y"]
+                loose += [f"{name}/{pin}" for pin in tied if index.get((name, pin)) not in ties]
+        want = SPARE_REGIONS.get(region, (0, (), []))[2]
+        found = sorted(clock_root(layout, index, name) or "none" for name in kinds.get("flop", []))
+        if found != sorted(want):
+            clocks.append(f"{region}_{group}: {', '.join(found)}")
+    report.check(not loose, "spare inputs tied low", "; ".join(loose[:5]))
+    report.check(not clocks, "spare flops on their clocks", "; ".join(clocks[:5]))
+
+
 def check_settings(report, layout, flow_dir):
     top = None
     for path in sorted(glob.glob(f"{flow_dir}/**/*.tcl", recursive=True)):
@@ -556,6 +632,7 @@ def main():
     check_pins(report, layout, boxes)
     check_band(report, layout, index)
     check_chains(report, layout, index, args.chains)
+    check_spares(report, layout, index)
     check_settings(report, layout, args.flow_dir)
 
     print(f"{report.passed} passed, {report.failed} failed")

@@ -1,10 +1,10 @@
 # Own checks of the block, beside the sign-off run
 
-CHECK_DIR := build/checks
+CHECK_DIR ?= build/checks
 SELFTEST_DIR := $(CHECK_DIR)/selftest
 FLOORPLAN_DEF ?= $(BUILD_DIR)/floorplan/floorplan.def
 FINAL_DEF ?= $(BUILD_DIR)/final/final.def
-SCAN_CHAINS ?= $(BUILD_DIR)/place/chains.txt
+SCAN_CHAINS ?= $(BASE_BUILD_DIR)/place/chains.txt
 SRAM_MODEL := tb/models/fakeram7_64x256.sv
 CELL_MODELS := $(CHECK_DIR)/cells/asap7_cells.v
 

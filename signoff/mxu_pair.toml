@@ -1,12 +1,14 @@
 include = "signoff/mxu_pair.limits.toml"
-design = "design.json"
+# Release 1.1: the pair of blocks with STATUS.DONE, on the patched sources and the changed
+# block's views
+design = "build/eco/design.json"
 
 # axi_clk is divided from clk outside the pair, with coincident rising edges
 related_clocks = [["clk", "axi_clk"]]
 
 # Views of the hardened block. CI points this at the early views of the placed block.
 [vars]
-block_views = "build/oise_mxu/views"
+block_views = "build/oise_mxu_eco/views"
 
 [files]
 synth = "build/mxu_pair/synth/synth.v"
@@ -29,7 +31,7 @@ model = ["tb/models/fakeram7_64x256.sv"]
 [[macro]]
 name = "oise_mxu"
 lef = "$block_views/oise_mxu.lef"
-gds = "build/oise_mxu/final/final.gds"
+gds = "build/oise_mxu_eco/final/final.gds"
 lib = { slow = "$block_views/oise_mxu_ss.lib", typical = "$block_views/oise_mxu_tt.lib", fast = "$block_views/oise_mxu_ff.lib" }
 
 # Pair ports. Their registers sit in the blocks, behind the blocks' own clock trees, which this

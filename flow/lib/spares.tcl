@@ -71,8 +71,8 @@ proc spare_tie_net {group x y} {
   set block [ord::get_db_block]
   set index [expr {[info exists state($group,count)] ? $state($group,count) : 0}]
   set state($group,count) [expr {$index + 1}]
-  set tie [odb::dbInst_create $block [[ord::get_db] findMaster $::spare_tie] "${group}_tie$index"]
-  set net [odb::dbNet_create $block "${group}_tie${index}_low"]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster $::spare_tie] "${group}_tie_$index"]
+  set net [odb::dbNet_create $block "${group}_tie_${index}_low"]
   [$tie findITerm L] connect $net
   $tie setLocation $x $y
   $tie setPlacementStatus PLACED
@@ -95,7 +95,7 @@ proc add_spare_group {group point clocks scan_enable_net} {
   foreach {master_name kind count} $::spare_gates {
     set master [$db findMaster $master_name]
     for {set k 0} {$k < $count} {incr k} {
-      set inst [odb::dbInst_create $block $master "${group}_$kind$k"]
+      set inst [odb::dbInst_create $block $master "${group}_${kind}_$k"]
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
           $iterm connect [spare_tie_net $group $x $y]
@@ -111,7 +111,7 @@ proc add_spare_group {group point clocks scan_enable_net} {
   set master [$db findMaster $::spare_flop]
   set k 0
   foreach clock $clocks {
-    set inst [odb::dbInst_create $block $master "${group}_flop$k"]
+    set inst [odb::dbInst_create $block $master "${group}_flop_$k"]
     [$inst findITerm CLK] connect [[$block findBTerm $clock] getNet]
     [$inst findITerm SE] connect $scan_enable_net
     [$inst findITerm D] connect [spare_tie_net $group $x $y]
