@@ -785,10 +785,11 @@ and the read rule are in the Oise-MXU interface, section Registers. Nothing
 else of the function, the ports or the register map changes, and release 1.0
 reads bit 2 as 0.
 
-The block of release 1.1 is made as a metal-only ECO on the routed database
-of release 1.0, which make rebuilds from the frozen RTL and scripts. Every cell
-of that base keeps its kind and place, and the logic of DONE is built from
-spare cells of the base, connected by new wires and vias only.
+The block of release 1.1 is made as a metal-only ECO on a routed base. The
+base is the RTL of release 1.0, laid out by the same scripts with one addition,
+the spare cells below, and make rebuilds it from the frozen RTL and scripts.
+Every cell of that base keeps its kind and place, and the logic of DONE is
+built from its spare cells, connected by new wires and vias only.
 
 The RTL in ``rtl/`` stays that of ``8af8dc6``. The change is a patch in
 ``eco/``, and ``make eco-source`` copies the RTL, the testbench, the model and
@@ -820,8 +821,72 @@ and no cell may be added, removed or moved.
 Spare cells
 -----------
 
-This section will give the spare cells that the change needs, their kinds and
-count, and where they stand in the base.
+A late change to this block is most likely a status or control bit of the
+register map, or a corrected condition inside one unit. DONE shows what the
+first kind costs. It needs three ``axi_clk`` flops (the clear request, the
+copy and the read data), two ``clk`` flops (the bit and the edge detect of its
+clear), about a dozen inverters and two-input gates, and a delay cell for the
+crossing from ``w1c_req[2]`` to ``w1c_seen[2]``, which missed hold at FF by
+12 ps with one inverter alone. A corrected condition needs a few gates and at
+most two flops, close to the unit's own logic, because a spare more than about
+50 um away adds wire that the timing of a unit at 938 ps can't spare.
+
+The spares therefore come in groups of the same mix, spread over each unit's
+region. Each group holds:
+
+==================  =====  ==========================================================
+cell                count  use
+==================  =====  ==========================================================
+``INVx1``           3      polarity, mostly of the flops' QN outputs
+``NAND2x1``         2      terms of a condition
+``NOR2x1``          2      terms of a condition, a gate of an output
+``AND2x2``          2      terms of a condition
+``OR2x2``           1      a set or a merge
+``AOI21x1``         1      a set-or-keep term of a sticky bit
+``OAI21x1``         1      the same with the other polarity
+``AO22x1``          1      a 2:1 mux with one inverter (the kit has no mux cell)
+``BUFx2``           1      a long wire, or hold with the delay cell
+``HB1xp67``         1      hold on a short path, such as a crossing
+``SDFHx1``          2      flops on ``clk``; the AXI slave's groups hold three on
+                           ``axi_clk`` and one on ``clk`` instead
+``TIELOx1``         4      ties, each for up to ten spare inputs
+==================  =====  ==========================================================
+
+There are 16 groups. The activation path (``u_act_in``, ``u_act_buf`` and
+``u_quant``, about 2,000 cells) and the MAC columns get four each, and the
+rescaler (``u_rescale`` and ``u_recip``), the result port, the AXI slave and
+the control unit get two each, so that the east edge holds six groups, enough
+for a change like DONE three times. In all this makes 276 spare cells (240
+gates and 36 flops, 30 on ``clk`` and 6 on ``axi_clk``) and 64 ties, 0.6% of
+the block's cells and 33.0 um2 of cell area (0.5%), 35.8 um2 with the ties.
+
+The places are found by query. After the first global placement the flow
+takes each region's placed cells, cuts them into columns of equal count by x
+and each column into parts of equal count by y, and puts a group at the median
+cell of each part, so the groups follow the unit's own density. Global
+placement then spreads cells that carry no timing, so the spares are put back
+at their points before legalization. Every gate and tie is marked
+``dont_touch``, so that repair neither sizes nor removes them. The flops stay
+free, because the tree builder stops on a ``dont_touch`` flop. Their clock pins
+hang on the clock port's net before the tree is built, so they sit on ungated
+leaves, and their data inputs are tied low.
+
+The spare flops are scan flops on the chains, stitched with the others by clock
+branch and location. The block has full scan, and a spare that a change brings
+into use then stays on its chain, with no new stitching, which a metal-only
+change could make only by rewiring the chains. An unused spare shifts a
+constant 0, and the chains are 36 flops longer in all. The floorplan check
+counts the groups of each region and their mix, and checks that each spare
+stands among the cells of its region, that its inputs are tied and that its
+flops are on their clock.
+
+The ECO takes, for each side of the change, the group nearest to the signals
+that side reads, among the groups that still hold every kind it needs. DONE
+used ten cells of one AXI slave group (three flops, two inverters, a NAND, two
+NORs, an AND and the AO22) and nine of one rescaler group (two flops, two
+inverters, a NAND, an AND, the AOI21, a NOR, the delay cell and the buffer).
+What remains for a later change is 14 untouched groups and the other cells of
+those two, 257 spare cells in all.
 
 
 References
