@@ -92,7 +92,7 @@ early: place
 
 # Continuous integration: the simulations and the flow through placement run side by side, each
 # step with its own log, and the last line counts the steps
-CI_SIM_STEPS := model-test bench bench-pair regress-c6 check-reset-x check-assertions prove-close-buf
+CI_SIM_STEPS := model-test bench bench-eco bench-pair regress-c6 check-reset-x check-assertions prove-close-buf
 CI_FLOW_STEPS := place check-port-fanout selftest-port-fanout equiv-place early early-pair floorplan-check check-cells
 CI_LOGS := build/ci-steps
 
@@ -107,15 +107,17 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Full sign-off from a clean checkout: every level to GDS, the sign-off command on each, and our
-# own checks. After the block's layout, its sign-off, our checks, the model check and the pair's
-# layout run side by side; the pair's sign-off reads the block's run, so it comes last. Each
-# step's output goes to its own log, and the last line counts the steps. SIGNOFF_ARGS takes
-# --record or --release.
+# Full sign-off from a clean checkout: the base block, its metal-only change of release 1.1 and
+# the pair on the changed block's views, each to GDS, the sign-off command on all three, and our
+# own checks on the base and on the changed block. The two block sign-offs run one after the
+# other, to bound the memory, beside our checks, the model check and the pair's layout; the
+# pair's sign-off reads the changed block's run, so it comes last. Each step's output goes to
+# its own log, and the last line counts the steps. SIGNOFF_ARGS takes --record or --release.
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES ?= 8
 SIGNOFF_LOGS := build/signoff-steps
 CHECK_STEPS := check-views check-scan check-reset-x-netlist check-cells-final check-clocks selftest-checks
+ECO_CHECK_STEPS := $(CHECK_STEPS) check-models
 PAIR_STEPS := pair-final pair-floorplan-fails pair-flat-timing
 
 signoff-block: final
@@ -124,21 +126,22 @@ signoff-block: final
 signoff-pair: pair-final
 	signoff run signoff/mxu_pair.toml --out build/signoff/mxu_pair -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
-# $(call run_steps,STEPS,LOGS): each step in turn, a line per step, and a failed step's log tail
+# $(call run_steps,STEPS,LOGS[,MAKE SETTINGS,LABEL]): each step in turn, a line per step, and a
+# failed step's log tail
 run_steps = for step in $(1); do \
-    if $(MAKE) --no-print-directory $$step > $(2)/$$step.log 2>&1; then echo "== $$step passed"; \
-    else echo "== $$step FAILED"; tail -n 15 $(2)/$$step.log; fi; \
+    if $(MAKE) --no-print-directory $(3) $$step > $(2)/$(4)$$step.log 2>&1; then echo "== $(4)$$step passed"; \
+    else echo "== $(4)$$step FAILED"; tail -n 15 $(2)/$(4)$$step.log; fi; \
   done
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
-	{ $(call run_steps,final,$(SIGNOFF_LOGS)); } | tee $(SIGNOFF_LOGS)/summary.txt; \
-	{ $(call run_steps,signoff-block,$(SIGNOFF_LOGS)); } > $(SIGNOFF_LOGS)/block_steps.txt & block=$$!; \
+	{ $(call run_steps,final eco-final,$(SIGNOFF_LOGS)); } | tee $(SIGNOFF_LOGS)/summary.txt; \
+	{ $(call run_steps,signoff-block signoff-eco,$(SIGNOFF_LOGS)); } > $(SIGNOFF_LOGS)/block_steps.txt & block=$$!; \
 	{ $(call run_steps,$(CHECK_STEPS),$(SIGNOFF_LOGS)); } > $(SIGNOFF_LOGS)/check_steps.txt & checks=$$!; \
-	{ $(call run_steps,check-models,$(SIGNOFF_LOGS)); } > $(SIGNOFF_LOGS)/model_steps.txt & models=$$!; \
+	{ $(call run_steps,$(ECO_CHECK_STEPS),$(SIGNOFF_LOGS),LAYOUT=eco,eco-); } > $(SIGNOFF_LOGS)/eco_check_steps.txt & eco=$$!; \
 	{ $(call run_steps,$(PAIR_STEPS),$(SIGNOFF_LOGS)); } > $(SIGNOFF_LOGS)/pair_steps.txt & pair=$$!; \
-	wait $$block $$checks $$models $$pair; \
-	cat $(addprefix $(SIGNOFF_LOGS)/,block_steps.txt check_steps.txt model_steps.txt pair_steps.txt) \
+	wait $$block $$checks $$eco $$pair; \
+	cat $(addprefix $(SIGNOFF_LOGS)/,block_steps.txt check_steps.txt eco_check_steps.txt pair_steps.txt) \
 	  | tee -a $(SIGNOFF_LOGS)/summary.txt; \
 	{ $(call run_steps,signoff-pair,$(SIGNOFF_LOGS)); } | tee -a $(SIGNOFF_LOGS)/summary.txt; \
 	passed=$$(grep -c ' passed$$' $(SIGNOFF_LOGS)/summary.txt || true); \

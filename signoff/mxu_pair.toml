@@ -27,11 +27,12 @@ sdc = ["constraints/mxu_pair_shift.sdc"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
-# The hardened block, from its own level's run
+# The hardened block, from the run of the changed block's own configuration
 [[macro]]
 name = "oise_mxu"
 lef = "$block_views/oise_mxu.lef"
 gds = "build/oise_mxu_eco/final/final.gds"
+report = "build/signoff/oise_mxu_eco/report.json"
 lib = { slow = "$block_views/oise_mxu_ss.lib", typical = "$block_views/oise_mxu_tt.lib", fast = "$block_views/oise_mxu_ff.lib" }
 
 # Pair ports. Their registers sit in the blocks, behind the blocks' own clock trees, which this
