@@ -27,6 +27,23 @@ RTL_INCLUDES := $(call design_field,inc)
 export RTL_TOP RTL_FILES RTL_INCLUDES
 TB_MODELS := $(wildcard tb/models/*.sv)
 
+# Content stamps
+# A stage's rule depends on its stamp alone. The stamp holds a digest of the committed files the
+# stage reads, the settings it runs with (make variables, named in the call) and the stamps and
+# build records of the stages before it. A stage that succeeds writes STAMP.done, the digest it was
+# built from and the time. scripts/stamp.py dates the stamp to 2000 when the record matches and to
+# now when it does not, so make redoes a stage when its inputs changed in content or a stage before
+# it was built again, and never for the dates that a checkout or a copy of build/ left. The stamp
+# runs under make -n too, so that a dry run shows the same decision.
+# $(call stamp,STAMP,FILES,SETTINGS,STAMPS BEFORE)
+define stamp
+$(1): $(2) $(4) $(addsuffix .done,$(4)) FORCE
+	+@python3 scripts/stamp.py --stage $$@ $$(filter-out FORCE,$$^) $(foreach name,$(3),--text '$(name)=$($(name))')
+endef
+
+# Last line of every stamped recipe, whose one prerequisite is its stamp
+stamp_done = python3 scripts/stamp.py --done $<
+
 include tools/tools.mk
 include flow/$(BLOCK).mk
 include flow/mxu_pair.mk
@@ -39,19 +56,23 @@ include scripts/checks.mk
 # Synthesis
 synth: $(NETLIST)
 
-$(STAMPS)/synth: FORCE
-	python3 scripts/stamp.py $@ $(DESIGN_JSON) $(RTL_FILES) $(SDC) tools/synth.tcl --text "$(SYNTH_VERSION)"
+$(eval $(call stamp,$(STAMPS)/synth,$(DESIGN_JSON) $(RTL_FILES) $(SDC) tools/synth.tcl, \
+  SYNTH SYNTH_VERSION PLATFORM_DIR THREADS COLUMNS))
 
-$(NETLIST): $(STAMPS)/synth
-	mkdir -p $(@D)
-	$(SYNTH) 2>&1 | tee $(@D)/synth.log
+$(NETLIST) $(STAMPS)/synth.done &: $(STAMPS)/synth
+	mkdir -p $(BUILD_DIR)/synth
+	$(SYNTH) 2>&1 | tee $(BUILD_DIR)/synth/synth.log
+	$(stamp_done)
 
 # Equivalence with the RTL
 equiv: $(BUILD_DIR)/equiv/synth/passed
 
-$(BUILD_DIR)/equiv/synth/passed: $(NETLIST)
+$(eval $(call stamp,$(STAMPS)/equiv,tools/equiv.py,EQUIV EQUIV_VERSION,$(STAMPS)/synth))
+
+$(BUILD_DIR)/equiv/synth/passed $(STAMPS)/equiv.done &: $(STAMPS)/equiv
 	$(EQUIV) synth $(NETLIST) --stages $(BUILD_DIR)/synth/stages
-	touch $@
+	touch $(BUILD_DIR)/equiv/synth/passed
+	$(stamp_done)
 
 # The placed netlist carries the stitched scan chains.
 equiv-place: place

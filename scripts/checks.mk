@@ -47,8 +47,11 @@ check-reset-x-netlist: $(PLACED_NETLIST) $(CELL_MODELS)
 	grep -q '^RESET X PASS' $(CHECK_DIR)/reset_x/netlist.log
 
 # Scan shift through every chain of the placed netlist, and scan_out held at 0 out of shift
-$(CELL_MODELS): scripts/cell_models.py
-	python3 scripts/cell_models.py --platform-dir $(PLATFORM_DIR) --out $@
+$(eval $(call stamp,$(STAMPS)/cell_models,scripts/cell_models.py,PLATFORM_DIR,))
+
+$(CELL_MODELS) $(STAMPS)/cell_models.done &: $(STAMPS)/cell_models
+	python3 scripts/cell_models.py --platform-dir $(PLATFORM_DIR) --out $(CELL_MODELS)
+	$(stamp_done)
 
 SCAN_FLUSH = python3 scripts/scan_flush.py --models $(CELL_MODELS) --models $(SRAM_MODEL) --threads $(THREADS)
 
