@@ -11,42 +11,53 @@ PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 
+LAYOUT_SETTINGS := PLATFORM_DIR THREADS PNR PNR_VERSION
+
 # $(call layout_stage,FOLDER,STAGE): run one stage script, its log beside its database
 define layout_stage
 	mkdir -p $(BUILD_DIR)/$(1)
 	$(LAYOUT_ENV) $(PNR) flow/$(BLOCK)/$(2).tcl > $(BUILD_DIR)/$(1)/$(2).log 2>&1 || { tail -n 40 $(BUILD_DIR)/$(1)/$(2).log; exit 1; }
+	$(stamp_done)
 endef
 
 .PHONY: floorplan place floorplan-check floorplan-check-fails layout-picture
 
 floorplan: $(BUILD_DIR)/floorplan/pins.odb
 
-$(BUILD_DIR)/floorplan/floorplan.odb: flow/$(BLOCK)/floorplan.tcl $(LAYOUT_SCRIPTS) $(NETLIST) $(SDC)
+$(eval $(call stamp,$(STAMPS)/floorplan,flow/$(BLOCK)/floorplan.tcl $(LAYOUT_SCRIPTS) $(SDC), \
+  $(LAYOUT_SETTINGS) DIE_WIDTH DIE_HEIGHT,$(STAMPS)/synth))
+
+$(BUILD_DIR)/floorplan/floorplan.odb $(BUILD_DIR)/floorplan/floorplan.def $(STAMPS)/floorplan.done &: $(STAMPS)/floorplan
 	$(call layout_stage,floorplan,floorplan)
 
-$(BUILD_DIR)/floorplan/pdn.odb: flow/$(BLOCK)/pdn.tcl $(LAYOUT_SCRIPTS) $(BUILD_DIR)/floorplan/floorplan.odb
+$(eval $(call stamp,$(STAMPS)/pdn,flow/$(BLOCK)/pdn.tcl flow/lib/setup.tcl,$(LAYOUT_SETTINGS),$(STAMPS)/floorplan))
+
+$(BUILD_DIR)/floorplan/pdn.odb $(STAMPS)/pdn.done &: $(STAMPS)/pdn
 	$(call layout_stage,floorplan,pdn)
 
-$(BUILD_DIR)/floorplan/pins.odb: flow/$(BLOCK)/pins.tcl $(LAYOUT_SCRIPTS) $(BUILD_DIR)/floorplan/pdn.odb
+$(eval $(call stamp,$(STAMPS)/pins,flow/$(BLOCK)/pins.tcl flow/$(BLOCK)/pin_order.txt flow/lib/setup.tcl, \
+  $(LAYOUT_SETTINGS),$(STAMPS)/pdn))
+
+$(BUILD_DIR)/floorplan/pins.odb $(BUILD_DIR)/floorplan/pin_positions.txt $(STAMPS)/pins.done &: $(STAMPS)/pins
 	$(call layout_stage,floorplan,pins)
-
-$(BUILD_DIR)/floorplan/pins.odb: flow/$(BLOCK)/pin_order.txt
-
-$(BUILD_DIR)/floorplan/pin_positions.txt: $(BUILD_DIR)/floorplan/pins.odb ;
 
 place: $(BUILD_DIR)/place/place.odb layout-picture
 
-$(BUILD_DIR)/place/place.odb: flow/$(BLOCK)/place.tcl $(LAYOUT_SCRIPTS) $(BUILD_DIR)/floorplan/pins.odb
-	$(call layout_stage,place,place)
+$(eval $(call stamp,$(STAMPS)/place,flow/$(BLOCK)/place.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_SETTINGS),$(STAMPS)/pins))
 
-$(BUILD_DIR)/place/place.def $(BUILD_DIR)/place/place.v $(BUILD_DIR)/place/chains.txt: $(BUILD_DIR)/place/place.odb ;
+$(BUILD_DIR)/place/place.odb $(BUILD_DIR)/place/place.def $(BUILD_DIR)/place/place.v $(BUILD_DIR)/place/chains.txt \
+  $(STAMPS)/place.done &: $(STAMPS)/place
+	$(call layout_stage,place,place)
 
 # Picture of the placed block
 layout-picture: $(BUILD_DIR)/place/place.png
 
-$(BUILD_DIR)/place/place.png: $(BUILD_DIR)/place/place.def scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$< LAYOUT_PNG=$@ \
-	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(@D)/picture.log 2>&1 || { tail -n 20 $(@D)/picture.log; exit 1; }
+$(eval $(call stamp,$(STAMPS)/place_picture,scripts/layout_picture.tcl,PLATFORM_DIR,$(STAMPS)/place))
+
+$(BUILD_DIR)/place/place.png $(STAMPS)/place_picture.done &: $(STAMPS)/place_picture
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(BUILD_DIR)/place/place.def LAYOUT_PNG=$(BUILD_DIR)/place/place.png \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(BUILD_DIR)/place/picture.log 2>&1 || { tail -n 20 $(BUILD_DIR)/place/picture.log; exit 1; }
+	$(stamp_done)
 
 # Floorplan and scan targets on the placed block
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef $(PLATFORM_LEFS) --flow-dir flow \
@@ -91,56 +102,84 @@ VIEW_CORNERS := ss tt ff
 
 cts: $(BUILD_DIR)/cts/cts.odb
 
-$(BUILD_DIR)/cts/cts.odb: flow/$(BLOCK)/cts.tcl flow/lib/clock.tcl $(BACKEND_SCRIPTS) $(BUILD_DIR)/place/place.odb
+$(eval $(call stamp,$(STAMPS)/cts,flow/$(BLOCK)/cts.tcl flow/lib/clock.tcl $(BACKEND_SCRIPTS) tools/hooks/cts.tcl, \
+  $(LAYOUT_SETTINGS),$(STAMPS)/place))
+
+$(BUILD_DIR)/cts/cts.odb $(STAMPS)/cts.done &: $(STAMPS)/cts
 	$(call layout_stage,cts,cts)
 
 route: $(BUILD_DIR)/route/route.odb route-pictures
 
-$(BUILD_DIR)/route/groute.odb: flow/$(BLOCK)/groute.tcl $(BACKEND_SCRIPTS) $(BUILD_DIR)/cts/cts.odb
+$(eval $(call stamp,$(STAMPS)/groute,flow/$(BLOCK)/groute.tcl $(BACKEND_SCRIPTS),$(LAYOUT_SETTINGS),$(STAMPS)/cts))
+
+$(BUILD_DIR)/route/groute.odb $(BUILD_DIR)/route/groute.def $(BUILD_DIR)/route/groute.segments \
+  $(STAMPS)/groute.done &: $(STAMPS)/groute
 	$(call layout_stage,route,groute)
 
-$(BUILD_DIR)/route/groute.def $(BUILD_DIR)/route/groute.segments: $(BUILD_DIR)/route/groute.odb ;
+$(eval $(call stamp,$(STAMPS)/route,flow/$(BLOCK)/route.tcl $(BACKEND_SCRIPTS),$(LAYOUT_SETTINGS),$(STAMPS)/groute))
 
-$(BUILD_DIR)/route/route.odb: flow/$(BLOCK)/route.tcl $(BACKEND_SCRIPTS) $(BUILD_DIR)/route/groute.odb
+$(BUILD_DIR)/route/route.odb $(STAMPS)/route.done &: $(STAMPS)/route
 	$(call layout_stage,route,route)
 
 # Congestion map and picture of the globally routed block
 route-pictures: $(BUILD_DIR)/route/congestion.png $(BUILD_DIR)/route/groute.png
 
-$(BUILD_DIR)/route/congestion.png: $(BUILD_DIR)/route/groute.segments $(BUILD_DIR)/route/groute.def scripts/congestion_map.py
-	python3 scripts/congestion_map.py --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
-	  --def $(BUILD_DIR)/route/groute.def --segments $< --gcell 0.57 --png $@ --report $(@D)/congestion.txt
+$(eval $(call stamp,$(STAMPS)/congestion_map,scripts/congestion_map.py,PLATFORM_DIR,$(STAMPS)/groute))
 
-$(BUILD_DIR)/route/groute.png: $(BUILD_DIR)/route/groute.def scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$< LAYOUT_PNG=$@ \
-	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(@D)/picture.log 2>&1 || { tail -n 20 $(@D)/picture.log; exit 1; }
+$(BUILD_DIR)/route/congestion.png $(STAMPS)/congestion_map.done &: $(STAMPS)/congestion_map
+	python3 scripts/congestion_map.py --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+	  --def $(BUILD_DIR)/route/groute.def --segments $(BUILD_DIR)/route/groute.segments --gcell 0.57 \
+	  --png $(BUILD_DIR)/route/congestion.png --report $(BUILD_DIR)/route/congestion.txt
+	$(stamp_done)
+
+$(eval $(call stamp,$(STAMPS)/groute_picture,scripts/layout_picture.tcl,PLATFORM_DIR,$(STAMPS)/groute))
+
+$(BUILD_DIR)/route/groute.png $(STAMPS)/groute_picture.done &: $(STAMPS)/groute_picture
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(BUILD_DIR)/route/groute.def LAYOUT_PNG=$(BUILD_DIR)/route/groute.png \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(BUILD_DIR)/route/picture.log 2>&1 || { tail -n 20 $(BUILD_DIR)/route/picture.log; exit 1; }
+	$(stamp_done)
 
 eco: $(BUILD_DIR)/eco/eco.odb
 
-$(BUILD_DIR)/eco/eco.odb: flow/$(BLOCK)/eco.tcl flow/lib/eco.tcl $(BACKEND_SCRIPTS) $(BUILD_DIR)/route/route.odb
+$(eval $(call stamp,$(STAMPS)/eco,flow/$(BLOCK)/eco.tcl flow/lib/eco.tcl $(BACKEND_SCRIPTS) tools/hooks/hold.tcl, \
+  $(LAYOUT_SETTINGS),$(STAMPS)/route))
+
+$(BUILD_DIR)/eco/eco.odb $(STAMPS)/eco.done &: $(STAMPS)/eco
 	$(call layout_stage,eco,eco)
 
 # Fill, the final database and DEF, and the GDS with the kit's cell layouts.
 # The SRAM has no layout and stays an empty cell.
 finish: $(BUILD_DIR)/final/final.gds
 
-$(BUILD_DIR)/final/final.odb: flow/$(BLOCK)/finish.tcl $(BACKEND_SCRIPTS) $(BUILD_DIR)/eco/eco.odb
+$(eval $(call stamp,$(STAMPS)/finish,flow/$(BLOCK)/finish.tcl flow/lib/clock.tcl $(BACKEND_SCRIPTS),$(LAYOUT_SETTINGS),$(STAMPS)/eco))
+
+$(BUILD_DIR)/final/final.odb $(BUILD_DIR)/final/final.def $(BUILD_DIR)/final/final.v $(BUILD_DIR)/final/clock_latency.tsv \
+  $(STAMPS)/finish.done &: $(STAMPS)/finish
 	$(call layout_stage,final,finish)
 
-$(BUILD_DIR)/final/final.def $(BUILD_DIR)/final/final.v: $(BUILD_DIR)/final/final.odb ;
+$(eval $(call stamp,$(STAMPS)/final_gds,scripts/merge_gds.py,PLATFORM_DIR,$(STAMPS)/finish))
 
-$(BUILD_DIR)/final/final.gds: $(BUILD_DIR)/final/final.def scripts/merge_gds.py
-	python3 scripts/merge_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PLATFORM_LEFS) \
-	  --gds $(foreach vt,R L SL,$(GDS_DIR)/asap7sc7p5t_28_$(vt)_220121a.gds) --empty fakeram7_64x256 --out $@ \
-	  > $(@D)/merge_gds.log 2>&1 || { tail -n 20 $(@D)/merge_gds.log; exit 1; }
+$(BUILD_DIR)/final/final.gds $(STAMPS)/final_gds.done &: $(STAMPS)/final_gds
+	python3 scripts/merge_gds.py --def $(BUILD_DIR)/final/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PLATFORM_LEFS) \
+	  --gds $(foreach vt,R L SL,$(GDS_DIR)/asap7sc7p5t_28_$(vt)_220121a.gds) --empty fakeram7_64x256 --out $(BUILD_DIR)/final/final.gds \
+	  > $(BUILD_DIR)/final/merge_gds.log 2>&1 || { tail -n 20 $(BUILD_DIR)/final/merge_gds.log; exit 1; }
+	$(stamp_done)
 
-$(BUILD_DIR)/final/final.png: $(BUILD_DIR)/final/final.def scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_WIRES=1 \
-	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(@D)/picture.log 2>&1 || { tail -n 20 $(@D)/picture.log; exit 1; }
+$(eval $(call stamp,$(STAMPS)/final_picture,scripts/layout_picture.tcl,PLATFORM_DIR,$(STAMPS)/finish))
+
+$(BUILD_DIR)/final/final.png $(STAMPS)/final_picture.done &: $(STAMPS)/final_picture
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(BUILD_DIR)/final/final.def LAYOUT_PNG=$(BUILD_DIR)/final/final.png \
+	  LAYOUT_WIRES=1 openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(BUILD_DIR)/final/picture.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/final/picture.log; exit 1; }
+	$(stamp_done)
 
 # Floorplan picture for the README: SRAMs by name and the units' regions, no wires
-$(BUILD_DIR)/final/floorplan.png: $(BUILD_DIR)/final/final.def scripts/block_picture.py
-	python3 scripts/block_picture.py $< $@ --macro-lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef > $(@D)/floorplan_picture.log
+$(eval $(call stamp,$(STAMPS)/floorplan_picture,scripts/block_picture.py,PLATFORM_DIR,$(STAMPS)/finish))
+
+$(BUILD_DIR)/final/floorplan.png $(STAMPS)/floorplan_picture.done &: $(STAMPS)/floorplan_picture
+	python3 scripts/block_picture.py $(BUILD_DIR)/final/final.def $(BUILD_DIR)/final/floorplan.png \
+	  --macro-lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef > $(BUILD_DIR)/final/floorplan_picture.log
+	$(stamp_done)
 
 final: finish views $(BUILD_DIR)/final/final.png $(BUILD_DIR)/final/floorplan.png
 
@@ -151,17 +190,31 @@ VIEWS := $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views/$(BLOCK)_$(corner).
 
 views: $(VIEWS)
 
-$(BUILD_DIR)/views/$(BLOCK)_%.lib: flow/$(BLOCK)/views.tcl $(BACKEND_SCRIPTS) $(BUILD_DIR)/final/final.odb
-	mkdir -p $(@D)
-	VIEW_CORNER=$* VIEW_MODE=func VIEW_KIND=model $(LAYOUT_ENV) $(PNR) $< > $(@D)/model_$*.log 2>&1 || { tail -n 40 $(@D)/model_$*.log; exit 1; }
+# Each corner's model and each mode's constraints have a stamp of their own
+VIEW_SCRIPTS := flow/$(BLOCK)/views.tcl $(BACKEND_SCRIPTS) tools/hooks/views.tcl
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call stamp,$(STAMPS)/model_$(corner), \
+  $(VIEW_SCRIPTS) constraints/$(BLOCK)_func.sdc,$(LAYOUT_SETTINGS),$(STAMPS)/finish)))
+$(foreach mode,func shift,$(eval $(call stamp,$(STAMPS)/sdc_$(mode), \
+  $(VIEW_SCRIPTS) constraints/$(BLOCK)_$(mode).sdc,$(LAYOUT_SETTINGS),$(STAMPS)/finish)))
 
-$(BUILD_DIR)/views/$(BLOCK)_%.sdc: flow/$(BLOCK)/views.tcl $(BACKEND_SCRIPTS) $(BUILD_DIR)/final/final.odb constraints/$(BLOCK)_%.sdc
-	mkdir -p $(@D)
-	VIEW_CORNER=ss VIEW_MODE=$* VIEW_KIND=sdc $(LAYOUT_ENV) $(PNR) $< > $(@D)/sdc_$*.log 2>&1 || { tail -n 40 $(@D)/sdc_$*.log; exit 1; }
+$(BUILD_DIR)/views/$(BLOCK)_%.lib $(BUILD_DIR)/views/$(BLOCK)_%.spef $(STAMPS)/model_%.done: $(STAMPS)/model_%
+	mkdir -p $(BUILD_DIR)/views
+	VIEW_CORNER=$* VIEW_MODE=func VIEW_KIND=model $(LAYOUT_ENV) $(PNR) flow/$(BLOCK)/views.tcl > $(BUILD_DIR)/views/model_$*.log 2>&1 \
+	  || { tail -n 40 $(BUILD_DIR)/views/model_$*.log; exit 1; }
+	$(stamp_done)
 
-$(BUILD_DIR)/views/pin_order.txt: flow/$(BLOCK)/pin_order.txt
-	mkdir -p $(@D)
-	cp $< $@
+$(BUILD_DIR)/views/$(BLOCK)_%.sdc $(STAMPS)/sdc_%.done: $(STAMPS)/sdc_%
+	mkdir -p $(BUILD_DIR)/views
+	VIEW_CORNER=ss VIEW_MODE=$* VIEW_KIND=sdc $(LAYOUT_ENV) $(PNR) flow/$(BLOCK)/views.tcl > $(BUILD_DIR)/views/sdc_$*.log 2>&1 \
+	  || { tail -n 40 $(BUILD_DIR)/views/sdc_$*.log; exit 1; }
+	$(stamp_done)
+
+$(eval $(call stamp,$(STAMPS)/views_pin_order,flow/$(BLOCK)/pin_order.txt,,))
+
+$(BUILD_DIR)/views/pin_order.txt $(STAMPS)/views_pin_order.done &: $(STAMPS)/views_pin_order
+	mkdir -p $(BUILD_DIR)/views
+	cp flow/$(BLOCK)/pin_order.txt $(BUILD_DIR)/views/pin_order.txt
+	$(stamp_done)
 
 # Hand-off folder: the views above with the merged GDS, the pin positions as placed, and a
 # manifest that names the run (RUN=r2) and the commit that made them
@@ -172,25 +225,34 @@ HANDOFF_FILES := $(VIEWS) $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views/$(
 
 views: $(BUILD_DIR)/views/manifest.csv
 
-$(BUILD_DIR)/views/$(BLOCK).lef $(BUILD_DIR)/views/$(BLOCK).v: $(BUILD_DIR)/views/$(BLOCK)_ss.lib ;
+# The SS session writes the LEF and the netlist too
+$(BUILD_DIR)/views/$(BLOCK).lef $(BUILD_DIR)/views/$(BLOCK).v: | $(BUILD_DIR)/views/$(BLOCK)_ss.lib ;
 
-$(BUILD_DIR)/views/$(BLOCK)_%.spef: $(BUILD_DIR)/views/$(BLOCK)_%.lib ;
+$(eval $(call stamp,$(STAMPS)/views_gds,,,$(STAMPS)/final_gds))
 
-$(BUILD_DIR)/views/$(BLOCK).gds: $(BUILD_DIR)/final/final.gds
-	mkdir -p $(@D)
-	cp $< $@
+$(BUILD_DIR)/views/$(BLOCK).gds $(STAMPS)/views_gds.done &: $(STAMPS)/views_gds
+	mkdir -p $(BUILD_DIR)/views
+	cp $(BUILD_DIR)/final/final.gds $(BUILD_DIR)/views/$(BLOCK).gds
+	$(stamp_done)
 
-$(BUILD_DIR)/views/pin_positions.txt: $(BUILD_DIR)/floorplan/pin_positions.txt
-	mkdir -p $(@D)
-	cp $< $@
+$(eval $(call stamp,$(STAMPS)/views_pin_positions,,,$(STAMPS)/pins))
 
-$(BUILD_DIR)/views/manifest.csv: $(HANDOFF_FILES) scripts/views_manifest.py
-	python3 scripts/views_manifest.py --run $(RUN) --commit "$$(git describe --always --dirty)" --out $@ $(HANDOFF_FILES)
+$(BUILD_DIR)/views/pin_positions.txt $(STAMPS)/views_pin_positions.done &: $(STAMPS)/views_pin_positions
+	mkdir -p $(BUILD_DIR)/views
+	cp $(BUILD_DIR)/floorplan/pin_positions.txt $(BUILD_DIR)/views/pin_positions.txt
+	$(stamp_done)
+
+# The manifest names the commit at which it was written, which is not part of its stamp
+$(eval $(call stamp,$(STAMPS)/views_manifest,scripts/views_manifest.py,RUN, \
+  $(addprefix $(STAMPS)/,$(addprefix model_,$(VIEW_CORNERS)) sdc_func sdc_shift views_pin_order views_gds views_pin_positions)))
+
+$(BUILD_DIR)/views/manifest.csv $(STAMPS)/views_manifest.done &: $(STAMPS)/views_manifest
+	python3 scripts/views_manifest.py --run $(RUN) --commit "$$(git describe --always --dirty)" \
+	  --out $(BUILD_DIR)/views/manifest.csv $(HANDOFF_FILES)
+	$(stamp_done)
 
 # Clock insertion window, skew and port-register spread on the final layout
 CLOCK_LATENCIES := $(BUILD_DIR)/final/clock_latency.tsv
-
-$(CLOCK_LATENCIES): $(BUILD_DIR)/final/final.odb ;
 
 .PHONY: check-clocks selftest-clocks
 
@@ -209,9 +271,12 @@ selftest-clocks: $(CLOCK_LATENCIES)
 
 report-delay-cells: $(BUILD_DIR)/final/delay_cells.txt
 
-$(BUILD_DIR)/final/delay_cells.txt: scripts/delay_cells.tcl $(BACKEND_SCRIPTS) $(BUILD_DIR)/final/final.odb
-	$(LAYOUT_ENV) $(PNR) scripts/delay_cells.tcl > $(@D)/delay_cells.log 2>&1 || { tail -n 20 $(@D)/delay_cells.log; exit 1; }
-	cat $@
+$(eval $(call stamp,$(STAMPS)/delay_cells,scripts/delay_cells.tcl $(BACKEND_SCRIPTS),$(LAYOUT_SETTINGS),$(STAMPS)/finish))
+
+$(BUILD_DIR)/final/delay_cells.txt $(STAMPS)/delay_cells.done &: $(STAMPS)/delay_cells
+	$(LAYOUT_ENV) $(PNR) scripts/delay_cells.tcl > $(BUILD_DIR)/final/delay_cells.log 2>&1 || { tail -n 20 $(BUILD_DIR)/final/delay_cells.log; exit 1; }
+	cat $(BUILD_DIR)/final/delay_cells.txt
+	$(stamp_done)
 
 # Port slacks of each timing model against its extracted netlist, in both modes. Both sides
 # read the kit's libraries of the corner as the views do, since the driving cells come from them.
