@@ -8,15 +8,22 @@ EARLY_VIEWS := $(EARLY_VIEWS_DIR)/oise_mxu.lef $(foreach corner,$(VIEW_CORNERS),
 
 early-views: $(EARLY_VIEWS)
 
-$(EARLY_VIEWS_DIR)/$(BLOCK)_%.lib: flow/$(BLOCK)/early_views.tcl $(BACKEND_SCRIPTS) $(BUILD_DIR)/place/place.odb constraints/$(BLOCK)_func.sdc
-	mkdir -p $(@D)
-	VIEW_CORNER=$* $(LAYOUT_ENV) $(PNR) $< > $(@D)/model_$*.log 2>&1 || { tail -n 40 $(@D)/model_$*.log; exit 1; }
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call stamp,$(STAMPS)/early_model_$(corner), \
+  flow/$(BLOCK)/early_views.tcl $(BACKEND_SCRIPTS) tools/hooks/views.tcl constraints/$(BLOCK)_func.sdc, \
+  $(LAYOUT_SETTINGS),$(STAMPS)/place)))
 
-$(EARLY_VIEWS_DIR)/oise_mxu.lef: $(EARLY_VIEWS_DIR)/$(BLOCK)_ss.lib ;
+$(EARLY_VIEWS_DIR)/$(BLOCK)_%.lib $(STAMPS)/early_model_%.done: $(STAMPS)/early_model_%
+	mkdir -p $(EARLY_VIEWS_DIR)
+	VIEW_CORNER=$* $(LAYOUT_ENV) $(PNR) flow/$(BLOCK)/early_views.tcl > $(EARLY_VIEWS_DIR)/model_$*.log 2>&1 \
+	  || { tail -n 40 $(EARLY_VIEWS_DIR)/model_$*.log; exit 1; }
+	$(stamp_done)
+
+$(EARLY_VIEWS_DIR)/oise_mxu.lef: | $(EARLY_VIEWS_DIR)/$(BLOCK)_ss.lib ;
 
 # The pair's synthesis and placement run in a folder of their own, so that
 # the views of the routed block never meet these.
 early-pair: $(EARLY_VIEWS)
-	$(MAKE) --no-print-directory PAIR_BUILD_DIR=$(EARLY_PAIR_BUILD_DIR) BLOCK_VIEWS=$(EARLY_VIEWS_DIR) pair-place
+	$(MAKE) --no-print-directory PAIR_BUILD_DIR=$(EARLY_PAIR_BUILD_DIR) BLOCK_VIEWS=$(EARLY_VIEWS_DIR) \
+	  BLOCK_VIEW_STAMPS="$(addprefix $(STAMPS)/early_model_,$(VIEW_CORNERS))" pair-place
 	signoff run signoff/mxu_pair.toml --early $(EARLY_PAIR_BUILD_DIR)/place/place.def \
 	  -D block_views=$(EARLY_VIEWS_DIR) --out build/signoff-early-pair

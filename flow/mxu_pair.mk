@@ -21,15 +21,22 @@ BLOCK_SPEF_FF ?= $(BLOCK_VIEWS)/oise_mxu_ff.spef
 # $(call block_spef,CORNER): the block's parasitics at ss, tt or ff
 block_spef = $(BLOCK_SPEF_$(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1)))))
 BLOCK_VIEW_FILES := $(BLOCK_LEF) $(BLOCK_LIB_SS) $(BLOCK_LIB_TT) $(BLOCK_LIB_FF)
+# Stamps of the stages that write those views and the block's GDS
+BLOCK_VIEW_STAMPS ?= $(addprefix $(STAMPS)/model_,$(VIEW_CORNERS))
+BLOCK_GDS_STAMP ?= $(STAMPS)/final_gds
 
 PAIR_ENV := BUILD_DIR=$(PAIR_BUILD_DIR) NETLIST=$(PAIR_NETLIST) SDC=$(PAIR_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
   THREADS=$(THREADS) BLOCK_LEF=$(BLOCK_LEF) BLOCK_LIB_SS=$(BLOCK_LIB_SS) BLOCK_LIB_TT=$(BLOCK_LIB_TT) \
   BLOCK_LIB_FF=$(BLOCK_LIB_FF)
 
+PAIR_STAMPS := $(PAIR_BUILD_DIR)/stamps
+PAIR_SETTINGS := PLATFORM_DIR THREADS PNR PNR_VERSION BLOCK_VIEWS
+
 # $(call pair_stage,FOLDER,STAGE): run one stage script of the pair, its log beside its database
 define pair_stage
 	mkdir -p $(PAIR_BUILD_DIR)/$(1)
 	$(PAIR_ENV) $(PNR) flow/mxu_pair/$(2).tcl > $(PAIR_BUILD_DIR)/$(1)/$(2).log 2>&1 || { tail -n 40 $(PAIR_BUILD_DIR)/$(1)/$(2).log; exit 1; }
+	$(stamp_done)
 endef
 
 .PHONY: pair-synth pair-floorplan pair-floorplan-fails pair-place pair-route pair-final pair-flat-timing pair-flat-timing-fails pair-latency
@@ -37,20 +44,31 @@ endef
 # Synthesis, with the block as a black box
 pair-synth: $(PAIR_NETLIST)
 
-$(PAIR_NETLIST): rtl/mxu_pair.sv rtl/oise_mxu.sv $(PAIR_SDC) tools/synth_pair.tcl
-	mkdir -p $(@D)
-	PAIR_BUILD_DIR=$(PAIR_BUILD_DIR) PAIR_SDC=$(PAIR_SDC) $(PAIR_SYNTH) 2>&1 | tee $(@D)/synth.log
+$(eval $(call stamp,$(PAIR_STAMPS)/synth,rtl/mxu_pair.sv rtl/oise_mxu.sv $(PAIR_SDC) tools/synth_pair.tcl, \
+  PAIR_SYNTH SYNTH_VERSION PLATFORM_DIR THREADS,))
+
+$(PAIR_NETLIST) $(PAIR_STAMPS)/synth.done &: $(PAIR_STAMPS)/synth
+	mkdir -p $(PAIR_BUILD_DIR)/synth
+	PAIR_BUILD_DIR=$(PAIR_BUILD_DIR) PAIR_SDC=$(PAIR_SDC) $(PAIR_SYNTH) 2>&1 | tee $(PAIR_BUILD_DIR)/synth/synth.log
+	$(stamp_done)
 
 # Floorplan, power grid and pins
 pair-floorplan: $(PAIR_BUILD_DIR)/floorplan/pins.odb
 
-$(PAIR_BUILD_DIR)/floorplan/floorplan.odb: flow/mxu_pair/floorplan.tcl $(PAIR_STAGE_SCRIPTS) $(PAIR_NETLIST) $(PAIR_SDC) $(BLOCK_VIEW_FILES)
+$(eval $(call stamp,$(PAIR_STAMPS)/floorplan,flow/mxu_pair/floorplan.tcl $(PAIR_STAGE_SCRIPTS) $(PAIR_SDC), \
+  $(PAIR_SETTINGS),$(PAIR_STAMPS)/synth $(BLOCK_VIEW_STAMPS)))
+
+$(PAIR_BUILD_DIR)/floorplan/floorplan.odb $(PAIR_STAMPS)/floorplan.done &: $(PAIR_STAMPS)/floorplan
 	$(call pair_stage,floorplan,floorplan)
 
-$(PAIR_BUILD_DIR)/floorplan/pdn.odb: flow/mxu_pair/pdn.tcl $(PAIR_BUILD_DIR)/floorplan/floorplan.odb
+$(eval $(call stamp,$(PAIR_STAMPS)/pdn,flow/mxu_pair/pdn.tcl $(PAIR_STAGE_SCRIPTS),$(PAIR_SETTINGS),$(PAIR_STAMPS)/floorplan))
+
+$(PAIR_BUILD_DIR)/floorplan/pdn.odb $(PAIR_STAMPS)/pdn.done &: $(PAIR_STAMPS)/pdn
 	$(call pair_stage,floorplan,pdn)
 
-$(PAIR_BUILD_DIR)/floorplan/pins.odb: flow/mxu_pair/pins.tcl $(PAIR_BUILD_DIR)/floorplan/pdn.odb
+$(eval $(call stamp,$(PAIR_STAMPS)/pins,flow/mxu_pair/pins.tcl $(PAIR_STAGE_SCRIPTS),$(PAIR_SETTINGS),$(PAIR_STAMPS)/pdn))
+
+$(PAIR_BUILD_DIR)/floorplan/pins.odb $(PAIR_STAMPS)/pins.done &: $(PAIR_STAMPS)/pins
 	$(call pair_stage,floorplan,pins)
 
 # The floorplan must stop on a block view with one east pin moved to M6,
@@ -73,13 +91,18 @@ pair-floorplan-fails: $(PAIR_NETLIST) $(BLOCK_VIEW_FILES)
 # Port buffers, clock buffers and repair
 pair-place: $(PAIR_BUILD_DIR)/place/place.odb
 
-$(PAIR_BUILD_DIR)/place/place.odb: flow/mxu_pair/place.tcl $(PAIR_BUILD_DIR)/floorplan/pins.odb
+$(eval $(call stamp,$(PAIR_STAMPS)/place,flow/mxu_pair/place.tcl $(PAIR_STAGE_SCRIPTS),$(PAIR_SETTINGS),$(PAIR_STAMPS)/pins))
+
+$(PAIR_BUILD_DIR)/place/place.odb $(PAIR_BUILD_DIR)/place/place.def $(PAIR_STAMPS)/place.done &: $(PAIR_STAMPS)/place
 	$(call pair_stage,place,place)
 
 # Routing
 pair-route: $(PAIR_BUILD_DIR)/route/route.odb
 
-$(PAIR_BUILD_DIR)/route/route.odb: flow/mxu_pair/route.tcl $(PAIR_BUILD_DIR)/place/place.odb
+$(eval $(call stamp,$(PAIR_STAMPS)/route,flow/mxu_pair/route.tcl $(PAIR_STAGE_SCRIPTS) flow/lib/report.tcl, \
+  $(PAIR_SETTINGS),$(PAIR_STAMPS)/place))
+
+$(PAIR_BUILD_DIR)/route/route.odb $(PAIR_STAMPS)/route.done &: $(PAIR_STAMPS)/route
 	$(call pair_stage,route,route)
 
 # Fill, final database, netlist, parasitics, GDS and timing reports. The
@@ -95,17 +118,27 @@ pair-final: $(PAIR_FINAL)/final.gds $(foreach case,$(PAIR_TIMING_CASES),$(PAIR_F
   $(PAIR_FINAL)/final.png
 
 # Picture of the routed pair, with the blocks as their abstracts
-$(PAIR_FINAL)/final.png: $(PAIR_FINAL)/final.def scripts/layout_picture.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_LEFS=$(BLOCK_LEF) LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_WIRES=1 \
-	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(@D)/picture.log 2>&1 || { tail -n 20 $(@D)/picture.log; exit 1; }
+$(eval $(call stamp,$(PAIR_STAMPS)/final_picture,scripts/layout_picture.tcl,PLATFORM_DIR,$(PAIR_STAMPS)/final))
 
-$(PAIR_FINAL)/final.odb $(PAIR_FINAL)/final.def $(PAIR_FINAL)/final.v $(PAIR_FINAL)/final.spef &: flow/mxu_pair/final.tcl $(PAIR_BUILD_DIR)/route/route.odb
+$(PAIR_FINAL)/final.png $(PAIR_STAMPS)/final_picture.done &: $(PAIR_STAMPS)/final_picture
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_LEFS=$(BLOCK_LEF) LAYOUT_DEF=$(PAIR_FINAL)/final.def \
+	  LAYOUT_PNG=$(PAIR_FINAL)/final.png LAYOUT_WIRES=1 openroad -no_init -no_splash -exit scripts/layout_picture.tcl \
+	  > $(PAIR_FINAL)/picture.log 2>&1 || { tail -n 20 $(PAIR_FINAL)/picture.log; exit 1; }
+	$(stamp_done)
+
+$(eval $(call stamp,$(PAIR_STAMPS)/final,flow/mxu_pair/final.tcl $(PAIR_STAGE_SCRIPTS) flow/lib/report.tcl, \
+  $(PAIR_SETTINGS),$(PAIR_STAMPS)/route))
+
+$(PAIR_FINAL)/final.odb $(PAIR_FINAL)/final.def $(PAIR_FINAL)/final.v $(PAIR_FINAL)/final.spef $(PAIR_STAMPS)/final.done &: $(PAIR_STAMPS)/final
 	$(call pair_stage,final,final)
 
-$(PAIR_FINAL)/final.gds: $(PAIR_FINAL)/final.def $(BLOCK_GDS) $(BLOCK_LEF) scripts/merge_gds.py
-	python3 scripts/merge_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PAIR_GDS_LEFS) \
-	  --gds $(PAIR_GDS_CELLS) $(abspath $(BLOCK_GDS)) --empty fakeram7_64x256 --out $@ \
+$(eval $(call stamp,$(PAIR_STAMPS)/final_gds,scripts/merge_gds.py,PLATFORM_DIR,$(PAIR_STAMPS)/final $(BLOCK_GDS_STAMP)))
+
+$(PAIR_FINAL)/final.gds $(PAIR_STAMPS)/final_gds.done &: $(PAIR_STAMPS)/final_gds
+	python3 scripts/merge_gds.py --def $(PAIR_FINAL)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PAIR_GDS_LEFS) \
+	  --gds $(PAIR_GDS_CELLS) $(abspath $(BLOCK_GDS)) --empty fakeram7_64x256 --out $(PAIR_FINAL)/final.gds \
 	  > $(PAIR_FINAL)/merge.log 2>&1 || { tail -n 20 $(PAIR_FINAL)/merge.log; exit 1; }
+	$(stamp_done)
 
 # $(call pair_report,MODE,CORNER): timing of the final database in one mode and corner
 define pair_report
@@ -113,11 +146,19 @@ define pair_report
 	  > $(PAIR_FINAL)/report_$(1)_$(2).log 2>&1 || { tail -n 40 $(PAIR_FINAL)/report_$(1)_$(2).log; exit 1; }
 endef
 
-$(PAIR_FINAL)/func_%_summary.rpt: flow/mxu_pair/report.tcl $(PAIR_FINAL)/final.spef $(PAIR_SDC) $(PAIR_LATENCY)
-	$(call pair_report,func,$*)
+PAIR_REPORT_SCRIPTS := flow/mxu_pair/report.tcl $(PAIR_STAGE_SCRIPTS) flow/lib/report.tcl $(PAIR_LATENCY)
+$(foreach corner,ss tt ff,$(eval $(call stamp,$(PAIR_STAMPS)/report_func_$(corner),$(PAIR_REPORT_SCRIPTS) $(PAIR_SDC), \
+  $(PAIR_SETTINGS),$(PAIR_STAMPS)/final)))
+$(foreach corner,ss ff,$(eval $(call stamp,$(PAIR_STAMPS)/report_shift_$(corner),$(PAIR_REPORT_SCRIPTS) $(PAIR_SHIFT_SDC), \
+  $(PAIR_SETTINGS),$(PAIR_STAMPS)/final)))
 
-$(PAIR_FINAL)/shift_%_summary.rpt: flow/mxu_pair/report.tcl $(PAIR_FINAL)/final.spef $(PAIR_SHIFT_SDC) $(PAIR_LATENCY)
+$(PAIR_FINAL)/func_%_summary.rpt $(PAIR_STAMPS)/report_func_%.done: $(PAIR_STAMPS)/report_func_%
+	$(call pair_report,func,$*)
+	$(stamp_done)
+
+$(PAIR_FINAL)/shift_%_summary.rpt $(PAIR_STAMPS)/report_shift_%.done: $(PAIR_STAMPS)/report_shift_%
 	$(call pair_report,shift,$*)
+	$(stamp_done)
 
 # Flat timing of the chain and pass-through paths between the two blocks,
 # one session for each mode and corner, and of the block alone for
