@@ -20,3 +20,4 @@ b,2026-12-20,pair on the block of run a with a new latency table: SIGNOFF PASS w
 c,2026-12-20,block from placement with the scan port buffers at their pins: model check passes (2.46 ps),+27.5 (flow),0,+7.0 (flow),,,"46,446",,009
 r2,2026-12-20,"release run from a clean checkout of 838521f: block SIGNOFF PASS, pair failed its record only",+36.2,0,+3.0,0,0,"46,446","6,953",010
 r3,2026-12-20,release 1.0 from a clean checkout of 271ec21: SIGNOFF PASS on block and pair with --release,+36.2,0,+3.0,0,0,"46,446","6,953",010
+m1,2026-12-20,"final from a clean clone of cd283da (THREADS=4); a copy of its build folder under a fresh clone redoes nothing, and a comment added to the placement script redoes placement, with the 15 stages after it named in a dry run",+27.5 (flow),0,+7.0 (flow),0,0 (router),"46,446",,011
