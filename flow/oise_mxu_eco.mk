@@ -43,17 +43,22 @@ signoff-eco: eco-final
 ifeq ($(LAYOUT),eco)
 
 # Synthesis of the patched RTL, the netlist that the change is proved equal to
-$(STAMPS)/synth: $(ECO_STAMPS)/eco_source
+$(RTL_FILES): $(ECO_STAMPS)/eco_source ;
 
 # The change on the base's final database: spare cells rewired, touched nets routed again.
 # The scan chains are the base's, since no flop was added or moved.
 PLACED_NETLIST := $(BUILD_DIR)/final/final.v
 CHECK_DIR := build/checks_eco
-METAL_ECO_SCRIPTS := flow/$(BLOCK)/metal_eco.tcl flow/lib/metal_eco.tcl flow/lib/eco.tcl flow/lib/clock.tcl
+METAL_ECO_SCRIPTS := flow/$(BLOCK)/metal_eco.tcl flow/lib/metal_eco.tcl flow/lib/eco.tcl flow/lib/clock.tcl flow/lib/scan.tcl
 
-$(BUILD_DIR)/final/final.odb: $(METAL_ECO_SCRIPTS) $(BACKEND_SCRIPTS) $(BASE_BUILD_DIR)/final/final.odb $(NETLIST)
+$(eval $(call stamp,$(STAMPS)/finish,$(METAL_ECO_SCRIPTS) $(BACKEND_SCRIPTS),$(LAYOUT_SETTINGS), \
+  $(BASE_BUILD_DIR)/stamps/finish $(STAMPS)/synth))
+
+$(BUILD_DIR)/final/final.odb $(BUILD_DIR)/final/final.def $(BUILD_DIR)/final/final.v $(BUILD_DIR)/final/clock_latency.tsv \
+  $(STAMPS)/finish.done &: $(STAMPS)/finish
 	mkdir -p $(BUILD_DIR)/change $(BUILD_DIR)/final
 	BASE_DB=$(BASE_BUILD_DIR)/final/final.odb $(LAYOUT_ENV) $(PNR) flow/$(BLOCK)/metal_eco.tcl \
 	  > $(BUILD_DIR)/change/change.log 2>&1 || { tail -n 40 $(BUILD_DIR)/change/change.log; exit 1; }
+	$(stamp_done)
 
 endif
