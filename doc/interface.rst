@@ -357,11 +357,11 @@ read and write of one register accepted at A      the read returns the value bef
 write of 1 to a STATUS bit accepted at A, and     a set at ``clk`` edge A + 2 or earlier is
 a set of that bit (for DONE, a result             cleared, and a set at A + 3 or later stays
 transferred at ``clk`` edge T)
-write of 1 to a STATUS bit accepted at A, and     the read returns the bit as it was before
-a read of STATUS accepted at A + 2                the clear. Reads accepted at A + 4 or
-                                                  later, which includes every read accepted
-                                                  once the write's response is taken, see
-                                                  the clear.
+write of 1 to a STATUS bit accepted at A, and     the read returns the bit as it stood after
+a read of STATUS accepted at A + 2                ``clk`` edge A + 1, before the clear. Reads
+                                                  accepted at A + 4 or later, which includes
+                                                  every read accepted once the write's
+                                                  response is taken, see the clear.
 TOKEN_LEN or BANK write accepted at A, and a      the token takes the old value when S <= A + 2
 token's first beat at S                           and the new one when S >= A + 3
 TOKEN_LEN or BANK write, and a token after its    no effect on that token

@@ -781,14 +781,16 @@ Release 1.1
 Release 1.1 adds one bit to STATUS. Bit 2, DONE, is set at the edge at which
 a result is transferred on the result port. Like NONFINITE it is cleared by a
 write of 1 or a core reset, and a set in the clearing cycle wins. Its edges
-and the read rule are in the Oise-MXU interface, section Registers. Nothing
+and the read rule are in the Oise-MXU interface, section AXI timing. Nothing
 else of the function, the ports or the register map changes, and release 1.0
 reads bit 2 as 0.
 
 The block of release 1.1 is made as a metal-only ECO on a routed base. The
 base is the RTL of release 1.0, laid out by the same scripts with one addition,
 the spare cells below, and make rebuilds it from the frozen RTL and scripts.
-Every cell of that base keeps its kind and place, and the logic of DONE is
+Adding the spares moves every cell, so the base is not the layout of release
+1.0. It is signed off on its own in the release 1.1 run, and release 1.0 stays
+buildable from its own commit. Every cell of that base keeps its kind and place, and the logic of DONE is
 built from its spare cells, connected by new wires and vias only.
 
 The RTL in ``rtl/`` stays that of ``8af8dc6``. The change is a patch in
@@ -855,8 +857,9 @@ cell                count  use
 There are 16 groups. The activation path (``u_act_in``, ``u_act_buf`` and
 ``u_quant``, about 2,000 cells) and the MAC columns get four each, and the
 rescaler (``u_rescale`` and ``u_recip``), the result port, the AXI slave and
-the control unit get two each, so that the east edge holds six groups, enough
-for a change like DONE three times. In all this makes 276 spare cells (240
+the control unit get two each. Only the two AXI slave groups hold ``axi_clk``
+flops (three each) and each holds one AO22, so the register side of a change
+like DONE fits twice, and once more after DONE. In all this makes 276 spare cells (240
 gates and 36 flops, 30 on ``clk`` and 6 on ``axi_clk``) and 64 ties, 0.6% of
 the block's cells and 33.0 um2 of cell area (0.5%), 35.8 um2 with the ties.
 
@@ -881,12 +884,16 @@ stands among the cells of its region, that its inputs are tied and that its
 flops are on their clock.
 
 The ECO takes, for each side of the change, the group nearest to the signals
-that side reads, among the groups that still hold every kind it needs. DONE
-used ten cells of one AXI slave group (three flops, two inverters, a NAND, two
-NORs, an AND and the AO22) and nine of one rescaler group (two flops, two
-inverters, a NAND, an AND, the AOI21, a NOR, the delay cell and the buffer).
-What remains for a later change is 14 untouched groups and the other cells of
-those two, 257 spare cells in all.
+that side reads, among the groups that still hold every kind it needs. The
+core side is taken next to the result port, so that ``res_ready`` meets a short
+wire. DONE used 26 cells. One AXI slave group gave 13 (three flops, two
+inverters, a NAND, two NORs, two ANDs, the AO22, the delay cell and the
+buffer), one result port group 10 (two flops, two inverters, a NAND, an AND,
+the AOI21, a NOR, the delay cell and the buffer), and three more cells came
+from the next groups for hold: the other AXI slave group's delay cell, and the
+delay cell and buffer of the other result port group. What remains for a later
+change is 12 untouched groups and the other cells of those four, 250 spare
+cells in all, with three ``axi_clk`` flops in the second AXI slave group.
 
 
 References

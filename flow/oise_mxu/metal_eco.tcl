@@ -71,7 +71,10 @@ set axi_cells {
   w1c_req_2      flop_axi_clk {D w1c_req_2_d}
   w1c_enable_n   nand2 {A reset_axi B status_write}
   w1c_req_2_d    nor2  {A write_data_2_n B w1c_enable_n}
-  done_copy      flop_axi_clk {D status_done_q}
+  w1c_req_2_hold delay {A w1c_req_2}
+  w1c_req_2_late buf   {A w1c_req_2_hold}
+  w1c_req_2_out  and2  {A w1c_req_2_late B w1c_req_2_late}
+  done_copy      flop_axi_clk {D done_copy_d}
   done_copy_q    inv   {A done_copy}
   done_select    and2  {A status_read B done_copy_q}
   read_done      flop_axi_clk {D read_done_d}
@@ -81,29 +84,48 @@ set axi_cells {
 }
 # The core side holds w1c_seen[2] and status_done on clk: status_done is set
 # by a transfer on the result port, kept until the first core cycle of a
-# clear, and cleared by the engine's reset. The crossing from w1c_req[2]
-# to w1c_seen[2] is a single inverter, which missed hold at FF by 12 ps
-# alone and by 0.4 ps with the group's delay cell, so its buffer follows.
+# clear, and cleared by the engine's reset.
 set core_cells {
-  w1c_seen_2     flop_clk {D w1c_req_2_late}
-  w1c_req_2_q    inv   {A w1c_req_2}
-  w1c_req_2_slow delay {A w1c_req_2_q}
-  w1c_req_2_late buf   {A w1c_req_2_slow}
+  w1c_seen_2     flop_clk {D w1c_seen_2_d}
+  w1c_req_2_q    inv   {A w1c_req_2_out}
+  w1c_seen_2_hold delay {A w1c_req_2_q}
+  w1c_seen_2_d   buf   {A w1c_seen_2_hold}
   w1c_pulse_n    nand2 {A w1c_req_2_q B w1c_seen_2}
   status_done    flop_clk {D status_done_d}
   status_done_q  inv   {A status_done}
   result_take    and2  {A result_valid B result_ready}
-  done_keep_n    aoi21 {A1 status_done_q A2 w1c_pulse_n B result_take}
+  done_keep_n    aoi21 {A1 status_done_q A2 w1c_pulse_n B result_take_late}
   status_done_d  nor2  {A done_keep_n B reset_engine_n}
 }
+# Hold. The groups of the two sides stand about 20 um apart, and the 40 ps
+# of hold uncertainty between the clocks is more than a few gates and that
+# wire give. At FF w1c_req[2] missed status_done by 7.5 ps and w1c_seen[2]
+# by 6.0 ps through the inverter, delay cell and buffer of the core side,
+# and status_done missed done_copy by 2.1 ps through one inverter. The AXI
+# side's delay cell and buffer now lead w1c_req[2] out, and its spare AND,
+# with both inputs on one net, follows as a second buffer, since the two
+# alone left 6.3 ps. done_copy takes the delay cell of the next group. The
+# transfer on the result port, whose input has no minimum delay, missed by
+# 2.8 ps through three gates, and takes a delay cell and a buffer of the
+# group next to the core side.
+set copy_hold_cells {
+  done_copy_d    delay {A status_done_q}
+}
+set take_hold_cells {
+  result_take_hold delay {A result_take}
+  result_take_late buf   {A result_take_hold}
+}
 
-# Spares for each side from the group nearest to the signals it reads
-proc signals_centre {cells} {
+# Spares for each side from the group nearest to the signals it reads. The
+# core side is taken next to the result port, so that res_ready, which has
+# the port's tight budget and a timing model to match, meets a short wire;
+# the reset comes from further away.
+proc signals_centre {cells {only {}}} {
   set xs {}
   set ys {}
   foreach {name kind inputs} $cells {
     foreach {pin source} $inputs {
-      if {[info exists ::signal($source)]} {
+      if {[info exists ::signal($source)] && ($only eq {} || $source in $only)} {
         set driver [net_driver $::signal($source)]
         if {$driver ne ""} {
           lassign [iterm_point $driver] x y
@@ -118,8 +140,13 @@ proc signals_centre {cells} {
 
 set spare [dict create]
 set side_point [dict create]
-foreach cells [list $axi_cells $core_cells] {
-  set point [signals_centre $cells]
+foreach {cells anchors} [list $axi_cells {} $core_cells {result_valid result_ready} \
+                               $copy_hold_cells {near done_copy} $take_hold_cells {near status_done}] {
+  if {[lindex $anchors 0] eq "near"} {
+    set point [dict get $side_point [lindex $anchors 1]]
+  } else {
+    set point [signals_centre $cells $anchors]
+  }
   set taken [take_spares [lmap {name kind inputs} $cells {list $name $kind}] $point]
   set spare [dict merge $spare $taken]
   foreach {name kind inputs} $cells {
@@ -140,7 +167,7 @@ dict for {name inst} $spare {
     dict set output $name $net
   }
 }
-foreach {name kind inputs} [concat $axi_cells $core_cells] {
+foreach {name kind inputs} [concat $axi_cells $core_cells $copy_hold_cells $take_hold_cells] {
   set inst [dict get $spare $name]
   foreach {pin source} $inputs {
     if {[dict exists $output $source]} {
