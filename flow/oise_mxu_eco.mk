@@ -62,3 +62,12 @@ $(BUILD_DIR)/final/final.odb $(BUILD_DIR)/final/final.def $(BUILD_DIR)/final/fin
 	$(stamp_done)
 
 endif
+
+# Shapes of the change against the base, layer by layer, for the run record
+.PHONY: eco-layer-report
+
+eco-layer-report: $(BASE_BUILD_DIR)/final/final.gds build/$(BLOCK)_eco/final/final.gds scripts/layer_diff.py
+	mkdir -p build/$(BLOCK)_eco/change
+	$(or $(PYTHON_EXE),python3) scripts/layer_diff.py $(BASE_BUILD_DIR)/final/final.gds build/$(BLOCK)_eco/final/final.gds \
+	  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --out build/$(BLOCK)_eco/change/layer_diff.tsv \
+	  | tee build/$(BLOCK)_eco/change/layer_diff.txt
