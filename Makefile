@@ -138,7 +138,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_CORES ?= 8
 SIGNOFF_LOGS := build/signoff-steps
 CHECK_STEPS := check-views check-scan check-reset-x-netlist check-cells-final check-clocks selftest-checks
-ECO_CHECK_STEPS := $(CHECK_STEPS) check-models eco-layer-report
+ECO_CHECK_STEPS := $(CHECK_STEPS) check-port-fanout check-models eco-layer-report
 PAIR_STEPS := pair-final pair-floorplan-fails pair-flat-timing
 
 signoff-block: final

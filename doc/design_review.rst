@@ -6,8 +6,11 @@ The plan was reviewed twice by reviewers who had no part in it and had only the
 requirements and the plan to go on. They worked concrete cases through it and
 reported the faults they could show. R1 to R13 come from the review of the
 first plan, and R14 to R17 from a second review once the unit timing was fixed.
-Every finding was accepted and fixed in the Oise-MXU specification and the
-Oise-MXU interface. Bench runs are named by their ``test=`` argument, and
+R18 to R27 come from a review of release 1.1 (STATUS.DONE and the spare cells),
+which had the specification and the interface of that release. Every finding
+of the first two reviews was accepted and fixed in the Oise-MXU specification
+and the Oise-MXU interface, and so was every finding of the third but R25, whose
+reason for no change is given. Bench runs are named by their ``test=`` argument, and
 "open" marks a check that has not run yet.
 
 .. list-table::
@@ -174,6 +177,87 @@ Oise-MXU interface. Bench runs are named by their ``test=`` argument, and
        ``axi_clk`` edge after e in either phase.
      - test=core_reset, in both phases and with a one-cycle pulse
 
+   * - R18
+     - The base of the metal-only change is the RTL of release 1.0 laid out with
+       spare cells. Adding them moves every cell, so the layout that the change
+       is made on was never signed off as release 1.0 was.
+     - serious
+     - The base with its spares is a layout of its own. It is signed off on its
+       own, with the changed block and the pair, in the release 1.1 run, and
+       release 1.0 stays buildable from its commit. The specification says so.
+     - sign-off of the base in the release 1.1 run
+   * - R19
+     - Only the two AXI slave groups hold ``axi_clk`` flops (three each) and
+       one AO22 each, so the register side of a change like DONE fits twice,
+       not three times as planned, and once more after DONE.
+     - moderate
+     - The specification gives the corrected capacity.
+     - floorplan check (groups by region and their mix)
+   * - R20
+     - The count of spares left after DONE did not add up with the cells that
+       the plan listed as used.
+     - minor
+     - The specification lists the cells that the change takes, group by
+       group, and the 250 that remain.
+     - the change's log and summary (cells used)
+   * - R21
+     - DONE takes ``res_ready`` from the port into a group far from the result
+       pins, against the rule that the port reaches only flops beside it, and
+       the port's timing model was once 14 ps off on a cone like this. The
+       port reaches 8 register pins, exactly the limit.
+     - moderate
+     - The core side of the change is taken from the result port group nearest
+       to ``res_valid`` and ``res_ready``, 13.5 um from them, and the port
+       fanout and model checks run on the changed block.
+     - ``make check-port-fanout`` and ``make check-models`` on the changed
+       block
+   * - R22
+     - The crossing from DONE on ``clk`` to its copy on ``axi_clk`` goes
+       through one inverter against 40 ps of hold uncertainty between the
+       clocks, with no hold budget.
+     - moderate
+     - Every new path is timed at SS, TT and FF by the change's script. This
+       one missed by 2.1 ps and takes a spare delay cell, and the other
+       crossings and ``res_ready`` take delay cells and buffers too.
+     - the change's report of new paths, sign-off timing of the changed block
+   * - R23
+     - The change names only RTL. The model and the bench of release 1.0
+       expect bit 2 at 0.
+     - moderate
+     - The model and the bench are patched as the RTL is, and a run of the
+       bench for DONE was added.
+     - test=done, the model's tests
+   * - R24
+     - The rule that returns DONE's read data flop to 0 after a response, an
+       AXI reset or power-up is unstated.
+     - minor
+     - The flop is loaded with the other read data flops and, like every read
+       data bit, reaches ``axi_rdata`` only while ``axi_rvalid`` is high. The
+       specification says so.
+     - every run (AXI data zero while its valid is low)
+   * - R25
+     - The rescaler's region includes the divider, which stands apart, so a
+       group could land between the two.
+     - minor
+     - No change. The groups are cut by x over the cells of both units and
+       each stands at one of their cells (x = 124 and 179 um), and the
+       floorplan check requires every spare among at least ten cells of its
+       region.
+     - floorplan check (spares among their region's cells)
+   * - R26
+     - "The read returns the bit as it was before the clear" leaves open
+       whether a set at A + 2 is seen by a read accepted at A + 2.
+     - minor
+     - The interface says the read returns the bit as it stood after ``clk``
+       edge A + 1.
+     - test=done (a clear at A against sets at A + 0 to A + 4)
+   * - R27
+     - The specification named the wrong section of the interface for DONE's
+       read rule.
+     - minor
+     - The reference names section AXI timing.
+     - none needed
+
 The reviewers checked and found sound the latency table of 23 cycles, the 26
 quotient bits and the correct rounding of r, FP32(1/127) = 0x3C010204, the
 normal range of r, s_a and the scales, the unreachable clamp, the accumulator
@@ -181,3 +265,8 @@ headroom, the weight layout of 512 bits a cycle and 64 contiguous bits a
 column, the 4-bit hop, the macro area and core size, the pin capacity of the
 north edge at about 19% of the M5 and M7 tracks, and the SRAM read path with its
 derate.
+
+The review of release 1.1 worked through and found sound the 2:1 clock
+phases and the copy rule, the write-1-to-clear pulse at A + 3, a set meeting
+the clear, each reset alone with the first read after it, back-pressure on the
+result port, the power-up state, and the counts and areas of the spares.

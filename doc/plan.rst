@@ -814,6 +814,8 @@ module              change
 
 DONE gets a read data flop of its own rather than a wider read register,
 because widening the register would renumber the read data flops of the base.
+The flop is loaded with the other read data flops and, like every read data
+bit, reaches ``axi_rdata`` only while ``axi_rvalid`` is high.
 
 The ECO has its own sign-off configuration (``signoff/oise_mxu_eco.toml``)
 with the block's limits. It starts from the final layout of the base and holds
