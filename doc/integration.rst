@@ -276,6 +276,15 @@ A parent moving to release 1.1 should note two things:
 - Software that clears STATUS by writing ones to every bit clears DONE as
   well.
 
+The block keeps spare cells for later changes of the same kind (Oise-MXU
+specification, section Spare cells). After DONE, 250 of the 276 remain: 12
+untouched groups of 15 gates and two ``clk`` flops over the activation path,
+the MAC columns, the rescaler and the control unit, and the unused cells of
+the four groups that DONE drew on. The second AXI slave group still holds its
+three ``axi_clk`` flops and its AO22, so one more register bit of the same
+kind can be added in metal. A change that needs more ``axi_clk`` flops than
+that, or cells far from every group, needs a new layout.
+
 Release 1.1 has no release run yet, so the figures below are those of
 release 1.0.
 
