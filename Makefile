@@ -138,7 +138,10 @@ SIGNOFF_ARGS ?=
 SIGNOFF_CORES ?= 8
 SIGNOFF_LOGS := build/signoff-steps
 CHECK_STEPS := check-views check-scan check-reset-x-netlist check-cells-final check-clocks selftest-checks
-ECO_CHECK_STEPS := $(CHECK_STEPS) check-port-fanout check-models eco-layer-report
+# On the changed block the self-tests are those of the checks that read its layout and views;
+# the RTL proof of the close_buf mutant and the floorplan's cell check belong to the frozen sources
+ECO_CHECK_STEPS := check-views check-scan check-reset-x-netlist check-cells-final check-clocks selftest-scan \
+  selftest-reset-x check-port-fanout selftest-port-fanout check-models eco-layer-report
 PAIR_STEPS := pair-final pair-floorplan-fails pair-flat-timing
 
 signoff-block: final
