@@ -151,8 +151,9 @@ one edge before the read. While all four slots are held no token starts, the
 buffers fill and ``act_ready`` falls. No result is lost or reordered.
 
 The slot comes back one edge after the transfer because ``res_ready`` reaches
-only a few control flops of the port's output registers, and the slot count
-learns of the transfer from those flops at the next edge. With ``res_ready``
+only a few control flops of the port's output registers (from release 1.1 on,
+also the DONE flop of STATUS), and the slot count learns of the transfer from
+those flops at the next edge. With ``res_ready``
 high this changes nothing at the ports. With all four slots held, a transfer
 at edge T lets a waiting token make its first activation read at T + 3 at the
 earliest.
