@@ -22,7 +22,8 @@ signoff/mxu_pair.toml --only slack --record``) and committed as ``271ec21``,
 which changes nothing else.
 
 Release run r3 is the same command with ``RUN=r3`` in a clean checkout of
-``271ec21``, which is tagged ``v1.0``. Its block and pair layouts came out
+``271ec21``. A tag ``v1.0`` was set on it where it was made, but the landed
+history carries no tags, so the release is named by its commit. Its block and pair layouts came out
 identical to those of r2 (the same final DEFs), since every stage ran with a
 pinned thread count. The run took 70 minutes.
 
