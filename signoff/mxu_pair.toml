@@ -50,32 +50,32 @@ lib = { slow = "$block_views/oise_mxu_ss.lib", typical = "$block_views/oise_mxu_
 [[timing.port]]
 name = ["clk", "axi_clk", "rst_n", "scan_*"]
 modes = ["func"]
-input_ns = [0.2994, 0.6848]
-output_ns = [-0.2148, 0.1706]
+input_ns = [0.3059, 0.6885]
+output_ns = [-0.2185, 0.1641]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = ["chain_*", "pt_*"]
 modes = ["func"]
-input_ns = [0.2994, 0.5898]
-output_ns = [-0.2148, 0.0756]
+input_ns = [0.3059, 0.5935]
+output_ns = [-0.2185, 0.0691]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 2
 
 [[timing.port]]
 name = ["act_*", "res_*"]
 modes = ["func"]
-input_ns = [0.2994, 0.6848]
-output_ns = [-0.2148, 0.1706]
+input_ns = [0.3059, 0.6885]
+output_ns = [-0.2185, 0.1641]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = ["axi_*"]
 modes = ["func"]
-input_ns = [0.3076, 1.0508]
-output_ns = [-0.2058, 0.5374]
+input_ns = [0.3097, 1.0524]
+output_ns = [-0.2074, 0.5353]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3
 
@@ -84,8 +84,8 @@ load_ff = 3
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.3076, 4.2058]
-output_ns = [-0.2058, 3.6924]
+input_ns = [0.3097, 4.2074]
+output_ns = [-0.2074, 3.6903]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
