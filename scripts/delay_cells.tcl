@@ -29,10 +29,13 @@ set class_titles {
 
 # Delay cells are the kit's HB cells, whether hold repair inserted them or
 # resized a port buffer into one, and any other buffer that hold repair
-# inserted (named holdN)
+# inserted (named holdN). Spare delay cells are the spares' own count.
 set delay_cells {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[string match HB* $master] || [regexp {^hold[0-9]+$} [$inst getName]]} {
     lappend delay_cells $inst
   }
