@@ -130,9 +130,9 @@ ci:
 
 # Full sign-off from a clean checkout: the base block, its metal-only change of release 1.1 and
 # the pair on the changed block's views, each to GDS, the sign-off command on all three, and our
-# own checks on the base and on the changed block. The two block sign-offs run one after the
-# other, to bound the memory, beside our checks, the model check and the pair's layout; the
-# pair's sign-off reads the changed block's run, so it comes last. Each step's output goes to
+# own checks on the base and on the changed block. The two block sign-offs run side by side
+# (about 8 GB each), beside our checks, the model check and the pair's layout; the pair's
+# sign-off reads the changed block's run, so it comes last. Each step's output goes to
 # its own log, and the last line counts the steps. SIGNOFF_ARGS takes --record or --release.
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES ?= 8
@@ -160,12 +160,13 @@ run_steps = for step in $(1); do \
 signoff:
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
 	{ $(call run_steps,final eco-final,$(SIGNOFF_LOGS)); } | tee $(SIGNOFF_LOGS)/summary.txt; \
-	{ $(call run_steps,signoff-block signoff-eco,$(SIGNOFF_LOGS)); } > $(SIGNOFF_LOGS)/block_steps.txt & block=$$!; \
+	{ $(call run_steps,signoff-block,$(SIGNOFF_LOGS)); } > $(SIGNOFF_LOGS)/block_steps.txt & block=$$!; \
+	{ $(call run_steps,signoff-eco,$(SIGNOFF_LOGS)); } > $(SIGNOFF_LOGS)/eco_steps.txt & change=$$!; \
 	{ $(call run_steps,$(CHECK_STEPS),$(SIGNOFF_LOGS)); } > $(SIGNOFF_LOGS)/check_steps.txt & checks=$$!; \
 	{ $(call run_steps,$(ECO_CHECK_STEPS),$(SIGNOFF_LOGS),LAYOUT=eco,eco-); } > $(SIGNOFF_LOGS)/eco_check_steps.txt & eco=$$!; \
 	{ $(call run_steps,$(PAIR_STEPS),$(SIGNOFF_LOGS)); } > $(SIGNOFF_LOGS)/pair_steps.txt & pair=$$!; \
-	wait $$block $$checks $$eco $$pair; \
-	cat $(addprefix $(SIGNOFF_LOGS)/,block_steps.txt check_steps.txt eco_check_steps.txt pair_steps.txt) \
+	wait $$block $$change $$checks $$eco $$pair; \
+	cat $(addprefix $(SIGNOFF_LOGS)/,block_steps.txt eco_steps.txt check_steps.txt eco_check_steps.txt pair_steps.txt) \
 	  | tee -a $(SIGNOFF_LOGS)/summary.txt; \
 	{ $(call run_steps,signoff-pair,$(SIGNOFF_LOGS)); } | tee -a $(SIGNOFF_LOGS)/summary.txt; \
 	passed=$$(grep -c ' passed$$' $(SIGNOFF_LOGS)/summary.txt || true); \
