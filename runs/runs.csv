@@ -21,3 +21,10 @@ c,2026-12-20,block from placement with the scan port buffers at their pins: mode
 r2,2026-12-20,"release run from a clean checkout of 838521f: block SIGNOFF PASS, pair failed its record only",+36.2,0,+3.0,0,0,"46,446","6,953",010
 r3,2026-12-20,release 1.0 from a clean checkout of 271ec21: SIGNOFF PASS on block and pair with --release,+36.2,0,+3.0,0,0,"46,446","6,953",010
 m1,2026-12-20,"final from a clean clone of cd283da (THREADS=4); a copy of its build folder under a fresh clone redoes nothing, and a comment added to the placement script redoes placement, with the 15 stages after it named in a dry run",+27.5 (flow),0,+7.0 (flow),0,0 (router),"46,446",,011
+e1,2026-12-20,"metal-only change on a base with spares, by hand: core side in a rescaler group, one inverter on the w1c_req[2] crossing",+22.3 (flow),0,-12.0 (flow),0,0 (router),"47,517",,013
+e2,2026-12-20,the same with the group's delay cell on that crossing,+22.3 (flow),0,-0.4 (flow),0,0 (router),"47,517",,013
+e3,2026-12-20,and its buffer: every new path met; res_ready ran 50 um to the rescaler group,+22.3 (flow),0,+7.1 (flow),0,0 (router),"47,517",,013
+e4,2026-12-20,core side in the result port group next to res_ready: four new paths missed hold at FF,+22.5 (flow),0,-7.5 (flow),0,0 (router),"47,517",,013
+e5,2026-12-20,delay cells and buffers of the AXI side and the next groups on the crossings and res_ready,+22.5 (flow),0,+6.3 (flow),0,0 (router),"47,517",,013
+e6,2026-12-20,the AXI side's spare AND as a second buffer: new paths +11.5 ps at worst,+22.5 (flow),0,+7.1 (flow),0,0 (router),"47,517",,013
+c2,2026-12-20,"make signoff --record from a clean clone of b20a9e2: base, change and pair recorded",+31.1,0,+5.0,0,0,"47,517","7,054",012
