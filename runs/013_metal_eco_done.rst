@@ -92,4 +92,82 @@ the new ones had none. The
 sign-off command counts 39 nets rerouted (``nets_rerouted``), the nets whose
 wires differ from the base.
 
-@@SIGNOFF@@
+Sign-off of the change
+----------------------
+
+In c2 the change signed off with its own configuration, which includes the
+block's locked limits, freezes the base layers, pins, pin order and outline
+against the base's final DEF, and bounds the cells added, removed and moved
+at 0::
+
+    PASS  frozen       4 of 4 items passed, 318 s
+    PASS  equiv        6 of 6 items passed, 651 s
+    PASS  goals        7 of 7 items passed, 0 s
+    figures: ... setup_slack_ns=0.031055 hold_slack_ns=0.004803 ...
+    SIGNOFF PASS oise_mxu_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``equiv`` proves the changed netlist equal to the synthesized patched RTL
+(7,223 registers and 1,481 outputs), and ``rtl`` to the patched RTL itself.
+The goals read ``cells_added=0 cells_removed=0 cells_moved=0
+cells_resized=0`` and ``nets_rerouted=47``, one for each touched net, the ten tie nets among
+them. A partial sign-off run on the database of run e2 had counted 39 for its
+38 touched nets.
+
+The GDS of the change against that of the base (``make eco-layer-report``,
+``scripts/layer_diff.py``), shapes only in one of the two::
+
+    M2 drawing       20/0: 74 shapes (0.235 um2) only in the base, 95 shapes (0.416 um2) only in the change
+    V1 drawing       21/0: 53 shapes (0.017 um2) only in the base, 73 shapes (0.024 um2) only in the change
+    V2 drawing       25/0: 82 shapes (0.027 um2) only in the base, 132 shapes (0.043 um2) only in the change
+    M3 drawing       30/0: 48 shapes (0.309 um2) only in the base, 79 shapes (1.211 um2) only in the change
+    V3 drawing       35/0: 28 shapes (0.012 um2) only in the base, 50 shapes (0.022 um2) only in the change
+    M4 drawing       40/0: 15 shapes (0.330 um2) only in the base, 34 shapes (2.256 um2) only in the change
+    V4 drawing       45/0: 3 shapes (0.002 um2) only in the base, 17 shapes (0.010 um2) only in the change
+    M5 drawing       50/0: 3 shapes (0.043 um2) only in the base, 12 shapes (1.402 um2) only in the change
+    V5 drawing       55/0: 3 shapes (0.002 um2) only in the base, 7 shapes (0.005 um2) only in the change
+    M6 drawing       60/0: 2 shapes (0.770 um2) only in the base, 6 shapes (1.051 um2) only in the change
+    V6 drawing       65/0: 2 shapes (0.002 um2) only in the base, 4 shapes (0.004 um2) only in the change
+    M7 drawing       70/0: 1 shapes (0.006 um2) only in the base, 2 shapes (1.156 um2) only in the change
+    12 of 43 layers differ
+
+M1, V0 and every layer below them are unchanged, as are the pin and label
+layers.
+
+Timing before and after, as the sign-off command reads it in c2, worst slack
+per mode and corner:
+
+======  ======  ======  ================  ================
+mode    corner  check   base              change
+======  ======  ======  ================  ================
+func    SS      setup   +31.1 ps          +31.1 ps
+func    SS      hold    +22.2 ps          +22.2 ps
+func    TT      setup   +217.5 ps         +217.7 ps
+func    TT      hold    +13.0 ps          +13.0 ps
+func    FF      setup   +270.3 ps         +270.1 ps
+func    FF      hold    +6.8 ps           +6.6 ps
+shift   SS      setup   +5,609.7 ps       +5,609.2 ps
+shift   SS      hold    +22.2 ps          +22.2 ps
+shift   FF      hold    +5.0 ps           +4.8 ps
+======  ======  ======  ================  ================
+
+The worst paths are the base's own, on the pass-through inputs at FF and in
+the quantizer at SS. The paths into what the change made, worst hold slack
+into each new register and the changed port, from the script's report at each
+corner (``change/new_paths.rpt``, extracted parasitics of the routed change):
+
+===============================  =====================  ==========  ==========  ==========
+endpoint                         from                   SS          TT          FF
+===============================  =====================  ==========  ==========  ==========
+``done_copy``                    ``status_done``        +47.8 ps    +26.2 ps    +11.5 ps
+``status_done``                  ``w1c_req[2]``         +83.1 ps    +40.8 ps    +11.7 ps
+``w1c_seen[2]``                  ``w1c_req[2]``         +98.3 ps    +48.7 ps    +18.4 ps
+``w1c_req[2]``                   ``write_data[2]``      +60.0 ps    +39.7 ps    +24.5 ps
+``read_done``                    ``read_done``          +87.5 ps    +58.3 ps    +38.0 ps
+``axi_rdata[2]``                 ``read_done``          +104.5 ps   +68.6 ps    +47.7 ps
+===============================  =====================  ==========  ==========  ==========
+
+At SS the worst hold into ``status_done`` starts at ``w1c_seen[2]``. Their
+setup slack is 194.8 ps or more at SS (``res_ready`` to ``status_done``). The
+change's own paths were not timed flat in the pair, beyond the pair's flat
+check of the chain paths and its sign-off, which times the block by its
+Liberty view.
