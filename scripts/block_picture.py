@@ -1,4 +1,4 @@
-"""Floorplan picture of a placed or routed block: outline, SRAMs by name and the units' regions."""
+"""Floorplan picture of a placed or routed block: outline, SRAMs by name, the units' regions and spare groups."""
 
 import argparse
 import re
@@ -21,6 +21,8 @@ UNITS = [
 OTHER_COLOUR = 0xD8D8D8
 PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 SRAM_COLOUR = 0x555555
+SPARE_COLOUR = 0x000000
+SPARE_GROUP = re.compile(r"^(spare_[a-z_]+_\d+)_")
 
 
 def read_def(path):
@@ -106,6 +108,19 @@ def main():
             if pattern.search(name):
                 votes[key][index] += 1
                 break
+    # Spare groups, each drawn as a square around its cells
+    spare_groups = defaultdict(list)
+    for name, master, x, y in components:
+        match = SPARE_GROUP.match(name)
+        if match:
+            spare_groups[match[1]].append((x, y))
+    spare_layer = layout.layer(65, 0)
+    margin = int(1.5 * units)
+    for points in spare_groups.values():
+        xs = [point[0] for point in points]
+        ys = [point[1] for point in points]
+        top.shapes(spare_layer).insert(db.Box(min(xs) - margin, min(ys) - margin, max(xs) + margin, max(ys) + margin))
+
     regions = [db.Region() for _ in UNITS]
     other = db.Region()
     for key in occupied:
@@ -137,6 +152,8 @@ def main():
     legend_layer = layout.layer(90, 0)
     entries = [(label, index + 1) for index, (label, _, _) in enumerate(UNITS)]
     entries += [("other logic", 50), ("SRAM", 60)]
+    if spare_groups:
+        entries.append(("spare cell group", 65))
     swatch = int(4 * units)
     row_pitch = int(7 * units)
     column_pitch = (die[2] - die[0]) // 2
@@ -176,6 +193,7 @@ def main():
         add(index + 1, colour)
     add(50, OTHER_COLOUR)
     add(60, SRAM_COLOUR, width=3, frame=0xFFFFFF)
+    add(65, SPARE_COLOUR)
     add(70, 0x000000, fill=False, width=2)
     text_node = lay.LayerPropertiesNode()
     text_node.source = "80/0@1"
@@ -195,7 +213,7 @@ def main():
     for index, (label, _, colour) in enumerate(UNITS):
         print(f"#{colour:06x}  {label}  {regions[index].merged().area() / units / units:.0f} um2 of tiles")
     print(f"#{OTHER_COLOUR:06x}  tiles with no named register")
-    print(f"wrote {args.png}: {len(srams)} SRAMs, {len(occupied)} occupied tiles")
+    print(f"wrote {args.png}: {len(srams)} SRAMs, {len(occupied)} occupied tiles, {len(spare_groups)} spare groups")
 
 
 if __name__ == "__main__":
