@@ -264,10 +264,13 @@ Release 1.1
 Release 1.1 changes the register map only. STATUS bit 2 is DONE, a
 write-1-to-clear bit that is set when a result is transferred on the result
 port and cleared like NONFINITE (Oise-MXU interface, section Registers).
-Release 1.0 reads the bit as 0. The block is changed in its metal only
-(Oise-MXU specification, section Release 1.1), so the ports, their budgets,
-the pins and their positions, the outline, the supply straps and the set of
-hand-off views stay as in release 1.0.
+Release 1.0 reads the bit as 0. The block of release 1.1 is a new layout of
+the same RTL with spare cells, changed in its metal only (Oise-MXU
+specification, sections Release 1.1 and Spare cells). The ports, their
+budgets, the pins and their positions, the outline, the supply straps and the
+set of hand-off views stay as in release 1.0, and the LEF, the pin order and
+the pin positions are byte for byte those of release 1.0. The timing views,
+the netlist, the parasitics and the GDS are new.
 
 A parent moving to release 1.1 should note two things:
 
@@ -285,8 +288,38 @@ three ``axi_clk`` flops and its AO22, so one more register bit of the same
 kind can be added in metal. A change that needs more ``axi_clk`` flops than
 that, or cells far from every group, needs a new layout.
 
-Release 1.1 has no release run yet, so the figures below are those of
-release 1.0.
+Figures of release 1.1
+----------------------
+
+The figures of the block of release 1.1 as handed off, from release run
+r4 (record 014 in ``runs/``). The section Figures below keeps those of
+release 1.0 for comparison.
+
+=======  ======  ========  ========  ========  =======
+clock    corner  mean      earliest  latest    skew
+=======  ======  ========  ========  ========  =======
+clk      SS      294.7 ps  281.8 ps  308.2 ps  26.4 ps
+clk      TT      221.5 ps  210.5 ps  230.9 ps  20.4 ps
+clk      FF      180.6 ps  170.4 ps  187.9 ps  17.5 ps
+axi_clk  SS      293.6 ps  291.4 ps  294.5 ps  3.1 ps
+axi_clk  TT      216.3 ps  215.4 ps  217.2 ps  1.8 ps
+axi_clk  FF      171.1 ps  170.1 ps  172.0 ps  1.9 ps
+=======  ======  ========  ========  ========  =======
+
+The 1,842 port registers of ``clk`` lie within 10.8 ps of its mean at SS,
+and the 75 of ``axi_clk`` within 2.1 ps. The scan chains hold 7,242 flops, the
+36 spare flops among them: chains 0 to 14 on ``clk`` hold 477 or 476 each
+and chain 15 on ``axi_clk`` holds 97.
+
+=========================================  ========================
+figure                                     value
+=========================================  ========================
+block power on the workload run, TT        71.3 mW
+of which the seven SRAMs                   38.9 mW
+block static IR drop (limit 1.0%)          0.87% (6.1 mV)
+pair grid static IR drop (limit 2.0%)      0.92% (6.4 mV) at 144.7 mW
+pair chain paths, setup at SS, hold at FF  +326.5 ps, +83.3 ps
+=========================================  ========================
 
 
 Figures
