@@ -9,15 +9,7 @@ BLOCK := oise_mxu
 FLOW_HOME ?= /opt/orfs/flow
 
 DESIGN_JSON := designs/$(BLOCK).json
-# LAYOUT=eco builds the metal-only change of release 1.1 on the base's final layout, from
-# the patched copy of the sources, and the same views and checks on it
-LAYOUT ?= base
-BASE_BUILD_DIR := build/$(BLOCK)
-ifeq ($(LAYOUT),eco)
-BUILD_DIR := build/$(BLOCK)_eco
-else
-BUILD_DIR := $(BASE_BUILD_DIR)
-endif
+BUILD_DIR := build/$(BLOCK)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS ?= 4
 SDC := constraints/$(BLOCK)_func.sdc
@@ -31,9 +23,6 @@ export DESIGN_JSON BUILD_DIR PLATFORM_DIR THREADS SDC NETLIST
 design_field = $(shell python3 -c 'import json, sys; v = json.load(open(sys.argv[1]))[sys.argv[2]] or []; print(v if isinstance(v, str) else " ".join(v))' $(DESIGN_JSON) $(1))
 RTL_TOP := $(call design_field,top)
 RTL_FILES := $(call design_field,files)
-ifeq ($(LAYOUT),eco)
-RTL_FILES := $(addprefix build/eco/,$(RTL_FILES))
-endif
 RTL_INCLUDES := $(call design_field,inc)
 export RTL_TOP RTL_FILES RTL_INCLUDES
 TB_MODELS := $(wildcard tb/models/*.sv)
@@ -59,7 +48,6 @@ include tools/tools.mk
 include flow/$(BLOCK).mk
 include flow/mxu_pair.mk
 include flow/early_views.mk
-include flow/oise_mxu_eco.mk
 include scripts/checks.mk
 
 .PHONY: synth floorplan place equiv equiv-place model-test bench bench-pair early ci signoff signoff-block signoff-pair regress-c6 clean FORCE
@@ -99,7 +87,7 @@ BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
 	signoff run signoff/$(BLOCK).toml --only $(BENCH_CHECKS) --out build/signoff-bench -j $(THREADS)
 
-bench-pair: eco-source
+bench-pair:
 	signoff run signoff/mxu_pair.toml --only lock,design,bench --out build/signoff-bench-pair -j $(THREADS)
 
 regress-c6:
@@ -113,7 +101,7 @@ early: place
 
 # Continuous integration: the simulations and the flow through placement run side by side, each
 # step with its own log, and the last line counts the steps
-CI_SIM_STEPS := model-test bench bench-eco bench-pair regress-c6 check-reset-x check-assertions prove-close-buf
+CI_SIM_STEPS := model-test bench bench-pair regress-c6 check-reset-x check-assertions prove-close-buf
 CI_FLOW_STEPS := place check-port-fanout selftest-port-fanout equiv-place early early-pair floorplan-check check-cells
 CI_LOGS := build/ci-steps
 
@@ -128,20 +116,16 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Full sign-off from a clean checkout: the base block, its metal-only change of release 1.1 and
-# the pair on the changed block's views, each to GDS, the sign-off command on all three, and our
-# own checks on the base and on the changed block. The two block sign-offs run side by side
-# (about 8 GB each), beside our checks, the model check and the pair's layout; the pair's
-# sign-off reads the changed block's run, so it comes last. Each step's output goes to
-# its own log, and the last line counts the steps. SIGNOFF_ARGS takes --record or --release.
+# Full sign-off from a clean checkout: the block and the pair on its views, each to GDS, the
+# sign-off command on both, and our own checks on the block. The block's sign-off runs beside our
+# checks and the pair's layout; the pair's sign-off reads the block's run, so it comes last. Each
+# step's output goes to its own log, and the last line counts the steps. SIGNOFF_ARGS takes
+# --record or --release.
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES ?= 8
 SIGNOFF_LOGS := build/signoff-steps
-CHECK_STEPS := check-views check-scan check-reset-x-netlist check-cells-final check-clocks selftest-checks
-# On the changed block the self-tests are those of the checks that read its layout and views;
-# the RTL proof of the close_buf mutant and the floorplan's cell check belong to the frozen sources
-ECO_CHECK_STEPS := check-views check-scan check-reset-x-netlist check-cells-final check-clocks selftest-scan \
-  selftest-reset-x check-port-fanout selftest-port-fanout check-models eco-layer-report
+CHECK_STEPS := check-views check-scan check-reset-x-netlist check-cells-final check-clocks check-port-fanout \
+  check-models selftest-checks selftest-port-fanout
 PAIR_STEPS := pair-final pair-floorplan-fails pair-flat-timing
 
 signoff-block: final
@@ -159,15 +143,12 @@ run_steps = for step in $(1); do \
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
-	{ $(call run_steps,final eco-final,$(SIGNOFF_LOGS)); } | tee $(SIGNOFF_LOGS)/summary.txt; \
+	{ $(call run_steps,final,$(SIGNOFF_LOGS)); } | tee $(SIGNOFF_LOGS)/summary.txt; \
 	{ $(call run_steps,signoff-block,$(SIGNOFF_LOGS)); } > $(SIGNOFF_LOGS)/block_steps.txt & block=$$!; \
-	{ $(call run_steps,signoff-eco,$(SIGNOFF_LOGS)); } > $(SIGNOFF_LOGS)/eco_steps.txt & change=$$!; \
 	{ $(call run_steps,$(CHECK_STEPS),$(SIGNOFF_LOGS)); } > $(SIGNOFF_LOGS)/check_steps.txt & checks=$$!; \
-	{ $(call run_steps,$(ECO_CHECK_STEPS),$(SIGNOFF_LOGS),LAYOUT=eco,eco-); } > $(SIGNOFF_LOGS)/eco_check_steps.txt & eco=$$!; \
 	{ $(call run_steps,$(PAIR_STEPS),$(SIGNOFF_LOGS)); } > $(SIGNOFF_LOGS)/pair_steps.txt & pair=$$!; \
-	wait $$block $$change $$checks $$eco $$pair; \
-	cat $(addprefix $(SIGNOFF_LOGS)/,block_steps.txt eco_steps.txt check_steps.txt eco_check_steps.txt pair_steps.txt) \
-	  | tee -a $(SIGNOFF_LOGS)/summary.txt; \
+	wait $$block $$checks $$pair; \
+	cat $(addprefix $(SIGNOFF_LOGS)/,block_steps.txt check_steps.txt pair_steps.txt) | tee -a $(SIGNOFF_LOGS)/summary.txt; \
 	{ $(call run_steps,signoff-pair,$(SIGNOFF_LOGS)); } | tee -a $(SIGNOFF_LOGS)/summary.txt; \
 	passed=$$(grep -c ' passed$$' $(SIGNOFF_LOGS)/summary.txt || true); \
 	failed=$$(grep -c ' FAILED$$' $(SIGNOFF_LOGS)/summary.txt || true); \

@@ -45,15 +45,11 @@ if {!([info exists ::flow_scan_free] && $::flow_scan_free)} {
 # Constant block outputs
 # The blocks tie bit 0 of both AXI responses and the read data bits that no register drives to 0,
 # and their views carry no arc on these pins. Case analysis states the value, so that the ports
-# behind them do not count as untimed. Bit 2 carries STATUS.DONE from release 1.1 on, and is
-# held only where the block's view has no arc on it, as in the early views of the placed base.
+# behind them do not count as untimed.
 set constant_pins {}
 foreach instance {u_north u_south} {
     foreach pin {axi_bresp[0] axi_rresp[0] axi_rdata[3]} {
         lappend constant_pins $instance/$pin
-    }
-    if {[llength [get_timing_edges -to [get_pins $instance/axi_rdata\[2\]]]] == 0} {
-        lappend constant_pins $instance/axi_rdata\[2\]
     }
     for {set bit 11} {$bit < 32} {incr bit} {
         lappend constant_pins $instance/axi_rdata\[$bit\]

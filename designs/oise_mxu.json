@@ -63,6 +63,7 @@
       "+test=axi",
       "+test=core_reset",
       "+test=axi_reset",
+      "+test=done",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

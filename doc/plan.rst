@@ -785,20 +785,14 @@ and the read rule are in the Oise-MXU interface, section AXI timing. Nothing
 else of the function, the ports or the register map changes, and release 1.0
 reads bit 2 as 0.
 
-The block of release 1.1 is made as a metal-only ECO on a routed base. The
-base is the RTL of release 1.0, laid out by the same scripts with one addition,
-the spare cells below, and make rebuilds it from the frozen RTL and scripts.
-Adding the spares moves every cell, so the base is not the layout of release
-1.0. It is signed off on its own in the release 1.1 run, and release 1.0 stays
-buildable from its own commit. Every cell of that base keeps its kind and place, and the logic of DONE is
-built from its spare cells, connected by new wires and vias only.
+Release 1.1 was made as a metal-only ECO on a routed base, the RTL of release
+1.0 laid out with the spare cells below. Its RTL, bench and model changes were
+patches applied to a copy of the frozen sources, and the change rewired 26
+spare cells with new wires and vias only. That build, its patches and its own
+sign-off configuration stay at the release's commit (``3c6443a``), where
+``make signoff`` rebuilds the base, the changed block and the pair.
 
-The RTL in ``rtl/`` stays that of ``8af8dc6``. The change is a patch in
-``eco/``, and ``make eco-source`` copies the RTL, the testbench, the model and
-the design descriptions to ``build/eco``, applies every patch there, and points
-the copied descriptions into the copy. The ECO's bench and sign-off read that
-copy, and the frozen sources are never edited. The patch touches three
-modules:
+From release 1.2 on, DONE is part of the RTL. It touches three modules:
 
 ==================  ===========================================================
 module              change
@@ -812,15 +806,9 @@ module              change
                     DONE, and a read data flop of its own for bit 2
 ==================  ===========================================================
 
-DONE gets a read data flop of its own rather than a wider read register,
-because widening the register would renumber the read data flops of the base.
-The flop is loaded with the other read data flops and, like every read data
-bit, reaches ``axi_rdata`` only while ``axi_rvalid`` is high.
-
-The ECO has its own sign-off configuration (``signoff/oise_mxu_eco.toml``)
-with the block's limits. It starts from the final layout of the base and holds
-the base layers, the pins, the pin order and the outline to those of the base,
-and no cell may be added, removed or moved.
+DONE has a read data flop of its own rather than a wider read register, as in
+the ECO. The flop is loaded with the other read data flops and, like every
+read data bit, reaches ``axi_rdata`` only while ``axi_rvalid`` is high.
 
 Spare cells
 -----------
@@ -885,18 +873,64 @@ counts the groups of each region and their mix, and checks that each spare
 stands among the cells of its region, that its inputs are tied and that its
 flops are on their clock.
 
-The ECO takes, for each side of the change, the group nearest to the signals
-that side reads, among the groups that still hold every kind it needs. The
-core side is taken next to the result port, so that ``res_ready`` meets a short
-wire. DONE used 26 cells. One AXI slave group gave 13 (three flops, two
-inverters, a NAND, two NORs, two ANDs, the AO22, the delay cell and the
-buffer), one result port group 10 (two flops, two inverters, a NAND, an AND,
-the AOI21, a NOR, the delay cell and the buffer), and three more cells came
-from the next groups for hold: the other AXI slave group's delay cell, and the
-delay cell and buffer of the other result port group. What remains for a later
-change is 12 untouched groups and the other cells of those four, 250 spare
-cells in all, with three ``axi_clk`` flops in the second AXI slave group.
+The ECO of release 1.1 took, for each side of the change, the group nearest
+to the signals that side reads. DONE used 26 cells of four groups, 13 of one
+AXI slave group and 10 of one result port group among them. In release 1.2
+DONE is synthesized with the rest of the RTL, so all 276 spares are free again.
 
+
+Release 1.2
+===========
+
+Release 1.2 keeps the function of release 1.1, DONE included, and takes power
+out of the block at its causes. It is laid out again from RTL with the same
+spare cell groups. Each change below comes from the split of release 1.1's
+power on the workload at TT by unit and by cell class (record 015), and the
+benches of release 1.1 check the function unchanged.
+
+SRAM clock gates
+----------------
+
+The SRAM abstract charges 1.345 pJ to the macro's clock pin at every clock
+edge, whether ``ce_in`` is high or not. That is about 2.9 mW a macro at
+938 ps, or about 20 mW for the seven, and in the workload about three macros
+are idle at any time. The estimate rests on the typical-only abstract.
+
+Each ``mxu_sram_64x256`` therefore holds a ``mxu_clock_gate`` ahead of its
+macro's clock pin, enabled by the macro's own chip enable, so a macro sees a
+clock edge only in a cycle in which it is read or written. ``ce_in`` stays
+connected as before, so a clocked macro behaves exactly as in release 1.1.
+
+==================  ========================================================
+wrapper pin         connection
+==================  ========================================================
+``clk``             the gate's clock input
+``ce``              the gate's enable and the macro's ``ce_in``
+``test_enable``     new, the gate's test enable, from ``scan_en``
+==================  ========================================================
+
+Enable timing. The gate's latch is open while ``clk`` is low, so ``ce`` must
+settle before the rising edge at the gate, which stands beside the macro's
+clock pin. ``ce`` comes from registers through a few gates in both buffers,
+as before, and the macro's own setup on ``ce_in`` and the other inputs is
+taken at its clock pin, one gate delay after the gate's clock input.
+
+Clock tree. The gate's clock input takes the place of the macro's clock pin on
+the register tree. It is hung so that the macro's clock pin, behind the gate,
+still arrives about 40 ps ahead of the registers' mean at SS (Hold plan), and
+the gate drives only the macro's clock pin over a short wire.
+
+Scan. In ``shift`` the test enable opens every gate, so the macros are clocked
+in shift as in release 1.1. The SRAMs are not on the chains and their contents
+after a shift are not defined.
+
+Resets. From the first edge of the core's internal reset on, every chip enable
+is low, so the gates stay closed and the macros keep their contents, as the
+section Core reset requires. An AXI reset does not reach the macros.
+
+First access after an idle stretch. The enable is sampled in the low phase
+before the access edge, so the access's own edge passes the gate and there is
+no extra cycle.
 
 References
 ==========

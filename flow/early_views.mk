@@ -22,7 +22,7 @@ $(EARLY_VIEWS_DIR)/oise_mxu.lef: | $(EARLY_VIEWS_DIR)/$(BLOCK)_ss.lib ;
 
 # The pair's synthesis and placement run in a folder of their own, so that
 # the views of the routed block never meet these.
-early-pair: $(EARLY_VIEWS) eco-source
+early-pair: $(EARLY_VIEWS)
 	$(MAKE) --no-print-directory PAIR_BUILD_DIR=$(EARLY_PAIR_BUILD_DIR) BLOCK_VIEWS=$(EARLY_VIEWS_DIR) \
 	  BLOCK_VIEW_STAMPS="$(addprefix $(STAMPS)/early_model_,$(VIEW_CORNERS))" pair-place
 	signoff run signoff/mxu_pair.toml --early $(EARLY_PAIR_BUILD_DIR)/place/place.def \

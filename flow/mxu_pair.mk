@@ -8,12 +8,12 @@ PAIR_NETLIST := $(PAIR_BUILD_DIR)/synth/synth.v
 PAIR_STAGE_SCRIPTS := flow/lib/setup.tcl flow/lib/corners.tcl flow/mxu_pair/setup.tcl
 
 # Views of the hardened block
-BLOCK_VIEWS ?= build/oise_mxu_eco/views
+BLOCK_VIEWS ?= build/oise_mxu/views
 BLOCK_LEF ?= $(BLOCK_VIEWS)/oise_mxu.lef
 BLOCK_LIB_SS ?= $(BLOCK_VIEWS)/oise_mxu_ss.lib
 BLOCK_LIB_TT ?= $(BLOCK_VIEWS)/oise_mxu_tt.lib
 BLOCK_LIB_FF ?= $(BLOCK_VIEWS)/oise_mxu_ff.lib
-BLOCK_GDS ?= build/oise_mxu_eco/final/final.gds
+BLOCK_GDS ?= build/oise_mxu/final/final.gds
 BLOCK_NETLIST ?= $(BLOCK_VIEWS)/oise_mxu.v
 BLOCK_SPEF_SS ?= $(BLOCK_VIEWS)/oise_mxu_ss.spef
 BLOCK_SPEF_TT ?= $(BLOCK_VIEWS)/oise_mxu_tt.spef

@@ -159,13 +159,11 @@ $(BUILD_DIR)/eco/eco.odb $(STAMPS)/eco.done &: $(STAMPS)/eco
 # The SRAM has no layout and stays an empty cell.
 finish: $(BUILD_DIR)/final/final.gds
 
-ifneq ($(LAYOUT),eco)
 $(eval $(call stamp,$(STAMPS)/finish,flow/$(BLOCK)/finish.tcl flow/lib/clock.tcl $(BACKEND_SCRIPTS),$(LAYOUT_SETTINGS),$(STAMPS)/eco))
 
 $(BUILD_DIR)/final/final.odb $(BUILD_DIR)/final/final.def $(BUILD_DIR)/final/final.v $(BUILD_DIR)/final/clock_latency.tsv \
   $(STAMPS)/finish.done &: $(STAMPS)/finish
 	$(call layout_stage,final,finish)
-endif
 
 $(eval $(call stamp,$(STAMPS)/final_gds,scripts/merge_gds.py,PLATFORM_DIR,$(STAMPS)/finish))
 

@@ -287,6 +287,7 @@ STATUS = 0x08
 
 STATUS_NONFINITE = 1 << 0
 STATUS_CHAIN_DROP = 1 << 1
+STATUS_DONE = 1 << 2
 STATUS_BANK0_IN_USE = 1 << 4
 STATUS_BANK1_IN_USE = 1 << 5
 STATUS_BUSY = 1 << 9
@@ -320,6 +321,7 @@ class Registers:
         self.bank = 0
         self.nonfinite = False
         self.chain_drop = False
+        self.done = False
         self.bank_in_use = [False] * BANKS
         self.busy = False
 
@@ -330,6 +332,7 @@ class Registers:
     def core_reset(self):
         self.nonfinite = False
         self.chain_drop = False
+        self.done = False
         self.bank_in_use = [False] * BANKS
         self.busy = False
 
@@ -339,6 +342,8 @@ class Registers:
             value |= STATUS_NONFINITE
         if self.chain_drop:
             value |= STATUS_CHAIN_DROP
+        if self.done:
+            value |= STATUS_DONE
         if self.bank_in_use[0]:
             value |= STATUS_BANK0_IN_USE
         if self.bank_in_use[1]:
@@ -346,6 +351,9 @@ class Registers:
         if self.busy:
             value |= STATUS_BUSY
         return value
+
+    def result_transferred(self):
+        self.done = True
 
     def read(self, offset):
         if offset == TOKEN_LEN:
@@ -372,5 +380,7 @@ class Registers:
                 self.nonfinite = False
             if clear & STATUS_CHAIN_DROP:
                 self.chain_drop = False
+            if clear & STATUS_DONE:
+                self.done = False
             return OKAY
         return SLVERR

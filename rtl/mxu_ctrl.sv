@@ -93,9 +93,11 @@ module mxu_ctrl #(
   input  logic               result_leave,
 
   // Status
-  input  logic [1:0]         w1c_req,
+  input  logic               result_take,
+  input  logic [2:0]         w1c_req,
   output logic               status_nonfinite,
   output logic               status_chain_drop,
+  output logic               status_done,
   output logic               status_busy
 );
 
@@ -540,8 +542,8 @@ module mxu_ctrl #(
 
   // Sticky status bits. A clear request lasts one axi_clk cycle, so only its first core
   // cycle clears, and a set in the same cycle wins.
-  logic [1:0] w1c_seen;
-  logic [1:0] w1c_pulse;
+  logic [2:0] w1c_seen;
+  logic [2:0] w1c_pulse;
   logic       nonfinite_set;
 
   always_ff @(posedge clk) begin
@@ -568,9 +570,11 @@ module mxu_ctrl #(
     if (!rst_engine_n) begin
       status_nonfinite <= 1'b0;
       status_chain_drop <= 1'b0;
+      status_done <= 1'b0;
     end else begin
       status_nonfinite <= nonfinite_set | (status_nonfinite & ~w1c_pulse[0]);
       status_chain_drop <= chain_drop_set | (status_chain_drop & ~w1c_pulse[1]);
+      status_done <= result_take | (status_done & ~w1c_pulse[2]);
     end
   end
 

@@ -74,10 +74,12 @@ module oise_mxu #(
   // Register file
   logic [10:0] token_len;
   logic        bank_sel;
-  logic [1:0]  w1c_req;
+  logic [2:0]  w1c_req;
   logic        status_nonfinite;
   logic        status_chain_drop;
   logic        status_busy;
+  logic        status_done;
+  logic        result_take;
   logic [1:0]  bank_busy;
 
   mxu_axi_regs u_axi_regs (
@@ -106,6 +108,7 @@ module oise_mxu #(
     .chain_drop     (status_chain_drop),
     .bank_in_use    (bank_busy),
     .busy           (status_busy),
+    .done           (status_done),
     .token_len      (token_len),
     .bank_sel       (bank_sel),
     .w1c_req        (w1c_req)
@@ -383,9 +386,11 @@ module oise_mxu #(
     .nonfinite_scale_set (nonfinite_scale_set),
     .result_push         (result_valid),
     .result_leave        (result_leave),
+    .result_take         (result_take),
     .w1c_req             (w1c_req),
     .status_nonfinite    (status_nonfinite),
     .status_chain_drop   (status_chain_drop),
+    .status_done         (status_done),
     .status_busy         (status_busy)
   );
 
@@ -433,5 +438,8 @@ module oise_mxu #(
     .res_data   (res_data),
     .leave      (result_leave)
   );
+
+  // STATUS.DONE is set at the edge of a transfer on the result port
+  assign result_take = res_valid & res_ready;
 
 endmodule

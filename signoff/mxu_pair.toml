@@ -1,14 +1,12 @@
 include = "signoff/mxu_pair.limits.toml"
-# Release 1.1: the pair of blocks with STATUS.DONE, on the patched sources and the changed
-# block's views
-design = "build/eco/design.json"
+design = "design.json"
 
 # axi_clk is divided from clk outside the pair, with coincident rising edges
 related_clocks = [["clk", "axi_clk"]]
 
 # Views of the hardened block. CI points this at the early views of the placed block.
 [vars]
-block_views = "build/oise_mxu_eco/views"
+block_views = "build/oise_mxu/views"
 
 [files]
 synth = "build/mxu_pair/synth/synth.v"
@@ -27,12 +25,12 @@ sdc = ["constraints/mxu_pair_shift.sdc"]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
 
-# The hardened block, from the run of the changed block's own configuration
+# The hardened block, from the run of its own configuration
 [[macro]]
 name = "oise_mxu"
 lef = "$block_views/oise_mxu.lef"
-gds = "build/oise_mxu_eco/final/final.gds"
-report = "build/signoff/oise_mxu_eco/report.json"
+gds = "build/oise_mxu/final/final.gds"
+report = "build/signoff/oise_mxu/report.json"
 lib = { slow = "$block_views/oise_mxu_ss.lib", typical = "$block_views/oise_mxu_tt.lib", fast = "$block_views/oise_mxu_ff.lib" }
 
 # Pair ports. Their registers sit in the blocks, behind the blocks' own clock trees, which this

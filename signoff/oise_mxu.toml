@@ -25,8 +25,8 @@ model = ["tb/models/fakeram7_64x256.sv"]
 # Register bits that the map defines as 0, and OKAY/SLVERR, whose low bit is always 0
 [[allow]]
 what = "constant_output"
-names = ["axi_bresp[0]", "axi_rresp[0]", "axi_rdata[2]", "axi_rdata[3]", "axi_rdata[11]", "axi_rdata[12]", "axi_rdata[13]", "axi_rdata[14]", "axi_rdata[15]", "axi_rdata[16]", "axi_rdata[17]", "axi_rdata[18]", "axi_rdata[19]", "axi_rdata[20]", "axi_rdata[21]", "axi_rdata[22]", "axi_rdata[23]", "axi_rdata[24]", "axi_rdata[25]", "axi_rdata[26]", "axi_rdata[27]", "axi_rdata[28]", "axi_rdata[29]", "axi_rdata[30]", "axi_rdata[31]"]
-reason = "the register map reads 0 in AXI data bits 2, 3 and 11 to 31, and the slave answers only OKAY (00) or SLVERR (10)"
+names = ["axi_bresp[0]", "axi_rresp[0]", "axi_rdata[3]", "axi_rdata[11]", "axi_rdata[12]", "axi_rdata[13]", "axi_rdata[14]", "axi_rdata[15]", "axi_rdata[16]", "axi_rdata[17]", "axi_rdata[18]", "axi_rdata[19]", "axi_rdata[20]", "axi_rdata[21]", "axi_rdata[22]", "axi_rdata[23]", "axi_rdata[24]", "axi_rdata[25]", "axi_rdata[26]", "axi_rdata[27]", "axi_rdata[28]", "axi_rdata[29]", "axi_rdata[30]", "axi_rdata[31]"]
+reason = "the register map reads 0 in AXI data bits 3 and 11 to 31, and the slave answers only OKAY (00) or SLVERR (10)"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -5,9 +5,15 @@
   localparam logic [7:0] STATUS = 8'h08;
   localparam int NONFINITE = 0;
   localparam int CHAIN_DROP = 1;
+  localparam int DONE = 2;
   localparam int BANK0_IN_USE = 4;
   localparam int BANK1_IN_USE = 5;
   localparam int BUSY = 9;
+  localparam logic [31:0] STATUS_MAP = 32'h0000_0237;
+  localparam logic [31:0] W1C_BITS = 32'h0000_0007;
+
+  // The agents judge DONE in every STATUS read, so these masks of the release 1.0 checks leave it
+  // out. A check that states DONE itself adds it to the mask.
   localparam logic [31:0] STICKY_BITS = 32'h0000_0003;
   localparam logic [31:0] STATUS_BITS = 32'h0000_0233;
   localparam int EXACT = 0;

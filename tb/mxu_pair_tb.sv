@@ -362,11 +362,12 @@ module mxu_pair_tb;
     read_on(side, STATUS, 32'h0000_0000, STATUS_BITS);
   endtask
 
-  // Clears both sticky bits, after checking NONFINITE against what the tokens held
+  // Clears the three sticky bits, after checking NONFINITE against what the tokens held and DONE
+  // after their results
   task automatic clear_sticky(int side, bit nonfinite);
-    read_on(side, STATUS, 32'(nonfinite), 32'h0000_0001);
-    write_on(side, STATUS, 32'h0000_0003);
-    read_on(side, STATUS, 32'h0000_0000, STATUS_BITS);
+    read_on(side, STATUS, 32'(nonfinite) | 32'h0000_0004, 32'h0000_0005);
+    write_on(side, STATUS, W1C_BITS);
+    read_on(side, STATUS, 32'h0000_0000, STATUS_MAP);
   endtask
 
   // Runs

@@ -432,6 +432,21 @@ interface mxu_port_agent (input logic clk, input logic axi_clk, input logic driv
     return judged;
   endfunction
 
+  // STATUS.DONE as it stands after each edge, kept from what the ports show: set at the edge of a
+  // result transfer, cleared at clk edge A + 3 by a write accepted at A with wstrb[0] high and a 1
+  // in bit 2 (a set at that edge wins), and cleared by a core reset. Every STATUS read is judged
+  // against it.
+  localparam logic [7:0] STATUS = 8'h08;
+  localparam int DONE = 2;
+  bit done_after [MAX_EDGES];
+  int done_clears [$];
+
+  // A read accepted at edge A sees the core's bits as they stand after edge A - 1
+  function automatic bit done_seen(int accept_edge);
+    if (accept_edge < 1 || accept_edge > MAX_EDGES) return 1'b0;
+    return done_after[accept_edge - 1];
+  endfunction
+
   // AXI4-Lite master
   bit write_lock = 1'b0;
   bit read_lock = 1'b0;
@@ -500,6 +515,7 @@ interface mxu_port_agent (input logic clk, input logic axi_clk, input logic driv
       end
     end
     writes_accepted++;
+    if (address == STATUS && enables[0] && data[DONE]) done_clears.push_back(write_accept_edge);
 
     hold = bready_wait;
     axi_bready = hold == 0;
@@ -585,6 +601,9 @@ interface mxu_port_agent (input logic clk, input logic axi_clk, input logic driv
         break;
       end
     end
+    if (address == STATUS && response == int'(OKAY) && data[DONE] !== done_seen(read_accept_edge))
+      fail($sformatf("STATUS.DONE %b in a read accepted at edge %0d, expected %b", data[DONE],
+                     read_accept_edge, done_seen(read_accept_edge)));
     axi_rready = 1'b0;
     read_lock = 1'b0;
   endtask
@@ -749,6 +768,27 @@ interface mxu_port_agent (input logic clk, input logic axi_clk, input logic driv
         read_open = 1'b1;
         read_raise = raise_edge(next);
       end
+    end
+  end
+
+  // DONE after the coming edge. core_quiet_from to core_quiet_to are the edges at which the units
+  // are held in reset, and a clear accepted at a + 2 of an AXI reset is lost.
+  always @(posedge probe) begin
+    int next;
+    int accept;
+    bit value;
+    next = edge_count + 1;
+    if (next < MAX_EDGES) begin
+      value = done_after[next - 1];
+      while (done_clears.size() > 0 && done_clears[0] + 3 < next) void'(done_clears.pop_front());
+      accept = done_clears.size() > 0 ? done_clears[0] : -100;
+      if (next >= core_quiet_from && next <= core_quiet_to)
+        value = 1'b0;
+      else if (res_valid === 1'b1 && res_ready === 1'b1)
+        value = 1'b1;
+      else if (accept + 3 == next && !(accept >= axi_reset_low + 2 && accept <= axi_reset_high + 2))
+        value = 1'b0;
+      done_after[next] = value;
     end
   end
 

@@ -63,6 +63,7 @@ module oise_mxu_tb;
       "axi": run_axi();
       "core_reset": run_core_reset();
       "axi_reset": run_axi_reset();
+      "done": run_done();
       "random": run_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -9,6 +9,7 @@ from mxu import (
     STATUS_BANK1_IN_USE,
     STATUS_BUSY,
     STATUS_CHAIN_DROP,
+    STATUS_DONE,
     STATUS_NONFINITE,
     Bank,
     ChainBeat,
@@ -170,6 +171,23 @@ def test_status_write_one_to_clear():
     assert registers.read(0x08) == (STATUS_BANK1_IN_USE | STATUS_BUSY, OKAY)
 
 
+def test_done_set_by_a_result_and_cleared_apart():
+    registers = Registers()
+    registers.result_transferred()
+    registers.nonfinite = True
+    assert registers.read(0x08) == (STATUS_DONE | STATUS_NONFINITE, OKAY)
+    assert registers.write(0x08, STATUS_DONE, strobes=0b1110) == OKAY
+    assert registers.write(0x08, ~STATUS_DONE & 0xFFFFFFFF) == OKAY
+    assert registers.write(0x00, STATUS_DONE) == SLVERR
+    assert registers.write(0x09, STATUS_DONE) == SLVERR
+    assert registers.read(0x08) == (STATUS_DONE, OKAY)
+    assert registers.write(0x08, STATUS_DONE, strobes=0b0001) == OKAY
+    assert registers.read(0x08) == (0, OKAY)
+    registers.result_transferred()
+    registers.result_transferred()
+    assert registers.read(0x08) == (STATUS_DONE, OKAY)
+
+
 @pytest.mark.parametrize("offset", [0x01, 0x02, 0x05, 0x0C, 0x10, 0x80, 0xFC])
 def test_other_offsets_answer_slverr(offset):
     registers = Registers()
@@ -184,6 +202,7 @@ def test_each_reset_alone():
     registers.write(0x04, 1)
     registers.nonfinite = True
     registers.chain_drop = True
+    registers.result_transferred()
 
     registers.core_reset()
     assert registers.read(0x08) == (0, OKAY)
@@ -191,7 +210,8 @@ def test_each_reset_alone():
     assert registers.read(0x04) == (1, OKAY)
 
     registers.nonfinite = True
+    registers.result_transferred()
     registers.axi_reset()
     assert registers.read(0x00) == (1024, OKAY)
     assert registers.read(0x04) == (0, OKAY)
-    assert registers.read(0x08) == (STATUS_NONFINITE, OKAY)
+    assert registers.read(0x08) == (STATUS_NONFINITE | STATUS_DONE, OKAY)

@@ -1,56 +1,0 @@
-# Release 1.1: the block with STATUS.DONE, made by a metal-only ECO on the routed database of the base
-include = "signoff/oise_mxu.limits.toml"
-design = "build/eco/designs/oise_mxu.json"
-
-# axi_clk is divided from clk outside the block, with coincident rising edges
-related_clocks = [["clk", "axi_clk"]]
-
-[files]
-synth = "build/oise_mxu_eco/synth/synth.v"
-def = "build/oise_mxu_eco/final/final.def"
-gds = "build/oise_mxu_eco/final/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/oise_mxu_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/oise_mxu_shift.sdc"]
-
-# The kit ships an empty stub for this macro
-[[macro]]
-name = "fakeram7_64x256"
-model = ["tb/models/fakeram7_64x256.sv"]
-
-# Register bits that the map defines as 0 (bit 2 is DONE from release 1.1 on), and OKAY/SLVERR, whose low bit is always 0
-[[allow]]
-what = "constant_output"
-names = ["axi_bresp[0]", "axi_rresp[0]", "axi_rdata[3]", "axi_rdata[11]", "axi_rdata[12]", "axi_rdata[13]", "axi_rdata[14]", "axi_rdata[15]", "axi_rdata[16]", "axi_rdata[17]", "axi_rdata[18]", "axi_rdata[19]", "axi_rdata[20]", "axi_rdata[21]", "axi_rdata[22]", "axi_rdata[23]", "axi_rdata[24]", "axi_rdata[25]", "axi_rdata[26]", "axi_rdata[27]", "axi_rdata[28]", "axi_rdata[29]", "axi_rdata[30]", "axi_rdata[31]"]
-reason = "the register map reads 0 in AXI data bits 3 and 11 to 31, and the slave answers only OKAY (00) or SLVERR (10)"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
-
-# The ECO starts from the base's final layout and may change wires and vias only
-[frozen]
-start = "build/oise_mxu/final/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
