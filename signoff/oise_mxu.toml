@@ -33,3 +33,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+# Release 1.2 power recovery, against release 1.1 (run r4): logic and clock network 10% under
+# its 32.4 mW on the workload at TT, cell area no larger than its 7,054 um2. The macros' part of
+# power_mw rests on the SRAM abstract, which is typical-only, so it is an estimate; it is recorded
+# on its own and not bounded.
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 29.1
+
+[[goal]]
+figure = "cell_area_um2"
+max = 7054
+
+[[goal]]
+figure = "macro_power_estimate_mw"
+value = "macro_power_mw"
