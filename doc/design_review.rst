@@ -7,10 +7,13 @@ requirements and the plan to go on. They worked concrete cases through it and
 reported the faults they could show. R1 to R13 come from the review of the
 first plan, and R14 to R17 from a second review once the unit timing was fixed.
 R18 to R27 come from a review of release 1.1 (STATUS.DONE and the spare cells),
-which had the specification and the interface of that release. Every finding
-of the first two reviews was accepted and fixed in the Oise-MXU specification
-and the Oise-MXU interface, and so was every finding of the third but R25, whose
-reason for no change is given. Bench runs are named by their ``test=`` argument, and
+which had the specification and the interface of that release. R28 to R34 come
+from a review of release 1.2's SRAM clock gates, before their RTL, by a
+reviewer who had the requirements, the specification and the interface. Every
+finding of the first two reviews was accepted and fixed in the Oise-MXU
+specification and the Oise-MXU interface, and so was every finding of the
+third but R25, whose reason for no change is given, and every finding of the
+fourth. Bench runs are named by their ``test=`` argument, and
 "open" marks a check that has not run yet.
 
 .. list-table::
@@ -258,6 +261,66 @@ reason for no change is given. Bench runs are named by their ``test=`` argument,
      - The reference names section AXI timing.
      - none needed
 
+   * - R28
+     - The macro's pin must stay 40 ps ahead of the registers, so the gate's
+       clock input arrives about 70 ps ahead of their mean, below the 250 ps
+       floor if the window counts the gate. Nothing said which pins the
+       window counts, how the gate is hung, or how the advance is checked,
+       and losing the advance would take thousands of hold buffers.
+     - moderate
+     - The specification says the window and skew apply to register clock
+       pins, gives the gate's delay at SS and FF, and says the flow hangs each
+       gate by query and aims at the macro's pin behind it. The clock tree
+       report gives both arrivals for each SRAM at SS and FF.
+     - clock tree report and our clock check of each layout run; delay
+       cells by class in the release record
+   * - R29
+     - No test shows that a gate ever closes. A gate held open gives release
+       1.1's behaviour, so every bench passes and such a mutant survives.
+     - moderate
+     - A check in the wrapper requires the macro's clock to rise at exactly
+       the edges before which ``ce`` or ``test_enable`` is high, and ``make
+       check-assertions`` requires it to fire on a copy with the gate held
+       open. The power run takes the gated nets' activity from the workload.
+     - check-assertions (sram_gate); sign-off power per macro in the release
+       record
+   * - R30
+     - The enable timing had no budget: the gate's delay, its setup and the
+       sources of ``ce`` were not given, and the hold plan's "straight from
+       registers" does not describe ``ce``.
+     - minor
+     - The specification names the sources of ``ce`` in both buffers and the
+       gate's delay, and the release record gives the sign-off slack of the
+       seven enable pins next to release 1.1's ``ce_in``.
+     - sign-off timing, func, SS and FF
+   * - R31
+     - "Every chip enable is low from the first edge of the internal reset"
+       could be read to let a chain beat consumed one edge before the reset
+       be written.
+     - minor
+     - The specification states that the gate passes exactly the edges at
+       which release 1.1 accessed the macro, so each reset acts on the SRAMs
+       as before, with the edges of the interface.
+     - test=core_reset, test=chain_bank, and the wrapper's check in every run
+   * - R32
+     - Whether the test enable passes through the gate's latch was not said,
+       so a change of ``scan_en`` with the clock running could cut a pulse.
+     - minor
+     - The kit's gate is of the latch, posedge, precontrol kind, so SE is
+       latched with ENA. The specification says so.
+     - kit's Liberty (clock_gating_integrated_cell)
+   * - R33
+     - Release 1.2 did not list the modules and ports it touches.
+     - minor
+     - A table of the three modules and the new ``test_enable`` input.
+     - equivalence of every netlist with the RTL
+   * - R34
+     - The power claim gave no expected saving and rested on the abstract.
+     - minor
+     - The specification gives 2.87 mW a macro (both edges), about 8.6 mW
+       expected at TT for three idle macros, marked as an estimate.
+     - sign-off power of release 1.1 against release 1.2, per macro
+
 The reviewers checked and found sound the latency table of 23 cycles, the 26
 quotient bits and the correct rounding of r, FP32(1/127) = 0x3C010204, the
 normal range of r, s_a and the scales, the unreachable clamp, the accumulator
@@ -270,3 +333,10 @@ The review of release 1.1 worked through and found sound the 2:1 clock
 phases and the copy rule, the write-1-to-clear pulse at A + 3, a set meeting
 the clear, each reset alone with the first read after it, back-pressure on the
 result port, the power-up state, and the counts and areas of the spares.
+
+The review of release 1.2's SRAM clock gates worked through and found sound
+the gated clock's freedom from glitches, hold at the gate's enable, the first
+write and read of a token, the first chain write after an idle stretch, reads
+and writes of one bank in adjacent cycles, the ping-pong banks, each reset
+alone, scan timing and contents, crossings, equivalence, the hand-off views
+and the pair, area and IR drop.

@@ -891,46 +891,75 @@ benches of release 1.1 check the function unchanged.
 SRAM clock gates
 ----------------
 
-The SRAM abstract charges 1.345 pJ to the macro's clock pin at every clock
-edge, whether ``ce_in`` is high or not. That is about 2.9 mW a macro at
-938 ps, or about 20 mW for the seven, and in the workload about three macros
-are idle at any time. The estimate rests on the typical-only abstract.
+The SRAM abstract charges 1.345 pJ to the macro's clock pin at both clock
+edges, whether ``ce_in`` is high or not. That is 2.87 mW a macro at 938 ps, or
+20.1 mW for the seven. In the workload about three macros are idle at any
+time: each activation buffer is written for 64 cycles and read for 64 in
+every 192, and the two macros of the bank not in use are never read. Gating
+the clock of an idle macro should save about 8.6 mW at TT, less the seven
+gates. The figure rests on the typical-only abstract and is an estimate, and
+the abstract is the only source for the macro's clock energy with ``ce_in``
+low.
 
 Each ``mxu_sram_64x256`` therefore holds a ``mxu_clock_gate`` ahead of its
-macro's clock pin, enabled by the macro's own chip enable, so a macro sees a
-clock edge only in a cycle in which it is read or written. ``ce_in`` stays
-connected as before, so a clocked macro behaves exactly as in release 1.1.
+macro's clock pin, enabled by the macro's own chip enable. The gate passes
+exactly the edges before which ``ce`` is high, which are the edges at which
+the macro of release 1.1 read or wrote, so every access happens at the same
+edge as before and no other edge reaches the macro. ``ce_in`` stays connected.
 
 ==================  ========================================================
-wrapper pin         connection
+module              change
 ==================  ========================================================
-``clk``             the gate's clock input
-``ce``              the gate's enable and the macro's ``ce_in``
-``test_enable``     new, the gate's test enable, from ``scan_en``
+``mxu_sram_64x256`` the gate ahead of the macro's clock pin, enable ``ce``,
+                    and a new input ``test_enable``
+``mxu_act_buf``     ``scan_en`` to each wrapper's ``test_enable``
+``mxu_weight_buf``  the same
 ==================  ========================================================
 
-Enable timing. The gate's latch is open while ``clk`` is low, so ``ce`` must
-settle before the rising edge at the gate, which stands beside the macro's
-clock pin. ``ce`` comes from registers through a few gates in both buffers,
-as before, and the macro's own setup on ``ce_in`` and the other inputs is
-taken at its clock pin, one gate delay after the gate's clock input.
+The kit's gate is of the latch, posedge, precontrol kind: the latch takes
+ENA or SE while CLK is low, so a change of ``scan_en`` reaches the macro's
+clock only at the next rising edge and never cuts a pulse short.
 
-Clock tree. The gate's clock input takes the place of the macro's clock pin on
-the register tree. It is hung so that the macro's clock pin, behind the gate,
-still arrives about 40 ps ahead of the registers' mean at SS (Hold plan), and
-the gate drives only the macro's clock pin over a short wire.
+Enable timing. ``ce`` must settle before the rising edge at the gate's clock
+input, the gate's own setup ahead of it. Its sources are the same registers
+as before: the input register's valid bit and the engine's read tag in the
+activation buffer, and in the weight buffer the write stage, the read request,
+the bank-use flags of the drop rule and the regional reset copy. The gate's
+clock input arrives one gate delay, about 30 ps at SS and 15 ps at FF by the
+kit's tables at the macro pin's load, before the macro's pin, so every ``ce``
+path loses about 30 ps against release 1.1. The sign-off timing of the seven enable pins in ``func`` at SS
+and FF is given in the release record next to release 1.1's ``ce_in`` slack.
+
+Clock tree. The 250 to 350 ps window and the 80 ps skew apply to the clock
+pins of registers. Clock gates and SRAMs are not counted, as in release 1.1,
+because they stand upstream of registers or on purpose ahead of them. The gate
+ahead of a macro takes the place of the macro's clock pin: it is taken off
+the clock net before the tree is built and hung on the register tree
+afterwards, and the arrival that the flow aims at is that of the macro's pin
+behind the gate, 40 ps ahead of the registers' mean at SS (Hold plan). The
+gate's own clock input then arrives about 70 ps ahead of the mean. The clock
+tree report gives both arrivals for each SRAM at SS and FF.
 
 Scan. In ``shift`` the test enable opens every gate, so the macros are clocked
 in shift as in release 1.1. The SRAMs are not on the chains and their contents
-after a shift are not defined.
+after a shift are not defined. The gate's latch is not a scan cell.
 
-Resets. From the first edge of the core's internal reset on, every chip enable
-is low, so the gates stay closed and the macros keep their contents, as the
-section Core reset requires. An AXI reset does not reach the macros.
+Resets. Since the gate passes exactly the edges at which the macro of release
+1.1 accessed it, each reset alone acts on the SRAMs as it did there (section
+Core reset, and the Oise-MXU interface, section Resets). A beat consumed at
+edge e before a core reset is still written at e + 2, later beats are lost,
+and no access reaches a macro while the internal reset is active.
 
-First access after an idle stretch. The enable is sampled in the low phase
+First access after an idle stretch. The enable is taken in the low phase
 before the access edge, so the access's own edge passes the gate and there is
 no extra cycle.
+
+Check. Each wrapper holds a simulation check that the macro's clock rises at
+exactly the edges before which ``ce`` or ``test_enable`` is high. A gate held
+open changes no port, so no functional bench would see it, and the sign-off
+command's mutants are drawn from the RTL without our checks. ``make
+check-assertions`` runs the workload on a copy whose gate is held open and
+requires the check to fire.
 
 References
 ==========
