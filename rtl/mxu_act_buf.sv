@@ -121,30 +121,33 @@ module mxu_act_buf (
 
   // Activation SRAMs
   mxu_sram_64x256 u_sram_a0 (
-    .clk   (clk),
-    .ce    (sram_write[0] | sram_read[0]),
-    .we    (sram_write[0]),
-    .addr  (sram_write[0] ? wr_row : rd_row),
-    .wdata (wr_data),
-    .rdata (sram_rdata[0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (sram_write[0] | sram_read[0]),
+    .we          (sram_write[0]),
+    .addr        (sram_write[0] ? wr_row : rd_row),
+    .wdata       (wr_data),
+    .rdata       (sram_rdata[0])
   );
 
   mxu_sram_64x256 u_sram_a1 (
-    .clk   (clk),
-    .ce    (sram_write[1] | sram_read[1]),
-    .we    (sram_write[1]),
-    .addr  (sram_write[1] ? wr_row : rd_row),
-    .wdata (wr_data),
-    .rdata (sram_rdata[1])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (sram_write[1] | sram_read[1]),
+    .we          (sram_write[1]),
+    .addr        (sram_write[1] ? wr_row : rd_row),
+    .wdata       (wr_data),
+    .rdata       (sram_rdata[1])
   );
 
   mxu_sram_64x256 u_sram_a2 (
-    .clk   (clk),
-    .ce    (sram_write[2] | sram_read[2]),
-    .we    (sram_write[2]),
-    .addr  (sram_write[2] ? wr_row : rd_row),
-    .wdata (wr_data),
-    .rdata (sram_rdata[2])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (sram_write[2] | sram_read[2]),
+    .we          (sram_write[2]),
+    .addr        (sram_write[2] ? wr_row : rd_row),
+    .wdata       (wr_data),
+    .rdata       (sram_rdata[2])
   );
 
   // Read mux and read data register

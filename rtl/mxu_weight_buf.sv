@@ -123,39 +123,43 @@ module mxu_weight_buf (
 
   // Weight SRAMs
   mxu_sram_64x256 u_sram_b0h0 (
-    .clk   (clk),
-    .ce    (macro_enable[0]),
-    .we    (macro_write[0]),
-    .addr  (macro_addr[0]),
-    .wdata (write_data),
-    .rdata (macro_data[0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (macro_enable[0]),
+    .we          (macro_write[0]),
+    .addr        (macro_addr[0]),
+    .wdata       (write_data),
+    .rdata       (macro_data[0])
   );
 
   mxu_sram_64x256 u_sram_b0h1 (
-    .clk   (clk),
-    .ce    (macro_enable[1]),
-    .we    (macro_write[1]),
-    .addr  (macro_addr[1]),
-    .wdata (write_data),
-    .rdata (macro_data[1])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (macro_enable[1]),
+    .we          (macro_write[1]),
+    .addr        (macro_addr[1]),
+    .wdata       (write_data),
+    .rdata       (macro_data[1])
   );
 
   mxu_sram_64x256 u_sram_b1h0 (
-    .clk   (clk),
-    .ce    (macro_enable[2]),
-    .we    (macro_write[2]),
-    .addr  (macro_addr[2]),
-    .wdata (write_data),
-    .rdata (macro_data[2])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (macro_enable[2]),
+    .we          (macro_write[2]),
+    .addr        (macro_addr[2]),
+    .wdata       (write_data),
+    .rdata       (macro_data[2])
   );
 
   mxu_sram_64x256 u_sram_b1h1 (
-    .clk   (clk),
-    .ce    (macro_enable[3]),
-    .we    (macro_write[3]),
-    .addr  (macro_addr[3]),
-    .wdata (write_data),
-    .rdata (macro_data[3])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (macro_enable[3]),
+    .we          (macro_write[3]),
+    .addr        (macro_addr[3]),
+    .wdata       (write_data),
+    .rdata       (macro_data[3])
   );
 
   // Read data register, with the bank select kept once per half because the two halves face

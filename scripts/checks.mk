@@ -4,7 +4,7 @@ CHECK_DIR ?= build/checks
 SELFTEST_DIR := $(CHECK_DIR)/selftest
 FLOORPLAN_DEF ?= $(BUILD_DIR)/floorplan/floorplan.def
 FINAL_DEF ?= $(BUILD_DIR)/final/final.def
-SCAN_CHAINS ?= $(BASE_BUILD_DIR)/place/chains.txt
+SCAN_CHAINS ?= $(BUILD_DIR)/place/chains.txt
 SRAM_MODEL := tb/models/fakeram7_64x256.sv
 CELL_MODELS := $(CHECK_DIR)/cells/asap7_cells.v
 
@@ -205,6 +205,8 @@ check-assertions:
 	$(call expect_failure,assert_result_out,$(call assertion_bench,result_out),result pushed into a full queue)
 	$(call assertion_copy,recip,mxu_recip.sv,/else if (pack)/{n;s/busy <= 1.b0;/busy <= busy;/})
 	$(call expect_failure,assert_recip,$(call assertion_bench,recip),divider busy out of step with its division)
+	$(call assertion_copy,sram_gate,mxu_sram_64x256.sv,s/\.enable      (ce)$(comma)/.enable      (1'"'"'b1)$(comma)/)
+	$(call expect_failure,assert_sram_gate,$(call assertion_bench,sram_gate),SRAM clock edge differs from its access)
 
 # The close_buf mutant of the input unit
 # Three steps show that inverting the load condition of close_buf changes no port: while
