@@ -43,7 +43,7 @@ $(BUILD_DIR)/floorplan/pins.odb $(BUILD_DIR)/floorplan/pin_positions.txt $(STAMP
 
 place: $(BUILD_DIR)/place/place.odb layout-picture
 
-$(eval $(call stamp,$(STAMPS)/place,flow/$(BLOCK)/place.tcl flow/lib/spares.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_SETTINGS),$(STAMPS)/pins))
+$(eval $(call stamp,$(STAMPS)/place,flow/$(BLOCK)/place.tcl flow/lib/spares.tcl flow/lib/clock.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_SETTINGS),$(STAMPS)/pins))
 
 $(BUILD_DIR)/place/place.odb $(BUILD_DIR)/place/place.def $(BUILD_DIR)/place/place.v $(BUILD_DIR)/place/chains.txt \
   $(STAMPS)/place.done &: $(STAMPS)/place
@@ -243,11 +243,11 @@ $(BUILD_DIR)/views/$(BLOCK).gds $(STAMPS)/views_gds.done &: $(STAMPS)/views_gds
 	cp $(BUILD_DIR)/final/final.gds $(BUILD_DIR)/views/$(BLOCK).gds
 	$(stamp_done)
 
-$(eval $(call stamp,$(STAMPS)/views_pin_positions,,,$(BASE_BUILD_DIR)/stamps/pins))
+$(eval $(call stamp,$(STAMPS)/views_pin_positions,,,$(BUILD_DIR)/stamps/pins))
 
 $(BUILD_DIR)/views/pin_positions.txt $(STAMPS)/views_pin_positions.done &: $(STAMPS)/views_pin_positions
 	mkdir -p $(BUILD_DIR)/views
-	cp $(BASE_BUILD_DIR)/floorplan/pin_positions.txt $(BUILD_DIR)/views/pin_positions.txt
+	cp $(BUILD_DIR)/floorplan/pin_positions.txt $(BUILD_DIR)/views/pin_positions.txt
 	$(stamp_done)
 
 # The manifest names the commit at which it was written, which is not part of its stamp

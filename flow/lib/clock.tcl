@@ -1,24 +1,5 @@
 # Clock tree procedures
 
-# Clock pins of every instance of one master, taken off their nets before
-# the tree is built. Returns {instance net} pairs.
-proc detach_clock_pins {master_name pin_name} {
-  set detached {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] ne $master_name} {
-      continue
-    }
-    set iterm [$inst findITerm $pin_name]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      flow_fail "[$inst getName]/$pin_name is not connected"
-    }
-    lappend detached [list $inst [$net getName]]
-    $iterm disconnect
-  }
-  return $detached
-}
-
 # Latency of the rising edge at a clock pin, midway between early and late
 proc pin_latency {pin clock corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
@@ -164,31 +145,109 @@ proc sta_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
+# Clock gates that drive an SRAM clock pin, directly or through one buffer,
+# each with the macro's clock pin.
+# Their clock inputs are taken off the tree before it is built. Returns
+# {gate macro_iterm net} triples.
+proc detach_sram_gates {master_name pin_name} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    set macro_iterm [$inst findITerm $pin_name]
+    set gated [$macro_iterm getNet]
+    if {$gated eq "NULL"} {
+      flow_fail "[$inst getName]/$pin_name is not connected"
+    }
+    set driver [net_driver $gated]
+    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set gated [[[$driver getInst] findITerm A] getNet]
+      set driver [net_driver $gated]
+    }
+    if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      flow_fail "[$inst getName]/$pin_name is not driven by a clock gate"
+    }
+    if {[llength [$gated getITerms]] != 2} {
+      flow_fail "the clock gate of [$inst getName] drives more than the macro"
+    }
+    set gate [$driver getInst]
+    set clock_iterm [$gate findITerm CLK]
+    set net [$clock_iterm getNet]
+    if {$net eq "NULL"} {
+      flow_fail "[$gate getName]/CLK is not connected"
+    }
+    lappend detached [list $gate $macro_iterm [$net getName]]
+    $clock_iterm disconnect
+  }
+  return $detached
+}
+
+# Each SRAM's clock gate and a buffer behind it beside the macro's clock
+# pin. The gate alone takes 60 to 85 ps at SS to drive the 25 fF pin, which
+# all counts between the tree and the macro; the buffer halves that. The
+# buffer is kept out of repair. The gate stays free, since the tree step
+# takes its clock pin off the net, and the repair list holds no gates.
+proc place_sram_gates {master_name pin_name buffer_master} {
+  set block [ord::get_db_block]
+  set placed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    set macro_iterm [$inst findITerm $pin_name]
+    set gated [$macro_iterm getNet]
+    set driver [net_driver $gated]
+    if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      flow_fail "[$inst getName]/$pin_name is not driven by a clock gate"
+    }
+    set gate [$driver getInst]
+
+    set name [string map {. _ / _ \\ {} [ _ ] _} [$gate getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] ${name}_buffer]
+    set buffered [odb::dbNet_create $block ${name}_buffered]
+    $buffered setSigType CLOCK
+    $macro_iterm disconnect
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm Y] connect $buffered
+    $macro_iterm connect $buffered
+
+    # Just outside the macro, on the side of its pins
+    lassign [iterm_location $macro_iterm] pin_x pin_y
+    set box [$inst getBBox]
+    set gap [dbu 1.0]
+    if {$pin_x - [$box xMin] > [$box xMax] - $pin_x} {
+      set buffer_x [expr {[$box xMax] + $gap}]
+      set gate_x [expr {$buffer_x + [[$buffer getMaster] getWidth] + $gap}]
+    } else {
+      set buffer_x [expr {[$box xMin] - $gap - [[$buffer getMaster] getWidth]}]
+      set gate_x [expr {$buffer_x - $gap - [[$gate getMaster] getWidth]}]
+    }
+    $buffer setLocation $buffer_x $pin_y
+    $buffer setPlacementStatus PLACED
+    $gate setLocation $gate_x $pin_y
+    set_dont_touch [list [$buffer getName]]
+    incr placed
+  }
+  global_connect
+  return $placed
+}
+
 # Hang a detached clock pin on the tree through a buffer of its own. The
 # buffer stands beside the tree net's driver, or halfway to the pin, so
 # that most of the long wire loads the buffer and not the tree. The eight
 # tree nets whose arrival, with about 30 ps for the buffer and 0.4 ps a
 # micron for the wire, comes closest to the target are tried with each
-# buffer size and place, and the one timed closest is kept.
-proc hang_clock_pin {inst pin_name tree_nets clock target corner buffer_masters} {
+# buffer size and place, and the one timed closest is kept. Where the
+# arrival is timed at a pin behind a clock gate, a second round ranks the
+# nets again with the gate's delay that the first round measured.
+proc hang_clock_pin {inst pin_name tree_nets clock target corner buffer_masters {timed_iterm ""}} {
   set block [ord::get_db_block]
   set iterm [$inst findITerm $pin_name]
-  set pin_at [iterm_location $iterm]
-
-  set guesses {}
-  foreach net $tree_nets {
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-      continue
-    }
-    set arrival [pin_latency [sta_pin $driver] $clock $corner]
-    if {$arrival eq ""} {
-      continue
-    }
-    set wire [microns [distance [iterm_location $driver] $pin_at]]
-    lappend guesses [list [expr {abs($arrival + 30.0 + 0.4 * $wire - $target)}] $net]
+  if {$timed_iterm eq ""} {
+    set timed_iterm $iterm
   }
-  set guesses [lsort -real -index 0 $guesses]
+  set pin_at [iterm_location $iterm]
 
   set name [string map {. _ / _ \\ {} [ _ ] _} [$inst getName]]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $buffer_masters 0]] ${name}_clock_buffer]
@@ -200,24 +259,44 @@ proc hang_clock_pin {inst pin_name tree_nets clock target corner buffer_masters}
   global_connect
 
   set best ""
-  foreach guess [lrange $guesses 0 7] {
-    set net [lindex $guess 1]
-    lassign [iterm_location [net_driver $net]] driver_x driver_y
-    set places [list [list $driver_x $driver_y] \
-      [list [expr {($driver_x + [lindex $pin_at 0]) / 2}] [expr {($driver_y + [lindex $pin_at 1]) / 2}]]]
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $net
-    foreach place $places {
-      $buffer setLocation {*}$place
-      foreach master $buffer_masters {
-        $buffer swapMaster [[ord::get_db] findMaster $master]
-        estimate_parasitics -placement
-        set arrival [pin_latency [sta_pin $iterm] $clock $corner]
-        if {$best eq "" || abs($arrival - $target) < abs([lindex $best 0] - $target)} {
-          set best [list $arrival $net $master $place]
+  set behind 0.0
+  set rounds [expr {$timed_iterm eq $iterm ? 1 : 2}]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set guesses {}
+    foreach net $tree_nets {
+      set driver [net_driver $net]
+      if {$driver eq ""} {
+        continue
+      }
+      set arrival [pin_latency [sta_pin $driver] $clock $corner]
+      if {$arrival eq ""} {
+        continue
+      }
+      set wire [microns [distance [iterm_location $driver] $pin_at]]
+      lappend guesses [list [expr {abs($arrival + 30.0 + 0.4 * $wire + $behind - $target)}] $net]
+    }
+    set guesses [lsort -real -index 0 $guesses]
+
+    foreach guess [lrange $guesses 0 7] {
+      set net [lindex $guess 1]
+      lassign [iterm_location [net_driver $net]] driver_x driver_y
+      set places [list [list $driver_x $driver_y] \
+        [list [expr {($driver_x + [lindex $pin_at 0]) / 2}] [expr {($driver_y + [lindex $pin_at 1]) / 2}]]]
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $net
+      foreach place $places {
+        $buffer setLocation {*}$place
+        foreach master $buffer_masters {
+          $buffer swapMaster [[ord::get_db] findMaster $master]
+          estimate_parasitics -placement
+          set arrival [pin_latency [sta_pin $timed_iterm] $clock $corner]
+          if {$best eq "" || abs($arrival - $target) < abs([lindex $best 0] - $target)} {
+            set best [list $arrival $net $master $place [pin_latency [sta_pin $iterm] $clock $corner]]
+          }
         }
       }
     }
+    set behind [expr {[lindex $best 0] - [lindex $best 4]}]
   }
   lassign $best arrival net master place
   $buffer setLocation {*}$place
@@ -226,8 +305,8 @@ proc hang_clock_pin {inst pin_name tree_nets clock target corner buffer_masters}
   $buffer swapMaster [[ord::get_db] findMaster $master]
   set_dont_touch [list [$buffer getName]]
   estimate_parasitics -placement
-  puts [format "clock: %s/%s hangs on %s through %s at %.1f ps, target %.1f ps" \
-    [$inst getName] $pin_name [$net getName] $master $arrival $target]
+  puts [format "clock: %s/%s hangs on %s through %s, %s at %.1f ps, target %.1f ps, %.1f ps behind the pin" \
+    [$inst getName] $pin_name [$net getName] $master [[$timed_iterm getInst] getName] $arrival $target $behind]
   return $arrival
 }
 

@@ -13,15 +13,15 @@ set_tree_parasitics_model
 set_repair_cells
 file mkdir $build_dir/cts
 
-# SRAM clock pins stay off the tree while it is built. Left on, the builder
+# SRAM clock gates stay off the tree while it is built. Left on, the builder
 # gives the macros a tree of their own, far from the registers' latency.
-set detached [detach_clock_pins $sram_master clk]
+set detached [detach_sram_gates $sram_master clk]
 if {[llength $detached] != 7} {
-  flow_fail "expected 7 SRAM clock pins, found [llength $detached]"
+  flow_fail "expected 7 SRAM clock gates, found [llength $detached]"
 }
 foreach item $detached {
-  if {[lindex $item 1] ne "clk"} {
-    flow_fail "[[lindex $item 0] getName] is clocked by [lindex $item 1], not clk"
+  if {[lindex $item 2] ne "clk"} {
+    flow_fail "[[lindex $item 0] getName] is clocked by [lindex $item 2], not clk"
   }
 }
 
@@ -37,13 +37,15 @@ report_clock_window {clk axi_clk} {ss ff}
 
 # SRAM clock pins hang on the register tree about 40 ps ahead of the
 # registers. That covers most of the macros' hold on their inputs, and
-# the read paths have the slack.
+# the read paths have the slack. Each hangs by its clock gate, and the
+# arrival is timed at the macro's pin behind the gate.
 set sram_advance 40.0
 set tree_mean [mean_of [dict values [register_latencies clk ss]]]
 set tree_nets [ungated_tree_nets clk]
 foreach item $detached {
-  hang_clock_pin [lindex $item 0] clk $tree_nets clk [expr {$tree_mean - $sram_advance}] ss \
-    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+  lassign $item gate macro_iterm
+  hang_clock_pin $gate CLK $tree_nets clk [expr {$tree_mean - $sram_advance}] ss \
+    {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} $macro_iterm
 }
 
 # The tree alone lands near the bottom of the 250 to 350 ps window, so a
@@ -61,6 +63,18 @@ set ::clock_tree_built 1
 read_flow_sdc
 estimate_parasitics -placement
 report_clock_window {clk axi_clk} {ss ff}
+
+# SRAM clock arrivals, at each gate and at the macro behind it
+foreach corner {ss ff} {
+  set register_mean [mean_of [dict values [register_latencies clk $corner]]]
+  foreach item $detached {
+    lassign $item gate macro_iterm
+    set gate_arrival [pin_latency [sta_pin [$gate findITerm CLK]] clk $corner]
+    set macro_arrival [pin_latency [sta_pin $macro_iterm] clk $corner]
+    puts [format "sram clock %s: %s gate %.1f ps, macro %.1f ps, %.1f ps ahead of the registers' mean %.1f ps" \
+      $corner [[$macro_iterm getInst] getName] $gate_arrival $macro_arrival [expr {$register_mean - $macro_arrival}] $register_mean]
+  }
+}
 
 # Timing repair, setup at SS and hold at both corners. Hold repair may use
 # the kit's delay cells (HB1xp67 to HB4xp67), which the repair list bars

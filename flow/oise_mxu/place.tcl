@@ -4,6 +4,7 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/lib/setup.tcl
 source $flow_dir/lib/scan.tcl
 source $flow_dir/lib/spares.tcl
+source $flow_dir/lib/clock.tcl
 
 read_slow_liberty
 read_stage_db floorplan pins
@@ -253,6 +254,9 @@ foreach item $scan_port_buffers {
 }
 puts "place: [llength $scan_port_buffers] scan port buffers at their pins"
 restore_spare_places
+if {[place_sram_gates $sram_master clk BUFx8_ASAP7_75t_L] != 7} {
+  flow_fail "expected 7 SRAM clock gates"
+}
 estimate_parasitics -placement
 repair_design
 
