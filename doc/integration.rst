@@ -133,8 +133,11 @@ flops. In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz, with
 Each flop feeds its inverted output (QN) to the next scan input, so the data
 is inverted at every stage, and a chain of odd length delivers the complement
 of what was shifted in. The chains are stitched by location at every build,
-so their lengths and order can change between runs. The netlist of the
-hand-off holds the chains, and the test patterns must be traced from it.
+so their lengths and order can change between runs. The hand-off views carry
+them as a ScanDEF file (``oise_mxu.scandef``) traced from the hand-off
+netlist, with each chain's flops in shift order, its clock as the partition,
+and a table of clocks, lengths, ports and inversion in its comments. Test
+patterns must be built from that file.
 
 ``scan_en`` must be 0 in functional operation, where it has a 470 ps budget.
 Every ``scan_out`` bit is gated with ``scan_en``, so it stays 0 in functional
@@ -220,6 +223,8 @@ SPEF                           parasitics of the routed block, one file a
                                corner
 pin order, pin positions       the order of the pins on each edge with their
                                layers, and each pin's position as placed
+scan chains                    ScanDEF of the 16 chains in shift order,
+                               traced from the netlist (section Scan)
 =============================  ==============================================
 
 The SS corner is 0.63 V and 100 C, TT is 0.7 V and 25 C, and FF is 0.77 V and
@@ -252,8 +257,6 @@ What the views leave out
   modes. Case analysis on ``scan_en`` in the parent picks the mode.
 - The kit has one set of extraction rules, so the three SPEF files hold the
   same parasitics, up to rounding in a few hundred values.
-- No scan description comes with the views. The chain order and the inversion
-  at every stage are only in the netlist.
 - The views carry no power. The power figure below comes from the workload
   run of the block.
 

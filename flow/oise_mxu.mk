@@ -226,12 +226,22 @@ $(BUILD_DIR)/views/pin_order.txt $(STAMPS)/views_pin_order.done &: $(STAMPS)/vie
 	cp flow/$(BLOCK)/pin_order.txt $(BUILD_DIR)/views/pin_order.txt
 	$(stamp_done)
 
-# Hand-off folder: the views above with the merged GDS, the pin positions as placed, and a
-# manifest that names the run (RUN=r2) and the commit that made them
+# Scan chains traced from the views' netlist, as ScanDEF
+SCAN_DEF := $(BUILD_DIR)/views/$(BLOCK).scandef
+SCAN_TRACE = python3 scripts/write_scandef.py --lef $(PLATFORM_LEFS) --top $(BLOCK)
+
+$(eval $(call stamp,$(STAMPS)/views_scandef,scripts/write_scandef.py,PLATFORM_DIR,$(STAMPS)/model_ss))
+
+$(SCAN_DEF) $(STAMPS)/views_scandef.done &: $(STAMPS)/views_scandef
+	$(SCAN_TRACE) --netlist $(BUILD_DIR)/views/$(BLOCK).v --out $(SCAN_DEF) | tee $(BUILD_DIR)/views/scandef.log
+	$(stamp_done)
+
+# Hand-off folder: the views above with the merged GDS, the pin positions as placed, the scan
+# chains, and a manifest that names the run (RUN=r2) and the commit that made them
 RUN ?= unnamed
 HANDOFF_FILES := $(VIEWS) $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views/$(BLOCK)_$(corner).spef) \
   $(BUILD_DIR)/views/$(BLOCK).lef $(BUILD_DIR)/views/$(BLOCK).v $(BUILD_DIR)/views/$(BLOCK).gds \
-  $(BUILD_DIR)/views/pin_positions.txt
+  $(BUILD_DIR)/views/pin_positions.txt $(SCAN_DEF)
 
 views: $(BUILD_DIR)/views/manifest.csv
 
@@ -254,7 +264,8 @@ $(BUILD_DIR)/views/pin_positions.txt $(STAMPS)/views_pin_positions.done &: $(STA
 
 # The manifest names the commit at which it was written, which is not part of its stamp
 $(eval $(call stamp,$(STAMPS)/views_manifest,scripts/views_manifest.py,RUN, \
-  $(addprefix $(STAMPS)/,$(addprefix model_,$(VIEW_CORNERS)) sdc_func sdc_shift views_pin_order views_gds views_pin_positions)))
+  $(addprefix $(STAMPS)/,$(addprefix model_,$(VIEW_CORNERS)) sdc_func sdc_shift views_pin_order views_gds views_pin_positions \
+  views_scandef)))
 
 $(BUILD_DIR)/views/manifest.csv $(STAMPS)/views_manifest.done &: $(STAMPS)/views_manifest
 	python3 scripts/views_manifest.py --run $(RUN) --commit "$$(git describe --always --dirty)" \

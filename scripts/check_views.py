@@ -297,6 +297,35 @@ def read_positions(path):
     return positions
 
 
+# Scan description
+
+def read_scandef(path, block):
+    """Scan ports at the start and stop of each chain of a ScanDEF file."""
+    tokens = re.sub(r"#[^\n]*", " ", Path(path).read_text()).split()
+    design = tokens[tokens.index("DESIGN") + 1] if "DESIGN" in tokens else None
+    if design != block:
+        raise Unreadable(f"design {design}, expected {block}")
+    try:
+        start = tokens.index("SCANCHAINS")
+        end = tokens.index("END", start)
+        chains = []
+        for position in range(start + 3, end):
+            if tokens[position] == "-":
+                chains.append({"name": tokens[position + 1]})
+            elif tokens[position] in ("START", "STOP") and tokens[position - 1] == "+":
+                if not chains or tokens[position + 1] != "PIN":
+                    raise Unreadable(f"a {tokens[position]} that is not a pin, near token {position}")
+                chains[-1][tokens[position]] = tokens[position + 2]
+    except (ValueError, IndexError):
+        raise Unreadable("no complete SCANCHAINS section")
+    if str(len(chains)) != tokens[start + 1]:
+        raise Unreadable(f"SCANCHAINS {tokens[start + 1]} with {len(chains)} chains listed")
+    for chain in chains:
+        if "START" not in chain or "STOP" not in chain:
+            raise Unreadable(f"chain {chain['name']} has no START or STOP pin")
+    return chains
+
+
 # GDS
 
 def read_gds(path, tech, block):
@@ -508,6 +537,18 @@ def check_gds(report, gds, die):
     report.check(inside, "GDS shapes within the outline", f"extent {extent}")
 
 
+def check_scan_ports(report, chains, ports):
+    wrong = []
+    for side, base, direction in (("START", "scan_in", "input"), ("STOP", "scan_out", "output")):
+        bits = {port for port, found in ports.items() if split_bit(port)[0] == base and found == direction}
+        used = [chain[side] for chain in chains]
+        wrong += [f"{port} not a {base} port of the netlist" for port in set(used) - bits]
+        wrong += [f"{port} {used.count(port)} times" for port in bits if used.count(port) != 1]
+    report.check(bool(chains) and not wrong,
+                 f"{len(chains)} scan chains of the ScanDEF start and stop on the netlist's scan ports, each once",
+                 listing(wrong, 3))
+
+
 def check_manifest(report, manifest, files):
     try:
         with open(manifest, newline="") as text:
@@ -558,6 +599,7 @@ def main():
         "pin order": folder / "pin_order.txt",
         "pin positions": folder / "pin_positions.txt",
         "GDS": folder / f"{block}.gds",
+        "ScanDEF": folder / f"{block}.scandef",
     }
     for corner in args.corners:
         files[f"{corner.upper()} Liberty"] = folder / f"{block}_{corner}.lib"
@@ -574,6 +616,7 @@ def main():
         "pin order": read_pin_order,
         "pin positions": read_positions,
         "GDS": lambda path: read_gds(path, args.tech, block),
+        "ScanDEF": lambda path: read_scandef(path, block),
     }
     parsed = {}
     for name, path in files.items():
@@ -632,6 +675,8 @@ def main():
             check_positions(report, parsed["pin positions"], parsed["LEF"], die)
     if "GDS" in parsed:
         check_gds(report, parsed["GDS"], die)
+    if "ScanDEF" in parsed and "netlist" in views:
+        check_scan_ports(report, parsed["ScanDEF"], views["netlist"]["ports"])
 
     check_manifest(report, folder / "manifest.csv", list(files.values()) + others)
 

@@ -4,12 +4,12 @@ CHECK_DIR ?= build/checks
 SELFTEST_DIR := $(CHECK_DIR)/selftest
 FLOORPLAN_DEF ?= $(BUILD_DIR)/floorplan/floorplan.def
 FINAL_DEF ?= $(BUILD_DIR)/final/final.def
-SCAN_CHAINS ?= $(BASE_BUILD_DIR)/place/chains.txt
+SCAN_NETLIST := $(BUILD_DIR)/views/$(BLOCK).v
 SRAM_MODEL := tb/models/fakeram7_64x256.sv
 CELL_MODELS := $(CHECK_DIR)/cells/asap7_cells.v
 
 .PHONY: check-cells check-cells-final check-reset-x check-reset-x-netlist check-scan
-.PHONY: selftest-checks selftest-cells selftest-reset-x selftest-scan
+.PHONY: selftest-checks selftest-cells selftest-reset-x selftest-scan selftest-scan-trace
 
 # SLVT share and utilization
 # The SLVT limit is the specification's. The outline is derived for 53% starting utilization and
@@ -46,7 +46,8 @@ check-reset-x-netlist: $(PLACED_NETLIST) $(CELL_MODELS)
 	  | tee $(CHECK_DIR)/reset_x/netlist.log
 	grep -q '^RESET X PASS' $(CHECK_DIR)/reset_x/netlist.log
 
-# Scan shift through every chain of the placed netlist, and scan_out held at 0 out of shift
+# Scan shift through every chain of the views' netlist in the order of their scan description,
+# and scan_out held at 0 out of shift
 $(eval $(call stamp,$(STAMPS)/cell_models,scripts/cell_models.py,PLATFORM_DIR,))
 
 $(CELL_MODELS) $(STAMPS)/cell_models.done &: $(STAMPS)/cell_models
@@ -55,8 +56,8 @@ $(CELL_MODELS) $(STAMPS)/cell_models.done &: $(STAMPS)/cell_models
 
 SCAN_FLUSH = python3 scripts/scan_flush.py --models $(CELL_MODELS) --models $(SRAM_MODEL) --threads $(THREADS)
 
-check-scan: $(CELL_MODELS) $(PLACED_NETLIST) $(SCAN_CHAINS)
-	$(SCAN_FLUSH) --chains $(SCAN_CHAINS) --netlist $(PLACED_NETLIST) --out-dir $(CHECK_DIR)/scan
+check-scan: $(CELL_MODELS) $(SCAN_DEF)
+	$(SCAN_FLUSH) --scandef $(SCAN_DEF) --netlist $(SCAN_NETLIST) --out-dir $(CHECK_DIR)/scan
 
 # Each check on a damaged copy of its input
 # $(call expect_failure,NAME,COMMAND,MESSAGE): the check must fail, and for its own reason
@@ -94,19 +95,47 @@ selftest-reset-x:
 	$(call expect_failure,reset_x,$(call sim_run,reset_x_tb,$(filter-out rtl/mxu_result_out.sv,$(RTL_FILES)) \
 	  $(SELFTEST_DIR)/mxu_result_out.sv $(TB_MODELS) tb/reset_x_tb.sv),RESET X FAIL)
 
-# One flop taken off its chain by its scan enable, and one chain listed backwards
-selftest-scan: $(CELL_MODELS) $(PLACED_NETLIST) $(SCAN_CHAINS)
+# The flush on one flop taken off its chain by its scan enable, on chain 0 listed backwards and
+# on two neighbours of chain 0 swapped in the description
+selftest-scan: $(CELL_MODELS) $(SCAN_DEF) selftest-scan-trace
 	mkdir -p $(SELFTEST_DIR)
-	sed "0,/\.SE([^)]*)/s//.SE(1'b0)/" $(PLACED_NETLIST) > $(SELFTEST_DIR)/scan_enable_cut.v
-	$(call damaged,$(PLACED_NETLIST),$(SELFTEST_DIR)/scan_enable_cut.v)
-	$(call expect_failure,scan_enable,$(SCAN_FLUSH) --chains $(SCAN_CHAINS) \
+	sed "0,/\.SE([^)]*)/s//.SE(1'b0)/" $(SCAN_NETLIST) > $(SELFTEST_DIR)/scan_enable_cut.v
+	$(call damaged,$(SCAN_NETLIST),$(SELFTEST_DIR)/scan_enable_cut.v)
+	$(call expect_failure,scan_enable,$(SCAN_FLUSH) --scandef $(SCAN_DEF) \
 	  --netlist $(SELFTEST_DIR)/scan_enable_cut.v --out-dir $(SELFTEST_DIR)/scan_enable,is [01] after [0-9]* edges)
-	awk '/^chain /{flush(); reverse = ($$2 == 0)} \
-	  reverse && /^[ \t]/{held[count++] = $$0; next} {flush(); print} END{flush()} \
-	  function flush() {while (count > 0) print held[--count]}' $(SCAN_CHAINS) > $(SELFTEST_DIR)/chains_reversed.txt
-	$(call damaged,$(SCAN_CHAINS),$(SELFTEST_DIR)/chains_reversed.txt)
-	$(call expect_failure,scan_order,$(SCAN_FLUSH) --chains $(SELFTEST_DIR)/chains_reversed.txt \
-	  --netlist $(PLACED_NETLIST) --out-dir $(SELFTEST_DIR)/scan_order,holds [01]$(comma) expected)
+	awk '/^- /{flush(); reverse = ($$2 == "scan_0")} \
+	  reverse && /^    [^ ]/{held[count++] = $$0; next} {flush(); print} END{flush()} \
+	  function flush() {while (count > 0) print held[--count]}' $(SCAN_DEF) > $(SELFTEST_DIR)/scan_reversed.scandef
+	$(call damaged,$(SCAN_DEF),$(SELFTEST_DIR)/scan_reversed.scandef)
+	$(call expect_failure,scan_order,$(SCAN_FLUSH) --scandef $(SELFTEST_DIR)/scan_reversed.scandef \
+	  --netlist $(SCAN_NETLIST) --out-dir $(SELFTEST_DIR)/scan_order,holds [01] after [0-9]* edges$(comma) expected)
+	awk '/^- /{chain = $$2; position = 0} chain == "scan_0" && /^    [^ ]/ && ++position == 10 {held = $$0; next} \
+	  {print} position == 11 && held != "" {print held; held = ""}' $(SCAN_DEF) > $(SELFTEST_DIR)/scan_swapped.scandef
+	$(call damaged,$(SCAN_DEF),$(SELFTEST_DIR)/scan_swapped.scandef)
+	$(call expect_failure,scan_swap,$(SCAN_FLUSH) --scandef $(SELFTEST_DIR)/scan_swapped.scandef \
+	  --netlist $(SCAN_NETLIST) --out-dir $(SELFTEST_DIR)/scan_swap,holds [01] after [0-9]* edges$(comma) expected)
+
+# The trace on a flop whose QN drives nothing, a second driver on the net behind the scan_in[0]
+# buffer, chain 0 closed into a loop at its scan_out gate, and scan_out[0] cut from its driver
+selftest-scan-trace: $(SCAN_DEF)
+	mkdir -p $(SELFTEST_DIR)
+	sed '0,/\.QN([^)]*)/s//.QN()/' $(SCAN_NETLIST) > $(SELFTEST_DIR)/scan_qn_open.v
+	$(call damaged,$(SCAN_NETLIST),$(SELFTEST_DIR)/scan_qn_open.v)
+	$(call expect_failure,scan_trace_qn_open,$(SCAN_TRACE) --netlist $(SELFTEST_DIR)/scan_qn_open.v \
+	  --out $(SELFTEST_DIR)/scan_qn_open.scandef,whose QN reaches no scan input)
+	sed '0,/\.QN([^)]*)/s//.QN(scan_in_0_inner)/' $(SCAN_NETLIST) > $(SELFTEST_DIR)/scan_two_drivers.v
+	$(call damaged,$(SCAN_NETLIST),$(SELFTEST_DIR)/scan_two_drivers.v)
+	$(call expect_failure,scan_trace_two_drivers,$(SCAN_TRACE) --netlist $(SELFTEST_DIR)/scan_two_drivers.v \
+	  --out $(SELFTEST_DIR)/scan_two_drivers.scandef,net scan_in_0_inner has 2 drivers)
+	end=$$(sed -n 's/.*scan_out_0_gate (\.A(\([^)]*\)).*/\1/p' $(SCAN_NETLIST)); \
+	  sed "s/\.\(A\|SI\)(scan_in_0_inner)/.\1($$end)/" $(SCAN_NETLIST) > $(SELFTEST_DIR)/scan_loop.v
+	$(call damaged,$(SCAN_NETLIST),$(SELFTEST_DIR)/scan_loop.v)
+	$(call expect_failure,scan_trace_loop,$(SCAN_TRACE) --netlist $(SELFTEST_DIR)/scan_loop.v \
+	  --out $(SELFTEST_DIR)/scan_loop.scandef,scan flops form a loop)
+	sed 's/\.Y(scan_out\[0\])/.Y(scan_out_0_open)/' $(SCAN_NETLIST) > $(SELFTEST_DIR)/scan_open_end.v
+	$(call damaged,$(SCAN_NETLIST),$(SELFTEST_DIR)/scan_open_end.v)
+	$(call expect_failure,scan_trace_open_end,$(SCAN_TRACE) --netlist $(SELFTEST_DIR)/scan_open_end.v \
+	  --out $(SELFTEST_DIR)/scan_open_end.scandef,scan_out\[0\] ends no chain)
 
 # Hand-off views against each other, the pin order and the frozen outline
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -128,8 +157,8 @@ damaged_views = rm -rf $(1) && mkdir -p $(1) && \
   for file in $(notdir $(HANDOFF_FILES)); do ln -s $(abspath $(BUILD_DIR)/views)/$$file $(1)/$$file; done && \
   rm $(1)/$(2) && cp $(BUILD_DIR)/views/$(2) $(1)/$(2)
 
-# One south pin moved by ten M5 tracks in the LEF, one pin dropped from the TT Liberty, and
-# the GDS missing
+# One south pin moved by ten M5 tracks in the LEF, one pin dropped from the TT Liberty, the GDS
+# missing, and two scan chains stopping on one scan_out port
 selftest-views: $(BUILD_DIR)/views/manifest.csv
 	mkdir -p $(SELFTEST_DIR)
 	$(call damaged_views,$(VIEWS_SELFTEST_DIR)/moved_pin,$(BLOCK).lef)
@@ -155,6 +184,12 @@ selftest-views: $(BUILD_DIR)/views/manifest.csv
 	python3 scripts/views_manifest.py --run selftest --commit none --out $(VIEWS_SELFTEST_DIR)/missing_gds/manifest.csv \
 	  $(addprefix $(VIEWS_SELFTEST_DIR)/missing_gds/,$(filter-out $(BLOCK).gds,$(notdir $(HANDOFF_FILES)))) > /dev/null
 	$(call expect_failure,views_missing_gds,$(VIEWS_CHECK) --views-dir $(VIEWS_SELFTEST_DIR)/missing_gds,^FAIL [0-9]* view files present: .*$(BLOCK).gds)
+	$(call damaged_views,$(VIEWS_SELFTEST_DIR)/scan_port,$(BLOCK).scandef)
+	sed -i 's/STOP PIN scan_out\[3\] ;/STOP PIN scan_out[2] ;/' $(VIEWS_SELFTEST_DIR)/scan_port/$(BLOCK).scandef
+	$(call damaged,$(SCAN_DEF),$(VIEWS_SELFTEST_DIR)/scan_port/$(BLOCK).scandef)
+	python3 scripts/views_manifest.py --run selftest --commit none --out $(VIEWS_SELFTEST_DIR)/scan_port/manifest.csv \
+	  $(addprefix $(VIEWS_SELFTEST_DIR)/scan_port/,$(notdir $(HANDOFF_FILES))) > /dev/null
+	$(call expect_failure,views_scan_port,$(VIEWS_CHECK) --views-dir $(VIEWS_SELFTEST_DIR)/scan_port,^FAIL .* scan chains of the ScanDEF .*: scan_out\[2\] 2 times)
 
 # Register pins behind each input port
 # A port of an arrayable macro should meet one register, or a few next to its pin, so that the

@@ -11,44 +11,96 @@ from pathlib import Path
 IDENTIFIER = re.compile(r"[A-Za-z_][A-Za-z0-9_$]*$")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL)")
 SCAN_FLOP = re.compile(r"^SDFHx\d+_ASAP7_75t_(L|SL|R)$")
+# A row of the chain table in the comments of the ScanDEF file
+TABLE_ROW = re.compile(r"#\s+(\S+)\s+(\S+)\s+(\d+)\s+(scan_in\[\d+\])\s+(scan_out\[\d+\])\s+(yes|no)\s*$")
+# Flops are probed after each of the last edges, so that two flops swapped in the description
+# differ from the netlist at one of them at least
+PROBED_EDGES = 24
 
 
 class CheckError(Exception):
     pass
 
 
-def read_chains(path):
-    """Chains in shift order, from either form of the list that the layout flow writes.
+def read_scandef(path):
+    """Chains in shift order from a ScanDEF file, with the clock, length and inversion of each
+    from the table in its comments, which must agree with the chain itself."""
+    text = Path(path).read_text()
+    table = {}
+    for line in text.splitlines():
+        match = TABLE_ROW.match(line)
+        if match:
+            name, clock, length, start, stop, inverting = match.groups()
+            table[name] = {"clock": clock, "length": int(length), "start": start, "stop": stop,
+                           "inverting": inverting == "yes"}
 
-    The block form has a line 'chain INDEX CLOCK LENGTH SCAN_IN SCAN_OUT' followed by one indented
-    instance a line. The flat form has 'INDEX ORDER INSTANCE CLOCK' on every line.
-    """
+    tokens = re.sub(r"#[^\n]*", " ", text).split()
+    if "SCANCHAINS" not in tokens:
+        raise CheckError(f"{path} has no SCANCHAINS section")
+    position = tokens.index("SCANCHAINS")
+    if not tokens[position + 1].isdigit() or tokens[position + 2] != ";":
+        raise CheckError(f"{path}: cannot read the SCANCHAINS line")
+    declared = int(tokens[position + 1])
+    position += 3
+
+    def bit(port, base):
+        match = re.fullmatch(rf"{base}\[(\d+)\]", port)
+        if not match:
+            raise CheckError(f"{path}: chain {name} names {port}, not a {base} bit")
+        return int(match.group(1))
+
     chains = {}
-    declared = {}
-    current = None
-    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
-        words = line.split()
-        if not words or words[0].startswith("#"):
-            continue
-        if words[0] == "chain" and len(words) >= 4:
-            current = int(words[1])
-            chains[current] = {"clock": words[2], "flops": []}
-            declared[current] = int(words[3])
-        elif len(words) == 4 and words[0].isdigit() and words[1].isdigit():
-            index, order = int(words[0]), int(words[1])
-            chain = chains.setdefault(index, {"clock": words[3], "flops": []})
-            if order != len(chain["flops"]):
-                raise CheckError(f"{path}:{number}: chain {index} expects order {len(chain['flops'])}, not {order}")
-            chain["flops"].append(words[2].replace("\\", ""))
-        elif len(words) == 1 and current is not None and line[0].isspace():
-            chains[current]["flops"].append(words[0].replace("\\", ""))
-        else:
-            raise CheckError(f"{path}:{number}: cannot read '{line.strip()}'")
-    for index, length in declared.items():
-        if length != len(chains[index]["flops"]):
-            raise CheckError(f"chain {index} declares {length} flops and lists {len(chains[index]['flops'])}")
+    try:
+        while tokens[position] != "END":
+            if tokens[position] != "-":
+                raise CheckError(f"{path}: cannot read '{' '.join(tokens[position:position + 4])}'")
+            name = tokens[position + 1]
+            position += 2
+            chain = {"flops": [], "pins": None, "clock": None}
+            while tokens[position] != ";":
+                keyword = tokens[position + 1] if tokens[position] == "+" else None
+                position += 2
+                if keyword == "PARTITION":
+                    chain["clock"] = tokens[position]
+                    position += 1
+                elif keyword == "COMMONSCANPINS":
+                    chain["pins"] = tokens[position:position + 8]
+                    position += 8
+                elif keyword == "START" and tokens[position] == "PIN":
+                    chain["in_bit"] = bit(tokens[position + 1], "scan_in")
+                    position += 2
+                elif keyword == "STOP" and tokens[position] == "PIN":
+                    chain["out_bit"] = bit(tokens[position + 1], "scan_out")
+                    position += 2
+                elif keyword == "ORDERED":
+                    while tokens[position] not in ("+", ";"):
+                        if tokens[position] == "(":
+                            raise CheckError(f"{path}: chain {name} names pins of single flops")
+                        chain["flops"].append(tokens[position].replace("\\", ""))
+                        position += 1
+                else:
+                    raise CheckError(f"{path}: chain {name} has '+ {keyword}', which the flush does not take")
+            position += 1
+            if chain["pins"] != ["(", "IN", "SI", ")", "(", "OUT", "QN", ")"]:
+                raise CheckError(f"{path}: chain {name} does not shift from SI to QN")
+            if "in_bit" not in chain or "out_bit" not in chain:
+                raise CheckError(f"{path}: chain {name} has no START or STOP pin")
+            row = table.get(name)
+            if row is None:
+                raise CheckError(f"{path}: chain {name} has no row in the table")
+            if (row["clock"], row["length"], row["start"], row["stop"]) != \
+                    (chain["clock"], len(chain["flops"]), f"scan_in[{chain['in_bit']}]", f"scan_out[{chain['out_bit']}]"):
+                raise CheckError(f"{path}: chain {name} differs from its row in the table")
+            chain["inverting"] = row["inverting"]
+            if name in chains:
+                raise CheckError(f"{path}: chain {name} is listed twice")
+            chains[name] = chain
+    except IndexError:
+        raise CheckError(f"{path} ends inside SCANCHAINS")
     if not chains:
         raise CheckError(f"{path} lists no chain")
+    if declared != len(chains):
+        raise CheckError(f"{path} declares {declared} chains and lists {len(chains)}")
     return chains
 
 
@@ -88,23 +140,23 @@ def check_structure(chains, ports, instances):
             problems.append(f"the netlist has no port {port}")
     if problems:
         return problems
-    scan_width = ports["scan_in"][1]
-    for index in chains:
-        if index >= scan_width or index >= ports["scan_out"][1]:
-            problems.append(f"chain {index} has no scan_in or scan_out bit")
+    for side, width in (("in_bit", ports["scan_in"][1]), ("out_bit", ports["scan_out"][1])):
+        used = sorted(chain[side] for chain in chains.values())
+        if used != list(range(width)):
+            problems.append(f"the chains use the {side[:-4]} bits {used}, not each of the {width} once")
 
     listed = {}
-    for index, chain in chains.items():
+    for name, chain in chains.items():
         if not chain["flops"]:
-            problems.append(f"chain {index} is empty")
+            problems.append(f"chain {name} is empty")
         for position, flop in enumerate(chain["flops"], 1):
             if flop in listed:
-                problems.append(f"{flop} is listed in chain {listed[flop][0]} and chain {index}")
-            listed[flop] = (index, position)
+                problems.append(f"{flop} is listed in chain {listed[flop][0]} and chain {name}")
+            listed[flop] = (name, position)
             if flop not in instances:
-                problems.append(f"{flop} of chain {index} is not in the netlist")
+                problems.append(f"{flop} of chain {name} is not in the netlist")
             elif not SCAN_FLOP.match(instances[flop][0]):
-                problems.append(f"{flop} of chain {index} is a {instances[flop][0]}, not a scan flop")
+                problems.append(f"{flop} of chain {name} is a {instances[flop][0]}, not a scan flop")
 
     # Full scan: every flop and latch of the netlist must be on a chain
     missing = [name for name, (master, _) in instances.items()
@@ -115,10 +167,12 @@ def check_structure(chains, ports, instances):
 
 
 def write_bench(path, chains, ports, instances, cycles, top, source_note):
-    indices = sorted(chains)
-    lengths = ", ".join(str(len(chains[index]["flops"])) for index in indices)
-    scan_bits = ", ".join(str(index) for index in indices)
-    clocks = sorted({chains[index]["clock"] for index in indices})
+    ordered = sorted(chains.values(), key=lambda chain: chain["in_bit"])
+    lengths = ", ".join(str(len(chain["flops"])) for chain in ordered)
+    in_bits = ", ".join(str(chain["in_bit"]) for chain in ordered)
+    out_bits = ", ".join(str(chain["out_bit"]) for chain in ordered)
+    inverting = ", ".join("1'b1" if chain["inverting"] else "1'b0" for chain in ordered)
+    clocks = sorted({chain["clock"] for chain in ordered})
     scan_width = ports["scan_in"][1]
 
     held = {"scan_en": "scan_en", "rst_n": "1'b1", "axi_aresetn": "1'b1"}
@@ -137,14 +191,14 @@ def write_bench(path, chains, ports, instances, cycles, top, source_note):
             connections.append(f"    .{name}()")
 
     probes = []
-    for index in indices:
-        for position, flop in enumerate(chains[index]["flops"], 1):
-            probes.append(f'    check_flop({indices.index(index)}, {position}, "{flop}", dut.{reference(instances[flop][1])} .QN);')
+    for number, chain in enumerate(ordered):
+        for position, flop in enumerate(chain["flops"], 1):
+            probes.append(f'    check_flop(cycle, {number}, {position}, "{flop}", dut.{reference(instances[flop][1])} .QN);')
     probe_tasks = []
     for start in range(0, len(probes), 500):
         number = start // 500
-        probe_tasks.append(f"  task automatic probe_{number}();\n" + "\n".join(probes[start:start + 500]) + "\n  endtask\n")
-    probe_calls = "\n".join(f"    probe_{number}();" for number in range(len(probe_tasks)))
+        probe_tasks.append(f"  task automatic probe_{number}(int cycle);\n" + "\n".join(probes[start:start + 500]) + "\n  endtask\n")
+    probe_calls = "\n".join(f"        probe_{number}(cycle);" for number in range(len(probe_tasks)))
     port_list = ",\n".join(connections)
     probe_text = "\n".join(probe_tasks)
 
@@ -154,10 +208,13 @@ def write_bench(path, chains, ports, instances, cycles, top, source_note):
 
 module scan_flush_tb;
 
-  localparam int CHAINS = {len(indices)};
+  localparam int CHAINS = {len(ordered)};
   localparam int CYCLES = {cycles};
+  localparam int PROBED_EDGES = {PROBED_EDGES};
   localparam int LENGTH [CHAINS] = '{{{lengths}}};
-  localparam int SCAN_BIT [CHAINS] = '{{{scan_bits}}};
+  localparam int IN_BIT [CHAINS] = '{{{in_bits}}};
+  localparam int OUT_BIT [CHAINS] = '{{{out_bits}}};
+  localparam bit INVERTING [CHAINS] = '{{{inverting}}};
 
   logic clk = 1'b0;
   logic scan_en = 1'b1;
@@ -192,37 +249,38 @@ module scan_flush_tb;
   task automatic drive(int cycle);
     for (int chain = 0; chain < CHAINS; chain++) begin
       history[chain][cycle] = next_bit(chain);
-      scan_in[SCAN_BIT[chain]] = history[chain][cycle];
+      scan_in[IN_BIT[chain]] = history[chain][cycle];
     end
   endtask
 
-  // Every SDFH drives the next scan input from QN, so a chain of L flops gives its input back
-  // L edges later, inverted when L is odd.
+  // A chain of L flops gives its input back L edges later, inverted where the description says
+  // that the chain inverts.
   task automatic compare_outputs(int cycle);
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (cycle >= LENGTH[chain]) begin
-        bit expected = history[chain][cycle - LENGTH[chain]] ^ LENGTH[chain][0];
+        bit expected = history[chain][cycle - LENGTH[chain]] ^ INVERTING[chain];
         compared++;
-        if (scan_out[SCAN_BIT[chain]] !== expected) begin
+        if (scan_out[OUT_BIT[chain]] !== expected) begin
           errors++;
           if (errors <= 10) begin
             $display("chain %0d: scan_out[%0d] is %b after %0d edges, expected %b",
-                     SCAN_BIT[chain], SCAN_BIT[chain], scan_out[SCAN_BIT[chain]], cycle, expected);
+                     IN_BIT[chain], OUT_BIT[chain], scan_out[OUT_BIT[chain]], cycle, expected);
           end
         end
       end
     end
   endtask
 
-  // After E edges the flop at position p (from 1 at scan_in) holds the input of edge E - p,
-  // and its QN shows it inverted when p is odd.
-  task automatic check_flop(int chain, int position, string name, logic qn);
-    bit expected = history[chain][CYCLES - position] ^ position[0];
+  // After E edges the flop at position p (from 1 at scan_in) holds the input of edge E - p.
+  // Every SDFH drives the next scan input from QN, so its QN shows that bit inverted when p is odd.
+  task automatic check_flop(int cycle, int chain, int position, string name, logic qn);
+    bit expected = history[chain][cycle - position] ^ position[0];
     probed++;
     if (qn !== expected) begin
       errors++;
       if (errors <= 10) begin
-        $display("chain %0d: flop %0d (%s) holds %b, expected %b", SCAN_BIT[chain], position, name, qn, expected);
+        $display("chain %0d: flop %0d (%s) holds %b after %0d edges, expected %b",
+                 IN_BIT[chain], position, name, qn, cycle, expected);
       end
     end
   endtask
@@ -240,12 +298,13 @@ module scan_flush_tb;
         $finish;
       end
       compare_outputs(cycle);
+      if (cycle > CYCLES - PROBED_EDGES) begin
+{probe_calls}
+      end
       if (cycle < CYCLES) begin
         drive(cycle);
       end
     end
-
-{probe_calls}
 
     // Out of shift the scan outputs are held at 0
     scan_en = 1'b0;
@@ -273,7 +332,7 @@ endmodule
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--chains", required=True, help="chain list of the layout flow")
+    parser.add_argument("--scandef", required=True, help="scan description of the hand-off views")
     parser.add_argument("--netlist", required=True, help="netlist with stitched chains")
     parser.add_argument("--models", action="append", default=[], help="cell and macro models")
     parser.add_argument("--top", default="oise_mxu")
@@ -288,21 +347,21 @@ def main():
     out_dir = Path(args.out_dir)
     out_dir.mkdir(parents=True, exist_ok=True)
     try:
-        for path in [args.chains, args.netlist, *args.models]:
+        for path in [args.scandef, args.netlist, *args.models]:
             if not Path(path).is_file():
                 raise CheckError(f"{path} is missing")
-        chains = read_chains(args.chains)
+        chains = read_scandef(args.scandef)
         ports, instances = read_netlist(args.netlist, args.top)
         problems = check_structure(chains, ports, instances)
         if problems:
             for problem in problems[:20]:
                 print(f"scan_flush: {problem}")
-            raise CheckError(f"{len(problems)} faults in the chain list against the netlist")
+            raise CheckError(f"{len(problems)} faults in the scan description against the netlist")
 
         longest = max(len(chain["flops"]) for chain in chains.values())
         bench = out_dir / "scan_flush_tb.sv"
-        write_bench(bench, chains, ports, instances, longest + args.extra_cycles, args.top,
-                    f"{os.path.basename(args.chains)} and {os.path.basename(args.netlist)}")
+        write_bench(bench, chains, ports, instances, longest + max(args.extra_cycles, PROBED_EDGES), args.top,
+                    f"{os.path.basename(args.scandef)} and {os.path.basename(args.netlist)}")
         total = sum(len(chain["flops"]) for chain in chains.values())
         print(f"scan_flush: {len(chains)} chains, {total} flops, longest {longest}, bench {bench}")
 
