@@ -288,6 +288,18 @@ $(BUILD_DIR)/final/delay_cells.txt $(STAMPS)/delay_cells.done &: $(STAMPS)/delay
 	cat $(BUILD_DIR)/final/delay_cells.txt
 	$(stamp_done)
 
+# Power of a sign-off run by cell class and unit (POWER_SIGNOFF_DIR=build/signoff-power for
+# another run). A later run of the sign-off command empties its folder, this table included.
+.PHONY: power-breakdown
+
+POWER_SIGNOFF_DIR ?= build/signoff/$(notdir $(BUILD_DIR))
+POWER_BREAKDOWN = python3 scripts/power_breakdown.py --lef $(PLATFORM_LEFS) --def $(BUILD_DIR)/final/final.def \
+  --delay-cells $(BUILD_DIR)/final/delay_cells.tsv
+
+power-breakdown: $(BUILD_DIR)/final/delay_cells.txt selftest-power-breakdown
+	$(POWER_BREAKDOWN) --instances $(POWER_SIGNOFF_DIR)/power/instances.tsv --report $(POWER_SIGNOFF_DIR)/report.json \
+	  --out $(POWER_SIGNOFF_DIR)/power_breakdown
+
 # Port slacks of each timing model against its extracted netlist, in both modes. Both sides
 # read the kit's libraries of the corner as the views do, since the driving cells come from them.
 kit_libs = $(foreach vt,LVT SLVT RVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz \

@@ -256,3 +256,25 @@ selftest-close-buf:
 	$(call damaged,rtl/$(BLOCK).sv,$(SELFTEST_DIR)/close_buf/$(BLOCK).sv)
 	$(call expect_failure,close_buf_nets,$(call close_buf_nets,$(filter-out rtl/$(BLOCK).sv,$(RTL_FILES)) \
 	  $(SELFTEST_DIR)/close_buf/$(BLOCK).sv,$(SELFTEST_DIR)/close_buf/nets.log),Assertion failed)
+
+# Power breakdown on a copy of the power table with one flop's line cut short, and on one in
+# which a flop draws 0.05 mW more than the run's report counts. It reads a finished sign-off run,
+# so it stays out of selftest-checks, which make signoff runs beside the sign-off command while
+# that command empties its folder. The breakdown runs it first instead.
+POWER_SELFTEST_DIR := $(SELFTEST_DIR)/power
+POWER_TABLE := $(POWER_SIGNOFF_DIR)/power/instances.tsv
+
+.PHONY: selftest-power-breakdown
+
+selftest-power-breakdown: $(BUILD_DIR)/final/delay_cells.txt
+	mkdir -p $(POWER_SELFTEST_DIR)
+	awk 'BEGIN { FS = OFS = "\t" } !done && $$2 ~ /^SDFH/ { $$0 = $$1 OFS $$2 OFS $$3; done = 1 } { print }' \
+	  $(POWER_TABLE) > $(POWER_SELFTEST_DIR)/cut_line.tsv
+	$(call damaged,$(POWER_TABLE),$(POWER_SELFTEST_DIR)/cut_line.tsv)
+	$(call expect_failure,power_cut_line,$(POWER_BREAKDOWN) --instances $(POWER_SELFTEST_DIR)/cut_line.tsv \
+	  --report $(POWER_SIGNOFF_DIR)/report.json --out $(POWER_SELFTEST_DIR)/cut_line,^POWER BREAKDOWN FAIL: unparsed line)
+	awk 'BEGIN { FS = OFS = "\t"; CONVFMT = OFMT = "%.17g" } !done && $$2 ~ /^SDFH/ { $$3 += 5e-5; $$6 += 5e-5; done = 1 } { print }' \
+	  $(POWER_TABLE) > $(POWER_SELFTEST_DIR)/raised_flop.tsv
+	$(call damaged,$(POWER_TABLE),$(POWER_SELFTEST_DIR)/raised_flop.tsv)
+	$(call expect_failure,power_raised_flop,$(POWER_BREAKDOWN) --instances $(POWER_SELFTEST_DIR)/raised_flop.tsv \
+	  --report $(POWER_SIGNOFF_DIR)/report.json --out $(POWER_SELFTEST_DIR)/raised_flop,^POWER BREAKDOWN FAIL: internal power of the table [0-9.]* mW$(comma) internal_power_mw)
