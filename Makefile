@@ -144,7 +144,7 @@ run_steps = for step in $(1); do \
 signoff:
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
 	{ $(call run_steps,final,$(SIGNOFF_LOGS)); } | tee $(SIGNOFF_LOGS)/summary.txt; \
-	{ $(call run_steps,signoff-block,$(SIGNOFF_LOGS)); } > $(SIGNOFF_LOGS)/block_steps.txt & block=$$!; \
+	{ $(call run_steps,signoff-block power-breakdown,$(SIGNOFF_LOGS)); } > $(SIGNOFF_LOGS)/block_steps.txt & block=$$!; \
 	{ $(call run_steps,$(CHECK_STEPS),$(SIGNOFF_LOGS)); } > $(SIGNOFF_LOGS)/check_steps.txt & checks=$$!; \
 	{ $(call run_steps,$(PAIR_STEPS),$(SIGNOFF_LOGS)); } > $(SIGNOFF_LOGS)/pair_steps.txt & pair=$$!; \
 	wait $$block $$checks $$pair; \
