@@ -29,3 +29,4 @@ e5,2026-12-20,delay cells and buffers of the AXI side and the next groups on the
 e6,2026-12-20,the AXI side's spare AND as a second buffer: new paths +11.5 ps at worst,+22.5 (flow),0,+7.1 (flow),0,0 (router),"47,517",,013
 c2,2026-12-20,"make signoff --record from a clean clone of b20a9e2: base, change and pair recorded",+31.1,0,+5.0,0,0,"47,517","7,054",012
 r4,2026-12-20,"release 1.1 from a clean checkout of 3c6443a: SIGNOFF PASS with --release on the base, the changed block and the pair",+31.1,0,+4.8,0,0,"47,517","7,054",014
+p0,2026-12-20,"release 1.1 rebuilt from a clean clone of 3c6443a, sign-off power on the changed block: 71.279 mW, logic 32.375 mW",,,,,,"47,517","7,054",015
