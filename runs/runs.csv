@@ -30,3 +30,5 @@ e6,2026-12-20,the AXI side's spare AND as a second buffer: new paths +11.5 ps at
 c2,2026-12-20,"make signoff --record from a clean clone of b20a9e2: base, change and pair recorded",+31.1,0,+5.0,0,0,"47,517","7,054",012
 r4,2026-12-20,"release 1.1 from a clean checkout of 3c6443a: SIGNOFF PASS with --release on the base, the changed block and the pair",+31.1,0,+4.8,0,0,"47,517","7,054",014
 p0,2026-12-20,"release 1.1 rebuilt from a clean clone of 3c6443a, sign-off power on the changed block: 71.279 mW, logic 32.375 mW",,,,,,"47,517","7,054",015
+g1,2026-12-20,"SRAM clock gates, hung by the old estimate: macro pins 1 to 26 ps behind the registers",+32.5 (flow),0,+6.7 (flow),,,"47,690",,016
+g2,2026-12-20,"SRAM clock gates beside their pins, hung by the measured gate delay: 60.344 mW, logic 32.274 mW",+21.7 (flow),0,+6.8 (flow),,,"46,965",,016
