@@ -26,12 +26,15 @@ foreach item $detached {
 }
 
 # Register trees
+# Leaves and branches of BUFx4 and BUFx8 only. With BUFx12f and BUFx16f as
+# well, the tree drew 0.22 mW more on the workload, most of it in the large
+# buffers' own internal power, for a skew that the window does not need.
 set cts_tool_options {}
 source_hook cts
 estimate_parasitics -placement
 clock_tree_synthesis {*}$cts_tool_options \
-  -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 estimate_parasitics -placement
 report_clock_window {clk axi_clk} {ss ff}
 
