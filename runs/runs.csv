@@ -32,3 +32,6 @@ r4,2026-12-20,"release 1.1 from a clean checkout of 3c6443a: SIGNOFF PASS with -
 p0,2026-12-20,"release 1.1 rebuilt from a clean clone of 3c6443a, sign-off power on the changed block: 71.279 mW, logic 32.375 mW",,,,,,"47,517","7,054",015
 g1,2026-12-20,"SRAM clock gates, hung by the old estimate: macro pins 1 to 26 ps behind the registers",+32.5 (flow),0,+6.7 (flow),,,"47,690",,016
 g2,2026-12-20,"SRAM clock gates beside their pins, hung by the measured gate delay: 60.344 mW, logic 32.274 mW",+21.7 (flow),0,+6.8 (flow),,,"46,965",,016
+x1,2026-12-20,"g2 with power recovery by sizing after the tree: taken back by the router, stopped at the tree step",+14.0 (tree step),0,+2.8 (tree step),,,,,017
+x2a,2026-12-20,"clock tree without BUFx16f: logic 32.425 mW",+23.5 (flow),0,+6.0 (flow),,,"47,264","7,003",017
+x2b,2026-12-20,"clock tree of BUFx4 and BUFx8 only: logic 32.154 mW, kept",+24.3 (flow),0,+5.3 (flow),,,"47,460","7,009",017
