@@ -961,6 +961,34 @@ command's mutants are drawn from the RTL without our checks. ``make
 check-assertions`` runs the workload on a copy whose gate is held open and
 requires the check to fire.
 
+Clock tree buffers
+------------------
+
+The tree is built of BUFx4 and BUFx8 with a BUFx12f root. With BUFx12f and
+BUFx16f in the builder's list as well, the large buffers' own internal power
+made the tree 0.22 mW dearer on the workload, and the skew that they bought
+is far inside the 80 ps limit.
+
+Power goals
+-----------
+
+The block's configuration holds release 1.2's goals beside the locked limits:
+logic power on the workload at TT (``power_mw - macro_power_mw``) of at most
+29.1 mW, 10% under release 1.1's 32.4 mW, and cell area of at most release
+1.1's 7,054 um2. The macros' part of the total is recorded on its own, as an
+estimate. Every other limit and target of release 1.1 still holds, and the
+spare cells stay as they were.
+
+The logic goal is missed. The register band and its port buffers draw about
+8 mW that the interface fixes: the bench drives random data on every
+``pt_in`` and ``chain_in`` field in every cycle and requires the copy one
+cycle later, and each bit crosses the full height of the block. Most of the
+rest is the engine's datapath and pipeline registers, which the workload
+keeps busy. Three attempts, each from a line of the breakdown (the SRAM clock
+gates, power recovery by sizing and the clock tree's buffers), took the
+logic only from 32.4 to 32.2 mW, and the goal stays on the pending list with
+its best figure and this cause.
+
 References
 ==========
 
