@@ -107,12 +107,17 @@ Largest contributors
 The review's other candidates
 -----------------------------
 
-- Shared buses. The write data of the three activation SRAMs comes from the
-  input register, which takes a beat in nearly every cycle of the workload.
-  The chain's write data reaches the weight buffer's write register from the
-  chain data flops, whose wires run south to the ``chain_out`` pins anyway.
-  The cells that drive only the write register's data pins draw 0.25 mW, so
-  neither bus is a large cause.
+- Shared buses. The write data of the three activation SRAMs runs from the
+  input register to all 768 ``wd_in`` pins, and the 386 buffers and
+  inverters that drive it draw 1.37 mW (record 018, which found them at the
+  block's worst IR drop too). The register copies ``act_data`` at every edge,
+  and the bench drives random data in the cycles without a beat, 23% of the
+  workload, so part of that is spent on data that no SRAM takes. This line is
+  confirmed, and taken up in release 1.2 (specification, section Activation
+  input register). The chain's write data reaches the weight buffer's write
+  register from the chain data flops, whose wires run south to the
+  ``chain_out`` pins anyway, and the cells that drive only the write
+  register's data pins draw 0.25 mW, so that bus is rejected as a cause.
 - Delay cells. All 2,933 draw 1.1 mW, 0.92 mW of it in the band, where every
   input's FF hold needs them. The 271 between registers draw 0.03 mW, so their
   rise after the spares' placement (record 012) is no power cause.

@@ -35,3 +35,6 @@ g2,2026-12-20,"SRAM clock gates beside their pins, hung by the measured gate del
 x1,2026-12-20,"g2 with power recovery by sizing after the tree: taken back by the router, stopped at the tree step",+14.0 (tree step),0,+2.8 (tree step),,,,,017
 x2a,2026-12-20,"clock tree without BUFx16f: logic 32.425 mW",+23.5 (flow),0,+6.0 (flow),,,"47,264","7,003",017
 x2b,2026-12-20,"clock tree of BUFx4 and BUFx8 only: logic 32.154 mW, kept",+24.3 (flow),0,+5.3 (flow),,,"47,460","7,009",017
+i10,2026-12-20,"static IR drop of release 1.0, the block rebuilt from 271ec21 (sign-off, ir only): 0.71% (4.94 mV, VDD)",,,,,,"46,446","6,953",018
+i11,2026-12-20,"static IR drop of the base of release 1.1 (3c6443a): 0.87% (6.11 mV, VSS), at the same place as in i10",,,,,,"47,517","7,054",018
+i11e,2026-12-20,"static IR drop of the changed block of release 1.1: 0.87% (6.11 mV, VSS), the base's map unchanged",,,,,,"47,517","7,054",018
