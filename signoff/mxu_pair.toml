@@ -48,32 +48,32 @@ lib = { slow = "$block_views/oise_mxu_ss.lib", typical = "$block_views/oise_mxu_
 [[timing.port]]
 name = ["clk", "axi_clk", "rst_n", "scan_*"]
 modes = ["func"]
-input_ns = [0.3059, 0.6885]
-output_ns = [-0.2185, 0.1641]
+input_ns = [0.3103, 0.6835]
+output_ns = [-0.2135, 0.1597]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = ["chain_*", "pt_*"]
 modes = ["func"]
-input_ns = [0.3059, 0.5935]
-output_ns = [-0.2185, 0.0691]
+input_ns = [0.3103, 0.5885]
+output_ns = [-0.2135, 0.0647]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 2
 
 [[timing.port]]
 name = ["act_*", "res_*"]
 modes = ["func"]
-input_ns = [0.3059, 0.6885]
-output_ns = [-0.2185, 0.1641]
+input_ns = [0.3103, 0.6835]
+output_ns = [-0.2135, 0.1597]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = ["axi_*"]
 modes = ["func"]
-input_ns = [0.3097, 1.0524]
-output_ns = [-0.2074, 0.5353]
+input_ns = [0.3212, 1.0577]
+output_ns = [-0.2127, 0.5238]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3
 
@@ -82,8 +82,8 @@ load_ff = 3
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.3097, 4.2074]
-output_ns = [-0.2074, 3.6903]
+input_ns = [0.3212, 4.2127]
+output_ns = [-0.2127, 3.6788]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
