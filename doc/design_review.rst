@@ -8,12 +8,13 @@ reported the faults they could show. R1 to R13 come from the review of the
 first plan, and R14 to R17 from a second review once the unit timing was fixed.
 R18 to R27 come from a review of release 1.1 (STATUS.DONE and the spare cells),
 which had the specification and the interface of that release. R28 to R34 come
-from a review of release 1.2's SRAM clock gates, before their RTL, by a
-reviewer who had the requirements, the specification and the interface. Every
+from a review of release 1.2's SRAM clock gates, and R35 to R39 from a review
+of its gated activation input register, each before its RTL, by a reviewer
+who had the requirements, the specification and the interface. Every
 finding of the first two reviews was accepted and fixed in the Oise-MXU
 specification and the Oise-MXU interface, and so was every finding of the
 third but R25, whose reason for no change is given, and every finding of the
-fourth. Bench runs are named by their ``test=`` argument, and
+last two. Bench runs are named by their ``test=`` argument, and
 "open" marks a check that has not run yet.
 
 .. list-table::
@@ -321,6 +322,50 @@ fourth. Bench runs are named by their ``test=`` argument, and
        expected at TT for three idle macros, marked as an estimate.
      - sign-off power of release 1.1 against release 1.2, per macro
 
+   * - R35
+     - The 256 data flops and the counter's flops are port registers, but the
+       gated branch was only asked to be built like the other gated groups. A
+       data flop 40 ps late at FF would need about 53 ps of hold on
+       ``act_data``, more than the largest delay cell gives.
+     - moderate
+     - The specification names them port registers, held within 25 ps of
+       the mean at every corner like the others.
+     - our clock check (port registers at SS, TT and FF), sign-off port
+       skew and FF hold
+   * - R36
+     - The gate's clock pin moves ahead of the mean by the new branch, so
+       ``act_valid``'s path to its enable has less than the 415 ps the port
+       table assumes, and no figure was given.
+     - minor
+     - The specification says what the path loses, and the release record
+       gives its slack at SS. The Liberty model check covers ``act_valid`` and
+       ``act_data``.
+     - sign-off timing, func, SS; our Liberty model check
+   * - R37
+     - Nothing showed that the data flops are gated, and "changes only with
+       an accepted beat" was wrong during a core reset, when the gate is open.
+     - minor
+     - The rule names the reset too, and a simulation check in
+       ``mxu_act_in`` requires the data to hold at every other edge.
+       ``make check-assertions`` requires it to fire on a copy with the data
+       flops on the free clock.
+     - check-assertions (act_in), every bench run
+   * - R38
+     - Held data hide a running maximum or non-finite flag without its valid
+       qualification from the benches, which saw random idle data before.
+     - minor
+     - Listed in the specification as a weakness. No assertion on the
+       qualification was added.
+     - not covered; the sign-off mutant run may show survivors
+   * - R39
+     - An activation beat accepted at e + 2 is written at e + 3, inside the
+       internal reset, against the SRAM section's "no access while the
+       internal reset is active".
+     - minor
+     - The SRAM section states the write at e + 3, as in release 1.1, whose
+       token is dropped.
+     - test=core_reset with the wrapper's check
+
 The reviewers checked and found sound the latency table of 23 cycles, the 26
 quotient bits and the correct rounding of r, FP32(1/127) = 0x3C010204, the
 normal range of r, s_a and the scales, the unreachable clamp, the accumulator
@@ -340,3 +385,9 @@ write and read of a token, the first chain write after an idle stretch, reads
 and writes of one bank in adjacent cycles, the ping-pong banks, each reset
 alone, scan timing and contents, crossings, equivalence, the hand-off views
 and the pair, area and IR drop.
+
+The review of the gated activation input register worked through and found
+sound the capture of every beat, a token's first and last beats, gaps and
+back-to-back tokens, the buffer write on the next edge, the magnitude tree,
+amax and the non-finite flag, each reset alone, scan, the port cones of
+``act_valid`` and ``act_data``, hold at FF, latency and throughput.

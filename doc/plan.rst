@@ -946,9 +946,11 @@ after a shift are not defined. The gate's latch is not a scan cell.
 
 Resets. Since the gate passes exactly the edges at which the macro of release
 1.1 accessed it, each reset alone acts on the SRAMs as it did there (section
-Core reset, and the Oise-MXU interface, section Resets). A beat consumed at
-edge e before a core reset is still written at e + 2, later beats are lost,
-and no access reaches a macro while the internal reset is active.
+Core reset, and the Oise-MXU interface, section Resets). A chain beat
+consumed at edge e before a core reset is still written at e + 2 and later
+ones are lost. An activation beat accepted at e + 2, the last that the port
+takes, is still written at e + 3, in the first cycle of the internal reset, as
+in release 1.1. Its token is dropped, so the write changes no result.
 
 First access after an idle stretch. The enable is taken in the low phase
 before the access edge, so the access's own edge passes the gate and there is
@@ -960,6 +962,46 @@ open changes no port, so no functional bench would see it, and the sign-off
 command's mutants are drawn from the RTL without our checks. ``make
 check-assertions`` runs the workload on a copy whose gate is held open and
 requires the check to fire.
+
+Activation input register
+-------------------------
+
+The input register copies ``act_data`` at every edge, so that the port sees
+one flop per bit and no enable. In the workload ``act_valid`` is high in 77%
+of the cycles, and in the others the bench drives random data, which the
+register copies on to the write data of all three activation SRAMs and into
+the magnitude tree. The drivers of that write data, from the register's
+outputs to the 768 ``wd_in`` pins, draw about 1.5 mW (record 018 found them
+to be the hottest spot of the block's IR drop as well).
+
+From release 1.2 on the register's 256 data flops are clocked through the
+beat counter's clock gate, whose enable is the accepted beat (``act_valid``
+and ``act_ready``) or the internal reset. The data then change only at edges
+before which a beat was accepted or the internal reset was active, and hold
+otherwise. Nothing reads the data in a cycle without a beat: the buffer
+write, the magnitude tree's valid bits, the running maximum and the
+non-finite flag are all qualified by the registered valid bit. The port still
+reaches one flop per bit with no enable, and ``act_valid`` reaches the same
+clock gate as before, so no port cone grows. The saving expected is 23% of
+the write-data drivers' and the tree's switching and of the data flops' clock
+power, about 0.5 mW.
+
+The data flops and the counter's flops are port registers (``act_data`` in,
+``act_ready`` out), so the branch that the tree builds below the gate must
+keep them within 25 ps of the clock's mean at every corner, like every other
+port register. The gate's clock pin then arrives one gate and one branch
+ahead of the mean, and ``act_valid``'s path to the gate's enable loses that
+much of its 440 ps. The release record gives that path's slack at SS and the
+port registers' spread at each corner, and the Liberty model check covers
+``act_valid`` and ``act_data``.
+
+A simulation check in ``mxu_act_in`` requires the data to hold at every edge
+before which neither was high, and ``make check-assertions`` requires it to
+fire on a copy whose data flops are on the free clock. Holding the data also
+hides from the benches a running maximum or non-finite flag that lost its
+valid qualification, since the held word is a beat of the same token. Release
+1.1's benches saw random idle data and caught such faults, and a mutant of
+either qualification may now survive.
 
 Clock tree buffers
 ------------------
