@@ -9,8 +9,10 @@ first plan, and R14 to R17 from a second review once the unit timing was fixed.
 R18 to R27 come from a review of release 1.1 (STATUS.DONE and the spare cells),
 which had the specification and the interface of that release. R28 to R34 come
 from a review of release 1.2's SRAM clock gates, and R35 to R39 from a review
-of its gated activation input register, each before its RTL, by a reviewer
-who had the requirements, the specification and the interface. Every
+of a gated activation input register, each before its RTL, by a reviewer who
+had the requirements, the specification and the interface. The gated input
+register was made and measured after its fixes but not kept (record 019), so
+R35 to R38 apply to no RTL of the release. Every
 finding of the first two reviews was accepted and fixed in the Oise-MXU
 specification and the Oise-MXU interface, and so was every finding of the
 third but R25, whose reason for no change is given, and every finding of the
@@ -328,19 +330,17 @@ last two. Bench runs are named by their ``test=`` argument, and
        data flop 40 ps late at FF would need about 53 ps of hold on
        ``act_data``, more than the largest delay cell gives.
      - moderate
-     - The specification names them port registers, held within 25 ps of
-       the mean at every corner like the others.
-     - our clock check (port registers at SS, TT and FF), sign-off port
-       skew and FF hold
+     - The flops were held to 25 ps of the mean at every corner like the
+       other port registers.
+     - run a1, our clock check (port registers within 16 ps at SS, TT and
+       FF); change not kept
    * - R36
      - The gate's clock pin moves ahead of the mean by the new branch, so
        ``act_valid``'s path to its enable has less than the 415 ps the port
        table assumes, and no figure was given.
      - minor
-     - The specification says what the path loses, and the release record
-       gives its slack at SS. The Liberty model check covers ``act_valid`` and
-       ``act_data``.
-     - sign-off timing, func, SS; our Liberty model check
+     - Accepted. The change was not kept, so the path is release 1.1's.
+     - change not kept, not run
    * - R37
      - Nothing showed that the data flops are gated, and "changes only with
        an accepted beat" was wrong during a core reset, when the gate is open.
@@ -349,14 +349,16 @@ last two. Bench runs are named by their ``test=`` argument, and
        ``mxu_act_in`` requires the data to hold at every other edge.
        ``make check-assertions`` requires it to fire on a copy with the data
        flops on the free clock.
-     - check-assertions (act_in), every bench run
+     - check-assertions with the act_in copy on run a1's RTL (fired as
+       required); change not kept
    * - R38
      - Held data hide a running maximum or non-finite flag without its valid
        qualification from the benches, which saw random idle data before.
      - minor
-     - Listed in the specification as a weakness. No assertion on the
-       qualification was added.
-     - not covered; the sign-off mutant run may show survivors
+     - Accepted as a weakness of the change, with no assertion on the
+       qualification; the change was not kept, so release 1.2's benches still
+       see random idle data.
+     - change not kept
    * - R39
      - An activation beat accepted at e + 2 is written at e + 3, inside the
        internal reset, against the SRAM section's "no access while the

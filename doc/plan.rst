@@ -974,34 +974,16 @@ the magnitude tree. The drivers of that write data, from the register's
 outputs to the 768 ``wd_in`` pins, draw about 1.5 mW (record 018 found them
 to be the hottest spot of the block's IR drop as well).
 
-From release 1.2 on the register's 256 data flops are clocked through the
-beat counter's clock gate, whose enable is the accepted beat (``act_valid``
-and ``act_ready``) or the internal reset. The data then change only at edges
-before which a beat was accepted or the internal reset was active, and hold
-otherwise. Nothing reads the data in a cycle without a beat: the buffer
-write, the magnitude tree's valid bits, the running maximum and the
-non-finite flag are all qualified by the registered valid bit. The port still
-reaches one flop per bit with no enable, and ``act_valid`` reaches the same
-clock gate as before, so no port cone grows. The saving expected is 23% of
-the write-data drivers' and the tree's switching and of the data flops' clock
-power, about 0.5 mW.
-
-The data flops and the counter's flops are port registers (``act_data`` in,
-``act_ready`` out), so the branch that the tree builds below the gate must
-keep them within 25 ps of the clock's mean at every corner, like every other
-port register. The gate's clock pin then arrives one gate and one branch
-ahead of the mean, and ``act_valid``'s path to the gate's enable loses that
-much of its 440 ps. The release record gives that path's slack at SS and the
-port registers' spread at each corner, and the Liberty model check covers
-``act_valid`` and ``act_data``.
-
-A simulation check in ``mxu_act_in`` requires the data to hold at every edge
-before which neither was high, and ``make check-assertions`` requires it to
-fire on a copy whose data flops are on the free clock. Holding the data also
-hides from the benches a running maximum or non-finite flag that lost its
-valid qualification, since the held word is a beat of the same token. Release
-1.1's benches saw random idle data and caught such faults, and a mutant of
-either qualification may now survive.
+Clocking the register's 256 data flops through the beat counter's clock gate,
+whose enable is the accepted beat or the internal reset, would hold the data
+between beats and still leave the port one flop per bit with no enable. It was
+reviewed (R35 to R39 in the review table), made and measured (record 019):
+it took 0.51 mW out of the logic, but the synthesis of the changed RTL came
+out 74 um2 larger in logic that the change does not touch, and the routed
+block missed the cell area goal of 7,054 um2 by 10.7 um2, and by 36.7 um2 with
+the larger clock buffers. The logic goal is missed with or without the
+change, and the area goal is met only without it, so the change was not
+kept. The register copies ``act_data`` at every edge as before.
 
 Clock tree buffers
 ------------------
