@@ -38,3 +38,5 @@ x2b,2026-12-20,"clock tree of BUFx4 and BUFx8 only: logic 32.154 mW, kept",+24.3
 i10,2026-12-20,"static IR drop of release 1.0, the block rebuilt from 271ec21 (sign-off, ir only): 0.71% (4.94 mV, VDD)",,,,,,"46,446","6,953",018
 i11,2026-12-20,"static IR drop of the base of release 1.1 (3c6443a): 0.87% (6.11 mV, VSS), at the same place as in i10",,,,,,"47,517","7,054",018
 i11e,2026-12-20,"static IR drop of the changed block of release 1.1: 0.87% (6.11 mV, VSS), the base's map unchanged",,,,,,"47,517","7,054",018
+a1,2026-12-20,"activation input register on the counter's clock gate, x2b's tree: logic 31.644 mW, cell area 7,064.7 um2 over the goal; not kept",+24.1 (flow),0,+8.0 (flow),,,"47,921","7,065",019
+a2,2026-12-20,"the same RTL with g2's tree: cell area 7,090.7 um2; stopped before power",+20.9 (flow),0,+7.0 (flow),,,"48,421","7,091",019
