@@ -1008,9 +1008,10 @@ The logic goal is missed. The register band and its port buffers draw about
 ``pt_in`` and ``chain_in`` field in every cycle and requires the copy one
 cycle later, and each bit crosses the full height of the block. Most of the
 rest is the engine's datapath and pipeline registers, which the workload
-keeps busy. Three attempts, each from a line of the breakdown (the SRAM clock
-gates, power recovery by sizing and the clock tree's buffers), took the
-logic only from 32.4 to 32.2 mW, and the goal stays on the pending list with
+keeps busy. The attempts, each from a line of the breakdown (the SRAM clock
+gates, power recovery by sizing, the clock tree's buffers and the gated
+activation input register), took the logic only from 32.4 to 32.2 mW within
+the area goal, and 31.6 mW beyond it. The goal stays on the pending list with
 its best figure and this cause.
 
 References

@@ -66,7 +66,9 @@ made:
 
 - Gating the activation input register with the port's accept. The port
   is valid in 77% of the workload's cycles, and the register and the
-  magnitude tree behind it copy random data in the rest, about 0.3 mW.
+  magnitude tree behind it copy random data in the rest, about 0.3 mW. This
+  was made afterwards and gave 0.51 mW, but missed the area goal, and was not
+  kept (record 019).
 - Two operand broadcast copies in place of four, 256 flops fewer, about
   0.5 mW before the buffers that the doubled fan-out would need.
 - Zeroing the chain's write data toward the weight buffer outside consumed
