@@ -48,32 +48,32 @@ lib = { slow = "$block_views/oise_mxu_ss.lib", typical = "$block_views/oise_mxu_
 [[timing.port]]
 name = ["clk", "axi_clk", "rst_n", "scan_*"]
 modes = ["func"]
-input_ns = [0.3103, 0.6835]
-output_ns = [-0.2135, 0.1597]
+input_ns = [0.3094, 0.6829]
+output_ns = [-0.2129, 0.1606]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = ["chain_*", "pt_*"]
 modes = ["func"]
-input_ns = [0.3103, 0.5885]
-output_ns = [-0.2135, 0.0647]
+input_ns = [0.3094, 0.5879]
+output_ns = [-0.2129, 0.0656]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 2
 
 [[timing.port]]
 name = ["act_*", "res_*"]
 modes = ["func"]
-input_ns = [0.3103, 0.6835]
-output_ns = [-0.2135, 0.1597]
+input_ns = [0.3094, 0.6829]
+output_ns = [-0.2129, 0.1606]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = ["axi_*"]
 modes = ["func"]
-input_ns = [0.3212, 1.0577]
-output_ns = [-0.2127, 0.5238]
+input_ns = [0.3200, 1.0569]
+output_ns = [-0.2119, 0.5250]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3
 
@@ -82,8 +82,8 @@ load_ff = 3
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.3212, 4.2127]
-output_ns = [-0.2127, 3.6788]
+input_ns = [0.3200, 4.2119]
+output_ns = [-0.2119, 3.6800]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
