@@ -1,30 +1,32 @@
 name,figure,value
-mxu_pair,cell_area_um2,264.146
+mxu_pair,cell_area_um2,264.073
 mxu_pair,core_area_um2,75126.4
 mxu_pair,die_area_um2,76321.8
 mxu_pair,excepted_endpoints,0
 mxu_pair,exceptions,5
-mxu_pair,hold_slack_ns,0.014986
+mxu_pair,hold_slack_ns,0.012938
 mxu_pair,period_ns,0.938
-mxu_pair,power_mw,144.652
-mxu_pair,setup_slack_ns,0.060056
+mxu_pair,power_mw,122.605
+mxu_pair,setup_slack_ns,0.052197
 mxu_pair,synth_cells,0
 mxu_pair,timed_endpoints,9812
-mxu_pair,wire_length_um,32925.9
+mxu_pair,wire_length_um,32910.9
 oise_mxu,bench_quant_latency_cycles,23
 oise_mxu,bench_token_cycles,64
-oise_mxu,cell_area_um2,7054.34
+oise_mxu,cell_area_um2,7009.16
 oise_mxu,core_area_um2,32702.1
 oise_mxu,die_area_um2,33510.2
 oise_mxu,excepted_endpoints,0
 oise_mxu,exceptions,2
-oise_mxu,hold_slack_ns,0.004969
+oise_mxu,hold_slack_ns,0.006829
+oise_mxu,logic_power_mw,32.1542
+oise_mxu,macro_power_estimate_mw,28.0934
 oise_mxu,period_ns,0.938
-oise_mxu,power_mw,71.2787
-oise_mxu,setup_slack_ns,0.031055
-oise_mxu,synth_cells,39107
-oise_mxu,timed_endpoints,35640
-oise_mxu,wire_length_um,621294
+oise_mxu,power_mw,60.2475
+oise_mxu,setup_slack_ns,0.03185
+oise_mxu,synth_cells,38963
+oise_mxu,timed_endpoints,35676
+oise_mxu,wire_length_um,623445
 oise_mxu_eco,bench_quant_latency_cycles,23
 oise_mxu_eco,bench_token_cycles,64
 oise_mxu_eco,cell_area_um2,7054.34
