@@ -261,6 +261,58 @@ What the views leave out
   run of the block.
 
 
+Release 1.2
+===========
+
+Release 1.2 has the function of release 1.1, DONE included, laid out again
+from RTL to take power out (Oise-MXU specification, section Release 1.2). A
+parent sees the same ports, budgets, register map, pins, pin order, outline
+and supply straps as in release 1.1. Inside, each SRAM's clock is gated by
+its chip enable, and the clock tree is built of smaller buffers. The timing
+views, the netlist, the parasitics and the GDS are new, and the views gain
+the scan description (section Scan). The spare cells stand as in release 1.1,
+and since DONE is now synthesized, all 276 of them are free.
+
+The power on the workload run falls from 71.3 to 60.2 mW, almost all of it in
+the SRAMs, whose figure rests on the typical-only abstract. A column of 16
+draws about 0.96 W at that rate, against 1.14 W with release 1.1. The
+logic's share is 32.2 mW, about what it was, and misses the release's own goal
+of 29.1 mW (specification, section Power goals). The block's static IR drop is
+0.77%, against 0.87% in release 1.1.
+
+Figures of release 1.2
+----------------------
+
+The figures of the block of release 1.2 as handed off, from release run
+r7 (record 020 in ``runs/``). The section Figures below keeps those of
+release 1.0 for comparison.
+
+=======  ======  ========  ========  ========  =======
+clock    corner  mean      earliest  latest    skew
+=======  ======  ========  ========  ========  =======
+clk      SS      296.4 ps  280.1 ps  317.1 ps  37.0 ps
+clk      TT      219.4 ps  205.9 ps  235.5 ps  29.6 ps
+clk      FF      175.2 ps  163.4 ps  189.6 ps  26.2 ps
+axi_clk  SS      302.9 ps  295.6 ps  308.9 ps  13.3 ps
+axi_clk  TT      222.4 ps  216.6 ps  227.0 ps  10.4 ps
+axi_clk  FF      175.0 ps  170.0 ps  179.1 ps   9.1 ps
+=======  ======  ========  ========  ========  =======
+
+The 1,842 port registers of ``clk`` lie within 15.5 ps of its mean at SS, and
+the 75 of ``axi_clk`` within 7.3 ps. The scan chains hold 7,242 flops: chains
+0 to 14 on ``clk`` hold 476 or 477 each and chain 15 on ``axi_clk`` holds 97.
+
+=========================================  ========================
+figure                                     value
+=========================================  ========================
+block power on the workload run, TT        60.2 mW
+of which the seven SRAMs (estimate)        28.1 mW
+block static IR drop (limit 1.0%)          0.77% (5.4 mV)
+pair grid static IR drop (limit 2.0%)      0.78% (5.4 mV) at 122.6 mW
+pair chain paths, setup at SS, hold at FF  +344.2 ps, +87.0 ps
+=========================================  ========================
+
+
 Release 1.1
 ===========
 

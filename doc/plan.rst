@@ -907,14 +907,14 @@ exactly the edges before which ``ce`` is high, which are the edges at which
 the macro of release 1.1 read or wrote, so every access happens at the same
 edge as before and no other edge reaches the macro. ``ce_in`` stays connected.
 
-==================  ========================================================
-module              change
-==================  ========================================================
-``mxu_sram_64x256`` the gate ahead of the macro's clock pin, enable ``ce``,
-                    and a new input ``test_enable``
-``mxu_act_buf``     ``scan_en`` to each wrapper's ``test_enable``
-``mxu_weight_buf``  the same
-==================  ========================================================
+===================  =======================================================
+module               change
+===================  =======================================================
+``mxu_sram_64x256``  the gate ahead of the macro's clock pin, enable ``ce``,
+                     and a new input ``test_enable``
+``mxu_act_buf``      ``scan_en`` to each wrapper's ``test_enable``
+``mxu_weight_buf``   the same
+===================  =======================================================
 
 The kit's gate is of the latch, posedge, precontrol kind: the latch takes
 ENA or SE while CLK is low, so a change of ``scan_en`` reaches the macro's

@@ -35,34 +35,33 @@ the specification's figure for IR drop), so they are an estimate.
 By class
 --------
 
-=======================  =====  ========  =========  =======  =====  ==========
-class                    cells  internal  switching  leakage  total  % of logic
-=======================  =====  ========  =========  =======  =====  ==========
-clock tree buffers         354     1.426      2.221    0.002  3.648        11.3
-clock gates                 63     0.059      0.040    0.000  0.098         0.3
-flops, gated              5011     4.892      1.134    0.017  6.043        18.7
-flops, ungated            2195     3.964      0.932    0.006  4.902        15.1
-delay cells, band         1855     0.336      0.586    0.001  0.922         2.8
-delay cells, other ports   659     0.077      0.059    0.000  0.136         0.4
-delay cells, reg to reg    271     0.018      0.012    0.000  0.030         0.1
-delay cells, scan, SRAM,   148     0.006      0.007    0.000  0.012         0.0
-crossings
-port buffers              1522     0.399      2.085    0.001  2.485         7.7
-datapath                 35099     4.526      9.460    0.068  14.054       43.4
-spare cells and ties       340     0.044      0.000    0.000  0.044         0.1
-SRAM macros (abstract)       7    20.076      0.427    0.902  21.405          -
-SRAM macros (added)          -         -          -        -  17.500          -
-=======================  =====  ========  =========  =======  =====  ==========
+==========================  =====  ========  =========  =======  ======  ==========
+class                       cells  internal  switching  leakage   total  % of logic
+==========================  =====  ========  =========  =======  ======  ==========
+clock tree buffers            354     1.426      2.221    0.002   3.648        11.3
+clock gates                    63     0.059      0.040    0.000   0.098         0.3
+flops, gated                 5011     4.892      1.134    0.017   6.043        18.7
+flops, ungated               2195     3.964      0.932    0.006   4.902        15.1
+delay cells, band            1855     0.336      0.586    0.001   0.922         2.8
+delay cells, other ports      659     0.077      0.059    0.000   0.136         0.4
+delay cells, reg to reg       271     0.018      0.012    0.000   0.030         0.1
+delay cells, scan, SRAM       148     0.006      0.007    0.000   0.012         0.0
+port buffers                 1522     0.399      2.085    0.001   2.485         7.7
+datapath                    35099     4.526      9.460    0.068  14.054        43.4
+spare cells and ties          340     0.044      0.000    0.000   0.044         0.1
+SRAM macros (abstract)          7    20.076      0.427    0.902  21.405           -
+SRAM macros (added)             -         -          -        -  17.500           -
+==========================  =====  ========  =========  =======  ======  ==========
 
-Figures in mW. The clock tree and gates together give 3.747 mW, the run's
+Figures in mW. The scan, SRAM and crossing classes of delay cells are one
+row. The clock tree and gates together give 3.747 mW, the run's
 ``clock_power_mw``.
 
 By unit
 -------
 
 =============  =====  ======  ========  =====  ========  ========  ======
-unit           clock  flops   flops     delay  port      datapath   total
-                      gated   ungated   cells  buffers             logic
+unit           clock  gated   ungated   delay  port      datapath  total
 =============  =====  ======  ========  =====  ========  ========  ======
 u_quant        0.721  2.093   0.004     0.001  0.321     4.950      8.090
 columns (8)    0.691  1.038   0.064     0.001  0.666     4.730      7.194
@@ -74,7 +73,9 @@ u_act_in       0.228  0.011   0.886     0.136  0.049     0.394      1.719
 others         0.176  0.141   0.071     0       0.166     0.181      0.740
 =============  =====  ======  ========  =====  ========  ========  ======
 
-Totals include the spare cells (0.044 mW in all). Output port buffers take
+Gated and ungated are the flops, delay the delay cells and port the port
+buffers. Totals are the unit's logic and include the spare cells (0.044 mW in
+all). Output port buffers take
 their unit from where they stand, so the 1,040
 ``pt_out`` buffers at the south edge count under the weight buffer.
 

@@ -29,23 +29,23 @@ and the 20 largest cells of record 015 are all tree buffers of 20 to 25 uW.
 x2a took BUFx16f out of the tree builder's list and made the root a BUFx12f.
 x2b kept only BUFx4 and BUFx8, with a BUFx12f root.
 
-=========================  =======  =======  =======
-figure                     g2       x2a      x2b
-=========================  =======  =======  =======
-power_mw                   60.344   60.515   60.248
-logic power, mW            32.274   32.425   32.154
-clock tree and gates, mW    3.781    3.829    3.566
-flops, mW                  10.983   10.998   10.975
-delay cells, mW             0.901    0.955    1.052
-port buffers, mW            2.541    2.553    2.566
-datapath, mW               14.023   14.045   13.950
-tree buffers                  398      403      539
-delay cells                 2,460    2,692    2,839
-cell area, um2            6,986.3  7,003.3  7,009.2
-skew at the tree step, ps    19.8     17.8     26.4
-flow setup / hold, ps      +21.7 /  +23.5 /  +24.3 /
-                            +6.8     +6.0     +5.3
-=========================  =======  =======  =======
+============================  ========  ========  ========
+figure                              g2       x2a       x2b
+============================  ========  ========  ========
+power_mw                        60.344    60.515    60.248
+logic power, mW                 32.274    32.425    32.154
+clock tree and gates, mW         3.781     3.829     3.566
+flops, mW                       10.983    10.998    10.975
+delay cells, mW                  0.901     0.955     1.052
+port buffers, mW                 2.541     2.553     2.566
+datapath, mW                    14.023    14.045    13.950
+tree buffers                       398       403       539
+delay cells                      2,460     2,692     2,839
+cell area, um2                 6,986.3   7,003.3   7,009.2
+skew at the tree step, ps         19.8      17.8      26.4
+flow setup / hold, ps          +21.7 /   +23.5 /   +24.3 /
+                                  +6.8      +6.0      +5.3
+============================  ========  ========  ========
 
 Delay cells are counted by the breakdown's classes. The smaller buffers of
 x2b take 0.22 mW out of the tree, most of it their own internal power, and

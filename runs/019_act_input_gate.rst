@@ -19,18 +19,18 @@ Run a1 is that RTL with x2b's clock tree, run a2 the same RTL with g2's tree
 (BUFx12f and BUFx16f in the list), each ``make final THREADS=8`` and, for a1,
 the sign-off power check on the workload at TT.
 
-=========================  =======  =======  =======
-figure                     x2b      a1       a2
-=========================  =======  =======  =======
-power_mw                   60.248   59.726   not run
-logic power, mW            32.154   31.644   not run
-synthesized cells          38,970   39,962   39,962
-synthesized area, um2      16,362   16,436   16,436
-routed cells               47,460   47,921   48,421
-cell area, um2            7,009.2  7,064.7  7,090.7
-flow setup / hold, ps      +24.3 /  +24.1 /  +20.9 /
-                            +5.3     +8.0     +7.0
-=========================  =======  =======  =======
+============================  ========  ========  ========
+figure                             x2b        a1        a2
+============================  ========  ========  ========
+power_mw                        60.248    59.726   not run
+logic power, mW                 32.154    31.644   not run
+synthesized cells               38,970    39,962    39,962
+synthesized area, um2           16,362    16,436    16,436
+routed cells                    47,460    47,921    48,421
+cell area, um2                 7,009.2   7,064.7   7,090.7
+flow setup / hold, ps          +24.3 /   +24.1 /   +20.9 /
+                                  +5.3      +8.0      +7.0
+============================  ========  ========  ========
 
 Synthesized area includes the seven SRAMs. The gate took 0.51 mW out of the
 logic, as estimated. The change itself adds no cell, but synthesis of the

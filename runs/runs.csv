@@ -40,3 +40,6 @@ i11,2026-12-20,"static IR drop of the base of release 1.1 (3c6443a): 0.87% (6.11
 i11e,2026-12-20,"static IR drop of the changed block of release 1.1: 0.87% (6.11 mV, VSS), the base's map unchanged",,,,,,"47,517","7,054",018
 a1,2026-12-20,"activation input register on the counter's clock gate, x2b's tree: logic 31.644 mW, cell area 7,064.7 um2 over the goal; not kept",+24.1 (flow),0,+8.0 (flow),,,"47,921","7,065",019
 a2,2026-12-20,"the same RTL with g2's tree: cell area 7,090.7 um2; stopped before power",+20.9 (flow),0,+7.0 (flow),,,"48,421","7,091",019
+r5,2026-12-20,"make signoff --release on d31dea2 outside the project's parent folder: block passed all but the logic power goal and the stale record, pair flat timing failed on a stale latency table; stopped",+31.9,0,+6.8,0,0,"47,460","7,009",020
+r6,2026-12-20,"make signoff --record on 8ac9a58: block SIGNOFF OPEN (logic power goal), figures recorded; pair latency oscillated by 2.4 ps, stopped before the pair's sign-off",+31.9,0,+6.8,0,0,"47,460","7,009",020
+r7,2026-12-21,"release 1.2, make signoff --release on c465c83: block SIGNOFF FAIL on the open logic power goal alone, 28 passed; pair SIGNOFF FAIL on levels alone, 28 passed",+31.9,0,+6.8,0,0,"47,460","7,009",020
