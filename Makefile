@@ -12,6 +12,13 @@ DESIGN_JSON := designs/$(BLOCK).json
 BUILD_DIR := build/$(BLOCK)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS ?= 4
+
+# Speed grades. The layout closes at the 1,200 MHz grade's 833 ps, and each grade signs off on it
+# with its own period (the constraints read CORE_PERIOD_PS).
+CORE_PERIOD_PS ?= 833
+BASE_PERIOD_PS := 938
+GRADE_1200_PERIOD_PS := 833
+export CORE_PERIOD_PS
 SDC := constraints/$(BLOCK)_func.sdc
 NETLIST := $(BUILD_DIR)/synth/synth.v
 PLACED_NETLIST ?= $(BUILD_DIR)/place/place.v
@@ -50,13 +57,13 @@ include flow/mxu_pair.mk
 include flow/early_views.mk
 include scripts/checks.mk
 
-.PHONY: synth floorplan place equiv equiv-place model-test bench bench-pair early ci signoff signoff-block signoff-pair regress-c6 clean FORCE
+.PHONY: synth floorplan place equiv equiv-place model-test bench bench-pair early ci signoff signoff-block signoff-block-1200 signoff-pair signoff-pair-1200 regress-c6 clean FORCE
 
 # Synthesis
 synth: $(NETLIST)
 
 $(eval $(call stamp,$(STAMPS)/synth,$(DESIGN_JSON) $(RTL_FILES) $(SDC) tools/synth.tcl, \
-  SYNTH SYNTH_VERSION PLATFORM_DIR THREADS COLUMNS))
+  SYNTH SYNTH_VERSION PLATFORM_DIR THREADS COLUMNS CORE_PERIOD_PS))
 
 $(NETLIST) $(STAMPS)/synth.done &: $(STAMPS)/synth
 	mkdir -p $(BUILD_DIR)/synth
@@ -98,6 +105,7 @@ regress-c6:
 # Constraints and taps on the placed block
 early: place
 	signoff run signoff/$(BLOCK).toml --early $(PLACED_DEF) --out build/signoff-early
+	signoff run signoff/$(BLOCK)_1200.toml --early $(PLACED_DEF) --out build/signoff-early-1200
 
 # Continuous integration: the simulations and the flow through placement run side by side, each
 # step with its own log, and the last line counts the steps
@@ -131,8 +139,14 @@ PAIR_STEPS := pair-final pair-floorplan-fails pair-flat-timing
 signoff-block: final
 	signoff run signoff/$(BLOCK).toml --out build/signoff/$(BLOCK) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
+signoff-block-1200: final
+	signoff run signoff/$(BLOCK)_1200.toml --out build/signoff/$(BLOCK)_1200 -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
 signoff-pair: pair-final
 	signoff run signoff/mxu_pair.toml --out build/signoff/mxu_pair -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
+signoff-pair-1200: pair-final
+	signoff run signoff/mxu_pair_1200.toml --out build/signoff/mxu_pair_1200 -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 # $(call run_steps,STEPS,LOGS[,MAKE SETTINGS,LABEL]): each step in turn, a line per step, and a
 # failed step's log tail

@@ -3,8 +3,12 @@
 # Clocks
 # axi_clk is divided from clk outside the block and its rising edges coincide with those of clk
 # at the pins, so the two are timed together as a synchronous pair.
-create_clock -name clk -period 938 [get_ports clk]
-create_clock -name axi_clk -period 1876 [get_ports axi_clk]
+# CORE_PERIOD_PS is the speed grade's core period: 938 for the base grade, 833 for the 1,200 MHz
+# grade. The layout closes at 833 and each grade's sign-off sets its own. axi_clk runs at half the
+# rate.
+set core_period $::env(CORE_PERIOD_PS)
+create_clock -name clk -period $core_period [get_ports clk]
+create_clock -name axi_clk -period [expr {2 * $core_period}] [get_ports axi_clk]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

@@ -27,3 +27,5 @@ early-pair: $(EARLY_VIEWS)
 	  BLOCK_VIEW_STAMPS="$(addprefix $(STAMPS)/early_model_,$(VIEW_CORNERS))" pair-place
 	signoff run signoff/mxu_pair.toml --early $(EARLY_PAIR_BUILD_DIR)/place/place.def \
 	  -D block_views=$(EARLY_VIEWS_DIR) --out build/signoff-early-pair
+	signoff run signoff/mxu_pair_1200.toml --early $(EARLY_PAIR_BUILD_DIR)/place/place.def \
+	  -D block_views=$(EARLY_VIEWS_DIR) --out build/signoff-early-pair-1200

@@ -30,7 +30,7 @@ PAIR_ENV := BUILD_DIR=$(PAIR_BUILD_DIR) NETLIST=$(PAIR_NETLIST) SDC=$(PAIR_SDC) 
   BLOCK_LIB_FF=$(BLOCK_LIB_FF)
 
 PAIR_STAMPS := $(PAIR_BUILD_DIR)/stamps
-PAIR_SETTINGS := PLATFORM_DIR THREADS PNR PNR_VERSION BLOCK_VIEWS
+PAIR_SETTINGS := PLATFORM_DIR THREADS PNR PNR_VERSION BLOCK_VIEWS CORE_PERIOD_PS
 
 # $(call pair_stage,FOLDER,STAGE): run one stage script of the pair, its log beside its database
 define pair_stage
@@ -45,7 +45,7 @@ endef
 pair-synth: $(PAIR_NETLIST)
 
 $(eval $(call stamp,$(PAIR_STAMPS)/synth,rtl/mxu_pair.sv rtl/oise_mxu.sv $(PAIR_SDC) tools/synth_pair.tcl, \
-  PAIR_SYNTH SYNTH_VERSION PLATFORM_DIR THREADS,))
+  PAIR_SYNTH SYNTH_VERSION PLATFORM_DIR THREADS CORE_PERIOD_PS,))
 
 $(PAIR_NETLIST) $(PAIR_STAMPS)/synth.done &: $(PAIR_STAMPS)/synth
 	mkdir -p $(PAIR_BUILD_DIR)/synth
@@ -196,8 +196,7 @@ pair-flat-timing-fails: $(PAIR_FINAL)/final.v $(BLOCK_NETLIST)
 	grep -q '^FAIL parasitics of u_middle' $(PAIR_FLAT_DIR)/fails/wrong_path.log
 	! $(call flat_timing,func,ss,$(PAIR_SDC),$(PAIR_FLAT_DIR)/fails/north_only.rpt,u_north)
 	grep -q '^FAIL .* drivers with loads' $(PAIR_FLAT_DIR)/fails/north_only.log
-	sed 's/-period 938 /-period 400 /' $(PAIR_SDC) > $(PAIR_FLAT_DIR)/fails/tight_clock.sdc
-	! $(call flat_timing,func,ss,$(PAIR_FLAT_DIR)/fails/tight_clock.sdc,$(PAIR_FLAT_DIR)/fails/tight_clock.rpt)
+	! CORE_PERIOD_PS=400 $(call flat_timing,func,ss,$(PAIR_SDC),$(PAIR_FLAT_DIR)/fails/tight_clock.rpt)
 	grep -q '^FAIL setup' $(PAIR_FLAT_DIR)/fails/tight_clock.log
 	sed 's/ss {clk {[0-9.]*/ss {clk {250.0/' $(PAIR_LATENCY) > $(PAIR_FLAT_DIR)/fails/stale_latency.sdc
 	! $(call flat_timing,func,ss,$(PAIR_SDC),$(PAIR_FLAT_DIR)/fails/stale_latency.rpt,,$(PAIR_FLAT_DIR)/fails/stale_latency.sdc)
@@ -215,3 +214,4 @@ pair-latency: $(PAIR_FINAL)/final.v $(BLOCK_NETLIST)
 	python3 scripts/pair_latency_table.py --previous $(PAIR_LATENCY) --out $(PAIR_LATENCY) \
 	  $(foreach corner,ss tt ff,$(PAIR_FLAT_DIR)/latency-$(corner).txt)
 	python3 scripts/pair_port_bounds.py $(PAIR_LATENCY) signoff/mxu_pair.toml
+	python3 scripts/pair_port_bounds.py $(PAIR_LATENCY) signoff/mxu_pair_1200.toml

@@ -11,7 +11,7 @@ PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 
-LAYOUT_SETTINGS := PLATFORM_DIR THREADS PNR PNR_VERSION
+LAYOUT_SETTINGS := PLATFORM_DIR THREADS PNR PNR_VERSION CORE_PERIOD_PS
 
 # $(call layout_stage,FOLDER,STAGE): run one stage script, its log beside its database
 define layout_stage
