@@ -57,7 +57,7 @@ include flow/mxu_pair.mk
 include flow/early_views.mk
 include scripts/checks.mk
 
-.PHONY: synth floorplan place equiv equiv-place model-test bench bench-pair early ci signoff signoff-block signoff-block-1200 signoff-pair signoff-pair-1200 regress-c6 clean FORCE
+.PHONY: synth floorplan place equiv equiv-place model-test bench bench-1200 bench-pair early ci signoff signoff-block signoff-block-1200 signoff-pair signoff-pair-1200 regress-c6 clean FORCE
 
 # Synthesis
 synth: $(NETLIST)
@@ -94,6 +94,10 @@ BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
 	signoff run signoff/$(BLOCK).toml --only $(BENCH_CHECKS) --out build/signoff-bench -j $(THREADS)
 
+# The 1,200 MHz grade's bench runs the same tests at 833 ps
+bench-1200:
+	signoff run signoff/$(BLOCK)_1200.toml --only lock,design,bench --out build/signoff-bench-1200 -j $(THREADS)
+
 bench-pair:
 	signoff run signoff/mxu_pair.toml --only lock,design,bench --out build/signoff-bench-pair -j $(THREADS)
 
@@ -109,7 +113,7 @@ early: place
 
 # Continuous integration: the simulations and the flow through placement run side by side, each
 # step with its own log, and the last line counts the steps
-CI_SIM_STEPS := model-test bench bench-pair regress-c6 check-reset-x check-assertions prove-close-buf
+CI_SIM_STEPS := model-test bench bench-1200 bench-pair regress-c6 check-reset-x check-assertions prove-close-buf
 CI_FLOW_STEPS := place check-port-fanout selftest-port-fanout equiv-place early early-pair floorplan-check check-cells
 CI_LOGS := build/ci-steps
 
@@ -125,16 +129,16 @@ ci:
 	test $$failed -eq 0
 
 # Full sign-off from a clean checkout: the block and the pair on its views, each to GDS, the
-# sign-off command on both, and our own checks on the block. The block's sign-off runs beside our
-# checks and the pair's layout; the pair's sign-off reads the block's run, so it comes last. Each
-# step's output goes to its own log, and the last line counts the steps. SIGNOFF_ARGS takes
-# --record or --release.
+# sign-off command on both at both speed grades, and our own checks. The block's two sign-off
+# runs go beside our checks and the pair's layout; the pair's read the block's, so they come
+# last. Each step's output goes to its own log, and the last line counts the steps. SIGNOFF_ARGS
+# takes --record or --release, and SIGNOFF_CORES is for each of the two runs side by side.
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES ?= 8
 SIGNOFF_LOGS := build/signoff-steps
 CHECK_STEPS := check-views check-scan check-reset-x-netlist check-cells-final check-clocks check-port-fanout \
   check-models selftest-checks selftest-port-fanout
-PAIR_STEPS := pair-final pair-floorplan-fails pair-flat-timing
+PAIR_STEPS := pair-final pair-floorplan-fails pair-flat-timing-grades
 
 signoff-block: final
 	signoff run signoff/$(BLOCK).toml --out build/signoff/$(BLOCK) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
@@ -159,11 +163,16 @@ signoff:
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
 	{ $(call run_steps,final,$(SIGNOFF_LOGS)); } | tee $(SIGNOFF_LOGS)/summary.txt; \
 	{ $(call run_steps,signoff-block power-breakdown,$(SIGNOFF_LOGS)); } > $(SIGNOFF_LOGS)/block_steps.txt & block=$$!; \
+	{ $(call run_steps,signoff-block-1200 power-breakdown,$(SIGNOFF_LOGS),POWER_SIGNOFF_DIR=build/signoff/$(BLOCK)_1200,grade_1200_); } \
+	  > $(SIGNOFF_LOGS)/block_1200_steps.txt & grade=$$!; \
 	{ $(call run_steps,$(CHECK_STEPS),$(SIGNOFF_LOGS)); } > $(SIGNOFF_LOGS)/check_steps.txt & checks=$$!; \
 	{ $(call run_steps,$(PAIR_STEPS),$(SIGNOFF_LOGS)); } > $(SIGNOFF_LOGS)/pair_steps.txt & pair=$$!; \
-	wait $$block $$checks $$pair; \
-	cat $(addprefix $(SIGNOFF_LOGS)/,block_steps.txt check_steps.txt pair_steps.txt) | tee -a $(SIGNOFF_LOGS)/summary.txt; \
-	{ $(call run_steps,signoff-pair,$(SIGNOFF_LOGS)); } | tee -a $(SIGNOFF_LOGS)/summary.txt; \
+	wait $$block $$grade $$checks $$pair; \
+	cat $(addprefix $(SIGNOFF_LOGS)/,block_steps.txt block_1200_steps.txt check_steps.txt pair_steps.txt) | tee -a $(SIGNOFF_LOGS)/summary.txt; \
+	{ $(call run_steps,signoff-pair,$(SIGNOFF_LOGS)); } > $(SIGNOFF_LOGS)/pair_signoff.txt & pair=$$!; \
+	{ $(call run_steps,signoff-pair-1200,$(SIGNOFF_LOGS)); } > $(SIGNOFF_LOGS)/pair_1200_signoff.txt & grade=$$!; \
+	wait $$pair $$grade; \
+	cat $(SIGNOFF_LOGS)/pair_signoff.txt $(SIGNOFF_LOGS)/pair_1200_signoff.txt | tee -a $(SIGNOFF_LOGS)/summary.txt; \
 	passed=$$(grep -c ' passed$$' $(SIGNOFF_LOGS)/summary.txt || true); \
 	failed=$$(grep -c ' FAILED$$' $(SIGNOFF_LOGS)/summary.txt || true); \
 	echo "$$passed passed, $$failed failed"; \

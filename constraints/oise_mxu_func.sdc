@@ -48,6 +48,10 @@ if {!([info exists ::flow_scan_free] && $::flow_scan_free)} {
     # 0 by case analysis in func and 1 in shift, so the path never switches in a sign-off mode; it
     # is cut here so that placement and repair don't chase it.
     set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
+    # scan_en is also constant in both sign-off modes, so no register ever sees it switch within a
+    # core cycle. Timing its fan-out to some 3,000 scan enables at the core period would only grow a
+    # buffer tree (55 ps short at 833 ps after placement), so setup is cut here and hold stays timed.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # Port groups

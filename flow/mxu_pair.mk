@@ -39,7 +39,7 @@ define pair_stage
 	$(stamp_done)
 endef
 
-.PHONY: pair-synth pair-floorplan pair-floorplan-fails pair-place pair-route pair-final pair-flat-timing pair-flat-timing-fails pair-latency
+.PHONY: pair-synth pair-floorplan pair-floorplan-fails pair-place pair-route pair-final pair-flat-timing pair-flat-timing-grades pair-flat-timing-fails pair-latency
 
 # Synthesis, with the block as a black box
 pair-synth: $(PAIR_NETLIST)
@@ -163,14 +163,21 @@ $(PAIR_FINAL)/shift_%_summary.rpt $(PAIR_STAMPS)/report_shift_%.done: $(PAIR_STA
 # Flat timing of the chain and pass-through paths between the two blocks,
 # one session for each mode and corner, and of the block alone for
 # comparison
-PAIR_FLAT_DIR := $(PAIR_BUILD_DIR)/flat
+PAIR_FLAT_DIR ?= $(PAIR_BUILD_DIR)/flat
+# The flat timing runs at either grade's period on the one layout (make pair-flat-timing-grades)
+FLAT_PERIOD_PS ?= $(CORE_PERIOD_PS)
 PAIR_FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) PAIR_NETLIST=$(PAIR_FINAL)/final.v \
   BLOCK_NETLIST=$(BLOCK_NETLIST) PAIR_SPEF=$(PAIR_FINAL)/final.spef
 
-# $(call flat_timing,MODE,CORNER,SDC,REPORT,BLOCK_PATHS,LATENCY_TABLE): one flat timing session
+# $(call flat_timing,MODE,CORNER,SDC,REPORT,BLOCK_PATHS,LATENCY_TABLE,PERIOD): one flat timing session
 flat_timing = $(PAIR_FLAT_ENV) MODE=$(1) CORNER=$(2) SDC=$(3) BLOCK_SPEF=$(call block_spef,$(2)) REPORT=$(4) \
+  CORE_PERIOD_PS=$(or $(7),$(FLAT_PERIOD_PS)) \
   BLOCK_SPEF_PATHS="$(or $(5),u_north u_south)" LATENCY_TABLE=$(or $(6),$(PAIR_LATENCY)) \
   $(PNR) scripts/flat_timing.tcl > $(4:.rpt=.log) 2>&1
+
+pair-flat-timing-grades:
+	$(MAKE) --no-print-directory FLAT_PERIOD_PS=$(GRADE_1200_PERIOD_PS) PAIR_FLAT_DIR=$(PAIR_BUILD_DIR)/flat pair-flat-timing
+	$(MAKE) --no-print-directory FLAT_PERIOD_PS=$(BASE_PERIOD_PS) PAIR_FLAT_DIR=$(PAIR_BUILD_DIR)/flat_base pair-flat-timing
 
 pair-flat-timing: $(foreach case,$(PAIR_TIMING_CASES),$(PAIR_FLAT_DIR)/$(case).rpt) \
   $(foreach corner,ss tt ff,$(PAIR_FLAT_DIR)/block-func-$(corner).rpt) pair-flat-timing-fails
@@ -196,7 +203,7 @@ pair-flat-timing-fails: $(PAIR_FINAL)/final.v $(BLOCK_NETLIST)
 	grep -q '^FAIL parasitics of u_middle' $(PAIR_FLAT_DIR)/fails/wrong_path.log
 	! $(call flat_timing,func,ss,$(PAIR_SDC),$(PAIR_FLAT_DIR)/fails/north_only.rpt,u_north)
 	grep -q '^FAIL .* drivers with loads' $(PAIR_FLAT_DIR)/fails/north_only.log
-	! CORE_PERIOD_PS=400 $(call flat_timing,func,ss,$(PAIR_SDC),$(PAIR_FLAT_DIR)/fails/tight_clock.rpt)
+	! $(call flat_timing,func,ss,$(PAIR_SDC),$(PAIR_FLAT_DIR)/fails/tight_clock.rpt,,,400)
 	grep -q '^FAIL setup' $(PAIR_FLAT_DIR)/fails/tight_clock.log
 	sed 's/ss {clk {[0-9.]*/ss {clk {250.0/' $(PAIR_LATENCY) > $(PAIR_FLAT_DIR)/fails/stale_latency.sdc
 	! $(call flat_timing,func,ss,$(PAIR_SDC),$(PAIR_FLAT_DIR)/fails/stale_latency.rpt,,$(PAIR_FLAT_DIR)/fails/stale_latency.sdc)

@@ -192,9 +192,12 @@ $(BUILD_DIR)/final/floorplan.png $(STAMPS)/floorplan_picture.done &: $(STAMPS)/f
 final: finish views $(BUILD_DIR)/final/final.png $(BUILD_DIR)/final/floorplan.png
 
 # Hand-off views: Liberty and SPEF at each corner, LEF, netlist, the
-# constraints of both modes as resolved on the layout, and the pin order
+# constraints of both modes at each speed grade as resolved on the layout
+# (the base grade's as BLOCK_MODE.sdc, the 1,200 MHz grade's as
+# BLOCK_1200_MODE.sdc), and the pin order
+VIEW_SDCS := func shift 1200_func 1200_shift
 VIEWS := $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views/$(BLOCK)_$(corner).lib) \
-  $(BUILD_DIR)/views/$(BLOCK)_func.sdc $(BUILD_DIR)/views/$(BLOCK)_shift.sdc $(BUILD_DIR)/views/pin_order.txt
+  $(foreach sdc,$(VIEW_SDCS),$(BUILD_DIR)/views/$(BLOCK)_$(sdc).sdc) $(BUILD_DIR)/views/pin_order.txt
 
 views: $(VIEWS)
 
@@ -202,8 +205,8 @@ views: $(VIEWS)
 VIEW_SCRIPTS := flow/$(BLOCK)/views.tcl $(BACKEND_SCRIPTS) tools/hooks/views.tcl
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call stamp,$(STAMPS)/model_$(corner), \
   $(VIEW_SCRIPTS) constraints/$(BLOCK)_func.sdc,$(LAYOUT_SETTINGS),$(STAMPS)/finish)))
-$(foreach mode,func shift,$(eval $(call stamp,$(STAMPS)/sdc_$(mode), \
-  $(VIEW_SCRIPTS) constraints/$(BLOCK)_$(mode).sdc,$(LAYOUT_SETTINGS),$(STAMPS)/finish)))
+$(foreach sdc,$(VIEW_SDCS),$(eval $(call stamp,$(STAMPS)/sdc_$(sdc), \
+  $(VIEW_SCRIPTS) constraints/$(BLOCK)_$(lastword $(subst _, ,$(sdc))).sdc,$(LAYOUT_SETTINGS) BASE_PERIOD_PS GRADE_1200_PERIOD_PS,$(STAMPS)/finish)))
 
 $(BUILD_DIR)/views/$(BLOCK)_%.lib $(BUILD_DIR)/views/$(BLOCK)_%.spef $(STAMPS)/model_%.done: $(STAMPS)/model_%
 	mkdir -p $(BUILD_DIR)/views
@@ -213,8 +216,9 @@ $(BUILD_DIR)/views/$(BLOCK)_%.lib $(BUILD_DIR)/views/$(BLOCK)_%.spef $(STAMPS)/m
 
 $(BUILD_DIR)/views/$(BLOCK)_%.sdc $(STAMPS)/sdc_%.done: $(STAMPS)/sdc_%
 	mkdir -p $(BUILD_DIR)/views
-	VIEW_CORNER=ss VIEW_MODE=$* VIEW_KIND=sdc $(LAYOUT_ENV) $(PNR) flow/$(BLOCK)/views.tcl > $(BUILD_DIR)/views/sdc_$*.log 2>&1 \
-	  || { tail -n 40 $(BUILD_DIR)/views/sdc_$*.log; exit 1; }
+	VIEW_CORNER=ss VIEW_MODE=$(lastword $(subst _, ,$*)) VIEW_KIND=sdc VIEW_SDC_NAME=$(BLOCK)_$* \
+	  $(LAYOUT_ENV) CORE_PERIOD_PS=$(if $(filter 1200_%,$*),$(GRADE_1200_PERIOD_PS),$(BASE_PERIOD_PS)) \
+	  $(PNR) flow/$(BLOCK)/views.tcl > $(BUILD_DIR)/views/sdc_$*.log 2>&1 || { tail -n 40 $(BUILD_DIR)/views/sdc_$*.log; exit 1; }
 	$(stamp_done)
 
 $(eval $(call stamp,$(STAMPS)/views_pin_order,flow/$(BLOCK)/pin_order.txt,,))
@@ -262,7 +266,7 @@ $(BUILD_DIR)/views/pin_positions.txt $(STAMPS)/views_pin_positions.done &: $(STA
 
 # The manifest names the commit at which it was written, which is not part of its stamp
 $(eval $(call stamp,$(STAMPS)/views_manifest,scripts/views_manifest.py,RUN, \
-  $(addprefix $(STAMPS)/,$(addprefix model_,$(VIEW_CORNERS)) sdc_func sdc_shift views_pin_order views_gds views_pin_positions \
+  $(addprefix $(STAMPS)/,$(addprefix model_,$(VIEW_CORNERS)) $(addprefix sdc_,$(VIEW_SDCS)) views_pin_order views_gds views_pin_positions \
   views_scandef)))
 
 $(BUILD_DIR)/views/manifest.csv $(STAMPS)/views_manifest.done &: $(STAMPS)/views_manifest

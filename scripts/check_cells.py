@@ -8,6 +8,23 @@ from pathlib import Path
 
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 
+# Cells outside the RTL's hierarchy, by the prefix that the layout tools give their names
+ADDED_CELL_GROUPS = (("clkbuf", "clock tree"), ("clk_", "clock tree"), ("hold", "hold repair"),
+                     ("input", "port buffers"), ("output", "port buffers"), ("rebuffer", "timing repair"),
+                     ("split", "timing repair"), ("wire", "timing repair"), ("max_", "timing repair"),
+                     ("spare_", "spare cells"))
+
+
+def unit_of(instance):
+    """RTL unit of an instance, or the kind of cell that layout added."""
+    name = instance.replace("\\", "")
+    if "." in name:
+        return re.sub(r"\[\d+\]", "", name.split(".", 1)[0])
+    for prefix, group in ADDED_CELL_GROUPS:
+        if name.startswith(prefix):
+            return group
+    return "top level"
+
 # Physical-only classes: they carry no logic, and fill and decap cells would inflate the area
 PHYSICAL_CLASSES = ("CORE WELLTAP", "CORE SPACER", "ENDCAP")
 
@@ -108,12 +125,13 @@ def main():
         problems.append("the DEF has no rows")
 
     logic = {"SL": 0, "L": 0, "R": 0}
+    units = {}
     physical = 0
     macros = 0
     cell_area = 0.0
     macro_area = 0.0
     unknown = set()
-    for _, master_name in components:
+    for instance, master_name in components:
         master = masters.get(master_name)
         if master is None:
             unknown.add(master_name)
@@ -130,6 +148,8 @@ def main():
                 problems.append(f"{master_name} has no threshold voltage in its name")
                 continue
             logic[vt.group(1)] += 1
+            unit = units.setdefault(unit_of(instance), {"SL": 0, "L": 0, "R": 0})
+            unit[vt.group(1)] += 1
             cell_area += area
     if unknown:
         problems.append(f"{len(unknown)} masters are in no LEF given, such as {sorted(unknown)[0]}")
@@ -140,6 +160,11 @@ def main():
     print(f"physical cells   {physical:8d}")
     print(f"macros           {macros:8d}")
     print(f"slvt_share_pct   {slvt_pct:8.2f}  limit {args.max_slvt_pct:.2f}")
+    print(f"{'unit':<16} {'cells':>7} {'SLVT':>6} {'share %':>8} {'of all SLVT %':>14}")
+    for unit, counts in sorted(units.items(), key=lambda item: -item[1]["SL"]):
+        total = sum(counts.values())
+        print(f"{unit:<16} {total:7d} {counts['SL']:6d} {100.0 * counts['SL'] / total:8.1f}"
+              f" {100.0 * counts['SL'] / max(logic['SL'], 1):14.1f}")
     if slvt_pct > args.max_slvt_pct:
         problems.append(f"SLVT share {slvt_pct:.2f}% is over {args.max_slvt_pct:.2f}%")
 

@@ -140,7 +140,7 @@ selftest-scan-trace: $(SCAN_DEF)
 # Hand-off views against each other, the pin order and the frozen outline
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 VIEWS_CHECK = $(VIEWS_PYTHON) scripts/check_views.py --block $(BLOCK) --die $(DIE_WIDTH) $(DIE_HEIGHT) \
-  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --corners $(VIEW_CORNERS)
+  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --corners $(VIEW_CORNERS) --modes $(VIEW_SDCS)
 VIEWS_SELFTEST_DIR := $(SELFTEST_DIR)/views
 
 .PHONY: check-views selftest-views
@@ -298,7 +298,7 @@ selftest-close-buf:
 # which a flop draws 0.05 mW more than the run's report counts. It reads a finished sign-off run,
 # so it stays out of selftest-checks, which make signoff runs beside the sign-off command while
 # that command empties its folder. The breakdown runs it first instead.
-POWER_SELFTEST_DIR := $(SELFTEST_DIR)/power
+POWER_SELFTEST_DIR := $(SELFTEST_DIR)/power_$(notdir $(POWER_SIGNOFF_DIR))
 POWER_TABLE := $(POWER_SIGNOFF_DIR)/power/instances.tsv
 
 .PHONY: selftest-power-breakdown

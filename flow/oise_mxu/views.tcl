@@ -43,10 +43,11 @@ if {$kind eq "model"} {
 }
 
 if {$kind eq "sdc"} {
-  annotate_extracted $views_dir/sdc_$mode.spef
-  file delete $views_dir/sdc_$mode.spef
+  set sdc_name [flow_env VIEW_SDC_NAME]
+  annotate_extracted $views_dir/sdc_$sdc_name.spef
+  file delete $views_dir/sdc_$sdc_name.spef
   read_sdc $sdc_file
-  write_sdc -digits 3 $views_dir/oise_mxu_$mode.sdc
+  write_sdc -digits 3 $views_dir/$sdc_name.sdc
   exit
 }
 
