@@ -43,3 +43,4 @@ a2,2026-12-20,"the same RTL with g2's tree: cell area 7,090.7 um2; stopped befor
 r5,2026-12-20,"make signoff --release on d31dea2 outside the project's parent folder: block passed all but the logic power goal and the stale record, pair flat timing failed on a stale latency table; stopped",+31.9,0,+6.8,0,0,"47,460","7,009",020
 r6,2026-12-20,"make signoff --record on 8ac9a58: block SIGNOFF OPEN (logic power goal), figures recorded; pair latency oscillated by 2.4 ps, stopped before the pair's sign-off",+31.9,0,+6.8,0,0,"47,460","7,009",020
 r7,2026-12-21,"release 1.2, make signoff --release on c465c83: block SIGNOFF FAIL on the open logic power goal alone, 28 passed; pair SIGNOFF FAIL on levels alone, 28 passed",+31.9,0,+6.8,0,0,"47,460","7,009",020
+b0,2026-12-21,"clock tree, release 1.2 RTL at 833 ps (grade baseline; r7 timed again at 833 ps: -80.8 ps, 624 endpoints)",-83.0,"-15,170",+4.8,,,"48,541","7,244",021
