@@ -233,13 +233,16 @@ scan_stitch 16 clk axi_clk $port_buffer $build_dir/place/chains.txt
 # pulled these buffers inward and replaced some with inverter pairs, which
 # left scan_in[11] driving 25 fF of wire straight from its pin. The block's
 # timing model lumps such a wire, and its arc then missed extraction by 11 ps.
+# The same held for rst_n, whose delay cell went 94 um in towards its one
+# register (release 1.2: its setup arc 4.75 ps off at TT).
 set scan_port_buffers {}
 foreach bterm [$block getBTerms] {
-  if {![string match {scan_in\[*} [$bterm getName]] && ![string match {scan_out\[*} [$bterm getName]]} {
+  if {![string match {scan_in\[*} [$bterm getName]] && ![string match {scan_out\[*} [$bterm getName]] &&
+      [$bterm getName] ne "rst_n"} {
     continue
   }
   set cells [lmap iterm [[$bterm getNet] getITerms] {$iterm getInst}]
-  if {[llength $cells] != 1 || ![string match BUF* [[[lindex $cells 0] getMaster] getName]]} {
+  if {[llength $cells] != 1 || ![regexp {^(BUF|HB)} [[[lindex $cells 0] getMaster] getName]]} {
     flow_fail "[$bterm getName] has no single port buffer: [lmap cell $cells {list [$cell getName] [[$cell getMaster] getName]}]"
   }
   lappend scan_port_buffers [list [lindex $cells 0] $bterm]
