@@ -218,7 +218,7 @@ pair-latency: $(PAIR_FINAL)/final.v $(BLOCK_NETLIST)
 	$(foreach corner,ss tt ff,LATENCY_OUT=$(PAIR_FLAT_DIR)/latency-$(corner).txt \
 	  $(call flat_timing,func,$(corner),$(PAIR_SDC),$(PAIR_FLAT_DIR)/latency-$(corner).rpt) || \
 	  { tail -n 30 $(PAIR_FLAT_DIR)/latency-$(corner).log; exit 1; };)
-	python3 scripts/pair_latency_table.py --previous $(PAIR_LATENCY) --out $(PAIR_LATENCY) \
+	python3 scripts/pair_latency_table.py --out $(PAIR_LATENCY) \
 	  $(foreach corner,ss tt ff,$(PAIR_FLAT_DIR)/latency-$(corner).txt)
 	python3 scripts/pair_port_bounds.py $(PAIR_LATENCY) signoff/mxu_pair.toml
 	python3 scripts/pair_port_bounds.py $(PAIR_LATENCY) signoff/mxu_pair_1200.toml

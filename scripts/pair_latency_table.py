@@ -11,12 +11,6 @@ HEADER = """\
 # Regenerate it, rather than edit it, after the block or the pair's clock tree changes.
 """
 
-# The pair's port budgets count from this table, and they move the pair's own placement and clock
-# buffers by a few ps, so a table written from one layout can give a layout that measures a little
-# differently. Where a value moved by no more than this, the table takes the mean of the two, which
-# settles such a pair of layouts between them.
-SETTLE_PS = 5.0
-
 LINE = re.compile(r"^\s*(ss|tt|ff) \{(.*)\}\s*$")
 ENTRY = re.compile(r"(\w+) \{([-0-9.]+) ([-0-9.]+)\}")
 
@@ -32,7 +26,6 @@ def read(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--previous", help="the table now committed, if any")
     parser.add_argument("--out", required=True)
     parser.add_argument("measured", nargs="+", help="one file a corner, as flat timing wrote it")
     arguments = parser.parse_args()
@@ -47,18 +40,12 @@ def main():
         for clock in ("clk", "axi_clk"):
             if clock not in measured.get(corner, {}):
                 sys.exit(f"FAIL no measured latency of {clock} at {corner}")
-    previous = read(arguments.previous) if arguments.previous else {}
 
     lines = []
     for corner in ("ss", "tt", "ff"):
         entries = []
         for clock in ("clk", "axi_clk"):
-            values = []
-            for index, value in enumerate(measured[corner][clock]):
-                old = previous.get(corner, {}).get(clock)
-                if old is not None and abs(old[index] - value) <= SETTLE_PS:
-                    value = (old[index] + value) / 2.0
-                values.append(value)
+            values = measured[corner][clock]
             entries.append(f"{clock} {{{values[0]:.1f} {values[1]:.1f}}}")
         lines.append(f"    {corner} {{{' '.join(entries)}}}")
 

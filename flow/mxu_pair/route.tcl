@@ -12,9 +12,12 @@ set_tree_parasitics_model
 file mkdir $build_dir/route
 
 # The pair's own nets run from the port buffers to the block pins on M2 to
-# M7
+# M7. They are routed without timing: the port budgets count from the
+# latency table that flat timing measures on this layout, so slack-driven
+# routes had made the layout depend on the table (about 3 ps of latency
+# from one table to the next).
 set_routing_layers -signal M2-M7 -clock M2-M7
-global_route -congestion_report_file $build_dir/route/congestion.rpt
+global_route -congestion_report_file $build_dir/route/congestion.rpt -critical_nets_percentage 0
 
 # The nets between the blocks are joined by their touching pins. Each gets
 # a wire of 0.2 um across the seam, inside both pins, so that the router
