@@ -6,16 +6,14 @@ source $flow_dir/lib/report.tcl
 
 read_pair_slow_liberty
 read_pair_stage_db place place
-set ::clock_tree_built 1
-read_flow_sdc
 set_tree_parasitics_model
 file mkdir $build_dir/route
 
 # The pair's own nets run from the port buffers to the block pins on M2 to
-# M7. They are routed without timing: the port budgets count from the
-# latency table that flat timing measures on this layout, so slack-driven
-# routes had made the layout depend on the table (about 3 ps of latency
-# from one table to the next).
+# M7. They are routed before the constraints are read, so without timing:
+# the port budgets count from the latency table that flat timing measures
+# on this layout, and slack-driven routes had made the layout depend on the
+# table (about 3 ps of latency from one table to the next).
 set_routing_layers -signal M2-M7 -clock M2-M7
 global_route -congestion_report_file $build_dir/route/congestion.rpt -critical_nets_percentage 0
 
@@ -45,6 +43,8 @@ set violations [detailed_route_num_drvs]
 # router's patches
 write_stage route route
 
+set ::clock_tree_built 1
+read_flow_sdc
 extract_parasitics -ext_model_file [flow_require_file $platform_dir/rcx_patterns.rules]
 write_spef $build_dir/route/route.spef
 read_spef $build_dir/route/route.spef
