@@ -525,20 +525,16 @@ module mxu_ctrl #(
     end
   end
 
-  // Rescaler start. The rescaler reads the column sums from its third cycle on, so it starts
-  // on the edge at which they become final, three edges after the last operand. Its output then
-  // enters the result queue 15 edges after the last operand.
-  logic [1:0] token_done;
-
+  // Rescaler start, five edges before the column sums become final, so that the channel scales
+  // are formed from the context ahead of the sums. The rescaler's output then enters the result
+  // queue 15 edges after the last operand.
   always_ff @(posedge clk) begin
     if (!rst_engine_n) begin
-      token_done <= 2'b00;
+      rescale_start <= 1'b0;
     end else begin
-      token_done <= {token_done[0], pair_valid[0] & pair_last[0] & (pair_pass[0] == 1'(PASSES - 1))};
+      rescale_start <= tag_valid[3] & tag_last[3] & (tag_pass[3] == 1'(PASSES - 1));
     end
   end
-
-  assign rescale_start = token_done[1];
 
   // Sticky status bits. A clear request lasts one axi_clk cycle, so only its first core
   // cycle clears, and a set in the same cycle wins.

@@ -1,9 +1,9 @@
 // Rescaler shared by all columns, result_c = RN16(acc_c * RN32(s_a * s_w[c])) with s_a = RN32(amax * RN32(1/127)).
-// At start the token's amax, flags and eight weight scales are captured, and s_a
-// follows one cycle later. Channels then enter a five-stage pipeline one per cycle:
-// normalize s_w, multiply by s_a, round the scale and normalize the accumulator,
-// multiply the two, and round to FP16. Results shift into the output word, which
-// is complete with out_valid after channel 7.
+// The start pulse comes five edges before the column sums are final. s_a is formed in the
+// two cycles after it, and the channel scales follow one per cycle in four stages, so that each
+// is ready when its channel reaches the accumulator stages. Those normalize the accumulator,
+// multiply it by the scale in two stages and round to FP16 in two. Results shift into the output
+// word, which is complete with out_valid after channel 7.
 module mxu_rescale (
     input  logic         clk,
     input  logic         rst_n,
@@ -35,27 +35,66 @@ module mxu_rescale (
         end
     endfunction
 
+    function automatic logic [4:0] leading_zeros24(input logic [23:0] value);
+        leading_zeros24 = 5'd24;
+        for (int bit_index = 0; bit_index < 24; bit_index++) begin
+            if (value[bit_index]) begin
+                leading_zeros24 = 5'(23 - bit_index);
+            end
+        end
+    endfunction
+
+    // RN32 of a product in [1, 4) given as its top 26 bits and a sticky bit. The result is
+    // {exponent increment, significand}.
+    function automatic logic [25:0] round_single(input logic [25:0] top, input logic low_sticky);
+        logic [23:0] significand;
+        logic        guard;
+        logic        sticky;
+        logic [24:0] rounded;
+
+        if (top[25]) begin
+            significand = top[25:2];
+            guard = top[1];
+            sticky = top[0] || low_sticky;
+        end else begin
+            significand = top[24:1];
+            guard = top[0];
+            sticky = low_sticky;
+        end
+        rounded = {1'b0, significand} + {24'd0, guard && (sticky || significand[0])};
+        round_single = {2'(top[25]) + 2'(rounded[24]), rounded[24] || rounded[23], rounded[22:0]};
+    endfunction
+
     // Control
     logic       start_seen;
+    logic       amax_product_valid;
     logic       issuing;
     logic [2:0] issue_channel;
     logic       valid_weight;
+    logic       valid_scale_partial;
     logic       valid_scale_product;
     logic       valid_scale;
+    logic       valid_partial;
     logic       valid_product;
+    logic       valid_rounding;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             start_seen <= 1'b0;
+            amax_product_valid <= 1'b0;
             issuing <= 1'b0;
             issue_channel <= 3'd0;
             valid_weight <= 1'b0;
+            valid_scale_partial <= 1'b0;
             valid_scale_product <= 1'b0;
             valid_scale <= 1'b0;
+            valid_partial <= 1'b0;
             valid_product <= 1'b0;
+            valid_rounding <= 1'b0;
         end else begin
             start_seen <= start;
-            if (start) begin
+            amax_product_valid <= start_seen;
+            if (amax_product_valid) begin
                 issuing <= 1'b1;
                 issue_channel <= 3'd0;
             end else if (issuing) begin
@@ -63,98 +102,51 @@ module mxu_rescale (
                 issue_channel <= issue_channel + 3'd1;
             end
             valid_weight <= issuing;
-            valid_scale_product <= valid_weight;
+            valid_scale_partial <= valid_weight;
+            valid_scale_product <= valid_scale_partial;
             valid_scale <= valid_scale_product;
-            valid_product <= valid_scale;
+            valid_partial <= valid_scale;
+            valid_product <= valid_partial;
+            valid_rounding <= valid_product;
         end
     end
 
-    // Token capture
-    // The weight scales shift down by one channel per issue, so the channel
-    // being issued always sits in the low 16 bits.
-    logic         capture_clk;
-    logic [15:0]  token_amax;
-    logic         token_zero;
-    logic         token_nonfinite;
-    logic [127:0] weight_scales;
+    // The token's amax, flags and weight scales are read straight from the engine context, up
+    // to five edges after the sums are final for channel 7. The next token's context is copied
+    // no earlier than the edge after that, because every token has at least 16 reads.
 
-    mxu_clock_gate u_capture_gate (
+    // Activation scale s_a, amax times the significand of RN32(1/127)
+    logic              amax_clk;
+    logic [25:0]       amax_product_top;
+    logic              amax_product_sticky;
+    logic signed [7:0] amax_exponent;
+
+    mxu_clock_gate u_amax_gate (
         .clk        (clk),
-        .enable     (start || issuing),
+        .enable     (start_seen),
         .test_enable(scan_en),
-        .gated_clk  (capture_clk)
+        .gated_clk  (amax_clk)
     );
 
-    always_ff @(posedge capture_clk) begin
-        if (start) begin
-            token_amax <= amax;
-            token_zero <= zero_token;
-            token_nonfinite <= nonfinite_token;
-            weight_scales <= scales;
+    always_ff @(posedge amax_clk) begin
+        logic [4:0]  exponent_field;
+        logic [3:0]  leading_zeros;
+        logic [10:0] significand;
+        logic [34:0] product;
+
+        exponent_field = amax[14:10];
+        leading_zeros = leading_zeros10(amax[9:0]);
+        if (exponent_field != 5'd0) begin
+            significand = {1'b1, amax[9:0]};
+            amax_exponent <= $signed({3'd0, exponent_field}) - 8'sd15;
         end else begin
-            weight_scales <= {16'd0, weight_scales[127:16]};
-        end
-    end
-
-    // Non-finite scale flag, raised once per token in every special case
-    logic any_nonfinite_scale;
-
-    always_comb begin
-        any_nonfinite_scale = 1'b0;
-        for (int channel = 0; channel < CHANNELS; channel++) begin
-            if (weight_scales[16 * channel + 10 +: 5] == 5'h1F) begin
-                any_nonfinite_scale = 1'b1;
-            end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            nonfinite_scale_set <= 1'b0;
-        end else begin
-            nonfinite_scale_set <= start_seen && any_nonfinite_scale;
-        end
-    end
-
-    // Activation scale s_a
-    logic [4:0]  amax_exponent_field;
-    logic [3:0]  amax_leading_zeros;
-    logic [10:0] amax_significand;
-    logic signed [7:0] amax_exponent;
-    logic [34:0] amax_product;
-    logic [23:0] amax_rounded_significand;
-    logic [24:0] amax_rounded;
-    logic signed [7:0] activation_exponent_next;
-
-    always_comb begin
-        logic guard;
-        logic sticky;
-        logic [23:0] significand;
-
-        amax_exponent_field = token_amax[14:10];
-        amax_leading_zeros = leading_zeros10(token_amax[9:0]);
-        if (amax_exponent_field != 5'd0) begin
-            amax_significand = {1'b1, token_amax[9:0]};
-            amax_exponent = $signed({3'd0, amax_exponent_field}) - 8'sd15;
-        end else begin
-            amax_significand = {1'b0, token_amax[9:0]} << (amax_leading_zeros + 4'd1);
-            amax_exponent = -8'sd15 - $signed({4'd0, amax_leading_zeros});
+            significand = {1'b0, amax[9:0]} << (leading_zeros + 4'd1);
+            amax_exponent <= -8'sd15 - $signed({4'd0, leading_zeros});
         end
 
-        amax_product = 35'(amax_significand) * 35'(ONE_OVER_127_SIGNIFICAND);
-
-        if (amax_product[34]) begin
-            significand = amax_product[34:11];
-            guard = amax_product[10];
-            sticky = amax_product[9:0] != 10'd0;
-        end else begin
-            significand = amax_product[33:10];
-            guard = amax_product[9];
-            sticky = amax_product[8:0] != 9'd0;
-        end
-        amax_rounded = {1'b0, significand} + {24'd0, guard && (sticky || significand[0])};
-        amax_rounded_significand = {amax_rounded[24] || amax_rounded[23], amax_rounded[22:0]};
-        activation_exponent_next = amax_exponent - 8'sd7 + 8'(amax_product[34]) + 8'(amax_rounded[24]);
+        product = 35'(significand) * 35'(ONE_OVER_127_SIGNIFICAND);
+        amax_product_top <= product[34:9];
+        amax_product_sticky <= product[8:0] != 9'd0;
     end
 
     logic              activation_clk;
@@ -164,18 +156,23 @@ module mxu_rescale (
 
     mxu_clock_gate u_activation_gate (
         .clk        (clk),
-        .enable     (start_seen),
+        .enable     (amax_product_valid),
         .test_enable(scan_en),
         .gated_clk  (activation_clk)
     );
 
     always_ff @(posedge activation_clk) begin
-        activation_significand <= amax_rounded_significand;
-        activation_exponent <= activation_exponent_next;
-        activation_zero <= token_amax[14:0] == 15'd0;
+        logic [25:0] rounded;
+
+        rounded = round_single(amax_product_top, amax_product_sticky);
+        activation_significand <= rounded[23:0];
+        activation_exponent <= amax_exponent - 8'sd7 + 8'(rounded[25:24]);
+        activation_zero <= amax[14:0] == 15'd0;
     end
 
-    // Stage 1: normalize the channel's weight scale
+    // Scale stage 1: normalize the channel's weight scale
+    // A non-finite token turns every channel into a NaN, and a zero token clears the flag of a
+    // non-finite scale, since its results are +0 whatever the scales.
     logic              weight_clk;
     logic [10:0]       weight_significand;
     logic signed [5:0] weight_exponent;
@@ -193,12 +190,14 @@ module mxu_rescale (
     );
 
     always_ff @(posedge weight_clk) begin
-        logic [4:0] exponent_field;
-        logic [9:0] fraction;
-        logic [3:0] leading_zeros;
+        logic [15:0] scale;
+        logic [4:0]  exponent_field;
+        logic [9:0]  fraction;
+        logic [3:0]  leading_zeros;
 
-        exponent_field = weight_scales[14:10];
-        fraction = weight_scales[9:0];
+        scale = scales[16 * issue_channel +: 16];
+        exponent_field = scale[14:10];
+        fraction = scale[9:0];
         leading_zeros = leading_zeros10(fraction);
 
         if (exponent_field != 5'd0) begin
@@ -208,14 +207,43 @@ module mxu_rescale (
             weight_significand <= {1'b0, fraction} << (leading_zeros + 4'd1);
             weight_exponent <= -6'sd15 - $signed({2'd0, leading_zeros});
         end
-        weight_sign <= weight_scales[15];
+        weight_sign <= scale[15];
         weight_zero <= (exponent_field == 5'd0) && (fraction == 10'd0);
-        weight_special <= exponent_field == 5'h1F;
+        weight_special <= nonfinite_token || (!zero_token && exponent_field == 5'h1F);
         weight_channel <= issue_channel;
         weight_last <= issue_channel == 3'd7;
     end
 
-    // Stage 2: s_a times s_w
+    // Scale stage 2: s_a times the low six and the high five bits of s_w
+    logic              scale_partial_clk;
+    logic [29:0]       scale_partial_low;
+    logic [28:0]       scale_partial_high;
+    logic signed [7:0] scale_partial_exponent;
+    logic              scale_partial_sign;
+    logic              scale_partial_zero;
+    logic              scale_partial_special;
+    logic [2:0]        scale_partial_channel;
+    logic              scale_partial_last;
+
+    mxu_clock_gate u_scale_partial_gate (
+        .clk        (clk),
+        .enable     (valid_weight),
+        .test_enable(scan_en),
+        .gated_clk  (scale_partial_clk)
+    );
+
+    always_ff @(posedge scale_partial_clk) begin
+        scale_partial_low <= 30'(activation_significand) * 30'(weight_significand[5:0]);
+        scale_partial_high <= 29'(activation_significand) * 29'(weight_significand[10:6]);
+        scale_partial_exponent <= activation_exponent + 8'(weight_exponent);
+        scale_partial_sign <= weight_sign;
+        scale_partial_zero <= weight_zero || activation_zero;
+        scale_partial_special <= weight_special;
+        scale_partial_channel <= weight_channel;
+        scale_partial_last <= weight_last;
+    end
+
+    // Scale stage 3: sum of the two parts
     logic              scale_product_clk;
     logic [25:0]       scale_product_top;
     logic              scale_product_sticky;
@@ -228,73 +256,84 @@ module mxu_rescale (
 
     mxu_clock_gate u_scale_product_gate (
         .clk        (clk),
-        .enable     (valid_weight),
+        .enable     (valid_scale_partial),
         .test_enable(scan_en),
         .gated_clk  (scale_product_clk)
     );
 
     always_ff @(posedge scale_product_clk) begin
         logic [34:0] product;
-        product = 35'(activation_significand) * 35'(weight_significand);
+        product = {scale_partial_high, 6'd0} + 35'(scale_partial_low);
         scale_product_top <= product[34:9];
         scale_product_sticky <= product[8:0] != 9'd0;
-        scale_product_exponent <= activation_exponent + 8'(weight_exponent);
-        scale_product_sign <= weight_sign;
-        scale_product_zero <= weight_zero || activation_zero;
-        scale_product_special <= weight_special;
-        scale_product_channel <= weight_channel;
-        scale_product_last <= weight_last;
+        scale_product_exponent <= scale_partial_exponent;
+        scale_product_sign <= scale_partial_sign;
+        scale_product_zero <= scale_partial_zero;
+        scale_product_special <= scale_partial_special;
+        scale_product_channel <= scale_partial_channel;
+        scale_product_last <= scale_partial_last;
     end
 
-    // Stage 3: round the channel scale to FP32, and normalize the accumulator
-    logic [23:0]       scale_significand_next;
-    logic signed [7:0] scale_exponent_next;
+    // Non-finite scale flag, raised once per token in every special case
+    // at the edge after channel 0's scale product
+    logic any_nonfinite_scale;
+
+    always_comb begin
+        any_nonfinite_scale = 1'b0;
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            if (scales[16 * channel + 10 +: 5] == 5'h1F) begin
+                any_nonfinite_scale = 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            nonfinite_scale_set <= 1'b0;
+        end else begin
+            nonfinite_scale_set <= valid_scale_product && scale_product_channel == 3'd0 && any_nonfinite_scale;
+        end
+    end
+
+    // Scale stage 4 and accumulator stage 1: round the channel scale to FP32, and normalize the
+    // accumulator, whose sums are final from the edge before channel 0 gets here
+    // The leading zeros are counted on the ones' complement, beside the increment that gives the
+    // magnitude. They differ only when the magnitude is a power of two, and then the shift
+    // carries into bit 24, which the significand and the exponent take as one more.
+    logic [25:0]       scale_rounded;
     logic [23:0]       accumulator_significand_next;
-    logic [4:0]        accumulator_exponent_next;
+    logic signed [5:0] accumulator_exponent_next;
+    logic              accumulator_carry_next;
     logic              accumulator_sign_next;
     logic              accumulator_zero_next;
 
     always_comb begin
-        logic [23:0] significand;
-        logic        guard;
-        logic        sticky;
-        logic [24:0] rounded;
         logic [23:0] accumulator;
+        logic [23:0] ones;
         logic [23:0] magnitude;
         logic [4:0]  leading_zeros;
+        logic [24:0] shifted;
 
-        if (scale_product_top[25]) begin
-            significand = scale_product_top[25:2];
-            guard = scale_product_top[1];
-            sticky = scale_product_top[0] || scale_product_sticky;
-        end else begin
-            significand = scale_product_top[24:1];
-            guard = scale_product_top[0];
-            sticky = scale_product_sticky;
-        end
-        rounded = {1'b0, significand} + {24'd0, guard && (sticky || significand[0])};
-        scale_significand_next = {rounded[24] || rounded[23], rounded[22:0]};
-        scale_exponent_next = scale_product_exponent + 8'(scale_product_top[25]) + 8'(rounded[24]);
+        scale_rounded = round_single(scale_product_top, scale_product_sticky);
 
         accumulator = acc[24 * scale_product_channel +: 24];
-        magnitude = accumulator[23] ? 24'(-accumulator) : accumulator;
-        leading_zeros = 5'd24;
-        for (int bit_index = 0; bit_index < 24; bit_index++) begin
-            if (magnitude[bit_index]) begin
-                leading_zeros = 5'(23 - bit_index);
-            end
-        end
-        accumulator_significand_next = magnitude << leading_zeros;
-        accumulator_exponent_next = 5'd23 - leading_zeros;
         accumulator_sign_next = accumulator[23];
-        accumulator_zero_next = magnitude == 24'd0;
+        ones = accumulator ^ {24{accumulator_sign_next}};
+        magnitude = ones + {23'd0, accumulator_sign_next};
+        leading_zeros = leading_zeros24(ones);
+        shifted = {1'b0, magnitude} << leading_zeros;
+        accumulator_significand_next = {shifted[23] || shifted[24], shifted[22:0]};
+        accumulator_exponent_next = 6'sd23 - $signed({1'b0, leading_zeros});
+        accumulator_carry_next = shifted[24];
+        accumulator_zero_next = accumulator == 24'd0;
     end
 
     logic              scale_clk;
     logic [23:0]       scale_significand;
     logic signed [7:0] scale_exponent;
     logic [23:0]       accumulator_significand;
-    logic [4:0]        accumulator_exponent;
+    logic signed [5:0] accumulator_exponent;
+    logic              accumulator_carry;
     logic              scale_sign;
     logic              scale_zero;
     logic              scale_special;
@@ -307,18 +346,47 @@ module mxu_rescale (
         .gated_clk  (scale_clk)
     );
 
+    // The sum of a zero token is zero, and its sign is cleared so that it gives +0
     always_ff @(posedge scale_clk) begin
-        scale_significand <= scale_significand_next;
-        scale_exponent <= scale_exponent_next;
+        scale_significand <= scale_rounded[23:0];
+        scale_exponent <= scale_product_exponent + 8'(scale_rounded[25:24]);
         accumulator_significand <= accumulator_significand_next;
         accumulator_exponent <= accumulator_exponent_next;
-        scale_sign <= scale_product_sign ^ accumulator_sign_next;
+        accumulator_carry <= accumulator_carry_next;
+        scale_sign <= (scale_product_sign ^ accumulator_sign_next) && !activation_zero;
         scale_zero <= scale_product_zero || accumulator_zero_next;
         scale_special <= scale_product_special;
         scale_last <= scale_product_last;
     end
 
-    // Stage 4: accumulator times scale
+    // Accumulator stage 2: the accumulator times four six-bit slices of the scale
+    logic              partial_clk;
+    logic [29:0]       partial_products [4];
+    logic signed [7:0] partial_exponent;
+    logic              partial_sign;
+    logic              partial_zero;
+    logic              partial_special;
+    logic              partial_last;
+
+    mxu_clock_gate u_partial_gate (
+        .clk        (clk),
+        .enable     (valid_scale),
+        .test_enable(scan_en),
+        .gated_clk  (partial_clk)
+    );
+
+    always_ff @(posedge partial_clk) begin
+        for (int slice = 0; slice < 4; slice++) begin
+            partial_products[slice] <= 30'(accumulator_significand) * 30'(scale_significand[6 * slice +: 6]);
+        end
+        partial_exponent <= scale_exponent + 8'(accumulator_exponent) + 8'(accumulator_carry);
+        partial_sign <= scale_sign;
+        partial_zero <= scale_zero;
+        partial_special <= scale_special;
+        partial_last <= scale_last;
+    end
+
+    // Accumulator stage 3: sum of the slices
     // Only the top 14 bits of the 48-bit product and a sticky bit are kept.
     logic              product_clk;
     logic [13:0]       product_top;
@@ -331,30 +399,42 @@ module mxu_rescale (
 
     mxu_clock_gate u_product_gate (
         .clk        (clk),
-        .enable     (valid_scale),
+        .enable     (valid_partial),
         .test_enable(scan_en),
         .gated_clk  (product_clk)
     );
 
     always_ff @(posedge product_clk) begin
         logic [47:0] product;
-        product = 48'(accumulator_significand) * 48'(scale_significand);
+        product = 48'(partial_products[0]) + {partial_products[1], 6'd0} + {partial_products[2], 12'd0} + {partial_products[3], 18'd0};
         product_top <= product[47:34];
         product_sticky <= product[33:0] != 34'd0;
-        product_exponent <= scale_exponent + 8'(accumulator_exponent);
-        product_sign <= scale_sign;
-        product_zero <= scale_zero;
-        product_special <= scale_special;
-        product_last <= scale_last;
+        product_exponent <= partial_exponent;
+        product_sign <= partial_sign;
+        product_zero <= partial_zero;
+        product_special <= partial_special;
+        product_last <= partial_last;
     end
 
-    // Stage 5: round to FP16
+    // Accumulator stage 4: align and decide the FP16 rounding
     // Below the normal range the 13-bit significand is shifted right before the
     // rounding, and a carry out of the fraction moves into the exponent field,
     // which also gives the smallest normal and infinity their codes.
-    logic [15:0] result;
+    logic        rounding_clk;
+    logic [14:0] rounding_magnitude;
+    logic        rounding_up;
+    logic        rounding_sign;
+    logic        rounding_nan;
+    logic        rounding_last;
 
-    always_comb begin
+    mxu_clock_gate u_rounding_gate (
+        .clk        (clk),
+        .enable     (valid_product),
+        .test_enable(scan_en),
+        .gated_clk  (rounding_clk)
+    );
+
+    always_ff @(posedge rounding_clk) begin
         logic [12:0] significand;
         logic        sticky;
         logic signed [7:0] exponent;
@@ -362,8 +442,6 @@ module mxu_rescale (
         logic        shifted_out;
         logic [4:0]  exponent_field;
         logic [3:0]  shift;
-        logic        round_up;
-        logic [14:0] magnitude;
 
         if (product_top[13]) begin
             significand = product_top[13:1];
@@ -387,21 +465,29 @@ module mxu_rescale (
         aligned = significand >> shift;
         shifted_out = (significand & ((13'd1 << shift) - 13'd1)) != 13'd0;
 
-        round_up = aligned[1] && (aligned[0] || sticky || shifted_out || aligned[2]);
-        magnitude = {exponent_field, aligned[11:2]} + {14'd0, round_up};
-
-        if (token_nonfinite) begin
-            result = QUIET_NAN;
-        end else if (token_zero) begin
-            result = 16'h0000;
-        end else if (product_special) begin
-            result = QUIET_NAN;
-        end else if (product_zero) begin
-            result = {product_sign, 15'd0};
+        if (product_zero) begin
+            rounding_magnitude <= 15'd0;
+            rounding_up <= 1'b0;
         end else if (exponent > 8'sd15) begin
-            result = {product_sign, 15'h7C00};
+            rounding_magnitude <= 15'h7C00;
+            rounding_up <= 1'b0;
         end else begin
-            result = {product_sign, magnitude};
+            rounding_magnitude <= {exponent_field, aligned[11:2]};
+            rounding_up <= aligned[1] && (aligned[0] || sticky || shifted_out || aligned[2]);
+        end
+        rounding_sign <= product_sign;
+        rounding_nan <= product_special;
+        rounding_last <= product_last;
+    end
+
+    // Accumulator stage 5: round and shift into the output word
+    logic [15:0] result;
+
+    always_comb begin
+        if (rounding_nan) begin
+            result = QUIET_NAN;
+        end else begin
+            result = {rounding_sign, rounding_magnitude + {14'd0, rounding_up}};
         end
     end
 
@@ -409,7 +495,7 @@ module mxu_rescale (
         if (!rst_n) begin
             out_valid <= 1'b0;
         end else begin
-            out_valid <= valid_product && product_last;
+            out_valid <= valid_rounding && rounding_last;
         end
     end
 
@@ -417,7 +503,7 @@ module mxu_rescale (
 
     mxu_clock_gate u_output_gate (
         .clk        (clk),
-        .enable     (valid_product),
+        .enable     (valid_rounding),
         .test_enable(scan_en),
         .gated_clk  (output_clk)
     );
