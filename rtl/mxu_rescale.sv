@@ -2,7 +2,7 @@
 // The start pulse comes five edges before the column sums are final. s_a is formed in the
 // two cycles after it, and the channel scales follow one per cycle in four stages, so that each
 // is ready when its channel reaches the accumulator stages. Those normalize the accumulator,
-// multiply it by the scale in two stages and round to FP16 in two. Results shift into the output
+// multiply it by the scale in two stages (carry-save, then the add) and round to FP16 in two. Results shift into the output
 // word, which is complete with out_valid after channel 7.
 module mxu_rescale (
     input  logic         clk,
@@ -35,13 +35,41 @@ module mxu_rescale (
         end
     endfunction
 
+    function automatic logic [47:0] majority(input logic [47:0] first, input logic [47:0] second, input logic [47:0] third);
+        majority = (first & second) | (first & third) | (second & third);
+    endfunction
+
+    // Leading zeros of a 24-bit value as a tree of 2-bit groups. The value is padded with ones
+    // to 32 bits, which gives 24 for zero.
     function automatic logic [4:0] leading_zeros24(input logic [23:0] value);
-        leading_zeros24 = 5'd24;
-        for (int bit_index = 0; bit_index < 24; bit_index++) begin
-            if (value[bit_index]) begin
-                leading_zeros24 = 5'(23 - bit_index);
-            end
+        logic [31:0] padded;
+        logic [15:0] zero2;
+        logic [15:0] count2;
+        logic [7:0]  zero4;
+        logic [15:0] count4;
+        logic [3:0]  zero8;
+        logic [11:0] count8;
+        logic [1:0]  zero16;
+        logic [7:0]  count16;
+
+        padded = {value, 8'hFF};
+        for (int group = 0; group < 16; group++) begin
+            zero2[group] = padded[2 * group +: 2] == 2'b00;
+            count2[group] = !padded[2 * group + 1];
         end
+        for (int group = 0; group < 8; group++) begin
+            zero4[group] = zero2[2 * group + 1] && zero2[2 * group];
+            count4[2 * group +: 2] = zero2[2 * group + 1] ? {1'b1, count2[2 * group]} : {1'b0, count2[2 * group + 1]};
+        end
+        for (int group = 0; group < 4; group++) begin
+            zero8[group] = zero4[2 * group + 1] && zero4[2 * group];
+            count8[3 * group +: 3] = zero4[2 * group + 1] ? {1'b1, count4[4 * group +: 2]} : {1'b0, count4[4 * group + 2 +: 2]};
+        end
+        for (int group = 0; group < 2; group++) begin
+            zero16[group] = zero8[2 * group + 1] && zero8[2 * group];
+            count16[4 * group +: 4] = zero8[2 * group + 1] ? {1'b1, count8[6 * group +: 3]} : {1'b0, count8[6 * group + 3 +: 3]};
+        end
+        leading_zeros24 = zero16[1] ? {1'b1, count16[3:0]} : {1'b0, count16[7:4]};
     endfunction
 
     // RN32 of a product in [1, 4) given as its top 26 bits and a sticky bit. The result is
@@ -251,7 +279,7 @@ module mxu_rescale (
     logic              scale_product_sign;
     logic              scale_product_zero;
     logic              scale_product_special;
-    logic [2:0]        scale_product_channel;
+    logic [7:0]        scale_product_select;
     logic              scale_product_last;
 
     mxu_clock_gate u_scale_product_gate (
@@ -270,7 +298,7 @@ module mxu_rescale (
         scale_product_sign <= scale_partial_sign;
         scale_product_zero <= scale_partial_zero;
         scale_product_special <= scale_partial_special;
-        scale_product_channel <= scale_partial_channel;
+        scale_product_select <= 8'd1 << scale_partial_channel;
         scale_product_last <= scale_partial_last;
     end
 
@@ -291,7 +319,7 @@ module mxu_rescale (
         if (!rst_n) begin
             nonfinite_scale_set <= 1'b0;
         end else begin
-            nonfinite_scale_set <= valid_scale_product && scale_product_channel == 3'd0 && any_nonfinite_scale;
+            nonfinite_scale_set <= valid_scale_product && scale_product_select[0] && any_nonfinite_scale;
         end
     end
 
@@ -316,7 +344,10 @@ module mxu_rescale (
 
         scale_rounded = round_single(scale_product_top, scale_product_sticky);
 
-        accumulator = acc[24 * scale_product_channel +: 24];
+        accumulator = 24'd0;
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            accumulator = accumulator | ({24{scale_product_select[channel]}} & acc[24 * channel +: 24]);
+        end
         accumulator_sign_next = accumulator[23];
         ones = accumulator ^ {24{accumulator_sign_next}};
         magnitude = ones + {23'd0, accumulator_sign_next};
@@ -359,9 +390,58 @@ module mxu_rescale (
         scale_last <= scale_product_last;
     end
 
-    // Accumulator stage 2: the accumulator times four six-bit slices of the scale
+    // Accumulator stage 2: the accumulator times the scale, left as a sum and a carry word
+    // The 24 rows are reduced by 3:2 counters in seven levels (24, 16, 11, 8, 6, 4, 3, 2).
+    logic [47:0] partial_sum_next;
+    logic [47:0] partial_carry_next;
+
+    always_comb begin
+        logic [47:0] level0 [24];
+        logic [47:0] level1 [16];
+        logic [47:0] level2 [11];
+        logic [47:0] level3 [8];
+        logic [47:0] level4 [6];
+        logic [47:0] level5 [4];
+        logic [47:0] level6 [3];
+
+        for (int row = 0; row < 24; row++) begin
+            level0[row] = {48{scale_significand[row]}} & (48'(accumulator_significand) << row);
+        end
+        for (int group = 0; group < 8; group++) begin
+            level1[2 * group] = level0[3 * group] ^ level0[3 * group + 1] ^ level0[3 * group + 2];
+            level1[2 * group + 1] = majority(level0[3 * group], level0[3 * group + 1], level0[3 * group + 2]) << 1;
+        end
+        for (int group = 0; group < 5; group++) begin
+            level2[2 * group] = level1[3 * group] ^ level1[3 * group + 1] ^ level1[3 * group + 2];
+            level2[2 * group + 1] = majority(level1[3 * group], level1[3 * group + 1], level1[3 * group + 2]) << 1;
+        end
+        level2[10] = level1[15];
+        for (int group = 0; group < 3; group++) begin
+            level3[2 * group] = level2[3 * group] ^ level2[3 * group + 1] ^ level2[3 * group + 2];
+            level3[2 * group + 1] = majority(level2[3 * group], level2[3 * group + 1], level2[3 * group + 2]) << 1;
+        end
+        level3[6] = level2[9];
+        level3[7] = level2[10];
+        for (int group = 0; group < 2; group++) begin
+            level4[2 * group] = level3[3 * group] ^ level3[3 * group + 1] ^ level3[3 * group + 2];
+            level4[2 * group + 1] = majority(level3[3 * group], level3[3 * group + 1], level3[3 * group + 2]) << 1;
+        end
+        level4[4] = level3[6];
+        level4[5] = level3[7];
+        for (int group = 0; group < 2; group++) begin
+            level5[2 * group] = level4[3 * group] ^ level4[3 * group + 1] ^ level4[3 * group + 2];
+            level5[2 * group + 1] = majority(level4[3 * group], level4[3 * group + 1], level4[3 * group + 2]) << 1;
+        end
+        level6[0] = level5[0] ^ level5[1] ^ level5[2];
+        level6[1] = majority(level5[0], level5[1], level5[2]) << 1;
+        level6[2] = level5[3];
+        partial_sum_next = level6[0] ^ level6[1] ^ level6[2];
+        partial_carry_next = majority(level6[0], level6[1], level6[2]) << 1;
+    end
+
     logic              partial_clk;
-    logic [29:0]       partial_products [4];
+    logic [47:0]       partial_sum;
+    logic [47:0]       partial_carry;
     logic signed [7:0] partial_exponent;
     logic              partial_sign;
     logic              partial_zero;
@@ -376,9 +456,8 @@ module mxu_rescale (
     );
 
     always_ff @(posedge partial_clk) begin
-        for (int slice = 0; slice < 4; slice++) begin
-            partial_products[slice] <= 30'(accumulator_significand) * 30'(scale_significand[6 * slice +: 6]);
-        end
+        partial_sum <= partial_sum_next;
+        partial_carry <= partial_carry_next;
         partial_exponent <= scale_exponent + 8'(accumulator_exponent) + 8'(accumulator_carry);
         partial_sign <= scale_sign;
         partial_zero <= scale_zero;
@@ -386,7 +465,7 @@ module mxu_rescale (
         partial_last <= scale_last;
     end
 
-    // Accumulator stage 3: sum of the slices
+    // Accumulator stage 3: add the two words
     // Only the top 14 bits of the 48-bit product and a sticky bit are kept.
     logic              product_clk;
     logic [13:0]       product_top;
@@ -406,7 +485,7 @@ module mxu_rescale (
 
     always_ff @(posedge product_clk) begin
         logic [47:0] product;
-        product = 48'(partial_products[0]) + {partial_products[1], 6'd0} + {partial_products[2], 12'd0} + {partial_products[3], 18'd0};
+        product = partial_sum + partial_carry;
         product_top <= product[47:34];
         product_sticky <= product[33:0] != 34'd0;
         product_exponent <= partial_exponent;
