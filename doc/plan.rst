@@ -148,15 +148,16 @@ first activation read, engine start                             F - 6
 activation read of beat j                                       F - 6 + j
 weight read of beat j (SRAM edge, requested one edge earlier)   F - 1 + j
 operand and weights of beat j at the multipliers                F + j
-last activation read, context copy, buffer open to a new token  F + n - 7
+engine context copied for the rescaler                          F + n - 8
+last activation read, buffer open to a new token                F + n - 7
 last weight read, bank released                                 F + n - 2
 column sums final                                               F + n + 2
 result enters the queue, ``res_valid`` high after this edge     F + n + 15
 ==============================================================  ===========
 
 We call F + n + 15 the token's result edge R. The 13 edges after the column
-sums are the rescaler (eight channels, one per cycle, behind its multiplier)
-and the queue entry. When the result port has taken every earlier result,
+sums are the rescaler's accumulator stages (eight channels, one per cycle)
+and the queue entry. The channel scales are formed before the sums are final. When the result port has taken every earlier result,
 ``res_valid`` rises after edge R, and with ``res_ready`` high the result is
 transferred at R + 1.
 
@@ -164,6 +165,50 @@ For example, a token of 1,024 elements whose last beat arrives at edge 0, with
 the engine free, has F = 23. Its last operand is at edge 86, its last weight
 read at 85, ``res_valid`` rises after edge 102 and the result is transferred at
 edge 103.
+
+Rescaler
+--------
+
+The channel scales don't depend on the accumulators, so the rescaler forms
+them from the engine context ahead of the column sums. Its start comes from
+the read tags and is sampled at F + n - 3. s_a takes two stages, and each
+channel then passes four scale stages and five accumulator stages, one channel
+per cycle. For channel c (0 to 7):
+
+=====================================================  =====================  =============
+step                                                   registers              edge
+=====================================================  =====================  =============
+amax normalized, times the significand of RN32(1/127)  ``amax_product_*``     F + n - 2
+s_a rounded to FP32                                    ``activation_*``       F + n - 1
+s_w[c] taken from the context and normalized           ``weight_*``           F + n + c
+s_a times the low six and high five bits of s_w[c]     ``scale_partial_*``    F + n + 1 + c
+sum of the two parts                                   ``scale_product_*``    F + n + 2 + c
+scale rounded to FP32, sum of channel c normalized     ``scale_*``,           F + n + 3 + c
+                                                       ``accumulator_*``
+accumulator times scale as a sum and a carry word      ``partial_*``          F + n + 4 + c
+add, top 14 bits and sticky bit                        ``product_*``          F + n + 5 + c
+alignment and rounding decision for FP16               ``rounding_*``         F + n + 6 + c
+rounding increment, result shifted into the word       ``out_data``           F + n + 7 + c
+=====================================================  =====================  =============
+
+The word is complete at F + n + 14, and the queue takes it at R. The
+accumulator stage reads channel c's sum from F + n + 3 + c, the edge after the
+sums are final. The leading zeros of the accumulator are counted on its ones'
+complement beside the increment that gives the magnitude, and where the two
+differ (a magnitude that is a power of two) the shift carries into bit 24,
+which adds one to the exponent.
+
+The rescaler keeps no copy of the context. It reads amax at F + n - 2 and
+F + n - 1, s_w[c] and the token's zero and non-finite flags at F + n + c, and
+the eight scales for the non-finite scale flag at F + n + 3. The last of these
+reads, channel 7's at F + n + 7, comes one edge before the next token's
+context can be copied, which is no earlier than F + n + 8 because every token
+takes at least 16 reads. Tokens of 256 elements back to back meet that bound
+exactly. The token's flags travel with each channel from the first scale
+stage on: a non-finite token marks every channel as NaN, and a zero token
+clears a channel's NaN mark and its sign, so its results are +0. The
+non-finite scale flag is raised at F + n + 3 as before and held in the
+scheduler until R.
 
 Measuring the latency at the ports
 ----------------------------------
@@ -191,12 +236,12 @@ Reads of consecutive tokens run back to back, so the multiplier pipeline never
 stalls inside a token.
 
 While the token is read, the engine takes its bank and r from the buffer's
-descriptor. At the edge of the last activation read, the descriptor (length,
-bank, amax, r, zero and non-finite flags) and the eight scales of the bank are
-copied into an engine context that travels with the token through its last
-weight reads and the rescaler. The buffer and its descriptor are free for a
-new token from that edge on, so the next token's first beat can arrive at the
-edge of that read, five edges before the last weight read and 22 before the
+descriptor. At the edge that issues the last activation read, one edge before
+the read, the descriptor (length, bank, amax, r, zero and non-finite flags) and
+the eight scales of the bank are copied into an engine context that travels
+with the token through its last weight reads and the rescaler. The buffer and
+its descriptor are free for a new token from the read's edge on, so the next
+token's first beat can arrive at the edge of that read, five edges before the last weight read and 22 before the
 result edge. The copy at the last read rather than at engine start saves a
 second context register, and the ports can't tell the two apart: the bank is
 in use from the first beat to the last weight read, so its scales can't change
