@@ -2,8 +2,8 @@
 // The start pulse comes five edges before the column sums are final. s_a is formed in the
 // two cycles after it, and the channel scales follow one per cycle in four stages, so that each
 // is ready when its channel reaches the accumulator stages. Those normalize the accumulator,
-// multiply it by the scale in two stages (carry-save, then the add) and round to FP16 in two. Results shift into the output
-// word, which is complete with out_valid after channel 7.
+// multiply it by the scale in two stages (carry-save, then the add) and round to FP16 in two.
+// Results shift into the output word, which is complete with out_valid after channel 7.
 module mxu_rescale (
     input  logic         clk,
     input  logic         rst_n,
@@ -302,8 +302,7 @@ module mxu_rescale (
         scale_product_last <= scale_partial_last;
     end
 
-    // Non-finite scale flag, raised once per token in every special case
-    // at the edge after channel 0's scale product
+    // Non-finite scale flag, once per token
     logic any_nonfinite_scale;
 
     always_comb begin
