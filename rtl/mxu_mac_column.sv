@@ -1,8 +1,8 @@
 // One output channel of the array, 16 INT8 x INT4 products per cycle into a 24-bit accumulator.
-// The first stage forms the products and adds each half of them, the second adds
-// the two halves, and the third accumulates. A token's first beat loads the
-// accumulator, later beats add to it, and its last beat also copies the total into
-// the sum register, which holds it until the next token ends.
+// The first stage forms the products and adds them in four groups of four lanes, the
+// second adds the four group sums, and the third only accumulates. A token's first beat
+// loads the accumulator, later beats add to it, and its last beat also copies the total
+// into the sum register, which holds it until the next token ends.
 module mxu_mac_column (
     input  logic         clk,
     input  logic         rst_n,
@@ -17,7 +17,7 @@ module mxu_mac_column (
 );
 
     localparam int LANES = 16;
-    localparam int GROUPS = 2;
+    localparam int GROUPS = 4;
     localparam int GROUP_LANES = LANES / GROUPS;
 
     // Control pipeline
@@ -49,12 +49,13 @@ module mxu_mac_column (
     end
 
     // Products and group sums
-    // Every product lies in [-1016, 1024] and a group of eight in [-8128, 8192].
-    logic signed [14:0] group_sum_next [GROUPS];
+    // Every product lies in [-1016, 1024] and a group of four in [-4064, 4096]. Four groups
+    // rather than two take two adder levels out of this stage, which is the long one.
+    logic signed [13:0] group_sum_next [GROUPS];
 
     always_comb begin
         for (int group = 0; group < GROUPS; group++) begin
-            group_sum_next[group] = 15'sd0;
+            group_sum_next[group] = 14'sd0;
             for (int lane = GROUP_LANES * group; lane < GROUP_LANES * (group + 1); lane++) begin
                 logic signed [7:0]  operand;
                 logic signed [3:0]  weight;
@@ -62,13 +63,13 @@ module mxu_mac_column (
                 operand = a[8 * lane +: 8];
                 weight = w[4 * lane +: 4];
                 product = operand * weight;
-                group_sum_next[group] = group_sum_next[group] + 15'(product);
+                group_sum_next[group] = group_sum_next[group] + 14'(product);
             end
         end
     end
 
     logic group_clk;
-    logic signed [14:0] group_sum [GROUPS];
+    logic signed [13:0] group_sum [GROUPS];
 
     mxu_clock_gate u_group_gate (
         .clk        (clk),
@@ -86,6 +87,14 @@ module mxu_mac_column (
     // Dot product of the beat, in [-16256, 16384]
     logic dot_clk;
     logic signed [15:0] dot;
+    logic signed [15:0] dot_next;
+
+    always_comb begin
+        dot_next = 16'sd0;
+        for (int group = 0; group < GROUPS; group++) begin
+            dot_next = dot_next + 16'(group_sum[group]);
+        end
+    end
 
     mxu_clock_gate u_dot_gate (
         .clk        (clk),
@@ -95,7 +104,7 @@ module mxu_mac_column (
     );
 
     always_ff @(posedge dot_clk) begin
-        dot <= 16'(group_sum[0]) + 16'(group_sum[1]);
+        dot <= dot_next;
     end
 
     // Accumulator and sum register
