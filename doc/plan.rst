@@ -84,7 +84,8 @@ module               function
                      writes, bank conflict rule, 2 x 8 scale registers
 ``mxu_chain``        chain register, hop decode and decrement, forwarding
 ``mxu_passthru``     1,040-bit register stage without reset or gating
-``mxu_mac_column``   16 INT8 x INT4 multipliers, adder tree, 24-bit
+``mxu_mac_column``   16 INT8 x INT4 multipliers in three stages: products and
+                     four group sums, the beat's dot product, and the 24-bit
                      accumulator in one cycle, sum held after the token
 ``mxu_rescale``      s_a, per-channel scale, FP16(acc * scale), one channel a
                      cycle for all columns
@@ -153,6 +154,12 @@ last weight read, bank released                                 F + n - 2
 column sums final                                               F + n + 2
 result enters the queue, ``res_valid`` high after this edge     F + n + 15
 ==============================================================  ===========
+
+A column takes three edges from its operands to its sum. The edge after the
+operands loads the products' sums in four groups of four lanes, the next loads
+the dot product of the beat, and the third adds it to the accumulator, or loads
+the accumulator with it on the token's first beat. The accumulate stage thus
+holds only the 24-bit add and its first-beat select.
 
 We call F + n + 15 the token's result edge R. The 13 edges after the column
 sums are the rescaler (eight channels, one per cycle, behind its multiplier)
