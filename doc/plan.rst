@@ -135,6 +135,57 @@ significands can fall below 1, and a round bit. The remainder gives the sticky
 bit, so r is correctly rounded. The first activation read takes place at edge
 17, and its data wait in a register while r is packed at edge 18.
 
+Quantizer stages
+----------------
+
+The quantizer works on 16 lanes side by side with one r per word. Write t for
+the sum of the unbiased exponents of x and r and P for the product of their
+significands (11 by 24 bits, so P lies in [2^33, 2^35) for normal inputs).
+Then x * r = P * 2^(t - 33). For t below -2 the product is under 0.5 and gives
+0, and from t = 7 on it is at least 128 and saturates, so only t from -2 to 6
+needs the datapath. The stages keep the edges 19 to 22:
+
+=====  ==========================  ==============================================
+edge   registers                   work
+=====  ==========================  ==============================================
+19     ``lane_significand``,       x normalized (a subnormal by its leading
+       ``lane_exponent``,          zeros), the sign of the product, and r's
+       ``lane_sign``,              significand and biased exponent as they come
+       ``r_significand``,
+       ``r_exponent``
+20     ``product_sum``,            zero and saturation flags and t + 2, and P in
+       ``product_carry``,          carry-save form from bit 9 up: radix-4 digits
+       ``product_low_carry``,      of x select six rows of r, which go through
+       ``product_sticky``,         three levels of carry-save adders. The nine
+       ``product_exponent``,       bits below are reduced to a carry into bit 9
+       ``product_zero``,           and a sticky bit.
+       ``product_saturate``
+21     ``align_product``,          the add completed, P[34:26] kept, and the
+       ``align_carry``,            FP32 rounding folded into a carry and a sticky
+       ``align_sticky``,           bit for the bits below the round bit, with
+       ``align_exponent``          t + 2 passed on
+22     ``q``                       the shift to the integer point, rounding to
+                                   the nearest integer with ties to even, the
+                                   clamp and the sign
+=====  ==========================  ==============================================
+
+Stage 3 never forms the FP32 value. RN32 keeps the top 24 bits of P, so it can
+only add one unit at bit 11 (bit 10 when P is below 2^34), and the integer
+point lies at least 16 bits above that. The unit reaches the round bit only
+when every bit between is one, and then those bits become zero. Otherwise it
+leaves the round bit alone and only makes the bits below it nonzero. We therefore
+take the round and sticky bits of the exact product and correct them: when the
+round-up carries through, the round bit is set and the sticky bit is cleared,
+or, with the round bit already set, the integer part goes up by one, which
+the round bit and a set sticky bit give as well. For example, a product
+2^-30 below 1.5 has integer part 1, round bit 0 and ones below it. RN32 gives
+1.5, a tie, so q is 2, the even integer, where the exact product alone would
+give 1. The all-ones and all-zeros tests read the sum and carry vectors bit by
+bit, so they run beside the add and not after it. With ones below bit i, the
+carry into bit i is the AND of the two vectors one place down, so bit i of the
+result is one exactly when the XOR of its two vector bits differs from that
+AND. The all-zeros test uses the OR in the same way.
+
 Back-end depth
 --------------
 
