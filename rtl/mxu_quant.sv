@@ -1,8 +1,8 @@
 // Quantizer, q = saturate(round_half_even(RN32(x * r))) on 16 FP16 lanes with a shared FP32 r.
 // Stage 1 normalizes x, stage 2 classifies each lane by the product's exponent and forms
 // the exact 11 x 24 significand product in carry-save form, stage 3 completes the product
-// and aligns it to the integer point with the FP32 rounding folded into the round and
-// sticky bits, and stage 4 rounds to an integer and clamps to INT8.
+// with the FP32 rounding folded into a carry and a sticky bit, and stage 4 aligns it to the
+// integer point, rounds to an integer and clamps to INT8.
 // Only products from 0.25 up to 256 need the datapath, because anything below
 // rounds to 0 and anything above saturates, so the exponent fits in four bits.
 module mxu_quant (
@@ -71,9 +71,7 @@ module mxu_quant (
         .gated_clk  (output_clk)
     );
 
-    // Stage 1: decode r
-    // A subnormal r is flushed to zero. That cannot change q, because even the
-    // largest FP16 x times such an r stays far below 0.5.
+    // Stage 1: sign of the product
     logic r_sign_next;
 
     assign r_sign_next = r[31];
@@ -137,6 +135,8 @@ module mxu_quant (
     logic       product_zero_next [LANES];
     logic       product_saturate_next [LANES];
 
+    // A subnormal r is flushed to zero. That cannot change q, because even the
+    // largest FP16 x times such an r stays far below 0.5.
     assign r_zero = r_exponent == 8'd0;
     assign r_special = r_exponent == 8'hFF;
 
