@@ -1,8 +1,10 @@
 // Reciprocal unit for the quantizer, r = 127/amax rounded to nearest even in FP32.
 // The FP16 amax is normalized as start is sampled, so that subnormals need no
 // special case later. A restoring divider then forms 26 quotient bits of
-// 2032/M, two per cycle, where M is the 11-bit normalized significand. The last
-// cycle rounds with the remainder as sticky bit and packs the FP32 word.
+// 2032/M, two per cycle, where M is the 11-bit normalized significand. Each cycle
+// compares four times the remainder with M, 2M and 3M side by side, and 3M is
+// formed once at the start. The last cycle rounds with the remainder as sticky
+// bit and packs the FP32 word.
 module mxu_recip (
     input  logic        clk,
     input  logic        rst_n,
@@ -105,6 +107,7 @@ module mxu_recip (
     // Divider state
     logic        divider_clk;
     logic [10:0] divisor;
+    logic [12:0] divisor_triple;
     logic [7:0]  exponent_base;
     logic        amax_zero;
     logic [10:0] remainder;
@@ -117,29 +120,42 @@ module mxu_recip (
         .gated_clk  (divider_clk)
     );
 
-    // Two restoring steps per cycle
-    logic [11:0] doubled_first;
-    logic [12:0] difference_first;
+    // Two restoring steps per cycle, as one radix-4 step. The quotient digit is the
+    // largest k in 0..3 with 4R - kM >= 0, which gives the same two bits and the same
+    // remainder as two binary steps in series.
+    logic [12:0] remainder_four;
+    logic [13:0] difference_one;
+    logic [13:0] difference_two;
+    logic [13:0] difference_three;
     logic        bit_first;
-    logic [10:0] remainder_first;
-    logic [11:0] doubled_second;
-    logic [12:0] difference_second;
     logic        bit_second;
     logic [10:0] remainder_second;
 
-    assign doubled_first = {remainder, 1'b0};
-    assign difference_first = {1'b0, doubled_first} - {2'b00, divisor};
-    assign bit_first = !difference_first[12];
-    assign remainder_first = bit_first ? difference_first[10:0] : doubled_first[10:0];
+    assign remainder_four = {remainder, 2'b00};
+    assign difference_one = {1'b0, remainder_four} - {3'b000, divisor};
+    assign difference_two = {1'b0, remainder_four} - {2'b00, divisor, 1'b0};
+    assign difference_three = {1'b0, remainder_four} - {1'b0, divisor_triple};
+    assign bit_first = !difference_two[13];
+    assign bit_second = bit_first ? !difference_three[13] : !difference_one[13];
 
-    assign doubled_second = {remainder_first, 1'b0};
-    assign difference_second = {1'b0, doubled_second} - {2'b00, divisor};
-    assign bit_second = !difference_second[12];
-    assign remainder_second = bit_second ? difference_second[10:0] : doubled_second[10:0];
+    logic take_three;
+    logic take_two;
+    logic take_one;
+    logic take_none;
+
+    assign take_three = !difference_three[13];
+    assign take_two = difference_three[13] && !difference_two[13];
+    assign take_one = difference_two[13] && !difference_one[13];
+    assign take_none = difference_one[13];
+    assign remainder_second = ({11{take_three}} & difference_three[10:0])
+                            | ({11{take_two}} & difference_two[10:0])
+                            | ({11{take_one}} & difference_one[10:0])
+                            | ({11{take_none}} & remainder_four[10:0]);
 
     always_ff @(posedge divider_clk) begin
         if (start) begin
             divisor <= divisor_next;
+            divisor_triple <= {2'b00, divisor_next} + {1'b0, divisor_next, 1'b0};
             exponent_base <= exponent_next;
             amax_zero <= zero_next;
             remainder <= REMAINDER_START;
