@@ -7,7 +7,7 @@
 module mxu_act_in (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         port_rst_n,
+  input  logic         port_rst_next_n,
   input  logic         scan_en,
 
   // Activation stream
@@ -19,10 +19,11 @@ module mxu_act_in (
   input  logic [10:0]  token_len,
   input  logic         bank_sel,
 
-  // Scheduler
+  // Scheduler, with the fill availability and last-beat hold for the next cycle
   input  logic [2:0]   fill_buf,
-  input  logic         fill_open,
-  input  logic         last_allowed,
+  input  logic         next_open_same,
+  input  logic         next_open_after,
+  input  logic         next_last_allowed,
 
   // Accepted beats, and the same beats one edge later
   output logic         accept_first,
@@ -52,13 +53,13 @@ module mxu_act_in (
   logic       accept;
   logic       last_candidate;
   logic       count_clk;
+  logic       ready;
 
   // The length is latched one edge after the first beat, so the compare waits for the third
   // beat. A token has at least 16 beats, so no last beat is missed.
   assign last_candidate = (count[5:1] != 5'd0) & ({1'b0, count} + 7'd2 == fill_beats);
 
-  assign act_ready = port_rst_n & fill_open & (~last_next | last_allowed);
-  assign accept = act_valid & act_ready;
+  assign accept = act_valid & ready;
   assign accept_first = accept & (count == 6'd0);
 
   // The gate opens during reset so that the synchronous clear reaches the counter
@@ -83,6 +84,27 @@ module mxu_act_in (
       end
     end
   end
+
+  // Port register of act_ready. Its input is the ready term as it stands after the edge: the
+  // port reset, the availability of the buffer that the next beat fills, and the last-beat
+  // hold when the next beat ends a token. A core reset ending at the edge leaves the fill and
+  // hold terms at their reset values, which open the port. ready is the copy that the
+  // counter and the input register read.
+  logic act_ready_port;
+  logic accept_last;
+  logic last_following;
+  logic ready_following;
+
+  assign accept_last = accept & last_next;
+  assign last_following = accept ? last_candidate & ~last_next : last_next;
+  assign ready_following = accept_last ? next_open_after : next_open_same & (~last_following | next_last_allowed);
+
+  always_ff @(posedge clk) begin
+    act_ready_port <= port_rst_next_n & (~rst_n | ready_following);
+    ready <= port_rst_next_n & (~rst_n | ready_following);
+  end
+
+  assign act_ready = act_ready_port;
 
   // Input register
   logic       in_valid;

@@ -17,13 +17,14 @@ module mxu_ctrl #(
   output logic               rst_column_n,
   output logic               rst_output_n,
   output logic               rst_weight_n,
-  output logic               rst_port_n,
+  output logic               rst_port_next_n,
   output logic [2:0]         core_rst_stage,
 
   // Input side
   output logic [2:0]         fill_buf,
-  output logic               fill_open,
-  output logic               last_allowed,
+  output logic               next_open_same,
+  output logic               next_open_after,
+  output logic               next_last_allowed,
   input  logic               accept_first,
   input  logic               beat_first,
   input  logic               beat_last,
@@ -130,12 +131,14 @@ module mxu_ctrl #(
     rst_column_n <= rst_stage_n;
     rst_output_n <= rst_stage_n;
     rst_weight_n <= rst_stage_n;
-    rst_port_n <= rst_stage_n;
   end
+
+  // The port registers take the reset one edge ahead of the units, as their input term
+  assign rst_port_next_n = rst_stage_n;
 
   assign core_rst_stage[0] = rst_pin_n;
   assign core_rst_stage[1] = rst_stage_n;
-  assign core_rst_stage[2] = rst_input_n & rst_engine_n & rst_column_n & rst_output_n & rst_weight_n & rst_port_n;
+  assign core_rst_stage[2] = rst_input_n & rst_engine_n & rst_column_n & rst_output_n & rst_weight_n;
 
   // Divider
   assign recip_start = close_valid;
@@ -333,7 +336,8 @@ module mxu_ctrl #(
   // Reads ahead and the last-beat rule. The reads of a token are added two edges after its last
   // beat, which keeps act_valid off the adder. That is safe because the next last beat comes at
   // least 16 edges later and the token's own first read at least 16. The issue decision comes
-  // late, so it only picks between results formed for both cases.
+  // late, so it only picks between results formed for both cases. The rule is registered in
+  // the act_ready port register.
   logic [7:0] reads_added;
   logic [8:0] reads_ahead;
   logic [8:0] reads_kept;
@@ -346,35 +350,18 @@ module mxu_ctrl #(
     if (!rst_engine_n) begin
       reads_added <= 8'd0;
       reads_ahead <= 9'd0;
-      last_allowed <= 1'b1;
     end else begin
       reads_added <= beat_last ? 8'(fill_beats) * 8'(PASSES) : 8'd0;
       reads_ahead <= issue ? reads_issued : reads_kept;
-      last_allowed <= issue ? (reads_ahead <= READS_AHEAD_LIMIT + 9'd1) : (reads_ahead <= READS_AHEAD_LIMIT);
     end
   end
 
-  // Fill buffer availability for both outcomes of the current beat, picked after the edge by
-  // the registered last beat
-  logic open_same;
-  logic open_after;
-  logic fill_open_same;
-  logic fill_open_after;
+  assign next_last_allowed = issue ? (reads_ahead <= READS_AHEAD_LIMIT + 9'd1) : (reads_ahead <= READS_AHEAD_LIMIT);
 
-  assign open_same = |(fill_buf & (buf_free | buf_filling | ({3{read_end}} & read_buf)));
-  assign open_after = |(fill_buf_after & (buf_free | ({3{read_end}} & read_buf)));
-
-  always_ff @(posedge clk) begin
-    if (!rst_engine_n) begin
-      fill_open_same <= 1'b1;
-      fill_open_after <= 1'b1;
-    end else begin
-      fill_open_same <= open_same;
-      fill_open_after <= open_after;
-    end
-  end
-
-  assign fill_open = beat_last ? fill_open_after : fill_open_same;
+  // Fill buffer availability after the edge for both outcomes of the current beat. The act_ready
+  // port register picks one with the beat.
+  assign next_open_same = |(fill_buf & (buf_free | buf_filling | ({3{read_end}} & read_buf)));
+  assign next_open_after = |(fill_buf_after & (buf_free | ({3{read_end}} & read_buf)));
 
   // Bank use, for the SRAM edge after the next one
   logic [1:0] bank_next;

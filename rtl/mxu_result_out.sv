@@ -1,14 +1,13 @@
-// Result queue of four entries: two output registers, of which a registered select presents
-// one on res_data, and a queue of two behind them. A transfer only clears the presented
-// register's valid bit and moves the select, so res_ready reaches a few flops and no data
-// enable. Free output registers are refilled from the queue, or straight from the rescaler,
-// on the next edge, by registered state alone. The transfer is reported to the scheduler one
-// edge later, from the same registered state.
+// Result queue of four entries: the presented result in the port registers, which drive
+// res_valid and res_data straight from their flops, a standby register, and a queue of two
+// behind them. The port registers are loaded with what the port shows after the next edge,
+// from the standby register, the queue or the rescaler, so res_ready reaches the data only
+// through one clock gate enable. The transfer is reported to the scheduler one edge later.
 
 module mxu_result_out (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         port_rst_n,
+  input  logic         port_rst_next_n,
   input  logic         scan_en,
 
   input  logic         push_valid,
@@ -21,10 +20,11 @@ module mxu_result_out (
   output logic         leave
 );
 
-  logic [1:0]   out_valid;
-  logic         out_select;
-  logic [3:0]   data_select;
-  logic [127:0] out_data [2];
+  logic         res_valid_port;
+  logic [127:0] res_data_port;
+  logic         presented_valid;
+  logic         standby_valid;
+  logic [127:0] standby_data;
   logic [1:0]   write_ptr;
   logic [1:0]   read_ptr;
   logic [1:0]   count;
@@ -32,39 +32,29 @@ module mxu_result_out (
   logic [127:0] head;
 
   // Port
-  logic presented_valid;
-  logic other_valid;
   logic take;
 
-  assign presented_valid = out_select ? out_valid[1] : out_valid[0];
-  assign other_valid = out_select ? out_valid[0] : out_valid[1];
-  assign res_valid = presented_valid & port_rst_n;
-  assign take = res_valid & res_ready;
+  assign res_valid = res_valid_port;
+  assign res_data = res_data_port;
+  assign take = presented_valid & res_ready;
 
-  // The select is kept once more for each 32 bits of res_data, so that no output waits for a
-  // buffer tree on one select flop
-  for (genvar part = 0; part < 4; part++) begin : gen_data_mux
-    assign res_data[32 * part +: 32] = data_select[part] ? out_data[1][32 * part +: 32] : out_data[0][32 * part +: 32];
-  end
-
-  // Refill, from registered state only. The presented register is refilled only when both are
-  // empty, so that the other one never holds a result while the presented one is empty.
-  logic       queue_filled;
-  logic       available;
-  logic       fill_presented;
-  logic       fill_other;
-  logic [1:0] fill;
-  logic       pop;
-  logic       queue_push;
+  // Refill. The presented result is refilled only when the standby register is empty too, so
+  // that the standby register never holds a result while none is presented.
+  logic         queue_filled;
+  logic         available;
+  logic         fill_presented;
+  logic         fill_standby;
+  logic         pop;
+  logic         queue_push;
+  logic [127:0] load_data;
 
   assign queue_filled = (count != 2'd0);
   assign available = push_valid | queue_filled;
   assign fill_presented = available & ~presented_valid;
-  assign fill_other = available & presented_valid & ~other_valid;
-  assign fill[0] = out_select ? fill_other : fill_presented;
-  assign fill[1] = out_select ? fill_presented : fill_other;
-  assign pop = queue_filled & (fill_presented | fill_other);
-  assign queue_push = push_valid & (queue_filled | ~(fill_presented | fill_other));
+  assign fill_standby = available & presented_valid & ~standby_valid;
+  assign pop = queue_filled & (fill_presented | fill_standby);
+  assign queue_push = push_valid & (queue_filled | ~(fill_presented | fill_standby));
+  assign load_data = queue_filled ? head : push_data;
 
   // Queue storage with one-hot pointers
   for (genvar index = 0; index < 2; index++) begin : gen_entry
@@ -103,74 +93,74 @@ module mxu_result_out (
     end
   end
 
-  // Output registers
-  // A reset moves the select to register 0 and copies register 1 into it on the same edge, so
-  // res_data keeps its value through a core reset as it does between results.
-  for (genvar index = 0; index < 2; index++) begin : gen_out
-    logic         out_clk;
-    logic         load;
-    logic [127:0] load_data;
-    logic [127:0] data;
-
-    if (index == 0) begin : gen_reset_copy
-      assign load = rst_n ? fill[0] : out_select;
-      assign load_data = rst_n ? (queue_filled ? head : push_data) : out_data[1];
-    end else begin : gen_refill
-      assign load = rst_n & fill[1];
-      assign load_data = queue_filled ? head : push_data;
-    end
-
-    mxu_clock_gate u_out_gate (
-      .clk         (clk),
-      .enable      (load),
-      .test_enable (scan_en),
-      .gated_clk   (out_clk)
-    );
-
-    always_ff @(posedge out_clk) begin
-      data <= load_data;
-    end
-
-    assign out_data[index] = data;
-  end
-
-  // Output control. A transfer moves the select on when the other register holds the next
-  // result or is refilled on the same edge.
+  // Presented result. A transfer moves the next result in when the standby register holds it
+  // or it is filled on the same edge.
   logic move;
+  logic presented_next;
 
-  assign move = take & (other_valid | fill_other);
+  assign move = take & (standby_valid | fill_standby);
+  assign presented_next = rst_n & (fill_presented | move | (presented_valid & ~take));
+
+  // The port reset is taken one edge early, so that res_valid is low from the edge at which
+  // the port enters reset. presented_valid is the copy that the queue logic reads.
+  always_ff @(posedge clk) begin
+    res_valid_port <= port_rst_next_n & presented_next;
+    presented_valid <= port_rst_next_n & presented_next;
+  end
+
+  // No load during a core reset, so res_data keeps its value as it does between results
+  logic         presented_clk;
+  logic         presented_load;
+  logic [127:0] presented_load_data;
+
+  assign presented_load = rst_n & (fill_presented | move);
+  assign presented_load_data = standby_valid ? standby_data : load_data;
+
+  mxu_clock_gate u_presented_gate (
+    .clk         (clk),
+    .enable      (presented_load),
+    .test_enable (scan_en),
+    .gated_clk   (presented_clk)
+  );
+
+  always_ff @(posedge presented_clk) begin
+    res_data_port <= presented_load_data;
+  end
+
+  // Standby result
+  logic standby_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= 2'b00;
-      out_select <= 1'b0;
-      data_select <= 4'b0000;
+      standby_valid <= 1'b0;
     end else begin
-      out_valid <= (out_valid | fill) & ~({out_select, ~out_select} & {2{take}});
-      out_select <= out_select ^ move;
-      data_select <= data_select ^ {4{move}};
+      standby_valid <= ~take & (standby_valid | fill_standby);
     end
   end
 
-  // Transfer report. A presented result is only cleared by its transfer, and the register it
-  // leaves is never refilled on the same edge, so a valid bit that was presented and is now
-  // low marks a transfer at the last edge.
-  logic last_presented;
-  logic last_select;
+  mxu_clock_gate u_standby_gate (
+    .clk         (clk),
+    .enable      (rst_n & fill_standby),
+    .test_enable (scan_en),
+    .gated_clk   (standby_clk)
+  );
+
+  always_ff @(posedge standby_clk) begin
+    standby_data <= load_data;
+  end
+
+  // Transfer report
+  logic transferred;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_presented <= 1'b0;
+      transferred <= 1'b0;
     end else begin
-      last_presented <= presented_valid;
+      transferred <= take;
     end
   end
 
-  always_ff @(posedge clk) begin
-    last_select <= out_select;
-  end
-
-  assign leave = last_presented & ~(last_select ? out_valid[1] : out_valid[0]);
+  assign leave = transferred;
 
   // Queue overflow check, armed by the first edge that sees the internal reset, as in the
   // activation buffer

@@ -68,7 +68,7 @@ module oise_mxu #(
   logic       rst_column_n;
   logic       rst_output_n;
   logic       rst_weight_n;
-  logic       rst_port_n;
+  logic       rst_port_next_n;
   logic [2:0] core_rst_stage;
 
   // Register file
@@ -116,8 +116,9 @@ module oise_mxu #(
 
   // Activation input
   logic [2:0]   fill_buf;
-  logic         fill_open;
-  logic         last_allowed;
+  logic         next_open_same;
+  logic         next_open_after;
+  logic         next_last_allowed;
   logic         accept_first;
   logic         beat_first;
   logic         beat_last;
@@ -133,31 +134,32 @@ module oise_mxu #(
   logic         close_nonfinite;
 
   mxu_act_in u_act_in (
-    .clk             (clk),
-    .rst_n           (rst_input_n),
-    .port_rst_n      (rst_port_n),
-    .scan_en         (scan_en),
-    .act_valid       (act_valid),
-    .act_ready       (act_ready),
-    .act_data        (act_data),
-    .token_len       (token_len),
-    .bank_sel        (bank_sel),
-    .fill_buf        (fill_buf),
-    .fill_open       (fill_open),
-    .last_allowed    (last_allowed),
-    .accept_first    (accept_first),
-    .beat_first      (beat_first),
-    .beat_last       (beat_last),
-    .fill_beats      (fill_beats),
-    .fill_bank       (fill_bank),
-    .wr_valid        (act_wr_valid),
-    .wr_buf          (act_wr_buf),
-    .wr_row          (act_wr_row),
-    .wr_data         (act_wr_data),
-    .close_valid     (close_valid),
-    .close_buf       (close_buf),
-    .close_amax      (close_amax),
-    .close_nonfinite (close_nonfinite)
+    .clk               (clk),
+    .rst_n             (rst_input_n),
+    .port_rst_next_n   (rst_port_next_n),
+    .scan_en           (scan_en),
+    .act_valid         (act_valid),
+    .act_ready         (act_ready),
+    .act_data          (act_data),
+    .token_len         (token_len),
+    .bank_sel          (bank_sel),
+    .fill_buf          (fill_buf),
+    .next_open_same    (next_open_same),
+    .next_open_after   (next_open_after),
+    .next_last_allowed (next_last_allowed),
+    .accept_first      (accept_first),
+    .beat_first        (beat_first),
+    .beat_last         (beat_last),
+    .fill_beats        (fill_beats),
+    .fill_bank         (fill_bank),
+    .wr_valid          (act_wr_valid),
+    .wr_buf            (act_wr_buf),
+    .wr_row            (act_wr_row),
+    .wr_data           (act_wr_data),
+    .close_valid       (close_valid),
+    .close_buf         (close_buf),
+    .close_amax        (close_amax),
+    .close_nonfinite   (close_nonfinite)
   );
 
   // Activation buffers
@@ -328,11 +330,12 @@ module oise_mxu #(
     .rst_column_n        (rst_column_n),
     .rst_output_n        (rst_output_n),
     .rst_weight_n        (rst_weight_n),
-    .rst_port_n          (rst_port_n),
+    .rst_port_next_n     (rst_port_next_n),
     .core_rst_stage      (core_rst_stage),
     .fill_buf            (fill_buf),
-    .fill_open           (fill_open),
-    .last_allowed        (last_allowed),
+    .next_open_same      (next_open_same),
+    .next_open_after     (next_open_after),
+    .next_last_allowed   (next_last_allowed),
     .accept_first        (accept_first),
     .beat_first          (beat_first),
     .beat_last           (beat_last),
@@ -427,16 +430,16 @@ module oise_mxu #(
   );
 
   mxu_result_out u_result_out (
-    .clk        (clk),
-    .rst_n      (rst_output_n),
-    .port_rst_n (rst_port_n),
-    .scan_en    (scan_en),
-    .push_valid (result_valid),
-    .push_data  (result_data),
-    .res_valid  (res_valid),
-    .res_ready  (res_ready),
-    .res_data   (res_data),
-    .leave      (result_leave)
+    .clk             (clk),
+    .rst_n           (rst_output_n),
+    .port_rst_next_n (rst_port_next_n),
+    .scan_en         (scan_en),
+    .push_valid      (result_valid),
+    .push_data       (result_data),
+    .res_valid       (res_valid),
+    .res_ready       (res_ready),
+    .res_data        (res_data),
+    .leave           (result_leave)
   );
 
   // STATUS.DONE is set at the edge of a transfer on the result port

@@ -107,8 +107,9 @@ module close_buf_loads #(
   logic [5:0]   resets;
   logic [2:0]   core_rst_stage;
   logic [2:0]   fill_buf;
-  logic         fill_open;
-  logic         last_allowed;
+  logic         next_open_same;
+  logic         next_open_after;
+  logic         next_last_allowed;
   logic         recip_start;
   logic [15:0]  recip_amax;
   logic         quant_valid;
@@ -142,11 +143,12 @@ module close_buf_loads #(
     .rst_column_n        (resets[2]),
     .rst_output_n        (resets[3]),
     .rst_weight_n        (resets[4]),
-    .rst_port_n          (resets[5]),
+    .rst_port_next_n     (resets[5]),
     .core_rst_stage      (core_rst_stage),
     .fill_buf            (fill_buf),
-    .fill_open           (fill_open),
-    .last_allowed        (last_allowed),
+    .next_open_same      (next_open_same),
+    .next_open_after     (next_open_after),
+    .next_last_allowed   (next_last_allowed),
     .accept_first        (accept_first),
     .beat_first          (beat_first),
     .beat_last           (beat_last),
@@ -231,8 +233,8 @@ module close_buf_loads #(
   assign outputs = 3072'({
     act_rd_data, state_bits, desc_beats_bits, desc_bank_bits, desc_amax_bits, desc_r_bits,
     r_buf, read_buf, read_start, read_end, act_rd_valid, act_rd_buf, act_rd_row,
-    resets, core_rst_stage, fill_buf, fill_open, last_allowed, recip_start, recip_amax,
-    quant_valid, quant_r, wt_rd_valid, wt_rd_bank, wt_rd_row, scale_bank, bank_busy,
+    resets, core_rst_stage, fill_buf, next_open_same, next_open_after, next_last_allowed,
+    recip_start, recip_amax, quant_valid, quant_r, wt_rd_valid, wt_rd_bank, wt_rd_row, scale_bank, bank_busy,
     op_valid, op_first, op_last, op_data_bits, op_weights_bits,
     rescale_start, rescale_acc, rescale_amax, rescale_zero, rescale_nonfinite, rescale_scales,
     status

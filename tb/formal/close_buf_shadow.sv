@@ -61,10 +61,11 @@ module close_buf_shadow (
   // Input unit and scheduler, connected as in the block
   logic         rst_input_n;
   logic         rst_engine_n;
-  logic         rst_port_n;
+  logic         rst_port_next_n;
   logic [2:0]   fill_buf;
-  logic         fill_open;
-  logic         last_allowed;
+  logic         next_open_same;
+  logic         next_open_after;
+  logic         next_last_allowed;
   logic         accept_first;
   logic         beat_first;
   logic         beat_last;
@@ -77,31 +78,32 @@ module close_buf_shadow (
   logic         close_nonfinite;
 
   mxu_act_in u_act_in (
-    .clk             (clk),
-    .rst_n           (rst_input_n),
-    .port_rst_n      (rst_port_n),
-    .scan_en         (scan_en),
-    .act_valid       (act_valid),
-    .act_ready       (act_ready),
-    .act_data        (act_data),
-    .token_len       (token_len),
-    .bank_sel        (bank_sel),
-    .fill_buf        (fill_buf),
-    .fill_open       (fill_open),
-    .last_allowed    (last_allowed),
-    .accept_first    (accept_first),
-    .beat_first      (beat_first),
-    .beat_last       (beat_last),
-    .fill_beats      (fill_beats),
-    .fill_bank       (fill_bank),
-    .wr_valid        (),
-    .wr_buf          (),
-    .wr_row          (),
-    .wr_data         (),
-    .close_valid     (close_valid),
-    .close_buf       (close_buf),
-    .close_amax      (close_amax),
-    .close_nonfinite (close_nonfinite)
+    .clk               (clk),
+    .rst_n             (rst_input_n),
+    .port_rst_next_n   (rst_port_next_n),
+    .scan_en           (scan_en),
+    .act_valid         (act_valid),
+    .act_ready         (act_ready),
+    .act_data          (act_data),
+    .token_len         (token_len),
+    .bank_sel          (bank_sel),
+    .fill_buf          (fill_buf),
+    .next_open_same    (next_open_same),
+    .next_open_after   (next_open_after),
+    .next_last_allowed (next_last_allowed),
+    .accept_first      (accept_first),
+    .beat_first        (beat_first),
+    .beat_last         (beat_last),
+    .fill_beats        (fill_beats),
+    .fill_bank         (fill_bank),
+    .wr_valid          (),
+    .wr_buf            (),
+    .wr_row            (),
+    .wr_data           (),
+    .close_valid       (close_valid),
+    .close_buf         (close_buf),
+    .close_amax        (close_amax),
+    .close_nonfinite   (close_nonfinite)
   );
 
   mxu_ctrl #(
@@ -115,11 +117,12 @@ module close_buf_shadow (
     .rst_column_n        (),
     .rst_output_n        (),
     .rst_weight_n        (),
-    .rst_port_n          (rst_port_n),
+    .rst_port_next_n     (rst_port_next_n),
     .core_rst_stage      (),
     .fill_buf            (fill_buf),
-    .fill_open           (fill_open),
-    .last_allowed        (last_allowed),
+    .next_open_same      (next_open_same),
+    .next_open_after     (next_open_after),
+    .next_last_allowed   (next_last_allowed),
     .accept_first        (accept_first),
     .beat_first          (beat_first),
     .beat_last           (beat_last),
