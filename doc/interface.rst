@@ -112,8 +112,9 @@ ends starts a token, and so does the beat after a token's last beat. Beat j
 registers hold after edge S - 1, and keeps them however the registers change
 later.
 
-``act_ready`` never depends on ``act_valid``. It is low while the core's
-internal reset is active (section Resets). Otherwise it is high, with two
+``act_ready`` comes straight from a register and never depends on
+``act_valid`` in the same cycle. It is low while the core's internal reset is
+active (section Resets). Otherwise it is high, with two
 exceptions:
 
 - When the next beat starts a token, ``act_ready`` is low while three tokens
@@ -151,9 +152,9 @@ one edge before the read. While all four slots are held no token starts, the
 buffers fill and ``act_ready`` falls. No result is lost or reordered.
 
 The slot comes back one edge after the transfer because ``res_ready`` reaches
-only a few control flops of the port's output registers (from release 1.1 on,
-also the DONE flop of STATUS), and the slot count learns of the transfer from
-those flops at the next edge. With ``res_ready``
+only the valid flops and the clock gate of the port's registers, a transfer
+flop and, from release 1.1 on, the DONE flop of STATUS. The slot count learns of
+the transfer from the transfer flop at the next edge. With ``res_ready``
 high this changes nothing at the ports. With all four slots held, a transfer
 at edge T lets a waiting token make its first activation read at T + 3 at the
 earliest.

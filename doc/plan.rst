@@ -78,7 +78,8 @@ module               function
 ``mxu_act_buf``      buffers A0 to A2 with their states (free, filling,
                      waiting, reading), read multiplexer, one descriptor per
                      buffer (length, bank, amax, r, zero and non-finite flags)
-``mxu_recip``        r = RN32(127/amax), two quotient bits per cycle
+``mxu_recip``        r = RN32(127/amax), two quotient bits per cycle from
+                     one radix-4 step
 ``mxu_quant``        16 lanes of saturate(RNE(RN32(x * r))), four stages
 ``mxu_weight_buf``   four weight SRAMs (two banks of two halves), chain
                      writes, bank conflict rule, 2 x 8 scale registers
@@ -88,8 +89,9 @@ module               function
                      accumulator in one cycle, sum held after the token
 ``mxu_rescale``      s_a, per-channel scale, FP16(acc * scale), one channel a
                      cycle for all columns
-``mxu_result_out``   four-entry result queue on the result port: two output
-                     registers and two entries behind them
+``mxu_result_out``   four-entry result queue on the result port: the port
+                     registers of the presented result, a standby register
+                     and two entries behind them
 ``mxu_axi_regs``     AXI4-Lite slave and registers on ``axi_clk``
 ``mxu_ctrl``         token scheduler, engine context, result slots, bank
                      in-use state, sticky status, reset distribution
@@ -134,6 +136,13 @@ The quotient needs 24 significand bits, one bit because the quotient of two
 significands can fall below 1, and a round bit. The remainder gives the sticky
 bit, so r is correctly rounded. The first activation read takes place at edge
 17, and its data wait in a register while r is packed at edge 18.
+
+Each cycle of the divider takes both quotient bits in one radix-4 step. Four
+times the remainder is compared with M, 2M and 3M side by side (M is the
+normalized significand of amax, and 3M is formed once at the start), and the
+largest multiple that fits gives the two bits and the new remainder. The bits
+and the remainder are those of two binary restoring steps, but a cycle holds
+one 14-bit subtraction instead of two in series.
 
 Back-end depth
 --------------
@@ -604,7 +613,8 @@ The output side lost a little. ``res_data`` is now a multiplexer behind four
 copies of the select, each driving 32 bits through a buffer, where it came
 straight from registers before, and ``act_ready`` has one more gate for the
 fill availability it picks. These port paths must be checked again in the
-block's Liberty models after the next layout.
+block's Liberty models after the next layout. From release 1.3 on, all three
+outputs come straight from registers again (section Port budgets).
 
 Synthesis of the changed RTL (``make synth`` on ``8af8dc6``) gives 39,114
 cells, 720 fewer than at the freeze. The result queue and output registers
@@ -665,9 +675,35 @@ runs straight down to the south pin. The abutted path is then one instance
 height of wire between two registers. Flat timing of two abutted instances
 checks it.
 
-``act_ready`` has 415 ps from its registers to the pin, so it is formed from
-registered state (the beat counter, the buffer states and the last-beat hold)
-through a few gates, and it never depends on ``act_valid``.
+``act_ready``, ``res_valid`` and ``res_data`` each come straight from a
+register with no logic after it (``act_ready_port`` in ``mxu_act_in``,
+``res_valid_port`` and ``res_data_port`` in ``mxu_result_out``), and the
+layout places these registers beside their pins. In the abutted pair these
+outputs are timed from their register's own clock arrival through a port
+buffer, which can be later than the clock's mean, so a few gates after the
+register would not fit at 833 ps.
+
+Each of these registers is loaded with the value that its port must show after
+the edge. For ``act_ready`` that is the port reset, the availability of the
+buffer that the next beat fills and the last-beat hold, all as they will stand
+after the edge. The scheduler forms the availability for both outcomes of the
+current beat and the hold for both outcomes of its issue decision, and
+``mxu_act_in`` picks them with the accepted beat. The reset term is the second
+reset stage, which the regional copies take one edge later, so the port is low
+from the same edge as before. At the last reset edge the fill and hold terms
+take their reset values, so ``act_ready`` is high in the first cycle after the
+reset.
+
+The result port holds the presented result in ``res_valid_port`` and
+``res_data_port`` (with a copy of the valid bit for the queue logic), a
+standby result behind it and the two queue entries. A transfer loads the
+standby result, or the one arriving on that edge, into the port registers, and
+an empty port register is filled as soon as a result is available.
+``res_ready`` reaches the data only through the port registers' clock gate
+enable. ``res_valid_port`` takes the second reset stage as its reset term, as
+``act_ready`` does, and ``res_data_port`` is not loaded while the core is in
+reset, so ``res_data`` keeps its value through a reset as it does between
+results.
 
 Clock window
 ------------
