@@ -247,8 +247,9 @@ module mxu_act_in (
     end
   end
 
-  // Raised in the cycle before the close, so that STATUS is set at the close edge
-  assign close_nonfinite = tree2_valid & tree2_last & (running_max_next[14:10] == 5'h1F);
+  // Raised in the cycle before the close, so that STATUS is set at the close edge. The maximum
+  // is non-finite when either input is, so the flag skips the running max compare.
+  assign close_nonfinite = tree2_valid & tree2_last & ((tree2_max[14:10] == 5'h1F) | (~tree2_first & (running_max[14:10] == 5'h1F)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -339,19 +339,23 @@ module mxu_ctrl #(
   // late, so it only picks between results formed for both cases. The rule is registered in
   // the act_ready port register.
   logic [7:0] reads_added;
+  logic [8:0] reads_added_less_one;
   logic [8:0] reads_ahead;
   logic [8:0] reads_kept;
   logic [8:0] reads_issued;
 
+  // The added count is also kept less one, so that both sums are single adds side by side
   assign reads_kept = reads_ahead + {1'b0, reads_added};
-  assign reads_issued = reads_kept - 9'd1;
+  assign reads_issued = reads_ahead + reads_added_less_one;
 
   always_ff @(posedge clk) begin
     if (!rst_engine_n) begin
       reads_added <= 8'd0;
+      reads_added_less_one <= 9'h1FF;
       reads_ahead <= 9'd0;
     end else begin
       reads_added <= beat_last ? 8'(fill_beats) * 8'(PASSES) : 8'd0;
+      reads_added_less_one <= beat_last ? 9'(fill_beats) * 9'(PASSES) - 9'd1 : 9'h1FF;
       reads_ahead <= issue ? reads_issued : reads_kept;
     end
   end
