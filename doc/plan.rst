@@ -687,8 +687,10 @@ Each of these registers is loaded with the value that its port must show after
 the edge. For ``act_ready`` that is the port reset, the availability of the
 buffer that the next beat fills and the last-beat hold, all as they will stand
 after the edge. The scheduler forms the availability for both outcomes of the
-current beat and the hold for both outcomes of its issue decision, and
-``mxu_act_in`` picks them with the accepted beat. The reset term is the second
+current beat, with the buffer that a read ending at the edge frees given apart
+because that read is known late, and the hold for both outcomes of its issue
+decision. ``mxu_act_in`` forms the term for both outcomes of ``act_valid`` and
+picks one with the accepted beat. The reset term is the second
 reset stage, which the regional copies take one edge later, so the port is low
 from the same edge as before. At the last reset edge the fill and hold terms
 take their reset values, so ``act_ready`` is high in the first cycle after the

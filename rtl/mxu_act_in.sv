@@ -23,6 +23,9 @@ module mxu_act_in (
   input  logic [2:0]   fill_buf,
   input  logic         next_open_same,
   input  logic         next_open_after,
+  input  logic         read_end,
+  input  logic         end_frees_same,
+  input  logic         end_frees_after,
   input  logic         next_last_allowed,
 
   // Accepted beats, and the same beats one edge later
@@ -88,16 +91,21 @@ module mxu_act_in (
   // Port register of act_ready. Its input is the ready term as it stands after the edge: the
   // port reset, the availability of the buffer that the next beat fills, and the last-beat
   // hold when the next beat ends a token. A core reset ending at the edge leaves the fill and
-  // hold terms at their reset values, which open the port. ready is the copy that the
-  // counter and the input register read.
+  // hold terms at their reset values, which open the port. ready is the copy that the counter
+  // and the input register read. The term is formed for both outcomes of act_valid, which comes
+  // late, and picked by the accepted beat.
   logic act_ready_port;
-  logic accept_last;
-  logic last_following;
+  logic hold_idle;
+  logic hold_accept;
+  logic ready_idle;
+  logic ready_accept;
   logic ready_following;
 
-  assign accept_last = accept & last_next;
-  assign last_following = accept ? last_candidate & ~last_next : last_next;
-  assign ready_following = accept_last ? next_open_after : next_open_same & (~last_following | next_last_allowed);
+  assign hold_idle = ~last_next | next_last_allowed;
+  assign hold_accept = ~last_candidate | next_last_allowed;
+  assign ready_idle = (next_open_same | (read_end & end_frees_same)) & hold_idle;
+  assign ready_accept = last_next ? next_open_after | (read_end & end_frees_after) : (next_open_same | (read_end & end_frees_same)) & hold_accept;
+  assign ready_following = accept ? ready_accept : ready_idle;
 
   always_ff @(posedge clk) begin
     act_ready_port <= port_rst_next_n & (~rst_n | ready_following);

@@ -24,6 +24,8 @@ module mxu_ctrl #(
   output logic [2:0]         fill_buf,
   output logic               next_open_same,
   output logic               next_open_after,
+  output logic               end_frees_same,
+  output logic               end_frees_after,
   output logic               next_last_allowed,
   input  logic               accept_first,
   input  logic               beat_first,
@@ -363,9 +365,12 @@ module mxu_ctrl #(
   assign next_last_allowed = issue ? (reads_ahead <= READS_AHEAD_LIMIT + 9'd1) : (reads_ahead <= READS_AHEAD_LIMIT);
 
   // Fill buffer availability after the edge for both outcomes of the current beat. The act_ready
-  // port register picks one with the beat.
-  assign next_open_same = |(fill_buf & (buf_free | buf_filling | ({3{read_end}} & read_buf)));
-  assign next_open_after = |(fill_buf_after & (buf_free | ({3{read_end}} & read_buf)));
+  // port register picks one with the beat. A read that ends at the edge frees its buffer, and
+  // read_end comes late, so that case is given apart.
+  assign next_open_same = |(fill_buf & (buf_free | buf_filling));
+  assign next_open_after = |(fill_buf_after & buf_free);
+  assign end_frees_same = |(fill_buf & read_buf);
+  assign end_frees_after = |(fill_buf_after & read_buf);
 
   // Bank use, for the SRAM edge after the next one
   logic [1:0] bank_next;

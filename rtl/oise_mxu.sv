@@ -118,6 +118,9 @@ module oise_mxu #(
   logic [2:0]   fill_buf;
   logic         next_open_same;
   logic         next_open_after;
+  logic         read_end;
+  logic         end_frees_same;
+  logic         end_frees_after;
   logic         next_last_allowed;
   logic         accept_first;
   logic         beat_first;
@@ -146,6 +149,9 @@ module oise_mxu #(
     .fill_buf          (fill_buf),
     .next_open_same    (next_open_same),
     .next_open_after   (next_open_after),
+    .read_end          (read_end),
+    .end_frees_same    (end_frees_same),
+    .end_frees_after   (end_frees_after),
     .next_last_allowed (next_last_allowed),
     .accept_first      (accept_first),
     .beat_first        (beat_first),
@@ -168,7 +174,6 @@ module oise_mxu #(
   logic [31:0]  recip_r;
   logic [2:0]   read_buf;
   logic         read_start;
-  logic         read_end;
   logic         act_rd_valid;
   logic [2:0]   act_rd_buf;
   logic [5:0]   act_rd_row;
@@ -335,6 +340,8 @@ module oise_mxu #(
     .fill_buf            (fill_buf),
     .next_open_same      (next_open_same),
     .next_open_after     (next_open_after),
+    .end_frees_same      (end_frees_same),
+    .end_frees_after     (end_frees_after),
     .next_last_allowed   (next_last_allowed),
     .accept_first        (accept_first),
     .beat_first          (beat_first),

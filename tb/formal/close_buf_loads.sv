@@ -109,6 +109,8 @@ module close_buf_loads #(
   logic [2:0]   fill_buf;
   logic         next_open_same;
   logic         next_open_after;
+  logic         end_frees_same;
+  logic         end_frees_after;
   logic         next_last_allowed;
   logic         recip_start;
   logic [15:0]  recip_amax;
@@ -148,6 +150,8 @@ module close_buf_loads #(
     .fill_buf            (fill_buf),
     .next_open_same      (next_open_same),
     .next_open_after     (next_open_after),
+    .end_frees_same      (end_frees_same),
+    .end_frees_after     (end_frees_after),
     .next_last_allowed   (next_last_allowed),
     .accept_first        (accept_first),
     .beat_first          (beat_first),
@@ -233,7 +237,7 @@ module close_buf_loads #(
   assign outputs = 3072'({
     act_rd_data, state_bits, desc_beats_bits, desc_bank_bits, desc_amax_bits, desc_r_bits,
     r_buf, read_buf, read_start, read_end, act_rd_valid, act_rd_buf, act_rd_row,
-    resets, core_rst_stage, fill_buf, next_open_same, next_open_after, next_last_allowed,
+    resets, core_rst_stage, fill_buf, next_open_same, next_open_after, end_frees_same, end_frees_after, next_last_allowed,
     recip_start, recip_amax, quant_valid, quant_r, wt_rd_valid, wt_rd_bank, wt_rd_row, scale_bank, bank_busy,
     op_valid, op_first, op_last, op_data_bits, op_weights_bits,
     rescale_start, rescale_acc, rescale_amax, rescale_zero, rescale_nonfinite, rescale_scales,

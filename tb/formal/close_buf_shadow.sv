@@ -65,6 +65,9 @@ module close_buf_shadow (
   logic [2:0]   fill_buf;
   logic         next_open_same;
   logic         next_open_after;
+  logic         read_end;
+  logic         end_frees_same;
+  logic         end_frees_after;
   logic         next_last_allowed;
   logic         accept_first;
   logic         beat_first;
@@ -90,6 +93,9 @@ module close_buf_shadow (
     .fill_buf          (fill_buf),
     .next_open_same    (next_open_same),
     .next_open_after   (next_open_after),
+    .read_end          (read_end),
+    .end_frees_same    (end_frees_same),
+    .end_frees_after   (end_frees_after),
     .next_last_allowed (next_last_allowed),
     .accept_first      (accept_first),
     .beat_first        (beat_first),
@@ -122,6 +128,8 @@ module close_buf_shadow (
     .fill_buf            (fill_buf),
     .next_open_same      (next_open_same),
     .next_open_after     (next_open_after),
+    .end_frees_same      (end_frees_same),
+    .end_frees_after     (end_frees_after),
     .next_last_allowed   (next_last_allowed),
     .accept_first        (accept_first),
     .beat_first          (beat_first),
@@ -145,7 +153,7 @@ module close_buf_shadow (
     .desc_r              (desc_r),
     .read_buf            (),
     .read_start          (),
-    .read_end            (),
+    .read_end            (read_end),
     .act_rd_valid        (),
     .act_rd_buf          (),
     .act_rd_row          (),
