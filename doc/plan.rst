@@ -703,9 +703,11 @@ standby result, or the one arriving on that edge, into the port registers, and
 an empty port register is filled as soon as a result is available.
 ``res_ready`` reaches the data only through the port registers' clock gate
 enable. ``res_valid_port`` takes the second reset stage as its reset term, as
-``act_ready`` does, and ``res_data_port`` is not loaded while the core is in
-reset, so ``res_data`` keeps its value through a reset as it does between
-results.
+``act_ready`` does. ``res_data_port`` is not loaded from the edge at which the
+port enters reset (edge e + 2 in the Oise-MXU interface, section Resets) until
+the reset ends, so ``res_data`` keeps its value through a reset as it does
+between results. Release 1.2 still loaded its output register at e + 2, so a
+result of a dropped token could appear on ``res_data`` with ``res_valid`` low.
 
 Clock window
 ------------

@@ -108,12 +108,14 @@ module mxu_result_out (
     presented_valid <= port_rst_next_n & presented_next;
   end
 
-  // No load during a core reset, so res_data keeps its value as it does between results
+  // No load from the edge at which the port enters reset, so res_data keeps its value through
+  // a core reset as it does between results. A result entering or moving in at that edge
+  // belongs to a token that the reset drops.
   logic         presented_clk;
   logic         presented_load;
   logic [127:0] presented_load_data;
 
-  assign presented_load = rst_n & (fill_presented | move);
+  assign presented_load = port_rst_next_n & rst_n & (fill_presented | move);
   assign presented_load_data = standby_valid ? standby_data : load_data;
 
   mxu_clock_gate u_presented_gate (
