@@ -142,10 +142,7 @@ times the remainder is compared with M, 2M and 3M side by side (M is the
 normalized significand of amax, and 3M is formed once at the start), and the
 largest multiple that fits gives the two bits and the new remainder. The bits
 and the remainder are those of two binary restoring steps, but a cycle holds
-one 14-bit subtraction instead of two in series. The subtractions are written
-with a parallel-prefix borrow network, because synthesis builds a plain
-difference as a ripple chain wherever its own estimate shows slack, and the
-routed block loses far more than that estimate on this path.
+one 14-bit subtraction instead of two in series.
 
 Back-end depth
 --------------

@@ -123,29 +123,6 @@ module mxu_recip (
     // Two restoring steps per cycle, as one radix-4 step. The quotient digit is the
     // largest k in 0..3 with 4R - kM >= 0, which gives the same two bits and the same
     // remainder as two binary steps in series.
-    // The three subtractions are written with a parallel-prefix borrow network, because
-    // synthesis builds them as ripple chains that pass its estimate but not the routed
-    // block at 833 ps. Bit 13 of the result is the sign.
-    function automatic logic [13:0] subtract(input logic [12:0] minuend, input logic [12:0] subtrahend);
-        logic [12:0] half_sum;
-        logic [12:0] generate_bits;
-        logic [12:0] propagate_bits;
-        logic [13:0] carry;
-
-        half_sum = minuend ^ ~subtrahend;
-        generate_bits = minuend & ~subtrahend;
-        propagate_bits = minuend | ~subtrahend;
-        for (int distance = 1; distance < 13; distance = 2 * distance) begin
-            for (int index = 12; index >= distance; index--) begin
-                generate_bits[index] = generate_bits[index] | (propagate_bits[index] & generate_bits[index - distance]);
-                propagate_bits[index] = propagate_bits[index] & propagate_bits[index - distance];
-            end
-        end
-        carry[0] = 1'b1;
-        carry[13:1] = generate_bits | propagate_bits;
-        return {~carry[13], half_sum ^ carry[12:0]};
-    endfunction
-
     logic [12:0] remainder_four;
     logic [13:0] difference_one;
     logic [13:0] difference_two;
@@ -155,9 +132,9 @@ module mxu_recip (
     logic [10:0] remainder_second;
 
     assign remainder_four = {remainder, 2'b00};
-    assign difference_one = subtract(remainder_four, {2'b00, divisor});
-    assign difference_two = subtract(remainder_four, {1'b0, divisor, 1'b0});
-    assign difference_three = subtract(remainder_four, divisor_triple);
+    assign difference_one = {1'b0, remainder_four} - {3'b000, divisor};
+    assign difference_two = {1'b0, remainder_four} - {2'b00, divisor, 1'b0};
+    assign difference_three = {1'b0, remainder_four} - {1'b0, divisor_triple};
     assign bit_first = !difference_two[13];
     assign bit_second = bit_first ? !difference_three[13] : !difference_one[13];
 
