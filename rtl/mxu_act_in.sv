@@ -7,7 +7,7 @@
 module mxu_act_in (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         port_rst_n,
+  input  logic         port_rst_next_n,
   input  logic         scan_en,
 
   // Activation stream
@@ -19,10 +19,14 @@ module mxu_act_in (
   input  logic [10:0]  token_len,
   input  logic         bank_sel,
 
-  // Scheduler
+  // Scheduler, with the fill availability and last-beat hold for the next cycle
   input  logic [2:0]   fill_buf,
-  input  logic         fill_open,
-  input  logic         last_allowed,
+  input  logic         next_open_same,
+  input  logic         next_open_after,
+  input  logic         read_end,
+  input  logic         end_frees_same,
+  input  logic         end_frees_after,
+  input  logic         next_last_allowed,
 
   // Accepted beats, and the same beats one edge later
   output logic         accept_first,
@@ -52,13 +56,13 @@ module mxu_act_in (
   logic       accept;
   logic       last_candidate;
   logic       count_clk;
+  logic       ready;
 
   // The length is latched one edge after the first beat, so the compare waits for the third
   // beat. A token has at least 16 beats, so no last beat is missed.
   assign last_candidate = (count[5:1] != 5'd0) & ({1'b0, count} + 7'd2 == fill_beats);
 
-  assign act_ready = port_rst_n & fill_open & (~last_next | last_allowed);
-  assign accept = act_valid & act_ready;
+  assign accept = act_valid & ready;
   assign accept_first = accept & (count == 6'd0);
 
   // The gate opens during reset so that the synchronous clear reaches the counter
@@ -83,6 +87,32 @@ module mxu_act_in (
       end
     end
   end
+
+  // Port register of act_ready. Its input is the ready term as it stands after the edge: the
+  // port reset, the availability of the buffer that the next beat fills, and the last-beat
+  // hold when the next beat ends a token. A core reset ending at the edge leaves the fill and
+  // hold terms at their reset values, which open the port. ready is the copy that the counter
+  // and the input register read. The term is formed for both outcomes of act_valid, which comes
+  // late, and picked by the accepted beat.
+  logic act_ready_port;
+  logic hold_idle;
+  logic hold_accept;
+  logic ready_idle;
+  logic ready_accept;
+  logic ready_following;
+
+  assign hold_idle = ~last_next | next_last_allowed;
+  assign hold_accept = ~last_candidate | next_last_allowed;
+  assign ready_idle = (next_open_same | (read_end & end_frees_same)) & hold_idle;
+  assign ready_accept = last_next ? next_open_after | (read_end & end_frees_after) : (next_open_same | (read_end & end_frees_same)) & hold_accept;
+  assign ready_following = accept ? ready_accept : ready_idle;
+
+  always_ff @(posedge clk) begin
+    act_ready_port <= port_rst_next_n & (~rst_n | ready_following);
+    ready <= port_rst_next_n & (~rst_n | ready_following);
+  end
+
+  assign act_ready = act_ready_port;
 
   // Input register
   logic       in_valid;
@@ -225,8 +255,9 @@ module mxu_act_in (
     end
   end
 
-  // Raised in the cycle before the close, so that STATUS is set at the close edge
-  assign close_nonfinite = tree2_valid & tree2_last & (running_max_next[14:10] == 5'h1F);
+  // Raised in the cycle before the close, so that STATUS is set at the close edge. The maximum
+  // is non-finite when either input is, so the flag skips the running max compare.
+  assign close_nonfinite = tree2_valid & tree2_last & ((tree2_max[14:10] == 5'h1F) | (~tree2_first & (running_max[14:10] == 5'h1F)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
