@@ -138,6 +138,24 @@ significands can fall below 1, and a round bit. The remainder gives the sticky
 bit, so r is correctly rounded. The first activation read takes place at edge
 17, and its data wait in a register while r is packed at edge 18.
 
+Each cycle of the divider takes both quotient bits in one radix-4 step. Four
+times the remainder is compared with M, 2M and 3M side by side (M is the
+normalized significand of amax, and 3M is formed once at the start), and the
+largest multiple that fits gives the two bits and the new remainder. The bits
+and the remainder are those of two binary restoring steps, but a cycle holds
+one 14-bit subtraction instead of two in series.
+
+Quantizer stages
+----------------
+
+The quantizer works on 16 lanes side by side with one r per word. Write t for
+the sum of the unbiased exponents of x and r and P for the product of their
+significands (11 by 24 bits, so P lies in [2^33, 2^35) for normal inputs).
+Then x * r = P * 2^(t - 33). For t below -2 the product is under 0.5 and gives
+0, and from t = 7 on it is at least 128 and saturates, so only t from -2 to 6
+needs the datapath. The stages keep the edges 19 to 22:
+
+=====  ==========================  ==============================================
 edge   registers                   work
 =====  ==========================  ==============================================
 19     ``lane_significand``,       x normalized (a subnormal by its leading
@@ -177,25 +195,7 @@ bit, so they run beside the add and not after it. With ones below bit i, the
 carry into bit i is the AND of the two vectors one place down, so bit i of the
 result is one exactly when the XOR of its two vector bits differs from that
 AND. The all-zeros test uses the OR in the same way.
-=======
-Each cycle of the divider takes both quotient bits in one radix-4 step. Four
-times the remainder is compared with M, 2M and 3M side by side (M is the
-normalized significand of amax, and 3M is formed once at the start), and the
-largest multiple that fits gives the two bits and the new remainder. The bits
-and the remainder are those of two binary restoring steps, but a cycle holds
-one 14-bit subtraction instead of two in series.
 
-Quantizer stages
-----------------
-
-The quantizer works on 16 lanes side by side with one r per word. Write t for
-the sum of the unbiased exponents of x and r and P for the product of their
-significands (11 by 24 bits, so P lies in [2^33, 2^35) for normal inputs).
-Then x * r = P * 2^(t - 33). For t below -2 the product is under 0.5 and gives
-0, and from t = 7 on it is at least 128 and saturates, so only t from -2 to 6
-needs the datapath. The stages keep the edges 19 to 22:
-
-=====  ==========================  =======================================
 Back-end depth
 --------------
 
