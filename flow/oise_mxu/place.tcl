@@ -249,7 +249,58 @@ foreach bterm [$block getBTerms] {
 }
 set_dont_touch [lmap item $scan_port_buffers {[lindex $item 0] getName}]
 
+# Stream outputs straight from their registers. act_ready, res_valid and
+# res_data each come from a flop through no more than the inverter of its
+# QN and the port buffer, and all of these stand at the pin, so that a
+# parent sees clock-to-output and a short wire. In an abutted pair these
+# outputs are timed from the launching register's own late clock.
+proc stream_output_cells {port_name} {
+  set net [[$::block findBTerm $port_name] getNet]
+  set cells {}
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    lappend cells $driver
+    set master [[$driver getMaster] getName]
+    if {[string match SDFH* $master]} {
+      return $cells
+    }
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      break
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  flow_fail "$port_name is not driven straight from a register: [lmap cell $cells {[$cell getMaster] getName}]"
+}
+
+set stream_outputs {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {$name eq "act_ready" || $name eq "res_valid" || [string match {res_data\[*} $name]} {
+    lappend stream_outputs [list $bterm [stream_output_cells $name]]
+  }
+}
+
 global_placement -incremental -timing_driven -density 0.6
+foreach item $stream_outputs {
+  lassign $item bterm cells
+  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  foreach cell $cells {
+    $cell setLocation [$pin_box xMin] [$pin_box yMin]
+  }
+}
+puts "place: [llength $stream_outputs] stream outputs with their registers at their pins"
 foreach item $scan_port_buffers {
   lassign $item buffer bterm
   set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
