@@ -315,3 +315,58 @@ selftest-power-breakdown: $(BUILD_DIR)/final/delay_cells.txt
 	$(call damaged,$(POWER_TABLE),$(POWER_SELFTEST_DIR)/raised_flop.tsv)
 	$(call expect_failure,power_raised_flop,$(POWER_BREAKDOWN) --instances $(POWER_SELFTEST_DIR)/raised_flop.tsv \
 	  --report $(POWER_SIGNOFF_DIR)/report.json --out $(POWER_SELFTEST_DIR)/raised_flop,^POWER BREAKDOWN FAIL: internal power of the table [0-9.]* mW$(comma) internal_power_mw)
+
+# Release 1.2 and the current RTL in lockstep
+# The release's RTL is taken from git with every module renamed, and both run on one random
+# stimulus with every output compared in every cycle. LOCKSTEP_ROOT takes the RTL from another
+# checkout, as listed in its own design description. +held_data=count only counts where the
+# current RTL changes res_data between results, which release 1.2 does at some core resets.
+LOCKSTEP_DIR := $(CHECK_DIR)/lockstep
+LOCKSTEP_RELEASE := c465c83
+LOCKSTEP_SUFFIX := _release_1_2
+LOCKSTEP_SEEDS ?= 1 2
+LOCKSTEP_CYCLES ?= 1000000
+LOCKSTEP_HELD_DATA ?= check
+LOCKSTEP_ROOT ?= .
+LOCKSTEP_FILES = $(addprefix $(LOCKSTEP_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(LOCKSTEP_ROOT)/$(DESIGN_JSON)))
+LOCKSTEP_REFERENCE = $$(cat $(LOCKSTEP_DIR)/reference/files.txt)
+
+# $(call lockstep_bench,FILES,SEED,CYCLES,HELD_DATA)
+lockstep_bench = $(call sim_run,lockstep_tb,$(1) $(TB_MODELS) $(LOCKSTEP_REFERENCE) tests/lockstep/lockstep_tb.sv \
+  +seed=$(2) +cycles=$(3) +held_data=$(4))
+
+.PHONY: lockstep-reference check-lockstep selftest-lockstep
+
+lockstep-reference:
+	mkdir -p $(LOCKSTEP_DIR)
+	python3 tests/lockstep/reference.py --commit $(LOCKSTEP_RELEASE) --design $(DESIGN_JSON) \
+	  --suffix $(LOCKSTEP_SUFFIX) --out $(LOCKSTEP_DIR)/reference
+
+check-lockstep: lockstep-reference
+	for seed in $(LOCKSTEP_SEEDS); do \
+	  log=$(LOCKSTEP_DIR)/seed_$$seed.log; \
+	  $(call lockstep_bench,$(LOCKSTEP_FILES),$$seed,$(LOCKSTEP_CYCLES),$(LOCKSTEP_HELD_DATA)) > $$log 2>&1 || true; \
+	  if tail -n 1 $$log | grep -q '^LOCKSTEP PASS'; then sed -n '/^cycles /,$$p' $$log; \
+	  else tail -n 30 $$log; grep -q '^LOCKSTEP FAIL' $$log || echo "LOCKSTEP FAIL: seed $$seed ended without a verdict"; exit 1; fi; \
+	done
+
+# act_ready one cycle late, and res_valid cut by the reset pin register, one edge ahead of the port reset
+LOCKSTEP_SELFTEST_DIR := $(SELFTEST_DIR)/lockstep
+LOCKSTEP_SELFTEST_CYCLES := 200000
+
+# $(call lockstep_copy,NAME,FILE,SED): the design's RTL copied, one file edited
+lockstep_copy = rm -rf $(LOCKSTEP_SELFTEST_DIR)/$(1) && mkdir -p $(LOCKSTEP_SELFTEST_DIR)/$(1) && \
+  cp $(RTL_FILES) $(LOCKSTEP_SELFTEST_DIR)/$(1)/ && sed -i '$(3)' $(LOCKSTEP_SELFTEST_DIR)/$(1)/$(2) && \
+  $(call damaged,rtl/$(2),$(LOCKSTEP_SELFTEST_DIR)/$(1)/$(2))
+
+lockstep_copy_bench = $(call lockstep_bench,$(patsubst rtl/%,$(LOCKSTEP_SELFTEST_DIR)/$(1)/%,$(RTL_FILES)),1,$(LOCKSTEP_SELFTEST_CYCLES),count)
+
+selftest-checks: selftest-lockstep
+
+selftest-lockstep: lockstep-reference
+	mkdir -p $(SELFTEST_DIR)
+	$(call lockstep_copy,act_ready_late,mxu_act_in.sv,s/^  assign act_ready = \(.*\);$$/  logic act_ready_early;\n  assign act_ready_early = \1;\n  always_ff @(posedge clk) act_ready <= act_ready_early;/)
+	$(call expect_failure,lockstep_act_ready_late,$(call lockstep_copy_bench,act_ready_late),^LOCKSTEP FAIL: act_ready differs)
+	$(call lockstep_copy,res_valid_reset,$(BLOCK).sv,s/\.port_rst_n (rst_port_n)$(comma)/.port_rst_n (rst_port_n \& core_rst_stage[0])$(comma)/)
+	$(call expect_failure,lockstep_res_valid_reset,$(call lockstep_copy_bench,res_valid_reset),^LOCKSTEP FAIL: res_valid differs)
