@@ -351,7 +351,8 @@ check-lockstep: lockstep-reference
 	  else tail -n 30 $$log; grep -q '^LOCKSTEP FAIL' $$log || echo "LOCKSTEP FAIL: seed $$seed ended without a verdict"; exit 1; fi; \
 	done
 
-# act_ready one cycle late, and res_valid cut by the reset pin register, one edge ahead of the port reset
+# act_ready one cycle late, res_valid cut by the reset pin register one edge ahead of the port
+# reset, and the quantizer rounding ties up instead of to even
 LOCKSTEP_SELFTEST_DIR := $(SELFTEST_DIR)/lockstep
 LOCKSTEP_SELFTEST_CYCLES := 200000
 
@@ -370,3 +371,5 @@ selftest-lockstep: lockstep-reference
 	$(call expect_failure,lockstep_act_ready_late,$(call lockstep_copy_bench,act_ready_late),^LOCKSTEP FAIL: act_ready differs)
 	$(call lockstep_copy,res_valid_reset,$(BLOCK).sv,s/\.port_rst_n (rst_port_n)$(comma)/.port_rst_n (rst_port_n \& core_rst_stage[0])$(comma)/)
 	$(call expect_failure,lockstep_res_valid_reset,$(call lockstep_copy_bench,res_valid_reset),^LOCKSTEP FAIL: res_valid differs)
+	$(call lockstep_copy,quant_ties_up,mxu_quant.sv,s/round_bit\[lane\] && (sticky_bit\[lane\] || integer_part\[lane\]\[0\])/round_bit[lane]/)
+	$(call expect_failure,lockstep_quant_ties_up,$(call lockstep_copy_bench,quant_ties_up),^LOCKSTEP FAIL: res_data differs)

@@ -217,6 +217,19 @@ module lockstep_tb;
   int data_beats_left = 0;
   int exponent_low = 10;
   int exponent_high = 20;
+  int tie_scale = 0;
+
+  // Half-integers from -127 to 127 times 2^tie_scale. Beside an element of 127 x 2^tie_scale
+  // they give r = 2^-tie_scale, so every odd one is an exact tie of the integer rounding.
+  function automatic logic [15:0] half_integer(int twice, int scale);
+    int magnitude;
+    int top;
+    if (twice == 0) return 16'h0000;
+    magnitude = twice < 0 ? -twice : twice;
+    top = 0;
+    while ((magnitude >> (top + 1)) != 0) top++;
+    return {twice < 0, 5'(top - 1 + 15 + scale), 10'((magnitude << (10 - top)) & 32'h3FF)};
+  endfunction
 
   function automatic logic [15:0] draw_element();
     logic [15:0] element;
@@ -225,6 +238,7 @@ module lockstep_tb;
       0: element[14:10] = 5'(draw_range(exponent_low, exponent_high));
       1: element[14:10] = 5'(draw_range(0, 2));
       2: element[14:0] = '0;
+      4: element = half_integer(draw_range(-254, 254), tie_scale);
       default: begin
         element[14:10] = 5'(draw_range(exponent_low, exponent_high));
         if (chance(2)) element[14:10] = 5'h1F;
@@ -236,13 +250,15 @@ module lockstep_tb;
   function automatic logic [255:0] draw_beat();
     logic [255:0] beat;
     if (data_beats_left == 0) begin
-      data_mode = draw_range(0, 9) < 6 ? 0 : draw_range(1, 3);
+      data_mode = draw_range(0, 9) < 5 ? 0 : draw_range(1, 4);
+      tie_scale = draw_range(0, 2);
       data_beats_left = draw_range(16, 200);
       exponent_low = draw_range(0, 29);
       exponent_high = draw_range(exponent_low, 30);
     end
     data_beats_left--;
     for (int i = 0; i < 16; i++) beat[16*i +: 16] = draw_element();
+    if (data_mode == 4) beat[16*draw_range(0, 15) +: 16] = half_integer(254, tie_scale);
     return beat;
   endfunction
 
