@@ -113,7 +113,8 @@ early: place
 
 # Continuous integration: the simulations and the flow through placement run side by side, each
 # step with its own log, and the last line counts the steps
-CI_SIM_STEPS := model-test bench bench-1200 bench-pair regress-c6 check-reset-x check-assertions prove-close-buf
+CI_SIM_STEPS := model-test bench bench-1200 bench-pair regress-c6 check-reset-x check-assertions prove-close-buf \
+  check-lockstep selftest-lockstep
 CI_FLOW_STEPS := place check-port-fanout selftest-port-fanout equiv-place early early-pair floorplan-check check-cells
 CI_LOGS := build/ci-steps
 
@@ -137,7 +138,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_CORES ?= 8
 SIGNOFF_LOGS := build/signoff-steps
 CHECK_STEPS := check-views check-scan check-reset-x-netlist check-cells-final check-clocks check-port-fanout \
-  check-models selftest-checks selftest-port-fanout
+  check-models selftest-checks selftest-port-fanout check-lockstep
 PAIR_STEPS := pair-final pair-floorplan-fails pair-flat-timing-grades
 
 signoff-block: final

@@ -351,8 +351,8 @@ check-lockstep: lockstep-reference
 	  else tail -n 30 $$log; grep -q '^LOCKSTEP FAIL' $$log || echo "LOCKSTEP FAIL: seed $$seed ended without a verdict"; exit 1; fi; \
 	done
 
-# act_ready one cycle late, res_valid cut by the reset pin register one edge ahead of the port
-# reset, and the quantizer rounding ties up instead of to even
+# act_ready one cycle late, res_valid formed without the result port's own reset (the port reset
+# alone, one edge ahead), and the quantizer rounding ties up instead of to even
 LOCKSTEP_SELFTEST_DIR := $(SELFTEST_DIR)/lockstep
 LOCKSTEP_SELFTEST_CYCLES := 200000
 
@@ -369,7 +369,7 @@ selftest-lockstep: lockstep-reference
 	mkdir -p $(SELFTEST_DIR)
 	$(call lockstep_copy,act_ready_late,mxu_act_in.sv,s/^  assign act_ready = \(.*\);$$/  logic act_ready_early;\n  assign act_ready_early = \1;\n  always_ff @(posedge clk) act_ready <= act_ready_early;/)
 	$(call expect_failure,lockstep_act_ready_late,$(call lockstep_copy_bench,act_ready_late),^LOCKSTEP FAIL: act_ready differs)
-	$(call lockstep_copy,res_valid_reset,$(BLOCK).sv,s/\.port_rst_n (rst_port_n)$(comma)/.port_rst_n (rst_port_n \& core_rst_stage[0])$(comma)/)
+	$(call lockstep_copy,res_valid_reset,mxu_result_out.sv,s/^    res_valid_port <= port_rst_next_n & presented_next;$$/    res_valid_port <= port_rst_next_n \& (fill_presented | move | (presented_valid \& ~take));/)
 	$(call expect_failure,lockstep_res_valid_reset,$(call lockstep_copy_bench,res_valid_reset),^LOCKSTEP FAIL: res_valid differs)
-	$(call lockstep_copy,quant_ties_up,mxu_quant.sv,s/round_bit\[lane\] && (sticky_bit\[lane\] || integer_part\[lane\]\[0\])/round_bit[lane]/)
+	$(call lockstep_copy,quant_ties_up,mxu_quant.sv,s/round_bit \&\& (sticky_bit || integer_part\[0\])/round_bit/)
 	$(call expect_failure,lockstep_quant_ties_up,$(call lockstep_copy_bench,quant_ties_up),^LOCKSTEP FAIL: res_data differs)
