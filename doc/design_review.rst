@@ -10,7 +10,10 @@ R18 to R27 come from a review of release 1.1 (STATUS.DONE and the spare cells),
 which had the specification and the interface of that release. R28 to R34 come
 from a review of release 1.2's SRAM clock gates, and R35 to R39 from a review
 of a gated activation input register, each before its RTL, by a reviewer who
-had the requirements, the specification and the interface. The gated input
+had the requirements, the specification and the interface. R40 to R43
+come from a review of the 1,200 MHz grade's plan, and R44 to R51 from a
+review of its retiming before the RTL, which had the requirements, the
+specification and the retiming plan. The gated input
 register was made and measured after its fixes but not kept (record 019), so
 R35 to R38 apply to no RTL of the release. Every
 finding of the first two reviews was accepted and fixed in the Oise-MXU
@@ -367,6 +370,112 @@ last two. Bench runs are named by their ``test=`` argument, and
      - The SRAM section states the write at e + 3, as in release 1.1, whose
        token is dropped.
      - test=core_reset with the wrapper's check
+   * - R40
+     - In the abutted pair, ``act_*_ready``, then ``res_*_data`` and
+       ``res_*_valid`` are timed from the launching register's late clock
+       through a port buffer. Release 1.2's pair has +52.2 ps at 938 ps there,
+       so about -53 ps at 833 ps, while the block alone shows about +30 ps on
+       ``act_ready``.
+     - serious
+     - ``act_ready``, ``res_valid`` and ``res_data`` come straight from a
+       register beside each pin, with the reset, fill, last-beat and select
+       terms moved into the register's input one edge earlier. The baseline
+       times the pair's ports too.
+     - record 021 (-52.7 ps in r7's pair at 833 ps), ``mxu_pair_1200``
+       sign-off
+   * - R41
+     - Forming the rescaler's channel scales early overwrites the scales of
+       the token ahead: with two 256-element tokens back to back, token k's
+       channels use their scales until about F + 29, and token k + 1's
+       context is copied before that.
+     - moderate
+     - The rescaler keeps no copy of the context. It reads amax, the scales
+       and the flags from the engine context up to the edge before the next
+       copy (channel 7 at S + 5, the next copy no earlier than S + 6).
+     - test=lengths, test=random, ``make check-lockstep``
+   * - R42
+     - "The base passes wherever the grade passes" fails when only the base
+       carries goals: a layout of 7,750 um2 passes ``oise_mxu_1200`` and fails
+       the base's area goal.
+     - moderate
+     - Both block configurations carry the cell area goal of 7,710 um2. The
+       logic power goal is 35.4 mW at 938 ps and 39.9 mW at 833 ps, the same
+       energy per cycle.
+     - sign-off of all four configurations in the release run
+   * - R43
+     - Recoding r once per token saves no depth in the quantizer's product,
+       because r's 24 bits give more partial products than x's 11.
+     - minor
+     - Only the carry-save route is taken, after stage 3's slack at 833 ps is
+       known.
+     - record 021 (stage 3 at -2.0 ps)
+   * - R44
+     - Moving only the port reset one edge earlier is not enough for the
+       registered ``act_ready`` and ``res_valid``. After a one-cycle
+       ``rst_n`` pulse while a last beat is held, ``act_ready`` stays low one
+       edge too long, and a pulse two edges before a result enters the queue
+       shows the dropped result, which is then taken and sets DONE.
+     - serious
+     - Each port register's input takes its own unit's reset as well as the
+       early port reset.
+     - ``make check-lockstep`` with resets steered onto a held last beat and a
+       result entering the queue, and its damaged copy with the unit reset
+       left out of ``res_valid``
+   * - R45
+     - Release 1.2 can change ``res_data`` to a dropped result while
+       ``res_valid`` is low: a core reset two edges before a result enters the
+       queue loads it at e + 2.
+     - moderate
+     - The ``res_data`` register is not loaded from the edge at which the port
+       enters reset. This is the one place where the ports differ from
+       release 1.2.
+     - ``make check-lockstep`` (holds ``res_data`` between results on the
+       current RTL; release 1.2 breaks it in about 300 cycles a seed)
+   * - R46
+     - Putting the result select into the ``res_data`` register's input would
+       put ``res_ready`` on about 136 register pins, against our limit of 8.
+     - moderate
+     - The register's input comes only from registered state, and
+       ``res_ready`` reaches only its clock gate's enable (6 pins in all).
+     - ``make check-port-fanout``
+   * - R47
+     - The carry-save product moves the quantizer's failure into stage 3,
+       which has about +5 ps at 833 ps, and stage 1 fails on the path from r.
+     - moderate
+     - The alignment to the integer point moves into stage 4, the low nine
+       product bits are resolved in stage 2, the FP32 rounding increment is
+       folded into a carry and a sticky bit, and stage 1 only registers x and r.
+     - layout runs at 833 ps, ``oise_mxu_1200`` setup
+   * - R48
+     - Forming the scales early still leaves three channel stages failing:
+       the accumulator product (-71 ps), its selection and normalization
+       (-37 ps) and the FP16 rounding (-38 ps).
+     - moderate
+     - All channel stages are cut again without moving an edge: selection and
+       normalization, a carry-save product, its add with the sticky bit, the
+       rounding decision, and the increment.
+     - layout runs at 833 ps, ``oise_mxu_1200`` setup
+   * - R49
+     - The scales alone are protected: the token's zero and non-finite flags
+       and the non-finite scale flag must not be taken early, or channels 2
+       to 7 of a token take the next token's flags and STATUS.NONFINITE is set
+       16 edges early.
+     - moderate
+     - The flags travel with each channel from the first scale stage, and the
+       scale flag keeps its edge.
+     - test=numbers, test=random, ``make check-lockstep``
+   * - R50
+     - An early scale set can't be clocked through the rescaler's capture
+       gate, which is closed at every edge where those writes fall.
+     - minor
+     - No early set is kept (R41), so the case does not arise.
+     - none needed
+   * - R51
+     - The specification put the context copy at F + n - 7, where the RTL
+       loads it at F + n - 8.
+     - minor
+     - The Back-end depth table gives F + n - 8.
+     - document review
 
 The reviewers checked and found sound the latency table of 23 cycles, the 26
 quotient bits and the correct rounding of r, FP32(1/127) = 0x3C010204, the
@@ -393,3 +502,10 @@ sound the capture of every beat, a token's first and last beats, gaps and
 back-to-back tokens, the buffer write on the next edge, the magnitude tree,
 amax and the non-finite flag, each reset alone, scan, the port cones of
 ``act_valid`` and ``act_data``, hold at FF, latency and throughput.
+
+The review of the grade's retiming worked through and found sound the 23
+edges, the back-end depth of 15 and W <= 21, the scale window for contexts 16
+edges apart, the registered ``act_ready`` and ``res_valid`` with ``act_valid``
+and ``res_ready`` toggling every cycle and a result taken in the cycle the next
+one arrives, longer core resets, the AXI reset alone, the first beat after a
+reset at f + 3, and output hold at FF.

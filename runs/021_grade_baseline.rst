@@ -76,7 +76,7 @@ clock gate at 322.8 ps and is captured behind the product stage's gate at
 releases 1.1 and 1.2 (runs r11 and r7 at 938 ps) shows the same -56 ps, so
 the tree is not new, and the routed r7 has only -9.6 ps between those stages.
 
-Pair ports (R14). r7's routed pair timed at 833 ps at SS with the pair's
+Pair ports (R40). r7's routed pair timed at 833 ps at SS with the pair's
 constraints and latency table: worst -52.7 ps on ``act_south_ready`` and
 -52.2 on ``act_north_ready``, then ``res_*_data`` from -21.8 ps and
 ``res_*_valid`` at -5.6 ps, 97 failing ports in all (2 ready, 90 data bits,
@@ -108,4 +108,4 @@ again with 1.2's script to confirm it.
 
 What follows: the quantizer, rescaler and MAC column stages and the divider
 are rebalanced between their existing registers, and ``act_ready``,
-``res_valid`` and ``res_data`` come from registers beside their pins (R14).
+``res_valid`` and ``res_data`` come from registers beside their pins (R40).
