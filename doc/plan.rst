@@ -483,12 +483,18 @@ Clocks, resets and modes
 Clocks
 ------
 
-=============  ========  =========  ==============================================
-clock          port      period     use
-=============  ========  =========  ==============================================
-``clk``        clk       938 ps     core, every datapath register
-``axi_clk``    axi_clk   1,876 ps   AXI4-Lite slave and its registers
-=============  ========  =========  ==============================================
+=============  ========  =========  ===========  ====================================
+clock          port      base       1,200 MHz    use
+=============  ========  =========  ===========  ====================================
+``clk``        clk       938 ps     833 ps       core, every datapath register
+``axi_clk``    axi_clk   1,876 ps   1,666 ps     AXI4-Lite slave and its registers
+=============  ========  =========  ===========  ====================================
+
+The block has two speed grades on one layout. The base grade runs ``clk`` at
+1.0667 GHz, one-eighth of LPDDR5X at 8,533 MT/s, and the 1,200 MHz grade at
+one-eighth of 9,600 MT/s. The layout is closed at 833 ps and signed off at
+both periods (section Release 1.3). The figures below are given for the base
+grade where a period enters them.
 
 ``axi_clk`` is divided from the core clock outside the block, and its rising
 edges coincide with rising edges of ``clk`` at the pins. Both come from one
@@ -760,15 +766,19 @@ delay of zero on every input and output. What is left inside the block is the
 period less the budget and the 28 ps setup uncertainty. A register on a port
 path may sit up to 25 ps from the mean, which comes out of the same margin.
 
-============================  ========  ========  =============  ==============
-ports                         budget    period    left           after 25 ps
-============================  ========  ========  =============  ==============
-``chain_*``, ``pt_*``         375 ps    938 ps    535 ps         510 ps
-``act_*``, ``res_*``,         470 ps    938 ps    440 ps         415 ps
+============================  ========  ========  =============  ==============  ==============
+ports                         budget    period    left           after 25 ps     left at 833 ps
+============================  ========  ========  =============  ==============  ==============
+``chain_*``, ``pt_*``         375 ps    938 ps    535 ps         510 ps          430 ps
+``act_*``, ``res_*``,         470 ps    938 ps    440 ps         415 ps          335 ps
 ``rst_n``, scan in ``func``
-``axi_*``                     845 ps    1,876 ps  1,003 ps       978 ps
-scan in ``shift``             4 ns      10 ns     5,972 ps       5,947 ps
-============================  ========  ========  =============  ==============
+``axi_*``                     845 ps    1,876 ps  1,003 ps       978 ps          793 ps
+scan in ``shift``             4 ns      10 ns     5,972 ps       5,947 ps        5,972 ps
+============================  ========  ========  =============  ==============  ==============
+
+The budgets keep their values in ps at the 1,200 MHz grade, so the last column
+(the 833 ps and 1,666 ps periods less the budget and the 28 ps uncertainty)
+is what the layout is closed to.
 
 The chain and pass-through ports face an abutted neighbor. The two 535 ps
 margins together exceed one cycle, so the block budgets alone don't close the
