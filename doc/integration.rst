@@ -65,8 +65,9 @@ Clocks
 
 The parent must deliver:
 
-- ``clk`` at 938 ps and ``axi_clk`` at 1,876 ps from one source, with every
-  rising edge of ``axi_clk`` on a rising edge of ``clk``.
+- ``clk`` at 938 ps and ``axi_clk`` at 1,876 ps (base grade), or at 833 ps
+  and 1,666 ps (1,200 MHz grade), from one source, with every rising edge of
+  ``axi_clk`` on a rising edge of ``clk``. One layout serves both grades.
 - At most 30 ps between the arrival of ``clk`` and ``axi_clk`` at the pins of
   one instance, at every corner. The block constraints add this skew to the
   uncertainty of the paths between the two clocks (58 ps setup, 40 ps hold).
@@ -219,6 +220,10 @@ Liberty SS, TT, FF             timing of the ports from the routed, extracted
                                block, with the clock tree arcs
 netlist                        the routed netlist with the scan chains
 SDC                            constraints of the ``func`` and ``shift`` modes
+                               at each grade: ``oise_mxu_func.sdc`` and
+                               ``oise_mxu_shift.sdc`` at 938 ps,
+                               ``oise_mxu_1200_func.sdc`` and
+                               ``oise_mxu_1200_shift.sdc`` at 833 ps
 SPEF                           parasitics of the routed block, one file a
                                corner
 pin order, pin positions       the order of the pins on each edge with their
@@ -229,6 +234,13 @@ scan chains                    ScanDEF of the 16 chains in shift order,
 
 The SS corner is 0.63 V and 100 C, TT is 0.7 V and 25 C, and FF is 0.77 V and
 0 C.
+
+Both speed grades use the same GDS, LEF, Liberty set, netlist, SPEF, pin files
+and scan chains. Only the SDC differs, since the port budgets keep their values
+in ps and the Liberty arcs don't depend on the period. A parent of the 1,200
+MHz grade reads the ``oise_mxu_1200_*`` constraints and times the views at
+833 ps, and the block's own sign-off at that period (``oise_mxu_1200``) stands
+for the paths inside.
 
 
 What the views leave out
