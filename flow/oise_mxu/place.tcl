@@ -284,6 +284,8 @@ proc stream_output_cells {port_name} {
   flow_fail "$port_name is not driven straight from a register: [lmap cell $cells {[$cell getMaster] getName}]"
 }
 
+# Timing-driven placement may take buffers out, so the cells are found after it
+global_placement -incremental -timing_driven -density 0.6
 set stream_outputs {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -291,8 +293,6 @@ foreach bterm [$block getBTerms] {
     lappend stream_outputs [list $bterm [stream_output_cells $name]]
   }
 }
-
-global_placement -incremental -timing_driven -density 0.6
 foreach item $stream_outputs {
   lassign $item bterm cells
   set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
