@@ -40,32 +40,32 @@ lib = { slow = "$block_views/oise_mxu_ss.lib", typical = "$block_views/oise_mxu_
 [[timing.port]]
 name = ["clk", "axi_clk", "rst_n", "scan_*"]
 modes = ["func"]
-input_ns = [0.3094, 0.6829]
-output_ns = [-0.2129, 0.1606]
+input_ns = [0.3123, 0.6887]
+output_ns = [-0.2187, 0.1577]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = ["chain_*", "pt_*"]
 modes = ["func"]
-input_ns = [0.3094, 0.5879]
-output_ns = [-0.2129, 0.0656]
+input_ns = [0.3123, 0.5937]
+output_ns = [-0.2187, 0.0627]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 2
 
 [[timing.port]]
 name = ["act_*", "res_*"]
 modes = ["func"]
-input_ns = [0.3094, 0.6829]
-output_ns = [-0.2129, 0.1606]
+input_ns = [0.3123, 0.6887]
+output_ns = [-0.2187, 0.1577]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = ["axi_*"]
 modes = ["func"]
-input_ns = [0.3200, 1.0569]
-output_ns = [-0.2119, 0.5250]
+input_ns = [0.3277, 1.0632]
+output_ns = [-0.2182, 0.5173]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3
 
@@ -74,7 +74,7 @@ load_ff = 3
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.3200, 4.2119]
-output_ns = [-0.2119, 3.6800]
+input_ns = [0.3277, 4.2182]
+output_ns = [-0.2182, 3.6723]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
