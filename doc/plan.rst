@@ -1167,6 +1167,96 @@ activation input register), took the logic only from 32.4 to 32.2 mW within
 the area goal, and 31.6 mW beyond it. The goal stays on the pending list with
 its best figure and this cause.
 
+Release 1.3
+===========
+
+Release 1.3 adds a 1,200 MHz speed grade for a product that pairs the tensor
+core with LPDDR5X at 9,600 MT/s: ``clk`` at 833 ps and ``axi_clk`` at
+1,666 ps, still divided from it. The function, the ports, the pins, the
+outline, the floorplan and every cycle that a port can see stay those of
+release 1.2. There is one layout of each level, closed at 833 ps, and it is
+signed off twice: as ``oise_mxu`` and ``mxu_pair`` against the base limits at
+938 ps, and as ``oise_mxu_1200`` and ``mxu_pair_1200`` against the grade's
+limits at 833 ps. The port budgets keep their values in ps, so a register to
+register stage loses 105 ps and the time left inside the block on each port
+path shrinks by the same amount (section Port budgets).
+
+Retiming
+--------
+
+At 833 ps release 1.2's netlist failed in the quantizer's product, the
+rescaler's products, the MAC columns' first stage, the divider and, in the
+abutted pair, on ``act_ready`` and the result port (record 021). The same RTL
+closed at 833 ps only with 32.7% of its cells in SLVT, beyond the 28% limit
+(run b1, record 022). Each failing stage was therefore fixed by moving logic
+between the registers it already had, and every edge of the tables above is
+unchanged:
+
+=====================  ======================================================
+unit                   change
+=====================  ======================================================
+``mxu_quant``          the product leaves stage 2 in carry-save form, stage 3
+                       completes the add with the FP32 rounding folded into a
+                       carry and a sticky bit, and the alignment to the
+                       integer point moves to stage 4 (section Quantizer
+                       stages)
+``mxu_rescale``        the channel scales are formed from the engine context
+                       ahead of the column sums, and the accumulator product
+                       is split into a carry-save stage and an add (section
+                       Rescaler)
+``mxu_mac_column``     the first stage adds four groups of four products
+                       instead of two groups of eight, and the second stage
+                       adds the four group sums
+``mxu_recip``          one radix-4 step a cycle in place of two binary steps
+``mxu_act_in``,        ``act_ready``, ``res_valid`` and ``res_data`` come
+``mxu_result_out``     straight from registers placed at their pins (section
+                       Port budgets)
+``mxu_ctrl``           the engine's read count adds in parallel, and the
+                       non-finite close flag is taken from the exponents
+=====================  ======================================================
+
+The only port difference from release 1.2 is intended. Release 1.2 could load
+a dropped token's result into ``res_data`` at a core reset while ``res_valid``
+stayed low, and the result port of release 1.3 takes no load from the edge at
+which it enters reset, as the Oise-MXU interface requires. ``make
+check-lockstep`` runs release 1.2's RTL (commit ``c465c83``, taken from git
+with its modules renamed) beside the current RTL on one random stimulus, with
+core and AXI resets of one to four cycles, some of them aimed at a held last
+beat or a result entering the queue, and compares every output at every edge.
+It compares ``res_data`` only while ``res_valid`` is high and checks on the
+current RTL alone that ``res_data`` holds between results.
+
+Layout
+------
+
+The outline, pins, macro positions, power grid, clock structure, scan chains
+and spare groups are those of release 1.2. Four changes come from reports:
+
+- The layout constraints cut setup from ``scan_en``, which both sign-off modes
+  hold constant. Its fan-out to about 3,000 scan enables missed by 55 ps after
+  placement (record 021) and would only have grown a buffer tree.
+- The port cell of ``rst_n`` stands at its pin, as the scan ports' buffers do,
+  because its delay cell had moved 94 um inwards and the Liberty model missed
+  its setup arc by 4.75 ps (record 022).
+- The registers of ``act_ready``, ``res_valid`` and ``res_data`` stand at their
+  pins with their inverters and port buffers.
+- The pair's own nets are routed before its constraints are read, so the
+  pair's layout no longer depends on the latency table measured on it, and
+  the table settles in one step.
+
+Goals
+-----
+
+Release 1.3 replaces release 1.2's goals. Both block configurations hold the
+cell area at 7,710 um2, 10% above release 1.2's 7,009 um2, so that the base
+passes wherever the grade does. Logic power (``power_mw`` less the SRAMs) on
+the workload at TT is held at 35.4 mW at 938 ps, 10% above release 1.2's
+32.15 mW, and at 39.9 mW at 833 ps, the same energy per cycle. Each grade's
+bench runs at its own period, so its power run is at that period too. The
+SRAMs' part rests on the typical-only abstract and is recorded on its own as
+an estimate. Release 1.2's own goal of 29.1 mW stays recorded against that
+release.
+
 References
 ==========
 
