@@ -44,3 +44,6 @@ r5,2026-12-20,"make signoff --release on d31dea2 outside the project's parent fo
 r6,2026-12-20,"make signoff --record on 8ac9a58: block SIGNOFF OPEN (logic power goal), figures recorded; pair latency oscillated by 2.4 ps, stopped before the pair's sign-off",+31.9,0,+6.8,0,0,"47,460","7,009",020
 r7,2026-12-21,"release 1.2, make signoff --release on c465c83: block SIGNOFF FAIL on the open logic power goal alone, 28 passed; pair SIGNOFF FAIL on levels alone, 28 passed",+31.9,0,+6.8,0,0,"47,460","7,009",020
 b0,2026-12-21,"clock tree, release 1.2 RTL at 833 ps (grade baseline; r7 timed again at 833 ps: -80.8 ps, 624 endpoints)",-83.0,"-15,170",+4.8,,,"48,541","7,244",021
+b1,2026-12-21,"final and pair, release 1.2 RTL at 833 ps with the scan_en setup cut and rst_n's cell at its pin: timing met, SLVT 32.5% over the limit",+12.8,0,+8.0,0,0,"49,215","7,195",022
+c1,2026-12-21,"final and pair, retimed RTL at 833 ps; its sign-off runs stopped (rebuilt under them by a make with another THREADS)",+10.6,0,+7.6,0,0,"51,283","7,639",022
+c2,2026-12-21,"clock tree, retimed RTL with synthesis at 10% derate: no slack gained for 75 um2 more, stopped",-36.5,-414,+4.4,,,"51,749",,022
