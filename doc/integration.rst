@@ -202,6 +202,25 @@ prefix (``act_north_data``, ``res_south_valid``, ``axi_north_awvalid``,
 The pair is the model for the column. Its flat timing is the check of the
 chain paths, and its grid is the check of the 2.0% IR share of the parent.
 
+The pair's port budgets count from the blocks' register latency behind its
+own clock buffers, which flat timing measures at each corner
+(``constraints/mxu_pair_latency.sdc``, written by ``make pair-latency``). The
+pair's nets are routed before its constraints are read, so the table does
+not move the pair's layout, and one measurement settles it. The latency does
+not depend on the period, so both grades use the same table, and the bounds
+that the pair's two sign-off configurations hold its ports to are the same
+(in ns, from run c1):
+
+==========================  ==================  ===================
+ports                       input delay         output delay
+==========================  ==================  ===================
+``chain_*``, ``pt_*``       0.3123 to 0.5937    -0.2187 to 0.0627
+``act_*``, ``res_*``,       0.3123 to 0.6887    -0.2187 to 0.1577
+clocks, ``rst_n``, scan
+``axi_*``                   0.3277 to 1.0632    -0.2182 to 0.5173
+every port in ``shift``     0.3277 to 4.2182    -0.2182 to 3.6723
+==========================  ==================  ===================
+
 
 Hand-off views
 ==============
