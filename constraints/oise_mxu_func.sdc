@@ -50,8 +50,11 @@ if {!([info exists ::flow_scan_free] && $::flow_scan_free)} {
     set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
     # scan_en is also constant in both sign-off modes, so no register ever sees it switch within a
     # core cycle. Timing its fan-out to some 3,000 scan enables at the core period would only grow a
-    # buffer tree (55 ps short at 833 ps after placement), so setup is cut here and hold stays timed.
-    set_false_path -setup -from [get_ports scan_en]
+    # buffer tree (55 ps short at 833 ps after placement), so synthesis and layout (::flow_layout)
+    # cut its setup and keep its hold. The views keep its arcs for a parent's shift mode.
+    if {[info exists ::flow_layout] && $::flow_layout} {
+        set_false_path -setup -from [get_ports scan_en]
+    }
 }
 
 # Port groups

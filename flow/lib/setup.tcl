@@ -68,6 +68,7 @@ proc set_repair_cells {} {
 # repair too. A reference that matches nothing stops the stage.
 proc read_flow_sdc {} {
   set ::flow_scan_free 1
+  set ::flow_layout 1
   set sdc_file [flow_require_file [flow_env SDC]]
   tee -variable sdc_log [list read_sdc $sdc_file]
   set unmatched [regexp -all -line {not found|matches nothing|no match} $sdc_log]
