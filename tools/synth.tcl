@@ -50,6 +50,7 @@ read_rtl {*}$rtl_options {*}$env(RTL_FILES)
 # Constraints
 # The layout flow's view of the functional mode, with scan_en left free.
 set ::flow_scan_free 1
+set ::flow_layout 1
 read_sdc -read_dir /opt/signoff $env(SDC)
 
 # Instantiated clock gates stay, also where synthesis could prove one always open.
