@@ -504,7 +504,9 @@ def check_chains(report, layout, index, chain_file):
         if source and layout.components[source[0]][0].startswith("AND2"):
             gate = source[0]
             _, source = through_buffers(layout, index, gate, "A")
-            enable_net, enable_driver = through_buffers(layout, index, gate, "B", depth=20)
+            # Only a loop bound: with its setup no longer timed in the layout, scan_en's tree
+            # reached chain 8's gate through 20 to 30 buffers and inverters in run r8.
+            enable_net, enable_driver = through_buffers(layout, index, gate, "B", depth=64)
             if enable_driver is not None or ("PIN", "scan_en") not in layout.nets.get(enable_net, []):
                 broken.append(f"chain {chain['index']} output gate not on scan_en")
         if source != previous:
