@@ -8,7 +8,7 @@ from dataclasses import dataclass
 from fractions import Fraction
 from pathlib import Path
 
-from floats import FP16, FP32, multiply, round_fraction, to_fraction
+from floats import FP16, FP32, decode, multiply, round_fraction, to_fraction
 from mxu import (
     CHANNELS,
     LANES,
@@ -229,8 +229,91 @@ def fp32_rounding_ties(amax):
     return found
 
 
+# amax and the integer parts N of the products taken. Together the products put the lone bit on
+# every position of P[34:9] from 6 to 24. Lower positions can't be reached, because x * 127/amax
+# is either exactly N + 1/2, and the error of r then moves the product by less than one FP32 unit,
+# or further from it than those positions.
+LONE_BIT_TOKENS = [
+    (0x3CF6, [0]),
+    (0x3FF0, [4]),
+    (0x3C00, None),
+    (0x3DFF, None),
+    (0x3FFF, None),
+    (0x3C01, None),
+    (0x3E80, None),
+    (0x3FC9, None),
+]
+
+
+def lone_bit_products(amax, integer_parts=None):
+    """Elements x up to amax with RN32(x * r) = N + 1/2 + 2^-m, N even, not rounded up.
+
+    The round bit is set and the one bit below it alone makes the product exceed the tie, so
+    q is N + 1 where a sticky bit lost on the way gives the even N.
+    """
+    r = reciprocal(amax)
+    exact_r = to_fraction(r, FP32)
+    found = []
+    for whole in integer_parts if integer_parts is not None else range(0, 127, 2):
+        for m in range(2, 25):
+            target = whole + Fraction(1, 2) + Fraction(1, 1 << m)
+            nearest = round_fraction(target / exact_r, FP16)
+            for x in (nearest - 1, nearest, nearest + 1):
+                if not 0 < x <= amax or x in found:
+                    continue
+                product = to_fraction(multiply(x, FP16, r, FP32, FP32), FP32)
+                if product == target and to_fraction(x, FP16) * exact_r >= target:
+                    found.append(x)
+    return found
+
+
+def lone_bit_position(x, amax):
+    """Position of the lone bit in P[34:9], where P is the 11 x 24-bit significand product."""
+    r = reciprocal(amax)
+    _, x_mantissa, x_exponent = decode(x, FP16)
+    _, r_mantissa, r_exponent = decode(r, FP32)
+    shift = 11 - x_mantissa.bit_length()
+    exponent_sum = (x_exponent - shift + 10) + (r_exponent + 23)
+    top = ((x_mantissa << shift) * r_mantissa) >> 9
+    below_round_bit = top & ((1 << (23 - exponent_sum)) - 1)
+    return below_round_bit.bit_length() - 1
+
+
+def lone_bit_token(rng, bank, amax, integer_parts):
+    """amax at element 0, whose weight is 0, and each lone-bit product once in every lane.
+
+    The others are zero, so the sums stay small. Positions and signs are drawn again until
+    every product rounded to N instead of N + 1 would change the results.
+    """
+    products = lone_bit_products(amax, integer_parts)
+    assert len(products) < TREE_BEATS
+    r = reciprocal(amax)
+    while True:
+        elements = [0] * (TREE_BEATS * LANES)
+        elements[0] = amax
+        placed = []
+        for lane in range(LANES):
+            beats = rng.sample(range(1, TREE_BEATS), len(products))
+            for beat, x in zip(beats, products):
+                index = LANES * beat + lane
+                elements[index] = with_random_sign(rng, x)
+                placed.append(index)
+        operands = [quantize(x, r) for x in elements]
+        expected = results_for_operands(operands, bank, amax)
+        visible = True
+        for index in placed:
+            changed = list(operands)
+            changed[index] -= 1 if changed[index] > 0 else -1
+            if results_for_operands(changed, bank, amax) == expected:
+                visible = False
+                break
+        if visible:
+            return elements
+
+
 def numbers_case():
     rng = random.Random(103)
+    lone_rng = random.Random(109)
     banks = [random_bank(rng, BANK0_SPECIAL_SCALES), random_bank(rng, BANK1_SPECIAL_SCALES)]
 
     # Element 0 has weight 0 in every channel, so a token with only element 0 set sums to zero.
@@ -288,6 +371,13 @@ def numbers_case():
         rng.shuffle(elements)
         add(elements)
 
+    # A lone bit below the round bit of RN32(x * r) decides the integer rounding
+    positions = set()
+    for amax, integer_parts in LONE_BIT_TOKENS:
+        add(lone_bit_token(lone_rng, banks[0], amax, integer_parts))
+        positions.update(lone_bit_position(x, amax) for x in lone_bit_products(amax, integer_parts))
+    assert positions == set(range(6, 25))
+
     # Signed zero results from accumulators of zero
     add(with_element(zeros, 0, fp16(3.0)))
     add(with_element([NEGATIVE_ZERO] * length, 0, fp16(-0.25)))
@@ -318,7 +408,11 @@ def results_for_amax(elements, bank, amax):
     if amax == 0:
         return [ZERO_RESULT] * CHANNELS
     r = reciprocal(amax)
-    operands = [quantize(x, r) for x in elements]
+    return results_for_operands([quantize(x, r) for x in elements], bank, amax)
+
+
+def results_for_operands(operands, bank, amax):
+    """Results of a token from its INT8 operands, rescaled with amax."""
     scale_a = activation_scale(amax)
     results = []
     for channel in range(CHANNELS):
