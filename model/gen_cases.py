@@ -112,6 +112,17 @@ def lengths_case():
     lengths = [1024, 256, 256, 256, 256, 1024, 272, 1008, 1024]
     lengths += [random_length(rng) for _ in range(24 - len(lengths))]
     tokens = [Token(ordinary_token(rng, length, rng.randrange(-12, 7)), index % 2) for index, length in enumerate(lengths)]
+
+    # Tokens of 256 elements right behind the token ahead, every other one with an Inf element.
+    # The token ahead reads channel 7's scale and its flags at F + n + 7, and the next context is
+    # copied at F + n + 8 when such a token follows. A read two edges late, or a copy two edges
+    # early, then takes the other bank's scale and the other token's flags.
+    extra_rng = random.Random(110)
+    for index in range(5):
+        elements = ordinary_token(extra_rng, 1024 if index == 0 else 256, extra_rng.randrange(-12, 7))
+        if index % 2:
+            elements[extra_rng.randrange(len(elements))] = POSITIVE_INFINITY
+        tokens.append(Token(elements, len(tokens) % 2))
     return Case("lengths", banks, tokens)
 
 
