@@ -13,20 +13,36 @@ mxu_pair,timed_endpoints,9812
 mxu_pair,wire_length_um,32910.9
 oise_mxu,bench_quant_latency_cycles,23
 oise_mxu,bench_token_cycles,64
-oise_mxu,cell_area_um2,7009.16
+oise_mxu,cell_area_um2,7641.89
 oise_mxu,core_area_um2,32702.1
 oise_mxu,die_area_um2,33510.2
 oise_mxu,excepted_endpoints,0
 oise_mxu,exceptions,2
-oise_mxu,hold_slack_ns,0.006829
-oise_mxu,logic_power_mw,32.1542
-oise_mxu,macro_power_estimate_mw,28.0934
+oise_mxu,hold_slack_ns,0.006804
+oise_mxu,logic_power_mw,34.7715
+oise_mxu,macro_power_estimate_mw,28.0668
 oise_mxu,period_ns,0.938
-oise_mxu,power_mw,60.2475
-oise_mxu,setup_slack_ns,0.03185
-oise_mxu,synth_cells,38963
-oise_mxu,timed_endpoints,35676
-oise_mxu,wire_length_um,623445
+oise_mxu,power_mw,62.8383
+oise_mxu,setup_slack_ns,0.136767
+oise_mxu,synth_cells,43522
+oise_mxu,timed_endpoints,39042
+oise_mxu,wire_length_um,624474
+oise_mxu_1200,bench_quant_latency_cycles,23
+oise_mxu_1200,bench_token_cycles,64
+oise_mxu_1200,cell_area_um2,7641.89
+oise_mxu_1200,core_area_um2,32702.1
+oise_mxu_1200,die_area_um2,33510.2
+oise_mxu_1200,excepted_endpoints,0
+oise_mxu_1200,exceptions,2
+oise_mxu_1200,hold_slack_ns,0.006804
+oise_mxu_1200,logic_power_mw,39.0954
+oise_mxu_1200,macro_power_estimate_mw,29.2719
+oise_mxu_1200,period_ns,0.833
+oise_mxu_1200,power_mw,68.3673
+oise_mxu_1200,setup_slack_ns,0.031767
+oise_mxu_1200,synth_cells,43522
+oise_mxu_1200,timed_endpoints,39042
+oise_mxu_1200,wire_length_um,624474
 oise_mxu_eco,bench_quant_latency_cycles,23
 oise_mxu_eco,bench_token_cycles,64
 oise_mxu_eco,cell_area_um2,7054.34

@@ -40,32 +40,32 @@ lib = { slow = "$block_views/oise_mxu_ss.lib", typical = "$block_views/oise_mxu_
 [[timing.port]]
 name = ["clk", "axi_clk", "rst_n", "scan_*"]
 modes = ["func"]
-input_ns = [0.3123, 0.6887]
-output_ns = [-0.2187, 0.1577]
+input_ns = [0.3103, 0.6871]
+output_ns = [-0.2171, 0.1597]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = ["chain_*", "pt_*"]
 modes = ["func"]
-input_ns = [0.3123, 0.5937]
-output_ns = [-0.2187, 0.0627]
+input_ns = [0.3103, 0.5921]
+output_ns = [-0.2171, 0.0647]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 2
 
 [[timing.port]]
 name = ["act_*", "res_*"]
 modes = ["func"]
-input_ns = [0.3123, 0.6887]
-output_ns = [-0.2187, 0.1577]
+input_ns = [0.3103, 0.6871]
+output_ns = [-0.2171, 0.1597]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = ["axi_*"]
 modes = ["func"]
-input_ns = [0.3277, 1.0632]
-output_ns = [-0.2182, 0.5173]
+input_ns = [0.3282, 1.0634]
+output_ns = [-0.2184, 0.5168]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3
 
@@ -74,7 +74,7 @@ load_ff = 3
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.3277, 4.2182]
-output_ns = [-0.2182, 3.6723]
+input_ns = [0.3282, 4.2171]
+output_ns = [-0.2171, 3.6718]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
