@@ -256,6 +256,12 @@ LONE_BIT_TOKENS = [
 ]
 
 
+# Integer parts N of the exact ties N + 1/2 at r = 1 where the quantizer takes the round bit
+# from its carry-save product as a sum bit with no carry from below. A test of the bits under the
+# round bit that also reads the integer LSB would then see a sticky bit and round to N + 1.
+TIE_INTEGER_PARTS = [8, 10, 32, 34, 40, 42]
+
+
 def lone_bit_products(amax, integer_parts=None):
     """Elements x up to amax with RN32(x * r) = N + 1/2 + 2^-m, N even, not rounded up.
 
@@ -291,12 +297,16 @@ def lone_bit_position(x, amax):
 
 
 def lone_bit_token(rng, bank, amax, integer_parts):
-    """amax at element 0, whose weight is 0, and each lone-bit product once in every lane.
+    """amax at element 0, whose weight is 0, and each lone-bit product once in every lane."""
+    return every_lane_token(rng, bank, amax, lone_bit_products(amax, integer_parts), -1)
+
+
+def every_lane_token(rng, bank, amax, products, step):
+    """amax at element 0, whose weight is 0, and each product once in every lane.
 
     The others are zero, so the sums stay small. Positions and signs are drawn again until
-    every product rounded to N instead of N + 1 would change the results.
+    a step in the magnitude of q for any one of them would change the results.
     """
-    products = lone_bit_products(amax, integer_parts)
     assert len(products) < TREE_BEATS
     r = reciprocal(amax)
     while True:
@@ -314,7 +324,7 @@ def lone_bit_token(rng, bank, amax, integer_parts):
         visible = True
         for index in placed:
             changed = list(operands)
-            changed[index] -= 1 if changed[index] > 0 else -1
+            changed[index] += step if changed[index] > 0 else -step
             if results_for_operands(changed, bank, amax) == expected:
                 visible = False
                 break
@@ -373,6 +383,8 @@ def numbers_case():
     add(with_element(halves[:length - 2] + [fp16(126.5), fp16(-126.5)], 0, fp16(127.0)))
     scaled = [fp16((k + 0.5) / 1024.0) for k in range(-127, 127)]
     add(with_element(scaled[:length - 2] + [fp16(0.5 / 1024.0), fp16(-1.5 / 1024.0)], 1, fp16(127.0 / 1024.0)))
+    ties = [fp16(whole + 0.5) for whole in TIE_INTEGER_PARTS]
+    add(every_lane_token(random.Random(113), banks[0], fp16(127.0), ties, 1))
 
     # Ties that appear only after the FP32 rounding of x * r, with amax = 254 * 3 and 254 * 5 / 64
     for amax in [fp16(762.0), fp16(19.84375)]:
