@@ -47,7 +47,11 @@ def main():
     if empty:
         sys.exit(f"merge_gds: {len(empty)} cells have no layout, such as {', '.join(sorted(empty)[:5])}")
 
-    layout.write(arguments.out)
+    # Without timestamps, so that the same layout gives the same GDS to the byte, and a sign-off
+    # run that judged it still matches after a rebuild
+    save_options = kdb.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(arguments.out, save_options)
     print(f"merge_gds: {arguments.out} with top cell {top.name} and {len(list(top.called_cells()))} cells below it")
 
 
