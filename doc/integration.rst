@@ -292,6 +292,25 @@ What the views leave out
   run of the block.
 
 
+Release 1.3
+===========
+
+Release 1.3 adds the 1,200 MHz grade: the same block at ``clk`` 833 ps and
+``axi_clk`` 1,666 ps. A parent sees the ports, budgets in ps, register map,
+pins, pin order, outline and supply straps of release 1.2, and every port
+cycle is the same, with one intended exception: ``res_data`` no longer changes
+during a core reset that lands while a result enters the queue (release 1.2
+could show that dropped result with ``res_valid`` low, against the Oise-MXU
+interface). ``act_ready``, ``res_valid`` and ``res_data`` now leave straight
+from registers at their pins. One layout serves both grades, with an SDC per
+grade and mode (section Hand-off views), and the pair's port bounds are those
+of section The pair.
+
+The power on the workload run is 62.8 mW at 938 ps and 68.4 mW at 833 ps, of
+which the logic takes 34.8 and 39.1 mW (release 1.3's goals: 35.4 and
+39.9 mW), and the cell area is 7,641.9 um2. The block's static IR drop is
+0.74% and 0.83%. The Liberty models lie within 2.03 ps of extraction.
+
 Release 1.2
 ===========
 
@@ -315,8 +334,8 @@ Figures of release 1.2
 ----------------------
 
 The figures of the block of release 1.2 as handed off, from release run
-r7 (record 020 in ``runs/``). The section Figures below keeps those of
-release 1.0 for comparison.
+r7 (record 020 in ``runs/``). The section Figures below gives those of
+release 1.3.
 
 =======  ======  ========  ========  ========  =======
 clock    corner  mean      earliest  latest    skew
@@ -333,170 +352,18 @@ The 1,842 port registers of ``clk`` lie within 15.5 ps of its mean at SS, and
 the 75 of ``axi_clk`` within 7.3 ps. The scan chains hold 7,242 flops: chains
 0 to 14 on ``clk`` hold 476 or 477 each and chain 15 on ``axi_clk`` holds 97.
 
-=========================================  ========================
-figure                                     value
-=========================================  ========================
-block power on the workload run, TT        60.2 mW
-of which the seven SRAMs (estimate)        28.1 mW
-block static IR drop (limit 1.0%)          0.77% (5.4 mV)
-pair grid static IR drop (limit 2.0%)      0.78% (5.4 mV) at 122.6 mW
-pair chain paths, setup at SS, hold at FF  +344.2 ps, +87.0 ps
-=========================================  ========================
-
-
-Release 1.1
-===========
-
-Release 1.1 changes the register map only. STATUS bit 2 is DONE, a
-write-1-to-clear bit that is set when a result is transferred on the result
-port and cleared like NONFINITE (Oise-MXU interface, section Registers).
-Release 1.0 reads the bit as 0. The block of release 1.1 is a new layout of
-the same RTL with spare cells, changed in its metal only (Oise-MXU
-specification, sections Release 1.1 and Spare cells). The ports, their
-budgets, the pins and their positions, the outline, the supply straps and the
-set of hand-off views stay as in release 1.0, and the LEF, the pin order and
-the pin positions are byte for byte those of release 1.0. The timing views,
-the netlist, the parasitics and the GDS are new.
-
-A parent moving to release 1.1 should note two things:
-
-- ``axi_rdata[2]`` now carries DONE, so a parent must no longer hold it at 0
-  by case analysis (section What the views leave out).
-- Software that clears STATUS by writing ones to every bit clears DONE as
-  well.
-
-The block keeps spare cells for later changes of the same kind (Oise-MXU
-specification, section Spare cells). After DONE, 250 of the 276 remain: 12
-untouched groups of 15 gates and two ``clk`` flops over the activation path,
-the MAC columns, the rescaler and the control unit, and the unused cells of
-the four groups that DONE drew on. The second AXI slave group still holds its
-three ``axi_clk`` flops and its AO22, so one more register bit of the same
-kind can be added in metal. A change that needs more ``axi_clk`` flops than
-that, or cells far from every group, needs a new layout.
-
-Figures of release 1.1
-----------------------
-
-The figures of the block of release 1.1 as handed off, from release run
-r4 (record 014 in ``runs/``). The section Figures below keeps those of
-release 1.0 for comparison.
-
-=======  ======  ========  ========  ========  =======
-clock    corner  mean      earliest  latest    skew
-=======  ======  ========  ========  ========  =======
-clk      SS      294.7 ps  281.8 ps  308.2 ps  26.4 ps
-clk      TT      221.5 ps  210.5 ps  230.9 ps  20.4 ps
-clk      FF      180.6 ps  170.4 ps  187.9 ps  17.5 ps
-axi_clk  SS      293.6 ps  291.4 ps  294.5 ps  3.1 ps
-axi_clk  TT      216.3 ps  215.4 ps  217.2 ps  1.8 ps
-axi_clk  FF      171.1 ps  170.1 ps  172.0 ps  1.9 ps
-=======  ======  ========  ========  ========  =======
-
-The 1,842 port registers of ``clk`` lie within 10.8 ps of its mean at SS,
-and the 75 of ``axi_clk`` within 2.1 ps. The scan chains hold 7,242 flops, the
-36 spare flops among them: chains 0 to 14 on ``clk`` hold 477 or 476 each
-and chain 15 on ``axi_clk`` holds 97.
-
-=========================================  ========================
-figure                                     value
-=========================================  ========================
-block power on the workload run, TT        71.3 mW
-of which the seven SRAMs                   38.9 mW
-block static IR drop (limit 1.0%)          0.87% (6.1 mV)
-pair grid static IR drop (limit 2.0%)      0.92% (6.4 mV) at 144.7 mW
-pair chain paths, setup at SS, hold at FF  +326.5 ps, +83.3 ps
-=========================================  ========================
-
-
-Figures
-=======
-
-Every figure in this section comes from release run r3 of release 1.0, a
-``make signoff`` from a clean checkout of commit ``271ec21`` (record 010 in
-``runs/``).
-
-Clock insertion
----------------
-
-Clock arrival at the registers from the clock pins of the block, over all
-registers, from our clock check (``make check-clocks``).
-
-=======  ======  ========  ========  ========  =======
-clock    corner  mean      earliest  latest    skew
-=======  ======  ========  ========  ========  =======
-clk      SS      287.7 ps  275.1 ps  298.1 ps  23.0 ps
-clk      TT      216.9 ps  207.5 ps  225.7 ps  18.2 ps
-clk      FF      177.1 ps  169.1 ps  185.2 ps  16.1 ps
-axi_clk  SS      291.7 ps  290.2 ps  293.9 ps  3.7 ps
-axi_clk  TT      214.6 ps  213.7 ps  215.6 ps  1.9 ps
-axi_clk  FF      169.5 ps  168.8 ps  170.2 ps  1.4 ps
-=======  ======  ========  ========  ========  =======
-
-The 1,841 port registers of ``clk`` lie within 12.6 ps of its mean at SS, and
-the 74 of ``axi_clk`` within 2.2 ps.
-
-Scan chains
------------
-
-==========================================  ===========  ==================
-chains                                      clock        flops
-==========================================  ===========  ==================
-0, 3, 4, 7, 9                               ``clk``      475 each
-1, 2, 5, 6, 8, 10 to 14                     ``clk``      474 each
-15                                          ``axi_clk``  91
-all                                                      7,206
-==========================================  ===========  ==================
-
-Pair timing
------------
-
-Flat timing of the pair against the block alone, in ``func`` with extracted
-parasitics and 5% derates (``make pair-flat-timing``). The block alone is
-timed from its own constraints, and the pair from constraints whose budgets
-count from the register latency of the blocks behind the pair's clock
-buffers.
-
-==================================  ==========  ==========  ==========
-worst slack                         SS          TT          FF
-==================================  ==========  ==========  ==========
-whole pair, setup                   +22.6 ps    +145.6 ps   +210.2 ps
-block alone, setup                  +27.5 ps    +190.7 ps   +241.3 ps
-whole pair, hold                    +27.3 ps    +15.4 ps    +7.3 ps
-block alone, hold                   +25.0 ps    +15.4 ps    +6.4 ps
-chain paths between blocks, setup   +313.5 ps   +490.3 ps   +591.4 ps
-chain paths between blocks, hold    +173.1 ps   +117.5 ps   +84.1 ps
-==================================  ==========  ==========  ==========
-
-The worst setup paths of the pair end at its own output ports, where the pair
-adds a port buffer and its wires to the block's path, and start from a block
-register whose clock arrives late (``u_north/u_ctrl.rst_port_n`` to
-``act_north_ready``: launch at 351.3 ps, capture reference at 299.0 ps at SS).
-The pair's worst setup slack is therefore 4.9 ps below the block's at SS and
-45.1 ps below it at TT. Paths inside the blocks read the same in the pair as
-in the block alone. Without reconvergence credit on the pair's clock
-buffers the pair would read -6.3 ps of setup and -22.3 ps of hold at SS, so a
-parent's timer must take the credit (CRPR) as ours does.
-
-The chain paths are timed over 1,311 endpoints in each mode. In ``shift`` they
-have the same hold margins as in ``func``. They leave about 84 ps of hold at
-FF and 313 ps of setup at SS for the clock skew that a parent puts between
-the ``clk`` pins of neighbours.
-
-Power and IR drop
------------------
-
-Power on the workload run of the block's testbench at TT, and static IR drop
-at that power, from the sign-off command.
-
-=========================================  ========================
-figure                                     value
-=========================================  ========================
-block power on the workload run            71.2 mW
-of which the seven SRAMs                   38.9 mW
-block static IR drop (limit 1.0%)          0.71% (4.9 mV)
-pair grid static IR drop (limit 2.0%)      0.92% (6.4 mV) at 144.5 mW
-=========================================  ========================
+==========================================  ==========================
+figure                                      value
+==========================================  ==========================
+block power on the workload run, 938 ps     62.8 mW
+of which the seven SRAMs                    28.1 mW
+block power on the workload run, 833 ps     68.4 mW
+of which the seven SRAMs                    29.3 mW
+block static IR drop (limit 1.0%)           0.74% at 938 ps, 0.83% at
+                                            833 ps (5.8 mV)
+pair grid static IR drop (limit 2.0%)       PAIR_IR_INT
+==========================================  ==========================
 
 The SRAM part comes from the typical-only view of the macro and the 2.5 mW per
 macro that the limits add, so it is an estimate, and so is the total. At this
-figure the column of 16 draws about 1.14 W.
+figure the column of 16 draws about 1.0 W at 938 ps and 1.1 W at 833 ps.
