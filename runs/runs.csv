@@ -47,3 +47,4 @@ b0,2026-12-21,"clock tree, release 1.2 RTL at 833 ps (grade baseline; r7 timed a
 b1,2026-12-21,"final and pair, release 1.2 RTL at 833 ps with the scan_en setup cut and rst_n's cell at its pin: timing met, SLVT 32.5% over the limit",+12.8,0,+8.0,0,0,"49,215","7,195",022
 c1,2026-12-21,"final and pair, retimed RTL at 833 ps; its sign-off runs stopped (rebuilt under them by a make with another THREADS)",+10.6,0,+7.6,0,0,"51,283","7,639",022
 c2,2026-12-21,"clock tree, retimed RTL with synthesis at 10% derate: no slack gained for 75 um2 more, stopped",-36.5,-414,+4.4,,,"51,749",,022
+r8,2026-12-21,"make signoff --record on fcf30d8: oise_mxu and oise_mxu_1200 SIGNOFF PASS (28 each), rows written; Liberty check and pair flat timing failed and were fixed; the pair's sign-off on the rebuilt GDS failed levels, block reruns stopped",+31.8,0,+6.8,0,0,"51,276","7,642",023

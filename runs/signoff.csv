@@ -1,16 +1,28 @@
 name,figure,value
-mxu_pair,cell_area_um2,264.073
+mxu_pair,cell_area_um2,263.985
 mxu_pair,core_area_um2,75126.4
 mxu_pair,die_area_um2,76321.8
 mxu_pair,excepted_endpoints,0
 mxu_pair,exceptions,5
-mxu_pair,hold_slack_ns,0.012938
+mxu_pair,hold_slack_ns,0.013734
 mxu_pair,period_ns,0.938
-mxu_pair,power_mw,122.605
-mxu_pair,setup_slack_ns,0.052197
+mxu_pair,power_mw,127.78
+mxu_pair,setup_slack_ns,0.118319
 mxu_pair,synth_cells,0
 mxu_pair,timed_endpoints,9812
-mxu_pair,wire_length_um,32910.9
+mxu_pair,wire_length_um,32925.6
+mxu_pair_1200,cell_area_um2,263.985
+mxu_pair_1200,core_area_um2,75126.4
+mxu_pair_1200,die_area_um2,76321.8
+mxu_pair_1200,excepted_endpoints,0
+mxu_pair_1200,exceptions,5
+mxu_pair_1200,hold_slack_ns,0.013734
+mxu_pair_1200,period_ns,0.833
+mxu_pair_1200,power_mw,139.1
+mxu_pair_1200,setup_slack_ns,0.013319
+mxu_pair_1200,synth_cells,0
+mxu_pair_1200,timed_endpoints,9812
+mxu_pair_1200,wire_length_um,32925.6
 oise_mxu,bench_quant_latency_cycles,23
 oise_mxu,bench_token_cycles,64
 oise_mxu,cell_area_um2,7641.89
