@@ -26,7 +26,8 @@ worst setup at global route, ps   +15.3        +19.8        stopped
 worst setup routed, ps            +12.8        +10.8
 hold routed, ps                   +3.4         +1.0
 router violations                 0            0
-final setup / hold, ps            +12.8 / +8.0 +10.6 / +7.6
+final setup, ps                   +12.8        +10.6
+final hold, ps                    +8.0         +7.6
 cells, final                      49,215       51,283
 cell area, final, um2             7,194.6      7,638.5
 SLVT share, final                 32.5%        12.3%

@@ -33,7 +33,13 @@ netlist, the cell and SLVT check, the clock window, port fan-out, the Liberty
 models at SS, TT and FF, the checks' own damaged inputs, the lockstep
 comparison, and the pair's layout, pin and flat timing checks at both
 periods. The pair's sign-offs need the pair's recorded figures, which r8
-could not give, so r9's ``make`` was stopped as they began. PAIR_PROCEDURE
+could not give, so r9's ``make`` was stopped as they began. On r9's build
+both pair configurations then ran with ``--record`` (``mxu_pair`` SIGNOFF
+PASS, 28 passed; ``mxu_pair_1200`` 27 passed, with its mutant run stopped as
+the bench started, ``prlimit: failed to execute ... test=numbers.sh: Text
+file busy``), their rows were committed (ccbf2c1, which changes only
+``runs/signoff.csv`` and documents against 430d5db), and both ran again with
+``--release`` on the same build at that commit. PAIR_RELEASE_RESULT
 
 Verdict lines
 -------------
@@ -74,7 +80,8 @@ clock insertion at SS, clk (ours)         278.0 to 308.8 ps                     
 clock insertion at SS, axi_clk (ours)     302.2 to 314.7 ps                       295.6 to 308.9 ps
 skew (sign-off)                           32.1 ps                                 38.1 ps
 port registers to their mean (sign-off)   14.9 ps                                 15.9 ps
-Liberty against extraction (ours)         2.03 ps (pt_in[826] setup, FF)          4.75 ps (rst_n, TT)
+Liberty against extraction (ours)         2.03 ps at FF       the same            4.75 ps at TT
+                                          (pt_in[826] setup)                      (rst_n setup)
 ========================================  ==================  ==================  ==================
 
 SLVT by unit (scripts/cell_units.py on r8's netlist): MAC columns 4,736 of
