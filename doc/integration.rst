@@ -361,7 +361,8 @@ block power on the workload run, 833 ps     68.4 mW
 of which the seven SRAMs                    29.3 mW
 block static IR drop (limit 1.0%)           0.74% at 938 ps, 0.83% at
                                             833 ps (5.8 mV)
-pair grid static IR drop (limit 2.0%)       PAIR_IR_INT
+pair grid static IR drop (limit 2.0%)       0.81% at 127.8 mW (938 ps),
+                                            0.88% at 139.1 mW (833 ps)
 ==========================================  ==========================
 
 The SRAM part comes from the typical-only view of the macro and the 2.5 mW per

@@ -39,12 +39,27 @@ PASS, 28 passed; ``mxu_pair_1200`` 27 passed, with its mutant run stopped as
 the bench started, ``prlimit: failed to execute ... test=numbers.sh: Text
 file busy``), their rows were committed (ccbf2c1, which changes only
 ``runs/signoff.csv`` and documents against 430d5db), and both ran again with
-``--release`` on the same build at that commit. PAIR_RELEASE_RESULT
+``--release`` on the same build at that commit. Both gave SIGNOFF PASS
+with every recorded figure matched, so release 1.3 is signed off at both
+grades. The pair's ``--release`` judgement therefore ran on the release run's
+build but outside its ``make``, one commit later.
 
 Verdict lines
 -------------
 
-RECORD_VERDICTS
+::
+
+    r9, block, 430d5db, --release:
+    SIGNOFF PASS oise_mxu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS oise_mxu_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    r9's own steps: 18 of 18 passed (build/signoff-steps/summary.txt)
+
+    r9's build, pair, ccbf2c1, --record then --release:
+    SIGNOFF PASS mxu_pair: 28 passed; not applicable: frozen, antenna, rebuilt, goals, faults, record
+    SIGNOFF FAIL mxu_pair_1200 (not signed off): 27 passed; failed: mutants
+      (error run: the bench did not start: prlimit: failed to execute .../test=numbers.sh: Text file busy)
+    SIGNOFF PASS mxu_pair: 29 passed; not applicable: frozen, antenna, rebuilt, goals, faults
+    SIGNOFF PASS mxu_pair_1200: 29 passed; not applicable: frozen, antenna, rebuilt, goals, faults
 
 Release 1.3 against release 1.2
 -------------------------------
@@ -100,7 +115,24 @@ from extraction (1.59 ps at SS, 1.79 ps at TT).
 Pair
 ----
 
-PAIR_FIGURES
+From the pair's ``--release`` runs on r9's build:
+
+=====================================  ==================  ==================  ==================
+figure                                 1.3 at 938 ps       1.3 at 833 ps       1.2 (r7), 938 ps
+=====================================  ==================  ==================  ==================
+setup, func, SS / TT / FF, ps          +118.3 / +199.9 /   +13.3 / +94.9 /     +52.2 at SS
+                                       +242.1              +137.1
+hold, func, SS / TT / FF, ps           +37.3 / +25.0 /     the same            +12.9 at FF
+                                       +13.8
+power of the pair at TT, mW            127.8               139.1               122.6
+static IR drop of the pair grid        0.81% (5.7 mV)      0.88% (6.2 mV)      0.78% (5.4 mV)
+mutants, all / control                 29 of 30 / 19 of    the same            as 1.3
+                                       20
+=====================================  ==================  ==================  ==================
+
+The pair's worst setup path at 833 ps is now an input, ``act_*_valid`` into
+the register of ``act_ready``, where release 1.2's pair failed at -52.7 ps on
+``act_*_ready`` at that period (record 021).
 
 Flat timing of the pair (ours, r8's pair): between the blocks 1,311 endpoints
 at both grades, with setup at SS of +282.0 ps at 833 ps and +387.0 ps at
