@@ -249,3 +249,6 @@ Not run or not checked
   30 (19 of 20 control), as in release 1.2. The block's survivors are the
   divider's ``busy`` and a stuck bit of the quantizer's stage 3 mask at a
   position that no input can reach.
+
+The check lines of r9's four sign-off runs and its step summary are kept in
+``runs/excerpts`` (r9_*.txt), copied from the runs' logs.
