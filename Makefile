@@ -7,9 +7,10 @@ SHELL := bash
 
 BLOCK := oise_mxu
 FLOW_HOME ?= /opt/orfs/flow
+include flow/outlines.mk
 
 DESIGN_JSON := designs/$(BLOCK).json
-BUILD_DIR := build/$(BLOCK)
+BUILD_DIR := build/$(BLOCK)$(OUTLINE_SUFFIX)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS ?= 4
 

@@ -2,11 +2,8 @@
 
 LAYOUT_SCRIPTS := flow/lib/setup.tcl flow/lib/scan.tcl
 
-# Outline frozen at RTL freeze (Oise-MXU specification, section RTL freeze)
-DIE_WIDTH ?= 231.552
-DIE_HEIGHT ?= 144.72
-LAYOUT_ENV := BUILD_DIR=$(BUILD_DIR) NETLIST=$(NETLIST) SDC=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
-  DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT)
+# The outline's settings (flow/outlines.mk) reach the scripts through the environment
+LAYOUT_ENV := BUILD_DIR=$(BUILD_DIR) NETLIST=$(NETLIST) SDC=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
@@ -30,12 +27,12 @@ $(eval $(call stamp,$(STAMPS)/floorplan,flow/$(BLOCK)/floorplan.tcl $(LAYOUT_SCR
 $(BUILD_DIR)/floorplan/floorplan.odb $(BUILD_DIR)/floorplan/floorplan.def $(STAMPS)/floorplan.done &: $(STAMPS)/floorplan
 	$(call layout_stage,floorplan,floorplan)
 
-$(eval $(call stamp,$(STAMPS)/pdn,flow/$(BLOCK)/pdn.tcl flow/lib/setup.tcl,$(LAYOUT_SETTINGS),$(STAMPS)/floorplan))
+$(eval $(call stamp,$(STAMPS)/pdn,flow/$(BLOCK)/pdn.tcl flow/lib/setup.tcl,$(LAYOUT_SETTINGS) STRAP_PITCH_UM,$(STAMPS)/floorplan))
 
 $(BUILD_DIR)/floorplan/pdn.odb $(STAMPS)/pdn.done &: $(STAMPS)/pdn
 	$(call layout_stage,floorplan,pdn)
 
-$(eval $(call stamp,$(STAMPS)/pins,flow/$(BLOCK)/pins.tcl flow/$(BLOCK)/pin_order.txt flow/lib/setup.tcl, \
+$(eval $(call stamp,$(STAMPS)/pins,flow/$(BLOCK)/pins.tcl $(PIN_ORDER) flow/lib/setup.tcl, \
   $(LAYOUT_SETTINGS),$(STAMPS)/pdn))
 
 $(BUILD_DIR)/floorplan/pins.odb $(BUILD_DIR)/floorplan/pin_positions.txt $(STAMPS)/pins.done &: $(STAMPS)/pins
@@ -43,7 +40,8 @@ $(BUILD_DIR)/floorplan/pins.odb $(BUILD_DIR)/floorplan/pin_positions.txt $(STAMP
 
 place: $(BUILD_DIR)/place/place.odb layout-picture
 
-$(eval $(call stamp,$(STAMPS)/place,flow/$(BLOCK)/place.tcl flow/lib/spares.tcl flow/lib/clock.tcl $(LAYOUT_SCRIPTS),$(LAYOUT_SETTINGS),$(STAMPS)/pins))
+$(eval $(call stamp,$(STAMPS)/place,flow/$(BLOCK)/place.tcl flow/lib/spares.tcl flow/lib/clock.tcl $(LAYOUT_SCRIPTS), \
+  $(LAYOUT_SETTINGS) BAND_DEPTH_UM PLACE_DENSITY,$(STAMPS)/pins))
 
 $(BUILD_DIR)/place/place.odb $(BUILD_DIR)/place/place.def $(BUILD_DIR)/place/place.v $(BUILD_DIR)/place/chains.txt \
   $(STAMPS)/place.done &: $(STAMPS)/place
@@ -221,11 +219,11 @@ $(BUILD_DIR)/views/$(BLOCK)_%.sdc $(STAMPS)/sdc_%.done: $(STAMPS)/sdc_%
 	  $(PNR) flow/$(BLOCK)/views.tcl > $(BUILD_DIR)/views/sdc_$*.log 2>&1 || { tail -n 40 $(BUILD_DIR)/views/sdc_$*.log; exit 1; }
 	$(stamp_done)
 
-$(eval $(call stamp,$(STAMPS)/views_pin_order,flow/$(BLOCK)/pin_order.txt,,))
+$(eval $(call stamp,$(STAMPS)/views_pin_order,$(PIN_ORDER),,))
 
 $(BUILD_DIR)/views/pin_order.txt $(STAMPS)/views_pin_order.done &: $(STAMPS)/views_pin_order
 	mkdir -p $(BUILD_DIR)/views
-	cp flow/$(BLOCK)/pin_order.txt $(BUILD_DIR)/views/pin_order.txt
+	cp $(PIN_ORDER) $(BUILD_DIR)/views/pin_order.txt
 	$(stamp_done)
 
 # Scan chains traced from the views' netlist, as ScanDEF

@@ -1,6 +1,11 @@
 include = ["signoff/oise_mxu.limits.toml", "signoff/oise_mxu_common.toml"]
 design = "designs/oise_mxu.json"
 
+[files]
+synth = "build/oise_mxu/synth/synth.v"
+def = "build/oise_mxu/final/final.def"
+gds = "build/oise_mxu/final/final.gds"
+
 # Base grade, 1.0667 GHz, on the layout closed at 833 ps
 [[mode]]
 name = "func"

@@ -1,6 +1,11 @@
 include = ["signoff/oise_mxu_1200.limits.toml", "signoff/oise_mxu_common.toml"]
 design = "designs/oise_mxu_1200.json"
 
+[files]
+synth = "build/oise_mxu/synth/synth.v"
+def = "build/oise_mxu/final/final.def"
+gds = "build/oise_mxu/final/final.gds"
+
 # 1,200 MHz grade
 [[mode]]
 name = "func"

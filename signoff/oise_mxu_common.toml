@@ -1,12 +1,8 @@
-# Shared by both speed grades of the block, which judge the same layout and files
+# Shared by every configuration of the block: both speed grades of release 1.3's outline and the
+# compact derivative. Each configuration names its own layout's files.
 
 # axi_clk is divided from clk outside the block, with coincident rising edges
 related_clocks = [["clk", "axi_clk"]]
-
-[files]
-synth = "build/oise_mxu/synth/synth.v"
-def = "build/oise_mxu/final/final.def"
-gds = "build/oise_mxu/final/final.gds"
 
 # The kit ships an empty stub for this macro
 [[macro]]

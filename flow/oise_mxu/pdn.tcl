@@ -13,12 +13,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid. M1 and M2 rails follow the rows, M5 and M6 straps tie them
 # together, M7 straps are coarser, and the M8 straps are the block's supply
-# pins, which the parent M9 grid crosses.
+# pins, which the parent M9 grid crosses. The M5 and M6 pitch is the
+# outline's: the compact outline holds the same logic at 1.5 times the
+# density, so its straps stand closer to keep the rails' drop.
 define_pdn_grid -name core -voltage_domains CORE -pins M8
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
+set strap_pitch [flow_env STRAP_PITCH_UM]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 1.35
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 1.35
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}

@@ -147,7 +147,7 @@ proc expand_ports {token} {
   return $names
 }
 
-set order_path [flow_require_file $flow_dir/oise_mxu/pin_order.txt]
+set order_path [flow_require_file [flow_env PIN_ORDER]]
 set order_file [open $order_path]
 set spans {}
 set span_ports [dict create]
@@ -297,7 +297,7 @@ puts "pins: $placed_count of $signal_count signal ports placed"
 
 # Pin positions as placed, beside the database
 set positions [open $build_dir/floorplan/pin_positions.txt w]
-puts $positions "# Oise-MXU pin positions, written by flow/oise_mxu/pins.tcl from flow/oise_mxu/pin_order.txt"
+puts $positions "# Oise-MXU pin positions, written by flow/oise_mxu/pins.tcl from $order_path"
 puts $positions "# edge layer position_um port (x on north and south, y on west and east)"
 foreach line $position_lines {
   puts $positions $line

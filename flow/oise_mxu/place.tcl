@@ -73,7 +73,7 @@ foreach bterm [$block getBTerms] {
 puts "place: [llength $band_registers] chain and pass-through registers"
 
 # These registers are placed by script in a band centred 40 um below the
-# north edge, each as close to its own pin's x as the rows allow, and fixed
+# north edge (28 um in the compact outline, just above the weight SRAMs), each as close to its own pin's x as the rows allow, and fixed
 # there. Wire on both sides of each register then covers most of its hold
 # at the fast corner with the zero minimum port delay. The band has as many
 # rows as keep the registers at 60% of its area, and they are dealt out to
@@ -83,7 +83,7 @@ foreach item $band_registers {
   set band_width [expr {$band_width + [[[lindex $item 0] getMaster] getWidth]}]
 }
 set die [$block getDieArea]
-set band_centre [expr {[$die yMax] - [dbu 40.0]}]
+set band_centre [expr {[$die yMax] - [dbu [flow_env BAND_DEPTH_UM]]}]
 set first_x [lindex [lsort -integer -index 1 $band_registers] 0 1]
 set last_x [lindex [lsort -integer -index 1 $band_registers] end 1]
 set band_rows [expr {int(ceil(double($band_width) / (0.6 * ($last_x - $first_x))))}]
@@ -209,7 +209,8 @@ foreach bterm [$block getBTerms] {
 puts "place: $delayed_inputs input port buffers are delay cells"
 
 # Global placement
-global_placement -timing_driven -density 0.6
+set density [flow_env PLACE_DENSITY]
+global_placement -timing_driven -density $density
 
 # Spare groups over each unit's region, placed where the unit's cells lie.
 # Their flops are scan flops and join the chains below, so the block keeps
@@ -285,7 +286,7 @@ proc stream_output_cells {port_name} {
 }
 
 # Timing-driven placement may take buffers out, so the cells are found after it
-global_placement -incremental -timing_driven -density 0.6
+global_placement -incremental -timing_driven -density $density
 set stream_outputs {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
