@@ -1261,6 +1261,347 @@ SRAMs' part rests on the typical-only abstract and is recorded on its own as
 an estimate. Release 1.2's own goal of 29.1 mW stays recorded against that
 release.
 
+Release 1.4
+===========
+
+Release 1.4 adds a compact derivative of the block for a tensor core that runs
+at 1,200 MHz and gives each of its 16 instances less room. The derivative is
+release 1.3's block in a smaller outline. Its RTL, function, ports, pin order
+on every edge and every cycle that a port can see are those of release 1.3,
+and the locked testbench holds them. It is signed off at the 1,200 MHz grade
+only, as ``oise_mxu_compact_1200``, and two instances abutted north to south
+as ``mxu_pair_compact_1200``. Release 1.3's outline is still built and signed
+off at both grades under its four configurations (``oise_mxu``,
+``mxu_pair``, ``oise_mxu_1200`` and ``mxu_pair_1200``).
+
+The layout flow builds either outline from the same netlist and scripts.
+``OUTLINE=base`` selects release 1.3's outline and ``OUTLINE=compact`` the
+derivative's, each in a separate build folder, and the layout and its checks
+take these settings from the outline:
+
+================================  ====================  ====================
+setting                           release 1.3           release 1.4
+================================  ====================  ====================
+die                               231.552 x 144.72 um   203.904 x 127.44 um
+pin order file                    ``pin_order.txt``     ``pin_order_compact.txt``
+M5 and M6 strap pitch             5.4 um                4.32 um
+band centre below the north edge  40 um                 28 um
+placement density target          0.60                  0.68
+starting utilization              54.5%                 70.5%
+================================  ====================  ====================
+
+The derivative's first complete layout is run c1, laid out through routing,
+the ECO and the GDS merge. Figures measured on it name the run, and figures of
+release 1.3 come from its release run r9. The measured figures of the
+sign-off command are given in the release record.
+
+Outline
+-------
+
+The outline keeps the shape of release 1.3's. The north and south edges are
+1.6 times the east and west edges, the die height is a multiple of 2.16 um,
+the common pitch of rows and M4 tracks, and the core is inset by 1.08 um on
+every side. The derivative may take at most 80% of release 1.3's die area,
+0.8 x 33,510.2 = 26,808.2 um2, and the largest outline of this shape within
+that area is 59 steps of 2.16 um tall:
+
+===========================  ====================  ====================
+item                         release 1.3           release 1.4
+===========================  ====================  ====================
+die                          231.552 x 144.72 um   203.904 x 127.44 um
+die area                     33,510.2 um2          25,985.5 um2 (77.5%)
+core                         229.392 x 142.56 um   201.744 x 125.28 um
+core area                    32,702.1 um2          25,274.5 um2
+core less the SRAMs          21,809.4 um2          14,381.8 um2
+===========================  ====================  ====================
+
+One step more, 207.36 x 129.6 um, would take 26,873.9 um2, which is over 80%.
+The core width of 201.744 um is a whole number of sites (3,736).
+
+The tensor core places its 16 instances at this pitch, so the outline is
+fixed by the instance pitch rather than derived from a utilization. The
+sign-off configuration locks it as an exact
+die area of 25,985.4 to 25,985.7 um2. It carries release 1.3's goals for the
+grade as well, a cell area of at most 7,710 um2 and logic power on the
+workload at TT of at most 39.9 mW at 833 ps.
+
+Starting utilization counts cells and SRAMs over the core. The floorplan
+record of run c1 gives 6,937.0 um2 of cells and 10,892.7 um2 of SRAMs in
+25,274.5 um2 of core, 70.54%, where release 1.3's outline starts at 54.52%
+(r9). The 53% from which release 1.3's outline was derived (section Area)
+belongs to that outline alone. No outline within 80% of release 1.3's die
+area could reach it, because the cells and SRAMs need 17,829.7 / 0.53 =
+33,641 um2 of core at 53%. The floorplan check holds each outline to its
+starting utilization within one point, 54.5% and 70.5%.
+
+Macros
+------
+
+The data flow and the edges are those of release 1.3 (section Floorplan). The
+weight chain and the pass-through bus enter at the north edge and leave at the
+south edge, the activation stream enters at the west edge, and results and
+AXI4-Lite are on the east edge. In a core of 125.28 um height the macros
+stand as follows:
+
+::
+
+             north: chain_in_*, pt_in on M5 and M7, x = 40 to 201.8 um
+    +-------+------------------------------------------------------------+
+    |  A0   | act in, amax,      | columns,         | rescaler, result   |
+    |   >   | divider            | weight buffer    | queue, AXI slave   |
+    |       +------------------------------------------------------------+
+    |       | chain and pass-through registers, 28 um down               |
+    +-------+ quantizer     +---------------------------+                |
+    |  A1   |               | W b0 h0 <   |   > W b0 h1 | columns        |
+    |   >   |               |             |             | 4 to 7         |
+    |       +------+        +---------------------------+                |
+    +-------+      |columns | W b1 h0 <   |   > W b1 h1 | clock          |
+    | act   |  A2  | 0 to 3 |             |             | entry          |
+    | in    |  <   |        |             |             |                |
+    +-------+------+--------+-------------+-------------+----------------+
+             south: chain_out_*, pt_out at the same x and layer
+    west: act_* below A1          east: res_*, axi_*, clk, axi_clk, rst_n, scan_*
+
+    > and < mark the side of each SRAM that carries its pins
+
+A0 and A1 are stacked flush against the west edge from the top of the core,
+94.08 um with the 0.48 um gap between them, and mirrored so that their pins
+face east into the input and quantizer logic. A2 stands at the south edge
+east of the input logic with its pins facing west, as in release 1.3. The four
+weight SRAMs form two back-to-back stacked pairs against the south edge, bank
+0 on top. Half 0 faces west into columns 0 to 3 and half 1 east into columns 4
+to 7, with the bank multiplexer next to the pins. The spine between the
+halves is centred between A2's east edge (87.628 um) and the core's east edge
+(202.824 um), at x = 145.206 um on the site grid. The lower left corners
+below are those of run c1's floorplan record:
+
+========  ===========  ===================  ====================
+SRAM      orientation  corner x, y (um)     pins face
+========  ===========  ===================  ====================
+A0        MY           1.080, 79.536        east
+A1        MY           1.080, 32.256        east
+A2        R0           54.378, 1.104        west
+b0 h0     R0           111.956, 48.384      west, columns 0 to 3
+b0 h1     MY           145.206, 48.384      east, columns 4 to 7
+b1 h0     R0           111.956, 1.104       west, columns 0 to 3
+b1 h1     MY           145.206, 1.104       east, columns 4 to 7
+========  ===========  ===================  ====================
+
+Against release 1.3, A0 and A1 move down with the top of the core, A2 stays
+where it was, and the weight stack moves west with its spine, from
+x = 159.030 um to 145.206 um. The weight stack is 66.5 um wide and 94.08 um
+tall, and its halo ends 96.26 um above the die's south edge. The logic
+therefore has these strips, measured between halos and the core's edges:
+
+==========================================  ============  ============
+strip                                       release 1.3   release 1.4
+==========================================  ============  ============
+above the weight stack (band, logic)        47.4 um       30.1 um
+between A2 and the stack (columns 0 to 3)   32.2 um       18.3 um
+east of the stack (columns 4 to 7, ports)   35.2 um       21.4 um
+below A1 (input logic, activation pins)     47.4 um       30.1 um
+==========================================  ============  ============
+
+A row of four weight SRAMs does not fit. Four are 133 um wide, 139 um with
+the halos at both ends, and only 115.2 um lie between A2's east edge and the
+core's east edge. Stacked pairs keep the bank multiplexer at a spine, as in
+release 1.3, and leave columns on both sides of it.
+
+Run c1 placed and routed the stacked pairs at 833 ps. Against release 1.3's
+floorplan in r9 it is better after placement and by the router's count,
+worse after the clock tree and on our congestion map, and both close on the
+global routes:
+
+==================================================  ==================  ==================
+figure                                              r9                  c1
+==================================================  ==================  ==================
+setup at SS after placement, worst and total        -90.0, -278.0 ps    -65.7, -98.7 ps
+setup at SS after the clock tree, worst and total   -36.3, -258.9 ps    -51.1, -1,473.6 ps
+gcell edges over the router's capacity              111                 69
+gcell edges over all their tracks (our map)         77                  227
+detailed routing violations                         0                   0
+setup at SS after the ECO                           +15.4 ps            +16.0 ps
+==================================================  ==================  ==================
+
+After placement, with ideal clocks, the worst endpoint of both runs is the
+register of ``act_ready`` behind ``act_valid``. The worst MAC column endpoint
+stands at -7.9 ps in c1 and -24.9 ps in r9. After the tree the worst path in
+both runs goes from the weight read registers to a column's ``group_sum``, and
+repair on the global routes closes both. The router counts fewer edges over
+its capacity in c1, all of them with free tracks. Our congestion map, which
+divides the same global routes into 0.57 um cells, finds more edges over all
+their tracks in c1 (62 on M3, 79 on M4, 38 on M5 and 48 on M7) than in r9 (77,
+all on M4). The map of r9 was drawn from its global routes with the same
+script for this comparison. The detailed router left no violation in either
+run.
+
+Pin spans
+---------
+
+The pin order is release 1.3's on every edge, and only the spans follow the
+outline. Each south output stands at the x and layer of its north input, so
+instances abut, and in run c1 all 1,310 pairs match. North and south pins are
+on M5 and M7, west and east pins on M4. The die height of 127.44 um is 2,655
+M4 pitches, so the west and east pins of stacked instances stay on one M4
+track grid, as in release 1.3 (section Pins).
+
+=====  ================================  =====  ======  =====================  =====================
+edge   ports                             pins   layers  release 1.3 span, um   release 1.4 span, um
+=====  ================================  =====  ======  =====================  =====================
+north  ``chain_in_*``, ``pt_in``         1,310  M5, M7  40.000 to 229.472      40.000 to 201.824
+south  ``chain_out_*``, ``pt_out``       1,310  M5, M7  x of the inputs        x of the inputs
+west   ``act_*``                         258    M4      1.600 to 48.900        1.600 to 31.200
+east   ``scan_*``                        33     M4      2.080 to 70.360        2.080 to 61.720
+east   ``axi_clk``, ``clk``, ``rst_n``   3      M4      71.860 to 72.860       63.220 to 64.220
+east   ``res_*``, ``axi_*``              229    M4      74.360 to 142.640      65.720 to 125.360
+=====  ================================  =====  ======  =====================  =====================
+
+The north span of 161.8 um holds about 3,370 M5 and 2,530 M7 tracks, and the
+pins use about 22% of them, against 19% in release 1.3. The activation pins
+stand below A1's halo, one every 2.4 M4 tracks in place of 3.8. The clock
+entry stays at mid-height on the east edge.
+
+Register band
+-------------
+
+The 1,310 chain and pass-through registers (270 chain and 1,040 pass-through)
+stand in a band centred 28 um below the north edge, just above the weight
+stack's halo, each under its own pin's x as in release 1.3 (section Hold
+plan). The pins span 40.0 to 201.8 um, so 8.1 crossing bits share each um,
+against 6.9 over release 1.3's 189.5 um. The band has as many rows as keep
+the registers at 60% of its area. The registers need 1,310 x 1.35 = 1,768.5 um
+of row over the 161.7 um between the first and the last pin, and
+1,768.5 / (0.6 x 161.7) = 18.2 rounds up to 19 rows, where release 1.3's
+189.3 um give 15.6 and 16 rows. In run c1 the band runs from y = 96.93 to
+102.06 um, 0.67 um above the halo.
+
+Each band input has about 12 um less wire above its register than in release
+1.3 (28 um in place of 40 um), and each output about 5 um less below it
+(99 um in place of 105 um). That wire covers part of each register's hold at
+FF with the zero minimum port delay, and a few ps at these registers cost
+many delay cells. Record 007 found that a shift of about 5 ps there cost
+about 850 cells. The band's hold is therefore budgeted against release 1.3,
+and the band may take no more delay cells than release 1.3's band did in
+r9. Our delay cell report gives:
+
+====================================  ==================  ==================
+band figure                           r9 (budget)         c1
+====================================  ==================  ==================
+delay cells                           1,482               1,428
+of them port buffers                  1,308               1,307
+area                                  143.51 um2          140.43 um2
+worst hold slack through them at FF   +7.0 ps             +6.6 ps
+====================================  ==================  ==================
+
+Run c1 came in 54 cells and 3.1 um2 under the budget, so the band registers
+stay on the clock's mean, as in release 1.3.
+
+A later layout that exceeds the budget has one measure in reserve, the clock.
+The 1,040 pass-through registers feed only ``pt_out``, so they can hang on
+leaves of their own a few ps ahead of the clock's mean, within the 25 ps that
+a port register may stand from its mean (release 1.3's sign-off measured
+14.9 ps, record 023). Each ps that this gives their inputs is taken from the
+hold at ``pt_out``, which is timed with the zero minimum output delay and
+has the 99 um of wire below the band to cover it. The 270 chain registers
+stay on the mean, because they also drive the weight buffer's write data, a
+register to register path whose hold an earlier clock would reduce.
+
+Keep-outs and placement density
+-------------------------------
+
+The keep-outs are release 1.3's on both outlines. Every SRAM has a halo of
+3 um at its east and west sides, where its pins escape on M4, and of 1.08 um
+above and below. A channel under 10 um between two SRAMs is closed, which
+closes the 0.48 um gaps in the stacks. Taps stand every 50 um in a row, with
+alternate rows shifted by 25 um, and row pieces under 14 um are dropped.
+
+Cell densities are stated over the placeable core, the core less the SRAMs,
+their halos and the closed channels. The halos and channels take the same
+1,338.8 um2 on both outlines:
+
+============================================  ==================  ==================
+figure                                        r9                  c1
+============================================  ==================  ==================
+core                                          32,702.1 um2        25,274.5 um2
+SRAMs                                         10,892.7 um2        10,892.7 um2
+halos and closed channels                     1,338.8 um2         1,338.8 um2
+placeable core                                20,470.6 um2        13,043.0 um2
+cells at the start (scan flops in)            6,937.0 um2         6,937.0 um2
+cell density at the start                     33.9%               53.2%
+cells in the final layout, taps included      7,742.2 um2         7,716.5 um2
+cell density in the final layout              37.8%               59.2%
+placer's lowest feasible density              0.349, 0.352        0.568, 0.572
+placement density target                      0.60                0.68
+============================================  ==================  ==================
+
+The placer's lowest feasible density, given at each of the flow's two global
+placements, is the area of the cells that it moves over its free area, which
+also leaves out fixed cells such as the taps and the band registers
+(12,206.4 um2 in c1 and 19,847.9 um2 in r9). The cells then grow by about 10%
+through repair and hold buffers until routing, which takes 0.57 to about
+0.63, so the derivative's target is 0.68 in place of release 1.3's 0.6.
+
+Strap pitch
+-----------
+
+The grid has release 1.3's structure (section Power grid), with M5 and M6
+straps closer together:
+
+======  ========================  ========  ============  ============
+layer   use                       width     release 1.3   release 1.4
+======  ========================  ========  ============  ============
+M1, M2  rails along the rows      0.018 um  every row     every row
+M5      straps, over the SRAMs    0.12 um   5.4 um        4.32 um
+M6      straps                    0.288 um  5.4 um        4.32 um
+M7      coarser straps            0.544 um  10.8 um       10.8 um
+M8      supply pins               1.6 um    10.8 um       10.8 um
+======  ========================  ========  ============  ============
+
+The logic keeps its power in less room. On the workload at TT at 833 ps it
+draws 39.1 mW in release 1.3 (record 023), and the core less the SRAMs falls
+from 21,809 to 14,382 um2, 1.52 times the density. Static drop on the rails
+grows with the current density and with the square of the strap pitch. On
+release 1.3's grid the block's 0.83% at 833 ps (record 023) would grow to
+about 0.83% x 1.52 = 1.26%, over the block's 1.0% share (section IR drop).
+With M5 and M6 straps every 4.32 um (16 rows) in place of 5.4 um (20 rows)
+the estimate is 0.83% x 1.52 x (4.32 / 5.4)^2 = 0.81%. The closer M5 straps
+take a quarter more of the M5 tracks than before, and in run c1 every pin
+found a free track. The M5 straps start at the same offset in both outlines,
+and the pair's M5 straps stand at the x of the blocks' straps, so the grid
+lines up across the abutment. The block's measured static drop is given
+in the release record.
+
+Clock tree
+----------
+
+The clock structure is release 1.3's (sections Clock window and Hold plan,
+and section SRAM clock gates). The SRAM clock gates are taken off the clock
+net before the tree is built and hung on it afterwards, so that the macros'
+clock pins arrive about 40 ps ahead of the registers. The root of ``clk`` is
+then delayed to a mean of 300 ps at SS, and ``axi_clk`` to the same mean. In
+both runs the root took two stages of BUFx12f and ``axi_clk`` seven stages of
+BUFx4. After the tree and its repair the clock tree log gives:
+
+===========================================  ======================  ======================
+registers                                    r9                      c1
+===========================================  ======================  ======================
+``clk`` at SS                                287.2 to 321.8 ps,      286.3 to 317.9 ps,
+                                             mean 305.2 ps           mean 300.9 ps
+``axi_clk`` at SS                            309.6 to 321.2 ps,      307.4 to 311.3 ps,
+                                             mean 315.9 ps           mean 308.7 ps
+``clk`` at FF                                172.0 to 199.9 ps,      168.9 to 193.3 ps,
+                                             mean 185.9 ps           mean 181.4 ps
+``axi_clk`` at FF                            179.2 to 186.6 ps,      177.3 to 181.0 ps,
+                                             mean 183.0 ps           mean 178.6 ps
+SRAM clock pins ahead of the mean at SS      41.4 to 49.6 ps         36.9 to 45.3 ps
+===========================================  ======================  ======================
+
+In c1 every register is inside the 250 to 350 ps window at SS, and the
+latencies of ``clk``'s registers span 31.6 ps, within the 80 ps skew. The
+window, the skew and the 25 ps bound on port registers are measured again on
+the derivative's final layout.
+
+
 References
 ==========
 
