@@ -1290,7 +1290,7 @@ placement density target          0.60                  0.68
 starting utilization              54.5%                 70.5%
 ================================  ====================  ====================
 
-The derivative's first complete layout is run c1, laid out through routing,
+The derivative's first complete layout is run k1, laid out through routing,
 the ECO and the GDS merge. Figures measured on it name the run, and figures of
 release 1.3 come from its release run r9. The measured figures of the
 sign-off command are given in the release record.
@@ -1326,7 +1326,7 @@ grade as well, a cell area of at most 7,710 um2 and logic power on the
 workload at TT of at most 39.9 mW at 833 ps.
 
 Starting utilization counts cells and SRAMs over the core. The floorplan
-record of run c1 gives 6,937.0 um2 of cells and 10,892.7 um2 of SRAMs in
+record of run k1 gives 6,937.0 um2 of cells and 10,892.7 um2 of SRAMs in
 25,274.5 um2 of core, 70.54%, where release 1.3's outline starts at 54.52%
 (r9). The 53% from which release 1.3's outline was derived (section Area)
 belongs to that outline alone. No outline within 80% of release 1.3's die
@@ -1373,7 +1373,7 @@ weight SRAMs form two back-to-back stacked pairs against the south edge, bank
 to 7, with the bank multiplexer next to the pins. The spine between the
 halves is centred between A2's east edge (87.628 um) and the core's east edge
 (202.824 um), at x = 145.206 um on the site grid. The lower left corners
-below are those of run c1's floorplan record:
+below are those of run k1's floorplan record:
 
 ========  ===========  ===================  ====================
 SRAM      orientation  corner x, y (um)     pins face
@@ -1407,13 +1407,13 @@ the halos at both ends, and only 115.2 um lie between A2's east edge and the
 core's east edge. Stacked pairs keep the bank multiplexer at a spine, as in
 release 1.3, and leave columns on both sides of it.
 
-Run c1 placed and routed the stacked pairs at 833 ps. Against release 1.3's
+Run k1 placed and routed the stacked pairs at 833 ps. Against release 1.3's
 floorplan in r9 it is better after placement and by the router's count,
 worse after the clock tree and on our congestion map, and both close on the
 global routes:
 
 ==================================================  ==================  ==================
-figure                                              r9                  c1
+figure                                              r9                  k1
 ==================================================  ==================  ==================
 setup at SS after placement, worst and total        -90.0, -278.0 ps    -65.7, -98.7 ps
 setup at SS after the clock tree, worst and total   -36.3, -258.9 ps    -51.1, -1,473.6 ps
@@ -1425,12 +1425,12 @@ setup at SS after the ECO                           +15.4 ps            +16.0 ps
 
 After placement, with ideal clocks, the worst endpoint of both runs is the
 register of ``act_ready`` behind ``act_valid``. The worst MAC column endpoint
-stands at -7.9 ps in c1 and -24.9 ps in r9. After the tree the worst path in
+stands at -7.9 ps in k1 and -24.9 ps in r9. After the tree the worst path in
 both runs goes from the weight read registers to a column's ``group_sum``, and
 repair on the global routes closes both. The router counts fewer edges over
-its capacity in c1, all of them with free tracks. Our congestion map, which
+its capacity in k1, all of them with free tracks. Our congestion map, which
 divides the same global routes into 0.57 um cells, finds more edges over all
-their tracks in c1 (62 on M3, 79 on M4, 38 on M5 and 48 on M7) than in r9 (77,
+their tracks in k1 (62 on M3, 79 on M4, 38 on M5 and 48 on M7) than in r9 (77,
 all on M4). The map of r9 was drawn from its global routes with the same
 script for this comparison. The detailed router left no violation in either
 run.
@@ -1440,7 +1440,7 @@ Pin spans
 
 The pin order is release 1.3's on every edge, and only the spans follow the
 outline. Each south output stands at the x and layer of its north input, so
-instances abut, and in run c1 all 1,310 pairs match. North and south pins are
+instances abut, and in run k1 all 1,310 pairs match. North and south pins are
 on M5 and M7, west and east pins on M4. The die height of 127.44 um is 2,655
 M4 pitches, so the west and east pins of stacked instances stay on one M4
 track grid, as in release 1.3 (section Pins).
@@ -1472,7 +1472,7 @@ against 6.9 over release 1.3's 189.5 um. The band has as many rows as keep
 the registers at 60% of its area. The registers need 1,310 x 1.35 = 1,768.5 um
 of row over the 161.7 um between the first and the last pin, and
 1,768.5 / (0.6 x 161.7) = 18.2 rounds up to 19 rows, where release 1.3's
-189.3 um give 15.6 and 16 rows. In run c1 the band runs from y = 96.93 to
+189.3 um give 15.6 and 16 rows. In run k1 the band runs from y = 96.93 to
 102.06 um, 0.67 um above the halo.
 
 Each band input has about 12 um less wire above its register than in release
@@ -1485,7 +1485,7 @@ and the band may take no more delay cells than release 1.3's band did in
 r9. Our delay cell report gives:
 
 ====================================  ==================  ==================
-band figure                           r9 (budget)         c1
+band figure                           r9 (budget)         k1
 ====================================  ==================  ==================
 delay cells                           1,482               1,428
 of them port buffers                  1,308               1,307
@@ -1493,7 +1493,7 @@ area                                  143.51 um2          140.43 um2
 worst hold slack through them at FF   +7.0 ps             +6.6 ps
 ====================================  ==================  ==================
 
-Run c1 came in 54 cells and 3.1 um2 under the budget, so the band registers
+Run k1 came in 54 cells and 3.1 um2 under the budget, so the band registers
 stay on the clock's mean, as in release 1.3.
 
 A later layout that exceeds the budget has one measure in reserve, the clock.
@@ -1520,7 +1520,7 @@ their halos and the closed channels. The halos and channels take the same
 1,338.8 um2 on both outlines:
 
 ============================================  ==================  ==================
-figure                                        r9                  c1
+figure                                        r9                  k1
 ============================================  ==================  ==================
 core                                          32,702.1 um2        25,274.5 um2
 SRAMs                                         10,892.7 um2        10,892.7 um2
@@ -1537,7 +1537,7 @@ placement density target                      0.60                0.68
 The placer's lowest feasible density, given at each of the flow's two global
 placements, is the area of the cells that it moves over its free area, which
 also leaves out fixed cells such as the taps and the band registers
-(12,206.4 um2 in c1 and 19,847.9 um2 in r9). The cells then grow by about 10%
+(12,206.4 um2 in k1 and 19,847.9 um2 in r9). The cells then grow by about 10%
 through repair and hold buffers until routing, which takes 0.57 to about
 0.63, so the derivative's target is 0.68 in place of release 1.3's 0.6.
 
@@ -1565,7 +1565,7 @@ release 1.3's grid the block's 0.83% at 833 ps (record 023) would grow to
 about 0.83% x 1.52 = 1.26%, over the block's 1.0% share (section IR drop).
 With M5 and M6 straps every 4.32 um (16 rows) in place of 5.4 um (20 rows)
 the estimate is 0.83% x 1.52 x (4.32 / 5.4)^2 = 0.81%. The closer M5 straps
-take a quarter more of the M5 tracks than before, and in run c1 every pin
+take a quarter more of the M5 tracks than before, and in run k1 every pin
 found a free track. The M5 straps start at the same offset in both outlines,
 and the pair's M5 straps stand at the x of the blocks' straps, so the grid
 lines up across the abutment. The block's measured static drop is given
@@ -1583,7 +1583,7 @@ both runs the root took two stages of BUFx12f and ``axi_clk`` seven stages of
 BUFx4. After the tree and its repair the clock tree log gives:
 
 ===========================================  ======================  ======================
-registers                                    r9                      c1
+registers                                    r9                      k1
 ===========================================  ======================  ======================
 ``clk`` at SS                                287.2 to 321.8 ps,      286.3 to 317.9 ps,
                                              mean 305.2 ps           mean 300.9 ps
@@ -1596,7 +1596,7 @@ registers                                    r9                      c1
 SRAM clock pins ahead of the mean at SS      41.4 to 49.6 ps         36.9 to 45.3 ps
 ===========================================  ======================  ======================
 
-In c1 every register is inside the 250 to 350 ps window at SS, and the
+In k1 every register is inside the 250 to 350 ps window at SS, and the
 latencies of ``clk``'s registers span 31.6 ps, within the 80 ps skew. The
 window, the skew and the 25 ps bound on port registers are measured again on
 the derivative's final layout.

@@ -1,6 +1,6 @@
 # Outlines of the block. OUTLINE=base is release 1.3's outline, signed off at both speed grades,
 # and OUTLINE=compact the release 1.4 derivative for the 1,200 MHz grade (Oise-MXU specification,
-# section Compact derivative). Both run the same scripts on the same netlist.
+# section Release 1.4). Both run the same scripts on the same netlist.
 OUTLINE ?= base
 
 ifeq ($(OUTLINE),base)
