@@ -145,6 +145,20 @@ $(BUILD_DIR)/route/groute.png $(STAMPS)/groute_picture.done &: $(STAMPS)/groute_
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(BUILD_DIR)/route/picture.log 2>&1 || { tail -n 20 $(BUILD_DIR)/route/picture.log; exit 1; }
 	$(stamp_done)
 
+# Static drop of the grid after the tree, every cell at one activity, to compare grids and
+# densities before routing (Oise-MXU specification, section Release 1.4)
+.PHONY: placed-ir
+
+placed-ir: $(BUILD_DIR)/cts/placed_ir.rpt
+
+$(eval $(call stamp,$(STAMPS)/placed_ir,scripts/placed_ir.tcl flow/lib/setup.tcl flow/lib/corners.tcl,$(LAYOUT_SETTINGS),$(STAMPS)/cts))
+
+$(BUILD_DIR)/cts/placed_ir.rpt $(STAMPS)/placed_ir.done &: $(STAMPS)/placed_ir
+	LAYOUT_DB=$(BUILD_DIR)/cts/cts.odb IR_REPORT=$(BUILD_DIR)/cts/placed_ir.rpt $(LAYOUT_ENV) $(PNR) scripts/placed_ir.tcl \
+	  > $(BUILD_DIR)/cts/placed_ir.log 2>&1 || { tail -n 20 $(BUILD_DIR)/cts/placed_ir.log; exit 1; }
+	grep 'Percentage drop' $(BUILD_DIR)/cts/placed_ir.rpt
+	$(stamp_done)
+
 eco: $(BUILD_DIR)/eco/eco.odb
 
 $(eval $(call stamp,$(STAMPS)/eco,flow/$(BLOCK)/eco.tcl flow/lib/eco.tcl $(BACKEND_SCRIPTS) tools/hooks/hold.tcl, \
