@@ -166,12 +166,13 @@ $(PAIR_FINAL)/shift_%_summary.rpt $(PAIR_STAMPS)/report_shift_%.done: $(PAIR_STA
 PAIR_FLAT_DIR ?= $(PAIR_BUILD_DIR)/flat
 # The flat timing runs at either grade's period on the one layout (make pair-flat-timing-grades)
 FLAT_PERIOD_PS ?= $(CORE_PERIOD_PS)
+FLAT_TIMING_HOOK ?= tools/hooks/timing.tcl
 PAIR_FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) PAIR_NETLIST=$(PAIR_FINAL)/final.v \
   BLOCK_NETLIST=$(BLOCK_NETLIST) PAIR_SPEF=$(PAIR_FINAL)/final.spef
 
-# $(call flat_timing,MODE,CORNER,SDC,REPORT,BLOCK_PATHS,LATENCY_TABLE,PERIOD): one flat timing session
+# $(call flat_timing,MODE,CORNER,SDC,REPORT,BLOCK_PATHS,LATENCY_TABLE,PERIOD,TIMING_HOOK): one flat timing session
 flat_timing = $(PAIR_FLAT_ENV) MODE=$(1) CORNER=$(2) SDC=$(3) BLOCK_SPEF=$(call block_spef,$(2)) REPORT=$(4) \
-  CORE_PERIOD_PS=$(or $(7),$(FLAT_PERIOD_PS)) \
+  CORE_PERIOD_PS=$(or $(7),$(FLAT_PERIOD_PS)) TIMING_HOOK=$(or $(8),$(FLAT_TIMING_HOOK)) \
   BLOCK_SPEF_PATHS="$(or $(5),u_north u_south)" LATENCY_TABLE=$(or $(6),$(PAIR_LATENCY)) \
   $(PNR) scripts/flat_timing.tcl > $(4:.rpt=.log) 2>&1
 
@@ -182,15 +183,15 @@ pair-flat-timing-grades:
 pair-flat-timing: $(foreach case,$(PAIR_TIMING_CASES),$(PAIR_FLAT_DIR)/$(case).rpt) \
   $(foreach corner,ss tt ff,$(PAIR_FLAT_DIR)/block-func-$(corner).rpt) pair-flat-timing-fails
 
-$(PAIR_FLAT_DIR)/func-%.rpt: $(PAIR_FINAL)/final.v $(BLOCK_NETLIST) $(PAIR_SDC) $(PAIR_LATENCY) scripts/flat_timing.tcl FORCE
+$(PAIR_FLAT_DIR)/func-%.rpt: $(PAIR_FINAL)/final.v $(BLOCK_NETLIST) $(PAIR_SDC) $(PAIR_LATENCY) scripts/flat_timing.tcl $(FLAT_TIMING_HOOK) FORCE
 	mkdir -p $(@D)
 	$(call flat_timing,func,$*,$(PAIR_SDC),$@) || { tail -n 30 $(@:.rpt=.log); exit 1; }
 
-$(PAIR_FLAT_DIR)/shift-%.rpt: $(PAIR_FINAL)/final.v $(BLOCK_NETLIST) $(PAIR_SHIFT_SDC) $(PAIR_LATENCY) scripts/flat_timing.tcl FORCE
+$(PAIR_FLAT_DIR)/shift-%.rpt: $(PAIR_FINAL)/final.v $(BLOCK_NETLIST) $(PAIR_SHIFT_SDC) $(PAIR_LATENCY) scripts/flat_timing.tcl $(FLAT_TIMING_HOOK) FORCE
 	mkdir -p $(@D)
 	$(call flat_timing,shift,$*,$(PAIR_SHIFT_SDC),$@) || { tail -n 30 $(@:.rpt=.log); exit 1; }
 
-$(PAIR_FLAT_DIR)/block-func-%.rpt: $(BLOCK_NETLIST) constraints/oise_mxu_func.sdc scripts/flat_timing.tcl FORCE
+$(PAIR_FLAT_DIR)/block-func-%.rpt: $(BLOCK_NETLIST) constraints/oise_mxu_func.sdc scripts/flat_timing.tcl $(FLAT_TIMING_HOOK) FORCE
 	mkdir -p $(@D)
 	LEVEL=block $(call flat_timing,func,$*,constraints/oise_mxu_func.sdc,$@) || { tail -n 30 $(@:.rpt=.log); exit 1; }
 

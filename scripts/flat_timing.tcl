@@ -76,6 +76,9 @@ if {$level eq "block"} {
   read_spef $pair_spef
 }
 
+# The layout tool's own timer settings, which make it time as sign-off does
+source [input_file TIMING_HOOK]
+
 # Every driver with a load must have its parasitics, or a block file went
 # to the wrong place or missed nets. Outputs that drive nothing (the spare
 # sum or carry of some adders) have no wire to extract.
