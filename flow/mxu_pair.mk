@@ -160,9 +160,9 @@ $(PAIR_FINAL)/shift_%_summary.rpt $(PAIR_STAMPS)/report_shift_%.done: $(PAIR_STA
 	$(call pair_report,shift,$*)
 	$(stamp_done)
 
-# Flat timing of the chain and pass-through paths between the two blocks,
-# one session for each mode and corner, and of the block alone for
-# comparison
+# Flat timing of the pair, every endpoint and once more the chain and
+# pass-through paths between the two blocks, one session for each mode and
+# corner, and of the block alone for comparison
 PAIR_FLAT_DIR ?= $(PAIR_BUILD_DIR)/flat
 # The flat timing runs at either grade's period on the one layout (make pair-flat-timing-grades)
 FLAT_PERIOD_PS ?= $(CORE_PERIOD_PS)
@@ -197,8 +197,12 @@ $(PAIR_FLAT_DIR)/block-func-%.rpt: $(BLOCK_NETLIST) constraints/oise_mxu_func.sd
 
 # The flat timing must fail when the south block's parasitics are read
 # under a wrong instance path or left out, when the clock is tightened to
-# 400 ps, and when the latency table no longer fits the blocks.
-pair-flat-timing-fails: $(PAIR_FINAL)/final.v $(BLOCK_NETLIST)
+# 400 ps, when the latency table no longer fits the blocks, when one
+# register's clock is stopped, and when the timer runs without its hook.
+# Without it the reset copies that meet in the OR gates ahead of
+# core_reset_seen are timed as switching together, and that path misses
+# hold at FF by about 10 ps.
+pair-flat-timing-fails: $(PAIR_FINAL)/final.v $(BLOCK_NETLIST) $(FLAT_TIMING_HOOK)
 	mkdir -p $(PAIR_FLAT_DIR)/fails
 	! $(call flat_timing,func,ss,$(PAIR_SDC),$(PAIR_FLAT_DIR)/fails/wrong_path.rpt,u_north u_middle)
 	grep -q '^FAIL parasitics of u_middle' $(PAIR_FLAT_DIR)/fails/wrong_path.log
@@ -209,6 +213,13 @@ pair-flat-timing-fails: $(PAIR_FINAL)/final.v $(BLOCK_NETLIST)
 	sed 's/ss {clk {[0-9.]*/ss {clk {250.0/' $(PAIR_LATENCY) > $(PAIR_FLAT_DIR)/fails/stale_latency.sdc
 	! $(call flat_timing,func,ss,$(PAIR_SDC),$(PAIR_FLAT_DIR)/fails/stale_latency.rpt,,$(PAIR_FLAT_DIR)/fails/stale_latency.sdc)
 	grep -q '^FAIL register latency of clk at ss' $(PAIR_FLAT_DIR)/fails/stale_latency.log
+	{ cat $(PAIR_SDC); echo 'set_case_analysis 0 [get_pins {u_south/u_axi_regs.core_reset_seen$$_DFF_P_/CLK}]'; } \
+	  > $(PAIR_FLAT_DIR)/fails/stopped_clock.sdc
+	! $(call flat_timing,func,ff,$(PAIR_FLAT_DIR)/fails/stopped_clock.sdc,$(PAIR_FLAT_DIR)/fails/stopped_clock.rpt)
+	grep -q '^FAIL the constraints leave paths untimed: There is 1 unclocked register' $(PAIR_FLAT_DIR)/fails/stopped_clock.log
+	: > $(PAIR_FLAT_DIR)/fails/no_hook.tcl
+	! $(call flat_timing,func,ff,$(PAIR_SDC),$(PAIR_FLAT_DIR)/fails/joint_inputs.rpt,,,,$(PAIR_FLAT_DIR)/fails/no_hook.tcl)
+	grep -q '^FAIL hold func ff: .* over the whole pair, .*u_axi_regs\.core_reset_seen' $(PAIR_FLAT_DIR)/fails/joint_inputs.log
 
 # The blocks' register latency behind the pair's clock tree, which the
 # pair's port budgets count from. Run it after a change of the block or of

@@ -1,4 +1,4 @@
-# Flat timing of the abutted pair: chain and pass-through paths from u_north into u_south
+# Flat timing of the abutted pair, every endpoint and the paths between the blocks
 
 proc fail {message} {
   puts "FAIL $message"
@@ -189,6 +189,27 @@ set worst_hold [worst_endpoints min]
 set all_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set all_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
+# Every endpoint with its worst path, and how many of them miss
+proc endpoint_count {delay} {
+  set path_ends [find_timing_paths -path_delay $delay -group_path_count 10000000 -endpoint_path_count 1]
+  set missed 0
+  foreach path_end $path_ends {
+    if {[$path_end slack] < 0} {
+      incr missed
+    }
+  }
+  return [list [llength $path_ends] $missed]
+}
+
+lassign [endpoint_count max] setup_endpoints setup_missed
+lassign [endpoint_count min] hold_endpoints hold_missed
+
+# A register without a clock or an endpoint without a check drops out of
+# those counts unseen, so the timer's check of the constraints must find
+# nothing.
+with_output_to_variable unchecked {check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks}
+set unchecked [string trim $unchecked]
+
 # The same with reconvergence pessimism left in, for comparison only
 sta::set_crpr_enabled 0
 set no_crpr_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -209,6 +230,11 @@ dict for {clock arrivals} $register_latency {
 }
 puts $out [format "whole design: setup worst slack %.1f ps, hold worst slack %.1f ps" $all_setup $all_hold]
 puts $out [format "whole design without CRPR: setup worst slack %.1f ps, hold worst slack %.1f ps" $no_crpr_setup $no_crpr_hold]
+puts $out [format "endpoints: setup %d, %d below zero; hold %d, %d below zero" \
+  $setup_endpoints $setup_missed $hold_endpoints $hold_missed]
+if {$unchecked ne ""} {
+  puts $out "constraint check:\n$unchecked"
+}
 foreach {kind arrivals rows} [list setup "launch late, capture early" $worst_setup hold "launch early, capture late" $worst_hold] {
   puts $out "\nworst $kind endpoints (ps; clock arrivals with $arrivals)"
   puts $out [format "%8s %6s %9s %8s  %s" slack crpr launch capture "start -> end"]
@@ -217,7 +243,10 @@ foreach {kind arrivals rows} [list setup "launch late, capture early" $worst_set
     puts $out [format "%8.1f %6.1f %9s %8s  %s -> %s" $slack $crpr $launch $capture $start $end]
   }
 }
+puts $out "\nworst path of each clock, setup and hold\n"
 close $out
+report_checks -path_delay max -format full_clock_expanded -digits 1 >> $report
+report_checks -path_delay min -format full_clock_expanded -digits 1 >> $report
 
 if {$level eq "block"} {
   puts [format "PASS flat timing of the block %s %s: setup %.1f ps, hold %.1f ps" $mode $corner $all_setup $all_hold]
@@ -266,20 +295,50 @@ lassign [crossing_slack max] setup_count setup_slack
 lassign [crossing_slack min] hold_count hold_slack
 
 set out [open $report a]
-puts $out [format "\nbetween the blocks, setup: %d endpoints, worst slack %.1f ps" $setup_count $setup_slack]
-puts $out [format "between the blocks, hold: %d endpoints, worst slack %.1f ps\n" $hold_count $hold_slack]
+foreach kind {setup hold} count [list $setup_count $hold_count] slack [list $setup_slack $hold_slack] {
+  set worst [expr {$count > 0 ? [format "%.1f ps" $slack] : "none"}]
+  puts $out "\nbetween the blocks, $kind: $count endpoints, worst slack $worst"
+}
+puts $out ""
 close $out
 report_checks -through $crossing -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 >> $report
 report_checks -through $crossing -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 >> $report
 
+# Every endpoint of the pair is judged, and the paths between the blocks
+# once more on their own. Each miss is told before the run fails.
+set failures {}
+if {$unchecked ne ""} {
+  set lines [split $unchecked \n]
+  set finding [string trimright [regsub {^Warning: } [lindex $lines 0] ""] .]
+  lappend failures "the constraints leave paths untimed: $finding, such as [string trim [lindex $lines 1]]"
+}
+foreach kind {setup hold} slack [list $all_setup $all_hold] endpoints [list $setup_endpoints $hold_endpoints] \
+    missed [list $setup_missed $hold_missed] rows [list $worst_setup $worst_hold] {
+  if {$endpoints == 0} {
+    lappend failures "no endpoint of the pair is timed for $kind"
+  } elseif {$slack < 0} {
+    lassign [lindex $rows 0] - - - - start end
+    lappend failures [format "%s %s %s: worst slack %.1f ps over the whole pair, %d of %d endpoints below zero, worst %s -> %s" \
+      $kind $mode $corner $slack $missed $endpoints $start $end]
+  }
+}
 if {$setup_count == 0 || $hold_count == 0} {
-  fail "no timed path crosses between the blocks (setup $setup_count, hold $hold_count)"
+  lappend failures "no timed path crosses between the blocks (setup $setup_count, hold $hold_count)"
 }
-if {$setup_slack < 0} {
-  fail [format "setup %s %s: worst slack %.1f ps between the blocks" $mode $corner $setup_slack]
+if {$setup_count > 0 && $setup_slack < 0} {
+  lappend failures [format "setup %s %s: worst slack %.1f ps between the blocks" $mode $corner $setup_slack]
 }
-if {$hold_slack < 0} {
-  fail [format "hold %s %s: worst slack %.1f ps between the blocks" $mode $corner $hold_slack]
+if {$hold_count > 0 && $hold_slack < 0} {
+  lappend failures [format "hold %s %s: worst slack %.1f ps between the blocks" $mode $corner $hold_slack]
 }
-puts [format "PASS flat timing %s %s: setup %.1f ps over %d endpoints, hold %.1f ps over %d endpoints" \
+foreach failure $failures {
+  puts "FAIL $failure"
+}
+if {[llength $failures] > 0} {
+  exit 1
+}
+
+puts [format "PASS flat timing %s %s: whole pair setup %.1f ps over %d endpoints, hold %.1f ps over %d endpoints" \
+  $mode $corner $all_setup $setup_endpoints $all_hold $hold_endpoints]
+puts [format "PASS flat timing %s %s: between the blocks setup %.1f ps over %d endpoints, hold %.1f ps over %d endpoints" \
   $mode $corner $setup_slack $setup_count $hold_slack $hold_count]
