@@ -176,14 +176,15 @@ two registers.
 
 The flat timing of the pair (``make pair-flat-timing``) reads both routed
 block netlists, each with the block parasitics under its instance path, the
-pair netlist and parasitics, and times every path through the 1,310 pins where
-the blocks meet. A parent must repeat this check on its column with its own
-clock tree, because the margins depend on the skew that the parent puts
-between the ``clk`` pins of neighbours. A south neighbour whose clock arrives
-later eats into the hold margin, and one whose clock arrives earlier eats into
-the setup margin. The margins in section Figures show how much skew that
-leaves, but derates on a longer tree change them, so a flat run on the
-parent decides.
+pair netlist and parasitics, and judges setup and hold at every endpoint of
+the pair, with the paths through the 1,310 pins where the blocks meet given on
+their own. It times each gate input alone, as the sign-off timer does. A
+parent must repeat this check on its column with its own clock tree, because
+the margins depend on the skew that the parent puts between the ``clk`` pins
+of neighbours. A south neighbour whose clock arrives later eats into the hold
+margin, and one whose clock arrives earlier eats into the setup margin. The
+margins in section Figures show how much skew that leaves, but derates on a
+longer tree change them, so a flat run on the parent decides.
 
 
 The pair

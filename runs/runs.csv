@@ -49,3 +49,4 @@ c1,2026-12-21,"final and pair, retimed RTL at 833 ps; its sign-off runs stopped 
 c2,2026-12-21,"clock tree, retimed RTL with synthesis at 10% derate: no slack gained for 75 um2 more, stopped",-36.5,-414,+4.4,,,"51,749",,022
 r8,2026-12-21,"make signoff --record on fcf30d8: oise_mxu and oise_mxu_1200 SIGNOFF PASS (28 each), rows written; Liberty check and pair flat timing failed and were fixed; the pair's sign-off on the rebuilt GDS failed levels, block reruns stopped",+31.8,0,+6.8,0,0,"51,276","7,642",023
 r9,2026-12-21,"release 1.3, make signoff --release on 430d5db: oise_mxu and oise_mxu_1200 SIGNOFF PASS (29 each), 18 of 18 own steps; pair --record then --release on its build at ccbf2c1: mxu_pair and mxu_pair_1200 SIGNOFF PASS (29 each)",+31.8,0,+6.8,0,0,"51,276","7,642",023
+f1,2026-12-21,"flat timing of run r9's block and pair, each gate input timed alone: the reset's crossing into axi_clk at FF +14.3 ps alone and +9.2 ps in the pair (was -5.6 and -10.7), every endpoint of the pair met at both grades",+13.5,0,+7.1,,,,,024
