@@ -204,10 +204,9 @@ $(BUILD_DIR)/final/floorplan.png $(STAMPS)/floorplan_picture.done &: $(STAMPS)/f
 final: finish views $(BUILD_DIR)/final/final.png $(BUILD_DIR)/final/floorplan.png
 
 # Hand-off views: Liberty and SPEF at each corner, LEF, netlist, the
-# constraints of both modes at each speed grade as resolved on the layout
-# (the base grade's as BLOCK_MODE.sdc, the 1,200 MHz grade's as
-# BLOCK_1200_MODE.sdc), and the pin order
-VIEW_SDCS := func shift 1200_func 1200_shift
+# constraints of both modes at each speed grade of the outline (VIEW_SDCS)
+# as resolved on the layout (the base grade's as BLOCK_MODE.sdc, the
+# 1,200 MHz grade's as BLOCK_1200_MODE.sdc), and the pin order
 VIEWS := $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views/$(BLOCK)_$(corner).lib) \
   $(foreach sdc,$(VIEW_SDCS),$(BUILD_DIR)/views/$(BLOCK)_$(sdc).sdc) $(BUILD_DIR)/views/pin_order.txt
 

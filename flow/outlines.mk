@@ -12,6 +12,7 @@ STRAP_PITCH_UM := 5.4
 BAND_DEPTH_UM := 40.0
 PLACE_DENSITY := 0.6
 START_UTILIZATION_PCT := 54.5
+VIEW_SDCS := func shift 1200_func 1200_shift
 else ifeq ($(OUTLINE),compact)
 OUTLINE_SUFFIX := _compact
 DIE_WIDTH := 203.904
@@ -21,9 +22,12 @@ STRAP_PITCH_UM := 4.32
 BAND_DEPTH_UM := 28.0
 PLACE_DENSITY := 0.68
 START_UTILIZATION_PCT := 70.5
+VIEW_SDCS := 1200_func 1200_shift
 else
 $(error OUTLINE is $(OUTLINE), expected base or compact)
 endif
 
+# VIEW_SDCS names the hand-off constraints: both speed grades' on release 1.3's outline, and the
+# 1,200 MHz grade's alone on the compact one, which is signed off at that grade only.
 OUTLINE_SETTINGS := OUTLINE DIE_WIDTH DIE_HEIGHT PIN_ORDER STRAP_PITCH_UM BAND_DEPTH_UM PLACE_DENSITY
 export OUTLINE DIE_WIDTH DIE_HEIGHT PIN_ORDER STRAP_PITCH_UM BAND_DEPTH_UM PLACE_DENSITY
