@@ -99,9 +99,11 @@ set_load 4.0 $control_outputs
 # input's maximum and an output's minimum and the early one with the others, as the reference
 # register's own clock path would when the pair is timed flat.
 #
-# Both latencies come from flat timing of the pair at each corner, kept in mxu_pair_latency.sdc,
-# and flat timing fails once they no longer hold. The views' own clock tree arcs can't give them:
-# their early end is the SRAM clock pins, which hang about 40 ps ahead of the registers.
+# Both latencies come from flat timing of the pair at each corner, kept in a table for each
+# outline, and flat timing fails once they no longer hold. The views' own clock tree arcs can't
+# give them: their early end is the SRAM clock pins, which hang about 40 ps ahead of the registers.
+# PAIR_LATENCY_TABLE names the table, and where it is not set the table is release 1.3's
+# (mxu_pair_latency.sdc).
 source /opt/signoff/sdc.tcl
 
 proc port_reference {clock} {
@@ -117,9 +119,13 @@ proc port_reference {clock} {
         error "the pair's port budgets need the block views of one corner, found [llength $views] libraries"
     }
     set corner [string range [get_name [lindex $views 0]] [string length oise_mxu_] end]
-    source constraints/mxu_pair_latency.sdc
+    set table constraints/mxu_pair_latency.sdc
+    if {[info exists ::env(PAIR_LATENCY_TABLE)] && $::env(PAIR_LATENCY_TABLE) ne ""} {
+        set table $::env(PAIR_LATENCY_TABLE)
+    }
+    source $table
     if {![dict exists $::pair_register_latency $corner $clock]} {
-        error "constraints/mxu_pair_latency.sdc has no latency of $clock at $corner"
+        error "$table has no latency of $clock at $corner"
     }
     return [list $reference {*}[dict get $::pair_register_latency $corner $clock]]
 }

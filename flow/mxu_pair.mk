@@ -1,19 +1,24 @@
 # Layout of the abutted pair and its flat timing
 
-PAIR_BUILD_DIR ?= build/mxu_pair
+# Each outline has its own pair, latency table and sign-off configurations. The compact pair is
+# signed off at the 1,200 MHz grade only.
+PAIR_BUILD_DIR ?= build/mxu_pair$(OUTLINE_SUFFIX)
 PAIR_SDC := constraints/mxu_pair_func.sdc
 PAIR_SHIFT_SDC := constraints/mxu_pair_shift.sdc
-PAIR_LATENCY := constraints/mxu_pair_latency.sdc
+PAIR_LATENCY := constraints/mxu_pair$(OUTLINE_SUFFIX)_latency.sdc
+PAIR_CONFIGS_base := signoff/mxu_pair.toml signoff/mxu_pair_1200.toml
+PAIR_CONFIGS_compact := signoff/mxu_pair_compact_1200.toml
+PAIR_CONFIGS := $(PAIR_CONFIGS_$(OUTLINE))
 PAIR_NETLIST := $(PAIR_BUILD_DIR)/synth/synth.v
 PAIR_STAGE_SCRIPTS := flow/lib/setup.tcl flow/lib/corners.tcl flow/mxu_pair/setup.tcl
 
-# Views of the hardened block
-BLOCK_VIEWS ?= build/oise_mxu/views
+# Views of the hardened block of the same outline
+BLOCK_VIEWS ?= $(BUILD_DIR)/views
 BLOCK_LEF ?= $(BLOCK_VIEWS)/oise_mxu.lef
 BLOCK_LIB_SS ?= $(BLOCK_VIEWS)/oise_mxu_ss.lib
 BLOCK_LIB_TT ?= $(BLOCK_VIEWS)/oise_mxu_tt.lib
 BLOCK_LIB_FF ?= $(BLOCK_VIEWS)/oise_mxu_ff.lib
-BLOCK_GDS ?= build/oise_mxu/final/final.gds
+BLOCK_GDS ?= $(BUILD_DIR)/final/final.gds
 BLOCK_NETLIST ?= $(BLOCK_VIEWS)/oise_mxu.v
 BLOCK_SPEF_SS ?= $(BLOCK_VIEWS)/oise_mxu_ss.spef
 BLOCK_SPEF_TT ?= $(BLOCK_VIEWS)/oise_mxu_tt.spef
@@ -27,7 +32,7 @@ BLOCK_GDS_STAMP ?= $(STAMPS)/final_gds
 
 PAIR_ENV := BUILD_DIR=$(PAIR_BUILD_DIR) NETLIST=$(PAIR_NETLIST) SDC=$(PAIR_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
   THREADS=$(THREADS) BLOCK_LEF=$(BLOCK_LEF) BLOCK_LIB_SS=$(BLOCK_LIB_SS) BLOCK_LIB_TT=$(BLOCK_LIB_TT) \
-  BLOCK_LIB_FF=$(BLOCK_LIB_FF)
+  BLOCK_LIB_FF=$(BLOCK_LIB_FF) PAIR_LATENCY_TABLE=$(PAIR_LATENCY)
 
 PAIR_STAMPS := $(PAIR_BUILD_DIR)/stamps
 PAIR_SETTINGS := PLATFORM_DIR THREADS PNR PNR_VERSION BLOCK_VIEWS CORE_PERIOD_PS
@@ -61,7 +66,8 @@ $(eval $(call stamp,$(PAIR_STAMPS)/floorplan,flow/mxu_pair/floorplan.tcl $(PAIR_
 $(PAIR_BUILD_DIR)/floorplan/floorplan.odb $(PAIR_STAMPS)/floorplan.done &: $(PAIR_STAMPS)/floorplan
 	$(call pair_stage,floorplan,floorplan)
 
-$(eval $(call stamp,$(PAIR_STAMPS)/pdn,flow/mxu_pair/pdn.tcl $(PAIR_STAGE_SCRIPTS),$(PAIR_SETTINGS),$(PAIR_STAMPS)/floorplan))
+$(eval $(call stamp,$(PAIR_STAMPS)/pdn,flow/mxu_pair/pdn.tcl $(PAIR_STAGE_SCRIPTS),$(PAIR_SETTINGS) STRAP_PITCH_UM, \
+  $(PAIR_STAMPS)/floorplan))
 
 $(PAIR_BUILD_DIR)/floorplan/pdn.odb $(PAIR_STAMPS)/pdn.done &: $(PAIR_STAMPS)/pdn
 	$(call pair_stage,floorplan,pdn)
@@ -167,7 +173,7 @@ PAIR_FLAT_DIR ?= $(PAIR_BUILD_DIR)/flat
 # The flat timing runs at either grade's period on the one layout (make pair-flat-timing-grades)
 FLAT_PERIOD_PS ?= $(CORE_PERIOD_PS)
 PAIR_FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) PAIR_NETLIST=$(PAIR_FINAL)/final.v \
-  BLOCK_NETLIST=$(BLOCK_NETLIST) PAIR_SPEF=$(PAIR_FINAL)/final.spef
+  BLOCK_NETLIST=$(BLOCK_NETLIST) PAIR_SPEF=$(PAIR_FINAL)/final.spef PAIR_LATENCY_TABLE=$(PAIR_LATENCY)
 
 # $(call flat_timing,MODE,CORNER,SDC,REPORT,BLOCK_PATHS,LATENCY_TABLE,PERIOD): one flat timing session
 flat_timing = $(PAIR_FLAT_ENV) MODE=$(1) CORNER=$(2) SDC=$(3) BLOCK_SPEF=$(call block_spef,$(2)) REPORT=$(4) \
@@ -177,7 +183,9 @@ flat_timing = $(PAIR_FLAT_ENV) MODE=$(1) CORNER=$(2) SDC=$(3) BLOCK_SPEF=$(call 
 
 pair-flat-timing-grades:
 	$(MAKE) --no-print-directory FLAT_PERIOD_PS=$(GRADE_1200_PERIOD_PS) PAIR_FLAT_DIR=$(PAIR_BUILD_DIR)/flat pair-flat-timing
+ifeq ($(OUTLINE),base)
 	$(MAKE) --no-print-directory FLAT_PERIOD_PS=$(BASE_PERIOD_PS) PAIR_FLAT_DIR=$(PAIR_BUILD_DIR)/flat_base pair-flat-timing
+endif
 
 pair-flat-timing: $(foreach case,$(PAIR_TIMING_CASES),$(PAIR_FLAT_DIR)/$(case).rpt) \
   $(foreach corner,ss tt ff,$(PAIR_FLAT_DIR)/block-func-$(corner).rpt) pair-flat-timing-fails
@@ -211,14 +219,13 @@ pair-flat-timing-fails: $(PAIR_FINAL)/final.v $(BLOCK_NETLIST)
 
 # The blocks' register latency behind the pair's clock tree, which the
 # pair's port budgets count from. Run it after a change of the block or of
-# the pair's clock tree, and commit the table with the port bounds of the
-# pair's sign-off configuration, which it writes from the table.
+# the pair's clock tree, and commit the outline's table with the port
+# bounds of its sign-off configurations, which it writes from the table.
 pair-latency: $(PAIR_FINAL)/final.v $(BLOCK_NETLIST)
 	mkdir -p $(PAIR_FLAT_DIR)
 	$(foreach corner,ss tt ff,LATENCY_OUT=$(PAIR_FLAT_DIR)/latency-$(corner).txt \
 	  $(call flat_timing,func,$(corner),$(PAIR_SDC),$(PAIR_FLAT_DIR)/latency-$(corner).rpt) || \
 	  { tail -n 30 $(PAIR_FLAT_DIR)/latency-$(corner).log; exit 1; };)
-	python3 scripts/pair_latency_table.py --out $(PAIR_LATENCY) \
+	python3 scripts/pair_latency_table.py --out $(PAIR_LATENCY) --outline $(OUTLINE) \
 	  $(foreach corner,ss tt ff,$(PAIR_FLAT_DIR)/latency-$(corner).txt)
-	python3 scripts/pair_port_bounds.py $(PAIR_LATENCY) signoff/mxu_pair.toml
-	python3 scripts/pair_port_bounds.py $(PAIR_LATENCY) signoff/mxu_pair_1200.toml
+	$(foreach config,$(PAIR_CONFIGS),python3 scripts/pair_port_bounds.py $(PAIR_LATENCY) $(config);)

@@ -25,8 +25,14 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 # The M5 straps stand at the x of the blocks' own M5 straps, which the
-# blocks' north and south pins keep clear of.
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 4.59
+# blocks' north and south pins keep clear of. They take the outline's
+# pitch, and the offset follows from the blocks' first strap, 2.43 um east
+# of the block's west edge (core inset 1.08 um, offset 1.35 um).
+set strap_pitch [flow_env STRAP_PITCH_UM]
+set block_x [microns [lindex [[block_instance u_south] getOrigin] 0]]
+set core_x [microns [[$block getCoreArea] xMin]]
+set strap_offset [format %.3f [expr {fmod($block_x + 2.43 - $core_x, $strap_pitch)}]]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer M8 -width 0.6 -spacing 1.0 -pitch 4.32 -offset 1.08
 
 # M9 straps of 1.6 um, VDD and VSS 2.7 um apart
