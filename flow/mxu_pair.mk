@@ -44,7 +44,8 @@ define pair_stage
 	$(stamp_done)
 endef
 
-.PHONY: pair-synth pair-floorplan pair-floorplan-fails pair-place pair-route pair-final pair-flat-timing pair-flat-timing-grades pair-flat-timing-fails pair-latency
+.PHONY: pair-synth pair-floorplan pair-floorplan-fails pair-place pair-route pair-final pair-flat-timing pair-flat-timing-grades pair-flat-timing-fails pair-latency \
+  pair-bumps
 
 # Synthesis, with the block as a black box
 pair-synth: $(PAIR_NETLIST)
@@ -229,3 +230,8 @@ pair-latency: $(PAIR_FINAL)/final.v $(BLOCK_NETLIST)
 	python3 scripts/pair_latency_table.py --out $(PAIR_LATENCY) --outline $(OUTLINE) \
 	  $(foreach corner,ss tt ff,$(PAIR_FLAT_DIR)/latency-$(corner).txt)
 	$(foreach config,$(PAIR_CONFIGS),python3 scripts/pair_port_bounds.py $(PAIR_LATENCY) $(config);)
+
+# Feed points of the pair's grid in its sign-off configurations, from the
+# M9 straps of the routed pair
+pair-bumps: $(PAIR_FINAL)/final.def
+	python3 scripts/pair_bump_sources.py --def $(PAIR_FINAL)/final.def $(PAIR_CONFIGS)
