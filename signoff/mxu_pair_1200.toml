@@ -37,7 +37,7 @@ lib = { slow = "$block_views/oise_mxu_ss.lib", typical = "$block_views/oise_mxu_
 # holds at every corner, so each bound below is the value that the constraints state at the corner
 # where that bound binds: the minimum input delays and the maximum output delays at SS, the
 # maximum input delays and the minimum output delays at FF. At the other corners the same bounds
-# pass with room (at FF the input minimum is the FF early latency, about 115 ps below the SS one),
+# pass with room (at FF the input minimum is the FF early latency, about 120 ps below the SS one),
 # and there the table is held by the flat timing check instead, which fails when a latency moves
 # by more than 2 ps.
 # The input_ns and output_ns lines below are written by make pair-latency
@@ -74,8 +74,8 @@ output_ns = [-0.2184, 0.5168]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3
 
-# In shift one entry covers both clocks, so its bounds come from axi_clk, whose early latency
-# at SS is the larger and whose late latency at FF the smaller.
+# In shift one entry covers both clocks, so each bound comes from the clock that binds it: the
+# larger early latency at SS (axi_clk) and the smaller late latency at FF (clk).
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
