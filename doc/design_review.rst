@@ -2,9 +2,9 @@
 Oise-MXU design review
 =========================
 
-The plan was reviewed twice by reviewers who had no part in it and had only the
-requirements and the plan to go on. They worked concrete cases through it and
-reported the faults they could show. R1 to R13 come from the review of the
+The plan was first reviewed twice by reviewers who had no part in it and had
+only the requirements and the plan to go on. They worked concrete cases
+through it and reported the faults they could show. R1 to R13 come from the review of the
 first plan, and R14 to R17 from a second review once the unit timing was fixed.
 R18 to R27 come from a review of release 1.1 (STATUS.DONE and the spare cells),
 which had the specification and the interface of that release. R28 to R34 come
@@ -13,13 +13,18 @@ of a gated activation input register, each before its RTL, by a reviewer who
 had the requirements, the specification and the interface. R40 to R43
 come from a review of the 1,200 MHz grade's plan, and R44 to R51 from a
 review of its retiming before the RTL, which had the requirements, the
-specification and the retiming plan. The gated input
+specification and the retiming plan. R52 to R57 come from a review of
+release 1.4's plan, which had the requirements, the plan and the design as
+released in 1.3. R56 and R57 were found in release 1.3's flat timing and
+release run and carried into that plan. R58 to R67 come from a review of the
+derivative's floorplan section before its final layout, which had the
+requirements, the specification and the section. The gated input
 register was made and measured after its fixes but not kept (record 019), so
 R35 to R38 apply to no RTL of the release. Every
 finding of the first two reviews was accepted and fixed in the Oise-MXU
 specification and the Oise-MXU interface, and so was every finding of the
 third but R25, whose reason for no change is given, and every finding of the
-last two. Bench runs are named by their ``test=`` argument, and
+later reviews. Bench runs are named by their ``test=`` argument, and
 "open" marks a check that has not run yet.
 
 .. list-table::
@@ -477,6 +482,201 @@ last two. Bench runs are named by their ``test=`` argument, and
      - The Back-end depth table gives F + n - 8.
      - document review
 
+   * - R52
+     - A die area limit with only a maximum leaves the outline free. A
+       200.448 x 125.28 um outline (25,112 um2) passes a goal of at most
+       26,808 um2 but does not abut at the tensor core's instance pitch. The
+       floorplan check held starting utilization to 51 to 55%, which no
+       1.6 : 1 outline under 26,808 um2 can reach, since the SRAMs alone need
+       20,552 um2 of core at 53%.
+     - serious
+     - The derivative's outline is fixed at 203.904 x 127.44 um and locked as
+       an exact die area (25,985.4 to 25,985.7 um2). The 53% belongs to
+       release 1.3's outline, and the floorplan check reads each outline's
+       own utilization from its make settings.
+     - sign-off goals of ``oise_mxu_compact_1200``, the floorplan check in CI
+       on both outlines
+   * - R53
+     - Above the weight stack the band stands 26 to 31 um below the north
+       edge in place of 40 um, and each band input loses about 11 um of
+       wire, 3 to 8 ps at FF. Record 007 found that 5 ps at these registers
+       cost about 850 delay cells, 50 to 62 um2, against the 68 um2 left
+       under the 7,710 um2 goal.
+     - serious
+     - The band's hold is budgeted against release 1.3's band. Run k1 has
+       1,428 band delay cells (140.4 um2) against 1,482 (143.5 um2) in r9,
+       and +6.6 ps of hold at FF in the flow, so the band stays on the
+       clock's mean. The pass-through registers' clock advance is held in
+       reserve (R66).
+     - delay cells by class (k1 against r9), our clock window check,
+       sign-off hold at FF
+   * - R54
+     - The logic keeps about 39 mW at 833 ps in 14,400 um2 of core in place
+       of 21,800 um2, 1.52 times the density. On release 1.3's grid the
+       block's 0.83% grows to about 1.26%, over its 1.0% share.
+     - serious
+     - M5 and M6 straps every 4.32 um, set before placement. With every cell
+       at 0.1 activity, the grid after the tree reads 0.85% (VDD) and 0.79%
+       (VSS) on the derivative at 5.4 um (run k0), 0.68% and 0.61% at
+       4.32 um (k1), and 0.61% and 0.68% on release 1.3 (r9), so the closer
+       straps bring the derivative back to release 1.3's drop at the same
+       current.
+     - ``make placed-ir`` on r9, k0 and k1, sign-off ir of
+       ``oise_mxu_compact_1200`` (release record) and of
+       ``mxu_pair_compact_1200`` (open)
+   * - R55
+     - With about 1,340 um2 of halos, cells fill 53% of the placeable core at
+       the start and 59% routed, not 48% and 53%. A0 keeps the north pins
+       about 40 um from the west edge, so 1,310 bits share about 162 um
+       (8.1 per um) and the band needs about 19 rows.
+     - minor
+     - Densities are stated over the placeable core, taken from the rows
+       (12,756.3 um2 in k1, 20,425.6 um2 in r9), 54.4% at the start and
+       60.5% in k1's final layout. The band is sized from the real pin span
+       (19 rows), and the placement density target is set by outline.
+     - the floorplan check's row area (open), k1's placement and global
+       route
+   * - R56
+     - In release 1.3 ``rst_engine_n`` to ``core_reset_seen`` (``clk`` to
+       ``axi_clk``) has -5.6 ps of hold at FF in our flat timing of the block
+       alone and -10.7 ps in the pair, where sign-off gives +6.8 ps or more
+       at every FF endpoint. The crossing appears to miss the constraints'
+       own 40 ps.
+     - serious
+     - Record 024 traced it to our flat timing, which timed gate inputs that
+       carry one signal as switching together, the layout tool's default.
+       Sign-off times them one at a time, and so does flat timing now. The
+       crossing then meets its 40 ps: r9's block +14.3 ps (sign-off +12.3 ps
+       on the path, +9.9 ps at the endpoint), r9's pair +9.2 and +7.2 ps at
+       FF. Sign-off of k1 gives +8.4 ps at ``core_reset_seen`` at FF, worst
+       from ``rst_weight_n``. The flat check judges every endpoint of the
+       flat pair.
+     - flat timing of both pairs at FF (r9's in run f1, the compact pair's
+       open), sign-off hold at FF, flat timing's self-test case without the
+       timer hook
+   * - R57
+     - The pair's recorded figures did not exist when run r9 started, so its
+       ``make`` was stopped and release 1.3's pair was signed off with
+       ``--release`` one commit later on the same build, outside the
+       release run.
+     - moderate
+     - Every configuration's figures are recorded before the release run,
+       and release 1.4's one ``make signoff --release`` covers all six
+       configurations.
+     - release run of 1.4 (open)
+
+   * - R58
+     - The pair flow has no compact outline. Its M5 straps stand at 5.4 um
+       from release 1.3's offset, so over k1's blocks 34 of the north block's
+       655 north M5 pins lie under a pair strap or within its spacing (none
+       over r9's). With ``OUTLINE=compact`` the pair would read release 1.3's
+       block views into release 1.3's pair folder, with release 1.3's latency
+       table and no configuration of its own.
+     - serious
+     - The pair flow follows the outline, with its own build folder, the
+       compact block's views, a latency table and the configuration
+       ``mxu_pair_compact_1200`` of its own, and M5 straps at the x of the
+       blocks' straps for either pitch.
+     - the compact pair's floorplan, pair-latency, flat timing and sign-off
+       of ``mxu_pair_compact_1200`` (open)
+   * - R59
+     - The IR estimate scaled the whole drop by the square of the strap
+       pitch. Only the rail drop between M5 straps grows that way, and at the
+       worst node of r9's sign-off map 42% of the drop is already there where
+       the rail is fed, so the derivative could read 0.74% to 1.00% in place
+       of 0.81%. k1's drop was not measured.
+     - serious
+     - As R54. The specification gives the comparison of placed grids in
+       place of the estimate, and the release record gives k1's sign-off
+       figure.
+     - as R54
+   * - R60
+     - The crossing of R56 was missing from the derivative's section. In k1
+       the launching reset stages at FF arrive 6.0 to 6.9 ps earlier against
+       ``core_reset_seen`` than in r9, and the flow's worst hold of the
+       crossing class falls from +12.2 to +9.2 ps.
+     - serious
+     - As R56, with the crossing in the derivative's section and k1's
+       sign-off figure of +8.4 ps at FF.
+     - as R56
+   * - R61
+     - In the compact core A1 and A2 overlap by 15.65 um in height. The rows
+       between their halos are 13.986 um long, under the taps' 14 um minimum,
+       so 253 um2 between them holds no rows by accident. k1's rows add up to
+       12,756.3 um2, not the 13,043.0 um2 stated, and the densities are 54.4%
+       and 60.5%, not 53.2% and 59.2%.
+     - moderate
+     - The pocket is kept as a routing channel for the two facing pin walls.
+       A1's east face and A2's west face escape their pins on M4 into it,
+       and the congestion map's hottest column is at the pin face of A0 and
+       A1. It is listed with the keep-outs, and the densities are stated
+       from the rows.
+     - the floorplan check's row area (open)
+   * - R62
+     - The floorplan and cell checks still hold release 1.3's values. On k1
+       the cell check fails 70.54% against 54.5%, and the floorplan check
+       fails the utilization, the band depth and the weight SRAMs' overlap,
+       the last because 111.956 + 33.25 is not exactly 145.206 in floating
+       point. Both outlines' checks write to one folder.
+     - moderate
+     - Both checks take the outline's utilization and band depth from make,
+       compare boxes in database units, and keep each outline's results in
+       a folder of its own.
+     - floorplan-check and check-cells on both outlines, and their
+       damaged-input cases
+   * - R63
+     - CI runs release 1.3's outline alone, and ``make signoff`` signs off
+       release 1.3's four configurations. With ``OUTLINE=compact`` it would
+       build the compact block but sign off ``oise_mxu_1200``, which names
+       release 1.3's build.
+     - moderate
+     - CI runs the compact flow through placement, its equivalence and the
+       early sign-off of both compact configurations beside release 1.3's.
+       ``make signoff`` covers all six configurations.
+     - CI, release run of 1.4 (open)
+   * - R64
+     - Both outlines hand off a cell ``oise_mxu`` of different sizes, so a
+       parent that picks up the wrong views folder gets no error. The Liberty
+       area (18,266 um2 in k1) is 30% under the die, and k1's views carry the
+       938 ps constraints.
+     - moderate
+     - Both outlines' views name the cell ``oise_mxu``, the RTL module that
+       the pair and a parent instantiate. A parent reads one outline's views
+       folder, and its manifest names the outline. The compact views carry
+       the 1,200 MHz grade's constraints alone. The Liberty area is that of
+       the cells and SRAMs (18,266 um2 in k1, 18,264 um2 in r9), and the LEF
+       gives the size.
+     - check-views on both outlines, the Oise-MXU integration notes
+   * - R65
+     - The section gave 7,716.5 um2 of cells with the taps, which reads as
+       over the 7,710 um2 goal, and neither the goal's own figure nor the
+       SLVT share.
+     - minor
+     - k1's cell area by the goal's definition is 7,644.1 um2, 66 um2 under
+       7,710 um2, with 9.9% SLVT. The release record gives the sign-off
+       figures.
+     - sign-off goal ``cell_area_um2``, check-cells-final
+   * - R66
+     - The room for the pass-through registers' clock advance was not
+       stated. After routing they stand from 10.2 ps ahead of the mean of
+       ``clk`` to 0.6 ps behind it at SS, and the advance is needed at FF,
+       where the tree gives about 0.59 of its SS delay.
+     - minor
+     - The room is stated, about 14.8 ps at SS and 8.7 ps at FF, judged
+       against the 25 ps port-register bound at every corner. The advance
+       would be built as a leaf branch with fewer stages.
+     - as R53
+   * - R67
+     - k1's congestion map has 62, 38 and 48 edges over all their tracks on
+       M3, M5 and M7, where r9 has none, and the section did not say where.
+     - minor
+     - They lie at x > 200 um and y = 20 to 70 um, where the easternmost
+       pass-through bits run down through the east strip, and the router
+       closed them with no violation. The north span stays at 40 to
+       201.8 um, because ending it at 197 um would raise the pin density to
+       8.4 per um, and these are the pin positions handed off.
+     - k1's routing (0 violations), the congestion map
+
 The reviewers checked and found sound the latency table of 23 cycles, the 26
 quotient bits and the correct rounding of r, FP32(1/127) = 0x3C010204, the
 normal range of r, s_a and the scales, the unreachable clamp, the accumulator
@@ -509,3 +709,25 @@ edges apart, the registered ``act_ready`` and ``res_valid`` with ``act_valid``
 and ``res_ready`` toggling every cycle and a result taken in the cycle the next
 one arrives, longer core resets, the AXI reset alone, the first beat after a
 reset at f + 3, and output hold at FF.
+
+The review of release 1.4's plan worked through and found sound the outline
+arithmetic and the grids repeating at the die height, the fit of the two
+94.08 um stacks and the misfit of a row of four, the pin capacity of every
+edge, vertical routing over the SRAMs (about 8 crossing bits per um against
+about 32 free M5 and M7 tracks per um), the chain budgets across the
+abutment (430 ps inside each side at 833 ps), the flat pair's chain paths,
+the clock window with the root already delayed to a 300 ps mean, and the
+pair's drop of about 1.14% against 2.0%.
+
+The review of the derivative's floorplan recomputed and found correct the
+outline (77.5% of release 1.3's die, the next step over 80%, 3,736 sites and
+70.54% starting utilization) and a lock that differs from
+``oise_mxu_1200``'s only in the die area, the macro corners, the spine and
+the strips, the pin order with all 1,310 south pins at the x and layer of
+their inputs, the track use on the north edge (22.2%) and over the SRAMs
+(21% of M5 and 31% of M7), the band of 19 rows and its delay cells, the
+reasoning of the pass-through advance, the halo geometry and the placer's
+figures, the grid's widths, pitches and offsets, the clock tree after the
+tree stage and after routing (port registers within 13.6 ps of the mean at
+SS), the timing, routing and congestion figures of r9 and k1, and k1's cell
+area of 7,644.1 um2.

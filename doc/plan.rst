@@ -1292,8 +1292,9 @@ starting utilization              54.5%                 70.5%
 
 The derivative's first complete layout is run k1, laid out through routing,
 the ECO and the GDS merge. Figures measured on it name the run, and figures of
-release 1.3 come from its release run r9. The measured figures of the
-sign-off command are given in the release record.
+release 1.3 come from its release run r9. This section gives one figure of
+the sign-off command on k1, the hold of the clock crossing, and the release
+record gives the others.
 
 Outline
 -------
@@ -1331,8 +1332,9 @@ record of run k1 gives 6,937.0 um2 of cells and 10,892.7 um2 of SRAMs in
 (r9). The 53% from which release 1.3's outline was derived (section Area)
 belongs to that outline alone. No outline within 80% of release 1.3's die
 area could reach it, because the cells and SRAMs need 17,829.7 / 0.53 =
-33,641 um2 of core at 53%. The floorplan check holds each outline to its
-starting utilization within one point, 54.5% and 70.5%.
+33,641 um2 of core at 53%. The floorplan check and the cell check read each
+outline's starting utilization from its settings in the table above and hold
+the layout to it within one point, 54.5% and 70.5%.
 
 Macros
 ------
@@ -1432,8 +1434,18 @@ its capacity in k1, all of them with free tracks. Our congestion map, which
 divides the same global routes into 0.57 um cells, finds more edges over all
 their tracks in k1 (62 on M3, 79 on M4, 38 on M5 and 48 on M7) than in r9 (77,
 all on M4). The map of r9 was drawn from its global routes with the same
-script for this comparison. The detailed router left no violation in either
-run.
+script for this comparison. In k1 the M4 edges lie at the SRAMs' pin faces,
+as in r9, and every edge on M3, M5 and M7 lies east of x = 200 um between
+y = 20 and 70 um. That is where the easternmost pass-through bits, whose pins
+end 1 um from the core's east edge, run down through the scan, clock and
+result port logic of the east strip. The detailed router left no violation
+in either run.
+
+k1's cells take 7,644.1 um2 by the cell area goal's definition (taps and
+fill left out), 66 um2 under the 7,710 um2 goal, with 9.9% of them in SLVT.
+In r9 the sign-off command gave 7,641.9 um2 and our cell check 13.3% SLVT
+(record 023). The k1 figures are counted from its final layout, and the
+release record gives the sign-off figures.
 
 Pin spans
 ---------
@@ -1460,6 +1472,11 @@ The north span of 161.8 um holds about 3,370 M5 and 2,530 M7 tracks, and the
 pins use about 22% of them, against 19% in release 1.3. The activation pins
 stand below A1's halo, one every 2.4 M4 tracks in place of 3.8. The clock
 entry stays at mid-height on the east edge.
+
+The north span runs to 201.8 um although the vertical overflow of k1's
+congestion map lies under its east end (section Macros). Ending it at 197 um
+would raise the pin density to 8.4 bits per um, and the router closes the corner
+without a violation. These are the pin positions handed to the tensor core.
 
 Register band
 -------------
@@ -1506,6 +1523,17 @@ has the 99 um of wire below the band to cover it. The 270 chain registers
 stay on the mean, because they also drive the weight buffer's write data, a
 register to register path whose hold an earlier clock would reduce.
 
+The room for the advance is taken from k1's routed tree. Its pass-through
+registers stand from 10.2 ps ahead of the mean of ``clk`` to 0.6 ps behind
+it at SS, so about 14.8 ps of further advance is left within the 25 ps
+bound. The advance would be built as a leaf branch with fewer buffer stages
+than the others, so it shrinks at FF with the rest of the tree, whose mean
+there is about 0.59 of that at SS (171.3 against 290.9 ps after routing).
+The bound is judged at every corner, and at FF, where the band needs the
+hold, the room is about 8.7 ps. That covers the 3 to 8 ps that the band's
+inputs lose with their shorter wire, with little to spare at the top of
+that range.
+
 Keep-outs and placement density
 -------------------------------
 
@@ -1515,9 +1543,19 @@ above and below. A channel under 10 um between two SRAMs is closed, which
 closes the 0.48 um gaps in the stacks. Taps stand every 50 um in a row, with
 alternate rows shifted by 25 um, and row pieces under 14 um are dropped.
 
-Cell densities are stated over the placeable core, the core less the SRAMs,
-their halos and the closed channels. The halos and channels take the same
-1,338.8 um2 on both outlines:
+In the derivative A1 and A2 overlap by 15.6 um in height, and their pin
+faces look at each other across 20.05 um, which is over the 10 um channel
+rule. Less the two 3 um halos, the rows between them are 13.986 um long,
+just under the 14 um minimum, so the pocket from y = 31.05 to 49.14 um holds
+no rows. It is kept as a routing channel. A1's east face and A2's west face
+both escape their pins on M4 into it, and the hottest column of our
+congestion map stands at the pin face of A0 and A1. The pocket takes
+13.986 x 18.09 = 253 um2 and counts with the keep-outs. In release 1.3 A1
+starts above A2's top, at y = 49.536 um, and r9 has rows in its place.
+
+Cell densities are stated over the placeable core, the area of the rows that
+the floorplan leaves for cells. The table derives it from the core, and the
+rows of k1's and r9's floorplans add up to exactly the figure it gives:
 
 ============================================  ==================  ==================
 figure                                        r9                  k1
@@ -1525,21 +1563,23 @@ figure                                        r9                  k1
 core                                          32,702.1 um2        25,274.5 um2
 SRAMs                                         10,892.7 um2        10,892.7 um2
 halos and closed channels                     1,338.8 um2         1,338.8 um2
-placeable core                                20,470.6 um2        13,043.0 um2
+pocket between A1 and A2                      none                253.0 um2
+row ends cut to the site grid                 45.0 um2            33.7 um2
+placeable core (rows)                         20,425.6 um2        12,756.3 um2
 cells at the start (scan flops in)            6,937.0 um2         6,937.0 um2
-cell density at the start                     33.9%               53.2%
+cell density at the start                     34.0%               54.4%
 cells in the final layout, taps included      7,742.2 um2         7,716.5 um2
-cell density in the final layout              37.8%               59.2%
+cell density in the final layout              37.9%               60.5%
 placer's lowest feasible density              0.349, 0.352        0.568, 0.572
 placement density target                      0.60                0.68
 ============================================  ==================  ==================
 
 The placer's lowest feasible density, given at each of the flow's two global
-placements, is the area of the cells that it moves over its free area, which
-also leaves out fixed cells such as the taps and the band registers
-(12,206.4 um2 in k1 and 19,847.9 um2 in r9). The cells then grow by about 10%
-through repair and hold buffers until routing, which takes 0.57 to about
-0.63, so the derivative's target is 0.68 in place of release 1.3's 0.6.
+placements, is the area of the cells that it moves over its free area. The
+free area is the rows less the fixed cells, which are the taps and the band
+registers (12,206.4 um2 in k1 and 19,847.9 um2 in r9). The cells then grow by
+about 10% through repair and hold buffers until routing, which takes 0.57 to
+about 0.63, so the derivative's target is 0.68 in place of release 1.3's 0.6.
 
 Strap pitch
 -----------
@@ -1559,17 +1599,37 @@ M8      supply pins               1.6 um    10.8 um       10.8 um
 
 The logic keeps its power in less room. On the workload at TT at 833 ps it
 draws 39.1 mW in release 1.3 (record 023), and the core less the SRAMs falls
-from 21,809 to 14,382 um2, 1.52 times the density. Static drop on the rails
-grows with the current density and with the square of the strap pitch. On
-release 1.3's grid the block's 0.83% at 833 ps (record 023) would grow to
-about 0.83% x 1.52 = 1.26%, over the block's 1.0% share (section IR drop).
-With M5 and M6 straps every 4.32 um (16 rows) in place of 5.4 um (20 rows)
-the estimate is 0.83% x 1.52 x (4.32 / 5.4)^2 = 0.81%. The closer M5 straps
-take a quarter more of the M5 tracks than before, and in run k1 every pin
-found a free track. The M5 straps start at the same offset in both outlines,
-and the pair's M5 straps stand at the x of the blocks' straps, so the grid
-lines up across the abutment. The block's measured static drop is given
-in the release record.
+from 21,809 to 14,382 um2, 1.52 times the density. On release 1.3's grid the
+block's 0.83% at 833 ps (record 023) would grow to about
+0.83% x 1.52 = 1.26%, over the block's 1.0% share (section IR drop).
+
+Closer straps take back only part of that. The drop along the M1 and M2
+rails between two M5 straps grows with the square of their pitch, but the
+drop in the via stacks and the M6 straps grows about in proportion to it,
+and the drop in M7 does not change. At the worst nodes of release 1.3's sign-off
+map, 40% to 60% of the drop is already there where the rails are fed. The
+pitch is therefore judged on placed layouts rather than scaled. ``make
+placed-ir`` computes the static drop of the grid once the clock tree is
+built, at TT, with every cell at one activity (0.1), so that the outlines
+are compared at the same current per cell:
+
+======  ====================  ==================  ======  ======
+run     outline               M5 and M6 pitch     VDD     VSS
+======  ====================  ==================  ======  ======
+r9      release 1.3           5.4 um              0.61%   0.68%
+k0      release 1.4           5.4 um              0.85%   0.79%
+k1      release 1.4           4.32 um             0.68%   0.61%
+======  ====================  ==================  ======  ======
+
+Run k0 was built only to the clock tree. At 5.4 um the derivative's worst
+rail reads 0.85% against release 1.3's 0.68%, and with M5 and M6 straps every
+4.32 um (16 rows) in place of 5.4 um (20 rows) it comes back to 0.68%. These
+figures compare grids and are not the block's drop on the workload, whose
+sign-off figure the release record gives. The pitch is set before placement,
+since the grid can't change after routing without a full new layout. The
+closer M5 straps take a quarter more of the M5 tracks than before, and in
+run k1 every pin found a free track. The first M5 strap stands 2.43 um east
+of the block's west edge in both outlines.
 
 Clock tree
 ----------
@@ -1600,6 +1660,94 @@ In k1 every register is inside the 250 to 350 ps window at SS, and the
 latencies of ``clk``'s registers span 31.6 ps, within the 80 ps skew. The
 window, the skew and the 25 ps bound on port registers are measured again on
 the derivative's final layout.
+
+Clock crossing
+--------------
+
+``core_reset_seen`` is the ``axi_clk`` register that keeps the AXI slave
+closed while the core is in reset. Its input gathers the core reset stages
+on ``clk`` in an OR3 and an OR5, and like every path between the two clocks
+it has 40 ps of hold uncertainty. In release 1.3 our flat timing read
+-5.6 ps of hold at FF from ``rst_engine_n`` to ``core_reset_seen`` in the
+block alone and -10.7 ps in the pair, where the sign-off command gave
++6.8 ps or more at every FF endpoint.
+
+Record 024 traced the difference to our flat timing. The layout tool's timer
+by default times the inputs of a gate that carry one signal as switching
+together, and with ``scan_en`` held at 0 all the reset copies into the two
+OR gates are one signal. Sign-off's timer times one input at a time, as the
+kit's tables and the hand-off Liberty models do. Flat timing now does the
+same, and the crossing meets its 40 ps at FF:
+
+=============  ==============================  ============  ============
+layout         path into ``core_reset_seen``   our timing    sign-off's
+                                                               timer
+=============  ==============================  ============  ============
+r9, block      from ``rst_engine_n``           +14.3 ps      +12.3 ps
+r9, block      worst, from ``rst_stage_n``     +12.3 ps      +9.9 ps
+r9, pair       from ``rst_engine_n``           +9.2 ps       not timed
+r9, pair       worst, from ``rst_stage_n``     +7.2 ps       not timed
+k1, block      worst, from ``rst_weight_n``    not run       +8.4 ps
+=============  ==============================  ============  ============
+
+The pair's sign-off times the blocks by their views, so the path inside a
+block of the pair is timed only by our flat timing. That check judges every
+endpoint of the flat pair, setup and hold, in each mode and corner, and fails
+on a negative slack, a register without a clock or an endpoint without a
+check. It times the compact pair in the same way. Among its damaged inputs
+is a run with the tool's default timing of gate inputs, which fails at FF
+with -10.7 ps on r9's pair.
+
+Pair
+----
+
+``mxu_pair_compact_1200`` abuts two derivative blocks north to south inside
+a ring of rows 8.64 um wide, as release 1.3's pair does, so its die is
+221.184 x 272.16 um. The pair's flow follows ``OUTLINE`` as the block's
+does. For the derivative it builds in a folder of its own, reads the compact
+block's views and GDS, and measures and reads a latency table of its own,
+from which its port bounds go into its own configuration. Release 1.3's
+pair keeps its table and its two configurations.
+
+The pair's M5 straps tie the rails of the ring's rows together, and in the
+ring's north and south strips they cross the columns of the blocks' north
+and south pins. They therefore stand at the x of the blocks' own M5 straps,
+which those pins keep clear of, at the outline's pitch. The offset follows
+from the blocks' position in the ring, 1.35 um from the pair's core at
+4.32 um and 4.59 um at 5.4 um. Release 1.3's pitch and offset over the
+derivative's blocks would put 34 of the north block's M5 pins in k1 under a
+strap or within its spacing.
+
+Hand-off views
+--------------
+
+Both outlines hand off a cell named ``oise_mxu``, since both are the RTL
+module of that name, which the pair and a parent instantiate. A parent reads
+the views folder of one outline, and the folder's manifest names the
+outline. The LEF gives the size, 203.904 x 127.44 um for the derivative. The
+Liberty cell's area is that of its cells and SRAMs (18,266 um2 in k1 and
+18,264 um2 in r9), not the die's, so an area roll-up takes the die from the
+LEF. The derivative's views carry only the 1,200 MHz grade's constraints,
+since it is signed off at that grade alone.
+
+Checks and release
+------------------
+
+The floorplan check takes the band depth from the outline's settings, as
+both checks take the starting utilization (section Outline), and each
+outline's checks write to a folder of their own. Each must pass on either outline and fail on
+each of its damaged inputs. The floorplan check compares boxes in database
+units, because in microns the two halves of the weight stack, which abut at
+the spine (111.956 + 33.25 um), compare as overlapping through rounding. It
+also holds the area of the rows to the placeable core (section Keep-outs and
+placement density).
+
+CI runs the derivative's flow through placement beside release 1.3's, proves
+its netlist equal to the RTL, and runs the early sign-off of
+``oise_mxu_compact_1200`` and ``mxu_pair_compact_1200``. ``make signoff``
+builds both outlines and signs off all six configurations. Every
+configuration's figures are recorded before the release run, so that
+release 1.4's single ``make signoff --release`` covers all six.
 
 
 References
