@@ -293,6 +293,80 @@ What the views leave out
   run of the block.
 
 
+Release 1.4: the compact derivative
+===================================
+
+Release 1.4 adds a compact derivative of the release 1.3 block for a tensor
+core that runs at 1,200 MHz and places its 16 instances at a smaller pitch.
+The RTL, ports, register map, pin order on every edge and every port cycle are
+those of release 1.3. Only the layout differs: the die is 203.904 x 127.44 um
+(release 1.3: 231.552 x 144.72 um), so instance k of the column stands
+127.44 um lower than instance k - 1. The derivative is signed off at the
+1,200 MHz grade only (``oise_mxu_compact_1200``, and the abutted pair
+``mxu_pair_compact_1200``). Release 1.3's outline stays signed off at both
+grades, and its views are unchanged (Oise-MXU specification, section
+Release 1.4).
+
+=====  ======================================  ===========  ========================
+edge   ports                                   layers       position
+=====  ======================================  ===========  ========================
+north  ``chain_in_*``, ``pt_in`` (1,310)       M5, M7       x = 40.0 to 201.8 um
+south  ``chain_out_*``, ``pt_out`` (1,310)     M5, M7       x and layer of the input
+west   ``act_*`` (258)                         M4           y = 1.6 to 31.2 um
+east   ``res_*``, ``axi_*``, clocks, resets,   M4           y = 3.0 to 125.3 um
+       scan (265)
+top    ``VDD``, ``VSS``                        M8 straps    12 each, 10.8 um apart
+=====  ======================================  ===========  ========================
+
+The derivative's height is 2,655 M4 pitches and 472 rows, so the column keeps
+every west and east pin on the parent's M4 tracks, as with release 1.3. The
+clock, reset and scan enable pins stand at mid-height on the east edge, at
+y = 63.2 to 64.2 um. The pin positions as placed come with the views.
+
+Each outline has its own views folder, built by the same flow
+(``make final`` with ``OUTLINE=base`` or ``OUTLINE=compact``), and a manifest
+that names the run and the commit:
+
+======================  ============================  ================================
+view                    release 1.3                   release 1.4 derivative
+======================  ============================  ================================
+folder                  ``build/oise_mxu/views``      ``build/oise_mxu_compact/views``
+outline                 231.552 x 144.72 um           203.904 x 127.44 um
+SDC                     ``oise_mxu_*`` (938 ps) and   ``oise_mxu_1200_*`` (833 ps)
+                        ``oise_mxu_1200_*`` (833 ps)  only
+GDS, LEF, Liberty,      of that outline               of that outline
+netlist, SPEF, pin
+files, scan chains
+======================  ============================  ================================
+
+Both outlines' views name the cell ``oise_mxu``, the module that the RTL and
+the pair instantiate, so a parent reads one outline's folder and never both.
+The Liberty ``area`` of either is the cells and SRAMs (about 18,270 um2), not
+the die; the LEF gives the size.
+
+The derivative's abutted pair is 221.184 x 272.16 um, with the same ring of
+8.64 um as release 1.3's and M5 straps at the blocks' own 4.32 um pitch. Its
+latency table (``constraints/mxu_pair_compact_latency.sdc``, named by the
+sign-off configuration's ``PAIR_LATENCY_TABLE``) was measured on its own
+routed pair, and bounds its ports as follows (in ns):
+
+==========================  ==================  ===================
+ports                       input delay         output delay
+==========================  ==================  ===================
+``chain_*``, ``pt_*``       0.3009 to 0.5812    -0.2062 to 0.0741
+``act_*``, ``res_*``,       0.3009 to 0.6762    -0.2062 to 0.1691
+clocks, ``rst_n``, scan
+``axi_*``                   0.3180 to 1.0555    -0.2105 to 0.5270
+every port in ``shift``     0.3180 to 4.2062    -0.2062 to 3.6820
+==========================  ==================  ===================
+
+For a parent moving from release 1.3 to the derivative, the changes are the
+instance pitch (127.44 um), the pin positions on every edge (same order and
+layers), 12 in place of 13 M8 straps per net, the SRAM positions inside the
+block, and the pair's port bounds above, which are about 10 ps earlier
+because the derivative's trees are shorter. The figures of the derivative's
+release run are in the release record.
+
 Release 1.3
 ===========
 
