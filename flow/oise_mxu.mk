@@ -193,6 +193,18 @@ $(BUILD_DIR)/final/final.png $(STAMPS)/final_picture.done &: $(STAMPS)/final_pic
 	  || { tail -n 20 $(BUILD_DIR)/final/picture.log; exit 1; }
 	$(stamp_done)
 
+# Routed picture for the documents, at 640 pixels for release 1.3's 231.552 um width, so that
+# both outlines share one scale (doc/images/oise_mxu_routed.png, oise_mxu_compact_routed.png)
+.PHONY: doc-picture
+
+doc-picture: $(STAMPS)/finish.done
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DEF=$(BUILD_DIR)/final/final.def \
+	  LAYOUT_PNG=doc/images/$(BLOCK)$(OUTLINE_SUFFIX)_routed.png LAYOUT_WIRES=1 \
+	  LAYOUT_WIDTH=$$(python3 -c 'print(round(640 * $(DIE_WIDTH) / 231.552))') \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(BUILD_DIR)/final/doc_picture.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/final/doc_picture.log; exit 1; }
+	convert doc/images/$(BLOCK)$(OUTLINE_SUFFIX)_routed.png -colors 64 PNG8:doc/images/$(BLOCK)$(OUTLINE_SUFFIX)_routed.png
+
 # Floorplan picture for the README: SRAMs by name and the units' regions, no wires
 $(eval $(call stamp,$(STAMPS)/floorplan_picture,scripts/block_picture.py,PLATFORM_DIR,$(STAMPS)/finish))
 
