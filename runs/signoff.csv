@@ -55,6 +55,22 @@ oise_mxu_1200,setup_slack_ns,0.031767
 oise_mxu_1200,synth_cells,43522
 oise_mxu_1200,timed_endpoints,39042
 oise_mxu_1200,wire_length_um,624474
+oise_mxu_compact_1200,bench_quant_latency_cycles,23
+oise_mxu_compact_1200,bench_token_cycles,64
+oise_mxu_compact_1200,cell_area_um2,7644.08
+oise_mxu_compact_1200,core_area_um2,25274.5
+oise_mxu_compact_1200,die_area_um2,25985.5
+oise_mxu_compact_1200,excepted_endpoints,0
+oise_mxu_compact_1200,exceptions,2
+oise_mxu_compact_1200,hold_slack_ns,0.005169
+oise_mxu_compact_1200,logic_power_mw,39.4203
+oise_mxu_compact_1200,macro_power_estimate_mw,29.3325
+oise_mxu_compact_1200,period_ns,0.833
+oise_mxu_compact_1200,power_mw,68.7529
+oise_mxu_compact_1200,setup_slack_ns,0.022218
+oise_mxu_compact_1200,synth_cells,43522
+oise_mxu_compact_1200,timed_endpoints,39042
+oise_mxu_compact_1200,wire_length_um,595792
 oise_mxu_eco,bench_quant_latency_cycles,23
 oise_mxu_eco,bench_token_cycles,64
 oise_mxu_eco,cell_area_um2,7054.34
