@@ -50,3 +50,6 @@ c2,2026-12-21,"clock tree, retimed RTL with synthesis at 10% derate: no slack ga
 r8,2026-12-21,"make signoff --record on fcf30d8: oise_mxu and oise_mxu_1200 SIGNOFF PASS (28 each), rows written; Liberty check and pair flat timing failed and were fixed; the pair's sign-off on the rebuilt GDS failed levels, block reruns stopped",+31.8,0,+6.8,0,0,"51,276","7,642",023
 r9,2026-12-21,"release 1.3, make signoff --release on 430d5db: oise_mxu and oise_mxu_1200 SIGNOFF PASS (29 each), 18 of 18 own steps; pair --record then --release on its build at ccbf2c1: mxu_pair and mxu_pair_1200 SIGNOFF PASS (29 each)",+31.8,0,+6.8,0,0,"51,276","7,642",023
 f1,2026-12-21,"flat timing of run r9's block and pair, each gate input timed alone: the reset's crossing into axi_clk at FF +14.3 ps alone and +9.2 ps in the pair (was -5.6 and -10.7), every endpoint of the pair met at both grades",+13.5,0,+7.1,,,,,024
+k0,2026-12-21,"compact outline with release 1.3's 5.4 um straps, to the tree only, to judge the grid: 0.85% / 0.79% drop after the tree at 0.1 activity, against 0.68% / 0.61% at 4.32 um",,,,,,,,025
+k1,2026-12-21,"compact derivative, first layout to GDS at 833 ps on 308f177; oise_mxu_compact_1200 SIGNOFF PASS with --record (28 passed)",+16.0,0,+6.6,0,0,"51,435","7,716",025
+kp1,2026-12-21,"compact pair of two k1 blocks, latency table measured and settled in one step; flat timing of every endpoint passes (setup +5.3 ps SS, hold +3.6 ps FF)",+5.3,0,+3.6,0,0,,,025
