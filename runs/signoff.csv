@@ -23,6 +23,18 @@ mxu_pair_1200,setup_slack_ns,0.013319
 mxu_pair_1200,synth_cells,0
 mxu_pair_1200,timed_endpoints,9812
 mxu_pair_1200,wire_length_um,32925.6
+mxu_pair_compact_1200,cell_area_um2,263.985
+mxu_pair_compact_1200,core_area_um2,59136.5
+mxu_pair_compact_1200,die_area_um2,60197.4
+mxu_pair_compact_1200,excepted_endpoints,0
+mxu_pair_compact_1200,exceptions,5
+mxu_pair_compact_1200,hold_slack_ns,0.014814
+mxu_pair_compact_1200,period_ns,0.833
+mxu_pair_compact_1200,power_mw,139.629
+mxu_pair_compact_1200,setup_slack_ns,0.004475
+mxu_pair_compact_1200,synth_cells,0
+mxu_pair_compact_1200,timed_endpoints,9812
+mxu_pair_compact_1200,wire_length_um,32878.6
 oise_mxu,bench_quant_latency_cycles,23
 oise_mxu,bench_token_cycles,64
 oise_mxu,cell_area_um2,7641.89
