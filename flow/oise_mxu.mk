@@ -57,46 +57,20 @@ $(BUILD_DIR)/place/place.png $(STAMPS)/place_picture.done &: $(STAMPS)/place_pic
 	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(BUILD_DIR)/place/picture.log 2>&1 || { tail -n 20 $(BUILD_DIR)/place/picture.log; exit 1; }
 	$(stamp_done)
 
-# Floorplan and scan targets on the placed block
-FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef $(PLATFORM_LEFS) --flow-dir flow \
-  --floorplan-def $(BUILD_DIR)/floorplan/floorplan.def --chains $(BUILD_DIR)/place/chains.txt
+# Floorplan and scan targets on the placed block, each outline against its own die, pin order,
+# starting utilization and band depth (flow/outlines.mk)
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef $(PLATFORM_LEFS) --die $(DIE_WIDTH) $(DIE_HEIGHT) \
+  --utilization-pct $(START_UTILIZATION_PCT) --utilization-tolerance $(UTILIZATION_TOLERANCE) --band-depth $(BAND_DEPTH_UM)
+FLOORPLAN_INPUTS = --floorplan-def $(BUILD_DIR)/floorplan/floorplan.def --placed-def $(BUILD_DIR)/place/place.def \
+  --chains $(BUILD_DIR)/place/chains.txt --flow-dir flow --pin-order $(PIN_ORDER)
 
 floorplan-check: $(BUILD_DIR)/place/place.odb floorplan-check-fails
-	$(FLOORPLAN_CHECK) --placed-def $(BUILD_DIR)/place/place.def | tee $(BUILD_DIR)/place/floorplan_check.txt
+	$(FLOORPLAN_CHECK) $(FLOORPLAN_INPUTS) | tee $(BUILD_DIR)/place/floorplan_check.txt
 
-# The check must fail on a copy of the layout with one south pin moved by ten tracks, on one
-# with a west pin moved half an M4 track off the grid, on one with the register behind
-# chain_out_valid moved 13 um up, out of the band, and on one with a spare gate of the AXI
-# slave moved 150 um west, out of its region
+# Each check of the script must fail on its own damaged copy of the inputs
 floorplan-check-fails: $(BUILD_DIR)/place/place.odb
-	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	  start = text.index("- pt_out[0] + NET"); end = text.index(";", start); \
-	  pin = re.sub(r"FIXED \( (\d+) ", lambda m: "FIXED ( %d " % (int(m.group(1)) + 480), text[start:end]); \
-	  open(sys.argv[2], "w").write(text[:start] + pin + text[end:])' \
-	  $(BUILD_DIR)/place/place.def $(BUILD_DIR)/place/moved_pin.def
-	! $(FLOORPLAN_CHECK) --placed-def $(BUILD_DIR)/place/moved_pin.def > $(BUILD_DIR)/place/moved_pin_check.txt
-	grep -q '^FAIL south pins at the x and layer of their north pins' $(BUILD_DIR)/place/moved_pin_check.txt
-	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	  start = text.index("- act_data[0] + NET"); end = text.index(";", start); \
-	  pin = re.sub(r"FIXED \( (-?\d+) (-?\d+) ", lambda m: "FIXED ( %s %d " % (m.group(1), int(m.group(2)) + 24), text[start:end]); \
-	  open(sys.argv[2], "w").write(text[:start] + pin + text[end:])' \
-	  $(BUILD_DIR)/place/place.def $(BUILD_DIR)/place/off_grid_pin.def
-	! $(FLOORPLAN_CHECK) --placed-def $(BUILD_DIR)/place/off_grid_pin.def > $(BUILD_DIR)/place/off_grid_pin_check.txt
-	grep -q '^FAIL .* west and east pins on the M4 track grid: 1 off it' $(BUILD_DIR)/place/off_grid_pin_check.txt
-	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	  start = text.index("- u_chain.forward_valid$$"); end = text.index(";", start); \
-	  cell = re.sub(r"\( (-?\d+) (-?\d+) \)", lambda m: "( %s %d )" % (m.group(1), int(m.group(2)) + 12960), text[start:end]); \
-	  open(sys.argv[2], "w").write(text[:start] + cell + text[end:])' \
-	  $(BUILD_DIR)/place/place.def $(BUILD_DIR)/place/valid_out_of_band.def
-	! $(FLOORPLAN_CHECK) --placed-def $(BUILD_DIR)/place/valid_out_of_band.def > $(BUILD_DIR)/place/valid_out_of_band_check.txt
-	grep -q '^FAIL .* registers in the band under their pins: chain_out_valid at' $(BUILD_DIR)/place/valid_out_of_band_check.txt
-	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	  start = text.index("- spare_axi_slave_0_nand2_0 "); end = text.index(";", start); \
-	  cell = re.sub(r"\( (-?\d+) (-?\d+) \)", lambda m: "( %d %s )" % (int(m.group(1)) - 150000, m.group(2)), text[start:end]); \
-	  open(sys.argv[2], "w").write(text[:start] + cell + text[end:])' \
-	  $(BUILD_DIR)/place/place.def $(BUILD_DIR)/place/spare_moved.def
-	! $(FLOORPLAN_CHECK) --placed-def $(BUILD_DIR)/place/spare_moved.def > $(BUILD_DIR)/place/spare_moved_check.txt
-	grep -q '^FAIL spare cells among .*: spare_axi_slave_0_nand2_0 at' $(BUILD_DIR)/place/spare_moved_check.txt
+	python3 scripts/check_floorplan_fails.py $(FLOORPLAN_INPUTS) --out-dir $(BUILD_DIR)/place/fails --jobs 4 \
+	  -- $(FLOORPLAN_CHECK) | tee $(BUILD_DIR)/place/floorplan_check_fails.txt
 
 # Clock tree, routing, ECO, fill and hand-off views
 

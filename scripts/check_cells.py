@@ -6,6 +6,8 @@ import re
 import sys
 from pathlib import Path
 
+from check_floorplan import union_area
+
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 
 # Cells outside the RTL's hierarchy, by the prefix that the layout tools give their names
@@ -72,9 +74,20 @@ def read_def(path):
     dbu = float(units.group(1))
 
     components = []
+    placements = {}
     for words in def_statements(text, "COMPONENTS"):
         if words[0] == "-" and len(words) >= 3:
             components.append((words[1], words[2]))
+            for status in ("PLACED", "FIXED", "FIRM"):
+                at = words.index(status) if status in words else len(words)
+                if at + 5 < len(words):
+                    placements[words[1]] = (int(words[at + 2]) / dbu, int(words[at + 3]) / dbu, words[at + 5])
+
+    blockages = []
+    for words in def_statements(text, "BLOCKAGES"):
+        if words[:3] == ["-", "PLACEMENT", "RECT"]:
+            numbers = [int(word) / dbu for word in words if re.fullmatch(r"-?\d+", word)]
+            blockages.append(tuple(numbers[:4]))
 
     rows = []
     for match in re.finditer(r"^\s*ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)"
@@ -82,7 +95,7 @@ def read_def(path):
         site, x, y, count_x, count_y, step_x, step_y = match.groups()
         rows.append((site, int(x) / dbu, int(y) / dbu, int(count_x), int(count_y),
                      int(step_x or 0) / dbu, int(step_y or 0) / dbu))
-    return components, rows
+    return components, placements, blockages, rows
 
 
 def core_box(rows, sites):
@@ -112,7 +125,7 @@ def main():
 
     try:
         masters, sites = read_lef(args.lef)
-        components, rows = read_def(args.def_file)
+        components, placements, blockages, rows = read_def(args.def_file)
     except (OSError, ValueError, IndexError) as error:
         print(f"check_cells: {error}")
         print("CHECK CELLS FAIL")
@@ -130,6 +143,7 @@ def main():
     macros = 0
     cell_area = 0.0
     macro_area = 0.0
+    macro_boxes = []
     unknown = set()
     for instance, master_name in components:
         master = masters.get(master_name)
@@ -140,6 +154,14 @@ def main():
         if master["class"].startswith("BLOCK"):
             macros += 1
             macro_area += area
+            if instance not in placements:
+                problems.append(f"macro {instance} is not placed")
+                continue
+            x, y, orient = placements[instance]
+            width, height = master["width"], master["height"]
+            if orient in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            macro_boxes.append((x, y, x + width, y + height))
         elif master["class"].startswith(PHYSICAL_CLASSES):
             physical += 1
         else:
@@ -175,6 +197,11 @@ def main():
         print(f"core             {x1 - x0:8.3f} x {y1 - y0:.3f} um")
         print(f"cell_area_um2    {cell_area:8.1f}")
         print(f"macro_area_um2   {macro_area:8.1f}")
+        # Cell density over the core less the SRAMs and their placement keep-outs
+        taken = [(max(b[0], x0), max(b[1], y0), min(b[2], x1), min(b[3], y1)) for b in macro_boxes + blockages]
+        placeable = core_area - union_area([b for b in taken if b[2] > b[0] and b[3] > b[1]])
+        print(f"placeable_um2    {placeable:8.1f}")
+        print(f"cell_density_pct {100.0 * cell_area / placeable:8.2f}")
         if args.utilization_pct is None:
             print(f"utilization_pct  {utilization:8.2f}")
         else:

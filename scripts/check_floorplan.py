@@ -7,12 +7,16 @@ import re
 import sys
 from collections import defaultdict
 
+from check_views import Unreadable, read_pin_order
+
+# The outline's die, starting utilization, pin spans and band depth come from the command line
 ASPECT = 1.6
-UTILIZATION = (0.51, 0.55)
 MIN_CHANNEL = 10.0
-NORTH_PIN_START = 38.0
-BAND_DEPTH = (30.0, 50.0)
+HALO_X = 3.0
+HALO_Y = 1.08
+BAND_TOLERANCE = 5.0
 STACK_GAP = 0.48
+TOLERANCE = 0.0005
 CHAIN_COUNT = 16
 PIN_LAYERS = {"M4", "M5", "M6", "M7"}
 SIDE_LAYER = "M4"
@@ -57,6 +61,7 @@ class Def:
         self.components = {}
         self.pins = {}
         self.nets = {}
+        self.net_ports = {}
         self.blockages = []
         self.wire_layers = set()
         self.tracks = {}
@@ -142,6 +147,7 @@ class Def:
         name = clean(words[1])
         connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(words))
         self.nets[name] = [(clean(inst), pin) for inst, pin in connections if not re.fullmatch(r"-?\d+|\*", inst)]
+        self.net_ports[name] = [pin for inst, pin in self.nets[name] if inst == "PIN"]
         for at, word in enumerate(words):
             if word in ("ROUTED", "NEW", "FIXED", "COVER") and at + 1 < len(words):
                 self.wire_layers.add(words[at + 1])
@@ -151,14 +157,10 @@ class Def:
             numbers = [float(w) for w in words if re.fullmatch(r"-?\d+", w)]
             self.blockages.append([n / self.units for n in numbers[:4]])
 
-    def core(self, macros):
-        """The rows and the macros among them; rows under a macro are cut away."""
-        boxes = list(self.rows)
-        for name, (master, place) in self.components.items():
-            if place and macros[master]["class"].startswith("BLOCK"):
-                boxes.append(self.box(name, macros))
-        return (min(b[0] for b in boxes), min(b[1] for b in boxes),
-                max(b[2] for b in boxes), max(b[3] for b in boxes))
+    def core(self):
+        """The extent of the rows. Rows are cut under the SRAMs, but never a whole edge of the core."""
+        return (min(b[0] for b in self.rows), min(b[1] for b in self.rows),
+                max(b[2] for b in self.rows), max(b[3] for b in self.rows))
 
     def box(self, name, macros):
         master, place = self.components[name]
@@ -166,7 +168,8 @@ class Def:
         x, y, orient = place
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
-        return (x, y, x + width, y + height)
+        # Rounded to the database unit, so that abutted macros meet exactly
+        return tuple(round(value, 4) for value in (x, y, x + width, y + height))
 
 
 class Report:
@@ -174,13 +177,13 @@ class Report:
         self.passed = 0
         self.failed = 0
 
-    def check(self, ok, label, detail=""):
+    def check(self, ok, label, detail="", figure=""):
         if ok:
             self.passed += 1
-            print(f"PASS {label}")
+            print(f"PASS {label}{': ' + figure if figure else ''}")
         else:
             self.failed += 1
-            print(f"FAIL {label}{': ' + detail if detail else ''}")
+            print(f"FAIL {label}{': ' + (detail or figure) if detail or figure else ''}")
 
 
 def overlaps(one, two):
@@ -196,26 +199,75 @@ def srams_by_role(layout):
     return roles
 
 
-def check_outline(report, plan, macros):
-    x0, y0, x1, y1 = plan.die
-    aspect = (x1 - x0) / (y1 - y0)
-    report.check(abs(aspect - ASPECT) <= 0.01 * ASPECT, "outline aspect 1.6 : 1", f"{aspect:.4f}")
+def union_area(boxes):
+    """Area covered by a set of boxes, each counted once."""
+    xs = sorted({x for box in boxes for x in (box[0], box[2])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
+        covered = 0.0
+        top = None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        area += covered * (right - left)
+    return area
 
-    core = plan.core(macros)
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    used = 0.0
-    for master, _ in plan.components.values():
+
+def clip(box, core):
+    clipped = (max(box[0], core[0]), max(box[1], core[1]), min(box[2], core[2]), min(box[3], core[3]))
+    return clipped if clipped[2] > clipped[0] and clipped[3] > clipped[1] else None
+
+
+def cell_area(layout, macros):
+    """Standard cells with logic, and the macros, in um2; taps carry none."""
+    cells = blocks = 0.0
+    for master, _ in layout.components.values():
         kind = macros[master]["class"]
-        if kind.startswith("BLOCK") or (kind.startswith("CORE") and "WELLTAP" not in kind):
-            width, height = macros[master]["size"]
-            used += width * height
-    utilization = used / core_area
-    report.check(UTILIZATION[0] <= utilization <= UTILIZATION[1],
-                 "starting utilization about 53%", f"{100 * utilization:.1f}%")
+        width, height = macros[master]["size"]
+        if kind.startswith("BLOCK"):
+            blocks += width * height
+        elif kind.startswith("CORE") and "WELLTAP" not in kind:
+            cells += width * height
+    return cells, blocks
+
+
+def placeable_area(layout, macros):
+    """Core area less the SRAMs and the placement keep-outs around them."""
+    core = layout.core()
+    taken = [layout.box(name, macros) for name, (master, place) in layout.components.items()
+             if place and macros[master]["class"].startswith("BLOCK")]
+    taken += layout.blockages
+    taken = [box for box in (clip(box, core) for box in taken) if box]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    return core_area, core_area - union_area(taken)
+
+
+def check_outline(report, plan, macros, die, utilization_pct, tolerance):
+    x0, y0, x1, y1 = plan.die
+    report.check(abs(x1 - x0 - die[0]) < TOLERANCE and abs(y1 - y0 - die[1]) < TOLERANCE,
+                 f"die is the outline's {die[0]:.3f} x {die[1]:.3f} um", f"{x1 - x0:.3f} x {y1 - y0:.3f} um")
+    aspect = (x1 - x0) / (y1 - y0)
+    report.check(abs(aspect - ASPECT) <= 0.01 * ASPECT, "outline aspect 1.6 : 1", figure=f"{aspect:.4f}")
+
+    cells, blocks = cell_area(plan, macros)
+    core_area, placeable = placeable_area(plan, macros)
+    utilization = 100.0 * (cells + blocks) / core_area
+    report.check(abs(utilization - utilization_pct) <= tolerance,
+                 f"starting utilization {utilization_pct:.1f}% +- {tolerance:.1f} of cells and SRAMs over the core",
+                 figure=f"{utilization:.2f}% ({cells:.1f} um2 of cells and {blocks:.1f} um2 of SRAMs "
+                 f"in {core_area:.1f} um2)")
+    print(f"INFO placeable core {placeable:.1f} um2, the core less the SRAMs and their keep-outs "
+          f"({core_area - placeable:.1f} um2)")
+    print(f"INFO starting cell density {100.0 * cells / placeable:.2f}% over the placeable core")
 
 
 def check_macros(report, layout, macros):
-    core = layout.core(macros)
+    core = layout.core()
     roles = srams_by_role(layout)
     report.check(len(roles) == 7, "seven SRAMs found by role", ", ".join(sorted(roles)))
     if len(roles) != 7:
@@ -283,7 +335,9 @@ def channels(boxes):
 
 
 def check_keepouts(report, layout, macros, boxes):
+    core = layout.core()
     gaps = channels(boxes)
+    halos = [clip((b[0] - HALO_X, b[1] - HALO_Y, b[2] + HALO_X, b[3] + HALO_Y), core) for b in boxes.values()]
     intruders = []
     for name, (master, place) in layout.components.items():
         kind = macros[master]["class"]
@@ -291,10 +345,14 @@ def check_keepouts(report, layout, macros, boxes):
             continue
         width, height = macros[master]["size"]
         cell = (place[0], place[1], place[0] + width, place[1] + height)
-        if any(overlaps(cell, box) for box in boxes.values()) or any(overlaps(cell, gap) for gap in gaps):
+        if any(overlaps(cell, box) for box in halos + gaps if box):
             intruders.append(name)
-    report.check(not intruders, f"no cell in the {len(gaps)} channels or on an SRAM",
+    report.check(not intruders, f"no cell on an SRAM, its keep-out or in the {len(gaps)} channels",
                  f"{len(intruders)} cells, such as {intruders[:3]}")
+
+    cells, _ = cell_area(layout, macros)
+    _, placeable = placeable_area(layout, macros)
+    print(f"INFO placed cell density {100.0 * cells / placeable:.2f}% over the placeable core ({cells:.1f} um2)")
 
 
 def pin_side(layout, pin):
@@ -304,7 +362,7 @@ def pin_side(layout, pin):
     return min(distances, key=distances.get), min(distances.values())
 
 
-def check_pins(report, layout, boxes):
+def check_pins(report, layout, boxes, groups):
     signal = {n: p for n, p in layout.pins.items() if p["use"] not in ("POWER", "GROUND")}
     report.check(len(signal) == 3143, "3,143 signal ports", str(len(signal)))
     unplaced = [n for n, p in signal.items() if p["at"] is None or p["layer"] is None]
@@ -342,8 +400,7 @@ def check_pins(report, layout, boxes):
             unmatched.append(name)
     report.check(not unmatched, "south pins at the x and layer of their north pins", " ".join(unmatched[:5]))
 
-    early = [n for n, (side, _) in expected.items() if side == "north" and signal[n]["at"][0] < NORTH_PIN_START]
-    report.check(not early, "north pins from about 40 um eastward", " ".join(early[:5]))
+    check_pin_order(report, layout, signal, groups)
 
     # M4 on the west edge only where no SRAM stands in front
     shielded = [b for b in boxes.values() if b[0] - layout.die[0] < 5.0]
@@ -352,6 +409,45 @@ def check_pins(report, layout, boxes):
     report.check(not covered, "west M4 pins only where no SRAM stands in front", " ".join(covered[:5]))
 
     check_side_grid(report, layout, {n: p for n, p in signal.items() if expected[n][0] in ("west", "east")})
+
+
+def pin_centre(pin):
+    x, y = pin["at"]
+    shape = pin["shape"]
+    return x + (shape[0] + shape[2]) / 2, y + (shape[1] + shape[3]) / 2
+
+
+def check_pin_order(report, layout, signal, groups):
+    """Each pin on the edge and a layer of its group in the pin order, and inside the group's span."""
+    listed = [port for group in groups for port in group["ports"]]
+    twice = sorted({port for port in listed if listed.count(port) > 1}) if len(listed) != len(set(listed)) else []
+    unlisted = sorted(set(signal) - set(listed))
+    unknown = sorted(set(listed) - set(signal))
+    report.check(not twice and not unlisted and not unknown, "pin order lists every port once",
+                 "; ".join(part for part in (f"twice: {' '.join(twice[:5])}" if twice else "",
+                                             f"not listed: {' '.join(unlisted[:5])}" if unlisted else "",
+                                             f"not in the layout: {' '.join(unknown[:5])}" if unknown else "") if part))
+
+    astray = []
+    spans = set()
+    for group in groups:
+        if group["span"] != "north":
+            spans.add((group["edge"], group["span"]))
+        for port in group["ports"]:
+            pin = signal.get(port)
+            if pin is None:
+                continue
+            side, _ = pin_side(layout, pin)
+            x, y = pin_centre(pin)
+            at = x if group["edge"] in ("north", "south") else y
+            if side != group["edge"] or pin["layer"] not in group["layers"]:
+                astray.append(f"{port} {side} {pin['layer']}")
+            elif group["span"] != "north" and not \
+                    group["span"][0] - TOLERANCE <= at <= group["span"][1] + TOLERANCE:
+                astray.append(f"{port} at {at:.3f} outside {group['span'][0]:.3f} to {group['span'][1]:.3f}")
+    figure = ", ".join(f"{edge} {low:.3f} to {high:.3f}" for edge, (low, high) in sorted(spans))
+    report.check(not astray, "pins on the edge, layers and span of their pin-order group",
+                 "; ".join(astray[:5]), figure=figure)
 
 
 def check_side_grid(report, layout, pins):
@@ -381,6 +477,11 @@ def check_side_grid(report, layout, pins):
                  f"{rest / units:.3f} um left over, {count} tracks in the DEF")
 
 
+def master_of(layout, name):
+    """Master of a component; a name that only a net mentions has none."""
+    return layout.components.get(name, ("", None))[0]
+
+
 def driver(layout, net_name, index):
     for inst, pin in layout.nets.get(net_name, []):
         if inst == "PIN":
@@ -400,7 +501,7 @@ def through_buffers(layout, index, inst, pin, depth=20):
         if found is None:
             return net, None
         cell, out = found
-        master = layout.components[cell][0]
+        master = master_of(layout, cell)
         if re.match(BUFFERS, master):
             net = index.get((cell, "A"))
             continue
@@ -413,49 +514,53 @@ def clock_root(layout, index, inst):
     for _ in range(40):
         if net is None:
             return None
-        ports = [pin for cell, pin in layout.nets.get(net, []) if cell == "PIN"]
+        ports = layout.net_ports.get(net, [])
         if ports:
             return ports[0]
         found = driver(layout, net, index)
         if found is None:
             return None
         cell, _ = found
-        master = layout.components[cell][0]
+        master = master_of(layout, cell)
         net = index.get((cell, "CLK")) if master.startswith("ICG") else index.get((cell, "A"))
     return None
 
 
-def check_band(report, layout, index):
+def check_band(report, layout, index, band_depth):
     die_top = layout.die[3]
     strays = []
+    depths = []
     count = 0
     for name, pin in layout.pins.items():
         if not name.startswith(("pt_out", "chain_out_")):
             continue
         net = index.get(("PIN", name))
         found = driver(layout, net, index) if net else None
-        while found and re.match(BUFFERS, layout.components[found[0]][0]):
+        while found and re.match(BUFFERS, master_of(layout, found[0])):
             found = driver(layout, index.get((found[0], "A")), index)
-        if found and name == "chain_out_valid" and not layout.components[found[0]][0].startswith("SDFH"):
+        if found and name == "chain_out_valid" and not master_of(layout, found[0]).startswith("SDFH"):
             # The forwarded valid is gated by the core reset behind its register. The gate's other
             # input comes from a register of the reset tree, so only the chain's own register counts.
             gate = found[0]
             found = None
             for gate_pin in ("A", "B", "A1", "A2"):
                 _, source = through_buffers(layout, index, gate, gate_pin)
-                if source and source[0].startswith("u_chain.") and layout.components[source[0]][0].startswith("SDFH"):
+                if source and source[0].startswith("u_chain.") and master_of(layout, source[0]).startswith("SDFH"):
                     found = source
                     break
-        if found is None or not layout.components[found[0]][0].startswith("SDFH"):
+        if found is None or not master_of(layout, found[0]).startswith("SDFH"):
             strays.append(f"{name} (no register)")
             continue
         count += 1
         x, y, _ = layout.components[found[0]][1]
         depth = die_top - y
-        if not BAND_DEPTH[0] <= depth <= BAND_DEPTH[1] or abs(x - pin["at"][0]) > 10.0:
+        depths.append(depth)
+        if abs(depth - band_depth) > BAND_TOLERANCE or abs(x - pin["at"][0]) > 10.0:
             strays.append(f"{name} at {x:.1f}, {depth:.1f} um down")
+    figure = f"{min(depths):.2f} to {max(depths):.2f} um below the north edge" if depths else ""
     report.check(count > 0 and not strays,
-                 f"{count} chain and pass-through registers in the band under their pins", "; ".join(strays[:5]))
+                 f"{count} chain and pass-through registers in the band {band_depth:.1f} +- {BAND_TOLERANCE:.0f} um "
+                 "below the north edge, under their pins", "; ".join(strays[:5]), figure=figure)
 
 
 def check_chains(report, layout, index, chain_file):
@@ -475,7 +580,8 @@ def check_chains(report, layout, index, chain_file):
     scan_flops = {n for n, (master, _) in layout.components.items() if master.startswith("SDFH")}
     listed = [f for chain in chains for f in chain["flops"]]
     report.check(len(listed) == len(set(listed)) and set(listed) == scan_flops,
-                 "every scan flop on exactly one chain", f"{len(set(listed))} listed, {len(scan_flops)} in the layout")
+                 "every scan flop on exactly one chain",
+                 f"{len(listed)} entries for {len(set(listed))} flops, {len(scan_flops)} in the layout")
 
     divided = [c for c in chains if c["clock"] == "axi_clk"]
     report.check(len(divided) == 1, "one chain for the axi_clk flops")
@@ -498,10 +604,10 @@ def check_chains(report, layout, index, chain_file):
                 mixed.append(f"{flop} on chain {chain['index']}")
         out_net = index.get(("PIN", chain["out"]))
         source = driver(layout, out_net, index) if out_net else None
-        while source and re.match(BUFFERS, layout.components[source[0]][0]):
+        while source and re.match(BUFFERS, master_of(layout, source[0])):
             source = driver(layout, index.get((source[0], "A")), index)
         # The chain's last QN reaches scan_out through an AND with the scan enable
-        if source and layout.components[source[0]][0].startswith("AND2"):
+        if source and master_of(layout, source[0]).startswith("AND2"):
             gate = source[0]
             _, source = through_buffers(layout, index, gate, "A")
             # Only a loop bound: with its setup no longer timed in the layout, scan_en's tree
@@ -574,14 +680,18 @@ def check_spares(report, layout, index):
     loose = []
     clocks = []
     ties = {net for net, connections in layout.nets.items()
-            if any(inst != "PIN" and layout.components[inst][0].startswith("TIELO") and pin == "L"
+            if any(inst != "PIN" and master_of(layout, inst).startswith("TIELO") and pin == "L"
                    for inst, pin in connections)}
+    inputs = defaultdict(list)
+    for inst, pin in index:
+        if pin != "Y":
+            inputs[inst].append(pin)
     for (region, group), kinds in sorted(groups.items()):
         for kind, names in kinds.items():
             if kind == "tie":
                 continue
             for name in names:
-                tied = ["D"] if kind == "flop" else [pin for (inst, pin) in index if inst == name and pin != "Y"]
+                tied = ["D"] if kind == "flop" else inputs[name]
                 loose += [f"{name}/{pin}" for pin in tied if index.get((name, pin)) not in ties]
         want = SPARE_REGIONS.get(region, (0, (), []))[2]
         found = sorted(clock_root(layout, index, name) or "none" for name in kinds.get("flop", []))
@@ -592,14 +702,16 @@ def check_spares(report, layout, index):
 
 
 def check_settings(report, layout, flow_dir):
-    top = None
+    tops = {}
     for path in sorted(glob.glob(f"{flow_dir}/**/*.tcl", recursive=True)):
         with open(path) as script:
             for line in script:
                 match = re.match(r"\s*set_routing_layers\s.*-signal\s+M(\d+)-M(\d+)", line)
                 if match:
-                    top = int(match.group(2))
-    report.check(top == TOP_SIGNAL_LAYER, "the flow routes signals up to M7", f"top M{top}")
+                    tops[path] = max(tops.get(path, 0), int(match.group(2)))
+    high = sorted(f"{path} M{top}" for path, top in tops.items() if top > TOP_SIGNAL_LAYER)
+    report.check(tops and not high and max(tops.values()) == TOP_SIGNAL_LAYER, "the flow routes signals up to M7",
+                 "; ".join(high) if tops else "no set_routing_layers found", figure=f"{len(tops)} scripts")
     high = [layer for layer in layout.wire_layers if re.fullmatch(r"M(\d+)", layer) and int(layer[1:]) > TOP_SIGNAL_LAYER]
     report.check(not high, "no signal wire above M7", " ".join(sorted(high)))
 
@@ -611,6 +723,14 @@ def main():
     parser.add_argument("--placed-def", required=True)
     parser.add_argument("--chains", required=True, help="chain list written by the scan stitching")
     parser.add_argument("--flow-dir", required=True, help="folder of the layout scripts")
+    parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"),
+                        help="the outline's die in um")
+    parser.add_argument("--pin-order", required=True, help="the outline's pin order file")
+    parser.add_argument("--utilization-pct", type=float, required=True,
+                        help="the outline's starting utilization of cells and SRAMs over the core")
+    parser.add_argument("--utilization-tolerance", type=float, required=True, help="in points")
+    parser.add_argument("--band-depth", type=float, required=True,
+                        help="depth of the register band's centre below the north edge in um")
     args = parser.parse_args()
 
     macros = read_lef_macros(args.lef)
@@ -620,6 +740,11 @@ def main():
     if missing:
         print(f"FAIL no LEF for {', '.join(missing[:5])}")
         return 1
+    try:
+        groups = read_pin_order(args.pin_order)
+    except (Unreadable, OSError) as error:
+        print(f"FAIL pin order read: {args.pin_order}: {error}")
+        return 1
 
     index = {}
     for net, connections in layout.nets.items():
@@ -627,12 +752,12 @@ def main():
             index[connection] = net
 
     report = Report()
-    check_outline(report, plan, macros)
+    check_outline(report, plan, macros, args.die, args.utilization_pct, args.utilization_tolerance)
     boxes = check_macros(report, layout, macros)
     if boxes:
         check_keepouts(report, layout, macros, boxes)
-    check_pins(report, layout, boxes)
-    check_band(report, layout, index)
+    check_pins(report, layout, boxes, groups)
+    check_band(report, layout, index, args.band_depth)
     check_chains(report, layout, index, args.chains)
     check_spares(report, layout, index)
     check_settings(report, layout, args.flow_dir)

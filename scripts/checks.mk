@@ -12,12 +12,11 @@ CELL_MODELS := $(CHECK_DIR)/cells/asap7_cells.v
 .PHONY: selftest-checks selftest-cells selftest-reset-x selftest-scan selftest-scan-trace
 
 # SLVT share and utilization
-# The SLVT limit is the specification's. The outline was derived at RTL freeze for 53% starting
-# utilization and rounded to the row and track grid. Release 1.3's retimed netlist fills the same
-# outline to 54.5% (Oise-MXU specification, section Release 1.3), and the floorplan may lie up to
-# one point away from that, so an unplanned growth of the netlist still fails the check.
+# The SLVT limit is the specification's. Each outline gives its own starting utilization of
+# cells and SRAMs over the core (flow/outlines.mk), measured on release 1.3's netlist, and the
+# floorplan may lie up to one point away from it, so an unplanned growth of the netlist still
+# fails the check.
 MAX_SLVT_PCT := 28
-START_UTILIZATION_PCT := 54.5
 UTILIZATION_TOLERANCE := 1.0
 CELL_CHECK := python3 scripts/check_cells.py --max-slvt-pct $(MAX_SLVT_PCT) \
   --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
