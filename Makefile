@@ -11,6 +11,17 @@ include flow/outlines.mk
 
 DESIGN_JSON := designs/$(BLOCK).json
 BUILD_DIR := build/$(BLOCK)$(OUTLINE_SUFFIX)
+
+# Sign-off configurations of the outline: release 1.3's at both speed grades, the compact
+# derivative at the 1,200 MHz grade alone
+ifeq ($(OUTLINE),compact)
+BLOCK_CONFIGS := $(BLOCK)_compact_1200
+PAIR_CONFIGS := mxu_pair_compact_1200
+else
+BLOCK_CONFIGS := $(BLOCK) $(BLOCK)_1200
+PAIR_CONFIGS := mxu_pair mxu_pair_1200
+endif
+
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS ?= 4
 

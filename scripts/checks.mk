@@ -1,6 +1,6 @@
 # Own checks of the block, beside the sign-off run
 
-CHECK_DIR ?= build/checks
+CHECK_DIR ?= build/checks$(OUTLINE_SUFFIX)
 SELFTEST_DIR := $(CHECK_DIR)/selftest
 FLOORPLAN_DEF ?= $(BUILD_DIR)/floorplan/floorplan.def
 FINAL_DEF ?= $(BUILD_DIR)/final/final.def
@@ -140,8 +140,11 @@ selftest-scan-trace: $(SCAN_DEF)
 
 # Hand-off views against each other, the pin order and the frozen outline
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+# An outline signed off at the 1,200 MHz grade alone (the compact) hands off that grade's
+# constraints alone.
+VIEW_CHECK_SDCS := $(if $(filter $(BLOCK),$(BLOCK_CONFIGS)),$(VIEW_SDCS),$(filter 1200_%,$(VIEW_SDCS)))
 VIEWS_CHECK = $(VIEWS_PYTHON) scripts/check_views.py --block $(BLOCK) --die $(DIE_WIDTH) $(DIE_HEIGHT) \
-  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --corners $(VIEW_CORNERS) --modes $(VIEW_SDCS)
+  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --corners $(VIEW_CORNERS) --modes $(VIEW_CHECK_SDCS)
 VIEWS_SELFTEST_DIR := $(SELFTEST_DIR)/views
 
 .PHONY: check-views selftest-views
