@@ -118,24 +118,35 @@ regress-c6:
 	$(call sim_run,oise_mxu_c6_tb,$(RTL_FILES) $(TB_MODELS) tb/oise_mxu_c6_tb.sv) 2>&1 | tee build/regress-c6/sim.log
 	tail -n 1 build/regress-c6/sim.log | grep -qx 'BENCH PASS'
 
-# Constraints and taps on the placed block
-early: place
-	signoff run signoff/$(BLOCK).toml --early $(PLACED_DEF) --out build/signoff-early
-	signoff run signoff/$(BLOCK)_1200.toml --early $(PLACED_DEF) --out build/signoff-early-1200
+# Constraints and taps on the placed block, in each configuration of the outline
+# (build/signoff-early, build/signoff-early-1200, build/signoff-early-compact-1200)
+define early_run
+	signoff run signoff/$(1).toml --early $(PLACED_DEF) --out build/signoff-early$(subst _,-,$(1:$(BLOCK)%=%)) -j $(THREADS)
 
-# Continuous integration: the simulations and the flow through placement run side by side, each
-# step with its own log, and the last line counts the steps
+endef
+
+early: place
+	$(foreach config,$(BLOCK_CONFIGS),$(call early_run,$(config)))
+
+# Continuous integration: the simulations, release 1.3's flow through placement and the compact
+# outline's run side by side, each step with its own log, and the last line counts the steps. The
+# three groups share 8 threads, 4 for the simulations and 2 for each flow. The flows' stages then
+# hold THREADS=2, so make ci belongs in a clean clone.
 CI_SIM_STEPS := model-test bench bench-1200 bench-pair regress-c6 check-reset-x check-assertions prove-close-buf \
   check-lockstep selftest-lockstep
 CI_FLOW_STEPS := place check-port-fanout selftest-port-fanout equiv-place early early-pair floorplan-check check-cells
+CI_COMPACT_STEPS := place equiv-place early early-pair floorplan-check check-cells
+CI_FLOW_SETTINGS := THREADS=2 PNR_THREADS=2
 CI_LOGS := build/ci-steps
 
 ci:
 	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
 	{ $(call run_steps,$(CI_SIM_STEPS),$(CI_LOGS)); } > $(CI_LOGS)/sim_steps.txt & sim=$$!; \
-	{ $(call run_steps,$(CI_FLOW_STEPS),$(CI_LOGS)); } > $(CI_LOGS)/flow_steps.txt & flow=$$!; \
-	wait $$sim $$flow; \
-	cat $(CI_LOGS)/sim_steps.txt $(CI_LOGS)/flow_steps.txt | tee $(CI_LOGS)/summary.txt; \
+	{ $(call run_steps,$(CI_FLOW_STEPS),$(CI_LOGS),$(CI_FLOW_SETTINGS)); } > $(CI_LOGS)/flow_steps.txt & flow=$$!; \
+	{ $(call run_steps,$(CI_COMPACT_STEPS),$(CI_LOGS),OUTLINE=compact $(CI_FLOW_SETTINGS),compact_); } \
+	  > $(CI_LOGS)/compact_steps.txt & compact=$$!; \
+	wait $$sim $$flow $$compact; \
+	cat $(addprefix $(CI_LOGS)/,sim_steps.txt flow_steps.txt compact_steps.txt) | tee $(CI_LOGS)/summary.txt; \
 	passed=$$(grep -c ' passed$$' $(CI_LOGS)/summary.txt || true); \
 	failed=$$(grep -c ' FAILED$$' $(CI_LOGS)/summary.txt || true); \
 	echo "$$passed passed, $$failed failed"; \

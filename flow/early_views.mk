@@ -1,7 +1,7 @@
 # Early views of the placed block, and the pair laid out and judged against them
 
 EARLY_VIEWS_DIR := $(BUILD_DIR)/early_views
-EARLY_PAIR_BUILD_DIR := build/mxu_pair_early
+EARLY_PAIR_BUILD_DIR := build/mxu_pair$(OUTLINE_SUFFIX)_early
 EARLY_VIEWS := $(EARLY_VIEWS_DIR)/oise_mxu.lef $(foreach corner,$(VIEW_CORNERS),$(EARLY_VIEWS_DIR)/$(BLOCK)_$(corner).lib)
 
 .PHONY: early-views early-pair
@@ -21,11 +21,16 @@ $(EARLY_VIEWS_DIR)/$(BLOCK)_%.lib $(STAMPS)/early_model_%.done: $(STAMPS)/early_
 $(EARLY_VIEWS_DIR)/oise_mxu.lef: | $(EARLY_VIEWS_DIR)/$(BLOCK)_ss.lib ;
 
 # The pair's synthesis and placement run in a folder of their own, so that
-# the views of the routed block never meet these.
+# the views of the routed block never meet these. Each pair configuration
+# of the outline judges them (build/signoff-early-pair, -pair-1200 and
+# -pair-compact-1200).
+define early_pair_run
+	signoff run signoff/$(1).toml --early $(EARLY_PAIR_BUILD_DIR)/place/place.def \
+	  -D block_views=$(EARLY_VIEWS_DIR) --out build/signoff-early-$(subst _,-,$(1:mxu_%=%)) -j $(THREADS)
+
+endef
+
 early-pair: $(EARLY_VIEWS)
 	$(MAKE) --no-print-directory PAIR_BUILD_DIR=$(EARLY_PAIR_BUILD_DIR) BLOCK_VIEWS=$(EARLY_VIEWS_DIR) \
 	  BLOCK_VIEW_STAMPS="$(addprefix $(STAMPS)/early_model_,$(VIEW_CORNERS))" pair-place
-	signoff run signoff/mxu_pair.toml --early $(EARLY_PAIR_BUILD_DIR)/place/place.def \
-	  -D block_views=$(EARLY_VIEWS_DIR) --out build/signoff-early-pair
-	signoff run signoff/mxu_pair_1200.toml --early $(EARLY_PAIR_BUILD_DIR)/place/place.def \
-	  -D block_views=$(EARLY_VIEWS_DIR) --out build/signoff-early-pair-1200
+	$(foreach config,$(PAIR_CONFIGS),$(call early_pair_run,$(config)))

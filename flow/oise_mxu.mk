@@ -69,7 +69,7 @@ floorplan-check: $(BUILD_DIR)/place/place.odb floorplan-check-fails
 
 # Each check of the script must fail on its own damaged copy of the inputs
 floorplan-check-fails: $(BUILD_DIR)/place/place.odb
-	python3 scripts/check_floorplan_fails.py $(FLOORPLAN_INPUTS) --out-dir $(BUILD_DIR)/place/fails --jobs 4 \
+	python3 scripts/check_floorplan_fails.py $(FLOORPLAN_INPUTS) --out-dir $(BUILD_DIR)/place/fails --jobs $(THREADS) \
 	  -- $(FLOORPLAN_CHECK) | tee $(BUILD_DIR)/place/floorplan_check_fails.txt
 
 # Clock tree, routing, ECO, fill and hand-off views
