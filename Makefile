@@ -12,15 +12,14 @@ include flow/outlines.mk
 DESIGN_JSON := designs/$(BLOCK).json
 BUILD_DIR := build/$(BLOCK)$(OUTLINE_SUFFIX)
 
-# Sign-off configurations of the outline: release 1.3's at both speed grades, the compact
+# Sign-off configurations of each outline: release 1.3's at both speed grades, the compact
 # derivative at the 1,200 MHz grade alone
-ifeq ($(OUTLINE),compact)
-BLOCK_CONFIGS := $(BLOCK)_compact_1200
-PAIR_CONFIGS := mxu_pair_compact_1200
-else
-BLOCK_CONFIGS := $(BLOCK) $(BLOCK)_1200
-PAIR_CONFIGS := mxu_pair mxu_pair_1200
-endif
+BLOCK_CONFIGS_base := signoff/$(BLOCK).toml signoff/$(BLOCK)_1200.toml
+BLOCK_CONFIGS_compact := signoff/$(BLOCK)_compact_1200.toml
+BLOCK_CONFIGS := $(BLOCK_CONFIGS_$(OUTLINE))
+PAIR_CONFIGS_base := signoff/mxu_pair.toml signoff/mxu_pair_1200.toml
+PAIR_CONFIGS_compact := signoff/mxu_pair_compact_1200.toml
+PAIR_CONFIGS := $(PAIR_CONFIGS_$(OUTLINE))
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS ?= 4
@@ -121,7 +120,8 @@ regress-c6:
 # Constraints and taps on the placed block, in each configuration of the outline
 # (build/signoff-early, build/signoff-early-1200, build/signoff-early-compact-1200)
 define early_run
-	signoff run signoff/$(1).toml --early $(PLACED_DEF) --out build/signoff-early$(subst _,-,$(1:$(BLOCK)%=%)) -j $(THREADS)
+	signoff run $(1) --early $(PLACED_DEF) --out build/signoff-early$(subst _,-,$(patsubst signoff/$(BLOCK)%.toml,%,$(1))) \
+	  -j $(THREADS)
 
 endef
 

@@ -25,8 +25,8 @@ $(EARLY_VIEWS_DIR)/oise_mxu.lef: | $(EARLY_VIEWS_DIR)/$(BLOCK)_ss.lib ;
 # of the outline judges them (build/signoff-early-pair, -pair-1200 and
 # -pair-compact-1200).
 define early_pair_run
-	signoff run signoff/$(1).toml --early $(EARLY_PAIR_BUILD_DIR)/place/place.def \
-	  -D block_views=$(EARLY_VIEWS_DIR) --out build/signoff-early-$(subst _,-,$(1:mxu_%=%)) -j $(THREADS)
+	signoff run $(1) --early $(EARLY_PAIR_BUILD_DIR)/place/place.def -D block_views=$(EARLY_VIEWS_DIR) \
+	  --out build/signoff-early-$(subst _,-,$(patsubst signoff/mxu_%.toml,%,$(1))) -j $(THREADS)
 
 endef
 

@@ -142,7 +142,7 @@ selftest-scan-trace: $(SCAN_DEF)
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # An outline signed off at the 1,200 MHz grade alone (the compact) hands off that grade's
 # constraints alone.
-VIEW_CHECK_SDCS := $(if $(filter $(BLOCK),$(BLOCK_CONFIGS)),$(VIEW_SDCS),$(filter 1200_%,$(VIEW_SDCS)))
+VIEW_CHECK_SDCS := $(if $(filter signoff/$(BLOCK).toml,$(BLOCK_CONFIGS)),$(VIEW_SDCS),$(filter 1200_%,$(VIEW_SDCS)))
 VIEWS_CHECK = $(VIEWS_PYTHON) scripts/check_views.py --block $(BLOCK) --die $(DIE_WIDTH) $(DIE_HEIGHT) \
   --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --corners $(VIEW_CORNERS) --modes $(VIEW_CHECK_SDCS)
 VIEWS_SELFTEST_DIR := $(SELFTEST_DIR)/views
