@@ -155,51 +155,111 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Full sign-off from a clean checkout: the block and the pair on its views, each to GDS, the
-# sign-off command on both at both speed grades, and our own checks. The block's two sign-off
-# runs go beside our checks and the pair's layout; the pair's read the block's, so they come
-# last. Each step's output goes to its own log, and the last line counts the steps. SIGNOFF_ARGS
-# takes --record or --release, and SIGNOFF_CORES is for each of the two runs side by side.
+# Release run from a clean checkout: both outlines' blocks and pairs to GDS, the sign-off command
+# on the block's three configurations (oise_mxu and oise_mxu_1200 on release 1.3's outline,
+# oise_mxu_compact_1200 on the compact) with a power breakdown each, our checks and the pair
+# steps of both outlines, and the three pair configurations. The steps run in lanes that start as
+# soon as the lanes that they read from have ended, so at most three sign-off runs share the
+# cores at a time: with 4 cores each, three of the machine's 15 stay for the layouts, our checks
+# and the pair steps. Each step's output goes to its own log, and the last line counts the
+# steps. SIGNOFF_ARGS takes --record or --release.
 SIGNOFF_ARGS ?=
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 4
 SIGNOFF_LOGS := build/signoff-steps
 CHECK_STEPS := check-views check-scan check-reset-x-netlist check-cells-final check-clocks check-port-fanout \
   check-models selftest-checks selftest-port-fanout check-lockstep
 PAIR_STEPS := pair-final pair-floorplan-fails pair-flat-timing-grades
 
+# The compact block has the same RTL, so its lane leaves out the checks that read the RTL alone
+# (lockstep and the RTL's own self-tests) and keeps every check of its layout and views.
+COMPACT_CHECK_STEPS := check-views check-scan check-reset-x-netlist check-cells-final check-clocks check-port-fanout \
+  check-models selftest-cells selftest-scan selftest-views selftest-port-fanout
+COMPACT := OUTLINE=compact
+
+# Each configuration of the outline by its grade
 signoff-block: final
-	signoff run signoff/$(BLOCK).toml --out build/signoff/$(BLOCK) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+	signoff run signoff/$(BLOCK)$(OUTLINE_SUFFIX).toml --out build/signoff/$(BLOCK)$(OUTLINE_SUFFIX) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 signoff-block-1200: final
-	signoff run signoff/$(BLOCK)_1200.toml --out build/signoff/$(BLOCK)_1200 -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+	signoff run signoff/$(BLOCK)$(OUTLINE_SUFFIX)_1200.toml --out build/signoff/$(BLOCK)$(OUTLINE_SUFFIX)_1200 \
+	  -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 signoff-pair: pair-final
-	signoff run signoff/mxu_pair.toml --out build/signoff/mxu_pair -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+	signoff run signoff/mxu_pair$(OUTLINE_SUFFIX).toml --out build/signoff/mxu_pair$(OUTLINE_SUFFIX) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 signoff-pair-1200: pair-final
-	signoff run signoff/mxu_pair_1200.toml --out build/signoff/mxu_pair_1200 -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+	signoff run signoff/mxu_pair$(OUTLINE_SUFFIX)_1200.toml --out build/signoff/mxu_pair$(OUTLINE_SUFFIX)_1200 \
+	  -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 # $(call run_steps,STEPS,LOGS[,MAKE SETTINGS,LABEL]): each step in turn, a line per step, and a
-# failed step's log tail
+# failed step's log tail. A step runs its own stages one at a time (-j1), also inside the
+# release run's parallel lanes, as the stages were never written for parallel make.
 run_steps = for step in $(1); do \
-    if $(MAKE) --no-print-directory $(3) $$step > $(2)/$(4)$$step.log 2>&1; then echo "== $(4)$$step passed"; \
+    if $(MAKE) --no-print-directory -j1 $(3) $$step > $(2)/$(4)$$step.log 2>&1; then echo "== $(4)$$step passed"; \
     else echo "== $(4)$$step FAILED"; tail -n 15 $(2)/$(4)$$step.log; fi; \
   done
 
+# $(call signoff_lane,LANE,STEPS,MAKE SETTINGS,LABEL,STEPS BEFORE): the lane's steps, written to
+# LANE.txt and shown when they end. A lane whose layout step did not pass runs none of its steps
+# and counts each as failed, since two lanes would otherwise build that layout at once.
+signoff_lane = { missing=""; \
+  for needed in $(5); do grep -qx "== $$needed passed" $(SIGNOFF_LOGS)/*.txt || missing="$$missing $$needed"; done; \
+  if [ -n "$$missing" ]; then for step in $(2); do echo "== $(4)$$step FAILED"; echo "   not run:$$missing did not pass"; done; \
+  else $(call run_steps,$(2),$(SIGNOFF_LOGS),$(3),$(4)); fi; } > $(SIGNOFF_LOGS)/$(1).tmp; \
+  mv $(SIGNOFF_LOGS)/$(1).tmp $(SIGNOFF_LOGS)/$(1).txt; cat $(SIGNOFF_LOGS)/$(1).txt
+
+# Lanes in the order of the summary
+SIGNOFF_LANES := final compact_final block block_1200 compact_block_1200 checks compact_checks pair compact_pair \
+  pair_signoff pair_1200_signoff compact_pair_1200_signoff
+
+.PHONY: $(addprefix signoff-lane-,$(SIGNOFF_LANES))
+
+signoff-lane-final:
+	@$(call signoff_lane,final,final)
+
+signoff-lane-compact_final:
+	@$(call signoff_lane,compact_final,final,$(COMPACT),compact_)
+
+signoff-lane-block: signoff-lane-final
+	@$(call signoff_lane,block,signoff-block power-breakdown,,,final)
+
+signoff-lane-block_1200: signoff-lane-final
+	@$(call signoff_lane,block_1200,signoff-block-1200 power-breakdown,POWER_SIGNOFF_DIR=build/signoff/$(BLOCK)_1200,grade_1200_,final)
+
+signoff-lane-compact_block_1200: signoff-lane-compact_final
+	@$(call signoff_lane,compact_block_1200,signoff-block-1200 power-breakdown, \
+	  $(COMPACT) POWER_SIGNOFF_DIR=build/signoff/$(BLOCK)_compact_1200,compact_grade_1200_,compact_final)
+
+signoff-lane-checks: signoff-lane-final
+	@$(call signoff_lane,checks,$(CHECK_STEPS),,,final)
+
+signoff-lane-compact_checks: signoff-lane-compact_final
+	@$(call signoff_lane,compact_checks,$(COMPACT_CHECK_STEPS),$(COMPACT),compact_,compact_final)
+
+signoff-lane-pair: signoff-lane-final
+	@$(call signoff_lane,pair,$(PAIR_STEPS),,,final)
+
+signoff-lane-compact_pair: signoff-lane-compact_final
+	@$(call signoff_lane,compact_pair,$(PAIR_STEPS),$(COMPACT),compact_,compact_final)
+
+# Each pair configuration reads its block configuration's report
+signoff-lane-pair_signoff: signoff-lane-block signoff-lane-pair
+	@$(call signoff_lane,pair_signoff,signoff-pair,,,pair-final)
+
+signoff-lane-pair_1200_signoff: signoff-lane-block_1200 signoff-lane-pair
+	@$(call signoff_lane,pair_1200_signoff,signoff-pair-1200,,,pair-final)
+
+signoff-lane-compact_pair_1200_signoff: signoff-lane-compact_block_1200 signoff-lane-compact_pair
+	@$(call signoff_lane,compact_pair_1200_signoff,signoff-pair-1200,$(COMPACT),compact_,compact_pair-final)
+
 signoff:
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \
-	{ $(call run_steps,final,$(SIGNOFF_LOGS)); } | tee $(SIGNOFF_LOGS)/summary.txt; \
-	{ $(call run_steps,signoff-block power-breakdown,$(SIGNOFF_LOGS)); } > $(SIGNOFF_LOGS)/block_steps.txt & block=$$!; \
-	{ $(call run_steps,signoff-block-1200 power-breakdown,$(SIGNOFF_LOGS),POWER_SIGNOFF_DIR=build/signoff/$(BLOCK)_1200,grade_1200_); } \
-	  > $(SIGNOFF_LOGS)/block_1200_steps.txt & grade=$$!; \
-	{ $(call run_steps,$(CHECK_STEPS),$(SIGNOFF_LOGS)); } > $(SIGNOFF_LOGS)/check_steps.txt & checks=$$!; \
-	{ $(call run_steps,$(PAIR_STEPS),$(SIGNOFF_LOGS)); } > $(SIGNOFF_LOGS)/pair_steps.txt & pair=$$!; \
-	wait $$block $$grade $$checks $$pair; \
-	cat $(addprefix $(SIGNOFF_LOGS)/,block_steps.txt block_1200_steps.txt check_steps.txt pair_steps.txt) | tee -a $(SIGNOFF_LOGS)/summary.txt; \
-	{ $(call run_steps,signoff-pair,$(SIGNOFF_LOGS)); } > $(SIGNOFF_LOGS)/pair_signoff.txt & pair=$$!; \
-	{ $(call run_steps,signoff-pair-1200,$(SIGNOFF_LOGS)); } > $(SIGNOFF_LOGS)/pair_1200_signoff.txt & grade=$$!; \
-	wait $$pair $$grade; \
-	cat $(SIGNOFF_LOGS)/pair_signoff.txt $(SIGNOFF_LOGS)/pair_1200_signoff.txt | tee -a $(SIGNOFF_LOGS)/summary.txt; \
+	$(MAKE) --no-print-directory -k -j $(words $(SIGNOFF_LANES)) $(addprefix signoff-lane-,$(SIGNOFF_LANES)); \
+	for lane in $(SIGNOFF_LANES); do \
+	  if [ -f $(SIGNOFF_LOGS)/$$lane.txt ]; then cat $(SIGNOFF_LOGS)/$$lane.txt; else echo "== lane $$lane FAILED"; fi; \
+	done > $(SIGNOFF_LOGS)/summary.txt; \
+	echo "Release run, lane by lane:"; \
+	cat $(SIGNOFF_LOGS)/summary.txt; \
 	passed=$$(grep -c ' passed$$' $(SIGNOFF_LOGS)/summary.txt || true); \
 	failed=$$(grep -c ' FAILED$$' $(SIGNOFF_LOGS)/summary.txt || true); \
 	echo "$$passed passed, $$failed failed"; \
