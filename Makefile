@@ -131,12 +131,16 @@ early: place
 # Continuous integration: the simulations, release 1.3's flow through placement and the compact
 # outline's run side by side, each step with its own log, and the last line counts the steps. The
 # three groups share 8 threads, 4 for the simulations and 2 for each flow. The flows' stages then
-# hold THREADS=2, so make ci belongs in a clean clone. On a runner with more cores, a larger
-# CI_FLOW_THREADS shortens the early sign-off runs, which take most of each flow's time.
+# hold THREADS=2, so make ci belongs in a clean clone. The early sign-off runs take most of each
+# flow's time, so release 1.3's pair early run follows the compact flow and its floorplan and
+# cell checks follow the simulations, which end first. On a runner with more cores, a larger
+# CI_FLOW_THREADS shortens the early runs.
 CI_SIM_STEPS := model-test bench bench-1200 bench-pair regress-c6 check-reset-x check-assertions prove-close-buf \
   check-lockstep selftest-lockstep
-CI_FLOW_STEPS := place check-port-fanout selftest-port-fanout equiv-place early early-pair floorplan-check check-cells
+CI_FLOW_STEPS := place check-port-fanout selftest-port-fanout equiv-place early
 CI_COMPACT_STEPS := place equiv-place early early-pair floorplan-check check-cells
+CI_AFTER_SIM_STEPS := floorplan-check check-cells
+CI_AFTER_COMPACT_STEPS := early-pair
 CI_SIM_THREADS ?= 4
 CI_FLOW_THREADS ?= 2
 CI_FLOW_SETTINGS := THREADS=$(CI_FLOW_THREADS) PNR_THREADS=$(CI_FLOW_THREADS)
@@ -144,10 +148,11 @@ CI_LOGS := build/ci-steps
 
 ci:
 	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
-	{ $(call run_steps,$(CI_SIM_STEPS),$(CI_LOGS),THREADS=$(CI_SIM_THREADS)); } > $(CI_LOGS)/sim_steps.txt & sim=$$!; \
+	{ $(call run_steps,$(CI_SIM_STEPS),$(CI_LOGS),THREADS=$(CI_SIM_THREADS)); \
+	  $(call run_steps,$(CI_AFTER_SIM_STEPS),$(CI_LOGS),$(CI_FLOW_SETTINGS)); } > $(CI_LOGS)/sim_steps.txt & sim=$$!; \
 	{ $(call run_steps,$(CI_FLOW_STEPS),$(CI_LOGS),$(CI_FLOW_SETTINGS)); } > $(CI_LOGS)/flow_steps.txt & flow=$$!; \
-	{ $(call run_steps,$(CI_COMPACT_STEPS),$(CI_LOGS),OUTLINE=compact $(CI_FLOW_SETTINGS),compact_); } \
-	  > $(CI_LOGS)/compact_steps.txt & compact=$$!; \
+	{ $(call run_steps,$(CI_COMPACT_STEPS),$(CI_LOGS),OUTLINE=compact $(CI_FLOW_SETTINGS),compact_); \
+	  $(call run_steps,$(CI_AFTER_COMPACT_STEPS),$(CI_LOGS),$(CI_FLOW_SETTINGS)); } > $(CI_LOGS)/compact_steps.txt & compact=$$!; \
 	wait $$sim $$flow $$compact; \
 	cat $(addprefix $(CI_LOGS)/,sim_steps.txt flow_steps.txt compact_steps.txt) | tee $(CI_LOGS)/summary.txt; \
 	passed=$$(grep -c ' passed$$' $(CI_LOGS)/summary.txt || true); \
