@@ -642,7 +642,9 @@ later reviews. Bench runs are named by their ``test=`` argument, and
      - moderate
      - Both outlines' views name the cell ``oise_mxu``, the RTL module that
        the pair and a parent instantiate. A parent reads one outline's views
-       folder, and its manifest names the outline. The compact views carry
+       folder, which the folder's name and the LEF's size tell apart (the
+       manifest names the run and the commit, not the outline). The compact
+       views carry
        the 1,200 MHz grade's constraints alone. The Liberty area is that of
        the cells and SRAMs (18,266 um2 in k1, 18,264 um2 in r9), and the LEF
        gives the size.

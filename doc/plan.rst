@@ -1723,8 +1723,9 @@ Hand-off views
 
 Both outlines hand off a cell named ``oise_mxu``, since both are the RTL
 module of that name, which the pair and a parent instantiate. A parent reads
-the views folder of one outline, and the folder's manifest names the
-outline. The LEF gives the size, 203.904 x 127.44 um for the derivative. The
+the views folder of one outline. The folder's name and the LEF's size tell
+the outlines apart, and the manifest names only the run and the commit, not
+the outline. The LEF gives the size, 203.904 x 127.44 um for the derivative. The
 Liberty cell's area is that of its cells and SRAMs (18,266 um2 in k1 and
 18,264 um2 in r9), not the die's, so an area roll-up takes the die from the
 LEF. The derivative's views carry only the 1,200 MHz grade's constraints,
