@@ -1739,9 +1739,12 @@ both checks take the starting utilization (section Outline), and each
 outline's checks write to a folder of their own. Each must pass on either outline and fail on
 each of its damaged inputs. The floorplan check compares boxes in database
 units, because in microns the two halves of the weight stack, which abut at
-the spine (111.956 + 33.25 um), compare as overlapping through rounding. It
-also holds the area of the rows to the placeable core (section Keep-outs and
-placement density).
+the spine (111.956 + 33.25 um), compare as overlapping through rounding. Its
+cell density counts the core less the SRAMs, their halos and the closed
+channels (13,043.0 um2 in k1, 53.2% at the start), so it takes the pocket and
+the row ends cut to the site grid as placeable, and it does not hold the
+rows' area to the placeable core of the table in section Keep-outs and
+placement density.
 
 CI runs the derivative's flow through placement beside release 1.3's, proves
 its netlist equal to the RTL, and runs the early sign-off of
