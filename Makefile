@@ -130,11 +130,10 @@ early: place
 
 # Continuous integration: the simulations, release 1.3's flow through placement and the compact
 # outline's run side by side, each step with its own log, and the last line counts the steps. The
-# three groups share 8 threads, 4 for the simulations and 2 for each flow. The flows' stages then
-# hold THREADS=2, so make ci belongs in a clean clone. The early sign-off runs take most of each
-# flow's time, so release 1.3's pair early run follows the compact flow and its floorplan and
-# cell checks follow the simulations, which end first. On a runner with more cores, a larger
-# CI_FLOW_THREADS shortens the early runs.
+# three groups take 4 threads each, 12 of the machine's 15. The flows' stages then hold THREADS=4,
+# so make ci belongs in a clean clone. The early sign-off runs take most of each flow's time, so
+# release 1.3's pair early run follows the compact flow and its floorplan and cell checks follow
+# the simulations, which end first.
 CI_SIM_STEPS := model-test bench bench-1200 bench-pair regress-c6 check-reset-x check-assertions prove-close-buf \
   check-lockstep selftest-lockstep
 CI_FLOW_STEPS := place check-port-fanout selftest-port-fanout equiv-place early
@@ -142,7 +141,7 @@ CI_COMPACT_STEPS := place equiv-place early early-pair floorplan-check check-cel
 CI_AFTER_SIM_STEPS := floorplan-check check-cells
 CI_AFTER_COMPACT_STEPS := early-pair
 CI_SIM_THREADS ?= 4
-CI_FLOW_THREADS ?= 2
+CI_FLOW_THREADS ?= 4
 CI_FLOW_SETTINGS := THREADS=$(CI_FLOW_THREADS) PNR_THREADS=$(CI_FLOW_THREADS)
 CI_LOGS := build/ci-steps
 
