@@ -53,3 +53,5 @@ f1,2026-12-21,"flat timing of run r9's block and pair, each gate input timed alo
 k0,2026-12-21,"compact outline with release 1.3's 5.4 um straps, to the tree only, to judge the grid: 0.85% / 0.79% drop after the tree at 0.1 activity, against 0.68% / 0.61% at 4.32 um",,,,,,,,025
 k1,2026-12-21,"compact derivative, first layout to GDS at 833 ps on 308f177; oise_mxu_compact_1200 SIGNOFF PASS with --record (28 passed)",+16.0,0,+6.6,0,0,"51,435","7,716",025
 kp1,2026-12-21,"compact pair of two k1 blocks, latency table measured and settled in one step; flat timing of every endpoint passes (setup +5.3 ps SS, hold +3.6 ps FF)",+5.3,0,+3.6,0,0,,,025
+r10,2026-12-21,"release run on e97d3e5, not finished: the damaged close_buf proof's prover stayed up 61 minutes after its verdict, and the machine stopped during the last two pair sign-offs; its build was lost",,,,,,,,026
+r11,2026-12-21,"release 1.4, make signoff --release on 277a5ee: all six configurations SIGNOFF PASS (29 passed each), 38 of 38 steps; release 1.3's files equal r9's, the derivative's equal k1's (figures of the derivative)",+22.2,0,+5.2,0,0,"51,435","7,716",026
