@@ -522,8 +522,8 @@ later reviews. Bench runs are named by their ``test=`` argument, and
        straps bring the derivative back to release 1.3's drop at the same
        current.
      - ``make placed-ir`` on r9, k0 and k1, sign-off ir of
-       ``oise_mxu_compact_1200`` (release record) and of
-       ``mxu_pair_compact_1200`` (open)
+       ``oise_mxu_compact_1200`` and of ``mxu_pair_compact_1200`` (kp1,
+       release run r11)
    * - R55
      - With about 1,340 um2 of halos, cells fill 53% of the placeable core at
        the start and 59% routed, not 48% and 53%. A0 keeps the north pins
@@ -534,8 +534,9 @@ later reviews. Bench runs are named by their ``test=`` argument, and
        (12,756.3 um2 in k1, 20,425.6 um2 in r9), 54.4% at the start and
        60.5% in k1's final layout. The band is sized from the real pin span
        (19 rows), and the placement density target is set by outline.
-     - the floorplan check's row area (open), k1's placement and global
-       route
+     - the rows of k1's and r9's floorplans, summed once (specification,
+       section Release 1.4); the floorplan check does not hold the rows'
+       area. k1's placement and global route
    * - R56
      - In release 1.3 ``rst_engine_n`` to ``core_reset_seen`` (``clk`` to
        ``axi_clk``) has -5.6 ps of hold at FF in our flat timing of the block
@@ -552,7 +553,7 @@ later reviews. Bench runs are named by their ``test=`` argument, and
        from ``rst_weight_n``. The flat check judges every endpoint of the
        flat pair.
      - flat timing of both pairs at FF (r9's in run f1, the compact pair's
-       open), sign-off hold at FF, flat timing's self-test case without the
+       in kp1 and r11), sign-off hold at FF, flat timing's self-test case without the
        timer hook
    * - R57
      - The pair's recorded figures did not exist when run r9 started, so its
@@ -563,7 +564,7 @@ later reviews. Bench runs are named by their ``test=`` argument, and
      - Every configuration's figures are recorded before the release run,
        and release 1.4's one ``make signoff --release`` covers all six
        configurations.
-     - release run of 1.4 (open)
+     - release run r11 (record 026)
 
    * - R58
      - The pair flow has no compact outline. Its M5 straps stand at 5.4 um
@@ -578,7 +579,7 @@ later reviews. Bench runs are named by their ``test=`` argument, and
        ``mxu_pair_compact_1200`` of its own, and M5 straps at the x of the
        blocks' straps for either pitch.
      - the compact pair's floorplan, pair-latency, flat timing and sign-off
-       of ``mxu_pair_compact_1200`` (open)
+       of ``mxu_pair_compact_1200`` (kp1, release run r11)
    * - R59
      - The IR estimate scaled the whole drop by the square of the strap
        pitch. Only the rail drop between M5 straps grows that way, and at the
@@ -611,7 +612,8 @@ later reviews. Bench runs are named by their ``test=`` argument, and
        and the congestion map's hottest column is at the pin face of A0 and
        A1. It is listed with the keep-outs, and the densities are stated
        from the rows.
-     - the floorplan check's row area (open)
+     - the rows of k1's floorplan, summed once (specification, section
+       Release 1.4); the floorplan check does not hold the rows' area
    * - R62
      - The floorplan and cell checks still hold release 1.3's values. On k1
        the cell check fails 70.54% against 54.5%, and the floorplan check
@@ -633,7 +635,7 @@ later reviews. Bench runs are named by their ``test=`` argument, and
      - CI runs the compact flow through placement, its equivalence and the
        early sign-off of both compact configurations beside release 1.3's.
        ``make signoff`` covers all six configurations.
-     - CI, release run of 1.4 (open)
+     - CI, release run r11 (record 026)
    * - R64
      - Both outlines hand off a cell ``oise_mxu`` of different sizes, so a
        parent that picks up the wrong views folder gets no error. The Liberty

@@ -365,7 +365,7 @@ instance pitch (127.44 um), the pin positions on every edge (same order and
 layers), 12 in place of 13 M8 straps per net, the SRAM positions inside the
 block, and the pair's port bounds above, which are about 10 ps earlier
 because the derivative's trees are shorter. The figures of the derivative's
-release run are in the release record.
+release run, r11, are in record 026 of ``runs/``.
 
 Release 1.3
 ===========
