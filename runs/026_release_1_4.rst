@@ -12,8 +12,8 @@ MODEL_CHECK_JOBS=2`` from a clean checkout of e97d3e5. In its step
 must, and the prover then stayed up with no child process and no output for
 61 minutes, until it was stopped by hand; the step then read the expected
 failure and passed. Since 277a5ee each prover call of that proof has 20
-minutes, and a call that runs out fails unless its log already holds the
-verdict. r10 did not finish: its machine was shut down during its last two
+minutes and fails when it runs out; the self-test accepts that failure only
+where the log holds the prover's failed verdict. r10 did not finish: its machine was shut down during its last two
 sign-off runs (``mxu_pair`` and ``mxu_pair_1200``), and its build and logs
 went with it. None of its figures are used here.
 

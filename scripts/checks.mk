@@ -257,7 +257,8 @@ BLACKBOXED := $(foreach file,$(filter-out rtl/$(BLOCK).sv,$(RTL_FILES)),--blackb
 
 # $(call close_buf_shadow,SBY,PREFIX): both tasks, each with its status. Release run r10's damaged
 # copy failed its proof as expected and the prover then waited on nothing for an hour, so each
-# call has 20 minutes, and a call that runs out fails unless its log already holds the verdict.
+# call has 20 minutes. A call that runs out fails; the self-test accepts that failure only where
+# the log holds the prover's failed verdict.
 close_buf_shadow = { timeout 1200 sby -f $(1) --prefix $(2) && test "$$(cat $(2)_prove/status $(2)_cover/status | grep -c '^PASS')" -eq 2; }
 
 # $(call close_buf_loads,SCRIPT,LOG)
