@@ -482,3 +482,86 @@ In ``shift`` both clocks run at 100 MHz and ``scan_en`` is 1. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``. One chain holds only the ``axi_clk`` flops.
 The chains and their order come from placement and are written with the
 netlist.
+
+
+Long-token derivative
+=====================
+
+``oise_mxu_long`` is the derivative of release 1.5 (Oise-MXU specification,
+section Release 1.5). Everything above holds for it, with the differences
+below. Every rule above that is written in n holds for n from 16 to 256.
+
+Ports
+-----
+
+===================  =====  ===  ===============  ===========  ======  ========================================
+port                 width  dir  edge, layers     clock        budget  meaning
+===================  =====  ===  ===============  ===========  ======  ========================================
+``chain_in_addr``    10     in   north, M5 M7     ``clk``      375 ps  word address
+``chain_out_addr``   10     out  south, M5 M7     ``clk``      375 ps  word address passed on
+===================  =====  ===  ===============  ===========  ======  ========================================
+
+That is 3,147 signal ports, and 1,312 crossing bits on each of the north and
+south edges. The activation ports stand on the west edge on M6. Every other
+port, width, clock and budget is as in section Ports.
+
+Activation stream
+-----------------
+
+A token is n = TOKEN_LEN/16 beats with n from 16 to 256. A stream of tokens
+of 4,096 elements is taken at one beat a cycle with ``res_ready`` high, one
+token every 256 cycles.
+
+Weight chain
+------------
+
+``chain_out_addr`` equals the ``chain_in_addr`` sampled at the previous edge,
+all ten bits. The address selects what is written:
+
+=============================  ================================================================
+address (10 bits)              written
+=============================  ================================================================
+``addr[7]`` = 0                a weight word, with ``addr[6]`` the half and
+                               {``addr[9:8]``, ``addr[5:0]``} the row
+128                            the bank's eight FP16 scales, scale c in ``data[16c+15:16c]``
+other with ``addr[7]`` = 1     nothing, and no drop: 129 to 255, 384 to 511, 640 to 767 and
+                               896 to 1,023
+=============================  ================================================================
+
+Row k of half h (k from 0 to 255) holds elements 16k to 16k + 15 for channels
+4h to 4h + 3, at address (k / 64) x 256 + 64h + (k mod 64), with the INT4
+layout of section Weight chain. For example, the weight of channel 5 and
+element 2,713 (h = 1, j = 1, k = 169, e = 9) is at address 617 in
+``data[103:100]``. With ``addr[9:8]`` at 0 every address means what it means
+for release 1.3's block. A token of n beats uses rows 0 to n - 1 of both
+halves of its bank.
+
+Registers
+---------
+
+======  ===========  ======  =======  ===========================================
+offset  name         access  reset    content
+======  ===========  ======  =======  ===========================================
+0x00    TOKEN_LEN    RW      1024     [12:0] elements per token, 256 to 4096 in
+                                      steps of 16, other bits read 0
+======  ===========  ======  =======  ===========================================
+
+A TOKEN_LEN write merges its bytes as in section Registers and is accepted
+with OKAY when the merged 32-bit value is from 256 to 4,096 and a multiple of
+16; any other value is refused with SLVERR and changes nothing. For example,
+with TOKEN_LEN at 1024 (0x400):
+
+================  =======  ==============  ========  =========
+data              strobes  merged value    response  TOKEN_LEN
+================  =======  ==============  ========  =========
+0x00001000        1111     4,096           OKAY      4096
+0x00001010        1111     4,112           SLVERR    1024
+0x00002000        1111     8,192           SLVERR    1024
+0x00000800        0010     0x800, 2,048    OKAY      2048
+0x00001000        0010     0x1000, 4,096   OKAY      4096
+0x00001800        0010     0x1800, 6,144   SLVERR    1024
+0x00000000        0010     0x000, 0        SLVERR    1024
+================  =======  ==============  ========  =========
+
+Release 1.3's block refuses every write above 1,024 with SLVERR. BANK and
+STATUS are release 1.3's.

@@ -1754,6 +1754,298 @@ configuration's figures are recorded before the release run, so that
 release 1.4's single ``make signoff --release`` covers all six.
 
 
+Release 1.5
+===========
+
+Release 1.5 adds a derivative of release 1.3's block for a tensor core that
+runs language models with a hidden size of 4,096. It takes tokens of 256 to
+4,096 elements, four times release 1.3's longest, and in place of each of the
+seven ``fakeram7_64x256`` macros it holds a ``fakeram7_256x256`` (33.25 x
+84.0 um, 2,793 um2), which is four times as deep. The function, the number
+rules, ``COLUMNS`` = 8, the register map's layout, the edges and the port
+budgets are release 1.3's. The chain address is two bits wider, so the cell
+has ports of its own and is named ``oise_mxu_long``. It is signed off at the
+base grade's 938 ps only, as ``oise_mxu_long`` and, two instances abutted
+north to south, as ``mxu_pair_long``. Release 1.3's outline (``oise_mxu``,
+``mxu_pair``, ``oise_mxu_1200``, ``mxu_pair_1200``) and release 1.4's compact
+derivative (``oise_mxu_compact_1200``, ``mxu_pair_compact_1200``) stay built
+and signed off, and their netlists, layouts and views do not change.
+
+Buffers and lengths
+-------------------
+
+========================================  =====================  =====================
+item                                      release 1.3            release 1.5
+========================================  =====================  =====================
+SRAM macro                                ``fakeram7_64x256``    ``fakeram7_256x256``
+rows of 256 bits a macro                  64                     256
+activation buffer (A0 to A2)              1,024 elements         4,096 elements
+weights a channel in a bank               1,024                  4,096
+TOKEN_LEN                                 256 to 1,024           256 to 4,096
+beats a token, n = TOKEN_LEN / 16         16 to 64               16 to 256
+row address                               6 bits                 8 bits
+chain address                             8 bits                 10 bits
+========================================  =====================  =====================
+
+An activation buffer holds one token: row j holds beat j, elements 16j to
+16j + 15. A weight bank is two macros, half 0 for channels 0 to 3 and half 1
+for channels 4 to 7, read together as in release 1.3, so one read gives 512
+bits, the 16 elements of one row for all eight channels, and 128 weights a
+cycle. A token of n beats uses rows 0 to n - 1 of its buffer and of both
+halves of its bank.
+
+TOKEN_LEN holds bits [12:0] in place of [10:0]. A value from 256 to 4,096
+that is a multiple of 16 is written with OKAY, and every other merged value
+is refused with SLVERR and changes nothing, as in release 1.3. Its reset
+value stays 1,024. Values from 1,040 to 4,096 are the derivative's one
+register difference: release 1.3 refuses them. A byte merge can now cross
+bit 11. For example, with TOKEN_LEN at 1,024 (0x400), a write of 0x00000800
+with strobes 0010 merges to 0x800 = 2,048 and is accepted, and a write of
+0x00001000 with strobes 0010 merges to 0x1000 = 4,096 and is accepted, where
+release 1.3 refuses both. A write of 4,112 (0x1010) or 8,192 (0x2000) is
+refused. A read returns the value in bits [12:0], and bits 13 to 31 read 0.
+
+Chain address map
+-----------------
+
+The chain address widens from 8 to 10 bits. The map keeps the meaning of
+every 8-bit address of release 1.3, so its weight images load unchanged with
+the upper two bits at 0:
+
+===========================  ====================================================
+address (10 bits)            written
+===========================  ====================================================
+``addr[7]`` = 0              a weight word: half ``addr[6]``, row
+                             {``addr[9:8]``, ``addr[5:0]``}
+128                          the bank's eight FP16 scales
+other with ``addr[7]`` = 1   nothing, and no drop
+===========================  ====================================================
+
+Row r of a half therefore has address (r / 64) x 256 + h x 64 + (r mod 64).
+For example, row 169 of half 1 is at 2 x 256 + 64 + 41 = 617, and element
+2,713 of channel 5 (row 169, e = 9, h = 1, j = 1) is in that word at
+``data[(16 + 9) x 4 + 3 : (16 + 9) x 4]`` = ``data[103:100]``. Addresses
+129 to 255 write nothing, and so do 384 to 511, 640 to 767 and 896 to 1,023.
+Address 169 stays an ignored address as in release 1.3 (R26 of the design
+review), and only address 128 writes scales, so 384, 640 and 896 write
+nothing. A beat that writes nothing is never dropped and never sets
+CHAIN_DROP, in release 1.3 as here. The bank-in-use rule and its window are
+release 1.3's, with n up to 256.
+
+Numbers and pipeline
+--------------------
+
+With abs(q) <= 128 after the clamp, INT4 weights of magnitude at most 8 and at
+most 4,096 elements, an accumulator reaches at most 4,096 x 128 x 8 = 2^22 in
+magnitude, so the 24-bit accumulator still can't overflow and every sum is
+exact in FP32 (section Accumulator headroom, with 4,096 in place of 1,024).
+
+The quantization path does not depend on the length, so every edge of the
+tables in section Token pipeline holds, and the quantization latency stays 23
+cycles, bounded at 28 by the last-beat hold, whose rule W <= 21 is unchanged.
+Every formula of this specification and of the Oise-MXU interface in n holds
+for n up to 256. The counters, row addresses and descriptors that hold n, a
+row or an element index grow by two bits, and the count of activation reads
+ahead, which holds up to three tokens' reads, grows from 9 to 11 bits.
+
+Eight columns of 16 multipliers still give 128 MACs a cycle:
+
+=================================  ==========  ==========  ==========
+figure                             256         1,024       4,096
+=================================  ==========  ==========  ==========
+beats a token, n                   16          64          256
+cycles a token, sustained          16          64          256
+quantization latency, cycles       23          23          23
+result edge R after the last beat  n + 40      n + 40      n + 40
+result slots in use                3           2           2
+=================================  ==========  ==========  ==========
+
+A buffer is held for 2n + 15 edges and three rotate (section Engine, buffers
+and result slots), so the buffers keep up with one beat a cycle at every
+length. A result slot is held n + 24 cycles with ``res_ready`` high, so long
+tokens hold fewer slots than short ones.
+
+Ports
+-----
+
+At its ports the derivative is release 1.3's block with two more bits in
+each chain address:
+
+==============================  ==================  ==================
+item                            release 1.3         release 1.5
+==============================  ==================  ==================
+``chain_in_addr``               [7:0]               [9:0]
+``chain_out_addr``              [7:0]               [9:0]
+signal ports                    3,143               3,147
+crossing bits each way          1,310               1,312
+TOKEN_LEN accepted              256 to 1,024        256 to 4,096
+==============================  ==================  ==================
+
+Every other port, every budget and the edge of every port are release
+1.3's, and so is every cycle that a port can see, given the same chain beats
+with ``addr[9:8]`` at 0, the AXI transfers that release 1.3 accepts and
+tokens of 256 to 1,024 elements. ``make check-lockstep-long`` runs the
+derivative beside release 1.3's RTL on such traffic and compares every
+output at every edge. Release 1.3's bench cases that write TOKEN_LEN above
+1,024 expect SLVERR, so the derivative's bench holds its own cases for the
+new range (R24 of the design review).
+
+RTL
+---
+
+One source serves every configuration. ``oise_mxu`` and the units that the
+depth sizes (``mxu_act_in``, ``mxu_act_buf``, ``mxu_ctrl``,
+``mxu_weight_buf``, ``mxu_chain``, ``mxu_axi_regs``) take a parameter
+``BUFFER_ROWS``, the rows of one SRAM macro, with release 1.3's 64 as its
+default. Every width that follows from it is derived from it in the source.
+``oise_mxu_long`` is a top module of its own that instantiates ``oise_mxu``
+with ``BUFFER_ROWS`` = 256, because the sign-off bench and a parent that
+instantiates the hardened cell can't set parameters, and ``mxu_pair_long``
+abuts two of it.
+
+Each macro has its own wrapper, ``mxu_sram_64x256`` around
+``fakeram7_64x256`` and ``mxu_sram_256x256`` around ``fakeram7_256x256``,
+and its own simulation model among the bench's models. Both wrappers gate
+the macro's clock with its chip enable and check, in simulation, that the
+macro's clock rises exactly at the edges of an access. The units name the
+wrapper module as ``mxu_sram``: each configuration's design description
+lists the one wrapper of its macro, which declares that module with a row
+address as wide as its macro's. A configuration that listed the wrong
+wrapper would connect an 8-bit address to a 6-bit port or the reverse, and
+the synthesis and the bench reject width mismatches at the wrapper. The
+wrapper is chosen by the file list and not by a generate block so that the
+flattened names of release 1.3's macros and their clock gates, and with them
+release 1.3's and release 1.4's netlists and layouts, stay the same to the
+byte.
+
+Outline
+-------
+
+The outline follows the rule of section Area: north and south edges 1.6
+times the east and west edges, 53% starting utilization counting cells and
+SRAMs over the core (inset 1.08 um on every side), and the die height on the
+2.16 um grid of rows and M4 tracks. The derivative is synthesized for its
+own 938 ps. The seven SRAMs take 19,551.0 um2. With the height H = 2.16 n and
+the width W = 1.6 H:
+
+===  ====================  =============  =============  ==============================
+n    die, um               die area, um2  core, um2      start at 6,500 / 6,847 / 7,000
+                                                         um2 of cells
+===  ====================  =============  =============  ==============================
+82   283.392 x 177.12      50,194.4       49,204.4       52.9% / 53.7% / 54.0%
+83   286.848 x 179.28      51,426.1       50,423.9       51.7% / 52.4% / 52.7%
+===  ====================  =============  =============  ==============================
+
+n = 83 starts nearer 53% above 6,847 um2 of cells and n = 82 below it. The
+outline is whichever of the two starts nearer 53% with the cells that
+synthesis gives at the derivative's RTL freeze (section Release 1.5 RTL
+freeze below). The sign-off configuration admits these two outlines and no
+other, as a die area of 50,194.3 to 51,426.2 um2, and the floorplan check
+holds the height to the 2.16 um grid and the edges to 1.6 : 1.
+
+Floorplan
+---------
+
+The edges and the data flow are release 1.3's. The macros are 84 um tall in
+a core of about 175 um, so no two stack under the register band, which stays
+40 um below the north edge:
+
+::
+
+             north: chain_in_*, pt_in on M5 and M7, east of A0
+    +-------+----------------------------------------------------------------+
+    |  A0   |  act in, amax, divider,       | chain and pass-through         |
+    |   >   |  quantizer                    | registers, 40 um down          |
+    |       |        columns 0 to 7, rescaler, result queue, AXI slave       |
+    +-------+------+--------------------------------------------------+------+
+    |  A1   | act  |  A2  |  W b0 h0  | ch |  W b1 h0  |  W b0 h1  | ch |  W b1 h1  |
+    |   >   | logic|  <   |     >     |    |     <     |     >     |    |     <     |
+    |       |      |      |           |    |           |           |    |           |
+    +-------+------+------+-----------+----+-----------+-----------+----+-----------+
+             south: chain_out_*, pt_out at the same x and layer
+    west: act_* on M6 over A1      east: res_*, axi_*, clk, axi_clk, rst_n, scan_*
+                                         above the weight row
+
+    > and < mark the side of each SRAM that carries its pins; ch is a channel
+
+- A0 and A1 stack against the west edge from the top of the core, 168.48 um
+  with the 0.48 um gap, mirrored so that their pins face east.
+- A2 stands at the south edge east of A1 with its pins facing west, so that
+  A1's and A2's pins face each other across the activation logic's pocket.
+- The four weight SRAMs stand in one row against the south edge east of A2.
+  Each half's two banks face each other across a channel that holds their
+  bank multiplexer and read registers: bank 0 mirrored with its pins east,
+  bank 1 with its pins west. Half 0 stands under columns 0 to 3 and half 1
+  under columns 4 to 7. A2's back abuts bank 0 half 0's back, and bank 1
+  half 0's back abuts bank 0 half 1's.
+- A channel holds rows only if it is wider than the two 3 um halos and the
+  14 um shortest row together, so each weight channel is 20.5 um wide and
+  holds rows 14.5 um long.
+- The MAC columns fill the height between the weight row's halo and the
+  register band, the rescaler, the result queue, the AXI slave and the clock
+  entry stand at the east edge above the weight row, and the east pins stand
+  above the weight row.
+- The west edge is covered by A0 and A1 up to M4, so the activation pins are
+  on M6, whose tracks run east over A1 into the pocket, and stand at the
+  height of the pocket.
+
+The activation logic (input register, beat counter, magnitude tree, write
+data drivers of A0 to A2, their read multiplexer) needs room next to the
+pins of A0 to A2 (R25 of the design review). In release 1.3 it stands below
+A1 and west of A2 in 2,383 um2 of rows, where record 018 found the block's
+worst drop. Here its region is the pocket between A1's and A2's halos, from
+the south edge to the top of A2's halo, and the rows above it east of A0 and
+A1 up to the band. A2 stands so far east that the pocket alone holds at
+least release 1.3's 2,383 um2 of rows: with 84 um of height, at least 28.4
+um of row between the halos, so A2's west edge is at least 28.4 + 6 = 34.4
+um east of A1's east edge. The row of A2 and four weight SRAMs with two
+20.5 um channels then takes 5 x 33.25 + 2 x 20.5 = 207.25 um, and A0's
+column, the pocket and the row take 33.25 + 34.4 + 207.25 = 274.9 um of the
+core's 281.2 to 284.7 um. The drop in the pocket is read on the first placed
+run, with the grid at release 1.3's 5.4 um strap pitch, which is kept unless
+that drop says otherwise.
+
+The macros cover 38% of the die, against 33% in release 1.3, and the cells
+stand at a lower density than in release 1.3. The chosen coordinates, the
+pocket's and the channels' rows and the band's depth are given with the
+first placed run below.
+
+Clock, power and timing
+-----------------------
+
+The die is 24% wider and taller than release 1.3's, so the tree's longest
+branches, the fan-out of the quantized operands across eight columns and
+the weight read paths grow. The clock structure is release 1.3's: the SRAM
+clock gates hang on the tree after it is built, so that the macros' clock
+pins arrive ahead of the registers, and the root is delayed to a mean of
+about 300 ps at SS. The insertion window (250 to 350 ps at SS at every
+register), the skew within 80 ps and the port registers within 25 ps of
+their clock's mean are measured again. The power grid is release 1.3's
+(section Power grid) with 5.4 um M5 and M6 straps. Each SRAM counts at
+2.5 mW in the drop analysis. The abstract of ``fakeram7_256x256`` has the
+timing and power tables of ``fakeram7_64x256``, so figures on paths through
+the SRAMs and the SRAMs' power stay estimates.
+
+Limits and goals
+----------------
+
+The derivative's limits are release 1.3's base limits at 938 ps with three
+changes: the drop analysis counts ``fakeram7_256x256`` at 2.5 mW, the die
+area goal admits the two outlines above, and a goal holds
+``bench_long_token_cycles`` to 256. Its configuration adds its own goals: a
+cell area of at most 7,900 um2 (release 1.3's 7,641.9 um2, the added bits and
+the longer wires) and logic power on the workload at TT of at most 36.5 mW at
+938 ps (release 1.3's 34.8 mW and 5%), with the SRAMs' part recorded apart as
+an estimate.
+
+The derivative's bench streams at least 16 back-to-back tokens of 1,024
+elements in its workload run and prints ``FIGURE token_cycles`` and
+``FIGURE quant_latency_cycles`` as release 1.3's does. A second run streams at
+least 8 back-to-back tokens of 4,096 elements with ``res_ready`` high and
+prints ``FIGURE long_token_cycles N``, the mean cycles a token in steady
+state, 256 by the table above.
+
+
 References
 ==========
 
