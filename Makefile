@@ -9,7 +9,7 @@ BLOCK := oise_mxu
 FLOW_HOME ?= /opt/orfs/flow
 include flow/outlines.mk
 
-DESIGN_JSON := designs/$(BLOCK).json
+DESIGN_JSON := designs/$(CELL).json
 BUILD_DIR := build/$(BLOCK)$(OUTLINE_SUFFIX)
 
 # Sign-off configurations of each outline: release 1.3's at both speed grades, the compact
@@ -74,7 +74,7 @@ include scripts/checks.mk
 synth: $(NETLIST)
 
 $(eval $(call stamp,$(STAMPS)/synth,$(DESIGN_JSON) $(RTL_FILES) $(SDC) tools/synth.tcl, \
-  SYNTH SYNTH_VERSION PLATFORM_DIR THREADS COLUMNS CORE_PERIOD_PS))
+  SYNTH SYNTH_VERSION PLATFORM_DIR THREADS COLUMNS CORE_PERIOD_PS SRAM_MACRO))
 
 $(NETLIST) $(STAMPS)/synth.done &: $(STAMPS)/synth
 	mkdir -p $(BUILD_DIR)/synth

@@ -33,7 +33,7 @@ set_timing_derate -late -net_delay 1.05
 # The SRAMs are seen only where the blocks are timed flat, from their netlists. Their view is
 # characterized at one typical point, so their arcs get 10% either way and their checks grow by
 # 10% in both analyses.
-set sram_cells [get_lib_cells -quiet */fakeram7_64x256]
+set sram_cells [get_lib_cells -quiet */fakeram7_*x256]
 if {[llength $sram_cells] > 0} {
     set_timing_derate -early -cell_delay 0.90 $sram_cells
     set_timing_derate -late -cell_delay 1.10 $sram_cells

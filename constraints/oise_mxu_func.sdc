@@ -32,10 +32,10 @@ set_timing_derate -late -net_delay 1.05
 
 # The SRAM view is characterized at one typical point only, so its arcs get 10% either way and
 # its setup and hold checks grow by 10% in both analyses.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
-set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
-set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram7_64x256]
-set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_*x256]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_*x256]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram7_*x256]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram7_*x256]
 
 # Scan enable
 if {!([info exists ::flow_scan_free] && $::flow_scan_free)} {

@@ -67,7 +67,8 @@ cycles, which is also the rate at which its 64 beats can arrive.
 Units
 =====
 
-The top is ``oise_mxu`` with one parameter, ``COLUMNS`` (6 to 8, default 8).
+The top is ``oise_mxu`` with two parameters, ``COLUMNS`` (6 to 8, default 8)
+and ``BUFFER_ROWS`` (64, or 256 in the derivative of section Release 1.5).
 Every module has a file of its own.
 
 ===================  ===========================================================
@@ -96,7 +97,8 @@ module               function
 ``mxu_axi_regs``     AXI4-Lite slave and registers on ``axi_clk``
 ``mxu_ctrl``         token scheduler, engine context, result slots, bank
                      in-use state, sticky status, reset distribution
-``mxu_sram_64x256``  wrapper around the kit's ``fakeram7_64x256`` macro
+``mxu_sram``         wrapper around the kit's SRAM macro, one file for each
+                     macro (section Release 1.5)
 ``mxu_clock_gate``   wrapper around the kit's integrated clock gate
 ===================  ===========================================================
 
@@ -1826,7 +1828,7 @@ For example, row 169 of half 1 is at 2 x 256 + 64 + 41 = 617, and element
 2,713 of channel 5 (row 169, e = 9, h = 1, j = 1) is in that word at
 ``data[(16 + 9) x 4 + 3 : (16 + 9) x 4]`` = ``data[103:100]``. Addresses
 129 to 255 write nothing, and so do 384 to 511, 640 to 767 and 896 to 1,023.
-Address 169 stays an ignored address as in release 1.3 (R26 of the design
+Address 169 stays an ignored address as in release 1.3 (R70 of the design
 review), and only address 128 writes scales, so 384, 640 and 896 write
 nothing. A beat that writes nothing is never dropped and never sets
 CHAIN_DROP, in release 1.3 as here. The bank-in-use rule and its window are
@@ -1888,7 +1890,7 @@ tokens of 256 to 1,024 elements. ``make check-lockstep-long`` runs the
 derivative beside release 1.3's RTL on such traffic and compares every
 output at every edge. Release 1.3's bench cases that write TOKEN_LEN above
 1,024 expect SLVERR, so the derivative's bench holds its own cases for the
-new range (R24 of the design review).
+new range (R68 of the design review).
 
 RTL
 ---
@@ -1991,7 +1993,7 @@ a core of about 175 um, so no two stack under the register band, which stays
 
 The activation logic (input register, beat counter, magnitude tree, write
 data drivers of A0 to A2, their read multiplexer) needs room next to the
-pins of A0 to A2 (R25 of the design review). In release 1.3 it stands below
+pins of A0 to A2 (R69 of the design review). In release 1.3 it stands below
 A1 and west of A2 in 2,383 um2 of rows, where record 018 found the block's
 worst drop. Here its region is the pocket between A1's and A2's halos, from
 the south edge to the top of A2's halo, and the rows above it east of A0 and

@@ -1,7 +1,11 @@
 # Outlines of the block. OUTLINE=base is release 1.3's outline, signed off at both speed grades,
-# and OUTLINE=compact the release 1.4 derivative for the 1,200 MHz grade (Oise-MXU specification,
-# section Release 1.4). Both run the same scripts on the same netlist.
+# OUTLINE=compact the release 1.4 derivative for the 1,200 MHz grade (Oise-MXU specification,
+# section Release 1.4), and OUTLINE=long the release 1.5 derivative with 256 x 256 SRAMs, a cell
+# of its own signed off at 938 ps (section Release 1.5). The first two run the same scripts on the
+# same netlist, and the third on its own netlist.
 OUTLINE ?= base
+CELL := oise_mxu
+SRAM_MACRO := fakeram7_64x256
 
 ifeq ($(OUTLINE),base)
 OUTLINE_SUFFIX :=
@@ -23,11 +27,24 @@ BAND_DEPTH_UM := 28.0
 PLACE_DENSITY := 0.68
 START_UTILIZATION_PCT := 70.5
 VIEW_SDCS := 1200_func 1200_shift
+else ifeq ($(OUTLINE),long)
+OUTLINE_SUFFIX := _long
+CELL := oise_mxu_long
+SRAM_MACRO := fakeram7_256x256
+CORE_PERIOD_PS := 938
+DIE_WIDTH :=
+DIE_HEIGHT :=
+PIN_ORDER := flow/oise_mxu/pin_order_long.txt
+STRAP_PITCH_UM := 5.4
+BAND_DEPTH_UM := 40.0
+PLACE_DENSITY := 0.45
+START_UTILIZATION_PCT := 53.0
+VIEW_SDCS := func shift
 else
-$(error OUTLINE is $(OUTLINE), expected base or compact)
+$(error OUTLINE is $(OUTLINE), expected base, compact or long)
 endif
 
 # VIEW_SDCS names the hand-off constraints: both speed grades' on release 1.3's outline, and the
 # 1,200 MHz grade's alone on the compact one, which is signed off at that grade only.
 OUTLINE_SETTINGS := OUTLINE DIE_WIDTH DIE_HEIGHT PIN_ORDER STRAP_PITCH_UM BAND_DEPTH_UM PLACE_DENSITY
-export OUTLINE DIE_WIDTH DIE_HEIGHT PIN_ORDER STRAP_PITCH_UM BAND_DEPTH_UM PLACE_DENSITY
+export OUTLINE DIE_WIDTH DIE_HEIGHT PIN_ORDER STRAP_PITCH_UM BAND_DEPTH_UM PLACE_DENSITY CELL SRAM_MACRO

@@ -4,7 +4,11 @@
 // read. Each descriptor keeps
 // the token's beat count, bank, amax and r, and reads pass one mux into the read data register.
 
-module mxu_act_buf (
+module mxu_act_buf #(
+  parameter int  BUFFER_ROWS = 64,
+  localparam int ROW_BITS = $clog2(BUFFER_ROWS),
+  localparam int BEAT_BITS = ROW_BITS + 1
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -12,12 +16,12 @@ module mxu_act_buf (
   // Fill side, from the input register
   input  logic         beat_first,
   input  logic         beat_last,
-  input  logic [6:0]   fill_beats,
+  input  logic [BEAT_BITS-1:0] fill_beats,
   input  logic         fill_bank,
 
   input  logic         wr_valid,
   input  logic [2:0]   wr_buf,
-  input  logic [5:0]   wr_row,
+  input  logic [ROW_BITS-1:0] wr_row,
   input  logic [255:0] wr_data,
 
   input  logic         close_valid,
@@ -35,12 +39,12 @@ module mxu_act_buf (
 
   input  logic         rd_valid,
   input  logic [2:0]   rd_buf,
-  input  logic [5:0]   rd_row,
+  input  logic [ROW_BITS-1:0] rd_row,
   output logic [255:0] rd_data,
 
   // Buffer states and descriptors
   output logic [1:0]   state [3],
-  output logic [6:0]   desc_beats [3],
+  output logic [BEAT_BITS-1:0] desc_beats [3],
   output logic         desc_bank [3],
   output logic [14:0]  desc_amax [3],
   output logic [31:0]  desc_r [3]
@@ -120,7 +124,7 @@ module mxu_act_buf (
 `endif
 
   // Activation SRAMs
-  mxu_sram_64x256 u_sram_a0 (
+  mxu_sram u_sram_a0 (
     .clk         (clk),
     .test_enable (scan_en),
     .ce          (sram_write[0] | sram_read[0]),
@@ -130,7 +134,7 @@ module mxu_act_buf (
     .rdata       (sram_rdata[0])
   );
 
-  mxu_sram_64x256 u_sram_a1 (
+  mxu_sram u_sram_a1 (
     .clk         (clk),
     .test_enable (scan_en),
     .ce          (sram_write[1] | sram_read[1]),
@@ -140,7 +144,7 @@ module mxu_act_buf (
     .rdata       (sram_rdata[1])
   );
 
-  mxu_sram_64x256 u_sram_a2 (
+  mxu_sram u_sram_a2 (
     .clk         (clk),
     .test_enable (scan_en),
     .ce          (sram_write[2] | sram_read[2]),

@@ -4,7 +4,12 @@
 // counter's clock gate and a few flops. A 16-lane magnitude tree, two levels per cycle, feeds a
 // running maximum that gives the token's amax three edges after its last beat.
 
-module mxu_act_in (
+module mxu_act_in #(
+  parameter int  BUFFER_ROWS = 64,
+  localparam int ROW_BITS = $clog2(BUFFER_ROWS),
+  localparam int BEAT_BITS = ROW_BITS + 1,
+  localparam int LENGTH_BITS = BEAT_BITS + 4
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         port_rst_next_n,
@@ -16,7 +21,7 @@ module mxu_act_in (
   input  logic [255:0] act_data,
 
   // Register file
-  input  logic [10:0]  token_len,
+  input  logic [LENGTH_BITS-1:0] token_len,
   input  logic         bank_sel,
 
   // Scheduler, with the fill availability and last-beat hold for the next cycle
@@ -32,13 +37,13 @@ module mxu_act_in (
   output logic         accept_first,
   output logic         beat_first,
   output logic         beat_last,
-  output logic [6:0]   fill_beats,
+  output logic [BEAT_BITS-1:0] fill_beats,
   output logic         fill_bank,
 
   // Buffer write
   output logic         wr_valid,
   output logic [2:0]   wr_buf,
-  output logic [5:0]   wr_row,
+  output logic [ROW_BITS-1:0] wr_row,
   output logic [255:0] wr_data,
 
   // Token close
@@ -51,7 +56,7 @@ module mxu_act_in (
   localparam int LANES = 16;
 
   // Beat counter
-  logic [5:0] count;
+  logic [ROW_BITS-1:0] count;
   logic       last_next;
   logic       accept;
   logic       last_candidate;
@@ -60,10 +65,10 @@ module mxu_act_in (
 
   // The length is latched one edge after the first beat, so the compare waits for the third
   // beat. A token has at least 16 beats, so no last beat is missed.
-  assign last_candidate = (count[5:1] != 5'd0) & ({1'b0, count} + 7'd2 == fill_beats);
+  assign last_candidate = (count[ROW_BITS-1:1] != '0) & ({1'b0, count} + BEAT_BITS'(2) == fill_beats);
 
   assign accept = act_valid & ready;
-  assign accept_first = accept & (count == 6'd0);
+  assign accept_first = accept & (count == '0);
 
   // The gate opens during reset so that the synchronous clear reaches the counter
   mxu_clock_gate u_count_gate (
@@ -75,14 +80,14 @@ module mxu_act_in (
 
   always_ff @(posedge count_clk) begin
     if (!rst_n) begin
-      count <= 6'd0;
+      count <= '0;
       last_next <= 1'b0;
     end else begin
       if (last_next) begin
-        count <= 6'd0;
+        count <= '0;
         last_next <= 1'b0;
       end else begin
-        count <= count + 6'd1;
+        count <= count + ROW_BITS'(1);
         last_next <= last_candidate;
       end
     end
@@ -119,8 +124,8 @@ module mxu_act_in (
   logic       in_first;
   logic       in_last;
   logic [2:0] in_buf;
-  logic [5:0] in_row;
-  logic [6:0] setting_beats;
+  logic [ROW_BITS-1:0] in_row;
+  logic [BEAT_BITS-1:0] setting_beats;
   logic       setting_bank;
   logic       held_bank;
 
@@ -135,11 +140,11 @@ module mxu_act_in (
   // The data capture every cycle, so the port sees one flop per bit and no enable
   always_ff @(posedge clk) begin
     wr_data <= act_data;
-    in_first <= (count == 6'd0);
+    in_first <= (count == '0);
     in_last <= last_next;
     in_buf <= fill_buf;
     in_row <= count;
-    setting_beats <= token_len[10:4];
+    setting_beats <= token_len[LENGTH_BITS-1:4];
     setting_bank <= bank_sel;
   end
 

@@ -5,7 +5,12 @@
 // leaves as a request one axi_clk cycle wide for the core to turn into a pulse. No transfer is
 // accepted, and no response raised, while the AXI reset or any stage of the core reset is active.
 
-module mxu_axi_regs (
+module mxu_axi_regs #(
+  parameter int  BUFFER_ROWS = 64,
+  localparam int BEAT_BITS = $clog2(BUFFER_ROWS) + 1,
+  localparam int LENGTH_BITS = BEAT_BITS + 4,
+  localparam int READ_BITS = BEAT_BITS + 2
+) (
   input  logic        axi_clk,
   input  logic        axi_aresetn,
   input  logic        scan_en,
@@ -35,7 +40,7 @@ module mxu_axi_regs (
   input  logic        busy,
   input  logic        done,
 
-  output logic [10:0] token_len,
+  output logic [LENGTH_BITS-1:0] token_len,
   output logic        bank_sel,
   output logic [2:0]  w1c_req
 );
@@ -45,7 +50,8 @@ module mxu_axi_regs (
   localparam logic [7:0]  STATUS_ADDR = 8'h08;
   localparam logic [1:0]  RESP_OKAY = 2'b00;
   localparam logic [1:0]  RESP_SLVERR = 2'b10;
-  localparam logic [6:0]  TOKEN_BEATS_RESET = 7'd64;
+  localparam logic [BEAT_BITS-1:0] TOKEN_BEATS_RESET = BEAT_BITS'(64);
+  localparam logic [31:0] TOKEN_LEN_MAX = 32'(16 * BUFFER_ROWS);
 
   // AXI reset stages
   logic reset_pin_n;
@@ -136,13 +142,13 @@ module mxu_axi_regs (
   logic        token_len_legal;
   logic        write_refused;
 
-  assign token_len_word = {21'd0, token_len};
+  assign token_len_word = 32'(token_len);
 
   for (genvar lane = 0; lane < 4; lane++) begin : gen_strobe_merge
     assign token_len_merged[8 * lane +: 8] = write_strobe[lane] ? write_data[8 * lane +: 8] : token_len_word[8 * lane +: 8];
   end
 
-  assign token_len_legal = (token_len_merged >= 32'd256) & (token_len_merged <= 32'd1024) & (token_len_merged[3:0] == 4'd0);
+  assign token_len_legal = (token_len_merged >= 32'd256) & (token_len_merged <= TOKEN_LEN_MAX) & (token_len_merged[3:0] == 4'd0);
 
   always_comb begin
     case (write_addr)
@@ -154,7 +160,7 @@ module mxu_axi_regs (
   end
 
   // Registers, with TOKEN_LEN kept in beats of 16 elements
-  logic [6:0] token_beats;
+  logic [BEAT_BITS-1:0] token_beats;
 
   always_ff @(posedge axi_clk) begin
     if (!reset_n) begin
@@ -163,7 +169,7 @@ module mxu_axi_regs (
       w1c_req <= 3'b000;
     end else begin
       if (write_start && write_addr == TOKEN_LEN_ADDR && token_len_legal) begin
-        token_beats <= token_len_merged[10:4];
+        token_beats <= token_len_merged[LENGTH_BITS-1:4];
       end
       if (write_start && write_addr == BANK_ADDR && write_strobe[0]) begin
         bank_sel <= write_data[0];
@@ -253,9 +259,10 @@ module mxu_axi_regs (
     read_addr <= axi_araddr;
   end
 
-  // Read decode, register bits 10 to 4 and 2 to 0 only, since the others always read as zero.
+  // Read decode, register bits 4 up to the length's top bit and 2 to 0 only, since the others
+  // always read as zero.
   // DONE has a value and a data register of its own, so that the other bits keep their places.
-  logic [8:0] read_value;
+  logic [READ_BITS-1:0] read_value;
   logic       read_done_value;
   logic       read_refused;
 
@@ -264,13 +271,13 @@ module mxu_axi_regs (
     read_done_value = 1'b0;
     case (read_addr)
       TOKEN_LEN_ADDR: read_value = {token_beats, 2'd0};
-      BANK_ADDR: read_value = {8'd0, bank_sel};
+      BANK_ADDR: read_value = READ_BITS'(bank_sel);
       STATUS_ADDR: begin
-        read_value = {1'b0, busy_copy, 3'd0, bank_in_use_copy, chain_drop_copy, nonfinite_copy};
+        read_value = READ_BITS'({busy_copy, 3'd0, bank_in_use_copy, chain_drop_copy, nonfinite_copy});
         read_done_value = done_copy;
       end
       default: begin
-        read_value = 9'd0;
+        read_value = '0;
         read_refused = 1'b1;
       end
     endcase
@@ -280,7 +287,7 @@ module mxu_axi_regs (
   logic       read_waiting;
   logic       read_due;
   logic       read_response;
-  logic [8:0] read_data;
+  logic [READ_BITS-1:0] read_data;
   logic       read_done;
   logic       read_error;
 
@@ -305,7 +312,7 @@ module mxu_axi_regs (
   end
 
   assign axi_rvalid = read_response & reset_n;
-  assign axi_rdata = axi_rvalid ? {21'd0, read_data[8:2], 1'b0, read_done, read_data[1:0]} : 32'd0;
+  assign axi_rdata = axi_rvalid ? 32'({read_data[READ_BITS-1:2], 1'b0, read_done, read_data[1:0]}) : 32'd0;
   assign axi_rresp = (axi_rvalid & read_error) ? RESP_SLVERR : RESP_OKAY;
 
 endmodule

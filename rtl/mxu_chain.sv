@@ -3,25 +3,28 @@
 // its hop decremented. The hop is decoded ahead of the register, so every chain output comes
 // straight from a flop. Only the valid bits are reset, and the fields are copied on every edge.
 
-module mxu_chain (
+module mxu_chain #(
+  parameter int  BUFFER_ROWS = 64,
+  localparam int ADDRESS_BITS = $clog2(BUFFER_ROWS) + 2
+) (
   input  logic         clk,
   input  logic         rst_n,
 
   input  logic         chain_in_valid,
   input  logic [3:0]   chain_in_hop,
   input  logic         chain_in_bank,
-  input  logic [7:0]   chain_in_addr,
+  input  logic [ADDRESS_BITS-1:0] chain_in_addr,
   input  logic [255:0] chain_in_data,
 
   output logic         chain_out_valid,
   output logic [3:0]   chain_out_hop,
   output logic         chain_out_bank,
-  output logic [7:0]   chain_out_addr,
+  output logic [ADDRESS_BITS-1:0] chain_out_addr,
   output logic [255:0] chain_out_data,
 
   output logic         wr_valid,
   output logic         wr_bank,
-  output logic [7:0]   wr_addr,
+  output logic [ADDRESS_BITS-1:0] wr_addr,
   output logic [255:0] wr_data
 );
 

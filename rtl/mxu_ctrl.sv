@@ -5,7 +5,10 @@
 // core reset, tracks bank use and holds the sticky status bits.
 
 module mxu_ctrl #(
-  parameter int COLUMNS = 8
+  parameter int  COLUMNS = 8,
+  parameter int  BUFFER_ROWS = 64,
+  localparam int ROW_BITS = $clog2(BUFFER_ROWS),
+  localparam int BEAT_BITS = ROW_BITS + 1
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -30,7 +33,7 @@ module mxu_ctrl #(
   input  logic               accept_first,
   input  logic               beat_first,
   input  logic               beat_last,
-  input  logic [6:0]         fill_beats,
+  input  logic [BEAT_BITS-1:0] fill_beats,
   input  logic               fill_bank,
   input  logic               bank_sel,
   input  logic               close_valid,
@@ -47,7 +50,7 @@ module mxu_ctrl #(
 
   // Activation buffers
   input  logic [1:0]         state [3],
-  input  logic [6:0]         desc_beats [3],
+  input  logic [BEAT_BITS-1:0] desc_beats [3],
   input  logic               desc_bank [3],
   input  logic [14:0]        desc_amax [3],
   input  logic [31:0]        desc_r [3],
@@ -56,7 +59,7 @@ module mxu_ctrl #(
   output logic               read_end,
   output logic               act_rd_valid,
   output logic [2:0]         act_rd_buf,
-  output logic [5:0]         act_rd_row,
+  output logic [ROW_BITS-1:0] act_rd_row,
 
   // Quantizer
   output logic               quant_valid,
@@ -66,7 +69,7 @@ module mxu_ctrl #(
   // Weight buffer
   output logic               wt_rd_valid,
   output logic               wt_rd_bank,
-  output logic [5:0]         wt_rd_row,
+  output logic [ROW_BITS-1:0] wt_rd_row,
   input  logic [511:0]       rd_weights,
   output logic               scale_bank,
   input  logic [127:0]       scales,
@@ -119,7 +122,9 @@ module mxu_ctrl #(
   // The first operand of a token reaches the broadcast register 23 edges after its last
   // beat when the engine is idle. The bound of 28 leaves 5 edges, so a last beat is taken
   // only while at most 16 + 5 reads of earlier tokens remain to be issued.
-  localparam logic [8:0] READS_AHEAD_LIMIT = 9'd21;
+  localparam int ADDED_BITS = BEAT_BITS + 1;
+  localparam int AHEAD_BITS = BEAT_BITS + 2;
+  localparam logic [AHEAD_BITS-1:0] READS_AHEAD_LIMIT = AHEAD_BITS'(21);
 
   // Reset distribution
   logic rst_pin_n;
@@ -183,16 +188,16 @@ module mxu_ctrl #(
   end
 
   // Descriptor at the read pointer
-  logic [6:0]  read_beats;
+  logic [BEAT_BITS-1:0] read_beats;
   logic        read_bank;
   logic [14:0] read_amax;
 
   always_comb begin
-    read_beats = 7'd0;
+    read_beats = '0;
     read_bank = 1'b0;
     read_amax = 15'd0;
     for (int index = 0; index < 3; index++) begin
-      read_beats = read_beats | ({7{read_buf[index]}} & desc_beats[index]);
+      read_beats = read_beats | ({BEAT_BITS{read_buf[index]}} & desc_beats[index]);
       read_bank = read_bank | (read_buf[index] & desc_bank[index]);
       read_amax = read_amax | ({15{read_buf[index]}} & desc_amax[index]);
     end
@@ -226,9 +231,9 @@ module mxu_ctrl #(
   logic       tag_end;
   logic [6:0] tag_pass;
   logic [4:0] tag_bank;
-  logic [5:0] tag_row [5];
+  logic [ROW_BITS-1:0] tag_row [5];
   logic [2:0] tag_buf [3];
-  logic [6:0] issue_beats;
+  logic [BEAT_BITS-1:0] issue_beats;
 
   // Issue decision. A token's first row is never its last, because a token has at least 16
   // beats, so the end of a token is known from the tag registers alone.
@@ -237,22 +242,22 @@ module mxu_ctrl #(
   logic       issue_continue;
   logic       issue_start;
   logic       issue;
-  logic [5:0] next_row;
+  logic [ROW_BITS-1:0] next_row;
   logic       next_pass;
   logic       next_last;
   logic       next_end;
-  logic [5:0] issue_row;
+  logic [ROW_BITS-1:0] issue_row;
 
   assign token_ready = |(read_buf & buf_waiting & ~(wait_buf & {3{wait_count != 4'd0}}));
   assign issue_continue = tag_valid[0] & ~tag_end;
   assign issue_start = ~issue_continue & token_ready & ~slots_full;
   assign issue = issue_continue | issue_start;
 
-  assign next_row = tag_last[0] ? 6'd0 : tag_row[0] + 6'd1;
+  assign next_row = tag_last[0] ? '0 : tag_row[0] + ROW_BITS'(1);
   assign next_pass = tag_pass[0] ^ tag_last[0];
-  assign next_last = ({1'b0, next_row} + 7'd1 == issue_beats);
+  assign next_last = ({1'b0, next_row} + BEAT_BITS'(1) == issue_beats);
   assign next_end = next_last & (next_pass == 1'(PASSES - 1));
-  assign issue_row = issue_continue ? next_row : 6'd0;
+  assign issue_row = issue_continue ? next_row : '0;
 
   assign read_start = issue_start;
   assign read_end = issue_continue & next_end;
@@ -274,7 +279,7 @@ module mxu_ctrl #(
   end
 
   always_ff @(posedge clk) begin
-    tag_first <= {tag_first[5:0], issue_row == 6'd0};
+    tag_first <= {tag_first[5:0], issue_row == '0};
     tag_last <= {tag_last[5:0], issue_continue & next_last};
     tag_end <= issue_continue & next_end;
     tag_pass <= {tag_pass[5:0], issue_continue & next_pass};
@@ -340,11 +345,11 @@ module mxu_ctrl #(
   // least 16 edges later and the token's own first read at least 16. The issue decision comes
   // late, so it only picks between results formed for both cases. The rule is registered in
   // the act_ready port register.
-  logic [7:0] reads_added;
-  logic [8:0] reads_added_less_one;
-  logic [8:0] reads_ahead;
-  logic [8:0] reads_kept;
-  logic [8:0] reads_issued;
+  logic [ADDED_BITS-1:0] reads_added;
+  logic [AHEAD_BITS-1:0] reads_added_less_one;
+  logic [AHEAD_BITS-1:0] reads_ahead;
+  logic [AHEAD_BITS-1:0] reads_kept;
+  logic [AHEAD_BITS-1:0] reads_issued;
 
   // The added count is also kept less one, so that both sums are single adds side by side
   assign reads_kept = reads_ahead + {1'b0, reads_added};
@@ -352,17 +357,17 @@ module mxu_ctrl #(
 
   always_ff @(posedge clk) begin
     if (!rst_engine_n) begin
-      reads_added <= 8'd0;
-      reads_added_less_one <= 9'h1FF;
-      reads_ahead <= 9'd0;
+      reads_added <= '0;
+      reads_added_less_one <= '1;
+      reads_ahead <= '0;
     end else begin
-      reads_added <= beat_last ? 8'(fill_beats) * 8'(PASSES) : 8'd0;
-      reads_added_less_one <= beat_last ? 9'(fill_beats) * 9'(PASSES) - 9'd1 : 9'h1FF;
+      reads_added <= beat_last ? ADDED_BITS'(fill_beats) * ADDED_BITS'(PASSES) : '0;
+      reads_added_less_one <= beat_last ? AHEAD_BITS'(fill_beats) * AHEAD_BITS'(PASSES) - AHEAD_BITS'(1) : '1;
       reads_ahead <= issue ? reads_issued : reads_kept;
     end
   end
 
-  assign next_last_allowed = issue ? (reads_ahead <= READS_AHEAD_LIMIT + 9'd1) : (reads_ahead <= READS_AHEAD_LIMIT);
+  assign next_last_allowed = issue ? (reads_ahead <= READS_AHEAD_LIMIT + AHEAD_BITS'(1)) : (reads_ahead <= READS_AHEAD_LIMIT);
 
   // Fill buffer availability after the edge for both outcomes of the current beat. The act_ready
   // port register picks one with the beat. A read that ends at the edge frees its buffer, and

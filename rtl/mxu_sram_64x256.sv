@@ -1,6 +1,7 @@
-// 64x256 single-port SRAM wrapper, with the macro's clock gated by its chip enable
+// Wrapper of the 64 x 256 SRAM, with the macro's clock gated by its chip enable. The units name
+// the wrapper mxu_sram, and each configuration lists the wrapper of its own macro.
 
-module mxu_sram_64x256 (
+module mxu_sram (
   input  logic         clk,
   input  logic         test_enable,
   input  logic         ce,

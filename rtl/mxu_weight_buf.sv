@@ -1,23 +1,27 @@
-// Weight store: two banks, each of two 64x256 SRAM halves and eight FP16 scale registers.
+// Weight store: two banks, each of two SRAM halves and eight FP16 scale registers.
 // A chain beat consumed at edge e is held in a write register at e+1 and written at e+2,
 // unless the control marks its bank in use for that edge, when it is dropped and reported.
 // A read request sampled at edge e reads both halves of one bank at e+1, and the bank's
 // 512 bits are registered at e+2 through the bank mux beside the macro pins.
 
-module mxu_weight_buf (
+module mxu_weight_buf #(
+  parameter int  BUFFER_ROWS = 64,
+  localparam int ROW_BITS = $clog2(BUFFER_ROWS),
+  localparam int ADDRESS_BITS = ROW_BITS + 2
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
 
   input  logic         wr_valid,
   input  logic         wr_bank,
-  input  logic [7:0]   wr_addr,
+  input  logic [ADDRESS_BITS-1:0] wr_addr,
   input  logic [255:0] wr_data,
   input  logic [1:0]   bank_busy,
 
   input  logic         rd_valid,
   input  logic         rd_bank,
-  input  logic [5:0]   rd_row,
+  input  logic [ROW_BITS-1:0] rd_row,
   output logic [511:0] rd_weights,
 
   input  logic         scale_bank,
@@ -25,7 +29,7 @@ module mxu_weight_buf (
   output logic         chain_drop_set
 );
 
-  localparam logic [7:0] SCALE_ADDR = 8'd128;
+  localparam logic [ADDRESS_BITS-1:0] SCALE_ADDR = ADDRESS_BITS'(128);
 
   // Write register
   logic         write_clk;
@@ -33,7 +37,7 @@ module mxu_weight_buf (
   logic         write_scale;
   logic         write_bank;
   logic         write_half;
-  logic [5:0]   write_row;
+  logic [ROW_BITS-1:0] write_row;
   logic [255:0] write_data;
 
   mxu_clock_gate u_write_gate (
@@ -46,11 +50,12 @@ module mxu_weight_buf (
   always_ff @(posedge write_clk) begin
     write_bank <= wr_bank;
     write_half <= wr_addr[6];
-    write_row <= wr_addr[5:0];
+    write_row <= ROW_BITS'({wr_addr >> 8, wr_addr[5:0]});
     write_data <= wr_data;
   end
 
-  // Addresses above 128 are neither written nor dropped
+  // Addresses with bit 7 set, 128 aside, are neither written nor dropped. Bits 9 and 8 of a
+  // longer address are the row's top bits, so that 8-bit weight images keep their meaning.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_weight <= 1'b0;
@@ -73,7 +78,7 @@ module mxu_weight_buf (
   // Read register
   logic       read_issue;
   logic       read_bank;
-  logic [5:0] read_row;
+  logic [ROW_BITS-1:0] read_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -92,7 +97,7 @@ module mxu_weight_buf (
   logic [3:0]   macro_write;
   logic [3:0]   macro_read;
   logic [3:0]   macro_enable;
-  logic [5:0]   macro_addr [4];
+  logic [ROW_BITS-1:0] macro_addr [4];
   logic [255:0] macro_data [4];
 
   for (genvar index = 0; index < 4; index++) begin : gen_macro_control
@@ -122,7 +127,7 @@ module mxu_weight_buf (
 `endif
 
   // Weight SRAMs
-  mxu_sram_64x256 u_sram_b0h0 (
+  mxu_sram u_sram_b0h0 (
     .clk         (clk),
     .test_enable (scan_en),
     .ce          (macro_enable[0]),
@@ -132,7 +137,7 @@ module mxu_weight_buf (
     .rdata       (macro_data[0])
   );
 
-  mxu_sram_64x256 u_sram_b0h1 (
+  mxu_sram u_sram_b0h1 (
     .clk         (clk),
     .test_enable (scan_en),
     .ce          (macro_enable[1]),
@@ -142,7 +147,7 @@ module mxu_weight_buf (
     .rdata       (macro_data[1])
   );
 
-  mxu_sram_64x256 u_sram_b1h0 (
+  mxu_sram u_sram_b1h0 (
     .clk         (clk),
     .test_enable (scan_en),
     .ce          (macro_enable[2]),
@@ -152,7 +157,7 @@ module mxu_weight_buf (
     .rdata       (macro_data[2])
   );
 
-  mxu_sram_64x256 u_sram_b1h1 (
+  mxu_sram u_sram_b1h1 (
     .clk         (clk),
     .test_enable (scan_en),
     .ce          (macro_enable[3]),

@@ -1,7 +1,12 @@
 // Oise-MXU block top
 
 module oise_mxu #(
-  parameter int COLUMNS = 8
+  parameter int  COLUMNS = 8,
+  parameter int  BUFFER_ROWS = 64,
+  localparam int ROW_BITS = $clog2(BUFFER_ROWS),
+  localparam int BEAT_BITS = ROW_BITS + 1,
+  localparam int LENGTH_BITS = BEAT_BITS + 4,
+  localparam int ADDRESS_BITS = ROW_BITS + 2
 ) (
   input  logic          clk,
   input  logic          axi_clk,
@@ -17,12 +22,12 @@ module oise_mxu #(
   input  logic          chain_in_valid,
   input  logic [3:0]    chain_in_hop,
   input  logic          chain_in_bank,
-  input  logic [7:0]    chain_in_addr,
+  input  logic [ADDRESS_BITS-1:0] chain_in_addr,
   input  logic [255:0]  chain_in_data,
   output logic          chain_out_valid,
   output logic [3:0]    chain_out_hop,
   output logic          chain_out_bank,
-  output logic [7:0]    chain_out_addr,
+  output logic [ADDRESS_BITS-1:0] chain_out_addr,
   output logic [255:0]  chain_out_data,
 
   // Write-back bus
@@ -72,7 +77,7 @@ module oise_mxu #(
   logic [2:0] core_rst_stage;
 
   // Register file
-  logic [10:0] token_len;
+  logic [LENGTH_BITS-1:0] token_len;
   logic        bank_sel;
   logic [2:0]  w1c_req;
   logic        status_nonfinite;
@@ -82,7 +87,9 @@ module oise_mxu #(
   logic        result_take;
   logic [1:0]  bank_busy;
 
-  mxu_axi_regs u_axi_regs (
+  mxu_axi_regs #(
+    .BUFFER_ROWS (BUFFER_ROWS)
+  ) u_axi_regs (
     .axi_clk        (axi_clk),
     .axi_aresetn    (axi_aresetn),
     .scan_en        (scan_en),
@@ -125,18 +132,20 @@ module oise_mxu #(
   logic         accept_first;
   logic         beat_first;
   logic         beat_last;
-  logic [6:0]   fill_beats;
+  logic [BEAT_BITS-1:0] fill_beats;
   logic         fill_bank;
   logic         act_wr_valid;
   logic [2:0]   act_wr_buf;
-  logic [5:0]   act_wr_row;
+  logic [ROW_BITS-1:0] act_wr_row;
   logic [255:0] act_wr_data;
   logic         close_valid;
   logic [2:0]   close_buf;
   logic [14:0]  close_amax;
   logic         close_nonfinite;
 
-  mxu_act_in u_act_in (
+  mxu_act_in #(
+    .BUFFER_ROWS (BUFFER_ROWS)
+  ) u_act_in (
     .clk               (clk),
     .rst_n             (rst_input_n),
     .port_rst_next_n   (rst_port_next_n),
@@ -176,15 +185,17 @@ module oise_mxu #(
   logic         read_start;
   logic         act_rd_valid;
   logic [2:0]   act_rd_buf;
-  logic [5:0]   act_rd_row;
+  logic [ROW_BITS-1:0] act_rd_row;
   logic [255:0] act_rd_data;
   logic [1:0]   buffer_state [3];
-  logic [6:0]   desc_beats [3];
+  logic [BEAT_BITS-1:0] desc_beats [3];
   logic         desc_bank [3];
   logic [14:0]  desc_amax [3];
   logic [31:0]  desc_r [3];
 
-  mxu_act_buf u_act_buf (
+  mxu_act_buf #(
+    .BUFFER_ROWS (BUFFER_ROWS)
+  ) u_act_buf (
     .clk          (clk),
     .rst_n        (rst_input_n),
     .scan_en      (scan_en),
@@ -250,10 +261,12 @@ module oise_mxu #(
   // Weight chain and weight buffer
   logic         chain_wr_valid;
   logic         chain_wr_bank;
-  logic [7:0]   chain_wr_addr;
+  logic [ADDRESS_BITS-1:0] chain_wr_addr;
   logic [255:0] chain_wr_data;
 
-  mxu_chain u_chain (
+  mxu_chain #(
+    .BUFFER_ROWS (BUFFER_ROWS)
+  ) u_chain (
     .clk             (clk),
     .rst_n           (rst_weight_n),
     .chain_in_valid  (chain_in_valid),
@@ -274,13 +287,15 @@ module oise_mxu #(
 
   logic         wt_rd_valid;
   logic         wt_rd_bank;
-  logic [5:0]   wt_rd_row;
+  logic [ROW_BITS-1:0] wt_rd_row;
   logic [511:0] rd_weights;
   logic         scale_bank;
   logic [127:0] scales;
   logic         chain_drop_set;
 
-  mxu_weight_buf u_weight_buf (
+  mxu_weight_buf #(
+    .BUFFER_ROWS (BUFFER_ROWS)
+  ) u_weight_buf (
     .clk            (clk),
     .rst_n          (rst_weight_n),
     .scan_en        (scan_en),
@@ -325,7 +340,8 @@ module oise_mxu #(
   logic               result_leave;
 
   mxu_ctrl #(
-    .COLUMNS (COLUMNS)
+    .COLUMNS     (COLUMNS),
+    .BUFFER_ROWS (BUFFER_ROWS)
   ) u_ctrl (
     .clk                 (clk),
     .rst_n               (rst_n),
