@@ -17,12 +17,12 @@ foreach vt {LVT SLVT} {
         read_liberty $found
     }
 }
-read_liberty $lib_dir/fakeram7_64x256.lib
+read_liberty $lib_dir/$env(SRAM_MACRO).lib
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $platform/lef/fakeram7_64x256.lef
+read_lef $platform/lef/$env(SRAM_MACRO).lef
 flow_source $platform/setRC.tcl
 
 # Barred cells
