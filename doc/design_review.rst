@@ -18,7 +18,11 @@ release 1.4's plan, which had the requirements, the plan and the design as
 released in 1.3. R56 and R57 were found in release 1.3's flat timing and
 release run and carried into that plan. R58 to R67 come from a review of the
 derivative's floorplan section before its final layout, which had the
-requirements, the specification and the section. The gated input
+requirements, the specification and the section. R68 to R72 come from a
+review of release 1.5's plan, and R73 to R82 from a review of the
+long-token derivative's section of the specification and its part of the
+interface before its RTL, by a reviewer who had the requirements, the plan
+and both documents. The gated input
 register was made and measured after its fixes but not kept (record 019), so
 R35 to R38 apply to no RTL of the release. Every
 finding of the first two reviews was accepted and fixed in the Oise-MXU
@@ -681,6 +685,144 @@ later reviews. Bench runs are named by their ``test=`` argument, and
        8.4 per um, and these are the pin positions handed off.
      - k1's routing (0 violations), the congestion map
 
+   * - R68
+     - The claim that the derivative matches release 1.3 cycle for cycle fails
+       on TOKEN_LEN writes. With TOKEN_LEN at 1024, a write of 2048 gets
+       SLVERR from release 1.3 and OKAY from the derivative, so
+       ``axi_bresp`` differs although every token stays at 512 elements, and
+       release 1.3's ``test=axi`` expects 1040, 2048 and a byte merge to
+       0x0410 refused.
+     - serious
+     - The claim covers AXI traffic without TOKEN_LEN writes of 1,040 to
+       4,096, the one register difference. The derivative's bench holds its
+       own cases: 4,096 accepted, 4,112 and 8,192 refused, byte merges
+       across bit 11.
+     - derivative's bench ``test=axi``, check-lockstep-long
+   * - R69
+     - A2 closes the activation logic's corner. With A0 and A1 stacked
+       against the west edge and A2 20 um east of them, the rows between
+       their halos are 14.0 um long and dropped, and the 2,383 um2 where
+       release 1.3's activation logic and worst drop stand shrink to
+       379 um2.
+     - serious
+     - A2 stands 34.43 um east of A1, so the pocket holds at least 2,383 um2
+       of rows next to A1's and A2's pins. The row of A2 and four weight
+       SRAMs still fits. The specification states the region, and the drop
+       there is read on the first placed run.
+     - first placed run's record (027), sign-off ``ir`` of ``oise_mxu_long``
+       (open)
+   * - R70
+     - A chain map with ``addr[8]`` as the half and ``addr[7:0]`` as the row
+       breaks release 1.3's weight images: channels 4 to 7 land in half 0
+       rows 64 to 127, the scales in row 128, and address 169, which release
+       1.3's ``test=chain_bank`` sends to a bank in use expecting no drop,
+       would be dropped.
+     - minor
+     - ``addr[7]`` = 0 is a weight word with half ``addr[6]`` and row
+       {``addr[9:8]``, ``addr[5:0]``}, 128 writes the scales, and every other
+       address with ``addr[7]`` = 1 is ignored.
+     - derivative's bench ``test=chain_bank``, check-lockstep-long
+   * - R71
+     - The outline was locked from a cell area synthesized for 833 ps, while
+       release 1.2's RTL gave 6,266 um2 at 938 ps. Below 6,847 um2 of cells
+       n = 82 starts nearer 53%, which an exact lock on n = 83 forbids.
+     - minor
+     - The derivative is synthesized for 938 ps, and its outline is whichever
+       of n = 82 and 83 starts nearer 53% at its RTL freeze (n = 83 at
+       6,907.1 um2). The lock admits both.
+     - sign-off goal ``die_area_um2``, floorplan check (open)
+   * - R72
+     - CI has no threads left for a third outline: it took 19 min 34 s on 12
+       of 15 threads, and the derivative adds synthesis, placement,
+       equivalence, a bench with mutants and two early sign-off runs.
+     - minor
+     - The three outlines share the threads, no check is dropped, and the
+       README gives the measured time.
+     - CI time in the README (open)
+   * - R73
+     - The table of section Release 1.5 gave the result edge as n + 40 after
+       the last beat, where the pipeline gives R = E + n + 38 (a 1,024-element
+       token with its last beat at edge 0 raises ``res_valid`` after edge
+       102). n + 40 is the edge at which the slot comes back.
+     - serious
+     - The row reads n + 38.
+     - derivative's bench (latency of every token)
+   * - R74
+     - The activation pins were on M6, whose 64 nm pitch does not divide
+       either admitted die height (179.28 um is 2,801.25 pitches), so the
+       pins of stacked instances fall off one M6 track grid. M4 can't carry
+       them in the strip below A1 (157 tracks for 258 pins).
+     - serious
+     - The pins stay on M4, as in release 1.3. A0 and A1 stand 3 um in from
+       the west edge, and the wires rise to M5 and M6 in that strip and cross
+       A1. 179.28 um is 3,735 M4 pitches.
+     - derivative's routing (open)
+   * - R75
+     - A0 and A1 cover the west edge, so ``act_ready``'s register and the
+       ``act_data`` port buffers can't stand beside their pins, and the text
+       did not say where they go.
+     - minor
+     - ``act_ready``'s register stands at the first row east of A1 at the
+       pin's height, about 37 um from the pin, and the port buffers at their
+       registers. The Liberty check covers the port paths.
+     - check-models on ``oise_mxu_long`` (open)
+   * - R76
+     - With the east pins above the weight row and the clocks at mid-height,
+       about 2.4 um would be left for the 33 scan pins, and the derivative
+       had no table of pin spans.
+     - minor
+     - Section Release 1.5 gives each edge's span: scan at 90 to 110 um, the
+       clocks at 111.5 to 112.5 um and results and AXI at 114 to 177 um.
+     - floorplan check on ``oise_mxu_long`` (open)
+   * - R77
+     - "AXI transfers that release 1.3 accepts" still covers R68's write of
+       2048, since the interface's "accepted" means the handshake, which
+       release 1.3 makes before it answers SLVERR.
+     - minor
+     - The claim excludes TOKEN_LEN writes whose merged value is a multiple
+       of 16 from 1,040 to 4,096. Refused writes stay in the traffic.
+     - check-lockstep-long
+   * - R78
+     - The specification said that synthesis and the bench reject a wrong
+       wrapper by its address width, but both connect an 8-bit signal to a
+       6-bit port without a message (shown on a two-module test).
+     - minor
+     - The text names the guards that do act: the floorplan stops without
+       seven macros of its outline's master, the sign-off configuration has
+       no model for another macro, and the 64-row wrapper folds the long
+       tokens' rows, which the derivative's bench shows.
+     - floorplan stage's macro count, derivative's bench
+   * - R79
+     - The specification cited release 1.1's review rows R24 to R26 for the
+       derivative's findings.
+     - minor
+     - The findings of release 1.5's plan are R68 to R72 here, and the text
+       cites these.
+     - this table
+   * - R80
+     - The activation region stopped at the band, while A0's write data,
+       address and controls face the rows from the band to the north edge,
+       46 to 90 um from the pocket.
+     - minor
+     - The region includes the rows east of A0 up to the north edge, and the
+       text gives the distance, no more than release 1.3's.
+     - first placed run's record (027)
+   * - R81
+     - The specification left out the check that release 1.3's netlist comes
+       out of synthesis the same to the byte, and what follows where it does
+       not.
+     - minor
+     - The text states the SHA-256 comparison against r11 and the fallback
+       of recording and signing off releases 1.3 and 1.4 again.
+     - record 027 (netlist), release record (layouts and views, open)
+   * - R82
+     - The figures of 38% under macros and 24% larger held for n = 83 only,
+       and the macro row's length left out bank 1 half 1's east halo.
+     - minor
+     - The outline is n = 83, the figures are given for it, and the row ends
+       3.7 um short of the core's east edge with its halo.
+     - floorplan record of the first placed run
+
 The reviewers checked and found sound the latency table of 23 cycles, the 26
 quotient bits and the correct rounding of r, FP32(1/127) = 0x3C010204, the
 normal range of r, s_a and the scales, the unreachable clamp, the accumulator
@@ -735,3 +877,14 @@ figures, the grid's widths, pitches and offsets, the clock tree after the
 tree stage and after routing (port registers within 13.6 ps of the mean at
 SS), the timing, routing and congestion figures of r9 and k1, and k1's cell
 area of 7,644.1 um2.
+
+The review of release 1.5's derivative worked through and found sound the
+chain map at addresses 127, 128, 129, 169, 255, 256, 383, 384, 511, 617 and
+1,023 with the element 2,713 example, the seven TOKEN_LEN merges of the
+interface and the read-back of bits 12 to 0, the last-beat hold with a
+4,096-element token followed by one of 256 elements (the last beat held to
+edge 251 and the first operand at 279, 28 cycles later), the bank-in-use
+window at n = 256, the result slots and the 2n + 15 buffer rule, the
+accumulator bound of 2^22, the 11-bit count of reads ahead, the outline table
+with its crossover at 6,846.6 um2, the 28.4 um pocket and the weight
+channels, and the 3,147 ports with 1,312 crossing bits.

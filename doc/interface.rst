@@ -502,8 +502,9 @@ port                 width  dir  edge, layers     clock        budget  meaning
 ===================  =====  ===  ===============  ===========  ======  ========================================
 
 That is 3,147 signal ports, and 1,312 crossing bits on each of the north and
-south edges. The activation ports stand on the west edge on M6. Every other
-port, width, clock and budget is as in section Ports.
+south edges. Every other port, width, edge, layer, clock and budget is as in
+section Ports. The pin spans follow the derivative's outline (Oise-MXU
+specification, section Release 1.5).
 
 Activation stream
 -----------------

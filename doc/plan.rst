@@ -1858,7 +1858,7 @@ figure                             256         1,024       4,096
 beats a token, n                   16          64          256
 cycles a token, sustained          16          64          256
 quantization latency, cycles       23          23          23
-result edge R after the last beat  n + 40      n + 40      n + 40
+result edge R after the last beat  n + 38      n + 38      n + 38
 result slots in use                3           2           2
 =================================  ==========  ==========  ==========
 
@@ -1885,9 +1885,11 @@ TOKEN_LEN accepted              256 to 1,024        256 to 4,096
 
 Every other port, every budget and the edge of every port are release
 1.3's, and so is every cycle that a port can see, given the same chain beats
-with ``addr[9:8]`` at 0, the AXI transfers that release 1.3 accepts and
-tokens of 256 to 1,024 elements. ``make check-lockstep-long`` runs the
-derivative beside release 1.3's RTL on such traffic and compares every
+with ``addr[9:8]`` at 0, tokens of 256 to 1,024 elements, and every AXI
+transfer but a TOKEN_LEN write whose merged value is a multiple of 16 from
+1,040 to 4,096 (R77). Refused writes, such as 4,112, 8,192 or an unmapped
+offset, are answered with SLVERR by both. ``make check-lockstep-long`` runs
+the derivative beside release 1.3's RTL on such traffic and compares every
 output at every edge. Release 1.3's bench cases that write TOKEN_LEN above
 1,024 expect SLVERR, so the derivative's bench holds its own cases for the
 new range (R68 of the design review).
@@ -1912,13 +1914,24 @@ the macro's clock with its chip enable and check, in simulation, that the
 macro's clock rises exactly at the edges of an access. The units name the
 wrapper module as ``mxu_sram``: each configuration's design description
 lists the one wrapper of its macro, which declares that module with a row
-address as wide as its macro's. A configuration that listed the wrong
-wrapper would connect an 8-bit address to a 6-bit port or the reverse, and
-the synthesis and the bench reject width mismatches at the wrapper. The
-wrapper is chosen by the file list and not by a generate block so that the
-flattened names of release 1.3's macros and their clock gates, and with them
-release 1.3's and release 1.4's netlists and layouts, stay the same to the
-byte.
+address as wide as its macro's. The synthesis and the simulator connect a
+wider signal to a narrower port without a message (R78), so a configuration
+that listed the wrong wrapper is caught elsewhere: its netlist holds seven
+macros of another master than its outline names, and the floorplan stops
+when it finds fewer than seven of its own, while its sign-off configuration
+has no model for the other macro. On ``oise_mxu_long`` the 64-row wrapper
+would also fold rows 64 to 255 onto rows 0 to 63, which the derivative's
+bench shows with its first token over 1,024 elements.
+
+The wrapper is chosen by the file list and not by a generate block so that
+the flattened names of release 1.3's macros and their clock gates stay
+those of release 1.3. Synthesis of release 1.3's RTL with the parameter
+gives a netlist equal to release run r11's to the byte (SHA-256
+``777f2d28...``, record 027), and release 1.4 uses the same netlist. Had it
+differed, the cause would have been recorded and the six configurations of
+releases 1.3 and 1.4 recorded and signed off again in the release run. The
+release run compares every netlist, layout and view of releases 1.3 and 1.4
+with r11's by SHA-256 (R81).
 
 Outline
 -------
@@ -1940,38 +1953,58 @@ n    die, um               die area, um2  core, um2      start at 6,500 / 6,847 
 
 n = 83 starts nearer 53% above 6,847 um2 of cells and n = 82 below it. The
 outline is whichever of the two starts nearer 53% with the cells that
-synthesis gives at the derivative's RTL freeze (section Release 1.5 RTL
-freeze below). The sign-off configuration admits these two outlines and no
-other, as a die area of 50,194.3 to 51,426.2 um2, and the floorplan check
-holds the height to the 2.16 um grid and the edges to 1.6 : 1.
+synthesis gives at the derivative's RTL freeze. The sign-off configuration
+admits these two outlines and no other, as a die area of 50,194.3 to
+51,426.2 um2, and the floorplan check holds the height to the 2.16 um grid
+and the edges to 1.6 : 1.
+
+The derivative's RTL was frozen at commit ``f7de5c0``. Synthesis at 938 ps
+gives 43,311 cells, and with the scan flops swapped in the floorplan counts
+6,907.1 um2 of cells, above 6,847 um2:
+
+===  ====================  ==================================
+n    die, um               start at 6,907.1 um2 of cells
+===  ====================  ==================================
+82   283.392 x 177.12      (6,907.1 + 19,551.0) / 49,204.4 = 53.77%
+83   286.848 x 179.28      (6,907.1 + 19,551.0) / 50,423.9 = 52.47%
+===  ====================  ==================================
+
+n = 83 is 0.53 points from 53% and n = 82 0.77 points, so the outline is
+286.848 x 179.28 um, 51,426.1 um2, and the flow takes it from ``DIE_WIDTH``
+and ``DIE_HEIGHT``. The die is 24% wider and taller than release 1.3's. From
+the freeze on, an RTL change needs a reason from a report, a review or a
+failing test, as in section RTL freeze.
 
 Floorplan
 ---------
 
 The edges and the data flow are release 1.3's. The macros are 84 um tall in
-a core of about 175 um, so no two stack under the register band, which stays
+a core of 177.12 um, so no two stack under the register band, which stays
 40 um below the north edge:
 
 ::
 
-             north: chain_in_*, pt_in on M5 and M7, east of A0
-    +-------+----------------------------------------------------------------+
-    |  A0   |  act in, amax, divider,       | chain and pass-through         |
-    |   >   |  quantizer                    | registers, 40 um down          |
-    |       |        columns 0 to 7, rescaler, result queue, AXI slave       |
-    +-------+------+--------------------------------------------------+------+
-    |  A1   | act  |  A2  |  W b0 h0  | ch |  W b1 h0  |  W b0 h1  | ch |  W b1 h1  |
-    |   >   | logic|  <   |     >     |    |     <     |     >     |    |     <     |
-    |       |      |      |           |    |           |           |    |           |
-    +-------+------+------+-----------+----+-----------+-----------+----+-----------+
+             north: chain_in_*, pt_in on M5 and M7, x = 42 to 284 um
+    +--+-------+-------------------------------------------------------------+
+    |  |  A0   | A0's write  | chain and pass-through registers, 40 um down  |
+    |  |   >   | drivers     |                                               |
+    |  |       | act in, amax, divider, quantizer, columns 0 to 7,           |
+    |  +-------+ rescaler, result queue, AXI slave                           |
+    |  |  A1   +------+------+-----------+----+-----------+-----------+----+-----------+
+    |  |   >   | act  |  A2  |  W b0 h0  | ch |  W b1 h0  |  W b0 h1  | ch |  W b1 h1  |
+    |  |       | logic|  <   |     >     |    |     <     |     >     |    |     <     |
+    +--+-------+------+------+-----------+----+-----------+-----------+----+-----------+
              south: chain_out_*, pt_out at the same x and layer
-    west: act_* on M6 over A1      east: res_*, axi_*, clk, axi_clk, rst_n, scan_*
-                                         above the weight row
+    west: act_* on M4, y = 20 to 70 um    east: scan_*, clk, axi_clk, rst_n,
+                                          res_*, axi_* above the weight row
 
     > and < mark the side of each SRAM that carries its pins; ch is a channel
 
-- A0 and A1 stack against the west edge from the top of the core, 168.48 um
-  with the 0.48 um gap, mirrored so that their pins face east.
+- A0 and A1 stand in a column from the top of the core, 168.48 um with the
+  0.48 um gap, mirrored so that their pins face east. The column stands
+  3 um in from the core's west edge. Their obstruction covers M1 to M4, and
+  the strip lets the activation wires, whose pins are on M4 as in release
+  1.3, rise to M5 and M6 and cross over A1.
 - A2 stands at the south edge east of A1 with its pins facing west, so that
   A1's and A2's pins face each other across the activation logic's pocket.
 - The four weight SRAMs stand in one row against the south edge east of A2.
@@ -1981,36 +2014,84 @@ a core of about 175 um, so no two stack under the register band, which stays
   under columns 4 to 7. A2's back abuts bank 0 half 0's back, and bank 1
   half 0's back abuts bank 0 half 1's.
 - A channel holds rows only if it is wider than the two 3 um halos and the
-  14 um shortest row together, so each weight channel is 20.5 um wide and
-  holds rows 14.5 um long.
+  14 um shortest row together, so each weight channel is 20.52 um wide on
+  the site grid and holds rows 14.52 um long.
 - The MAC columns fill the height between the weight row's halo and the
-  register band, the rescaler, the result queue, the AXI slave and the clock
-  entry stand at the east edge above the weight row, and the east pins stand
-  above the weight row.
-- The west edge is covered by A0 and A1 up to M4, so the activation pins are
-  on M6, whose tracks run east over A1 into the pocket, and stand at the
-  height of the pocket.
+  register band. The rescaler, the result queue, the AXI slave and the
+  clock entry stand at the east edge above the weight row, where the east
+  pins stand.
+
+The macros' lower left corners, from the floorplan record of the first
+placed run:
+
+========  ===========  ===================  ====================
+SRAM      orientation  corner x, y (um)     pins face
+========  ===========  ===================  ====================
+A0        MY           4.104, 94.176        east
+A1        MY           4.104, 9.696         east
+A2        R0           71.766, 1.104        west, the pocket
+b0 h0     MY           105.016, 1.104       east, channel 0
+b1 h0     R0           158.786, 1.104       west, channel 0
+b0 h1     MY           192.036, 1.104       east, channel 1
+b1 h1     R0           245.806, 1.104       west, channel 1
+========  ===========  ===================  ====================
+
+The row ends at 279.056 um, and with bank 1 half 1's east halo at
+282.056 um, 3.7 um short of the core's east edge.
 
 The activation logic (input register, beat counter, magnitude tree, write
 data drivers of A0 to A2, their read multiplexer) needs room next to the
-pins of A0 to A2 (R69 of the design review). In release 1.3 it stands below
-A1 and west of A2 in 2,383 um2 of rows, where record 018 found the block's
-worst drop. Here its region is the pocket between A1's and A2's halos, from
-the south edge to the top of A2's halo, and the rows above it east of A0 and
-A1 up to the band. A2 stands so far east that the pocket alone holds at
-least release 1.3's 2,383 um2 of rows: with 84 um of height, at least 28.4
-um of row between the halos, so A2's west edge is at least 28.4 + 6 = 34.4
-um east of A1's east edge. The row of A2 and four weight SRAMs with two
-20.5 um channels then takes 5 x 33.25 + 2 x 20.5 = 207.25 um, and A0's
-column, the pocket and the row take 33.25 + 34.4 + 207.25 = 274.9 um of the
-core's 281.2 to 284.7 um. The drop in the pocket is read on the first placed
-run, with the grid at release 1.3's 5.4 um strap pitch, which is kept unless
-that drop says otherwise.
+pins of A0 to A2 (R69). In release 1.3 it stands below A1 and west of A2 in
+2,383 um2 of rows, where record 018 found the block's worst drop. Here the
+pocket between A1's and A2's halos, from the south edge to the top of A2's
+halo, holds at least that area: with 84 um of height, at least 28.4 um of
+row between the halos, so A2's west edge stands 28.4 + 6 = 34.4 um east of
+A1's east edge (34.43 um on the site grid). The rows above the pocket, east
+of A1 and A0, join it. A0's pins face east from y = 94.2 um to the top of
+the core: its read data (the macro's lower 37 um) faces the rows below the
+band, and its write data, address and controls face the rows from the band
+to the north edge, 46 to 90 um north of the pocket (R80). The placer puts
+A0's write drivers there, among the band's rows, as release 1.3 put them
+about 70 um from the logic below A1.
 
-The macros cover 38% of the die, against 33% in release 1.3, and the cells
-stand at a lower density than in release 1.3. The chosen coordinates, the
-pocket's and the channels' rows and the band's depth are given with the
-first placed run below.
+``act_ready`` comes from a register at its pin in release 1.3. Here A0 and
+A1 cover the west edge, so that register stands at the first row east of
+A1's halo at the pin's height, about 37 um from the pin, and the
+``act_data`` port buffers stand where the placer puts them, at their
+registers in the pocket (R75). The port budget of 470 ps leaves the wire
+room, and the check of the Liberty models against extraction covers these
+port paths.
+
+The macros cover 38.0% of the die, against 32.5% in release 1.3, and the
+cells stand at a lower density. The drop in the pocket is read on the first
+placed run, with the grid at release 1.3's 5.4 um strap pitch, which is kept
+unless that drop says otherwise.
+
+Pins
+----
+
+The pin order on every edge is release 1.3's, with the two chain address
+bits added after bit 7 on the north and south edges. Each south output
+stands at the x and layer of its north input. The die height of 179.28 um
+is 3,735 M4 pitches, so the west and east pins of stacked instances stay on
+one M4 track grid, as in release 1.3 (section Pins).
+
+=====  ================================  =====  ======  =====================
+edge   ports                             pins   layers  span, um
+=====  ================================  =====  ======  =====================
+north  ``chain_in_*``, ``pt_in``         1,312  M5, M7  42.000 to 284.000
+south  ``chain_out_*``, ``pt_out``       1,312  M5, M7  x of the inputs
+west   ``act_*``                         258    M4      20.000 to 70.000
+east   ``scan_*``                        33     M4      90.000 to 110.000
+east   ``axi_clk``, ``clk``, ``rst_n``   3      M4      111.500 to 112.500
+east   ``res_*``, ``axi_*``              229    M4      114.000 to 177.000
+=====  ================================  =====  ======  =====================
+
+The east pins stand above the weight row's halo (86.2 um), with the clock
+entry at the middle of the logic above it (R76). The north span starts at
+42 um, east of A0's halo (40.35 um), so that every band row holds the whole
+span, and ends at 284 um, short of an M7 strap 284.3 um from the west edge. The west pins
+stand over A1 at the pocket's height.
 
 Clock, power and timing
 -----------------------
