@@ -380,3 +380,72 @@ selftest-lockstep: lockstep-reference
 	$(call expect_failure,lockstep_res_valid_reset,$(call lockstep_copy_bench,res_valid_reset),^LOCKSTEP FAIL: res_valid differs)
 	$(call lockstep_copy,quant_ties_up,mxu_quant.sv,s/round_bit \&\& (sticky_bit || integer_part\[0\])/round_bit/)
 	$(call expect_failure,lockstep_quant_ties_up,$(call lockstep_copy_bench,quant_ties_up),^LOCKSTEP FAIL: res_data differs)
+
+# The long-token derivative and release 1.3 in lockstep
+# Release 1.3's RTL (that of release 1.4's release commit) is taken from git with every module
+# renamed, and both run on one random stimulus with every output compared in every cycle. The
+# traffic keeps to what the derivative must do as release 1.3 does: tokens of 256 to 1,024
+# elements, chain addresses with bits 9 and 8 at 0, and no TOKEN_LEN write that only the
+# derivative accepts. LOCKSTEP_ROOT takes the derivative's RTL from another checkout here too.
+LOCKSTEP_LONG_DIR := $(CHECK_DIR)/lockstep_long
+LOCKSTEP_LONG_RELEASE := 277a5ee
+LOCKSTEP_LONG_RELEASE_DESIGN := designs/oise_mxu.json
+LOCKSTEP_LONG_SUFFIX := _release_1_3
+LOCKSTEP_LONG_DESIGN := designs/oise_mxu_long.json
+LOCKSTEP_LONG_SEEDS ?= 1 2 3 4
+LOCKSTEP_LONG_CYCLES ?= 1000000
+
+# $(call listed_files,DESIGN): the files that a design description lists
+listed_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+LOCKSTEP_LONG_RTL = $(call listed_files,$(LOCKSTEP_LONG_DESIGN))
+LOCKSTEP_LONG_FILES = $(addprefix $(LOCKSTEP_ROOT)/,$(call listed_files,$(LOCKSTEP_ROOT)/$(LOCKSTEP_LONG_DESIGN)))
+LOCKSTEP_LONG_REFERENCE = $$(cat $(LOCKSTEP_LONG_DIR)/reference/files.txt)
+
+# $(call lockstep_long_bench,FILES,SEED,CYCLES)
+lockstep_long_bench = $(call sim_run,lockstep_long_tb,$(1) $(TB_MODELS) $(LOCKSTEP_LONG_REFERENCE) \
+  tests/lockstep/lockstep_long_tb.sv +seed=$(2) +cycles=$(3))
+
+.PHONY: lockstep-long-reference check-lockstep-long selftest-lockstep-long
+
+lockstep-long-reference:
+	mkdir -p $(LOCKSTEP_LONG_DIR)
+	python3 tests/lockstep/reference.py --commit $(LOCKSTEP_LONG_RELEASE) --design $(LOCKSTEP_LONG_RELEASE_DESIGN) \
+	  --suffix $(LOCKSTEP_LONG_SUFFIX) --out $(LOCKSTEP_LONG_DIR)/reference
+
+check-lockstep-long: lockstep-long-reference
+	for seed in $(LOCKSTEP_LONG_SEEDS); do \
+	  log=$(LOCKSTEP_LONG_DIR)/seed_$$seed.log; \
+	  $(call lockstep_long_bench,$(LOCKSTEP_LONG_FILES),$$seed,$(LOCKSTEP_LONG_CYCLES)) > $$log 2>&1 || true; \
+	  if tail -n 1 $$log | grep -q '^LOCKSTEP PASS'; then sed -n '/^cycles /,$$p' $$log; \
+	  else tail -n 30 $$log; grep -q '^LOCKSTEP FAIL' $$log || echo "LOCKSTEP FAIL: seed $$seed ended without a verdict"; exit 1; fi; \
+	done
+
+LOCKSTEP_LONG_SELFTEST_DIR := $(SELFTEST_DIR)/lockstep_long
+LOCKSTEP_LONG_SELFTEST_CYCLES := 200000
+
+# $(call lockstep_long_copy,NAME,FILE,SED): the derivative's RTL copied, one file edited
+lockstep_long_copy = rm -rf $(LOCKSTEP_LONG_SELFTEST_DIR)/$(1) && mkdir -p $(LOCKSTEP_LONG_SELFTEST_DIR)/$(1) && \
+  cp $(LOCKSTEP_LONG_RTL) $(LOCKSTEP_LONG_SELFTEST_DIR)/$(1)/ && sed -i '$(3)' $(LOCKSTEP_LONG_SELFTEST_DIR)/$(1)/$(2) && \
+  $(call damaged,rtl/$(2),$(LOCKSTEP_LONG_SELFTEST_DIR)/$(1)/$(2))
+
+lockstep_long_copy_bench = $(call lockstep_long_bench,$(patsubst rtl/%,$(LOCKSTEP_LONG_SELFTEST_DIR)/$(1)/%,$(LOCKSTEP_LONG_RTL)),1,$(LOCKSTEP_LONG_SELFTEST_CYCLES))
+
+selftest-checks: selftest-lockstep-long
+
+# act_ready one cycle late, weight words placed by bit 8 as their half, the top bits of
+# chain_out_addr left uncopied, bits 7 and 5 of A0's read row swapped, TOKEN_LEN reset to the
+# buffer depth, and the TOKEN_LEN bound checked on the register's own bits of the merged value
+selftest-lockstep-long: lockstep-long-reference
+	mkdir -p $(SELFTEST_DIR)
+	$(call lockstep_long_copy,act_ready_late,mxu_act_in.sv,s/^  assign act_ready = \(.*\);$$/  logic act_ready_early;\n  assign act_ready_early = \1;\n  always_ff @(posedge clk) act_ready <= act_ready_early;/)
+	$(call expect_failure,lockstep_long_act_ready_late,$(call lockstep_long_copy_bench,act_ready_late),^LOCKSTEP FAIL: act_ready differs)
+	$(call lockstep_long_copy,half_bit_8,mxu_weight_buf.sv,s/write_half <= wr_addr\[6\];/write_half <= wr_addr[8];/)
+	$(call expect_failure,lockstep_long_half_bit_8,$(call lockstep_long_copy_bench,half_bit_8),^LOCKSTEP FAIL: res_data differs)
+	$(call lockstep_long_copy,chain_addr_top,mxu_chain.sv,s/chain_out_addr <= chain_in_addr;/chain_out_addr[7:0] <= chain_in_addr[7:0];/)
+	$(call expect_failure,lockstep_long_chain_addr_top,$(call lockstep_long_copy_bench,chain_addr_top),^LOCKSTEP FAIL: chain_out_addr\[9:8\] differs)
+	$(call lockstep_long_copy,read_row_swap,mxu_act_buf.sv,s/(sram_write\[0\] ? wr_row : rd_row)/(sram_write[0] ? wr_row : {rd_row[5]$(comma) rd_row[6]$(comma) rd_row[7]$(comma) rd_row[4:0]})/)
+	$(call expect_failure,lockstep_long_read_row_swap,$(call lockstep_long_copy_bench,read_row_swap),^LOCKSTEP FAIL: res_data differs)
+	$(call lockstep_long_copy,length_reset,mxu_axi_regs.sv,s/\(TOKEN_BEATS_RESET = BEAT_BITS.\)(64);/\1(BUFFER_ROWS);/)
+	$(call expect_failure,lockstep_long_length_reset,$(call lockstep_long_copy_bench,length_reset),^LOCKSTEP FAIL: axi_rdata differs)
+	$(call lockstep_long_copy,length_bound,mxu_axi_regs.sv,s/(token_len_merged <= TOKEN_LEN_MAX)/(token_len_merged[LENGTH_BITS-1:0] <= TOKEN_LEN_MAX)/)
+	$(call expect_failure,lockstep_long_length_bound,$(call lockstep_long_copy_bench,length_bound),^LOCKSTEP FAIL: axi_bresp differs)
