@@ -13,12 +13,14 @@ DESIGN_JSON := designs/$(CELL).json
 BUILD_DIR := build/$(BLOCK)$(OUTLINE_SUFFIX)
 
 # Sign-off configurations of each outline: release 1.3's at both speed grades, the compact
-# derivative at the 1,200 MHz grade alone
+# derivative at the 1,200 MHz grade alone, and the long-token derivative at the base grade alone
 BLOCK_CONFIGS_base := signoff/$(BLOCK).toml signoff/$(BLOCK)_1200.toml
 BLOCK_CONFIGS_compact := signoff/$(BLOCK)_compact_1200.toml
+BLOCK_CONFIGS_long := signoff/$(BLOCK)_long.toml
 BLOCK_CONFIGS := $(BLOCK_CONFIGS_$(OUTLINE))
 PAIR_CONFIGS_base := signoff/mxu_pair.toml signoff/mxu_pair_1200.toml
 PAIR_CONFIGS_compact := signoff/mxu_pair_compact_1200.toml
+PAIR_CONFIGS_long := signoff/mxu_pair_long.toml
 PAIR_CONFIGS := $(PAIR_CONFIGS_$(OUTLINE))
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -68,13 +70,15 @@ include flow/mxu_pair.mk
 include flow/early_views.mk
 include scripts/checks.mk
 
-.PHONY: synth floorplan place equiv equiv-place model-test bench bench-1200 bench-pair early ci signoff signoff-block signoff-block-1200 signoff-pair signoff-pair-1200 regress-c6 clean FORCE
+.PHONY: synth floorplan place equiv equiv-place model-test bench bench-1200 bench-pair bench-long bench-pair-long early ci signoff signoff-block signoff-block-1200 signoff-pair signoff-pair-1200 regress-c6 clean FORCE
 
 # Synthesis
 synth: $(NETLIST)
 
-$(eval $(call stamp,$(STAMPS)/synth,$(DESIGN_JSON) $(RTL_FILES) $(SDC) tools/synth.tcl, \
-  SYNTH SYNTH_VERSION PLATFORM_DIR THREADS COLUMNS CORE_PERIOD_PS SRAM_MACRO))
+# The stamp names the design description's top, files and include folders, and not the whole
+# file, so that a change of the bench's runs leaves the layout standing.
+$(eval $(call stamp,$(STAMPS)/synth,$(RTL_FILES) $(SDC) tools/synth.tcl, \
+  SYNTH SYNTH_VERSION PLATFORM_DIR THREADS COLUMNS CORE_PERIOD_PS SRAM_MACRO RTL_TOP RTL_FILES RTL_INCLUDES))
 
 $(NETLIST) $(STAMPS)/synth.done &: $(STAMPS)/synth
 	mkdir -p $(BUILD_DIR)/synth
@@ -112,6 +116,13 @@ bench-1200:
 bench-pair:
 	signoff run signoff/mxu_pair.toml --only lock,design,bench --out build/signoff-bench-pair -j $(THREADS)
 
+# The long-token derivative's own benches, with mutants and coverage on the block's
+bench-long:
+	signoff run signoff/$(BLOCK)_long.toml --only $(BENCH_CHECKS) --out build/signoff-bench-long -j $(THREADS)
+
+bench-pair-long:
+	signoff run signoff/mxu_pair_long.toml --only lock,design,bench --out build/signoff-bench-pair-long -j $(THREADS)
+
 regress-c6:
 	mkdir -p build/regress-c6
 	$(call sim_run,oise_mxu_c6_tb,$(RTL_FILES) $(TB_MODELS) tb/oise_mxu_c6_tb.sv) 2>&1 | tee build/regress-c6/sim.log
@@ -128,19 +139,22 @@ endef
 early: place
 	$(foreach config,$(BLOCK_CONFIGS),$(call early_run,$(config)))
 
-# Continuous integration: the simulations, release 1.3's flow through placement and the compact
-# outline's run side by side, each step with its own log, and the last line counts the steps. The
-# three groups take 4 threads each, 12 of the machine's 15. The flows' stages then hold THREADS=4,
-# so make ci belongs in a clean clone. The early sign-off runs take most of each flow's time, so
-# release 1.3's pair early run follows the compact flow and its floorplan and cell checks follow
-# the simulations, which end first.
+# Continuous integration: the simulations, release 1.3's flow through placement, the compact
+# outline's and the long-token outline's runs side by side, each step with its own log, and the
+# last line counts the steps. The three flows take 4 threads each and the simulations 3, the
+# machine's 15. The flows' stages then hold THREADS=4, so make ci belongs in a clean clone. The
+# early sign-off runs take most of each flow's time, so release 1.3's pair early run follows the
+# compact flow, and release 1.3's floorplan and cell checks and the long-token benches follow the
+# simulations, which end first.
 CI_SIM_STEPS := model-test bench bench-1200 bench-pair regress-c6 check-reset-x check-assertions prove-close-buf \
   check-lockstep selftest-lockstep
 CI_FLOW_STEPS := place check-port-fanout selftest-port-fanout equiv-place early
 CI_COMPACT_STEPS := place equiv-place early early-pair floorplan-check check-cells
+CI_LONG_STEPS := place equiv-place early early-pair floorplan-check check-cells
 CI_AFTER_SIM_STEPS := floorplan-check check-cells
+CI_AFTER_SIM_LONG_STEPS := bench-long bench-pair-long check-reset-x check-lockstep-long selftest-lockstep-long
 CI_AFTER_COMPACT_STEPS := early-pair
-CI_SIM_THREADS ?= 4
+CI_SIM_THREADS ?= 3
 CI_FLOW_THREADS ?= 4
 CI_FLOW_SETTINGS := THREADS=$(CI_FLOW_THREADS) PNR_THREADS=$(CI_FLOW_THREADS)
 CI_LOGS := build/ci-steps
@@ -148,25 +162,30 @@ CI_LOGS := build/ci-steps
 ci:
 	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
 	{ $(call run_steps,$(CI_SIM_STEPS),$(CI_LOGS),THREADS=$(CI_SIM_THREADS)); \
-	  $(call run_steps,$(CI_AFTER_SIM_STEPS),$(CI_LOGS),$(CI_FLOW_SETTINGS)); } > $(CI_LOGS)/sim_steps.txt & sim=$$!; \
+	  $(call run_steps,$(CI_AFTER_SIM_STEPS),$(CI_LOGS),$(CI_FLOW_SETTINGS)); \
+	  $(call run_steps,$(CI_AFTER_SIM_LONG_STEPS),$(CI_LOGS),OUTLINE=long THREADS=$(CI_SIM_THREADS),long_); } \
+	  > $(CI_LOGS)/sim_steps.txt & sim=$$!; \
 	{ $(call run_steps,$(CI_FLOW_STEPS),$(CI_LOGS),$(CI_FLOW_SETTINGS)); } > $(CI_LOGS)/flow_steps.txt & flow=$$!; \
 	{ $(call run_steps,$(CI_COMPACT_STEPS),$(CI_LOGS),OUTLINE=compact $(CI_FLOW_SETTINGS),compact_); \
 	  $(call run_steps,$(CI_AFTER_COMPACT_STEPS),$(CI_LOGS),$(CI_FLOW_SETTINGS)); } > $(CI_LOGS)/compact_steps.txt & compact=$$!; \
-	wait $$sim $$flow $$compact; \
-	cat $(addprefix $(CI_LOGS)/,sim_steps.txt flow_steps.txt compact_steps.txt) | tee $(CI_LOGS)/summary.txt; \
+	{ $(call run_steps,$(CI_LONG_STEPS),$(CI_LOGS),OUTLINE=long $(CI_FLOW_SETTINGS),long_); } \
+	  > $(CI_LOGS)/long_steps.txt & long=$$!; \
+	wait $$sim $$flow $$compact $$long; \
+	cat $(addprefix $(CI_LOGS)/,sim_steps.txt flow_steps.txt compact_steps.txt long_steps.txt) | tee $(CI_LOGS)/summary.txt; \
 	passed=$$(grep -c ' passed$$' $(CI_LOGS)/summary.txt || true); \
 	failed=$$(grep -c ' FAILED$$' $(CI_LOGS)/summary.txt || true); \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Release run from a clean checkout: both outlines' blocks and pairs to GDS, the sign-off command
-# on the block's three configurations (oise_mxu and oise_mxu_1200 on release 1.3's outline,
-# oise_mxu_compact_1200 on the compact) with a power breakdown each, our checks and the pair
-# steps of both outlines, and the three pair configurations. The steps run in lanes that start as
-# soon as the lanes that they read from have ended, so at most three sign-off runs share the
-# cores at a time: with 4 cores each, three of the machine's 15 stay for the layouts, our checks
-# and the pair steps. Each step's output goes to its own log, and the last line counts the
-# steps. SIGNOFF_ARGS takes --record or --release.
+# Release run from a clean checkout: the three outlines' blocks and pairs to GDS, the sign-off
+# command on the block's four configurations (oise_mxu and oise_mxu_1200 on release 1.3's
+# outline, oise_mxu_compact_1200 on the compact, oise_mxu_long on the long-token outline) with a
+# power breakdown each, our checks and the pair steps of the three outlines, and the four pair
+# configurations. The steps run in lanes that start as soon as the lanes that they read from have
+# ended, and the long-token block's sign-off waits for release 1.3's base grade, so that at most
+# three sign-off runs share the cores at a time: with 4 cores each, three of the machine's 15 stay
+# for the layouts, our checks and the pair steps. Each step's output goes to its own log, and the
+# last line counts the steps. SIGNOFF_ARGS takes --record or --release.
 SIGNOFF_ARGS ?=
 SIGNOFF_CORES ?= 4
 SIGNOFF_LOGS := build/signoff-steps
@@ -179,6 +198,13 @@ PAIR_STEPS := pair-final pair-floorplan-fails pair-flat-timing-grades
 COMPACT_CHECK_STEPS := check-views check-scan check-reset-x-netlist check-cells-final check-clocks check-port-fanout \
   check-models selftest-cells selftest-scan selftest-views selftest-port-fanout
 COMPACT := OUTLINE=compact
+
+# The long-token block has RTL of its own, so its lane runs its own lockstep and RTL checks beside
+# every check of its layout and views
+LONG_CHECK_STEPS := check-views check-scan check-reset-x-netlist check-cells-final check-clocks check-port-fanout \
+  check-models selftest-cells selftest-scan selftest-views selftest-port-fanout selftest-reset-x check-lockstep-long \
+  selftest-lockstep-long
+LONG := OUTLINE=long
 
 # Each configuration of the outline by its grade
 signoff-block: final
@@ -213,8 +239,8 @@ signoff_lane = { missing=""; \
   mv $(SIGNOFF_LOGS)/$(1).tmp $(SIGNOFF_LOGS)/$(1).txt; cat $(SIGNOFF_LOGS)/$(1).txt
 
 # Lanes in the order of the summary
-SIGNOFF_LANES := final compact_final block block_1200 compact_block_1200 checks compact_checks pair compact_pair \
-  pair_signoff pair_1200_signoff compact_pair_1200_signoff
+SIGNOFF_LANES := final compact_final long_final block block_1200 compact_block_1200 long_block checks compact_checks \
+  long_checks pair compact_pair long_pair pair_signoff pair_1200_signoff compact_pair_1200_signoff long_pair_signoff
 
 .PHONY: $(addprefix signoff-lane-,$(SIGNOFF_LANES))
 
@@ -223,6 +249,9 @@ signoff-lane-final:
 
 signoff-lane-compact_final:
 	@$(call signoff_lane,compact_final,final,$(COMPACT),compact_)
+
+signoff-lane-long_final:
+	@$(call signoff_lane,long_final,final,$(LONG),long_)
 
 signoff-lane-block: signoff-lane-final
 	@$(call signoff_lane,block,signoff-block power-breakdown,,,final)
@@ -234,17 +263,29 @@ signoff-lane-compact_block_1200: signoff-lane-compact_final
 	@$(call signoff_lane,compact_block_1200,signoff-block-1200 power-breakdown, \
 	  $(COMPACT) POWER_SIGNOFF_DIR=build/signoff/$(BLOCK)_compact_1200,compact_grade_1200_,compact_final)
 
+# The long-token block's sign-off waits for one of release 1.3's, so that at most three sign-off
+# runs share the cores and the memory at a time
+signoff-lane-long_block: signoff-lane-long_final signoff-lane-block
+	@$(call signoff_lane,long_block,signoff-block power-breakdown, \
+	  $(LONG) POWER_SIGNOFF_DIR=build/signoff/$(BLOCK)_long,long_,long_final)
+
 signoff-lane-checks: signoff-lane-final
 	@$(call signoff_lane,checks,$(CHECK_STEPS),,,final)
 
 signoff-lane-compact_checks: signoff-lane-compact_final
 	@$(call signoff_lane,compact_checks,$(COMPACT_CHECK_STEPS),$(COMPACT),compact_,compact_final)
 
+signoff-lane-long_checks: signoff-lane-long_final
+	@$(call signoff_lane,long_checks,$(LONG_CHECK_STEPS),$(LONG),long_,long_final)
+
 signoff-lane-pair: signoff-lane-final
 	@$(call signoff_lane,pair,$(PAIR_STEPS),,,final)
 
 signoff-lane-compact_pair: signoff-lane-compact_final
 	@$(call signoff_lane,compact_pair,$(PAIR_STEPS),$(COMPACT),compact_,compact_final)
+
+signoff-lane-long_pair: signoff-lane-long_final
+	@$(call signoff_lane,long_pair,$(PAIR_STEPS),$(LONG),long_,long_final)
 
 # Each pair configuration reads its block configuration's report
 signoff-lane-pair_signoff: signoff-lane-block signoff-lane-pair
@@ -255,6 +296,9 @@ signoff-lane-pair_1200_signoff: signoff-lane-block_1200 signoff-lane-pair
 
 signoff-lane-compact_pair_1200_signoff: signoff-lane-compact_block_1200 signoff-lane-compact_pair
 	@$(call signoff_lane,compact_pair_1200_signoff,signoff-pair-1200,$(COMPACT),compact_,compact_pair-final)
+
+signoff-lane-long_pair_signoff: signoff-lane-long_block signoff-lane-long_pair
+	@$(call signoff_lane,long_pair_signoff,signoff-pair,$(LONG),long_,long_pair-final)
 
 signoff:
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); \

@@ -46,12 +46,18 @@ if {!([info exists ::flow_scan_free] && $::flow_scan_free)} {
 # The blocks tie bit 0 of both AXI responses and the read data bits that no register drives to 0,
 # and their views carry no arc on these pins. Case analysis states the value, so that the ports
 # behind them do not count as untimed.
+# CELL names the block: oise_mxu, or oise_mxu_long, whose TOKEN_LEN reaches bit 12
+set ::block_cell oise_mxu
+if {[info exists ::env(CELL)] && $::env(CELL) ne ""} {
+    set ::block_cell $::env(CELL)
+}
+set first_constant_bit [dict get {oise_mxu 11 oise_mxu_long 13} $::block_cell]
 set constant_pins {}
 foreach instance {u_north u_south} {
     foreach pin {axi_bresp[0] axi_rresp[0] axi_rdata[3]} {
         lappend constant_pins $instance/$pin
     }
-    for {set bit 11} {$bit < 32} {incr bit} {
+    for {set bit $first_constant_bit} {$bit < 32} {incr bit} {
         lappend constant_pins $instance/axi_rdata\[$bit\]
     }
 }
@@ -96,11 +102,11 @@ proc port_reference {clock} {
     }
 
     # The corner is that of the one block view that is loaded
-    set views [get_libs -quiet oise_mxu_*]
+    set views [get_libs -quiet ${::block_cell}_*]
     if {[llength $views] != 1} {
         error "the pair's port budgets need the block views of one corner, found [llength $views] libraries"
     }
-    set corner [string range [get_name [lindex $views 0]] [string length oise_mxu_] end]
+    set corner [string range [get_name [lindex $views 0]] [string length ${::block_cell}_] end]
     set table constraints/mxu_pair_latency.sdc
     if {[info exists ::env(PAIR_LATENCY_TABLE)] && $::env(PAIR_LATENCY_TABLE) ne ""} {
         set table $::env(PAIR_LATENCY_TABLE)

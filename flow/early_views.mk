@@ -2,7 +2,7 @@
 
 EARLY_VIEWS_DIR := $(BUILD_DIR)/early_views
 EARLY_PAIR_BUILD_DIR := build/mxu_pair$(OUTLINE_SUFFIX)_early
-EARLY_VIEWS := $(EARLY_VIEWS_DIR)/oise_mxu.lef $(foreach corner,$(VIEW_CORNERS),$(EARLY_VIEWS_DIR)/$(BLOCK)_$(corner).lib)
+EARLY_VIEWS := $(EARLY_VIEWS_DIR)/$(CELL).lef $(foreach corner,$(VIEW_CORNERS),$(EARLY_VIEWS_DIR)/$(CELL)_$(corner).lib)
 
 .PHONY: early-views early-pair
 
@@ -12,13 +12,13 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call stamp,$(STAMPS)/early_model_$(cor
   flow/$(BLOCK)/early_views.tcl $(BACKEND_SCRIPTS) tools/hooks/views.tcl constraints/$(BLOCK)_func.sdc, \
   $(LAYOUT_SETTINGS),$(STAMPS)/place)))
 
-$(EARLY_VIEWS_DIR)/$(BLOCK)_%.lib $(STAMPS)/early_model_%.done: $(STAMPS)/early_model_%
+$(EARLY_VIEWS_DIR)/$(CELL)_%.lib $(STAMPS)/early_model_%.done: $(STAMPS)/early_model_%
 	mkdir -p $(EARLY_VIEWS_DIR)
 	VIEW_CORNER=$* $(LAYOUT_ENV) $(PNR) flow/$(BLOCK)/early_views.tcl > $(EARLY_VIEWS_DIR)/model_$*.log 2>&1 \
 	  || { tail -n 40 $(EARLY_VIEWS_DIR)/model_$*.log; exit 1; }
 	$(stamp_done)
 
-$(EARLY_VIEWS_DIR)/oise_mxu.lef: | $(EARLY_VIEWS_DIR)/$(BLOCK)_ss.lib ;
+$(EARLY_VIEWS_DIR)/$(CELL).lef: | $(EARLY_VIEWS_DIR)/$(CELL)_ss.lib ;
 
 # The pair's synthesis and placement run in a folder of their own, so that
 # the views of the routed block never meet these. Each pair configuration

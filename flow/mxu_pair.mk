@@ -8,21 +8,22 @@ PAIR_SHIFT_SDC := constraints/mxu_pair_shift.sdc
 PAIR_LATENCY := constraints/mxu_pair$(OUTLINE_SUFFIX)_latency.sdc
 PAIR_CONFIGS_base := signoff/mxu_pair.toml signoff/mxu_pair_1200.toml
 PAIR_CONFIGS_compact := signoff/mxu_pair_compact_1200.toml
+PAIR_CONFIGS_long := signoff/mxu_pair_long.toml
 PAIR_CONFIGS := $(PAIR_CONFIGS_$(OUTLINE))
 PAIR_NETLIST := $(PAIR_BUILD_DIR)/synth/synth.v
 PAIR_STAGE_SCRIPTS := flow/lib/setup.tcl flow/lib/corners.tcl flow/mxu_pair/setup.tcl
 
 # Views of the hardened block of the same outline
 BLOCK_VIEWS ?= $(BUILD_DIR)/views
-BLOCK_LEF ?= $(BLOCK_VIEWS)/oise_mxu.lef
-BLOCK_LIB_SS ?= $(BLOCK_VIEWS)/oise_mxu_ss.lib
-BLOCK_LIB_TT ?= $(BLOCK_VIEWS)/oise_mxu_tt.lib
-BLOCK_LIB_FF ?= $(BLOCK_VIEWS)/oise_mxu_ff.lib
+BLOCK_LEF ?= $(BLOCK_VIEWS)/$(CELL).lef
+BLOCK_LIB_SS ?= $(BLOCK_VIEWS)/$(CELL)_ss.lib
+BLOCK_LIB_TT ?= $(BLOCK_VIEWS)/$(CELL)_tt.lib
+BLOCK_LIB_FF ?= $(BLOCK_VIEWS)/$(CELL)_ff.lib
 BLOCK_GDS ?= $(BUILD_DIR)/final/final.gds
-BLOCK_NETLIST ?= $(BLOCK_VIEWS)/oise_mxu.v
-BLOCK_SPEF_SS ?= $(BLOCK_VIEWS)/oise_mxu_ss.spef
-BLOCK_SPEF_TT ?= $(BLOCK_VIEWS)/oise_mxu_tt.spef
-BLOCK_SPEF_FF ?= $(BLOCK_VIEWS)/oise_mxu_ff.spef
+BLOCK_NETLIST ?= $(BLOCK_VIEWS)/$(CELL).v
+BLOCK_SPEF_SS ?= $(BLOCK_VIEWS)/$(CELL)_ss.spef
+BLOCK_SPEF_TT ?= $(BLOCK_VIEWS)/$(CELL)_tt.spef
+BLOCK_SPEF_FF ?= $(BLOCK_VIEWS)/$(CELL)_ff.spef
 # $(call block_spef,CORNER): the block's parasitics at ss, tt or ff
 block_spef = $(BLOCK_SPEF_$(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1)))))
 BLOCK_VIEW_FILES := $(BLOCK_LEF) $(BLOCK_LIB_SS) $(BLOCK_LIB_TT) $(BLOCK_LIB_FF)
@@ -50,8 +51,8 @@ endef
 # Synthesis, with the block as a black box
 pair-synth: $(PAIR_NETLIST)
 
-$(eval $(call stamp,$(PAIR_STAMPS)/synth,rtl/mxu_pair.sv rtl/oise_mxu.sv $(PAIR_SDC) tools/synth_pair.tcl, \
-  PAIR_SYNTH SYNTH_VERSION PLATFORM_DIR THREADS CORE_PERIOD_PS,))
+$(eval $(call stamp,$(PAIR_STAMPS)/synth,$(PAIR_RTL) $(PAIR_SDC) tools/synth_pair.tcl, \
+  PAIR_SYNTH SYNTH_VERSION PLATFORM_DIR THREADS CORE_PERIOD_PS PAIR_CELL CELL,))
 
 $(PAIR_NETLIST) $(PAIR_STAMPS)/synth.done &: $(PAIR_STAMPS)/synth
 	mkdir -p $(PAIR_BUILD_DIR)/synth
@@ -143,7 +144,7 @@ $(eval $(call stamp,$(PAIR_STAMPS)/final_gds,scripts/merge_gds.py,PLATFORM_DIR,$
 
 $(PAIR_FINAL)/final.gds $(PAIR_STAMPS)/final_gds.done &: $(PAIR_STAMPS)/final_gds
 	python3 scripts/merge_gds.py --def $(PAIR_FINAL)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PAIR_GDS_LEFS) \
-	  --gds $(PAIR_GDS_CELLS) $(abspath $(BLOCK_GDS)) --empty fakeram7_64x256 --out $(PAIR_FINAL)/final.gds \
+	  --gds $(PAIR_GDS_CELLS) $(abspath $(BLOCK_GDS)) --empty $(SRAM_MACRO) --out $(PAIR_FINAL)/final.gds \
 	  > $(PAIR_FINAL)/merge.log 2>&1 || { tail -n 20 $(PAIR_FINAL)/merge.log; exit 1; }
 	$(stamp_done)
 
@@ -183,8 +184,13 @@ flat_timing = $(PAIR_FLAT_ENV) MODE=$(1) CORNER=$(2) SDC=$(3) BLOCK_SPEF=$(call 
   BLOCK_SPEF_PATHS="$(or $(5),u_north u_south)" LATENCY_TABLE=$(or $(6),$(PAIR_LATENCY)) \
   $(PNR) scripts/flat_timing.tcl > $(4:.rpt=.log) 2>&1
 
+# The long-token pair is signed off at the base grade alone
 pair-flat-timing-grades:
+ifeq ($(OUTLINE),long)
+	$(MAKE) --no-print-directory FLAT_PERIOD_PS=$(BASE_PERIOD_PS) PAIR_FLAT_DIR=$(PAIR_BUILD_DIR)/flat pair-flat-timing
+else
 	$(MAKE) --no-print-directory FLAT_PERIOD_PS=$(GRADE_1200_PERIOD_PS) PAIR_FLAT_DIR=$(PAIR_BUILD_DIR)/flat pair-flat-timing
+endif
 ifeq ($(OUTLINE),base)
 	$(MAKE) --no-print-directory FLAT_PERIOD_PS=$(BASE_PERIOD_PS) PAIR_FLAT_DIR=$(PAIR_BUILD_DIR)/flat_base pair-flat-timing
 endif
@@ -222,7 +228,7 @@ pair-flat-timing-fails: $(PAIR_FINAL)/final.v $(BLOCK_NETLIST) $(FLAT_TIMING_HOO
 	sed 's/ss {clk {[0-9.]*/ss {clk {250.0/' $(PAIR_LATENCY) > $(PAIR_FLAT_DIR)/fails/stale_latency.sdc
 	! $(call flat_timing,func,ss,$(PAIR_SDC),$(PAIR_FLAT_DIR)/fails/stale_latency.rpt,,$(PAIR_FLAT_DIR)/fails/stale_latency.sdc)
 	grep -q '^FAIL register latency of clk at ss' $(PAIR_FLAT_DIR)/fails/stale_latency.log
-	{ cat $(PAIR_SDC); echo 'set_case_analysis 0 [get_pins {u_south/u_axi_regs.core_reset_seen$$_DFF_P_/CLK}]'; } \
+	{ cat $(PAIR_SDC); echo 'set_case_analysis 0 [get_pins {u_south/$(CORE_PREFIX)u_axi_regs.core_reset_seen$$_DFF_P_/CLK}]'; } \
 	  > $(PAIR_FLAT_DIR)/fails/stopped_clock.sdc
 	! $(call flat_timing,func,ff,$(PAIR_FLAT_DIR)/fails/stopped_clock.sdc,$(PAIR_FLAT_DIR)/fails/stopped_clock.rpt)
 	grep -q '^FAIL the constraints leave paths untimed: There is 1 unclocked register' $(PAIR_FLAT_DIR)/fails/stopped_clock.log

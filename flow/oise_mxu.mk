@@ -6,7 +6,7 @@ LAYOUT_SCRIPTS := flow/lib/setup.tcl flow/lib/scan.tcl
 LAYOUT_ENV := BUILD_DIR=$(BUILD_DIR) NETLIST=$(NETLIST) SDC=$(SDC) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
 PLATFORM_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+  $(PLATFORM_DIR)/lef/$(SRAM_MACRO).lef
 
 LAYOUT_SETTINGS := PLATFORM_DIR THREADS PNR PNR_VERSION CORE_PERIOD_PS
 
@@ -59,7 +59,7 @@ $(BUILD_DIR)/place/place.png $(STAMPS)/place_picture.done &: $(STAMPS)/place_pic
 
 # Floorplan and scan targets on the placed block, each outline against its own die, pin order,
 # starting utilization and band depth (flow/outlines.mk)
-FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --lef $(PLATFORM_LEFS) --die $(DIE_WIDTH) $(DIE_HEIGHT) \
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --outline $(OUTLINE) --lef $(PLATFORM_LEFS) --die $(DIE_WIDTH) $(DIE_HEIGHT) \
   --utilization-pct $(START_UTILIZATION_PCT) --utilization-tolerance $(UTILIZATION_TOLERANCE) --band-depth $(BAND_DEPTH_UM)
 FLOORPLAN_INPUTS = --floorplan-def $(BUILD_DIR)/floorplan/floorplan.def --placed-def $(BUILD_DIR)/place/place.def \
   --chains $(BUILD_DIR)/place/chains.txt --flow-dir flow --pin-order $(PIN_ORDER)
@@ -107,7 +107,7 @@ route-pictures: $(BUILD_DIR)/route/congestion.png $(BUILD_DIR)/route/groute.png
 $(eval $(call stamp,$(STAMPS)/congestion_map,scripts/congestion_map.py,PLATFORM_DIR,$(STAMPS)/groute))
 
 $(BUILD_DIR)/route/congestion.png $(STAMPS)/congestion_map.done &: $(STAMPS)/congestion_map
-	python3 scripts/congestion_map.py --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+	python3 scripts/congestion_map.py --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/$(SRAM_MACRO).lef \
 	  --def $(BUILD_DIR)/route/groute.def --segments $(BUILD_DIR)/route/groute.segments --gcell 0.57 \
 	  --png $(BUILD_DIR)/route/congestion.png --report $(BUILD_DIR)/route/congestion.txt
 	$(stamp_done)
@@ -155,7 +155,7 @@ $(eval $(call stamp,$(STAMPS)/final_gds,scripts/merge_gds.py,PLATFORM_DIR,$(STAM
 
 $(BUILD_DIR)/final/final.gds $(STAMPS)/final_gds.done &: $(STAMPS)/final_gds
 	python3 scripts/merge_gds.py --def $(BUILD_DIR)/final/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PLATFORM_LEFS) \
-	  --gds $(foreach vt,R L SL,$(GDS_DIR)/asap7sc7p5t_28_$(vt)_220121a.gds) --empty fakeram7_64x256 --out $(BUILD_DIR)/final/final.gds \
+	  --gds $(foreach vt,R L SL,$(GDS_DIR)/asap7sc7p5t_28_$(vt)_220121a.gds) --empty $(SRAM_MACRO) --out $(BUILD_DIR)/final/final.gds \
 	  > $(BUILD_DIR)/final/merge_gds.log 2>&1 || { tail -n 20 $(BUILD_DIR)/final/merge_gds.log; exit 1; }
 	$(stamp_done)
 
@@ -184,7 +184,7 @@ $(eval $(call stamp,$(STAMPS)/floorplan_picture,scripts/block_picture.py,PLATFOR
 
 $(BUILD_DIR)/final/floorplan.png $(STAMPS)/floorplan_picture.done &: $(STAMPS)/floorplan_picture
 	python3 scripts/block_picture.py $(BUILD_DIR)/final/final.def $(BUILD_DIR)/final/floorplan.png \
-	  --macro-lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef > $(BUILD_DIR)/final/floorplan_picture.log
+	  --macro-lef $(PLATFORM_DIR)/lef/$(SRAM_MACRO).lef > $(BUILD_DIR)/final/floorplan_picture.log
 	$(stamp_done)
 
 final: finish views $(BUILD_DIR)/final/final.png $(BUILD_DIR)/final/floorplan.png
@@ -193,8 +193,8 @@ final: finish views $(BUILD_DIR)/final/final.png $(BUILD_DIR)/final/floorplan.pn
 # constraints of both modes at each speed grade of the outline (VIEW_SDCS)
 # as resolved on the layout (the base grade's as BLOCK_MODE.sdc, the
 # 1,200 MHz grade's as BLOCK_1200_MODE.sdc), and the pin order
-VIEWS := $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views/$(BLOCK)_$(corner).lib) \
-  $(foreach sdc,$(VIEW_SDCS),$(BUILD_DIR)/views/$(BLOCK)_$(sdc).sdc) $(BUILD_DIR)/views/pin_order.txt
+VIEWS := $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views/$(CELL)_$(corner).lib) \
+  $(foreach sdc,$(VIEW_SDCS),$(BUILD_DIR)/views/$(CELL)_$(sdc).sdc) $(BUILD_DIR)/views/pin_order.txt
 
 views: $(VIEWS)
 
@@ -205,15 +205,15 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call stamp,$(STAMPS)/model_$(corner), 
 $(foreach sdc,$(VIEW_SDCS),$(eval $(call stamp,$(STAMPS)/sdc_$(sdc), \
   $(VIEW_SCRIPTS) constraints/$(BLOCK)_$(lastword $(subst _, ,$(sdc))).sdc,$(LAYOUT_SETTINGS) BASE_PERIOD_PS GRADE_1200_PERIOD_PS,$(STAMPS)/finish)))
 
-$(BUILD_DIR)/views/$(BLOCK)_%.lib $(BUILD_DIR)/views/$(BLOCK)_%.spef $(STAMPS)/model_%.done: $(STAMPS)/model_%
+$(BUILD_DIR)/views/$(CELL)_%.lib $(BUILD_DIR)/views/$(CELL)_%.spef $(STAMPS)/model_%.done: $(STAMPS)/model_%
 	mkdir -p $(BUILD_DIR)/views
 	VIEW_CORNER=$* VIEW_MODE=func VIEW_KIND=model $(LAYOUT_ENV) $(PNR) flow/$(BLOCK)/views.tcl > $(BUILD_DIR)/views/model_$*.log 2>&1 \
 	  || { tail -n 40 $(BUILD_DIR)/views/model_$*.log; exit 1; }
 	$(stamp_done)
 
-$(BUILD_DIR)/views/$(BLOCK)_%.sdc $(STAMPS)/sdc_%.done: $(STAMPS)/sdc_%
+$(BUILD_DIR)/views/$(CELL)_%.sdc $(STAMPS)/sdc_%.done: $(STAMPS)/sdc_%
 	mkdir -p $(BUILD_DIR)/views
-	VIEW_CORNER=ss VIEW_MODE=$(lastword $(subst _, ,$*)) VIEW_KIND=sdc VIEW_SDC_NAME=$(BLOCK)_$* \
+	VIEW_CORNER=ss VIEW_MODE=$(lastword $(subst _, ,$*)) VIEW_KIND=sdc VIEW_SDC_NAME=$(CELL)_$* \
 	  $(LAYOUT_ENV) CORE_PERIOD_PS=$(if $(filter 1200_%,$*),$(GRADE_1200_PERIOD_PS),$(BASE_PERIOD_PS)) \
 	  $(PNR) flow/$(BLOCK)/views.tcl > $(BUILD_DIR)/views/sdc_$*.log 2>&1 || { tail -n 40 $(BUILD_DIR)/views/sdc_$*.log; exit 1; }
 	$(stamp_done)
@@ -226,32 +226,32 @@ $(BUILD_DIR)/views/pin_order.txt $(STAMPS)/views_pin_order.done &: $(STAMPS)/vie
 	$(stamp_done)
 
 # Scan chains traced from the views' netlist, as ScanDEF
-SCAN_DEF := $(BUILD_DIR)/views/$(BLOCK).scandef
-SCAN_TRACE = python3 scripts/write_scandef.py --lef $(PLATFORM_LEFS) --top $(BLOCK)
+SCAN_DEF := $(BUILD_DIR)/views/$(CELL).scandef
+SCAN_TRACE = python3 scripts/write_scandef.py --lef $(PLATFORM_LEFS) --top $(CELL)
 
 $(eval $(call stamp,$(STAMPS)/views_scandef,scripts/write_scandef.py,PLATFORM_DIR,$(STAMPS)/model_ss))
 
 $(SCAN_DEF) $(STAMPS)/views_scandef.done &: $(STAMPS)/views_scandef
-	$(SCAN_TRACE) --netlist $(BUILD_DIR)/views/$(BLOCK).v --out $(SCAN_DEF) | tee $(BUILD_DIR)/views/scandef.log
+	$(SCAN_TRACE) --netlist $(BUILD_DIR)/views/$(CELL).v --out $(SCAN_DEF) | tee $(BUILD_DIR)/views/scandef.log
 	$(stamp_done)
 
 # Hand-off folder: the views above with the merged GDS, the pin positions as placed, the scan
 # chains, and a manifest that names the run (RUN=r2) and the commit that made them
 RUN ?= unnamed
-HANDOFF_FILES := $(VIEWS) $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views/$(BLOCK)_$(corner).spef) \
-  $(BUILD_DIR)/views/$(BLOCK).lef $(BUILD_DIR)/views/$(BLOCK).v $(BUILD_DIR)/views/$(BLOCK).gds \
+HANDOFF_FILES := $(VIEWS) $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views/$(CELL)_$(corner).spef) \
+  $(BUILD_DIR)/views/$(CELL).lef $(BUILD_DIR)/views/$(CELL).v $(BUILD_DIR)/views/$(CELL).gds \
   $(BUILD_DIR)/views/pin_positions.txt $(SCAN_DEF)
 
 views: $(BUILD_DIR)/views/manifest.csv
 
 # The SS session writes the LEF and the netlist too
-$(BUILD_DIR)/views/$(BLOCK).lef $(BUILD_DIR)/views/$(BLOCK).v: | $(BUILD_DIR)/views/$(BLOCK)_ss.lib ;
+$(BUILD_DIR)/views/$(CELL).lef $(BUILD_DIR)/views/$(CELL).v: | $(BUILD_DIR)/views/$(CELL)_ss.lib ;
 
 $(eval $(call stamp,$(STAMPS)/views_gds,,,$(STAMPS)/final_gds))
 
-$(BUILD_DIR)/views/$(BLOCK).gds $(STAMPS)/views_gds.done &: $(STAMPS)/views_gds
+$(BUILD_DIR)/views/$(CELL).gds $(STAMPS)/views_gds.done &: $(STAMPS)/views_gds
 	mkdir -p $(BUILD_DIR)/views
-	cp $(BUILD_DIR)/final/final.gds $(BUILD_DIR)/views/$(BLOCK).gds
+	cp $(BUILD_DIR)/final/final.gds $(BUILD_DIR)/views/$(CELL).gds
 	$(stamp_done)
 
 $(eval $(call stamp,$(STAMPS)/views_pin_positions,,,$(BUILD_DIR)/stamps/pins))
@@ -317,9 +317,9 @@ kit_libs = $(foreach vt,LVT SLVT RVT,$(foreach group,AO_$(vt)_$(1)_nldm_211120.l
   SEQ_$(vt)_$(1)_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
 corner_process = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 MODEL_CHECK_JOBS ?= 1
-MODEL_CHECK = python3 scripts/check_timing_model.py --netlist $(BUILD_DIR)/views/$(BLOCK).v --jobs $(MODEL_CHECK_JOBS) \
-  --libs $(call kit_libs,$(call corner_process,$(1))) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
-  --spef $(BUILD_DIR)/views/$(BLOCK)_$(1).spef
+MODEL_CHECK = python3 scripts/check_timing_model.py --top $(CELL) --netlist $(BUILD_DIR)/views/$(CELL).v --jobs $(MODEL_CHECK_JOBS) \
+  --libs $(call kit_libs,$(call corner_process,$(1))) $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MACRO).lib \
+  --spef $(BUILD_DIR)/views/$(CELL)_$(1).spef
 MODEL_MODES := --mode func constraints/$(BLOCK)_func.sdc --mode shift constraints/$(BLOCK)_shift.sdc flow_scan_free=1 \
   --mode scan_free constraints/$(BLOCK)_func.sdc flow_scan_free=1
 
@@ -333,17 +333,17 @@ MODEL_MODES := --mode func constraints/$(BLOCK)_func.sdc --mode shift constraint
 check-models: $(foreach corner,$(VIEW_CORNERS),check-models-$(corner)) selftest-models
 
 $(foreach corner,$(VIEW_CORNERS),check-models-$(corner)): check-models-%: $(VIEWS)
-	$(call MODEL_CHECK,$*) $(MODEL_MODES) --model $(BUILD_DIR)/views/$(BLOCK)_$*.lib --corner $* \
+	$(call MODEL_CHECK,$*) $(MODEL_MODES) --model $(BUILD_DIR)/views/$(CELL)_$*.lib --corner $* \
 	  --out-dir $(BUILD_DIR)/views/check_$* | tee $(BUILD_DIR)/views/check_$*.txt
 
 # The check must fail on the SS model against the FF netlist, and on a table cut short
 selftest-models: $(VIEWS)
-	! $(call MODEL_CHECK,ff) --mode func constraints/$(BLOCK)_func.sdc --model $(BUILD_DIR)/views/$(BLOCK)_ss.lib \
+	! $(call MODEL_CHECK,ff) --mode func constraints/$(BLOCK)_func.sdc --model $(BUILD_DIR)/views/$(CELL)_ss.lib \
 	  --corner ss-on-ff --out-dir $(BUILD_DIR)/views/check_ss_on_ff > $(BUILD_DIR)/views/check_ss_on_ff.txt
 	grep -q '^FAIL ss-on-ff func: worst difference' $(BUILD_DIR)/views/check_ss_on_ff.txt
 	head -n 100 $(BUILD_DIR)/views/check_ss_on_ff/func/model.tsv > $(BUILD_DIR)/views/check_ss_on_ff/func/model_cut.tsv
 	mv $(BUILD_DIR)/views/check_ss_on_ff/func/model_cut.tsv $(BUILD_DIR)/views/check_ss_on_ff/func/model.tsv
-	! $(call MODEL_CHECK,ff) --mode func constraints/$(BLOCK)_func.sdc --model $(BUILD_DIR)/views/$(BLOCK)_ss.lib \
+	! $(call MODEL_CHECK,ff) --mode func constraints/$(BLOCK)_func.sdc --model $(BUILD_DIR)/views/$(CELL)_ss.lib \
 	  --corner cut --reuse --out-dir $(BUILD_DIR)/views/check_ss_on_ff > $(BUILD_DIR)/views/check_cut.txt
 	grep -q 'model.tsv stops before its end line' $(BUILD_DIR)/views/check_cut.txt
 	grep -q '^FAIL port slacks of the model .* at cut: the comparison did not run' $(BUILD_DIR)/views/check_cut.txt

@@ -5,7 +5,11 @@
 # same netlist, and the third on its own netlist.
 OUTLINE ?= base
 CELL := oise_mxu
+PAIR_CELL := mxu_pair
+PAIR_RTL := rtl/oise_mxu.sv rtl/mxu_pair.sv
+CORE_PREFIX :=
 SRAM_MACRO := fakeram7_64x256
+RESET_X_TB := reset_x_tb
 
 ifeq ($(OUTLINE),base)
 OUTLINE_SUFFIX :=
@@ -30,15 +34,19 @@ VIEW_SDCS := 1200_func 1200_shift
 else ifeq ($(OUTLINE),long)
 OUTLINE_SUFFIX := _long
 CELL := oise_mxu_long
+PAIR_CELL := mxu_pair_long
+PAIR_RTL := rtl/oise_mxu_long.sv rtl/mxu_pair_long.sv
+CORE_PREFIX := u_core.
 SRAM_MACRO := fakeram7_256x256
+RESET_X_TB := reset_x_long_tb
 CORE_PERIOD_PS := 938
-DIE_WIDTH :=
-DIE_HEIGHT :=
+DIE_WIDTH := 286.848
+DIE_HEIGHT := 179.28
 PIN_ORDER := flow/oise_mxu/pin_order_long.txt
 STRAP_PITCH_UM := 5.4
 BAND_DEPTH_UM := 40.0
 PLACE_DENSITY := 0.45
-START_UTILIZATION_PCT := 53.0
+START_UTILIZATION_PCT := 52.5
 VIEW_SDCS := func shift
 else
 $(error OUTLINE is $(OUTLINE), expected base, compact or long)
@@ -47,4 +55,4 @@ endif
 # VIEW_SDCS names the hand-off constraints: both speed grades' on release 1.3's outline, and the
 # 1,200 MHz grade's alone on the compact one, which is signed off at that grade only.
 OUTLINE_SETTINGS := OUTLINE DIE_WIDTH DIE_HEIGHT PIN_ORDER STRAP_PITCH_UM BAND_DEPTH_UM PLACE_DENSITY
-export OUTLINE DIE_WIDTH DIE_HEIGHT PIN_ORDER STRAP_PITCH_UM BAND_DEPTH_UM PLACE_DENSITY CELL SRAM_MACRO
+export OUTLINE DIE_WIDTH DIE_HEIGHT PIN_ORDER STRAP_PITCH_UM BAND_DEPTH_UM PLACE_DENSITY CELL PAIR_CELL PAIR_RTL SRAM_MACRO

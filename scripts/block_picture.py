@@ -10,6 +10,8 @@ import klayout.lay as lay
 
 # Units by instance name, and their colours. Only registers keep their names
 # through synthesis, so a tile takes the unit that owns most of its registers.
+# The long-token cell's units stand under its u_core level.
+CORE_LEVEL = re.compile(r"^u_core\.")
 UNITS = [
     ("chain and pass-through band", re.compile(r"^u_(passthru|chain)\."), 0x4477AA),
     ("MAC columns 0 to 3", re.compile(r"^gen_column\\\[[0-3]\\\]"), 0xCC6677),
@@ -104,8 +106,9 @@ def main():
             continue
         key = (x // tile, y // tile)
         occupied.add(key)
+        unit_name = CORE_LEVEL.sub("", name)
         for index, (_, pattern, _) in enumerate(UNITS):
-            if pattern.search(name):
+            if pattern.search(unit_name):
                 votes[key][index] += 1
                 break
     # Spare groups, each drawn as a square around its cells

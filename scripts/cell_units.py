@@ -19,7 +19,8 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP|FILLERxp)")
 
 
 def unit_of(register):
-    name = register.lstrip("\\")
+    # The long-token cell's units stand under its u_core level
+    name = re.sub(r"^u_core\.", "", register.lstrip("\\"))
     if "." in name:
         return re.sub(r"\[\d+\]", "", name.split(".", 1)[0])
     if name.startswith("spare_"):

@@ -18,8 +18,9 @@ ADDED_CELL_GROUPS = (("clkbuf", "clock tree"), ("clk_", "clock tree"), ("hold", 
 
 
 def unit_of(instance):
-    """RTL unit of an instance, or the kind of cell that layout added."""
-    name = instance.replace("\\", "")
+    """RTL unit of an instance, or the kind of cell that layout added. The long-token cell's units
+    stand under its u_core level."""
+    name = re.sub(r"^u_core\.", "", instance.replace("\\", ""))
     if "." in name:
         return re.sub(r"\[\d+\]", "", name.split(".", 1)[0])
     for prefix, group in ADDED_CELL_GROUPS:

@@ -11,6 +11,7 @@ from check_views import Unreadable, read_pin_order
 
 # The outline's die, starting utilization, pin spans and band depth come from the command line
 ASPECT = 1.6
+HEIGHT_GRID = 2.16
 MIN_CHANNEL = 10.0
 HALO_X = 3.0
 HALO_Y = 1.08
@@ -21,9 +22,32 @@ CHAIN_COUNT = 16
 PIN_LAYERS = {"M4", "M5", "M6", "M7"}
 SIDE_LAYER = "M4"
 TOP_SIGNAL_LAYER = 7
-SRAM = "fakeram7_64x256"
+PIN_ESCAPE = 3.0
+SITE_WIDTH = 0.054
+PIN_GRID = 0.048
+POCKET_ROWS = 28.4
+SHORTEST_ROW = 14.0
 # Repair also buffers data nets with the kit's clock inverters
 BUFFERS = r"(BUF|INV|HB|CKINVDC)"
+
+
+class Outline:
+    """The cell that an outline lays out, and how its SRAMs stand."""
+
+    def __init__(self, ports, sram, prefix, arrangement):
+        self.ports = ports
+        self.sram = sram
+        self.prefix = prefix
+        self.arrangement = arrangement
+
+
+# Release 1.3's cell in its own outline and the compact one, and the long-token cell, which wraps
+# the core as u_core and stands its SRAMs in a west column and a south row
+OUTLINES = {
+    "base": Outline(3143, "fakeram7_64x256", "", "stacked"),
+    "compact": Outline(3143, "fakeram7_64x256", "", "stacked"),
+    "long": Outline(3147, "fakeram7_256x256", "u_core.", "row"),
+}
 
 
 def read_lef_macros(paths):
@@ -190,12 +214,14 @@ def overlaps(one, two):
     return one[0] < two[2] and two[0] < one[2] and one[1] < two[3] and two[1] < one[3]
 
 
-def srams_by_role(layout):
+def srams_by_role(layout, outline):
     roles = {}
+    pattern = re.compile(rf"{re.escape(outline.prefix)}"
+                         r"(?:u_act_buf[./]u_sram_(a[0-2])|u_weight_buf[./]u_sram_(b[01]h[01]))[./]u_macro")
     for name, (master, place) in layout.components.items():
-        match = re.search(r"u_sram_(a[0-2]|b[01]h[01])[./]u_macro$", name)
-        if master == SRAM and match:
-            roles[match.group(1)] = name
+        match = pattern.fullmatch(name)
+        if master == outline.sram and match:
+            roles[match.group(1) or match.group(2)] = name
     return roles
 
 
@@ -251,6 +277,9 @@ def check_outline(report, plan, macros, die, utilization_pct, tolerance):
     x0, y0, x1, y1 = plan.die
     report.check(abs(x1 - x0 - die[0]) < TOLERANCE and abs(y1 - y0 - die[1]) < TOLERANCE,
                  f"die is the outline's {die[0]:.3f} x {die[1]:.3f} um", f"{x1 - x0:.3f} x {y1 - y0:.3f} um")
+    steps = round((y1 - y0) / HEIGHT_GRID)
+    report.check(abs(y1 - y0 - steps * HEIGHT_GRID) < TOLERANCE, f"die height on the {HEIGHT_GRID} um grid",
+                 f"{y1 - y0:.3f} um is {(y1 - y0) / HEIGHT_GRID:.3f} steps", figure=f"{steps} steps")
     aspect = (x1 - x0) / (y1 - y0)
     report.check(abs(aspect - ASPECT) <= 0.01 * ASPECT, "outline aspect 1.6 : 1", figure=f"{aspect:.4f}")
 
@@ -266,10 +295,13 @@ def check_outline(report, plan, macros, die, utilization_pct, tolerance):
     print(f"INFO starting cell density {100.0 * cells / placeable:.2f}% over the placeable core")
 
 
-def check_macros(report, layout, macros):
+def check_macros(report, layout, macros, outline):
     core = layout.core()
-    roles = srams_by_role(layout)
-    report.check(len(roles) == 7, "seven SRAMs found by role", ", ".join(sorted(roles)))
+    roles = srams_by_role(layout, outline)
+    others = sum(1 for master, _ in layout.components.values()
+                 if macros[master]["class"].startswith("BLOCK") and master != outline.sram)
+    report.check(len(roles) == 7, "seven SRAMs found by role", ", ".join(sorted(roles))
+                 + (f"; {others} SRAMs of another master than {outline.sram}" if others else ""))
     if len(roles) != 7:
         return {}
     boxes = {role: layout.box(name, macros) for role, name in roles.items()}
@@ -297,6 +329,14 @@ def check_macros(report, layout, macros):
             blocked.append(role)
     report.check(not blocked, "SRAM pins face the logic", " ".join(blocked))
 
+    if outline.arrangement == "row":
+        check_sram_row(report, core, boxes, orient)
+    else:
+        check_sram_stacks(report, core, boxes, orient)
+    return boxes
+
+
+def check_sram_stacks(report, core, boxes, orient):
     west = [r for r in ("a0", "a1") if abs(boxes[r][0] - core[0]) > 0.01 or orient[r] != "FN"]
     stacked = boxes["a0"][1] >= boxes["a1"][3] - 1e-6
     report.check(not west and stacked, "A0 and A1 flush west, mirrored, A0 on top", " ".join(west))
@@ -316,7 +356,42 @@ def check_macros(report, layout, macros):
                  and abs(boxes[f"b{b}h0"][2] - boxes[f"b{b}h1"][0]) < 0.01 for b in (0, 1))
     report.check(south and banks and halves,
                  "weight SRAMs back to back on the south edge, bank 0 on top, half 0 facing west")
-    return boxes
+
+
+def check_sram_row(report, core, boxes, orient):
+    """The long-token cell: A0 over A1 in a column near the west edge, then A2 and the weight
+    SRAMs in one row along the south edge."""
+    column = []
+    for role in ("a0", "a1"):
+        inset = boxes[role][0] - core[0]
+        if not PIN_ESCAPE - TOLERANCE <= inset < PIN_ESCAPE + SITE_WIDTH or orient[role] != "FN":
+            column.append(f"{role} {inset:.3f} um in, {orient[role]}")
+    if core[3] - boxes["a0"][3] >= PIN_GRID:
+        column.append(f"a0 {core[3] - boxes['a0'][3]:.3f} um below the top")
+    if abs(boxes["a0"][1] - boxes["a1"][3] - STACK_GAP) > 0.01:
+        column.append(f"a0 {boxes['a0'][1] - boxes['a1'][3]:.3f} um above a1")
+    report.check(not column, f"A0 and A1 {PIN_ESCAPE:.0f} um in from the west edge, mirrored, stacked from the top",
+                 "; ".join(column))
+
+    # A2 faces A1 across the pocket of the activation logic
+    pocket = boxes["a2"][0] - boxes["a1"][2] - 2 * HALO_X
+    report.check(orient["a2"] == "N" and boxes["a2"][1] - core[1] < 0.1 and boxes["a2"][3] > boxes["a1"][1]
+                 and pocket >= POCKET_ROWS - TOLERANCE,
+                 f"A2 on the south edge facing A1 across at least {POCKET_ROWS} um of rows",
+                 f"{orient['a2']}, {boxes['a2'][1] - core[1]:.3f} um up, {pocket:.3f} um of rows",
+                 figure=f"{pocket:.3f} um of rows")
+
+    # Each half's bank 0 faces its bank 1 across a channel, and the backs abut
+    order = ("b0h0", "b1h0", "b0h1", "b1h1")
+    faults = [role for role in order if boxes[role][1] - core[1] >= 0.1
+              or orient[role] != ("FN" if role.startswith("b0") else "N")]
+    faults += [f"{one}/{two} apart" for one, two in (("a2", "b0h0"), ("b1h0", "b0h1"))
+               if abs(boxes[two][0] - boxes[one][2]) >= 0.01]
+    channels = [boxes[f"b1h{half}"][0] - boxes[f"b0h{half}"][2] for half in (0, 1)]
+    faults += [f"channel {half} {width:.3f} um" for half, width in enumerate(channels)
+               if width <= 2 * HALO_X + SHORTEST_ROW]
+    report.check(not faults, "weight SRAMs in one row on the south edge, each half's banks facing across a channel",
+                 "; ".join(faults), figure=f"channels {channels[0]:.3f} and {channels[1]:.3f} um")
 
 
 def channels(boxes):
@@ -362,9 +437,9 @@ def pin_side(layout, pin):
     return min(distances, key=distances.get), min(distances.values())
 
 
-def check_pins(report, layout, boxes, groups):
+def check_pins(report, layout, boxes, groups, outline):
     signal = {n: p for n, p in layout.pins.items() if p["use"] not in ("POWER", "GROUND")}
-    report.check(len(signal) == 3143, "3,143 signal ports", str(len(signal)))
+    report.check(len(signal) == outline.ports, f"{outline.ports:,} signal ports", str(len(signal)))
     unplaced = [n for n, p in signal.items() if p["at"] is None or p["layer"] is None]
     report.check(not unplaced, "every port has a pin", " ".join(unplaced[:5]))
     if unplaced:
@@ -402,8 +477,9 @@ def check_pins(report, layout, boxes, groups):
 
     check_pin_order(report, layout, signal, groups)
 
-    # M4 on the west edge only where no SRAM stands in front
-    shielded = [b for b in boxes.values() if b[0] - layout.die[0] < 5.0]
+    # M4 on the west edge only where no SRAM stands in front. An SRAM that leaves the pin escape
+    # strip free lets the wires climb over it, as the long-token cell's A0 and A1 do.
+    shielded = [b for b in boxes.values() if b[0] - layout.core()[0] < PIN_ESCAPE - TOLERANCE]
     covered = [n for n, p in signal.items() if expected[n][0] == "west" and p["layer"] == "M4"
                and any(b[1] <= p["at"][1] <= b[3] for b in shielded)]
     report.check(not covered, "west M4 pins only where no SRAM stands in front", " ".join(covered[:5]))
@@ -526,7 +602,7 @@ def clock_root(layout, index, inst):
     return None
 
 
-def check_band(report, layout, index, band_depth):
+def check_band(report, layout, index, band_depth, prefix):
     die_top = layout.die[3]
     strays = []
     depths = []
@@ -545,7 +621,8 @@ def check_band(report, layout, index, band_depth):
             found = None
             for gate_pin in ("A", "B", "A1", "A2"):
                 _, source = through_buffers(layout, index, gate, gate_pin)
-                if source and source[0].startswith("u_chain.") and master_of(layout, source[0]).startswith("SDFH"):
+                if source and source[0].startswith(prefix + "u_chain.") \
+                        and master_of(layout, source[0]).startswith("SDFH"):
                     found = source
                     break
         if found is None or not master_of(layout, found[0]).startswith("SDFH"):
@@ -637,7 +714,7 @@ SPARE_REACH = 10.0
 SPARE_NEIGHBOURS = 10
 
 
-def check_spares(report, layout, index):
+def check_spares(report, layout, index, prefix):
     groups = defaultdict(lambda: defaultdict(list))
     for name, (master, place) in layout.components.items():
         found = re.fullmatch(r"spare_([a-z_]+)_(\d+)_([a-z0-9]+)_(\d+)", name)
@@ -666,7 +743,7 @@ def check_spares(report, layout, index):
     for (region, group), kinds in sorted(groups.items()):
         if region not in SPARE_REGIONS:
             continue
-        prefixes = SPARE_REGIONS[region][1]
+        prefixes = tuple(prefix + unit for unit in SPARE_REGIONS[region][1])
         points = [place[:2] for name, (master, place) in layout.components.items()
                   if place and name.startswith(prefixes)]
         for kind, names in kinds.items():
@@ -718,6 +795,7 @@ def check_settings(report, layout, flow_dir):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--outline", required=True, choices=sorted(OUTLINES))
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and SRAM LEF files")
     parser.add_argument("--floorplan-def", required=True)
     parser.add_argument("--placed-def", required=True)
@@ -733,6 +811,7 @@ def main():
                         help="depth of the register band's centre below the north edge in um")
     args = parser.parse_args()
 
+    outline = OUTLINES[args.outline]
     macros = read_lef_macros(args.lef)
     plan = Def(args.floorplan_def)
     layout = Def(args.placed_def)
@@ -753,13 +832,13 @@ def main():
 
     report = Report()
     check_outline(report, plan, macros, args.die, args.utilization_pct, args.utilization_tolerance)
-    boxes = check_macros(report, layout, macros)
+    boxes = check_macros(report, layout, macros, outline)
     if boxes:
         check_keepouts(report, layout, macros, boxes)
-    check_pins(report, layout, boxes, groups)
-    check_band(report, layout, index, args.band_depth)
+    check_pins(report, layout, boxes, groups, outline)
+    check_band(report, layout, index, args.band_depth, outline.prefix)
     check_chains(report, layout, index, args.chains)
-    check_spares(report, layout, index)
+    check_spares(report, layout, index, outline.prefix)
     check_settings(report, layout, args.flow_dir)
 
     print(f"{report.passed} passed, {report.failed} failed")

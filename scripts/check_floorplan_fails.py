@@ -12,13 +12,31 @@ from pathlib import Path
 from check_views import read_pin_order
 
 SRAM_ROLES = ("a0", "a1", "a2", "b0h0", "b0h1", "b1h0", "b1h1")
+# Units of the cell, under the long-token cell's u_core level where it has one
+UNIT = r"(?:\w+\.)?"
+
+
+def macro_sizes(command):
+    """Sizes in database units of the macros in the LEF files that the check reads."""
+    paths = []
+    if "--lef" in command:
+        for word in command[command.index("--lef") + 1:]:
+            if word.startswith("--"):
+                break
+            paths.append(word)
+    sizes = {}
+    for path in paths:
+        found = re.findall(r"^MACRO (\S+)\s*$.*?^\s*SIZE ([\d.]+) BY ([\d.]+) ;", Path(path).read_text(), re.M | re.S)
+        sizes.update({name: (round(float(width) * 1000), round(float(height) * 1000)) for name, width, height in found})
+    return sizes
 
 
 class Inputs:
     """Texts of the check's inputs, with helpers that find objects by name or role."""
 
-    def __init__(self, paths):
+    def __init__(self, paths, sizes):
         self.paths = paths
+        self.sizes = sizes
         self.texts = {}
 
     def text(self, key):
@@ -40,10 +58,19 @@ class Inputs:
         return self.component(key, match.group(1))
 
     def sram_box(self, key, role):
-        """SRAM corners in database units; the macro is 33.25 x 46.8 um and stands upright."""
+        """SRAM corners in database units; the macro stands upright."""
         match = self.sram(key, role)
+        if match.group(1) not in self.sizes:
+            raise LookupError(f"no LEF size for {match.group(1)}")
+        width, height = self.sizes[match.group(1)]
         x, y = int(match.group(3)), int(match.group(4))
-        return x, y, x + 33250, y + 46800
+        return x, y, x + width, y + height
+
+    def core_x(self, key):
+        rows = re.findall(r"^ROW \S+ \S+ (-?\d+) ", self.text(key), re.M)
+        if not rows:
+            raise LookupError(f"no rows in {self.paths[key]}")
+        return min(int(x) for x in rows)
 
     def statement(self, key, section, name):
         """Span of one statement of a DEF section, from its dash to its semicolon."""
@@ -98,6 +125,11 @@ def die_widened(inputs):
                       lambda m: f"DIEAREA ( 0 0 ) ( {int(m.group(1)) + 21600} ")
 
 
+def die_off_grid(inputs):
+    inputs.substitute("floorplan", r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \)",
+                      lambda m: f"DIEAREA ( 0 0 ) ( {m.group(1)} {int(m.group(2)) + 1080} )")
+
+
 def cells_doubled(inputs):
     text = inputs.text("floorplan")
     start = text.index("\nCOMPONENTS ")
@@ -138,7 +170,7 @@ def bank_lifted(inputs):
 
 def cell_in_keepout(inputs):
     _, y, x1, _ = inputs.sram_box("placed", "a0")
-    name = re.search(r"^    - (u_act_in\.\S+) \S+ \+ PLACED ", inputs.text("placed"), re.M).group(1)
+    name = re.search(rf"^    - ({UNIT}u_act_in\.\S+) \S+ \+ PLACED ", inputs.text("placed"), re.M).group(1)
     inputs.place("placed", name, x1 + 1000, y + 10260)
 
 
@@ -173,7 +205,11 @@ def north_pin_early(inputs):
     inputs.edit("placed", "PINS", "pt_in[0]", r"FIXED \( (\d+) ", f"FIXED ( {x} ")
 
 
+# A1 is first moved flush against the west edge, where release 1.3's arrangement already has it.
+# The long-token cell's M4 pins over A1 then have no strip to climb in.
 def west_pin_behind_sram(inputs):
+    a1 = inputs.sram("placed", "a1")
+    inputs.place("placed", a1.group(0).split()[1], inputs.core_x("placed"), int(a1.group(4)))
     _, y0, _, _ = inputs.sram_box("placed", "a1")
     track = re.search(r"^TRACKS Y (-?\d+) DO \d+ STEP (\d+) LAYER M4 ;", inputs.text("placed"), re.M)
     start, step = int(track.group(1)), int(track.group(2))
@@ -196,7 +232,7 @@ def west_pin_off_grid(inputs):
 
 
 def valid_out_of_band(inputs):
-    name = re.search(r"^    - (u_chain\.forward_valid\$\S*) ", inputs.text("placed"), re.M).group(1)
+    name = re.search(rf"^    - ({UNIT}u_chain\.forward_valid\$\S*) ", inputs.text("placed"), re.M).group(1)
     inputs.move("placed", name, dy=12960)
 
 
@@ -254,16 +290,17 @@ def wire_on_m8(inputs):
 # Case name, its damage, and the failures that it must show
 CASES = [
     ("die_widened", die_widened, ["die is the outline's", "outline aspect 1.6 : 1"]),
+    ("die_off_grid", die_off_grid, ["die is the outline's", "die height on the 2.16 um grid"]),
     ("cells_doubled", cells_doubled, ["starting utilization"]),
     ("sram_renamed", sram_renamed, ["seven SRAMs found by role"]),
     ("sram_on_sram", sram_on_sram, ["SRAMs do not overlap"]),
     ("sram_off_core", sram_off_core, ["SRAMs inside the core"]),
     ("sram_turned", sram_turned, ["SRAM pins face the logic"]),
-    ("a0_moved_east", a0_moved_east, ["A0 and A1 flush west"]),
-    ("a2_mirrored", a2_mirrored, ["A2 east of the act logic"]),
-    ("bank_lifted", bank_lifted, ["weight SRAMs back to back"]),
+    ("a0_moved_east", a0_moved_east, ["A0 and A1 (flush west|3 um in from the west edge)"]),
+    ("a2_mirrored", a2_mirrored, ["A2 (east of the act logic|on the south edge facing A1)"]),
+    ("bank_lifted", bank_lifted, ["weight SRAMs (back to back|in one row) on the south edge"]),
     ("cell_in_keepout", cell_in_keepout, ["no cell on an SRAM, its keep-out"]),
-    ("port_dropped", port_dropped, ["3,143 signal ports"]),
+    ("port_dropped", port_dropped, ["3,14[37] signal ports"]),
     ("pin_unplaced", pin_unplaced, ["every port has a pin: act_valid"]),
     ("pin_on_m3", pin_on_m3, ["pins on M4 to M7 only: res_valid"]),
     ("pin_on_m6", pin_on_m6, ["pin sides and layers: res_valid east M6"]),
@@ -289,12 +326,12 @@ CASES = [
 ]
 
 
-def run_case(case, paths, out_dir, command):
+def run_case(case, paths, sizes, out_dir, command):
     name, damage, expected = case
     folder = out_dir / name
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
-    inputs = Inputs(paths)
+    inputs = Inputs(paths, sizes)
     try:
         damage(inputs)
     except (LookupError, ValueError, AttributeError, OSError) as error:
@@ -353,8 +390,13 @@ def main():
              "groute": str(Path(args.flow_dir) / "oise_mxu" / "groute.tcl")}
     out_dir = Path(args.out_dir)
     out_dir.mkdir(parents=True, exist_ok=True)
+    try:
+        sizes = macro_sizes(command)
+    except OSError as error:
+        print(f"the check's LEF files could not be read: {error}")
+        return 1
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        results = list(pool.map(lambda case: run_case(case, paths, out_dir, command), CASES))
+        results = list(pool.map(lambda case: run_case(case, paths, sizes, out_dir, command), CASES))
     for _, message in results:
         print(message)
     wrong = sum(1 for ok, _ in results if not ok)

@@ -4,8 +4,8 @@ CHECK_DIR ?= build/checks$(OUTLINE_SUFFIX)
 SELFTEST_DIR := $(CHECK_DIR)/selftest
 FLOORPLAN_DEF ?= $(BUILD_DIR)/floorplan/floorplan.def
 FINAL_DEF ?= $(BUILD_DIR)/final/final.def
-SCAN_NETLIST := $(BUILD_DIR)/views/$(BLOCK).v
-SRAM_MODEL := tb/models/fakeram7_64x256.sv
+SCAN_NETLIST := $(BUILD_DIR)/views/$(CELL).v
+SRAM_MODEL := tb/models/$(SRAM_MACRO).sv
 CELL_MODELS := $(CHECK_DIR)/cells/asap7_cells.v
 
 .PHONY: check-cells check-cells-final check-reset-x check-reset-x-netlist check-scan
@@ -23,7 +23,7 @@ CELL_CHECK := python3 scripts/check_cells.py --max-slvt-pct $(MAX_SLVT_PCT) \
   --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   --lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-  --lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+  --lef $(PLATFORM_DIR)/lef/$(SRAM_MACRO).lef
 
 check-cells: $(FLOORPLAN_DEF) $(PLACED_DEF)
 	mkdir -p $(CHECK_DIR)/cells
@@ -35,15 +35,15 @@ check-cells-final: $(FINAL_DEF)
 	mkdir -p $(CHECK_DIR)/cells
 	$(CELL_CHECK) $(FINAL_DEF) | tee $(CHECK_DIR)/cells/final.txt
 
-# Control outputs after reset with unknown data inputs, four-state
+# Control outputs after reset with unknown data inputs, four-state, in the bench of the outline's cell
 check-reset-x:
 	mkdir -p $(CHECK_DIR)/reset_x
-	$(call sim_run,reset_x_tb,$(RTL_FILES) $(TB_MODELS) tb/reset_x_tb.sv) 2>&1 | tee $(CHECK_DIR)/reset_x/rtl.log
+	$(call sim_run,$(RESET_X_TB),$(RTL_FILES) $(TB_MODELS) tb/$(RESET_X_TB).sv) 2>&1 | tee $(CHECK_DIR)/reset_x/rtl.log
 	grep -q '^RESET X PASS' $(CHECK_DIR)/reset_x/rtl.log
 
 check-reset-x-netlist: $(PLACED_NETLIST) $(CELL_MODELS)
 	mkdir -p $(CHECK_DIR)/reset_x
-	$(call sim_run,reset_x_tb,$(PLACED_NETLIST) $(CELL_MODELS) $(SRAM_MODEL) tb/reset_x_tb.sv) 2>&1 \
+	$(call sim_run,$(RESET_X_TB),$(PLACED_NETLIST) $(CELL_MODELS) $(SRAM_MODEL) tb/$(RESET_X_TB).sv) 2>&1 \
 	  | tee $(CHECK_DIR)/reset_x/netlist.log
 	grep -q '^RESET X PASS' $(CHECK_DIR)/reset_x/netlist.log
 
@@ -55,7 +55,7 @@ $(CELL_MODELS) $(STAMPS)/cell_models.done &: $(STAMPS)/cell_models
 	python3 scripts/cell_models.py --platform-dir $(PLATFORM_DIR) --out $(CELL_MODELS)
 	$(stamp_done)
 
-SCAN_FLUSH = python3 scripts/scan_flush.py --models $(CELL_MODELS) --models $(SRAM_MODEL) --threads $(THREADS)
+SCAN_FLUSH = python3 scripts/scan_flush.py --top $(CELL) --models $(CELL_MODELS) --models $(SRAM_MODEL) --threads $(THREADS)
 
 check-scan: $(CELL_MODELS) $(SCAN_DEF)
 	$(SCAN_FLUSH) --scandef $(SCAN_DEF) --netlist $(SCAN_NETLIST) --out-dir $(CHECK_DIR)/scan
@@ -93,8 +93,8 @@ selftest-reset-x:
 	mkdir -p $(SELFTEST_DIR)
 	sed "s/if (!rst_n) begin/if (1'b0) begin/" rtl/mxu_result_out.sv > $(SELFTEST_DIR)/mxu_result_out.sv
 	$(call damaged,rtl/mxu_result_out.sv,$(SELFTEST_DIR)/mxu_result_out.sv)
-	$(call expect_failure,reset_x,$(call sim_run,reset_x_tb,$(filter-out rtl/mxu_result_out.sv,$(RTL_FILES)) \
-	  $(SELFTEST_DIR)/mxu_result_out.sv $(TB_MODELS) tb/reset_x_tb.sv),RESET X FAIL)
+	$(call expect_failure,reset_x,$(call sim_run,$(RESET_X_TB),$(filter-out rtl/mxu_result_out.sv,$(RTL_FILES)) \
+	  $(SELFTEST_DIR)/mxu_result_out.sv $(TB_MODELS) tb/$(RESET_X_TB).sv),RESET X FAIL)
 
 # The flush on one flop taken off its chain by its scan enable, on chain 0 listed backwards and
 # on two neighbours of chain 0 swapped in the description
@@ -140,10 +140,9 @@ selftest-scan-trace: $(SCAN_DEF)
 
 # Hand-off views against each other, the pin order and the frozen outline
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
-# An outline signed off at the 1,200 MHz grade alone (the compact) hands off that grade's
-# constraints alone.
-VIEW_CHECK_SDCS := $(if $(filter signoff/$(BLOCK).toml,$(BLOCK_CONFIGS)),$(VIEW_SDCS),$(filter 1200_%,$(VIEW_SDCS)))
-VIEWS_CHECK = $(VIEWS_PYTHON) scripts/check_views.py --block $(BLOCK) --die $(DIE_WIDTH) $(DIE_HEIGHT) \
+# Each outline hands off the constraints of the grades that it is signed off at (VIEW_SDCS).
+VIEW_CHECK_SDCS := $(VIEW_SDCS)
+VIEWS_CHECK = $(VIEWS_PYTHON) scripts/check_views.py --block $(CELL) --die $(DIE_WIDTH) $(DIE_HEIGHT) \
   --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --corners $(VIEW_CORNERS) --modes $(VIEW_CHECK_SDCS)
 VIEWS_SELFTEST_DIR := $(SELFTEST_DIR)/views
 
@@ -165,32 +164,32 @@ damaged_views = rm -rf $(1) && mkdir -p $(1) && \
 # missing, and two scan chains stopping on one scan_out port
 selftest-views: $(BUILD_DIR)/views/manifest.csv
 	mkdir -p $(SELFTEST_DIR)
-	$(call damaged_views,$(VIEWS_SELFTEST_DIR)/moved_pin,$(BLOCK).lef)
+	$(call damaged_views,$(VIEWS_SELFTEST_DIR)/moved_pin,$(CELL).lef)
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	  start = text.index("PIN pt_out[0]\n"); end = text.index("END pt_out[0]", start); \
 	  pin = re.sub(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)", lambda m: "RECT  %.3f %s %.3f" % (float(m.group(1)) + 0.48, m.group(2), float(m.group(3)) + 0.48), text[start:end]); \
-	  open(sys.argv[1], "w").write(text[:start] + pin + text[end:])' $(VIEWS_SELFTEST_DIR)/moved_pin/$(BLOCK).lef
-	$(call damaged,$(BUILD_DIR)/views/$(BLOCK).lef,$(VIEWS_SELFTEST_DIR)/moved_pin/$(BLOCK).lef)
+	  open(sys.argv[1], "w").write(text[:start] + pin + text[end:])' $(VIEWS_SELFTEST_DIR)/moved_pin/$(CELL).lef
+	$(call damaged,$(BUILD_DIR)/views/$(CELL).lef,$(VIEWS_SELFTEST_DIR)/moved_pin/$(CELL).lef)
 	python3 scripts/views_manifest.py --run selftest --commit none --out $(VIEWS_SELFTEST_DIR)/moved_pin/manifest.csv \
 	  $(addprefix $(VIEWS_SELFTEST_DIR)/moved_pin/,$(notdir $(HANDOFF_FILES))) > /dev/null
 	$(call expect_failure,views_moved_pin,$(VIEWS_CHECK) --views-dir $(VIEWS_SELFTEST_DIR)/moved_pin,^FAIL .* north and south pin pairs at matched x and layer in the LEF: pt_in\[0\])
-	$(call damaged_views,$(VIEWS_SELFTEST_DIR)/dropped_pin,$(BLOCK)_tt.lib)
+	$(call damaged_views,$(VIEWS_SELFTEST_DIR)/dropped_pin,$(CELL)_tt.lib)
 	python3 -c 'import sys; text = open(sys.argv[1]).read(); \
 	  start = text.index("    pin(\"res_valid\") {"); depth = 0; end = start; \
 	  end = next(i for i in range(start, len(text)) if text[i] in "{}" and (depth := depth + (1 if text[i] == "{" else -1)) == 0) + 1; \
-	  open(sys.argv[1], "w").write(text[:start] + text[end:])' $(VIEWS_SELFTEST_DIR)/dropped_pin/$(BLOCK)_tt.lib
-	$(call damaged,$(BUILD_DIR)/views/$(BLOCK)_tt.lib,$(VIEWS_SELFTEST_DIR)/dropped_pin/$(BLOCK)_tt.lib)
+	  open(sys.argv[1], "w").write(text[:start] + text[end:])' $(VIEWS_SELFTEST_DIR)/dropped_pin/$(CELL)_tt.lib
+	$(call damaged,$(BUILD_DIR)/views/$(CELL)_tt.lib,$(VIEWS_SELFTEST_DIR)/dropped_pin/$(CELL)_tt.lib)
 	python3 scripts/views_manifest.py --run selftest --commit none --out $(VIEWS_SELFTEST_DIR)/dropped_pin/manifest.csv \
 	  $(addprefix $(VIEWS_SELFTEST_DIR)/dropped_pin/,$(notdir $(HANDOFF_FILES))) > /dev/null
 	$(call expect_failure,views_dropped_pin,$(VIEWS_CHECK) --views-dir $(VIEWS_SELFTEST_DIR)/dropped_pin,^FAIL ports of the TT Liberty match the netlist: 1 missing (res_valid))
-	$(call damaged_views,$(VIEWS_SELFTEST_DIR)/missing_gds,$(BLOCK).gds)
-	rm $(VIEWS_SELFTEST_DIR)/missing_gds/$(BLOCK).gds
+	$(call damaged_views,$(VIEWS_SELFTEST_DIR)/missing_gds,$(CELL).gds)
+	rm $(VIEWS_SELFTEST_DIR)/missing_gds/$(CELL).gds
 	python3 scripts/views_manifest.py --run selftest --commit none --out $(VIEWS_SELFTEST_DIR)/missing_gds/manifest.csv \
-	  $(addprefix $(VIEWS_SELFTEST_DIR)/missing_gds/,$(filter-out $(BLOCK).gds,$(notdir $(HANDOFF_FILES)))) > /dev/null
-	$(call expect_failure,views_missing_gds,$(VIEWS_CHECK) --views-dir $(VIEWS_SELFTEST_DIR)/missing_gds,^FAIL [0-9]* view files present: .*$(BLOCK).gds)
-	$(call damaged_views,$(VIEWS_SELFTEST_DIR)/scan_port,$(BLOCK).scandef)
-	sed -i 's/STOP PIN scan_out\[3\] ;/STOP PIN scan_out[2] ;/' $(VIEWS_SELFTEST_DIR)/scan_port/$(BLOCK).scandef
-	$(call damaged,$(SCAN_DEF),$(VIEWS_SELFTEST_DIR)/scan_port/$(BLOCK).scandef)
+	  $(addprefix $(VIEWS_SELFTEST_DIR)/missing_gds/,$(filter-out $(CELL).gds,$(notdir $(HANDOFF_FILES)))) > /dev/null
+	$(call expect_failure,views_missing_gds,$(VIEWS_CHECK) --views-dir $(VIEWS_SELFTEST_DIR)/missing_gds,^FAIL [0-9]* view files present: .*$(CELL).gds)
+	$(call damaged_views,$(VIEWS_SELFTEST_DIR)/scan_port,$(CELL).scandef)
+	sed -i 's/STOP PIN scan_out\[3\] ;/STOP PIN scan_out[2] ;/' $(VIEWS_SELFTEST_DIR)/scan_port/$(CELL).scandef
+	$(call damaged,$(SCAN_DEF),$(VIEWS_SELFTEST_DIR)/scan_port/$(CELL).scandef)
 	python3 scripts/views_manifest.py --run selftest --commit none --out $(VIEWS_SELFTEST_DIR)/scan_port/manifest.csv \
 	  $(addprefix $(VIEWS_SELFTEST_DIR)/scan_port/,$(notdir $(HANDOFF_FILES))) > /dev/null
 	$(call expect_failure,views_scan_port,$(VIEWS_CHECK) --views-dir $(VIEWS_SELFTEST_DIR)/scan_port,^FAIL .* scan chains of the ScanDEF .*: scan_out\[2\] 2 times)
@@ -222,14 +221,16 @@ selftest-port-fanout: $(NETLIST)
 # Each RTL assertion on a copy of rtl/ in which its hazard is forced, and none on rtl/ itself
 ASSERTION_DIR := $(CHECK_DIR)/assertions
 ASSERTION_TEST := +test=workload
+ASSERTION_BENCH := $(CELL)_tb
+SRAM_WRAPPER := mxu_sram_$(patsubst fakeram7_%,%,$(SRAM_MACRO)).sv
 
 # $(call assertion_copy,NAME,FILE,SED): rtl/ copied to the named folder, one file edited
 assertion_copy = rm -rf $(ASSERTION_DIR)/$(1) && mkdir -p $(ASSERTION_DIR)/$(1) && cp rtl/*.sv $(ASSERTION_DIR)/$(1)/ && \
   sed -i '$(3)' $(ASSERTION_DIR)/$(1)/$(2) && $(call damaged,rtl/$(2),$(ASSERTION_DIR)/$(1)/$(2))
 
 # $(call assertion_bench,NAME): the bench on that copy
-assertion_bench = $(call sim_run,oise_mxu_tb,$(patsubst rtl/%,$(ASSERTION_DIR)/$(1)/%,$(filter rtl/%,$(RTL_FILES))) \
-  $(TB_MODELS) tb/oise_mxu_tb.sv $(ASSERTION_TEST))
+assertion_bench = $(call sim_run,$(ASSERTION_BENCH),$(patsubst rtl/%,$(ASSERTION_DIR)/$(1)/%,$(filter rtl/%,$(RTL_FILES))) \
+  $(TB_MODELS) tb/$(ASSERTION_BENCH).sv $(ASSERTION_TEST))
 
 check-assertions:
 	mkdir -p $(SELFTEST_DIR)
@@ -244,7 +245,7 @@ check-assertions:
 	$(call expect_failure,assert_result_out,$(call assertion_bench,result_out),result pushed into a full queue)
 	$(call assertion_copy,recip,mxu_recip.sv,/else if (pack)/{n;s/busy <= 1.b0;/busy <= busy;/})
 	$(call expect_failure,assert_recip,$(call assertion_bench,recip),divider busy out of step with its division)
-	$(call assertion_copy,sram_gate,mxu_sram_64x256.sv,s/\.enable      (ce)$(comma)/.enable      (1'"'"'b1)$(comma)/)
+	$(call assertion_copy,sram_gate,$(SRAM_WRAPPER),s/\.enable      (ce)$(comma)/.enable      (1'"'"'b1)$(comma)/)
 	$(call expect_failure,assert_sram_gate,$(call assertion_bench,sram_gate),SRAM clock edge differs from its access)
 
 # The close_buf mutant of the input unit

@@ -48,7 +48,7 @@ foreach vt {LVT SLVT RVT} {
     read_liberty $file
   }
 }
-read_liberty $lib_dir/fakeram7_64x256.lib
+read_liberty $lib_dir/[setting SRAM_MACRO].lib
 
 # Parasitics, then the constraints, then the parasitics of the top again,
 # whose port loads the constraints would otherwise leave out
@@ -56,7 +56,7 @@ set block_spef [input_file BLOCK_SPEF]
 read_verilog [input_file BLOCK_NETLIST]
 set ::clock_tree_built 1
 if {$level eq "block"} {
-  link_design oise_mxu
+  link_design [setting CELL]
   read_spef $block_spef
   read_sdc [input_file SDC]
   read_spef $block_spef
@@ -64,7 +64,7 @@ if {$level eq "block"} {
   # Both blocks from the block's routed netlist, linked under the pair's,
   # each with the block's parasitics under its instance path
   read_verilog [input_file PAIR_NETLIST]
-  link_design mxu_pair
+  link_design [setting PAIR_CELL]
   set pair_spef [input_file PAIR_SPEF]
   foreach path [setting BLOCK_SPEF_PATHS] {
     if {[catch {read_spef -path $path $block_spef} message]} {
@@ -273,8 +273,9 @@ foreach clock {clk axi_clk} {
 
 # Pins where the blocks meet
 set crossing [get_pins {u_south/chain_in_* u_south/pt_in[*]}]
-if {[llength $crossing] != 1310} {
-  fail "[llength $crossing] pins between the blocks, expected 1310"
+set crossing_outputs [get_pins {u_north/chain_out_* u_north/pt_out[*]}]
+if {[llength $crossing] != [llength $crossing_outputs] || [llength $crossing] == 0} {
+  fail "[llength $crossing] pins between the blocks, against [llength $crossing_outputs] outputs of the north block"
 }
 
 # Worst slack over every endpoint that a crossing path reaches

@@ -19,7 +19,9 @@ POWER_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "t
 LOG_FIELDS = {"Supply voltage": "supply", "Worstcase IR drop": "worst", "Percentage drop": "percent"}
 SPARE_GROUP = re.compile(r"^(spare_[a-z_]+_\d+)_")
 
-# Units by register name, as in the floorplan picture
+# Units by register name, as in the floorplan picture, under the long-token cell's u_core level
+# where it has one
+CORE_LEVEL = re.compile(r"^u_core\.")
 UNITS = [
     ("chain and pass-through band", re.compile(r"^u_(passthru|chain)\.")),
     ("MAC columns 0 to 3", re.compile(r"^gen_column\[[0-3]\]")),
@@ -332,6 +334,7 @@ def rail_spans(run, rail):
 
 
 def unit_of(name):
+    name = CORE_LEVEL.sub("", name)
     for label, pattern in UNITS:
         if pattern.search(name):
             return label

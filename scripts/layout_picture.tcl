@@ -12,7 +12,7 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform_dir/lef/fakeram7_64x256.lef
+read_lef $platform_dir/lef/$::env(SRAM_MACRO).lef
 if {[info exists ::env(LAYOUT_LEFS)]} {
   foreach lef $::env(LAYOUT_LEFS) {
     read_lef $lef

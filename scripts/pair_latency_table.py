@@ -15,6 +15,7 @@ HEADER = """\
 OUTLINES = {
     "base": ("pair", "pair-latency"),
     "compact": ("compact pair", "OUTLINE=compact pair-latency"),
+    "long": ("long-token pair", "OUTLINE=long pair-latency"),
 }
 
 LINE = re.compile(r"^\s*(ss|tt|ff) \{(.*)\}\s*$")

@@ -12,6 +12,9 @@ UNITS = ["u_act_in", "u_act_buf", "u_quant", "u_recip"] + [f"gen_column[{index}]
     + ["u_weight_buf", "u_rescale", "u_result_out", "u_axi_regs", "u_ctrl", "band"]
 UNIT_PREFIX = re.compile(r"^(u_act_in|u_act_buf|u_quant|u_recip|gen_column\[[0-7]\]|u_weight_buf|u_rescale|u_result_out"
                          r"|u_axi_regs|u_ctrl|u_chain|u_passthru)[._]")
+# The long-token cell's units stand under its u_core level, and cells that the layout names after
+# a net start with u_core_
+CORE_LEVEL = re.compile(r"^u_core[._]")
 NO_UNIT = "none"
 UNIT_ORDER = {name: index for index, name in enumerate(UNITS)}
 UNIT_ORDER[NO_UNIT] = len(UNITS)
@@ -294,7 +297,7 @@ def trace_clock_tree(clock_ports, components, masters, nets, ports, sink_pins):
 def assign_units(components, masters, nets, tile):
     units = {}
     for name in components:
-        match = UNIT_PREFIX.match(name)
+        match = UNIT_PREFIX.match(CORE_LEVEL.sub("", name))
         if match:
             units[name] = "band" if match[1] in ("u_chain", "u_passthru") else match[1]
 

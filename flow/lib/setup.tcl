@@ -32,7 +32,7 @@ set cell_lefs [list \
   $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
-set sram_master fakeram7_64x256
+set sram_master [flow_env SRAM_MACRO]
 set sram_lef $platform_dir/lef/$sram_master.lef
 set sram_lib $platform_dir/lib/NLDM/$sram_master.lib
 
@@ -97,6 +97,12 @@ proc write_stage {folder stage} {
 # Geometry, in microns
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Instance names without the wrapper level of the long-token cell (u_core)
+proc core_name {name} {
+  regsub {^u_core\.} $name {} name
+  return $name
 }
 
 proc microns {dbu_value} {

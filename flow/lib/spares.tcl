@@ -27,7 +27,7 @@ proc unit_cells {prefixes} {
       continue
     }
     foreach prefix $prefixes {
-      if {[string match "${prefix}*" [$inst getName]]} {
+      if {[string match "${prefix}*" [core_name [$inst getName]]]} {
         lappend cells $inst
         break
       }
@@ -36,9 +36,25 @@ proc unit_cells {prefixes} {
   return $cells
 }
 
+# Unit cells within 10 um of a point, both ways
+proc spare_neighbours {points point} {
+  lassign $point x y
+  set reach [dbu 10.0]
+  set count 0
+  foreach other $points {
+    if {abs([lindex $other 0] - $x) <= $reach && abs([lindex $other 1] - $y) <= $reach} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Points spread over a unit's cells: the cells are cut into columns of equal
 # count by x, each column into parts of equal count by y, and each part
-# gives its median cell. The points follow the unit's own density.
+# gives its median cell. The points follow the unit's own density. A median
+# with fewer than 10 of the unit's cells around it, such as a control cell
+# alone in a weight channel, gives way to the nearest cell of its part that
+# has 20, so that the group stays among the cells that a change would touch.
 proc spare_anchors {cells columns rows} {
   set points [lmap inst $cells {inst_center $inst}]
   set points [lsort -integer -index 0 $points]
@@ -54,6 +70,18 @@ proc spare_anchors {cells columns rows} {
       set high [expr {($row + 1) * $part_count / $rows - 1}]
       set slice [lsort -integer -index 0 [lrange $part $low $high]]
       set middle [lindex $slice [expr {[llength $slice] / 2}]]
+      if {[spare_neighbours $points $middle] < 10} {
+        set best ""
+        foreach candidate $slice {
+          set distance [expr {abs([lindex $candidate 0] - [lindex $middle 0]) + abs([lindex $candidate 1] - [lindex $middle 1])}]
+          if {($best eq "" || $distance < [lindex $best 0]) && [spare_neighbours $points $candidate] >= 20} {
+            set best [list $distance $candidate]
+          }
+        }
+        if {$best ne ""} {
+          set middle [lindex $best 1]
+        }
+      }
       lappend anchors $middle
     }
   }

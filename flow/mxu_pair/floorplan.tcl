@@ -6,7 +6,7 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 read_pair_views
 read_pair_slow_liberty
 read_verilog [flow_require_file [flow_env NETLIST]]
-link_design mxu_pair
+link_design [flow_env PAIR_CELL]
 
 read_flow_sdc
 
@@ -68,8 +68,8 @@ foreach net [$block getNets] {
   }
   incr joined
 }
-if {$joined != 1310} {
-  flow_fail "$joined nets joined by abutment, expected 1310"
+if {$joined != [crossing_count]} {
+  flow_fail "$joined nets joined by abutment, expected [crossing_count]"
 }
 puts "floorplan: $joined nets joined by abutment"
 

@@ -4,9 +4,21 @@ set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/lib/setup.tcl
 
 # Hardened block views
-set block_master oise_mxu
+set block_master [flow_env CELL]
 set block_lef [flow_env BLOCK_LEF]
 set block_libs [dict create ss [flow_env BLOCK_LIB_SS] tt [flow_env BLOCK_LIB_TT] ff [flow_env BLOCK_LIB_FF]]
+
+# Signals that cross from one block to the next: the block's chain and
+# pass-through outputs (1,310, or 1,312 with the long-token cell's address)
+proc crossing_count {} {
+  set count 0
+  foreach mterm [[[ord::get_db] findMaster $::block_master] getMTerms] {
+    if {[string match chain_out_* [$mterm getName]] || [string match pt_out* [$mterm getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
 
 proc read_pair_views {} {
   read_views
@@ -89,8 +101,8 @@ proc abutted_nets {} {
       lappend found $net
     }
   }
-  if {[llength $found] != 1310} {
-    flow_fail "[llength $found] nets between the blocks, expected 1310"
+  if {[llength $found] != [crossing_count]} {
+    flow_fail "[llength $found] nets between the blocks, expected [crossing_count]"
   }
   return $found
 }

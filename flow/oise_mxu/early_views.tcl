@@ -53,7 +53,8 @@ set planned_latency [dict get {ss 300 tt 225 ff 180} $corner]
 set_clock_latency $planned_latency [get_clocks {clk axi_clk}]
 estimate_parasitics -placement
 
-write_timing_model -library_name oise_mxu_$corner -cell_name oise_mxu $views_dir/oise_mxu_$corner.lib
+set cell [flow_env CELL]
+write_timing_model -library_name ${cell}_$corner -cell_name $cell $views_dir/${cell}_$corner.lib
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/oise_mxu.lef
+  write_abstract_lef -bloat_occupied_layers $views_dir/$cell.lef
 }

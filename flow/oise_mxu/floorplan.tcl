@@ -8,7 +8,7 @@ source $flow_dir/lib/scan.tcl
 read_views
 read_slow_liberty
 read_verilog [flow_require_file [flow_env NETLIST]]
-link_design oise_mxu
+link_design [flow_env RTL_TOP]
 
 read_flow_sdc
 
@@ -86,35 +86,67 @@ proc place_sram {role x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
-# Activation buffers: a column flush against the west edge, mirrored so
-# their pins face east. Three need 140.4 um and a row halo at each end, so
-# in a core under 144 um A2 stands at the south edge east of the act logic
-# instead, facing west.
-set act_logic_width 20.0
-set a0_y [snap_down [expr {$core_y1 - $sram_height}] $pin_grid]
-set a1_y [expr {$a0_y - $sram_height - $stack_gap}]
-set a2_y [expr {$a1_y - $sram_height - $stack_gap}]
-place_sram a0 $core_x0 $a0_y MY
-place_sram a1 $core_x0 $a1_y MY
-if {$core_height >= 144.0} {
-  place_sram a2 $core_x0 $a2_y MY
-  set act_column_east [expr {$core_x0 + $sram_width}]
+if {[flow_env OUTLINE] eq "long"} {
+  # The 84 um SRAMs of the long-token cell can't stack three high. A0 and
+  # A1 stand in a column from the top of the core, pins east, 3 um in from
+  # the west edge: their obstruction covers M1 to M4, so the activation pins
+  # on M4 climb to M5 and M6 in that strip and cross over A1. A2 and the
+  # four weight SRAMs form one row along the south edge. A2 faces west
+  # across a pocket of at least 28.4 um of rows, release 1.3's area of
+  # activation logic beside A1's and A2's pins, and each half's two banks
+  # face each other across a channel wide enough for 14.5 um rows.
+  set pin_escape 3.0
+  set pocket_rows 28.4
+  set channel_rows 14.5
+  set halo 3.0
+  set a_x [snap_up [expr {$core_x0 + $pin_escape}] $site_width]
+  set a0_y [snap_down [expr {$core_y1 - $sram_height}] $pin_grid]
+  set a1_y [expr {$a0_y - $sram_height - $stack_gap}]
+  place_sram a0 $a_x $a0_y MY
+  place_sram a1 $a_x $a1_y MY
+  set row_y [snap_up $core_y0 $pin_grid]
+  set a2_x [snap_up [expr {$a_x + $sram_width + 2 * $halo + $pocket_rows}] $site_width]
+  set channel [snap_up [expr {2 * $halo + $channel_rows}] $site_width]
+  place_sram a2 $a2_x $row_y R0
+  set b0h0_x [expr {$a2_x + $sram_width}]
+  set b1h0_x [expr {$b0h0_x + $sram_width + $channel}]
+  set b0h1_x [expr {$b1h0_x + $sram_width}]
+  set b1h1_x [expr {$b0h1_x + $sram_width + $channel}]
+  place_sram b0h0 $b0h0_x $row_y MY
+  place_sram b1h0 $b1h0_x $row_y R0
+  place_sram b0h1 $b0h1_x $row_y MY
+  place_sram b1h1 $b1h1_x $row_y R0
 } else {
-  set a2_x [snap_up [expr {$core_x0 + $sram_width + $act_logic_width}] $site_width]
-  place_sram a2 $a2_x [snap_up $core_y0 $pin_grid] R0
-  set act_column_east [expr {$a2_x + $sram_width}]
-}
+  # Activation buffers: a column flush against the west edge, mirrored so
+  # their pins face east. Three need 140.4 um and a row halo at each end, so
+  # in a core under 144 um A2 stands at the south edge east of the act logic
+  # instead, facing west.
+  set act_logic_width 20.0
+  set a0_y [snap_down [expr {$core_y1 - $sram_height}] $pin_grid]
+  set a1_y [expr {$a0_y - $sram_height - $stack_gap}]
+  set a2_y [expr {$a1_y - $sram_height - $stack_gap}]
+  place_sram a0 $core_x0 $a0_y MY
+  place_sram a1 $core_x0 $a1_y MY
+  if {$core_height >= 144.0} {
+    place_sram a2 $core_x0 $a2_y MY
+    set act_column_east [expr {$core_x0 + $sram_width}]
+  } else {
+    set a2_x [snap_up [expr {$core_x0 + $sram_width + $act_logic_width}] $site_width]
+    place_sram a2 $a2_x [snap_up $core_y0 $pin_grid] R0
+    set act_column_east [expr {$a2_x + $sram_width}]
+  }
 
-# Weight buffers: two back-to-back pairs against the south edge, bank 0 on
-# top, centred between the activation SRAMs and the east edge. Half 0 faces
-# west into columns 0 to 3 and half 1 east into columns 4 to 7.
-set spine_x [snap_down [expr {($act_column_east + $core_x1) / 2.0}] $site_width]
-set b1_y [snap_up $core_y0 $pin_grid]
-set b0_y [expr {$b1_y + $sram_height + $stack_gap}]
-place_sram b0h0 [expr {$spine_x - $sram_width}] $b0_y R0
-place_sram b0h1 $spine_x $b0_y MY
-place_sram b1h0 [expr {$spine_x - $sram_width}] $b1_y R0
-place_sram b1h1 $spine_x $b1_y MY
+  # Weight buffers: two back-to-back pairs against the south edge, bank 0 on
+  # top, centred between the activation SRAMs and the east edge. Half 0 faces
+  # west into columns 0 to 3 and half 1 east into columns 4 to 7.
+  set spine_x [snap_down [expr {($act_column_east + $core_x1) / 2.0}] $site_width]
+  set b1_y [snap_up $core_y0 $pin_grid]
+  set b0_y [expr {$b1_y + $sram_height + $stack_gap}]
+  place_sram b0h0 [expr {$spine_x - $sram_width}] $b0_y R0
+  place_sram b0h1 $spine_x $b0_y MY
+  place_sram b1h0 [expr {$spine_x - $sram_width}] $b1_y R0
+  place_sram b1h1 $spine_x $b1_y MY
+}
 
 # Macro legality: inside the core, on the manufacturing grid, no overlap,
 # pins on M4 tracks

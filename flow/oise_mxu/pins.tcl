@@ -190,11 +190,13 @@ foreach line [split [read $order_file] \n] {
 close $order_file
 
 # Free tracks. On the west edge the activation SRAMs stand against the
-# edge and block M1 to M4, so M4 tracks in front of them are taken out.
+# edge and block M1 to M4, so M4 tracks in front of them are taken out. The
+# long-token cell's SRAMs stand 3 um in, which leaves the wires room to rise
+# to M5 before them.
 set shielded {}
 foreach inst [sram_instances] {
   set box [$inst getBBox]
-  if {[$box xMin] - [$core xMin] < [dbu 5.0]} {
+  if {[$box xMin] - [$core xMin] < [dbu 2.0]} {
     lappend shielded [list [expr {[$box yMin] - [dbu 0.5]}] [expr {[$box yMax] + [dbu 0.5]}]]
   }
 }

@@ -294,11 +294,35 @@ foreach bterm [$block getBTerms] {
     lappend stream_outputs [list $bterm [stream_output_cells $name]]
   }
 }
+# In the long-token cell A0 and A1 cover the west edge, so act_ready's
+# cells go to the first row east of A1 at the pin's height.
+proc row_point_east {x y} {
+  set best ""
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {abs([$box yMin] - $y) >= [dbu 0.27] || [$box xMax] < $x} {
+      continue
+    }
+    set start [expr {max($x, [$box xMin])}]
+    if {$best eq "" || $start < [lindex $best 0]} {
+      set best [list $start [$box yMin]]
+    }
+  }
+  if {$best eq ""} {
+    flow_fail "no row east of [microns $x], [microns $y] um"
+  }
+  return $best
+}
+
 foreach item $stream_outputs {
   lassign $item bterm cells
   set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set location [list [$pin_box xMin] [$pin_box yMin]]
+  if {[flow_env OUTLINE] eq "long" && [$pin_box xMax] < [[$block getCoreArea] xMin]} {
+    set location [row_point_east {*}$location]
+  }
   foreach cell $cells {
-    $cell setLocation [$pin_box xMin] [$pin_box yMin]
+    $cell setLocation {*}$location
   }
 }
 puts "place: [llength $stream_outputs] stream outputs with their registers at their pins"

@@ -11,6 +11,7 @@ source $flow_dir/lib/corners.tcl
 set corner [flow_env VIEW_CORNER]
 set mode [flow_env VIEW_MODE]
 set kind [flow_env VIEW_KIND]
+set cell [flow_env CELL]
 set views_dir $build_dir/views
 file mkdir $views_dir
 
@@ -53,15 +54,15 @@ if {$kind eq "sdc"} {
 
 # The SPEF is read again after the constraints, whose loads it would
 # otherwise miss
-set spef $views_dir/oise_mxu_$corner.spef
+set spef $views_dir/${cell}_$corner.spef
 extract_parasitics -ext_model_file [flow_require_file $platform_dir/rcx_patterns.rules]
 write_spef $spef
 read_spef $spef
 read_sdc $sdc_file
 read_spef $spef
 
-write_timing_model -library_name oise_mxu_$corner -cell_name oise_mxu $views_dir/oise_mxu_$corner.lib
+write_timing_model -library_name ${cell}_$corner -cell_name $cell $views_dir/${cell}_$corner.lib
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/oise_mxu.lef
-  write_verilog -remove_cells {FILLER* TAPCELL*} $views_dir/oise_mxu.v
+  write_abstract_lef -bloat_occupied_layers $views_dir/$cell.lef
+  write_verilog -remove_cells {FILLER* TAPCELL*} $views_dir/$cell.v
 }
