@@ -20,7 +20,7 @@ read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 
 # Design
 # The block is a hardened macro here, so its RTL is read for its ports alone.
-read_rtl -top mxu_pair -blackbox oise_mxu rtl/oise_mxu.sv rtl/mxu_pair.sv
+read_rtl -top $env(PAIR_CELL) -blackbox $env(CELL) {*}$env(PAIR_RTL)
 
 # Constraints
 set ::flow_scan_free 1
