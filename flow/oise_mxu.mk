@@ -187,6 +187,16 @@ $(BUILD_DIR)/final/floorplan.png $(STAMPS)/floorplan_picture.done &: $(STAMPS)/f
 	  --macro-lef $(PLATFORM_DIR)/lef/$(SRAM_MACRO).lef > $(BUILD_DIR)/final/floorplan_picture.log
 	$(stamp_done)
 
+# The same picture for the documents, at 900 pixels for release 1.3's 231.552 um width, so that
+# every outline shares one scale (doc/images/oise_mxu_floorplan.png, oise_mxu_compact_floorplan.png,
+# oise_mxu_long_floorplan.png)
+.PHONY: doc-floorplan-picture
+
+doc-floorplan-picture: $(STAMPS)/finish.done
+	python3 scripts/block_picture.py $(BUILD_DIR)/final/final.def doc/images/$(BLOCK)$(OUTLINE_SUFFIX)_floorplan.png \
+	  --macro-lef $(PLATFORM_DIR)/lef/$(SRAM_MACRO).lef --width $$(python3 -c 'print(round(900 * $(DIE_WIDTH) / 231.552))') \
+	  > $(BUILD_DIR)/final/doc_floorplan_picture.log
+
 final: finish views $(BUILD_DIR)/final/final.png $(BUILD_DIR)/final/floorplan.png
 
 # Hand-off views: Liberty and SPEF at each corner, LEF, netlist, the

@@ -52,9 +52,12 @@ proc spare_neighbours {points point} {
 # Points spread over a unit's cells: the cells are cut into columns of equal
 # count by x, each column into parts of equal count by y, and each part
 # gives its median cell. The points follow the unit's own density. A median
-# with fewer than 10 of the unit's cells around it, such as a control cell
-# alone in a weight channel, gives way to the nearest cell of its part that
-# has 20, so that the group stays among the cells that a change would touch.
+# with fewer than 50 of the unit's cells within 10 um, such as a control cell
+# among a few in a weight channel, gives way to the nearest cell of its part
+# with 100, or else to the one with most. In a channel, repair and
+# legalization later spread the few cells that global placement put there,
+# and the group would stand nearly alone. Every median of release 1.3's and
+# 1.4's layouts has 53 or more.
 proc spare_anchors {cells columns rows} {
   set points [lmap inst $cells {inst_center $inst}]
   set points [lsort -integer -index 0 $points]
@@ -70,18 +73,22 @@ proc spare_anchors {cells columns rows} {
       set high [expr {($row + 1) * $part_count / $rows - 1}]
       set slice [lsort -integer -index 0 [lrange $part $low $high]]
       set middle [lindex $slice [expr {[llength $slice] / 2}]]
-      if {[spare_neighbours $points $middle] < 10} {
-        set best ""
+      if {[spare_neighbours $points $middle] < 50} {
+        set nearest ""
+        set densest ""
         foreach candidate $slice {
+          set neighbours [spare_neighbours $points $candidate]
           set distance [expr {abs([lindex $candidate 0] - [lindex $middle 0]) + abs([lindex $candidate 1] - [lindex $middle 1])}]
-          if {($best eq "" || $distance < [lindex $best 0]) && [spare_neighbours $points $candidate] >= 20} {
-            set best [list $distance $candidate]
+          if {$neighbours >= 100 && ($nearest eq "" || $distance < [lindex $nearest 0])} {
+            set nearest [list $distance $candidate]
+          }
+          if {$densest eq "" || $neighbours > [lindex $densest 0]} {
+            set densest [list $neighbours $candidate]
           }
         }
-        if {$best ne ""} {
-          set middle [lindex $best 1]
-        }
+        set middle [lindex [expr {$nearest ne "" ? $nearest : $densest}] 1]
       }
+      puts [format "spares: anchor at %.1f, %.1f um among %d cells within 10 um" [microns [lindex $middle 0]] [microns [lindex $middle 1]] [spare_neighbours $points $middle]]
       lappend anchors $middle
     }
   }
