@@ -763,7 +763,7 @@ later reviews. Bench runs are named by their ``test=`` argument, and
        did not say where they go.
      - minor
      - ``act_ready``'s register stands at the first row east of A1 at the
-       pin's height, about 37 um from the pin, and the port buffers at their
+       pin's height, about 43 um from the pin, and the port buffers at their
        registers. The Liberty check covers the port paths.
      - check-models on ``oise_mxu_long`` (open)
    * - R76

@@ -1984,7 +1984,7 @@ a core of 177.12 um, so no two stack under the register band, which stays
 
 ::
 
-             north: chain_in_*, pt_in on M5 and M7, x = 42 to 284 um
+             north: chain_in_*, pt_in on M5 and M7, x = 44 to 284 um
     +--+-------+-------------------------------------------------------------+
     |  |  A0   | A0's write  | chain and pass-through registers, 40 um down  |
     |  |   >   | drivers     |                                               |
@@ -2029,15 +2029,22 @@ SRAM      orientation  corner x, y (um)     pins face
 ========  ===========  ===================  ====================
 A0        MY           4.104, 94.176        east
 A1        MY           4.104, 9.696         east
-A2        R0           71.766, 1.104        west, the pocket
-b0 h0     MY           105.016, 1.104       east, channel 0
-b1 h0     R0           158.786, 1.104       west, channel 0
-b0 h1     MY           192.036, 1.104       east, channel 1
-b1 h1     R0           245.806, 1.104       west, channel 1
+A2        R0           73.764, 1.104        west, the pocket
+b0 h0     MY           107.014, 1.104       east, channel 0
+b1 h0     R0           160.784, 1.104       west, channel 0
+b0 h1     MY           194.034, 1.104       east, channel 1
+b1 h1     R0           247.804, 1.104       west, channel 1
 ========  ===========  ===================  ====================
 
-The row ends at 279.056 um, and with bank 1 half 1's east halo at
-282.056 um, 3.7 um short of the core's east edge.
+The row ends at 281.054 um, and with bank 1 half 1's east halo at
+284.054 um, 1.7 um short of the core's east edge.
+
+A0's and A1's keep-out on their pin face is 5 um in place of 3 um. There the
+wires of their 1,046 pins turn north and south beside the activation wires
+that come down from over A1, and with 3 um the global routes of run t2
+overflowed the vertical tracks at that face (record 027). The rows start
+3 um from the face as elsewhere, so their end caps stay, and a placement
+keep-out covers the next 2 um.
 
 The activation logic (input register, beat counter, magnitude tree, write
 data drivers of A0 to A2, their read multiplexer) needs room next to the
@@ -2045,8 +2052,8 @@ pins of A0 to A2 (R69). In release 1.3 it stands below A1 and west of A2 in
 2,383 um2 of rows, where record 018 found the block's worst drop. Here the
 pocket between A1's and A2's halos, from the south edge to the top of A2's
 halo, holds at least that area: with 84 um of height, at least 28.4 um of
-row between the halos, so A2's west edge stands 28.4 + 6 = 34.4 um east of
-A1's east edge (34.43 um on the site grid). The rows above the pocket, east
+row between the keep-outs, so A2's west edge stands 5 + 28.4 + 3 = 36.4 um
+east of A1's east edge (36.41 um on the site grid). The rows above the pocket, east
 of A1 and A0, join it. A0's pins face east from y = 94.2 um to the top of
 the core: its read data (the macro's lower 37 um) faces the rows below the
 band, and its write data, address and controls face the rows from the band
@@ -2056,7 +2063,7 @@ about 70 um from the logic below A1.
 
 ``act_ready`` comes from a register at its pin in release 1.3. Here A0 and
 A1 cover the west edge, so that register stands at the first row east of
-A1's halo at the pin's height, about 37 um from the pin, and the
+A1's keep-out at the pin's height, about 43 um from the pin, and the
 ``act_data`` port buffers stand where the placer puts them, at their
 registers in the pocket (R75). The port budget of 470 ps leaves the wire
 room, and the check of the Liberty models against extraction covers these
@@ -2079,7 +2086,7 @@ one M4 track grid, as in release 1.3 (section Pins).
 =====  ================================  =====  ======  =====================
 edge   ports                             pins   layers  span, um
 =====  ================================  =====  ======  =====================
-north  ``chain_in_*``, ``pt_in``         1,312  M5, M7  42.000 to 284.000
+north  ``chain_in_*``, ``pt_in``         1,312  M5, M7  44.000 to 284.000
 south  ``chain_out_*``, ``pt_out``       1,312  M5, M7  x of the inputs
 west   ``act_*``                         258    M4      20.000 to 70.000
 east   ``scan_*``                        33     M4      90.000 to 110.000
@@ -2089,8 +2096,9 @@ east   ``res_*``, ``axi_*``              229    M4      114.000 to 177.000
 
 The east pins stand above the weight row's halo (86.2 um), with the clock
 entry at the middle of the logic above it (R76). The north span starts at
-42 um, east of A0's halo (40.35 um), so that every band row holds the whole
-span, and ends at 284 um, short of an M7 strap 284.3 um from the west edge. The west pins
+44 um, east of A0's keep-out (42.35 um), so that every band row holds the
+whole span, and ends at 284 um, short of an M7 strap 284.3 um from the west
+edge. The west pins
 stand over A1 at the pocket's height.
 
 Clock, power and timing

@@ -55,3 +55,7 @@ k1,2026-12-21,"compact derivative, first layout to GDS at 833 ps on 308f177; ois
 kp1,2026-12-21,"compact pair of two k1 blocks, latency table measured and settled in one step; flat timing of every endpoint passes (setup +5.3 ps SS, hold +3.6 ps FF)",+5.3,0,+3.6,0,0,,,025
 r10,2026-12-21,"release run on e97d3e5, not finished: the damaged close_buf proof's prover stayed up 61 minutes after its verdict, and the machine stopped during the last two pair sign-offs; its build was lost",,,,,,,,026
 r11,2026-12-21,"release 1.4, make signoff --release on 277a5ee: all six configurations SIGNOFF PASS (29 passed each), 38 of 38 steps; release 1.3's files equal r9's, the derivative's equal k1's (figures of the derivative)",+22.2,0,+5.2,0,0,"51,435","7,716",026
+t0,2026-12-21,"long-token derivative, placement at 6 threads (pins and band faults found and fixed), act_valid to act_ready_port the one failing endpoint",-45.6,-45.6,+15.4,,,"49,739",,027
+t1,2026-12-21,"long-token derivative to GDS at the release settings; floorplan check failed on a control spare group among 9 control cells in weight channel 0",+34.4,0,+6.5,0,0,"50,524",,027
+t2,2026-12-21,"spare anchors moved out of the channel; global routes overflowed by 20 at A0's and A1's pin face",,,,20,,,,027
+t3,2026-12-21,"5 um keep-out on A0's and A1's pin face, A2 and the weight row 2 um east; no overflow, closed at 938 ps; long-token pair laid out on it",+27.8,0,+7.3,0,0,"50,860","7,718",027

@@ -26,6 +26,8 @@ PIN_ESCAPE = 3.0
 SITE_WIDTH = 0.054
 PIN_GRID = 0.048
 POCKET_ROWS = 28.4
+# Keep-out on the pin face of the long-token cell's A0 and A1
+FACE_HALO = 5.0
 SHORTEST_ROW = 14.0
 # Repair also buffers data nets with the kit's clock inverters
 BUFFERS = r"(BUF|INV|HB|CKINVDC)"
@@ -374,7 +376,7 @@ def check_sram_row(report, core, boxes, orient):
                  "; ".join(column))
 
     # A2 faces A1 across the pocket of the activation logic
-    pocket = boxes["a2"][0] - boxes["a1"][2] - 2 * HALO_X
+    pocket = boxes["a2"][0] - boxes["a1"][2] - FACE_HALO - HALO_X
     report.check(orient["a2"] == "N" and boxes["a2"][1] - core[1] < 0.1 and boxes["a2"][3] > boxes["a1"][1]
                  and pocket >= POCKET_ROWS - TOLERANCE,
                  f"A2 on the south edge facing A1 across at least {POCKET_ROWS} um of rows",
@@ -409,10 +411,13 @@ def channels(boxes):
     return [gap for gap in found if gap[2] > gap[0] and gap[3] > gap[1]]
 
 
-def check_keepouts(report, layout, macros, boxes):
+def check_keepouts(report, layout, macros, boxes, outline):
     core = layout.core()
     gaps = channels(boxes)
     halos = [clip((b[0] - HALO_X, b[1] - HALO_Y, b[2] + HALO_X, b[3] + HALO_Y), core) for b in boxes.values()]
+    if outline.arrangement == "row":
+        halos += [clip((boxes[r][2], boxes[r][1] - HALO_Y, boxes[r][2] + FACE_HALO, boxes[r][3] + HALO_Y), core)
+                  for r in ("a0", "a1")]
     intruders = []
     for name, (master, place) in layout.components.items():
         kind = macros[master]["class"]
@@ -834,7 +839,7 @@ def main():
     check_outline(report, plan, macros, args.die, args.utilization_pct, args.utilization_tolerance)
     boxes = check_macros(report, layout, macros, outline)
     if boxes:
-        check_keepouts(report, layout, macros, boxes)
+        check_keepouts(report, layout, macros, boxes, outline)
     check_pins(report, layout, boxes, groups, outline)
     check_band(report, layout, index, args.band_depth, outline.prefix)
     check_chains(report, layout, index, args.chains)

@@ -99,13 +99,14 @@ if {[flow_env OUTLINE] eq "long"} {
   set pocket_rows 28.4
   set channel_rows 14.5
   set halo 3.0
+  set face_halo 5.0
   set a_x [snap_up [expr {$core_x0 + $pin_escape}] $site_width]
   set a0_y [snap_down [expr {$core_y1 - $sram_height}] $pin_grid]
   set a1_y [expr {$a0_y - $sram_height - $stack_gap}]
   place_sram a0 $a_x $a0_y MY
   place_sram a1 $a_x $a1_y MY
   set row_y [snap_up $core_y0 $pin_grid]
-  set a2_x [snap_up [expr {$a_x + $sram_width + 2 * $halo + $pocket_rows}] $site_width]
+  set a2_x [snap_up [expr {$a_x + $sram_width + $face_halo + $pocket_rows + $halo}] $site_width]
   set channel [snap_up [expr {2 * $halo + $channel_rows}] $site_width]
   place_sram a2 $a2_x $row_y R0
   set b0h0_x [expr {$a2_x + $sram_width}]
@@ -213,6 +214,21 @@ foreach box $boxes {
   lassign $box x0 y0 x1 y1
   clip_blockage [expr {$x0 - $halo_x}] [expr {$y0 - $halo_y}] [expr {$x1 + $halo_x}] [expr {$y1 + $halo_y}]
 }
+
+# In the long-token cell, the wires of A0's and A1's pins turn north and
+# south at their pin face, beside the activation wires that come down from
+# over A1, and the first placed run overflowed the vertical tracks there.
+# Their keep-out on that face is 5 um. The rows still start 3 um out, so the
+# extra 2 um leave out the end caps that tapcell puts at the rows' ends.
+set end_cap_width [microns [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getWidth]]
+proc face_blockages {face_halo} {
+  foreach role {a0 a1} {
+    set box [[sram_by_role $role] getBBox]
+    set row_start [snap_up [expr {[microns [$box xMax]] + $::halo_x}] $::site_width]
+    clip_blockage [expr {$row_start + $::end_cap_width}] [expr {[microns [$box yMin]] - $::halo_y}] \
+      [expr {[microns [$box xMax]] + $face_halo}] [expr {[microns [$box yMax]] + $::halo_y}]
+  }
+}
 foreach one $boxes {
   foreach two $boxes {
     lassign $one ax0 ay0 ax1 ay1
@@ -237,6 +253,9 @@ foreach one $boxes {
 # dropped.
 tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -distance 25 -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 14
+if {[flow_env OUTLINE] eq "long"} {
+  face_blockages $face_halo
+}
 
 # Outline record, for freezing at RTL freeze
 file mkdir $build_dir/floorplan
