@@ -25,7 +25,7 @@ def kit_libraries(platform_dir):
             if len(matches) != 1:
                 sys.exit(f"equiv: expected one {group} {vt} library at SS, found {len(matches)}")
             found.append(matches[0])
-    found.append(library_dir / "fakeram7_64x256.lib")
+    found.append(library_dir / f"{os.environ.get('SRAM_MACRO', 'fakeram7_64x256')}.lib")
     return found
 
 
