@@ -53,32 +53,32 @@ lib = { slow = "$block_views/oise_mxu_long_ss.lib", typical = "$block_views/oise
 [[timing.port]]
 name = ["clk", "axi_clk", "rst_n", "scan_*"]
 modes = ["func"]
-input_ns = [0.3030, 0.6818]
-output_ns = [-0.2118, 0.1670]
+input_ns = [0.3144, 0.6872]
+output_ns = [-0.2172, 0.1556]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = ["chain_*", "pt_*"]
 modes = ["func"]
-input_ns = [0.3030, 0.5868]
-output_ns = [-0.2118, 0.0720]
+input_ns = [0.3144, 0.5922]
+output_ns = [-0.2172, 0.0606]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 2
 
 [[timing.port]]
 name = ["act_*", "res_*"]
 modes = ["func"]
-input_ns = [0.3030, 0.6818]
-output_ns = [-0.2118, 0.1670]
+input_ns = [0.3144, 0.6872]
+output_ns = [-0.2172, 0.1556]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = ["axi_*"]
 modes = ["func"]
-input_ns = [0.3303, 1.0647]
-output_ns = [-0.2197, 0.5147]
+input_ns = [0.3378, 1.0694]
+output_ns = [-0.2244, 0.5072]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3
 
@@ -87,8 +87,8 @@ load_ff = 3
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.3303, 4.2118]
-output_ns = [-0.2118, 3.6697]
+input_ns = [0.3378, 4.2172]
+output_ns = [-0.2172, 3.6622]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
