@@ -293,6 +293,71 @@ What the views leave out
   run of the block.
 
 
+Release 1.5: the long-token derivative
+======================================
+
+Release 1.5 adds ``oise_mxu_long``, a derivative for a tensor core that
+runs tokens of up to 4,096 elements (Oise-MXU specification, section
+Release 1.5). It is a cell of its own, because two of its ports are wider,
+and is signed off at 938 ps only (``oise_mxu_long``, and the abutted pair
+``mxu_pair_long``). A parent that moves from release 1.3 to it changes the
+following:
+
+- Ports. ``chain_in_addr`` and ``chain_out_addr`` have 10 bits. Every other
+  port, width, clock and budget is release 1.3's (Oise-MXU interface,
+  section Long-token derivative).
+- Chain map. With ``addr[7]`` = 0 a beat writes a weight word of half
+  ``addr[6]`` and row {``addr[9:8]``, ``addr[5:0]``}, address 128 writes the
+  scales, and every other address with ``addr[7]`` = 1 writes nothing.
+  Release 1.3's weight images load unchanged with ``addr[9:8]`` at 0, and
+  rows 64 to 255 take the upper two bits.
+- TOKEN_LEN. It holds bits 12 to 0 and takes 256 to 4,096 in steps of 16.
+  Release 1.3 refuses 1,040 to 4,096 with SLVERR.
+- Pitch. The die is 286.848 x 179.28 um, so instance k of the column stands
+  179.28 um lower than instance k - 1. That is 3,735 M4 pitches and 664 rows,
+  so every west and east pin stays on the parent's M4 tracks.
+- Pins. The order on every edge is release 1.3's, with the two address bits
+  after bit 7:
+
+=====  ======================================  ===========  ========================
+edge   ports                                   layers       position
+=====  ======================================  ===========  ========================
+north  ``chain_in_*``, ``pt_in`` (1,312)       M5, M7       x = 44.1 to 283.9 um
+south  ``chain_out_*``, ``pt_out`` (1,312)     M5, M7       x and layer of the input
+west   ``act_*`` (258)                         M4           y = 20.1 to 69.9 um
+east   ``res_*``, ``axi_*``, clocks, resets,   M4           y = 90.3 to 176.8 um
+       scan (265)
+top    ``VDD``, ``VSS``                        M8 straps    16 and 17, 10.8 um apart
+=====  ======================================  ===========  ========================
+
+The clock, reset and scan enable pins stand at y = 109.7 to 112.3 um on the
+east edge, above the SRAM row. A0 and A1 stand 3 um in from the west edge, so
+the activation wires cross over A1 on M5 and M6 inside the block; the LEF
+blocks M1 to M8 over the whole outline as in release 1.3. The views folder is
+``build/oise_mxu_long/views``, with files named after the cell
+(``oise_mxu_long.lef``, ``oise_mxu_long_ss.lib`` and so on) and the base
+grade's two SDCs, ``oise_mxu_long_func.sdc`` and ``oise_mxu_long_shift.sdc``.
+
+The pair's latency table (``constraints/mxu_pair_long_latency.sdc``, named
+by the sign-off configuration's ``PAIR_LATENCY_TABLE``) was measured on the
+long-token pair, and bounds its ports as follows (in ns). The pair's
+constraints take ``CELL`` = ``oise_mxu_long`` as well, since its AXI read
+data drives bits 11 and 12:
+
+==========================  ==================  ===================
+ports                       input delay         output delay
+==========================  ==================  ===================
+``chain_*``, ``pt_*``       0.3144 to 0.5922    -0.2172 to 0.0606
+``act_*``, ``res_*``,       0.3144 to 0.6872    -0.2172 to 0.1556
+clocks, ``rst_n``, scan
+``axi_*``                   0.3378 to 1.0694    -0.2244 to 0.5072
+every port in ``shift``     0.3378 to 4.2172    -0.2172 to 3.6622
+==========================  ==================  ===================
+
+The bounds lie about 4 ps later than release 1.3's, since the derivative's
+trees are longer. The layout runs and their figures are in record 027 of
+``runs/``.
+
 Release 1.4: the compact derivative
 ===================================
 
