@@ -58,7 +58,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=long_workload"
+      "+test=long_workload",
+      "+test=lengths",
+      "+test=backpressure",
+      "+test=numbers",
+      "+test=chain_bank",
+      "+test=axi",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=done",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -6,7 +6,7 @@ to FP16 with RN32(s_a * s_w[c]). The model works on whole tokens and register
 accesses, not on cycles.
 """
 
-from dataclasses import dataclass, field
+from dataclasses import dataclass
 
 from floats import (
     FP16,
@@ -30,11 +30,16 @@ ACCUMULATOR_BITS = 24
 INT8_MIN = -128
 INT8_MAX = 127
 
+# Long-token derivative: 256 rows a macro, tokens of up to 4,096 elements
+LONG_ROWS = 256
+LONG_MAX_ELEMENTS = LONG_ROWS * LANES
+
 ONE_OVER_127 = 0x3C010204
 NAN_RESULT = 0x7E00
 ZERO_RESULT = 0x0000
 
 SCALE_ADDRESS = 128
+IGNORED_ADDRESS_BIT = 7
 HOP_BITS = 4
 
 
@@ -110,21 +115,49 @@ def from_twos_complement(code, bits):
 
 # Weight banks and chain
 
+def address_bits(rows):
+    """Chain address width for SRAMs of the given rows: 8 for 64 rows, 10 for 256."""
+    return (rows - 1).bit_length() + 2
+
+
+def weight_address(half, row):
+    """Chain address of a weight row, {row[7:6], 0, half, row[5:0]}."""
+    return ((row >> 6) << 8) | (half << 6) | (row & 0x3F)
+
+
+def weight_location(address):
+    """(half, row) of a weight address, or None where addr[7] is set."""
+    if (address >> IGNORED_ADDRESS_BIT) & 1:
+        return None
+    return (address >> 6) & 1, ((address >> 8) << 6) | (address & 0x3F)
+
+
 @dataclass
 class Bank:
-    """One bank: 8 channels of 1,024 INT4 weights and 8 FP16 scales.
+    """One bank: 8 channels of LANES x rows INT4 weights and 8 FP16 scales.
 
     Weight words that were never written read as None, because the SRAM
     contents are undefined after power-up. Scales are registers and reset to +0.
+    Release 1.3's banks have 64 rows and 8-bit chain addresses, the long-token
+    derivative's 256 rows and 10-bit addresses.
     """
 
-    weights: list = field(default_factory=lambda: [[None] * MAX_ELEMENTS for _ in range(CHANNELS)])
-    scales: list = field(default_factory=lambda: [0] * CHANNELS)
+    weights: list = None
+    scales: list = None
+    rows: int = ROWS
+
+    def __post_init__(self):
+        if self.weights is None:
+            self.weights = [[None] * (LANES * self.rows) for _ in range(CHANNELS)]
+        if self.scales is None:
+            self.scales = [0] * CHANNELS
 
     def write(self, address, data):
-        if address < SCALE_ADDRESS:
-            half = (address >> 6) & 1
-            row = address & (ROWS - 1)
+        if not 0 <= address < 1 << address_bits(self.rows):
+            raise ValueError(f"chain address {address} does not fit the {address_bits(self.rows)}-bit port")
+        location = weight_location(address)
+        if location is not None:
+            half, row = location
             for j in range(CHANNELS_PER_HALF):
                 channel = CHANNELS_PER_HALF * half + j
                 for e in range(LANES):
@@ -134,7 +167,7 @@ class Bank:
             self.scales = [(data >> (16 * c)) & 0xFFFF for c in range(CHANNELS)]
 
     def copy(self):
-        return Bank([list(w) for w in self.weights], list(self.scales))
+        return Bank([list(w) for w in self.weights], list(self.scales), self.rows)
 
     def has_nonfinite_scale(self):
         return any(not is_finite(s, FP16) for s in self.scales)
@@ -169,8 +202,8 @@ def load_beats(bank_index, bank, hop=0):
     """Chain beats that write every weight word and the scales of one bank."""
     beats = []
     for half in range(HALVES):
-        for row in range(ROWS):
-            beats.append(ChainBeat(hop, bank_index, (half << 6) | row, weight_word(bank, half, row)))
+        for row in range(bank.rows):
+            beats.append(ChainBeat(hop, bank_index, weight_address(half, row), weight_word(bank, half, row)))
     beats.append(ChainBeat(hop, bank_index, SCALE_ADDRESS, scale_word(bank.scales)))
     return beats
 
@@ -178,8 +211,8 @@ def load_beats(bank_index, bank, hop=0):
 class Instance:
     """Weight side of one instance: two banks and the chain hop rule."""
 
-    def __init__(self):
-        self.banks = [Bank() for _ in range(BANKS)]
+    def __init__(self, rows=ROWS):
+        self.banks = [Bank(rows=rows) for _ in range(BANKS)]
         self.bank_in_use = [False] * BANKS
         self.chain_drop = False
 
@@ -240,8 +273,8 @@ def accumulate(operands, weights):
 def run_token(elements, bank):
     """Expected results of one token read with the weights and scales of bank."""
     length = len(elements)
-    if length % LANES or not 0 < length <= MAX_ELEMENTS:
-        raise ValueError(f"token length {length} is not a whole number of beats up to {MAX_ELEMENTS}")
+    if length % LANES or not 0 < length <= LANES * bank.rows:
+        raise ValueError(f"token length {length} is not a whole number of beats up to {LANES * bank.rows}")
     nonfinite_scale = bank.has_nonfinite_scale()
 
     # Non-finite token
@@ -295,10 +328,11 @@ STATUS_BUSY = 1 << 9
 TOKEN_LEN_RESET = 1024
 TOKEN_LEN_MIN = 256
 TOKEN_LEN_MAX = 1024
+LONG_TOKEN_LEN_MAX = 4096
 
 
-def token_length_valid(value):
-    return TOKEN_LEN_MIN <= value <= TOKEN_LEN_MAX and value % LANES == 0
+def token_length_valid(value, maximum=TOKEN_LEN_MAX):
+    return TOKEN_LEN_MIN <= value <= maximum and value % LANES == 0
 
 
 def merge_strobes(old, data, strobes):
@@ -314,9 +348,11 @@ class Registers:
 
     Only the offsets 0x00, 0x04 and 0x08 exist. Any other byte address,
     including one that is not word aligned, answers SLVERR and reads 0.
+    The long-token derivative takes TOKEN_LEN up to LONG_TOKEN_LEN_MAX.
     """
 
-    def __init__(self):
+    def __init__(self, token_len_max=TOKEN_LEN_MAX):
+        self.token_len_max = token_len_max
         self.token_len = TOKEN_LEN_RESET
         self.bank = 0
         self.nonfinite = False
@@ -367,7 +403,7 @@ class Registers:
     def write(self, offset, data, strobes=0xF):
         if offset == TOKEN_LEN:
             value = merge_strobes(self.token_len, data, strobes)
-            if not token_length_valid(value):
+            if not token_length_valid(value, self.token_len_max):
                 return SLVERR
             self.token_len = value
             return OKAY
