@@ -26,6 +26,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
 
+# Power on the 1,024-element workload, as for release 1.3; the bench's long_workload run matches
+# the default pattern too
+[power]
+workload = "test=workload"
+
 # Base grade, 1.0667 GHz
 [[mode]]
 name = "func"
