@@ -97,3 +97,20 @@ oise_mxu_eco,setup_slack_ns,0.031055
 oise_mxu_eco,synth_cells,39215
 oise_mxu_eco,timed_endpoints,35652
 oise_mxu_eco,wire_length_um,621531
+oise_mxu_long,bench_long_token_cycles,256
+oise_mxu_long,bench_quant_latency_cycles,23
+oise_mxu_long,bench_token_cycles,64
+oise_mxu_long,cell_area_um2,7592.9
+oise_mxu_long,core_area_um2,50423.9
+oise_mxu_long,die_area_um2,51426.1
+oise_mxu_long,excepted_endpoints,0
+oise_mxu_long,exceptions,2
+oise_mxu_long,hold_slack_ns,0.004413
+oise_mxu_long,logic_power_mw,34.9111
+oise_mxu_long,macro_power_estimate_mw,28.0274
+oise_mxu_long,period_ns,0.938
+oise_mxu_long,power_mw,62.9385
+oise_mxu_long,setup_slack_ns,0.032083
+oise_mxu_long,synth_cells,43304
+oise_mxu_long,timed_endpoints,39246
+oise_mxu_long,wire_length_um,688978
