@@ -143,16 +143,17 @@ early: place
 # outline's and the long-token outline's runs side by side, each step with its own log, and the
 # last line counts the steps. The three flows take 4 threads each and the simulations 3, the
 # machine's 15. The flows' stages then hold THREADS=4, so make ci belongs in a clean clone. The
-# early sign-off runs take most of each flow's time, so release 1.3's pair early run follows the
-# compact flow, and release 1.3's floorplan and cell checks and the long-token benches follow the
-# simulations, which end first.
+# long-token block's bench with mutants and coverage is the longest step, so it opens the
+# long-token group. Release 1.3's pair early run follows the compact flow, the long-token pair
+# bench and RTL checks follow release 1.3's flow, and release 1.3's floorplan and cell checks
+# follow the simulations.
 CI_SIM_STEPS := model-test bench bench-1200 bench-pair regress-c6 check-reset-x check-assertions prove-close-buf \
   check-lockstep selftest-lockstep
 CI_FLOW_STEPS := place check-port-fanout selftest-port-fanout equiv-place early
 CI_COMPACT_STEPS := place equiv-place early early-pair floorplan-check check-cells
-CI_LONG_STEPS := place equiv-place early early-pair floorplan-check check-cells
+CI_LONG_STEPS := bench-long place equiv-place early early-pair floorplan-check check-cells
 CI_AFTER_SIM_STEPS := floorplan-check check-cells
-CI_AFTER_SIM_LONG_STEPS := bench-long bench-pair-long check-reset-x check-lockstep-long selftest-lockstep-long
+CI_AFTER_FLOW_LONG_STEPS := bench-pair-long check-reset-x check-lockstep-long selftest-lockstep-long
 CI_AFTER_COMPACT_STEPS := early-pair
 CI_SIM_THREADS ?= 3
 CI_FLOW_THREADS ?= 4
@@ -162,10 +163,10 @@ CI_LOGS := build/ci-steps
 ci:
 	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
 	{ $(call run_steps,$(CI_SIM_STEPS),$(CI_LOGS),THREADS=$(CI_SIM_THREADS)); \
-	  $(call run_steps,$(CI_AFTER_SIM_STEPS),$(CI_LOGS),$(CI_FLOW_SETTINGS)); \
-	  $(call run_steps,$(CI_AFTER_SIM_LONG_STEPS),$(CI_LOGS),OUTLINE=long THREADS=$(CI_SIM_THREADS),long_); } \
-	  > $(CI_LOGS)/sim_steps.txt & sim=$$!; \
-	{ $(call run_steps,$(CI_FLOW_STEPS),$(CI_LOGS),$(CI_FLOW_SETTINGS)); } > $(CI_LOGS)/flow_steps.txt & flow=$$!; \
+	  $(call run_steps,$(CI_AFTER_SIM_STEPS),$(CI_LOGS),$(CI_FLOW_SETTINGS)); } > $(CI_LOGS)/sim_steps.txt & sim=$$!; \
+	{ $(call run_steps,$(CI_FLOW_STEPS),$(CI_LOGS),$(CI_FLOW_SETTINGS)); \
+	  $(call run_steps,$(CI_AFTER_FLOW_LONG_STEPS),$(CI_LOGS),OUTLINE=long $(CI_FLOW_SETTINGS),long_); } \
+	  > $(CI_LOGS)/flow_steps.txt & flow=$$!; \
 	{ $(call run_steps,$(CI_COMPACT_STEPS),$(CI_LOGS),OUTLINE=compact $(CI_FLOW_SETTINGS),compact_); \
 	  $(call run_steps,$(CI_AFTER_COMPACT_STEPS),$(CI_LOGS),$(CI_FLOW_SETTINGS)); } > $(CI_LOGS)/compact_steps.txt & compact=$$!; \
 	{ $(call run_steps,$(CI_LONG_STEPS),$(CI_LOGS),OUTLINE=long $(CI_FLOW_SETTINGS),long_); } \
