@@ -7,7 +7,10 @@ import sys
 
 # Bump array (um). Pads stand in columns and in rows that alternate between
 # VDD and VSS, starting with VDD in the south row. The array is the largest
-# one centred on the die whose pads all lie on the die.
+# one centred on the die whose pads all lie on the die, with an odd number of
+# columns, so that one column runs over the blocks' centre line. The drop
+# solver takes each block's current at the block's centre, and the parent
+# aligns its bumps with the column of blocks in the same way.
 PAD = 16.0
 COLUMN_PITCH = 50.0
 ROW_PITCH = 25.0
@@ -44,9 +47,12 @@ def read_def(path):
     return int(units[1]), [int(value) for value in die.groups()], straps
 
 
-# Centres of the largest centred row of pads that fits in [low, high], in database units
-def centred(low, high, pitch, pad):
+# Centres of the largest centred row of pads that fits in [low, high], in database units, an odd
+# number of them where asked
+def centred(low, high, pitch, pad, odd=False):
     count = int((high - low - pad) // pitch) + 1
+    if odd and count % 2 == 0:
+        count -= 1
     if count < 1:
         sys.exit("FAIL the die is smaller than one pad")
     middle = (low + high) / 2
@@ -56,7 +62,7 @@ def centred(low, high, pitch, pad):
 def sources(units, die, straps):
     x0, y0, x1, y1 = die
     pad = PAD * units
-    columns = centred(x0, x1, COLUMN_PITCH * units, pad)
+    columns = centred(x0, x1, COLUMN_PITCH * units, pad, odd=True)
     rows = centred(y0, y1, ROW_PITCH * units, pad)
     points = {net: [] for net in NETS}
     for index, row in enumerate(rows):
