@@ -709,8 +709,8 @@ later reviews. Bench runs are named by their ``test=`` argument, and
        of rows next to A1's and A2's pins. The row of A2 and four weight
        SRAMs still fits. The specification states the region, and the drop
        there is read on the first placed run.
-     - first placed run's record (027), sign-off ``ir`` of ``oise_mxu_long``
-       (open)
+     - record 027 (pocket of 28.4 um of rows, grid drop after the tree
+       0.50% and 0.51%), sign-off ``ir`` of ``oise_mxu_long`` on t3 (0.54%)
    * - R70
      - A chain map with ``addr[8]`` as the half and ``addr[7:0]`` as the row
        breaks release 1.3's weight images: channels 4 to 7 land in half 0
@@ -730,7 +730,8 @@ later reviews. Bench runs are named by their ``test=`` argument, and
      - The derivative is synthesized for 938 ps, and its outline is whichever
        of n = 82 and 83 starts nearer 53% at its RTL freeze (n = 83 at
        6,907.1 um2). The lock admits both.
-     - sign-off goal ``die_area_um2``, floorplan check (open)
+     - sign-off goal ``die_area_um2`` on t3, floorplan check (36 of 36 on
+       t3, in CI)
    * - R72
      - CI has no threads left for a third outline: it took 19 min 34 s on 12
        of 15 threads, and the derivative adds synthesis, placement,
@@ -738,7 +739,7 @@ later reviews. Bench runs are named by their ``test=`` argument, and
      - minor
      - The three outlines share the threads, no check is dropped, and the
        README gives the measured time.
-     - CI time in the README (open)
+     - CI time in the README
    * - R73
      - The table of section Release 1.5 gave the result edge as n + 40 after
        the last beat, where the pipeline gives R = E + n + 38 (a 1,024-element
@@ -756,7 +757,7 @@ later reviews. Bench runs are named by their ``test=`` argument, and
      - The pins stay on M4, as in release 1.3. A0 and A1 stand 3 um in from
        the west edge, and the wires rise to M5 and M6 in that strip and cross
        A1. 179.28 um is 3,735 M4 pitches.
-     - derivative's routing (open)
+     - t3's routing (0 router violations, DRC passes in sign-off)
    * - R75
      - A0 and A1 cover the west edge, so ``act_ready``'s register and the
        ``act_data`` port buffers can't stand beside their pins, and the text
@@ -765,7 +766,8 @@ later reviews. Bench runs are named by their ``test=`` argument, and
      - ``act_ready``'s register stands at the first row east of A1 at the
        pin's height, about 43 um from the pin, and the port buffers at their
        registers. The Liberty check covers the port paths.
-     - check-models on ``oise_mxu_long`` (open)
+     - check-models on ``oise_mxu_long`` on t3: within 4.92 ps at TT, on
+       ``act_data[174]``, of the 5 ps
    * - R76
      - With the east pins above the weight row and the clocks at mid-height,
        about 2.4 um would be left for the 33 scan pins, and the derivative
@@ -773,7 +775,7 @@ later reviews. Bench runs are named by their ``test=`` argument, and
      - minor
      - Section Release 1.5 gives each edge's span: scan at 90 to 110 um, the
        clocks at 111.5 to 112.5 um and results and AXI at 114 to 177 um.
-     - floorplan check on ``oise_mxu_long`` (open)
+     - floorplan check on ``oise_mxu_long``
    * - R77
      - "AXI transfers that release 1.3 accepts" still covers R68's write of
        2048, since the interface's "accepted" means the handshake, which
@@ -814,7 +816,8 @@ later reviews. Bench runs are named by their ``test=`` argument, and
      - minor
      - The text states the SHA-256 comparison against r11 and the fallback
        of recording and signing off releases 1.3 and 1.4 again.
-     - record 027 (netlist), release record (layouts and views, open)
+     - record 027 (netlist), release record (layouts and views, not made
+       yet)
    * - R82
      - The figures of 38% under macros and 24% larger held for n = 83 only,
        and the macro row's length left out bank 1 half 1's east halo.

@@ -355,7 +355,14 @@ every port in ``shift``     0.3378 to 4.2172    -0.2172 to 3.6622
 ==========================  ==================  ===================
 
 The bounds lie about 4 ps later than release 1.3's, since the derivative's
-trees are longer. The layout runs and their figures are in record 027 of
+trees are longer.
+
+The pair's drop of 1.80% of the 2.0% for the parent's grid assumes that a
+bump column runs over the blocks' centre line, as it does over release
+1.3's and the compact blocks with the same 50 um bump pitch. With the bump
+columns 22 um either side of that line instead, the same pair drops 2.21%
+(record 027), so a parent aligns its bumps with the column of long-token
+blocks or checks the drop for its own alignment. The layout runs and their figures are in record 027 of
 ``runs/``.
 
 Release 1.4: the compact derivative

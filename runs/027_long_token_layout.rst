@@ -111,7 +111,19 @@ The long-token pair abuts two t3 blocks north to south in a ring of 8.64 um,
 as release 1.3's pair does, and joins all 1,312 crossing nets by abutment.
 Its latency table was measured on its own routed pair, written, and the pair
 laid out again on it (``make OUTLINE=long pair-latency``); the feed points
-come from the routed pair's M9 straps.
+come from the routed pair's M9 straps. Flat timing of every endpoint passes
+(setup +28.2 ps at SS, hold +5.4 ps at FF).
+
+The first recorded sign-off run of ``mxu_pair_long`` failed the drop: VDD
+fell 2.21% (15.4 mV) against the pair's 2.0%. The solver takes each block's
+current at the block's centre, and the bump array, the largest one centred
+on the die, had six columns on the long pair's 304.1 um, so the blocks'
+centre line ran between two columns, 22 um from each. Release 1.3's and the
+compact pair, 248.8 and 221.2 um wide, have five columns and one of them over
+that line. The feed point script now keeps an odd number of columns, as a
+parent that aligns its bumps with the column of blocks would; release 1.3's
+and 1.4's feed points come out unchanged. With five columns the long pair's
+VDD drop is 1.80% (12.6 mV) and VSS 0.99%.
 
 Not done in these runs
 ----------------------
