@@ -35,6 +35,18 @@ mxu_pair_compact_1200,setup_slack_ns,0.004475
 mxu_pair_compact_1200,synth_cells,0
 mxu_pair_compact_1200,timed_endpoints,9812
 mxu_pair_compact_1200,wire_length_um,32878.6
+mxu_pair_long,cell_area_um2,264.598
+mxu_pair_long,core_area_um2,112839
+mxu_pair_long,die_area_um2,114303
+mxu_pair_long,excepted_endpoints,0
+mxu_pair_long,exceptions,5
+mxu_pair_long,hold_slack_ns,4.8e-05
+mxu_pair_long,period_ns,0.938
+mxu_pair_long,power_mw,128.385
+mxu_pair_long,setup_slack_ns,0.03008
+mxu_pair_long,synth_cells,0
+mxu_pair_long,timed_endpoints,9832
+mxu_pair_long,wire_length_um,33111.4
 oise_mxu,bench_quant_latency_cycles,23
 oise_mxu,bench_token_cycles,64
 oise_mxu,cell_area_um2,7641.89
