@@ -2136,6 +2136,11 @@ least 8 back-to-back tokens of 4,096 elements with ``res_ready`` high and
 prints ``FIGURE long_token_cycles N``, the mean cycles a token in steady
 state, 256 by the table above.
 
+Layout t3 (record 027) meets these: both configurations give SIGNOFF PASS in
+their recorded runs, with a cell area of 7,592.9 um2, logic power of
+34.9 mW, a block drop of 0.54%, setup +32.1 ps at SS and hold +4.4 ps at FF,
+and 256 cycles a 4,096-element token.
+
 
 References
 ==========
