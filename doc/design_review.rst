@@ -739,7 +739,7 @@ later reviews. Bench runs are named by their ``test=`` argument, and
      - minor
      - The three outlines share the threads, no check is dropped, and the
        README gives the measured time.
-     - CI time in the README
+     - CI time in the README: 24 min 59 s for 35 steps in a clean clone
    * - R73
      - The table of section Release 1.5 gave the result edge as n + 40 after
        the last beat, where the pipeline gives R = E + n + 38 (a 1,024-element
