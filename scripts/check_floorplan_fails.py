@@ -32,7 +32,7 @@ def macro_sizes(command):
 
 
 class Inputs:
-    """Texts of the check's inputs, with helpers that find objects by name or role."""
+    """Texts of the check's inputs, with functions that find objects by name or role."""
 
     def __init__(self, paths, sizes):
         self.paths = paths
