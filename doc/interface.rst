@@ -436,14 +436,15 @@ event                                             edges
 ================================================  ==================================
 slave reset                                       a + 4 to g + 2
 ``axi_awready``, ``axi_wready``,                  low from edge a + 2 to edge g + 2
-``axi_arready``, ``axi_bvalid``, ``axi_rvalid``
+``axi_arready``
+``axi_bvalid``, ``axi_rvalid``                    low from edge a to edge g + 2
 TOKEN_LEN 1024, BANK 0                            after a + 4
 write accepted at a                               takes effect at a + 2, and a write
                                                   of 1 to STATUS clears at ``clk``
                                                   edge a + 3. TOKEN_LEN and BANK
                                                   return to reset at a + 4.
 write accepted at a + 2                           no effect
-response not transferred by a + 2                 lost
+response not transferred by a                     lost
 first transfer accepted                           g + 4
 ================================================  ==================================
 

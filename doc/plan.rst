@@ -553,7 +553,9 @@ AXI reset
 ``axi_aresetn`` is registered at the pin and passed through one regional copy,
 both on ``axi_clk``. An AXI reset alone returns TOKEN_LEN and BANK to their
 reset values, withdraws every response that has not been taken, and refuses
-transfers while it is active. The core keeps running. Tokens already accepted
+transfers while it is active. ``axi_bvalid`` and ``axi_rvalid`` are gated with
+the pin register as well as the regional copy, so both are low from the first
+edge that samples ``axi_aresetn`` low, as the AXI reset rule asks. The core keeps running. Tokens already accepted
 keep the length and bank that they latched at their first beat, and the STATUS
 bits, which are core state, are unaffected.
 

@@ -53,7 +53,8 @@ module mxu_axi_regs #(
   localparam logic [BEAT_BITS-1:0] TOKEN_BEATS_RESET = BEAT_BITS'(64);
   localparam logic [31:0] TOKEN_LEN_MAX = 32'(16 * BUFFER_ROWS);
 
-  // AXI reset stages
+  // AXI reset stages. The response valids fall with the pin stage, at the first edge that
+  // samples axi_aresetn low (AXI reset rule); the rest of the slave follows the regional stage.
   logic reset_pin_n;
   logic reset_n;
 
@@ -209,7 +210,7 @@ module mxu_axi_regs #(
     end
   end
 
-  assign axi_bvalid = write_response & reset_n;
+  assign axi_bvalid = write_response & reset_n & reset_pin_n;
   assign axi_bresp = (axi_bvalid & write_error) ? RESP_SLVERR : RESP_OKAY;
 
   // Status copy
@@ -311,7 +312,7 @@ module mxu_axi_regs #(
     end
   end
 
-  assign axi_rvalid = read_response & reset_n;
+  assign axi_rvalid = read_response & reset_n & reset_pin_n;
   assign axi_rdata = axi_rvalid ? 32'({read_data[READ_BITS-1:2], 1'b0, read_done, read_data[1:0]}) : 32'd0;
   assign axi_rresp = (axi_rvalid & read_error) ? RESP_SLVERR : RESP_OKAY;
 

@@ -1,7 +1,8 @@
 // Weight chain register of one instance. A valid beat whose hop is zero is consumed here and
 // offered to the weight buffer for one cycle, and every other valid beat is passed south with
-// its hop decremented. The hop is decoded ahead of the register, so every chain output comes
-// straight from a flop. Only the valid bits are reset, and the fields are copied on every edge.
+// its hop decremented. The hop is decoded ahead of the register, so the chain's fields come
+// straight from flops and chain_out_valid is its flop ANDed with the reset copy. Only the valid
+// bits are reset, and the fields are copied on every edge.
 
 module mxu_chain #(
   parameter int  BUFFER_ROWS = 64,
