@@ -360,7 +360,8 @@ check-lockstep: lockstep-reference
 	done
 
 # act_ready one cycle late, res_valid formed without the result port's own reset (the port reset
-# alone, one edge ahead), and the quantizer rounding ties up instead of to even
+# alone, one edge ahead), the quantizer rounding ties up instead of to even, and the AXI response
+# valids gated with the regional AXI reset copy alone (one axi_clk edge late in an AXI reset)
 LOCKSTEP_SELFTEST_DIR := $(SELFTEST_DIR)/lockstep
 LOCKSTEP_SELFTEST_CYCLES := 200000
 
@@ -381,6 +382,8 @@ selftest-lockstep: lockstep-reference
 	$(call expect_failure,lockstep_res_valid_reset,$(call lockstep_copy_bench,res_valid_reset),^LOCKSTEP FAIL: res_valid differs)
 	$(call lockstep_copy,quant_ties_up,mxu_quant.sv,s/round_bit \&\& (sticky_bit || integer_part\[0\])/round_bit/)
 	$(call expect_failure,lockstep_quant_ties_up,$(call lockstep_copy_bench,quant_ties_up),^LOCKSTEP FAIL: res_data differs)
+	$(call lockstep_copy,axi_valid_late,mxu_axi_regs.sv,s/ & reset_n & reset_pin_n;$$/ \& reset_n;/)
+	$(call expect_failure,lockstep_axi_valid_late,$(call lockstep_copy_bench,axi_valid_late),^LOCKSTEP FAIL: axi_[br]valid is not low in an AXI reset)
 
 # The long-token derivative and release 1.3 in lockstep
 # Release 1.3's RTL (that of release 1.4's release commit) is taken from git with every module
@@ -435,7 +438,8 @@ selftest-checks: selftest-lockstep-long
 
 # act_ready one cycle late, weight words placed by bit 8 as their half, the top bits of
 # chain_out_addr left uncopied, bits 7 and 5 of A0's read row swapped, TOKEN_LEN reset to the
-# buffer depth, and the TOKEN_LEN bound checked on the register's own bits of the merged value
+# buffer depth, the TOKEN_LEN bound checked on the register's own bits of the merged value, and
+# the AXI response valids gated with the regional AXI reset copy alone
 selftest-lockstep-long: lockstep-long-reference
 	mkdir -p $(SELFTEST_DIR)
 	$(call lockstep_long_copy,act_ready_late,mxu_act_in.sv,s/^  assign act_ready = \(.*\);$$/  logic act_ready_early;\n  assign act_ready_early = \1;\n  always_ff @(posedge clk) act_ready <= act_ready_early;/)
@@ -450,3 +454,5 @@ selftest-lockstep-long: lockstep-long-reference
 	$(call expect_failure,lockstep_long_length_reset,$(call lockstep_long_copy_bench,length_reset),^LOCKSTEP FAIL: axi_rdata differs)
 	$(call lockstep_long_copy,length_bound,mxu_axi_regs.sv,s/(token_len_merged <= TOKEN_LEN_MAX)/(token_len_merged[LENGTH_BITS-1:0] <= TOKEN_LEN_MAX)/)
 	$(call expect_failure,lockstep_long_length_bound,$(call lockstep_long_copy_bench,length_bound),^LOCKSTEP FAIL: axi_bresp differs)
+	$(call lockstep_long_copy,axi_valid_late,mxu_axi_regs.sv,s/ & reset_n & reset_pin_n;$$/ \& reset_n;/)
+	$(call expect_failure,lockstep_long_axi_valid_late,$(call lockstep_long_copy_bench,axi_valid_late),^LOCKSTEP FAIL: axi_[br]valid is not low in an AXI reset)

@@ -796,8 +796,9 @@ interface mxu_port_agent_long (input logic clk, input logic axi_clk, input logic
         fail($sformatf("axi_wready %b, expected %b", axi_wready, !blocked && !write_open && !data_held));
       if (axi_arready !== (!blocked && !read_open))
         fail($sformatf("axi_arready %b, expected %b", axi_arready, !blocked && !read_open));
-      want_bvalid = write_open && next > write_raise;
-      want_rvalid = read_open && next > read_raise;
+      // Both valids fall at the edge that first samples axi_aresetn low, as the AXI reset rule asks
+      want_bvalid = write_open && next > write_raise && !(next >= axi_reset_low + 1 && next <= axi_reset_low + 2);
+      want_rvalid = read_open && next > read_raise && !(next >= axi_reset_low + 1 && next <= axi_reset_low + 2);
       if (axi_bvalid !== want_bvalid) fail($sformatf("axi_bvalid %b, expected %b", axi_bvalid, want_bvalid));
       if (axi_rvalid !== want_rvalid) fail($sformatf("axi_rvalid %b, expected %b", axi_rvalid, want_rvalid));
       if (axi_rvalid !== 1'b1 && (axi_rdata !== '0 || axi_rresp !== '0))

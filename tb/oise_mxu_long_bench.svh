@@ -1250,6 +1250,43 @@
         port.wait_result(serial);
       end
     end
+
+    // Round 3: a one-cycle AXI reset (g = a + 2) while a write and a read response wait, with both
+    // readies raised in the cycle after edge a. Both valids are low from a, so neither response
+    // is transferred at a + 2 or later (AXI reset rule).
+    port.bready_wait = 1000;
+    port.rready_wait = 1000;
+    background_done = 1'b0;
+    fork
+      begin
+        fork
+          port.axi_write(BANK, 32'(port.shadow_bank), 4'hF, write_response);
+          port.axi_read(TOKEN_LEN, data, read_response);
+        join
+        background_done = 1'b1;
+      end
+    join_none
+    while (!(port.axi_bvalid === 1'b1 && port.axi_rvalid === 1'b1)) @(negedge clk);
+    axi_reset_begin(1, low_edge, high_edge);
+    wait_edge(low_edge);
+    port.axi_bready = 1'b1;
+    port.axi_rready = 1'b1;
+    axi_reset_end();
+    wait_edge(low_edge + 3);
+    port.axi_aborts++;
+    while (!background_done) @(negedge clk);
+    port.bready_wait = 0;
+    port.rready_wait = 0;
+    if (write_response != port.RESPONSE_LOST || read_response != port.RESPONSE_LOST)
+      fail($sformatf("a response waiting at a one-cycle AXI reset was transferred (write %0d, read %0d)",
+                     write_response, read_response));
+    port.shadow_length = 1024;
+    port.shadow_bank = 0;
+    port.read_check(TOKEN_LEN, 32'd1024);
+    if (port.read_accept_edge != high_edge + 4)
+      fail($sformatf("first read after the one-cycle AXI reset accepted at edge %0d, expected %0d",
+                     port.read_accept_edge, high_edge + 4));
+
     clear_status(32'h1);
     port.stream_case(chain, chain + 4);
     port.wait_idle();

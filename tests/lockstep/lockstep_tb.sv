@@ -336,6 +336,9 @@ module lockstep_tb;
   bit ar_transfer;
   bit r_transfer;
   bit axi_edge_taken = 1'b0;
+  // axi_aresetn as the last axi_clk edge sampled it, which the pin register holds
+  bit axi_reset_sampled_low = 1'b1;
+  int count_axi_reset_responses_held = 0;
 
   // Counts
   int count_cycles = 0;
@@ -542,6 +545,7 @@ module lockstep_tb;
     #(PERIOD_NS / 4.0);
     if (comparing) compare();
     axi_edge_taken = axi_edge_next;
+    if (axi_edge_next) axi_reset_sampled_low = !axi_aresetn;
     act_transfer = act_valid && ref_act_ready;
     res_transfer = ref_res_valid && res_ready;
     aw_transfer = axi_edge_next && axi_awvalid && ref_axi_awready;
@@ -596,6 +600,11 @@ module lockstep_tb;
     if (current !== release_value) mismatch(port, width, "current", current, "release 1.2", release_value, "every cycle");
   endtask
 
+  task automatic expect_low(string port, int width, logic [1039:0] current);
+    if (current !== '0) mismatch(port, width, "current", current, "expected", '0,
+      "low from the axi_clk edge that samples axi_aresetn low", "is not low in an AXI reset");
+  endtask
+
   task automatic compare();
     history.push_back($sformatf("%0d: %b %b %b %b/%b %b/%b %b %b %b", edge_count + 1, rst_n, axi_aresetn, act_valid,
       dut_act_ready, ref_act_ready, dut_res_valid, ref_res_valid, res_ready, reference.result_valid, axi_clk == 1'b0));
@@ -613,12 +622,25 @@ module lockstep_tb;
     compare_port("res_valid", 1, dut_res_valid, ref_res_valid);
     compare_port("axi_awready", 1, dut_axi_awready, ref_axi_awready);
     compare_port("axi_wready", 1, dut_axi_wready, ref_axi_wready);
-    compare_port("axi_bvalid", 1, dut_axi_bvalid, ref_axi_bvalid);
-    compare_port("axi_bresp", 2, dut_axi_bresp, ref_axi_bresp);
     compare_port("axi_arready", 1, dut_axi_arready, ref_axi_arready);
-    compare_port("axi_rvalid", 1, dut_axi_rvalid, ref_axi_rvalid);
-    compare_port("axi_rdata", 32, dut_axi_rdata, ref_axi_rdata);
-    compare_port("axi_rresp", 2, dut_axi_rresp, ref_axi_rresp);
+
+    // The one intended difference: from the axi_clk edge that first samples axi_aresetn low the
+    // current RTL holds both response valids, and with them the response fields, low (AXI reset
+    // rule), where release 1.2 drops them one axi_clk edge later. Elsewhere they are compared.
+    if (axi_reset_sampled_low) begin
+      if (ref_axi_bvalid === 1'b1 || ref_axi_rvalid === 1'b1) count_axi_reset_responses_held++;
+      expect_low("axi_bvalid", 1, dut_axi_bvalid);
+      expect_low("axi_bresp", 2, dut_axi_bresp);
+      expect_low("axi_rvalid", 1, dut_axi_rvalid);
+      expect_low("axi_rdata", 32, dut_axi_rdata);
+      expect_low("axi_rresp", 2, dut_axi_rresp);
+    end else begin
+      compare_port("axi_bvalid", 1, dut_axi_bvalid, ref_axi_bvalid);
+      compare_port("axi_bresp", 2, dut_axi_bresp, ref_axi_bresp);
+      compare_port("axi_rvalid", 1, dut_axi_rvalid, ref_axi_rvalid);
+      compare_port("axi_rdata", 32, dut_axi_rdata, ref_axi_rdata);
+      compare_port("axi_rresp", 2, dut_axi_rresp, ref_axi_rresp);
+    end
 
     // res_data carries a result only while res_valid is high
     if (ref_res_valid === 1'b1 && dut_res_data !== ref_res_data) begin
@@ -680,7 +702,8 @@ module lockstep_tb;
       count_length[0], count_length[1], count_length[2], count_length[3], count_other_length, count_bank[0], count_bank[1]);
     $display("core resets %0d (steered %0d, with a last beat held %0d, with a result entering within two edges %0d)",
       count_core_resets, count_core_resets_steered, count_core_resets_held_last, count_core_resets_result_entry);
-    $display("AXI resets %0d", count_axi_resets);
+    $display("AXI resets %0d (cycles in which release 1.2 still presented a response after axi_aresetn was sampled low %0d)",
+      count_axi_resets, count_axi_reset_responses_held);
     $display("AXI writes %0d (responses %0d, SLVERR %0d), reads %0d (responses %0d)",
       count_writes, count_write_responses, count_axi_refused, count_reads, count_read_responses);
     $display("chain beats consumed or passed %0d", count_chain_beats);
