@@ -113,9 +113,10 @@ registers hold after edge S - 1, and keeps them however the registers change
 later.
 
 ``act_ready`` comes straight from a register and never depends on
-``act_valid`` in the same cycle. It is low while the core's internal reset is
-active (section Resets). Otherwise it is high, with two
-exceptions:
+``act_valid`` in the same cycle. The source may lower ``act_valid``, or change
+``act_data``, before its beat is transferred. ``act_ready`` is low while the
+core's internal reset is active (section Resets). Otherwise it is high, with
+two exceptions:
 
 - When the next beat starts a token, ``act_ready`` is low while three tokens
   hold activation buffers. A token holds its buffer from edge S until its last
@@ -198,8 +199,8 @@ cycles after it enters the column. In every cycle:
   ``chain_out_data`` equal the ``chain_in`` fields sampled at the previous
   edge, with the hop decreased by one modulo 16.
 - ``chain_out_valid`` is high when ``chain_in_valid`` was sampled high with a
-  hop other than 0 at the previous edge, and is forced low while the core's
-  internal reset is active.
+  hop other than 0 at the previous edge, and is low from edge e + 2 to edge
+  f + 3 of a core reset (section Resets).
 
 A beat consumed at edge e writes its bank at edge e + 2, unless the bank is in
 use (next section). The address selects what is written:
@@ -482,7 +483,8 @@ Scan
 In ``shift`` both clocks run at 100 MHz and ``scan_en`` is 1. Chain i runs from
 ``scan_in[i]`` to ``scan_out[i]``. One chain holds only the ``axi_clk`` flops.
 The chains and their order come from placement and are written with the
-netlist.
+netlist. After a shift, both resets must be applied and the weights and scales
+of both banks reloaded before functional use.
 
 
 Long-token derivative

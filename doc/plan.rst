@@ -511,8 +511,8 @@ a direct path into a ``clk`` register would have 938 - 845 - 28 = 65 ps for
 logic. The core takes TOKEN_LEN, BANK and a write-1-to-clear request from
 ``axi_clk`` registers, and the slave reads STATUS through an ``axi_clk`` copy of
 the core's bits. A write-1-to-clear reaches the core as a pulse one ``clk``
-cycle wide, and a set in either core cycle of that AXI cycle wins over the
-clear.
+cycle wide, and a set at the ``clk`` edge at which the clear acts (A + 3 for
+a write accepted at A) wins over it.
 
 Core reset
 ----------
