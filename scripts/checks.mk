@@ -424,6 +424,20 @@ check-lockstep-long: lockstep-long-reference
 	  else tail -n 30 $$log; grep -q '^LOCKSTEP FAIL' $$log || echo "LOCKSTEP FAIL: seed $$seed ended without a verdict"; exit 1; fi; \
 	done
 
+# Quantization latency with results held back, on the long-token block's bench. The block misses
+# the requirement's 28 cycles in this case, so this check fails and stays out of CI and the
+# release run (README, known limits).
+HELD_LATENCY_DIR := $(CHECK_DIR)/held_latency
+
+.PHONY: check-held-latency
+
+check-held-latency:
+	mkdir -p $(HELD_LATENCY_DIR)
+	$(call sim_run,oise_mxu_long_tb,$(LOCKSTEP_LONG_RTL) $(TB_MODELS) tb/oise_mxu_long_tb.sv -D HELD_LATENCY_PROBE +test=held_latency) \
+	  > $(HELD_LATENCY_DIR)/sim.log 2>&1 || true
+	grep -E '^(token|calibration|FIGURE)' $(HELD_LATENCY_DIR)/sim.log || true
+	tail -n 1 $(HELD_LATENCY_DIR)/sim.log | grep -qx 'BENCH PASS'
+
 LOCKSTEP_LONG_SELFTEST_DIR := $(SELFTEST_DIR)/lockstep_long
 LOCKSTEP_LONG_SELFTEST_CYCLES := 200000
 

@@ -1576,6 +1576,75 @@
     end
   endtask
 
+  // Quantization latency with results held back. With res_ready low from the start, back-to-back
+  // tokens of 416 elements take the four result slots, and the last-beat hold still lets the
+  // fifth token's last beat in. res_ready rises 600 cycles after the first beat. Each latency is
+  // counted from the last beat to the first INT8 operand at the multipliers (the quantizer output
+  // stage of the engine's tags), and the requirement's 28 cycles are judged on every token. This
+  // run is not among the sign-off runs, because the block misses the bound here (a listed miss).
+  localparam int HELD_LENGTH = 416;
+  localparam int HELD_LATENCY_TOKENS = 6;
+  localparam int HELD_RELEASE_CYCLES = 600;
+
+  // The probe reads the RTL's engine tags, which a netlist doesn't have, so it is compiled only
+  // with HELD_LATENCY_PROBE defined
+  int operand_edges [$];
+
+`ifdef HELD_LATENCY_PROBE
+  always @(posedge probe) begin
+    if (dut.u_core.u_ctrl.tag_valid[6] === 1'b1 && dut.u_core.u_ctrl.tag_first[6] === 1'b1
+        && dut.u_core.u_ctrl.tag_pass[6] === 1'b0)
+      operand_edges.push_back(edge_count + 1);
+  end
+`endif
+
+  task automatic run_held_latency();
+    int token;
+    int first;
+    int last;
+    int offset;
+    int value;
+    int largest;
+    watchdog_edges = 5000;
+    bench_start();
+    port.append_long_case("workload", token);
+    load_weights();
+    token = port.add_uniform_token(HELD_LENGTH, 0, 16'h0000, 16'h0000, 128'h0, ZERO_TOKEN);
+    port.set_registers(HELD_LENGTH, 0);
+
+    // Calibration with res_ready high: the operand stage against the latency from the ports
+    operand_edges.delete();
+    first = port.send(token);
+    port.wait_result(first);
+    if (operand_edges.size() != 1) fail($sformatf("%0d first operands seen for one token", operand_edges.size()));
+    offset = port.latency(first) - (operand_edges[0] - port.serial_last[first]);
+    $display("calibration: latency %0d cycles from the ports, operand stage %0d edges after the last beat",
+             port.latency(first), operand_edges[0] - port.serial_last[first]);
+
+    // Results held back
+    while (!port.idle()) @(negedge clk);
+    port.res_enable = 1'b0;
+    operand_edges.delete();
+    first = port.serial_count;
+    for (int index = 0; index < HELD_LATENCY_TOKENS; index++) last = port.send(token);
+    port.wait_first_beat(first);
+    wait_edge(port.serial_first[first] + HELD_RELEASE_CYCLES);
+    port.res_enable = 1'b1;
+    port.wait_result(last);
+    if (operand_edges.size() != HELD_LATENCY_TOKENS)
+      fail($sformatf("%0d first operands seen for %0d tokens", operand_edges.size(), HELD_LATENCY_TOKENS));
+    largest = -1000;
+    for (int index = 0; index < HELD_LATENCY_TOKENS && index < operand_edges.size(); index++) begin
+      value = operand_edges[index] - port.serial_last[first + index] + offset;
+      $display("token %0d: first beat %0d, last beat %0d, first operand %0d, latency %0d cycles", index,
+               port.serial_first[first + index], port.serial_last[first + index], operand_edges[index] + offset, value);
+      if (value > largest) largest = value;
+      if (value > 28) fail($sformatf("token %0d with results held back: quantization latency %0d cycles, limit 28",
+                                     index, value));
+    end
+    $display("FIGURE held_quant_latency_cycles %0d", largest);
+  endtask
+
   localparam int RANDOM_LONG_TOKENS = 18;
 
   task automatic run_random();

@@ -66,6 +66,7 @@ module oise_mxu_long_tb;
       "axi_reset": run_axi_reset();
       "done": run_done();
       "random": run_random();
+      "held_latency": run_held_latency();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     bench_finish();
