@@ -254,6 +254,7 @@ pair-latency: $(PAIR_FINAL)/final.v $(BLOCK_NETLIST)
 	$(foreach config,$(PAIR_CONFIGS),python3 scripts/pair_port_bounds.py $(PAIR_LATENCY) $(config);)
 
 # Feed points of the pair's grid in its sign-off configurations, from the
-# M9 straps of the routed pair
+# M9 straps of the routed pair and the block's outline
 pair-bumps: $(PAIR_FINAL)/final.def
-	python3 scripts/pair_bump_sources.py --def $(PAIR_FINAL)/final.def $(PAIR_CONFIGS)
+	python3 scripts/pair_bump_sources.py --def $(PAIR_FINAL)/final.def --lef $(BLOCK_LEF) --cell $(CELL) \
+	  --midway $(PAIR_BUMP_MIDWAY) $(PAIR_CONFIGS)

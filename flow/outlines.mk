@@ -21,6 +21,7 @@ BAND_DEPTH_UM := 40.0
 PLACE_DENSITY := 0.6
 START_UTILIZATION_PCT := 54.5
 VIEW_SDCS := func shift 1200_func 1200_shift
+PAIR_BUMP_MIDWAY := u_south u_south
 else ifeq ($(OUTLINE),compact)
 OUTLINE_SUFFIX := _compact
 DIE_WIDTH := 203.904
@@ -31,6 +32,7 @@ BAND_DEPTH_UM := 28.0
 PLACE_DENSITY := 0.68
 START_UTILIZATION_PCT := 70.5
 VIEW_SDCS := 1200_func 1200_shift
+PAIR_BUMP_MIDWAY := u_north u_north
 else ifeq ($(OUTLINE),long)
 OUTLINE_SUFFIX := _long
 CELL := oise_mxu_long
@@ -48,11 +50,14 @@ BAND_DEPTH_UM := 40.0
 PLACE_DENSITY := 0.45
 START_UTILIZATION_PCT := 52.5
 VIEW_SDCS := func shift
+PAIR_BUMP_MIDWAY := u_south u_north
 else
 $(error OUTLINE is $(OUTLINE), expected base, compact or long)
 endif
 
 # VIEW_SDCS names the hand-off constraints: both speed grades' on release 1.3's outline, and the
 # 1,200 MHz grade's alone on the compact one, which is signed off at that grade only.
+# PAIR_BUMP_MIDWAY names, for VDD and then VSS, the block whose centre the pair's feed points
+# leave midway between two rows of that rail (scripts/pair_bump_sources.py).
 OUTLINE_SETTINGS := OUTLINE DIE_WIDTH DIE_HEIGHT PIN_ORDER STRAP_PITCH_UM BAND_DEPTH_UM PLACE_DENSITY
 export OUTLINE DIE_WIDTH DIE_HEIGHT PIN_ORDER STRAP_PITCH_UM BAND_DEPTH_UM PLACE_DENSITY CELL PAIR_CELL PAIR_RTL SRAM_MACRO

@@ -2,15 +2,20 @@
 """Write the feed points of the pair's grid, placed like the tensor core's bumps, into its sign-off configurations."""
 
 import argparse
+import math
 import re
 import sys
 
 # Bump array (um). Pads stand in columns and in rows that alternate between
-# VDD and VSS, starting with VDD in the south row. The array is the largest
-# one centred on the die whose pads all lie on the die, with an odd number of
-# columns, so that one column runs over the blocks' centre line. The drop
-# solver takes each block's current at the block's centre, and the parent
-# aligns its bumps with the column of blocks in the same way.
+# VDD and VSS. The parent may align the array with the pair in any way, so
+# each rail is fed at the alignment that is worst for it: the blocks' centre
+# line midway between two columns, and the rail's own rows placed with one
+# block's centre midway between two of them. The drop solver takes each
+# block's current on the block's centre line, so that is where a rail drops
+# most. The other block's centre then stands equally far from its nearest
+# row whichever block is taken, so the two choices differ only through the
+# die's edges. Each outline names the block that drops more on each rail,
+# as its layout record found with both.
 PAD = 16.0
 COLUMN_PITCH = 50.0
 ROW_PITCH = 25.0
@@ -44,38 +49,55 @@ def read_def(path):
     for name, found in straps.items():
         if not found:
             sys.exit(f"FAIL {path} has no {LAYER} strap of {name}")
-    return int(units[1]), [int(value) for value in die.groups()], straps
+
+    # Lower left corner of each block
+    blocks = {}
+    for name in ("u_south", "u_north"):
+        found = re.search(rf"^\s*- {name} \S+ \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) N ;", text, re.M)
+        if not found:
+            sys.exit(f"FAIL {path} has no {name} placed in orientation N")
+        blocks[name] = (int(found[1]), int(found[2]))
+    return int(units[1]), [int(value) for value in die.groups()], straps, blocks
 
 
-# Centres of the largest centred row of pads that fits in [low, high], in database units, an odd
-# number of them where asked
-def centred(low, high, pitch, pad, odd=False):
-    count = int((high - low - pad) // pitch) + 1
-    if odd and count % 2 == 0:
-        count -= 1
-    if count < 1:
+def read_size(path, cell):
+    text = open(path).read()
+    size = re.search(rf"^MACRO {cell}\b.*?^\s*SIZE ([\d.]+) BY ([\d.]+) ;", text, re.M | re.S)
+    if not size:
+        sys.exit(f"FAIL {path} gives no size of {cell}")
+    return float(size[1]), float(size[2])
+
+
+# Centres of the pads of one row or column through anchor, at the pitch, that lie wholly on [low, high]
+def aligned(low, high, pitch, pad, anchor):
+    first = math.ceil((low + pad / 2 - anchor) / pitch)
+    last = math.floor((high - pad / 2 - anchor) / pitch)
+    if last < first:
         sys.exit("FAIL the die is smaller than one pad")
-    middle = (low + high) / 2
-    return [round(middle + pitch * (index - (count - 1) / 2)) for index in range(count)]
+    return [round(anchor + pitch * index) for index in range(first, last + 1)]
 
 
-def sources(units, die, straps):
+def sources(units, die, straps, blocks, midway, size):
     x0, y0, x1, y1 = die
     pad = PAD * units
-    columns = centred(x0, x1, COLUMN_PITCH * units, pad, odd=True)
-    rows = centred(y0, y1, ROW_PITCH * units, pad)
     points = {net: [] for net in NETS}
-    for index, row in enumerate(rows):
-        net = NETS[index % 2]
-        for column in columns:
-            covered = sorted({x for x, low, high in straps[net] if column - pad / 2 <= x <= column + pad / 2})
-            for x in covered:
-                for height in FEED_HEIGHTS:
-                    y = row + round(height * units)
-                    if not any(strap_x == x and low <= y <= high for strap_x, low, high in straps[net]):
-                        sys.exit(f"FAIL the {net} strap at x = {x / units:.3f} um does not reach y = {y / units:.3f} um")
-                    points[net].append((x, y))
     for net in NETS:
+        block = blocks[midway[net]]
+        centre_x = block[0] + size[0] * units / 2
+        centre_y = block[1] + size[1] * units / 2
+        columns = aligned(x0, x1, COLUMN_PITCH * units, pad, centre_x + COLUMN_PITCH * units / 2)
+
+        # Rows of one rail stand two row pitches apart
+        rail_pitch = 2 * ROW_PITCH * units
+        for row in aligned(y0, y1, rail_pitch, pad, centre_y + rail_pitch / 2):
+            for column in columns:
+                covered = sorted({x for x, low, high in straps[net] if column - pad / 2 <= x <= column + pad / 2})
+                for x in covered:
+                    for height in FEED_HEIGHTS:
+                        y = row + round(height * units)
+                        if not any(strap_x == x and low <= y <= high for strap_x, low, high in straps[net]):
+                            sys.exit(f"FAIL the {net} strap at x = {x / units:.3f} um does not reach y = {y / units:.3f} um")
+                        points[net].append((x, y))
         if not points[net]:
             sys.exit(f"FAIL no pad of {net} covers a strap of its net")
     return points
@@ -89,11 +111,16 @@ def line(net, points, units):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="the pair's DEF")
+    parser.add_argument("--lef", required=True, help="the block's LEF")
+    parser.add_argument("--cell", required=True, help="the block's cell name")
+    parser.add_argument("--midway", nargs=2, metavar=("VDD_BLOCK", "VSS_BLOCK"), choices=("u_south", "u_north"),
+                        required=True, help="the block whose centre stands midway between two rows, for each rail")
     parser.add_argument("configs", nargs="+", help="sign-off configurations whose [power] sources are written")
     arguments = parser.parse_args()
 
-    units, die, straps = read_def(arguments.def_file)
-    points = sources(units, die, straps)
+    units, die, straps, blocks = read_def(arguments.def_file)
+    midway = dict(zip(NETS, arguments.midway))
+    points = sources(units, die, straps, blocks, midway, read_size(arguments.lef, arguments.cell))
     for config in arguments.configs:
         lines = open(config).read().split("\n")
         written = set()

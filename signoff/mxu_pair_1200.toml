@@ -86,9 +86,10 @@ load_ff = 4
 
 [power]
 # Feed points like the tensor core's bumps: 16 um pads in columns 50 um apart, VDD and VSS rows
-# alternating every 25 um, so each rail has a bump every 50 um both ways, centred on the die.
-# Each pad feeds every M9 strap of its net that it covers, at its centre height and 6 um above
-# and below. make pair-bumps writes both lists from the routed pair's M9 straps
-# (scripts/pair_bump_sources.py).
-sources.VDD = [["M9", 16.580, 9.860], ["M9", 16.580, 15.860], ["M9", 16.580, 21.860], ["M9", 21.980, 9.860], ["M9", 21.980, 15.860], ["M9", 21.980, 21.860], ["M9", 27.380, 9.860], ["M9", 27.380, 15.860], ["M9", 27.380, 21.860], ["M9", 70.580, 9.860], ["M9", 70.580, 15.860], ["M9", 70.580, 21.860], ["M9", 75.980, 9.860], ["M9", 75.980, 15.860], ["M9", 75.980, 21.860], ["M9", 81.380, 9.860], ["M9", 81.380, 15.860], ["M9", 81.380, 21.860], ["M9", 119.180, 9.860], ["M9", 119.180, 15.860], ["M9", 119.180, 21.860], ["M9", 124.580, 9.860], ["M9", 124.580, 15.860], ["M9", 124.580, 21.860], ["M9", 129.980, 9.860], ["M9", 129.980, 15.860], ["M9", 129.980, 21.860], ["M9", 167.780, 9.860], ["M9", 167.780, 15.860], ["M9", 167.780, 21.860], ["M9", 173.180, 9.860], ["M9", 173.180, 15.860], ["M9", 173.180, 21.860], ["M9", 178.580, 9.860], ["M9", 178.580, 15.860], ["M9", 178.580, 21.860], ["M9", 221.780, 9.860], ["M9", 221.780, 15.860], ["M9", 221.780, 21.860], ["M9", 227.180, 9.860], ["M9", 227.180, 15.860], ["M9", 227.180, 21.860], ["M9", 16.580, 59.860], ["M9", 16.580, 65.860], ["M9", 16.580, 71.860], ["M9", 21.980, 59.860], ["M9", 21.980, 65.860], ["M9", 21.980, 71.860], ["M9", 27.380, 59.860], ["M9", 27.380, 65.860], ["M9", 27.380, 71.860], ["M9", 70.580, 59.860], ["M9", 70.580, 65.860], ["M9", 70.580, 71.860], ["M9", 75.980, 59.860], ["M9", 75.980, 65.860], ["M9", 75.980, 71.860], ["M9", 81.380, 59.860], ["M9", 81.380, 65.860], ["M9", 81.380, 71.860], ["M9", 119.180, 59.860], ["M9", 119.180, 65.860], ["M9", 119.180, 71.860], ["M9", 124.580, 59.860], ["M9", 124.580, 65.860], ["M9", 124.580, 71.860], ["M9", 129.980, 59.860], ["M9", 129.980, 65.860], ["M9", 129.980, 71.860], ["M9", 167.780, 59.860], ["M9", 167.780, 65.860], ["M9", 167.780, 71.860], ["M9", 173.180, 59.860], ["M9", 173.180, 65.860], ["M9", 173.180, 71.860], ["M9", 178.580, 59.860], ["M9", 178.580, 65.860], ["M9", 178.580, 71.860], ["M9", 221.780, 59.860], ["M9", 221.780, 65.860], ["M9", 221.780, 71.860], ["M9", 227.180, 59.860], ["M9", 227.180, 65.860], ["M9", 227.180, 71.860], ["M9", 16.580, 109.860], ["M9", 16.580, 115.860], ["M9", 16.580, 121.860], ["M9", 21.980, 109.860], ["M9", 21.980, 115.860], ["M9", 21.980, 121.860], ["M9", 27.380, 109.860], ["M9", 27.380, 115.860], ["M9", 27.380, 121.860], ["M9", 70.580, 109.860], ["M9", 70.580, 115.860], ["M9", 70.580, 121.860], ["M9", 75.980, 109.860], ["M9", 75.980, 115.860], ["M9", 75.980, 121.860], ["M9", 81.380, 109.860], ["M9", 81.380, 115.860], ["M9", 81.380, 121.860], ["M9", 119.180, 109.860], ["M9", 119.180, 115.860], ["M9", 119.180, 121.860], ["M9", 124.580, 109.860], ["M9", 124.580, 115.860], ["M9", 124.580, 121.860], ["M9", 129.980, 109.860], ["M9", 129.980, 115.860], ["M9", 129.980, 121.860], ["M9", 167.780, 109.860], ["M9", 167.780, 115.860], ["M9", 167.780, 121.860], ["M9", 173.180, 109.860], ["M9", 173.180, 115.860], ["M9", 173.180, 121.860], ["M9", 178.580, 109.860], ["M9", 178.580, 115.860], ["M9", 178.580, 121.860], ["M9", 221.780, 109.860], ["M9", 221.780, 115.860], ["M9", 221.780, 121.860], ["M9", 227.180, 109.860], ["M9", 227.180, 115.860], ["M9", 227.180, 121.860], ["M9", 16.580, 159.860], ["M9", 16.580, 165.860], ["M9", 16.580, 171.860], ["M9", 21.980, 159.860], ["M9", 21.980, 165.860], ["M9", 21.980, 171.860], ["M9", 27.380, 159.860], ["M9", 27.380, 165.860], ["M9", 27.380, 171.860], ["M9", 70.580, 159.860], ["M9", 70.580, 165.860], ["M9", 70.580, 171.860], ["M9", 75.980, 159.860], ["M9", 75.980, 165.860], ["M9", 75.980, 171.860], ["M9", 81.380, 159.860], ["M9", 81.380, 165.860], ["M9", 81.380, 171.860], ["M9", 119.180, 159.860], ["M9", 119.180, 165.860], ["M9", 119.180, 171.860], ["M9", 124.580, 159.860], ["M9", 124.580, 165.860], ["M9", 124.580, 171.860], ["M9", 129.980, 159.860], ["M9", 129.980, 165.860], ["M9", 129.980, 171.860], ["M9", 167.780, 159.860], ["M9", 167.780, 165.860], ["M9", 167.780, 171.860], ["M9", 173.180, 159.860], ["M9", 173.180, 165.860], ["M9", 173.180, 171.860], ["M9", 178.580, 159.860], ["M9", 178.580, 165.860], ["M9", 178.580, 171.860], ["M9", 221.780, 159.860], ["M9", 221.780, 165.860], ["M9", 221.780, 171.860], ["M9", 227.180, 159.860], ["M9", 227.180, 165.860], ["M9", 227.180, 171.860], ["M9", 16.580, 209.860], ["M9", 16.580, 215.860], ["M9", 16.580, 221.860], ["M9", 21.980, 209.860], ["M9", 21.980, 215.860], ["M9", 21.980, 221.860], ["M9", 27.380, 209.860], ["M9", 27.380, 215.860], ["M9", 27.380, 221.860], ["M9", 70.580, 209.860], ["M9", 70.580, 215.860], ["M9", 70.580, 221.860], ["M9", 75.980, 209.860], ["M9", 75.980, 215.860], ["M9", 75.980, 221.860], ["M9", 81.380, 209.860], ["M9", 81.380, 215.860], ["M9", 81.380, 221.860], ["M9", 119.180, 209.860], ["M9", 119.180, 215.860], ["M9", 119.180, 221.860], ["M9", 124.580, 209.860], ["M9", 124.580, 215.860], ["M9", 124.580, 221.860], ["M9", 129.980, 209.860], ["M9", 129.980, 215.860], ["M9", 129.980, 221.860], ["M9", 167.780, 209.860], ["M9", 167.780, 215.860], ["M9", 167.780, 221.860], ["M9", 173.180, 209.860], ["M9", 173.180, 215.860], ["M9", 173.180, 221.860], ["M9", 178.580, 209.860], ["M9", 178.580, 215.860], ["M9", 178.580, 221.860], ["M9", 221.780, 209.860], ["M9", 221.780, 215.860], ["M9", 221.780, 221.860], ["M9", 227.180, 209.860], ["M9", 227.180, 215.860], ["M9", 227.180, 221.860], ["M9", 16.580, 259.860], ["M9", 16.580, 265.860], ["M9", 16.580, 271.860], ["M9", 21.980, 259.860], ["M9", 21.980, 265.860], ["M9", 21.980, 271.860], ["M9", 27.380, 259.860], ["M9", 27.380, 265.860], ["M9", 27.380, 271.860], ["M9", 70.580, 259.860], ["M9", 70.580, 265.860], ["M9", 70.580, 271.860], ["M9", 75.980, 259.860], ["M9", 75.980, 265.860], ["M9", 75.980, 271.860], ["M9", 81.380, 259.860], ["M9", 81.380, 265.860], ["M9", 81.380, 271.860], ["M9", 119.180, 259.860], ["M9", 119.180, 265.860], ["M9", 119.180, 271.860], ["M9", 124.580, 259.860], ["M9", 124.580, 265.860], ["M9", 124.580, 271.860], ["M9", 129.980, 259.860], ["M9", 129.980, 265.860], ["M9", 129.980, 271.860], ["M9", 167.780, 259.860], ["M9", 167.780, 265.860], ["M9", 167.780, 271.860], ["M9", 173.180, 259.860], ["M9", 173.180, 265.860], ["M9", 173.180, 271.860], ["M9", 178.580, 259.860], ["M9", 178.580, 265.860], ["M9", 178.580, 271.860], ["M9", 221.780, 259.860], ["M9", 221.780, 265.860], ["M9", 221.780, 271.860], ["M9", 227.180, 259.860], ["M9", 227.180, 265.860], ["M9", 227.180, 271.860]]
-sources.VSS = [["M9", 19.280, 34.860], ["M9", 19.280, 40.860], ["M9", 19.280, 46.860], ["M9", 24.680, 34.860], ["M9", 24.680, 40.860], ["M9", 24.680, 46.860], ["M9", 30.080, 34.860], ["M9", 30.080, 40.860], ["M9", 30.080, 46.860], ["M9", 67.880, 34.860], ["M9", 67.880, 40.860], ["M9", 67.880, 46.860], ["M9", 73.280, 34.860], ["M9", 73.280, 40.860], ["M9", 73.280, 46.860], ["M9", 78.680, 34.860], ["M9", 78.680, 40.860], ["M9", 78.680, 46.860], ["M9", 116.480, 34.860], ["M9", 116.480, 40.860], ["M9", 116.480, 46.860], ["M9", 121.880, 34.860], ["M9", 121.880, 40.860], ["M9", 121.880, 46.860], ["M9", 127.280, 34.860], ["M9", 127.280, 40.860], ["M9", 127.280, 46.860], ["M9", 170.480, 34.860], ["M9", 170.480, 40.860], ["M9", 170.480, 46.860], ["M9", 175.880, 34.860], ["M9", 175.880, 40.860], ["M9", 175.880, 46.860], ["M9", 181.280, 34.860], ["M9", 181.280, 40.860], ["M9", 181.280, 46.860], ["M9", 219.080, 34.860], ["M9", 219.080, 40.860], ["M9", 219.080, 46.860], ["M9", 224.480, 34.860], ["M9", 224.480, 40.860], ["M9", 224.480, 46.860], ["M9", 229.880, 34.860], ["M9", 229.880, 40.860], ["M9", 229.880, 46.860], ["M9", 19.280, 84.860], ["M9", 19.280, 90.860], ["M9", 19.280, 96.860], ["M9", 24.680, 84.860], ["M9", 24.680, 90.860], ["M9", 24.680, 96.860], ["M9", 30.080, 84.860], ["M9", 30.080, 90.860], ["M9", 30.080, 96.860], ["M9", 67.880, 84.860], ["M9", 67.880, 90.860], ["M9", 67.880, 96.860], ["M9", 73.280, 84.860], ["M9", 73.280, 90.860], ["M9", 73.280, 96.860], ["M9", 78.680, 84.860], ["M9", 78.680, 90.860], ["M9", 78.680, 96.860], ["M9", 116.480, 84.860], ["M9", 116.480, 90.860], ["M9", 116.480, 96.860], ["M9", 121.880, 84.860], ["M9", 121.880, 90.860], ["M9", 121.880, 96.860], ["M9", 127.280, 84.860], ["M9", 127.280, 90.860], ["M9", 127.280, 96.860], ["M9", 170.480, 84.860], ["M9", 170.480, 90.860], ["M9", 170.480, 96.860], ["M9", 175.880, 84.860], ["M9", 175.880, 90.860], ["M9", 175.880, 96.860], ["M9", 181.280, 84.860], ["M9", 181.280, 90.860], ["M9", 181.280, 96.860], ["M9", 219.080, 84.860], ["M9", 219.080, 90.860], ["M9", 219.080, 96.860], ["M9", 224.480, 84.860], ["M9", 224.480, 90.860], ["M9", 224.480, 96.860], ["M9", 229.880, 84.860], ["M9", 229.880, 90.860], ["M9", 229.880, 96.860], ["M9", 19.280, 134.860], ["M9", 19.280, 140.860], ["M9", 19.280, 146.860], ["M9", 24.680, 134.860], ["M9", 24.680, 140.860], ["M9", 24.680, 146.860], ["M9", 30.080, 134.860], ["M9", 30.080, 140.860], ["M9", 30.080, 146.860], ["M9", 67.880, 134.860], ["M9", 67.880, 140.860], ["M9", 67.880, 146.860], ["M9", 73.280, 134.860], ["M9", 73.280, 140.860], ["M9", 73.280, 146.860], ["M9", 78.680, 134.860], ["M9", 78.680, 140.860], ["M9", 78.680, 146.860], ["M9", 116.480, 134.860], ["M9", 116.480, 140.860], ["M9", 116.480, 146.860], ["M9", 121.880, 134.860], ["M9", 121.880, 140.860], ["M9", 121.880, 146.860], ["M9", 127.280, 134.860], ["M9", 127.280, 140.860], ["M9", 127.280, 146.860], ["M9", 170.480, 134.860], ["M9", 170.480, 140.860], ["M9", 170.480, 146.860], ["M9", 175.880, 134.860], ["M9", 175.880, 140.860], ["M9", 175.880, 146.860], ["M9", 181.280, 134.860], ["M9", 181.280, 140.860], ["M9", 181.280, 146.860], ["M9", 219.080, 134.860], ["M9", 219.080, 140.860], ["M9", 219.080, 146.860], ["M9", 224.480, 134.860], ["M9", 224.480, 140.860], ["M9", 224.480, 146.860], ["M9", 229.880, 134.860], ["M9", 229.880, 140.860], ["M9", 229.880, 146.860], ["M9", 19.280, 184.860], ["M9", 19.280, 190.860], ["M9", 19.280, 196.860], ["M9", 24.680, 184.860], ["M9", 24.680, 190.860], ["M9", 24.680, 196.860], ["M9", 30.080, 184.860], ["M9", 30.080, 190.860], ["M9", 30.080, 196.860], ["M9", 67.880, 184.860], ["M9", 67.880, 190.860], ["M9", 67.880, 196.860], ["M9", 73.280, 184.860], ["M9", 73.280, 190.860], ["M9", 73.280, 196.860], ["M9", 78.680, 184.860], ["M9", 78.680, 190.860], ["M9", 78.680, 196.860], ["M9", 116.480, 184.860], ["M9", 116.480, 190.860], ["M9", 116.480, 196.860], ["M9", 121.880, 184.860], ["M9", 121.880, 190.860], ["M9", 121.880, 196.860], ["M9", 127.280, 184.860], ["M9", 127.280, 190.860], ["M9", 127.280, 196.860], ["M9", 170.480, 184.860], ["M9", 170.480, 190.860], ["M9", 170.480, 196.860], ["M9", 175.880, 184.860], ["M9", 175.880, 190.860], ["M9", 175.880, 196.860], ["M9", 181.280, 184.860], ["M9", 181.280, 190.860], ["M9", 181.280, 196.860], ["M9", 219.080, 184.860], ["M9", 219.080, 190.860], ["M9", 219.080, 196.860], ["M9", 224.480, 184.860], ["M9", 224.480, 190.860], ["M9", 224.480, 196.860], ["M9", 229.880, 184.860], ["M9", 229.880, 190.860], ["M9", 229.880, 196.860], ["M9", 19.280, 234.860], ["M9", 19.280, 240.860], ["M9", 19.280, 246.860], ["M9", 24.680, 234.860], ["M9", 24.680, 240.860], ["M9", 24.680, 246.860], ["M9", 30.080, 234.860], ["M9", 30.080, 240.860], ["M9", 30.080, 246.860], ["M9", 67.880, 234.860], ["M9", 67.880, 240.860], ["M9", 67.880, 246.860], ["M9", 73.280, 234.860], ["M9", 73.280, 240.860], ["M9", 73.280, 246.860], ["M9", 78.680, 234.860], ["M9", 78.680, 240.860], ["M9", 78.680, 246.860], ["M9", 116.480, 234.860], ["M9", 116.480, 240.860], ["M9", 116.480, 246.860], ["M9", 121.880, 234.860], ["M9", 121.880, 240.860], ["M9", 121.880, 246.860], ["M9", 127.280, 234.860], ["M9", 127.280, 240.860], ["M9", 127.280, 246.860], ["M9", 170.480, 234.860], ["M9", 170.480, 240.860], ["M9", 170.480, 246.860], ["M9", 175.880, 234.860], ["M9", 175.880, 240.860], ["M9", 175.880, 246.860], ["M9", 181.280, 234.860], ["M9", 181.280, 240.860], ["M9", 181.280, 246.860], ["M9", 219.080, 234.860], ["M9", 219.080, 240.860], ["M9", 219.080, 246.860], ["M9", 224.480, 234.860], ["M9", 224.480, 240.860], ["M9", 224.480, 246.860], ["M9", 229.880, 234.860], ["M9", 229.880, 240.860], ["M9", 229.880, 246.860], ["M9", 19.280, 284.860], ["M9", 19.280, 290.860], ["M9", 19.280, 296.860], ["M9", 24.680, 284.860], ["M9", 24.680, 290.860], ["M9", 24.680, 296.860], ["M9", 30.080, 284.860], ["M9", 30.080, 290.860], ["M9", 30.080, 296.860], ["M9", 67.880, 284.860], ["M9", 67.880, 290.860], ["M9", 67.880, 296.860], ["M9", 73.280, 284.860], ["M9", 73.280, 290.860], ["M9", 73.280, 296.860], ["M9", 78.680, 284.860], ["M9", 78.680, 290.860], ["M9", 78.680, 296.860], ["M9", 116.480, 284.860], ["M9", 116.480, 290.860], ["M9", 116.480, 296.860], ["M9", 121.880, 284.860], ["M9", 121.880, 290.860], ["M9", 121.880, 296.860], ["M9", 127.280, 284.860], ["M9", 127.280, 290.860], ["M9", 127.280, 296.860], ["M9", 170.480, 284.860], ["M9", 170.480, 290.860], ["M9", 170.480, 296.860], ["M9", 175.880, 284.860], ["M9", 175.880, 290.860], ["M9", 175.880, 296.860], ["M9", 181.280, 284.860], ["M9", 181.280, 290.860], ["M9", 181.280, 296.860], ["M9", 219.080, 284.860], ["M9", 219.080, 290.860], ["M9", 219.080, 296.860], ["M9", 224.480, 284.860], ["M9", 224.480, 290.860], ["M9", 224.480, 296.860], ["M9", 229.880, 284.860], ["M9", 229.880, 290.860], ["M9", 229.880, 296.860]]
+# alternating every 25 um, so each rail has a bump every 50 um both ways. Each rail is fed at the
+# alignment of that array that is worst for it: the blocks' centre line midway between two
+# columns, and one block's centre midway between two rows of the rail. Each pad feeds every M9
+# strap of its net that it covers, at its centre height and 6 um above and below. make
+# pair-bumps writes both lists from the routed pair's M9 straps (scripts/pair_bump_sources.py).
+sources.VDD = [["M9", 43.580, 50.000], ["M9", 43.580, 56.000], ["M9", 43.580, 62.000], ["M9", 48.980, 50.000], ["M9", 48.980, 56.000], ["M9", 48.980, 62.000], ["M9", 54.380, 50.000], ["M9", 54.380, 56.000], ["M9", 54.380, 62.000], ["M9", 92.180, 50.000], ["M9", 92.180, 56.000], ["M9", 92.180, 62.000], ["M9", 97.580, 50.000], ["M9", 97.580, 56.000], ["M9", 97.580, 62.000], ["M9", 102.980, 50.000], ["M9", 102.980, 56.000], ["M9", 102.980, 62.000], ["M9", 146.180, 50.000], ["M9", 146.180, 56.000], ["M9", 146.180, 62.000], ["M9", 151.580, 50.000], ["M9", 151.580, 56.000], ["M9", 151.580, 62.000], ["M9", 156.980, 50.000], ["M9", 156.980, 56.000], ["M9", 156.980, 62.000], ["M9", 194.780, 50.000], ["M9", 194.780, 56.000], ["M9", 194.780, 62.000], ["M9", 200.180, 50.000], ["M9", 200.180, 56.000], ["M9", 200.180, 62.000], ["M9", 205.580, 50.000], ["M9", 205.580, 56.000], ["M9", 205.580, 62.000], ["M9", 43.580, 100.000], ["M9", 43.580, 106.000], ["M9", 43.580, 112.000], ["M9", 48.980, 100.000], ["M9", 48.980, 106.000], ["M9", 48.980, 112.000], ["M9", 54.380, 100.000], ["M9", 54.380, 106.000], ["M9", 54.380, 112.000], ["M9", 92.180, 100.000], ["M9", 92.180, 106.000], ["M9", 92.180, 112.000], ["M9", 97.580, 100.000], ["M9", 97.580, 106.000], ["M9", 97.580, 112.000], ["M9", 102.980, 100.000], ["M9", 102.980, 106.000], ["M9", 102.980, 112.000], ["M9", 146.180, 100.000], ["M9", 146.180, 106.000], ["M9", 146.180, 112.000], ["M9", 151.580, 100.000], ["M9", 151.580, 106.000], ["M9", 151.580, 112.000], ["M9", 156.980, 100.000], ["M9", 156.980, 106.000], ["M9", 156.980, 112.000], ["M9", 194.780, 100.000], ["M9", 194.780, 106.000], ["M9", 194.780, 112.000], ["M9", 200.180, 100.000], ["M9", 200.180, 106.000], ["M9", 200.180, 112.000], ["M9", 205.580, 100.000], ["M9", 205.580, 106.000], ["M9", 205.580, 112.000], ["M9", 43.580, 150.000], ["M9", 43.580, 156.000], ["M9", 43.580, 162.000], ["M9", 48.980, 150.000], ["M9", 48.980, 156.000], ["M9", 48.980, 162.000], ["M9", 54.380, 150.000], ["M9", 54.380, 156.000], ["M9", 54.380, 162.000], ["M9", 92.180, 150.000], ["M9", 92.180, 156.000], ["M9", 92.180, 162.000], ["M9", 97.580, 150.000], ["M9", 97.580, 156.000], ["M9", 97.580, 162.000], ["M9", 102.980, 150.000], ["M9", 102.980, 156.000], ["M9", 102.980, 162.000], ["M9", 146.180, 150.000], ["M9", 146.180, 156.000], ["M9", 146.180, 162.000], ["M9", 151.580, 150.000], ["M9", 151.580, 156.000], ["M9", 151.580, 162.000], ["M9", 156.980, 150.000], ["M9", 156.980, 156.000], ["M9", 156.980, 162.000], ["M9", 194.780, 150.000], ["M9", 194.780, 156.000], ["M9", 194.780, 162.000], ["M9", 200.180, 150.000], ["M9", 200.180, 156.000], ["M9", 200.180, 162.000], ["M9", 205.580, 150.000], ["M9", 205.580, 156.000], ["M9", 205.580, 162.000], ["M9", 43.580, 200.000], ["M9", 43.580, 206.000], ["M9", 43.580, 212.000], ["M9", 48.980, 200.000], ["M9", 48.980, 206.000], ["M9", 48.980, 212.000], ["M9", 54.380, 200.000], ["M9", 54.380, 206.000], ["M9", 54.380, 212.000], ["M9", 92.180, 200.000], ["M9", 92.180, 206.000], ["M9", 92.180, 212.000], ["M9", 97.580, 200.000], ["M9", 97.580, 206.000], ["M9", 97.580, 212.000], ["M9", 102.980, 200.000], ["M9", 102.980, 206.000], ["M9", 102.980, 212.000], ["M9", 146.180, 200.000], ["M9", 146.180, 206.000], ["M9", 146.180, 212.000], ["M9", 151.580, 200.000], ["M9", 151.580, 206.000], ["M9", 151.580, 212.000], ["M9", 156.980, 200.000], ["M9", 156.980, 206.000], ["M9", 156.980, 212.000], ["M9", 194.780, 200.000], ["M9", 194.780, 206.000], ["M9", 194.780, 212.000], ["M9", 200.180, 200.000], ["M9", 200.180, 206.000], ["M9", 200.180, 212.000], ["M9", 205.580, 200.000], ["M9", 205.580, 206.000], ["M9", 205.580, 212.000], ["M9", 43.580, 250.000], ["M9", 43.580, 256.000], ["M9", 43.580, 262.000], ["M9", 48.980, 250.000], ["M9", 48.980, 256.000], ["M9", 48.980, 262.000], ["M9", 54.380, 250.000], ["M9", 54.380, 256.000], ["M9", 54.380, 262.000], ["M9", 92.180, 250.000], ["M9", 92.180, 256.000], ["M9", 92.180, 262.000], ["M9", 97.580, 250.000], ["M9", 97.580, 256.000], ["M9", 97.580, 262.000], ["M9", 102.980, 250.000], ["M9", 102.980, 256.000], ["M9", 102.980, 262.000], ["M9", 146.180, 250.000], ["M9", 146.180, 256.000], ["M9", 146.180, 262.000], ["M9", 151.580, 250.000], ["M9", 151.580, 256.000], ["M9", 151.580, 262.000], ["M9", 156.980, 250.000], ["M9", 156.980, 256.000], ["M9", 156.980, 262.000], ["M9", 194.780, 250.000], ["M9", 194.780, 256.000], ["M9", 194.780, 262.000], ["M9", 200.180, 250.000], ["M9", 200.180, 256.000], ["M9", 200.180, 262.000], ["M9", 205.580, 250.000], ["M9", 205.580, 256.000], ["M9", 205.580, 262.000]]
+sources.VSS = [["M9", 46.280, 50.000], ["M9", 46.280, 56.000], ["M9", 46.280, 62.000], ["M9", 51.680, 50.000], ["M9", 51.680, 56.000], ["M9", 51.680, 62.000], ["M9", 57.080, 50.000], ["M9", 57.080, 56.000], ["M9", 57.080, 62.000], ["M9", 94.880, 50.000], ["M9", 94.880, 56.000], ["M9", 94.880, 62.000], ["M9", 100.280, 50.000], ["M9", 100.280, 56.000], ["M9", 100.280, 62.000], ["M9", 105.680, 50.000], ["M9", 105.680, 56.000], ["M9", 105.680, 62.000], ["M9", 143.480, 50.000], ["M9", 143.480, 56.000], ["M9", 143.480, 62.000], ["M9", 148.880, 50.000], ["M9", 148.880, 56.000], ["M9", 148.880, 62.000], ["M9", 154.280, 50.000], ["M9", 154.280, 56.000], ["M9", 154.280, 62.000], ["M9", 192.080, 50.000], ["M9", 192.080, 56.000], ["M9", 192.080, 62.000], ["M9", 197.480, 50.000], ["M9", 197.480, 56.000], ["M9", 197.480, 62.000], ["M9", 202.880, 50.000], ["M9", 202.880, 56.000], ["M9", 202.880, 62.000], ["M9", 46.280, 100.000], ["M9", 46.280, 106.000], ["M9", 46.280, 112.000], ["M9", 51.680, 100.000], ["M9", 51.680, 106.000], ["M9", 51.680, 112.000], ["M9", 57.080, 100.000], ["M9", 57.080, 106.000], ["M9", 57.080, 112.000], ["M9", 94.880, 100.000], ["M9", 94.880, 106.000], ["M9", 94.880, 112.000], ["M9", 100.280, 100.000], ["M9", 100.280, 106.000], ["M9", 100.280, 112.000], ["M9", 105.680, 100.000], ["M9", 105.680, 106.000], ["M9", 105.680, 112.000], ["M9", 143.480, 100.000], ["M9", 143.480, 106.000], ["M9", 143.480, 112.000], ["M9", 148.880, 100.000], ["M9", 148.880, 106.000], ["M9", 148.880, 112.000], ["M9", 154.280, 100.000], ["M9", 154.280, 106.000], ["M9", 154.280, 112.000], ["M9", 192.080, 100.000], ["M9", 192.080, 106.000], ["M9", 192.080, 112.000], ["M9", 197.480, 100.000], ["M9", 197.480, 106.000], ["M9", 197.480, 112.000], ["M9", 202.880, 100.000], ["M9", 202.880, 106.000], ["M9", 202.880, 112.000], ["M9", 46.280, 150.000], ["M9", 46.280, 156.000], ["M9", 46.280, 162.000], ["M9", 51.680, 150.000], ["M9", 51.680, 156.000], ["M9", 51.680, 162.000], ["M9", 57.080, 150.000], ["M9", 57.080, 156.000], ["M9", 57.080, 162.000], ["M9", 94.880, 150.000], ["M9", 94.880, 156.000], ["M9", 94.880, 162.000], ["M9", 100.280, 150.000], ["M9", 100.280, 156.000], ["M9", 100.280, 162.000], ["M9", 105.680, 150.000], ["M9", 105.680, 156.000], ["M9", 105.680, 162.000], ["M9", 143.480, 150.000], ["M9", 143.480, 156.000], ["M9", 143.480, 162.000], ["M9", 148.880, 150.000], ["M9", 148.880, 156.000], ["M9", 148.880, 162.000], ["M9", 154.280, 150.000], ["M9", 154.280, 156.000], ["M9", 154.280, 162.000], ["M9", 192.080, 150.000], ["M9", 192.080, 156.000], ["M9", 192.080, 162.000], ["M9", 197.480, 150.000], ["M9", 197.480, 156.000], ["M9", 197.480, 162.000], ["M9", 202.880, 150.000], ["M9", 202.880, 156.000], ["M9", 202.880, 162.000], ["M9", 46.280, 200.000], ["M9", 46.280, 206.000], ["M9", 46.280, 212.000], ["M9", 51.680, 200.000], ["M9", 51.680, 206.000], ["M9", 51.680, 212.000], ["M9", 57.080, 200.000], ["M9", 57.080, 206.000], ["M9", 57.080, 212.000], ["M9", 94.880, 200.000], ["M9", 94.880, 206.000], ["M9", 94.880, 212.000], ["M9", 100.280, 200.000], ["M9", 100.280, 206.000], ["M9", 100.280, 212.000], ["M9", 105.680, 200.000], ["M9", 105.680, 206.000], ["M9", 105.680, 212.000], ["M9", 143.480, 200.000], ["M9", 143.480, 206.000], ["M9", 143.480, 212.000], ["M9", 148.880, 200.000], ["M9", 148.880, 206.000], ["M9", 148.880, 212.000], ["M9", 154.280, 200.000], ["M9", 154.280, 206.000], ["M9", 154.280, 212.000], ["M9", 192.080, 200.000], ["M9", 192.080, 206.000], ["M9", 192.080, 212.000], ["M9", 197.480, 200.000], ["M9", 197.480, 206.000], ["M9", 197.480, 212.000], ["M9", 202.880, 200.000], ["M9", 202.880, 206.000], ["M9", 202.880, 212.000], ["M9", 46.280, 250.000], ["M9", 46.280, 256.000], ["M9", 46.280, 262.000], ["M9", 51.680, 250.000], ["M9", 51.680, 256.000], ["M9", 51.680, 262.000], ["M9", 57.080, 250.000], ["M9", 57.080, 256.000], ["M9", 57.080, 262.000], ["M9", 94.880, 250.000], ["M9", 94.880, 256.000], ["M9", 94.880, 262.000], ["M9", 100.280, 250.000], ["M9", 100.280, 256.000], ["M9", 100.280, 262.000], ["M9", 105.680, 250.000], ["M9", 105.680, 256.000], ["M9", 105.680, 262.000], ["M9", 143.480, 250.000], ["M9", 143.480, 256.000], ["M9", 143.480, 262.000], ["M9", 148.880, 250.000], ["M9", 148.880, 256.000], ["M9", 148.880, 262.000], ["M9", 154.280, 250.000], ["M9", 154.280, 256.000], ["M9", 154.280, 262.000], ["M9", 192.080, 250.000], ["M9", 192.080, 256.000], ["M9", 192.080, 262.000], ["M9", 197.480, 250.000], ["M9", 197.480, 256.000], ["M9", 197.480, 262.000], ["M9", 202.880, 250.000], ["M9", 202.880, 256.000], ["M9", 202.880, 262.000]]

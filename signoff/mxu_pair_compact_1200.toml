@@ -89,9 +89,10 @@ load_ff = 4
 
 [power]
 # Feed points like the tensor core's bumps: 16 um pads in columns 50 um apart, VDD and VSS rows
-# alternating every 25 um, so each rail has a bump every 50 um both ways, centred on the die.
-# Each pad feeds every M9 strap of its net that it covers, at its centre height and 6 um above
-# and below. make OUTLINE=compact pair-bumps writes both lists from the routed pair's M9 straps
-# (scripts/pair_bump_sources.py).
-sources.VDD = [["M9", 5.780, 5.080], ["M9", 5.780, 11.080], ["M9", 5.780, 17.080], ["M9", 11.180, 5.080], ["M9", 11.180, 11.080], ["M9", 11.180, 17.080], ["M9", 16.580, 5.080], ["M9", 16.580, 11.080], ["M9", 16.580, 17.080], ["M9", 54.380, 5.080], ["M9", 54.380, 11.080], ["M9", 54.380, 17.080], ["M9", 59.780, 5.080], ["M9", 59.780, 11.080], ["M9", 59.780, 17.080], ["M9", 65.180, 5.080], ["M9", 65.180, 11.080], ["M9", 65.180, 17.080], ["M9", 102.980, 5.080], ["M9", 102.980, 11.080], ["M9", 102.980, 17.080], ["M9", 108.380, 5.080], ["M9", 108.380, 11.080], ["M9", 108.380, 17.080], ["M9", 113.780, 5.080], ["M9", 113.780, 11.080], ["M9", 113.780, 17.080], ["M9", 156.980, 5.080], ["M9", 156.980, 11.080], ["M9", 156.980, 17.080], ["M9", 162.380, 5.080], ["M9", 162.380, 11.080], ["M9", 162.380, 17.080], ["M9", 167.780, 5.080], ["M9", 167.780, 11.080], ["M9", 167.780, 17.080], ["M9", 205.580, 5.080], ["M9", 205.580, 11.080], ["M9", 205.580, 17.080], ["M9", 210.980, 5.080], ["M9", 210.980, 11.080], ["M9", 210.980, 17.080], ["M9", 216.380, 5.080], ["M9", 216.380, 11.080], ["M9", 216.380, 17.080], ["M9", 5.780, 55.080], ["M9", 5.780, 61.080], ["M9", 5.780, 67.080], ["M9", 11.180, 55.080], ["M9", 11.180, 61.080], ["M9", 11.180, 67.080], ["M9", 16.580, 55.080], ["M9", 16.580, 61.080], ["M9", 16.580, 67.080], ["M9", 54.380, 55.080], ["M9", 54.380, 61.080], ["M9", 54.380, 67.080], ["M9", 59.780, 55.080], ["M9", 59.780, 61.080], ["M9", 59.780, 67.080], ["M9", 65.180, 55.080], ["M9", 65.180, 61.080], ["M9", 65.180, 67.080], ["M9", 102.980, 55.080], ["M9", 102.980, 61.080], ["M9", 102.980, 67.080], ["M9", 108.380, 55.080], ["M9", 108.380, 61.080], ["M9", 108.380, 67.080], ["M9", 113.780, 55.080], ["M9", 113.780, 61.080], ["M9", 113.780, 67.080], ["M9", 156.980, 55.080], ["M9", 156.980, 61.080], ["M9", 156.980, 67.080], ["M9", 162.380, 55.080], ["M9", 162.380, 61.080], ["M9", 162.380, 67.080], ["M9", 167.780, 55.080], ["M9", 167.780, 61.080], ["M9", 167.780, 67.080], ["M9", 205.580, 55.080], ["M9", 205.580, 61.080], ["M9", 205.580, 67.080], ["M9", 210.980, 55.080], ["M9", 210.980, 61.080], ["M9", 210.980, 67.080], ["M9", 216.380, 55.080], ["M9", 216.380, 61.080], ["M9", 216.380, 67.080], ["M9", 5.780, 105.080], ["M9", 5.780, 111.080], ["M9", 5.780, 117.080], ["M9", 11.180, 105.080], ["M9", 11.180, 111.080], ["M9", 11.180, 117.080], ["M9", 16.580, 105.080], ["M9", 16.580, 111.080], ["M9", 16.580, 117.080], ["M9", 54.380, 105.080], ["M9", 54.380, 111.080], ["M9", 54.380, 117.080], ["M9", 59.780, 105.080], ["M9", 59.780, 111.080], ["M9", 59.780, 117.080], ["M9", 65.180, 105.080], ["M9", 65.180, 111.080], ["M9", 65.180, 117.080], ["M9", 102.980, 105.080], ["M9", 102.980, 111.080], ["M9", 102.980, 117.080], ["M9", 108.380, 105.080], ["M9", 108.380, 111.080], ["M9", 108.380, 117.080], ["M9", 113.780, 105.080], ["M9", 113.780, 111.080], ["M9", 113.780, 117.080], ["M9", 156.980, 105.080], ["M9", 156.980, 111.080], ["M9", 156.980, 117.080], ["M9", 162.380, 105.080], ["M9", 162.380, 111.080], ["M9", 162.380, 117.080], ["M9", 167.780, 105.080], ["M9", 167.780, 111.080], ["M9", 167.780, 117.080], ["M9", 205.580, 105.080], ["M9", 205.580, 111.080], ["M9", 205.580, 117.080], ["M9", 210.980, 105.080], ["M9", 210.980, 111.080], ["M9", 210.980, 117.080], ["M9", 216.380, 105.080], ["M9", 216.380, 111.080], ["M9", 216.380, 117.080], ["M9", 5.780, 155.080], ["M9", 5.780, 161.080], ["M9", 5.780, 167.080], ["M9", 11.180, 155.080], ["M9", 11.180, 161.080], ["M9", 11.180, 167.080], ["M9", 16.580, 155.080], ["M9", 16.580, 161.080], ["M9", 16.580, 167.080], ["M9", 54.380, 155.080], ["M9", 54.380, 161.080], ["M9", 54.380, 167.080], ["M9", 59.780, 155.080], ["M9", 59.780, 161.080], ["M9", 59.780, 167.080], ["M9", 65.180, 155.080], ["M9", 65.180, 161.080], ["M9", 65.180, 167.080], ["M9", 102.980, 155.080], ["M9", 102.980, 161.080], ["M9", 102.980, 167.080], ["M9", 108.380, 155.080], ["M9", 108.380, 161.080], ["M9", 108.380, 167.080], ["M9", 113.780, 155.080], ["M9", 113.780, 161.080], ["M9", 113.780, 167.080], ["M9", 156.980, 155.080], ["M9", 156.980, 161.080], ["M9", 156.980, 167.080], ["M9", 162.380, 155.080], ["M9", 162.380, 161.080], ["M9", 162.380, 167.080], ["M9", 167.780, 155.080], ["M9", 167.780, 161.080], ["M9", 167.780, 167.080], ["M9", 205.580, 155.080], ["M9", 205.580, 161.080], ["M9", 205.580, 167.080], ["M9", 210.980, 155.080], ["M9", 210.980, 161.080], ["M9", 210.980, 167.080], ["M9", 216.380, 155.080], ["M9", 216.380, 161.080], ["M9", 216.380, 167.080], ["M9", 5.780, 205.080], ["M9", 5.780, 211.080], ["M9", 5.780, 217.080], ["M9", 11.180, 205.080], ["M9", 11.180, 211.080], ["M9", 11.180, 217.080], ["M9", 16.580, 205.080], ["M9", 16.580, 211.080], ["M9", 16.580, 217.080], ["M9", 54.380, 205.080], ["M9", 54.380, 211.080], ["M9", 54.380, 217.080], ["M9", 59.780, 205.080], ["M9", 59.780, 211.080], ["M9", 59.780, 217.080], ["M9", 65.180, 205.080], ["M9", 65.180, 211.080], ["M9", 65.180, 217.080], ["M9", 102.980, 205.080], ["M9", 102.980, 211.080], ["M9", 102.980, 217.080], ["M9", 108.380, 205.080], ["M9", 108.380, 211.080], ["M9", 108.380, 217.080], ["M9", 113.780, 205.080], ["M9", 113.780, 211.080], ["M9", 113.780, 217.080], ["M9", 156.980, 205.080], ["M9", 156.980, 211.080], ["M9", 156.980, 217.080], ["M9", 162.380, 205.080], ["M9", 162.380, 211.080], ["M9", 162.380, 217.080], ["M9", 167.780, 205.080], ["M9", 167.780, 211.080], ["M9", 167.780, 217.080], ["M9", 205.580, 205.080], ["M9", 205.580, 211.080], ["M9", 205.580, 217.080], ["M9", 210.980, 205.080], ["M9", 210.980, 211.080], ["M9", 210.980, 217.080], ["M9", 216.380, 205.080], ["M9", 216.380, 211.080], ["M9", 216.380, 217.080], ["M9", 5.780, 255.080], ["M9", 5.780, 261.080], ["M9", 5.780, 267.080], ["M9", 11.180, 255.080], ["M9", 11.180, 261.080], ["M9", 11.180, 267.080], ["M9", 16.580, 255.080], ["M9", 16.580, 261.080], ["M9", 16.580, 267.080], ["M9", 54.380, 255.080], ["M9", 54.380, 261.080], ["M9", 54.380, 267.080], ["M9", 59.780, 255.080], ["M9", 59.780, 261.080], ["M9", 59.780, 267.080], ["M9", 65.180, 255.080], ["M9", 65.180, 261.080], ["M9", 65.180, 267.080], ["M9", 102.980, 255.080], ["M9", 102.980, 261.080], ["M9", 102.980, 267.080], ["M9", 108.380, 255.080], ["M9", 108.380, 261.080], ["M9", 108.380, 267.080], ["M9", 113.780, 255.080], ["M9", 113.780, 261.080], ["M9", 113.780, 267.080], ["M9", 156.980, 255.080], ["M9", 156.980, 261.080], ["M9", 156.980, 267.080], ["M9", 162.380, 255.080], ["M9", 162.380, 261.080], ["M9", 162.380, 267.080], ["M9", 167.780, 255.080], ["M9", 167.780, 261.080], ["M9", 167.780, 267.080], ["M9", 205.580, 255.080], ["M9", 205.580, 261.080], ["M9", 205.580, 267.080], ["M9", 210.980, 255.080], ["M9", 210.980, 261.080], ["M9", 210.980, 267.080], ["M9", 216.380, 255.080], ["M9", 216.380, 261.080], ["M9", 216.380, 267.080]]
-sources.VSS = [["M9", 3.080, 30.080], ["M9", 3.080, 36.080], ["M9", 3.080, 42.080], ["M9", 8.480, 30.080], ["M9", 8.480, 36.080], ["M9", 8.480, 42.080], ["M9", 13.880, 30.080], ["M9", 13.880, 36.080], ["M9", 13.880, 42.080], ["M9", 57.080, 30.080], ["M9", 57.080, 36.080], ["M9", 57.080, 42.080], ["M9", 62.480, 30.080], ["M9", 62.480, 36.080], ["M9", 62.480, 42.080], ["M9", 67.880, 30.080], ["M9", 67.880, 36.080], ["M9", 67.880, 42.080], ["M9", 105.680, 30.080], ["M9", 105.680, 36.080], ["M9", 105.680, 42.080], ["M9", 111.080, 30.080], ["M9", 111.080, 36.080], ["M9", 111.080, 42.080], ["M9", 116.480, 30.080], ["M9", 116.480, 36.080], ["M9", 116.480, 42.080], ["M9", 154.280, 30.080], ["M9", 154.280, 36.080], ["M9", 154.280, 42.080], ["M9", 159.680, 30.080], ["M9", 159.680, 36.080], ["M9", 159.680, 42.080], ["M9", 165.080, 30.080], ["M9", 165.080, 36.080], ["M9", 165.080, 42.080], ["M9", 202.880, 30.080], ["M9", 202.880, 36.080], ["M9", 202.880, 42.080], ["M9", 208.280, 30.080], ["M9", 208.280, 36.080], ["M9", 208.280, 42.080], ["M9", 213.680, 30.080], ["M9", 213.680, 36.080], ["M9", 213.680, 42.080], ["M9", 3.080, 80.080], ["M9", 3.080, 86.080], ["M9", 3.080, 92.080], ["M9", 8.480, 80.080], ["M9", 8.480, 86.080], ["M9", 8.480, 92.080], ["M9", 13.880, 80.080], ["M9", 13.880, 86.080], ["M9", 13.880, 92.080], ["M9", 57.080, 80.080], ["M9", 57.080, 86.080], ["M9", 57.080, 92.080], ["M9", 62.480, 80.080], ["M9", 62.480, 86.080], ["M9", 62.480, 92.080], ["M9", 67.880, 80.080], ["M9", 67.880, 86.080], ["M9", 67.880, 92.080], ["M9", 105.680, 80.080], ["M9", 105.680, 86.080], ["M9", 105.680, 92.080], ["M9", 111.080, 80.080], ["M9", 111.080, 86.080], ["M9", 111.080, 92.080], ["M9", 116.480, 80.080], ["M9", 116.480, 86.080], ["M9", 116.480, 92.080], ["M9", 154.280, 80.080], ["M9", 154.280, 86.080], ["M9", 154.280, 92.080], ["M9", 159.680, 80.080], ["M9", 159.680, 86.080], ["M9", 159.680, 92.080], ["M9", 165.080, 80.080], ["M9", 165.080, 86.080], ["M9", 165.080, 92.080], ["M9", 202.880, 80.080], ["M9", 202.880, 86.080], ["M9", 202.880, 92.080], ["M9", 208.280, 80.080], ["M9", 208.280, 86.080], ["M9", 208.280, 92.080], ["M9", 213.680, 80.080], ["M9", 213.680, 86.080], ["M9", 213.680, 92.080], ["M9", 3.080, 130.080], ["M9", 3.080, 136.080], ["M9", 3.080, 142.080], ["M9", 8.480, 130.080], ["M9", 8.480, 136.080], ["M9", 8.480, 142.080], ["M9", 13.880, 130.080], ["M9", 13.880, 136.080], ["M9", 13.880, 142.080], ["M9", 57.080, 130.080], ["M9", 57.080, 136.080], ["M9", 57.080, 142.080], ["M9", 62.480, 130.080], ["M9", 62.480, 136.080], ["M9", 62.480, 142.080], ["M9", 67.880, 130.080], ["M9", 67.880, 136.080], ["M9", 67.880, 142.080], ["M9", 105.680, 130.080], ["M9", 105.680, 136.080], ["M9", 105.680, 142.080], ["M9", 111.080, 130.080], ["M9", 111.080, 136.080], ["M9", 111.080, 142.080], ["M9", 116.480, 130.080], ["M9", 116.480, 136.080], ["M9", 116.480, 142.080], ["M9", 154.280, 130.080], ["M9", 154.280, 136.080], ["M9", 154.280, 142.080], ["M9", 159.680, 130.080], ["M9", 159.680, 136.080], ["M9", 159.680, 142.080], ["M9", 165.080, 130.080], ["M9", 165.080, 136.080], ["M9", 165.080, 142.080], ["M9", 202.880, 130.080], ["M9", 202.880, 136.080], ["M9", 202.880, 142.080], ["M9", 208.280, 130.080], ["M9", 208.280, 136.080], ["M9", 208.280, 142.080], ["M9", 213.680, 130.080], ["M9", 213.680, 136.080], ["M9", 213.680, 142.080], ["M9", 3.080, 180.080], ["M9", 3.080, 186.080], ["M9", 3.080, 192.080], ["M9", 8.480, 180.080], ["M9", 8.480, 186.080], ["M9", 8.480, 192.080], ["M9", 13.880, 180.080], ["M9", 13.880, 186.080], ["M9", 13.880, 192.080], ["M9", 57.080, 180.080], ["M9", 57.080, 186.080], ["M9", 57.080, 192.080], ["M9", 62.480, 180.080], ["M9", 62.480, 186.080], ["M9", 62.480, 192.080], ["M9", 67.880, 180.080], ["M9", 67.880, 186.080], ["M9", 67.880, 192.080], ["M9", 105.680, 180.080], ["M9", 105.680, 186.080], ["M9", 105.680, 192.080], ["M9", 111.080, 180.080], ["M9", 111.080, 186.080], ["M9", 111.080, 192.080], ["M9", 116.480, 180.080], ["M9", 116.480, 186.080], ["M9", 116.480, 192.080], ["M9", 154.280, 180.080], ["M9", 154.280, 186.080], ["M9", 154.280, 192.080], ["M9", 159.680, 180.080], ["M9", 159.680, 186.080], ["M9", 159.680, 192.080], ["M9", 165.080, 180.080], ["M9", 165.080, 186.080], ["M9", 165.080, 192.080], ["M9", 202.880, 180.080], ["M9", 202.880, 186.080], ["M9", 202.880, 192.080], ["M9", 208.280, 180.080], ["M9", 208.280, 186.080], ["M9", 208.280, 192.080], ["M9", 213.680, 180.080], ["M9", 213.680, 186.080], ["M9", 213.680, 192.080], ["M9", 3.080, 230.080], ["M9", 3.080, 236.080], ["M9", 3.080, 242.080], ["M9", 8.480, 230.080], ["M9", 8.480, 236.080], ["M9", 8.480, 242.080], ["M9", 13.880, 230.080], ["M9", 13.880, 236.080], ["M9", 13.880, 242.080], ["M9", 57.080, 230.080], ["M9", 57.080, 236.080], ["M9", 57.080, 242.080], ["M9", 62.480, 230.080], ["M9", 62.480, 236.080], ["M9", 62.480, 242.080], ["M9", 67.880, 230.080], ["M9", 67.880, 236.080], ["M9", 67.880, 242.080], ["M9", 105.680, 230.080], ["M9", 105.680, 236.080], ["M9", 105.680, 242.080], ["M9", 111.080, 230.080], ["M9", 111.080, 236.080], ["M9", 111.080, 242.080], ["M9", 116.480, 230.080], ["M9", 116.480, 236.080], ["M9", 116.480, 242.080], ["M9", 154.280, 230.080], ["M9", 154.280, 236.080], ["M9", 154.280, 242.080], ["M9", 159.680, 230.080], ["M9", 159.680, 236.080], ["M9", 159.680, 242.080], ["M9", 165.080, 230.080], ["M9", 165.080, 236.080], ["M9", 165.080, 242.080], ["M9", 202.880, 230.080], ["M9", 202.880, 236.080], ["M9", 202.880, 242.080], ["M9", 208.280, 230.080], ["M9", 208.280, 236.080], ["M9", 208.280, 242.080], ["M9", 213.680, 230.080], ["M9", 213.680, 236.080], ["M9", 213.680, 242.080]]
+# alternating every 25 um, so each rail has a bump every 50 um both ways. Each rail is fed at the
+# alignment of that array that is worst for it: the blocks' centre line midway between two
+# columns, and one block's centre midway between two rows of the rail. Each pad feeds every M9
+# strap of its net that it covers, at its centre height and 6 um above and below. make OUTLINE=compact
+# pair-bumps writes both lists from the routed pair's M9 straps (scripts/pair_bump_sources.py).
+sources.VDD = [["M9", 32.780, 18.800], ["M9", 32.780, 24.800], ["M9", 32.780, 30.800], ["M9", 38.180, 18.800], ["M9", 38.180, 24.800], ["M9", 38.180, 30.800], ["M9", 43.580, 18.800], ["M9", 43.580, 24.800], ["M9", 43.580, 30.800], ["M9", 81.380, 18.800], ["M9", 81.380, 24.800], ["M9", 81.380, 30.800], ["M9", 86.780, 18.800], ["M9", 86.780, 24.800], ["M9", 86.780, 30.800], ["M9", 92.180, 18.800], ["M9", 92.180, 24.800], ["M9", 92.180, 30.800], ["M9", 129.980, 18.800], ["M9", 129.980, 24.800], ["M9", 129.980, 30.800], ["M9", 135.380, 18.800], ["M9", 135.380, 24.800], ["M9", 135.380, 30.800], ["M9", 140.780, 18.800], ["M9", 140.780, 24.800], ["M9", 140.780, 30.800], ["M9", 178.580, 18.800], ["M9", 178.580, 24.800], ["M9", 178.580, 30.800], ["M9", 183.980, 18.800], ["M9", 183.980, 24.800], ["M9", 183.980, 30.800], ["M9", 189.380, 18.800], ["M9", 189.380, 24.800], ["M9", 189.380, 30.800], ["M9", 32.780, 68.800], ["M9", 32.780, 74.800], ["M9", 32.780, 80.800], ["M9", 38.180, 68.800], ["M9", 38.180, 74.800], ["M9", 38.180, 80.800], ["M9", 43.580, 68.800], ["M9", 43.580, 74.800], ["M9", 43.580, 80.800], ["M9", 81.380, 68.800], ["M9", 81.380, 74.800], ["M9", 81.380, 80.800], ["M9", 86.780, 68.800], ["M9", 86.780, 74.800], ["M9", 86.780, 80.800], ["M9", 92.180, 68.800], ["M9", 92.180, 74.800], ["M9", 92.180, 80.800], ["M9", 129.980, 68.800], ["M9", 129.980, 74.800], ["M9", 129.980, 80.800], ["M9", 135.380, 68.800], ["M9", 135.380, 74.800], ["M9", 135.380, 80.800], ["M9", 140.780, 68.800], ["M9", 140.780, 74.800], ["M9", 140.780, 80.800], ["M9", 178.580, 68.800], ["M9", 178.580, 74.800], ["M9", 178.580, 80.800], ["M9", 183.980, 68.800], ["M9", 183.980, 74.800], ["M9", 183.980, 80.800], ["M9", 189.380, 68.800], ["M9", 189.380, 74.800], ["M9", 189.380, 80.800], ["M9", 32.780, 118.800], ["M9", 32.780, 124.800], ["M9", 32.780, 130.800], ["M9", 38.180, 118.800], ["M9", 38.180, 124.800], ["M9", 38.180, 130.800], ["M9", 43.580, 118.800], ["M9", 43.580, 124.800], ["M9", 43.580, 130.800], ["M9", 81.380, 118.800], ["M9", 81.380, 124.800], ["M9", 81.380, 130.800], ["M9", 86.780, 118.800], ["M9", 86.780, 124.800], ["M9", 86.780, 130.800], ["M9", 92.180, 118.800], ["M9", 92.180, 124.800], ["M9", 92.180, 130.800], ["M9", 129.980, 118.800], ["M9", 129.980, 124.800], ["M9", 129.980, 130.800], ["M9", 135.380, 118.800], ["M9", 135.380, 124.800], ["M9", 135.380, 130.800], ["M9", 140.780, 118.800], ["M9", 140.780, 124.800], ["M9", 140.780, 130.800], ["M9", 178.580, 118.800], ["M9", 178.580, 124.800], ["M9", 178.580, 130.800], ["M9", 183.980, 118.800], ["M9", 183.980, 124.800], ["M9", 183.980, 130.800], ["M9", 189.380, 118.800], ["M9", 189.380, 124.800], ["M9", 189.380, 130.800], ["M9", 32.780, 168.800], ["M9", 32.780, 174.800], ["M9", 32.780, 180.800], ["M9", 38.180, 168.800], ["M9", 38.180, 174.800], ["M9", 38.180, 180.800], ["M9", 43.580, 168.800], ["M9", 43.580, 174.800], ["M9", 43.580, 180.800], ["M9", 81.380, 168.800], ["M9", 81.380, 174.800], ["M9", 81.380, 180.800], ["M9", 86.780, 168.800], ["M9", 86.780, 174.800], ["M9", 86.780, 180.800], ["M9", 92.180, 168.800], ["M9", 92.180, 174.800], ["M9", 92.180, 180.800], ["M9", 129.980, 168.800], ["M9", 129.980, 174.800], ["M9", 129.980, 180.800], ["M9", 135.380, 168.800], ["M9", 135.380, 174.800], ["M9", 135.380, 180.800], ["M9", 140.780, 168.800], ["M9", 140.780, 174.800], ["M9", 140.780, 180.800], ["M9", 178.580, 168.800], ["M9", 178.580, 174.800], ["M9", 178.580, 180.800], ["M9", 183.980, 168.800], ["M9", 183.980, 174.800], ["M9", 183.980, 180.800], ["M9", 189.380, 168.800], ["M9", 189.380, 174.800], ["M9", 189.380, 180.800], ["M9", 32.780, 218.800], ["M9", 32.780, 224.800], ["M9", 32.780, 230.800], ["M9", 38.180, 218.800], ["M9", 38.180, 224.800], ["M9", 38.180, 230.800], ["M9", 43.580, 218.800], ["M9", 43.580, 224.800], ["M9", 43.580, 230.800], ["M9", 81.380, 218.800], ["M9", 81.380, 224.800], ["M9", 81.380, 230.800], ["M9", 86.780, 218.800], ["M9", 86.780, 224.800], ["M9", 86.780, 230.800], ["M9", 92.180, 218.800], ["M9", 92.180, 224.800], ["M9", 92.180, 230.800], ["M9", 129.980, 218.800], ["M9", 129.980, 224.800], ["M9", 129.980, 230.800], ["M9", 135.380, 218.800], ["M9", 135.380, 224.800], ["M9", 135.380, 230.800], ["M9", 140.780, 218.800], ["M9", 140.780, 224.800], ["M9", 140.780, 230.800], ["M9", 178.580, 218.800], ["M9", 178.580, 224.800], ["M9", 178.580, 230.800], ["M9", 183.980, 218.800], ["M9", 183.980, 224.800], ["M9", 183.980, 230.800], ["M9", 189.380, 218.800], ["M9", 189.380, 224.800], ["M9", 189.380, 230.800]]
+sources.VSS = [["M9", 30.080, 18.800], ["M9", 30.080, 24.800], ["M9", 30.080, 30.800], ["M9", 35.480, 18.800], ["M9", 35.480, 24.800], ["M9", 35.480, 30.800], ["M9", 40.880, 18.800], ["M9", 40.880, 24.800], ["M9", 40.880, 30.800], ["M9", 78.680, 18.800], ["M9", 78.680, 24.800], ["M9", 78.680, 30.800], ["M9", 84.080, 18.800], ["M9", 84.080, 24.800], ["M9", 84.080, 30.800], ["M9", 89.480, 18.800], ["M9", 89.480, 24.800], ["M9", 89.480, 30.800], ["M9", 132.680, 18.800], ["M9", 132.680, 24.800], ["M9", 132.680, 30.800], ["M9", 138.080, 18.800], ["M9", 138.080, 24.800], ["M9", 138.080, 30.800], ["M9", 143.480, 18.800], ["M9", 143.480, 24.800], ["M9", 143.480, 30.800], ["M9", 181.280, 18.800], ["M9", 181.280, 24.800], ["M9", 181.280, 30.800], ["M9", 186.680, 18.800], ["M9", 186.680, 24.800], ["M9", 186.680, 30.800], ["M9", 192.080, 18.800], ["M9", 192.080, 24.800], ["M9", 192.080, 30.800], ["M9", 30.080, 68.800], ["M9", 30.080, 74.800], ["M9", 30.080, 80.800], ["M9", 35.480, 68.800], ["M9", 35.480, 74.800], ["M9", 35.480, 80.800], ["M9", 40.880, 68.800], ["M9", 40.880, 74.800], ["M9", 40.880, 80.800], ["M9", 78.680, 68.800], ["M9", 78.680, 74.800], ["M9", 78.680, 80.800], ["M9", 84.080, 68.800], ["M9", 84.080, 74.800], ["M9", 84.080, 80.800], ["M9", 89.480, 68.800], ["M9", 89.480, 74.800], ["M9", 89.480, 80.800], ["M9", 132.680, 68.800], ["M9", 132.680, 74.800], ["M9", 132.680, 80.800], ["M9", 138.080, 68.800], ["M9", 138.080, 74.800], ["M9", 138.080, 80.800], ["M9", 143.480, 68.800], ["M9", 143.480, 74.800], ["M9", 143.480, 80.800], ["M9", 181.280, 68.800], ["M9", 181.280, 74.800], ["M9", 181.280, 80.800], ["M9", 186.680, 68.800], ["M9", 186.680, 74.800], ["M9", 186.680, 80.800], ["M9", 192.080, 68.800], ["M9", 192.080, 74.800], ["M9", 192.080, 80.800], ["M9", 30.080, 118.800], ["M9", 30.080, 124.800], ["M9", 30.080, 130.800], ["M9", 35.480, 118.800], ["M9", 35.480, 124.800], ["M9", 35.480, 130.800], ["M9", 40.880, 118.800], ["M9", 40.880, 124.800], ["M9", 40.880, 130.800], ["M9", 78.680, 118.800], ["M9", 78.680, 124.800], ["M9", 78.680, 130.800], ["M9", 84.080, 118.800], ["M9", 84.080, 124.800], ["M9", 84.080, 130.800], ["M9", 89.480, 118.800], ["M9", 89.480, 124.800], ["M9", 89.480, 130.800], ["M9", 132.680, 118.800], ["M9", 132.680, 124.800], ["M9", 132.680, 130.800], ["M9", 138.080, 118.800], ["M9", 138.080, 124.800], ["M9", 138.080, 130.800], ["M9", 143.480, 118.800], ["M9", 143.480, 124.800], ["M9", 143.480, 130.800], ["M9", 181.280, 118.800], ["M9", 181.280, 124.800], ["M9", 181.280, 130.800], ["M9", 186.680, 118.800], ["M9", 186.680, 124.800], ["M9", 186.680, 130.800], ["M9", 192.080, 118.800], ["M9", 192.080, 124.800], ["M9", 192.080, 130.800], ["M9", 30.080, 168.800], ["M9", 30.080, 174.800], ["M9", 30.080, 180.800], ["M9", 35.480, 168.800], ["M9", 35.480, 174.800], ["M9", 35.480, 180.800], ["M9", 40.880, 168.800], ["M9", 40.880, 174.800], ["M9", 40.880, 180.800], ["M9", 78.680, 168.800], ["M9", 78.680, 174.800], ["M9", 78.680, 180.800], ["M9", 84.080, 168.800], ["M9", 84.080, 174.800], ["M9", 84.080, 180.800], ["M9", 89.480, 168.800], ["M9", 89.480, 174.800], ["M9", 89.480, 180.800], ["M9", 132.680, 168.800], ["M9", 132.680, 174.800], ["M9", 132.680, 180.800], ["M9", 138.080, 168.800], ["M9", 138.080, 174.800], ["M9", 138.080, 180.800], ["M9", 143.480, 168.800], ["M9", 143.480, 174.800], ["M9", 143.480, 180.800], ["M9", 181.280, 168.800], ["M9", 181.280, 174.800], ["M9", 181.280, 180.800], ["M9", 186.680, 168.800], ["M9", 186.680, 174.800], ["M9", 186.680, 180.800], ["M9", 192.080, 168.800], ["M9", 192.080, 174.800], ["M9", 192.080, 180.800], ["M9", 30.080, 218.800], ["M9", 30.080, 224.800], ["M9", 30.080, 230.800], ["M9", 35.480, 218.800], ["M9", 35.480, 224.800], ["M9", 35.480, 230.800], ["M9", 40.880, 218.800], ["M9", 40.880, 224.800], ["M9", 40.880, 230.800], ["M9", 78.680, 218.800], ["M9", 78.680, 224.800], ["M9", 78.680, 230.800], ["M9", 84.080, 218.800], ["M9", 84.080, 224.800], ["M9", 84.080, 230.800], ["M9", 89.480, 218.800], ["M9", 89.480, 224.800], ["M9", 89.480, 230.800], ["M9", 132.680, 218.800], ["M9", 132.680, 224.800], ["M9", 132.680, 230.800], ["M9", 138.080, 218.800], ["M9", 138.080, 224.800], ["M9", 138.080, 230.800], ["M9", 143.480, 218.800], ["M9", 143.480, 224.800], ["M9", 143.480, 230.800], ["M9", 181.280, 218.800], ["M9", 181.280, 224.800], ["M9", 181.280, 230.800], ["M9", 186.680, 218.800], ["M9", 186.680, 224.800], ["M9", 186.680, 230.800], ["M9", 192.080, 218.800], ["M9", 192.080, 224.800], ["M9", 192.080, 230.800]]

@@ -93,7 +93,8 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [power]
-# Feed points like the tensor core's bumps, as for release 1.3's pair. make OUTLINE=long
-# pair-bumps writes both lists from the routed pair's M9 straps (scripts/pair_bump_sources.py).
-sources.VDD = [["M9", 48.980, 6.920], ["M9", 48.980, 12.920], ["M9", 48.980, 18.920], ["M9", 54.380, 6.920], ["M9", 54.380, 12.920], ["M9", 54.380, 18.920], ["M9", 59.780, 6.920], ["M9", 59.780, 12.920], ["M9", 59.780, 18.920], ["M9", 97.580, 6.920], ["M9", 97.580, 12.920], ["M9", 97.580, 18.920], ["M9", 102.980, 6.920], ["M9", 102.980, 12.920], ["M9", 102.980, 18.920], ["M9", 108.380, 6.920], ["M9", 108.380, 12.920], ["M9", 108.380, 18.920], ["M9", 146.180, 6.920], ["M9", 146.180, 12.920], ["M9", 146.180, 18.920], ["M9", 151.580, 6.920], ["M9", 151.580, 12.920], ["M9", 151.580, 18.920], ["M9", 156.980, 6.920], ["M9", 156.980, 12.920], ["M9", 156.980, 18.920], ["M9", 194.780, 6.920], ["M9", 194.780, 12.920], ["M9", 194.780, 18.920], ["M9", 200.180, 6.920], ["M9", 200.180, 12.920], ["M9", 200.180, 18.920], ["M9", 205.580, 6.920], ["M9", 205.580, 12.920], ["M9", 205.580, 18.920], ["M9", 248.780, 6.920], ["M9", 248.780, 12.920], ["M9", 248.780, 18.920], ["M9", 254.180, 6.920], ["M9", 254.180, 12.920], ["M9", 254.180, 18.920], ["M9", 259.580, 6.920], ["M9", 259.580, 12.920], ["M9", 259.580, 18.920], ["M9", 48.980, 56.920], ["M9", 48.980, 62.920], ["M9", 48.980, 68.920], ["M9", 54.380, 56.920], ["M9", 54.380, 62.920], ["M9", 54.380, 68.920], ["M9", 59.780, 56.920], ["M9", 59.780, 62.920], ["M9", 59.780, 68.920], ["M9", 97.580, 56.920], ["M9", 97.580, 62.920], ["M9", 97.580, 68.920], ["M9", 102.980, 56.920], ["M9", 102.980, 62.920], ["M9", 102.980, 68.920], ["M9", 108.380, 56.920], ["M9", 108.380, 62.920], ["M9", 108.380, 68.920], ["M9", 146.180, 56.920], ["M9", 146.180, 62.920], ["M9", 146.180, 68.920], ["M9", 151.580, 56.920], ["M9", 151.580, 62.920], ["M9", 151.580, 68.920], ["M9", 156.980, 56.920], ["M9", 156.980, 62.920], ["M9", 156.980, 68.920], ["M9", 194.780, 56.920], ["M9", 194.780, 62.920], ["M9", 194.780, 68.920], ["M9", 200.180, 56.920], ["M9", 200.180, 62.920], ["M9", 200.180, 68.920], ["M9", 205.580, 56.920], ["M9", 205.580, 62.920], ["M9", 205.580, 68.920], ["M9", 248.780, 56.920], ["M9", 248.780, 62.920], ["M9", 248.780, 68.920], ["M9", 254.180, 56.920], ["M9", 254.180, 62.920], ["M9", 254.180, 68.920], ["M9", 259.580, 56.920], ["M9", 259.580, 62.920], ["M9", 259.580, 68.920], ["M9", 48.980, 106.920], ["M9", 48.980, 112.920], ["M9", 48.980, 118.920], ["M9", 54.380, 106.920], ["M9", 54.380, 112.920], ["M9", 54.380, 118.920], ["M9", 59.780, 106.920], ["M9", 59.780, 112.920], ["M9", 59.780, 118.920], ["M9", 97.580, 106.920], ["M9", 97.580, 112.920], ["M9", 97.580, 118.920], ["M9", 102.980, 106.920], ["M9", 102.980, 112.920], ["M9", 102.980, 118.920], ["M9", 108.380, 106.920], ["M9", 108.380, 112.920], ["M9", 108.380, 118.920], ["M9", 146.180, 106.920], ["M9", 146.180, 112.920], ["M9", 146.180, 118.920], ["M9", 151.580, 106.920], ["M9", 151.580, 112.920], ["M9", 151.580, 118.920], ["M9", 156.980, 106.920], ["M9", 156.980, 112.920], ["M9", 156.980, 118.920], ["M9", 194.780, 106.920], ["M9", 194.780, 112.920], ["M9", 194.780, 118.920], ["M9", 200.180, 106.920], ["M9", 200.180, 112.920], ["M9", 200.180, 118.920], ["M9", 205.580, 106.920], ["M9", 205.580, 112.920], ["M9", 205.580, 118.920], ["M9", 248.780, 106.920], ["M9", 248.780, 112.920], ["M9", 248.780, 118.920], ["M9", 254.180, 106.920], ["M9", 254.180, 112.920], ["M9", 254.180, 118.920], ["M9", 259.580, 106.920], ["M9", 259.580, 112.920], ["M9", 259.580, 118.920], ["M9", 48.980, 156.920], ["M9", 48.980, 162.920], ["M9", 48.980, 168.920], ["M9", 54.380, 156.920], ["M9", 54.380, 162.920], ["M9", 54.380, 168.920], ["M9", 59.780, 156.920], ["M9", 59.780, 162.920], ["M9", 59.780, 168.920], ["M9", 97.580, 156.920], ["M9", 97.580, 162.920], ["M9", 97.580, 168.920], ["M9", 102.980, 156.920], ["M9", 102.980, 162.920], ["M9", 102.980, 168.920], ["M9", 108.380, 156.920], ["M9", 108.380, 162.920], ["M9", 108.380, 168.920], ["M9", 146.180, 156.920], ["M9", 146.180, 162.920], ["M9", 146.180, 168.920], ["M9", 151.580, 156.920], ["M9", 151.580, 162.920], ["M9", 151.580, 168.920], ["M9", 156.980, 156.920], ["M9", 156.980, 162.920], ["M9", 156.980, 168.920], ["M9", 194.780, 156.920], ["M9", 194.780, 162.920], ["M9", 194.780, 168.920], ["M9", 200.180, 156.920], ["M9", 200.180, 162.920], ["M9", 200.180, 168.920], ["M9", 205.580, 156.920], ["M9", 205.580, 162.920], ["M9", 205.580, 168.920], ["M9", 248.780, 156.920], ["M9", 248.780, 162.920], ["M9", 248.780, 168.920], ["M9", 254.180, 156.920], ["M9", 254.180, 162.920], ["M9", 254.180, 168.920], ["M9", 259.580, 156.920], ["M9", 259.580, 162.920], ["M9", 259.580, 168.920], ["M9", 48.980, 206.920], ["M9", 48.980, 212.920], ["M9", 48.980, 218.920], ["M9", 54.380, 206.920], ["M9", 54.380, 212.920], ["M9", 54.380, 218.920], ["M9", 59.780, 206.920], ["M9", 59.780, 212.920], ["M9", 59.780, 218.920], ["M9", 97.580, 206.920], ["M9", 97.580, 212.920], ["M9", 97.580, 218.920], ["M9", 102.980, 206.920], ["M9", 102.980, 212.920], ["M9", 102.980, 218.920], ["M9", 108.380, 206.920], ["M9", 108.380, 212.920], ["M9", 108.380, 218.920], ["M9", 146.180, 206.920], ["M9", 146.180, 212.920], ["M9", 146.180, 218.920], ["M9", 151.580, 206.920], ["M9", 151.580, 212.920], ["M9", 151.580, 218.920], ["M9", 156.980, 206.920], ["M9", 156.980, 212.920], ["M9", 156.980, 218.920], ["M9", 194.780, 206.920], ["M9", 194.780, 212.920], ["M9", 194.780, 218.920], ["M9", 200.180, 206.920], ["M9", 200.180, 212.920], ["M9", 200.180, 218.920], ["M9", 205.580, 206.920], ["M9", 205.580, 212.920], ["M9", 205.580, 218.920], ["M9", 248.780, 206.920], ["M9", 248.780, 212.920], ["M9", 248.780, 218.920], ["M9", 254.180, 206.920], ["M9", 254.180, 212.920], ["M9", 254.180, 218.920], ["M9", 259.580, 206.920], ["M9", 259.580, 212.920], ["M9", 259.580, 218.920], ["M9", 48.980, 256.920], ["M9", 48.980, 262.920], ["M9", 48.980, 268.920], ["M9", 54.380, 256.920], ["M9", 54.380, 262.920], ["M9", 54.380, 268.920], ["M9", 59.780, 256.920], ["M9", 59.780, 262.920], ["M9", 59.780, 268.920], ["M9", 97.580, 256.920], ["M9", 97.580, 262.920], ["M9", 97.580, 268.920], ["M9", 102.980, 256.920], ["M9", 102.980, 262.920], ["M9", 102.980, 268.920], ["M9", 108.380, 256.920], ["M9", 108.380, 262.920], ["M9", 108.380, 268.920], ["M9", 146.180, 256.920], ["M9", 146.180, 262.920], ["M9", 146.180, 268.920], ["M9", 151.580, 256.920], ["M9", 151.580, 262.920], ["M9", 151.580, 268.920], ["M9", 156.980, 256.920], ["M9", 156.980, 262.920], ["M9", 156.980, 268.920], ["M9", 194.780, 256.920], ["M9", 194.780, 262.920], ["M9", 194.780, 268.920], ["M9", 200.180, 256.920], ["M9", 200.180, 262.920], ["M9", 200.180, 268.920], ["M9", 205.580, 256.920], ["M9", 205.580, 262.920], ["M9", 205.580, 268.920], ["M9", 248.780, 256.920], ["M9", 248.780, 262.920], ["M9", 248.780, 268.920], ["M9", 254.180, 256.920], ["M9", 254.180, 262.920], ["M9", 254.180, 268.920], ["M9", 259.580, 256.920], ["M9", 259.580, 262.920], ["M9", 259.580, 268.920], ["M9", 48.980, 306.920], ["M9", 48.980, 312.920], ["M9", 48.980, 318.920], ["M9", 54.380, 306.920], ["M9", 54.380, 312.920], ["M9", 54.380, 318.920], ["M9", 59.780, 306.920], ["M9", 59.780, 312.920], ["M9", 59.780, 318.920], ["M9", 97.580, 306.920], ["M9", 97.580, 312.920], ["M9", 97.580, 318.920], ["M9", 102.980, 306.920], ["M9", 102.980, 312.920], ["M9", 102.980, 318.920], ["M9", 108.380, 306.920], ["M9", 108.380, 312.920], ["M9", 108.380, 318.920], ["M9", 146.180, 306.920], ["M9", 146.180, 312.920], ["M9", 146.180, 318.920], ["M9", 151.580, 306.920], ["M9", 151.580, 312.920], ["M9", 151.580, 318.920], ["M9", 156.980, 306.920], ["M9", 156.980, 312.920], ["M9", 156.980, 318.920], ["M9", 194.780, 306.920], ["M9", 194.780, 312.920], ["M9", 194.780, 318.920], ["M9", 200.180, 306.920], ["M9", 200.180, 312.920], ["M9", 200.180, 318.920], ["M9", 205.580, 306.920], ["M9", 205.580, 312.920], ["M9", 205.580, 318.920], ["M9", 248.780, 306.920], ["M9", 248.780, 312.920], ["M9", 248.780, 318.920], ["M9", 254.180, 306.920], ["M9", 254.180, 312.920], ["M9", 254.180, 318.920], ["M9", 259.580, 306.920], ["M9", 259.580, 312.920], ["M9", 259.580, 318.920], ["M9", 48.980, 356.920], ["M9", 48.980, 362.920], ["M9", 48.980, 368.920], ["M9", 54.380, 356.920], ["M9", 54.380, 362.920], ["M9", 54.380, 368.920], ["M9", 59.780, 356.920], ["M9", 59.780, 362.920], ["M9", 59.780, 368.920], ["M9", 97.580, 356.920], ["M9", 97.580, 362.920], ["M9", 97.580, 368.920], ["M9", 102.980, 356.920], ["M9", 102.980, 362.920], ["M9", 102.980, 368.920], ["M9", 108.380, 356.920], ["M9", 108.380, 362.920], ["M9", 108.380, 368.920], ["M9", 146.180, 356.920], ["M9", 146.180, 362.920], ["M9", 146.180, 368.920], ["M9", 151.580, 356.920], ["M9", 151.580, 362.920], ["M9", 151.580, 368.920], ["M9", 156.980, 356.920], ["M9", 156.980, 362.920], ["M9", 156.980, 368.920], ["M9", 194.780, 356.920], ["M9", 194.780, 362.920], ["M9", 194.780, 368.920], ["M9", 200.180, 356.920], ["M9", 200.180, 362.920], ["M9", 200.180, 368.920], ["M9", 205.580, 356.920], ["M9", 205.580, 362.920], ["M9", 205.580, 368.920], ["M9", 248.780, 356.920], ["M9", 248.780, 362.920], ["M9", 248.780, 368.920], ["M9", 254.180, 356.920], ["M9", 254.180, 362.920], ["M9", 254.180, 368.920], ["M9", 259.580, 356.920], ["M9", 259.580, 362.920], ["M9", 259.580, 368.920]]
-sources.VSS = [["M9", 46.280, 31.920], ["M9", 46.280, 37.920], ["M9", 46.280, 43.920], ["M9", 51.680, 31.920], ["M9", 51.680, 37.920], ["M9", 51.680, 43.920], ["M9", 57.080, 31.920], ["M9", 57.080, 37.920], ["M9", 57.080, 43.920], ["M9", 94.880, 31.920], ["M9", 94.880, 37.920], ["M9", 94.880, 43.920], ["M9", 100.280, 31.920], ["M9", 100.280, 37.920], ["M9", 100.280, 43.920], ["M9", 105.680, 31.920], ["M9", 105.680, 37.920], ["M9", 105.680, 43.920], ["M9", 148.880, 31.920], ["M9", 148.880, 37.920], ["M9", 148.880, 43.920], ["M9", 154.280, 31.920], ["M9", 154.280, 37.920], ["M9", 154.280, 43.920], ["M9", 159.680, 31.920], ["M9", 159.680, 37.920], ["M9", 159.680, 43.920], ["M9", 197.480, 31.920], ["M9", 197.480, 37.920], ["M9", 197.480, 43.920], ["M9", 202.880, 31.920], ["M9", 202.880, 37.920], ["M9", 202.880, 43.920], ["M9", 208.280, 31.920], ["M9", 208.280, 37.920], ["M9", 208.280, 43.920], ["M9", 246.080, 31.920], ["M9", 246.080, 37.920], ["M9", 246.080, 43.920], ["M9", 251.480, 31.920], ["M9", 251.480, 37.920], ["M9", 251.480, 43.920], ["M9", 256.880, 31.920], ["M9", 256.880, 37.920], ["M9", 256.880, 43.920], ["M9", 46.280, 81.920], ["M9", 46.280, 87.920], ["M9", 46.280, 93.920], ["M9", 51.680, 81.920], ["M9", 51.680, 87.920], ["M9", 51.680, 93.920], ["M9", 57.080, 81.920], ["M9", 57.080, 87.920], ["M9", 57.080, 93.920], ["M9", 94.880, 81.920], ["M9", 94.880, 87.920], ["M9", 94.880, 93.920], ["M9", 100.280, 81.920], ["M9", 100.280, 87.920], ["M9", 100.280, 93.920], ["M9", 105.680, 81.920], ["M9", 105.680, 87.920], ["M9", 105.680, 93.920], ["M9", 148.880, 81.920], ["M9", 148.880, 87.920], ["M9", 148.880, 93.920], ["M9", 154.280, 81.920], ["M9", 154.280, 87.920], ["M9", 154.280, 93.920], ["M9", 159.680, 81.920], ["M9", 159.680, 87.920], ["M9", 159.680, 93.920], ["M9", 197.480, 81.920], ["M9", 197.480, 87.920], ["M9", 197.480, 93.920], ["M9", 202.880, 81.920], ["M9", 202.880, 87.920], ["M9", 202.880, 93.920], ["M9", 208.280, 81.920], ["M9", 208.280, 87.920], ["M9", 208.280, 93.920], ["M9", 246.080, 81.920], ["M9", 246.080, 87.920], ["M9", 246.080, 93.920], ["M9", 251.480, 81.920], ["M9", 251.480, 87.920], ["M9", 251.480, 93.920], ["M9", 256.880, 81.920], ["M9", 256.880, 87.920], ["M9", 256.880, 93.920], ["M9", 46.280, 131.920], ["M9", 46.280, 137.920], ["M9", 46.280, 143.920], ["M9", 51.680, 131.920], ["M9", 51.680, 137.920], ["M9", 51.680, 143.920], ["M9", 57.080, 131.920], ["M9", 57.080, 137.920], ["M9", 57.080, 143.920], ["M9", 94.880, 131.920], ["M9", 94.880, 137.920], ["M9", 94.880, 143.920], ["M9", 100.280, 131.920], ["M9", 100.280, 137.920], ["M9", 100.280, 143.920], ["M9", 105.680, 131.920], ["M9", 105.680, 137.920], ["M9", 105.680, 143.920], ["M9", 148.880, 131.920], ["M9", 148.880, 137.920], ["M9", 148.880, 143.920], ["M9", 154.280, 131.920], ["M9", 154.280, 137.920], ["M9", 154.280, 143.920], ["M9", 159.680, 131.920], ["M9", 159.680, 137.920], ["M9", 159.680, 143.920], ["M9", 197.480, 131.920], ["M9", 197.480, 137.920], ["M9", 197.480, 143.920], ["M9", 202.880, 131.920], ["M9", 202.880, 137.920], ["M9", 202.880, 143.920], ["M9", 208.280, 131.920], ["M9", 208.280, 137.920], ["M9", 208.280, 143.920], ["M9", 246.080, 131.920], ["M9", 246.080, 137.920], ["M9", 246.080, 143.920], ["M9", 251.480, 131.920], ["M9", 251.480, 137.920], ["M9", 251.480, 143.920], ["M9", 256.880, 131.920], ["M9", 256.880, 137.920], ["M9", 256.880, 143.920], ["M9", 46.280, 181.920], ["M9", 46.280, 187.920], ["M9", 46.280, 193.920], ["M9", 51.680, 181.920], ["M9", 51.680, 187.920], ["M9", 51.680, 193.920], ["M9", 57.080, 181.920], ["M9", 57.080, 187.920], ["M9", 57.080, 193.920], ["M9", 94.880, 181.920], ["M9", 94.880, 187.920], ["M9", 94.880, 193.920], ["M9", 100.280, 181.920], ["M9", 100.280, 187.920], ["M9", 100.280, 193.920], ["M9", 105.680, 181.920], ["M9", 105.680, 187.920], ["M9", 105.680, 193.920], ["M9", 148.880, 181.920], ["M9", 148.880, 187.920], ["M9", 148.880, 193.920], ["M9", 154.280, 181.920], ["M9", 154.280, 187.920], ["M9", 154.280, 193.920], ["M9", 159.680, 181.920], ["M9", 159.680, 187.920], ["M9", 159.680, 193.920], ["M9", 197.480, 181.920], ["M9", 197.480, 187.920], ["M9", 197.480, 193.920], ["M9", 202.880, 181.920], ["M9", 202.880, 187.920], ["M9", 202.880, 193.920], ["M9", 208.280, 181.920], ["M9", 208.280, 187.920], ["M9", 208.280, 193.920], ["M9", 246.080, 181.920], ["M9", 246.080, 187.920], ["M9", 246.080, 193.920], ["M9", 251.480, 181.920], ["M9", 251.480, 187.920], ["M9", 251.480, 193.920], ["M9", 256.880, 181.920], ["M9", 256.880, 187.920], ["M9", 256.880, 193.920], ["M9", 46.280, 231.920], ["M9", 46.280, 237.920], ["M9", 46.280, 243.920], ["M9", 51.680, 231.920], ["M9", 51.680, 237.920], ["M9", 51.680, 243.920], ["M9", 57.080, 231.920], ["M9", 57.080, 237.920], ["M9", 57.080, 243.920], ["M9", 94.880, 231.920], ["M9", 94.880, 237.920], ["M9", 94.880, 243.920], ["M9", 100.280, 231.920], ["M9", 100.280, 237.920], ["M9", 100.280, 243.920], ["M9", 105.680, 231.920], ["M9", 105.680, 237.920], ["M9", 105.680, 243.920], ["M9", 148.880, 231.920], ["M9", 148.880, 237.920], ["M9", 148.880, 243.920], ["M9", 154.280, 231.920], ["M9", 154.280, 237.920], ["M9", 154.280, 243.920], ["M9", 159.680, 231.920], ["M9", 159.680, 237.920], ["M9", 159.680, 243.920], ["M9", 197.480, 231.920], ["M9", 197.480, 237.920], ["M9", 197.480, 243.920], ["M9", 202.880, 231.920], ["M9", 202.880, 237.920], ["M9", 202.880, 243.920], ["M9", 208.280, 231.920], ["M9", 208.280, 237.920], ["M9", 208.280, 243.920], ["M9", 246.080, 231.920], ["M9", 246.080, 237.920], ["M9", 246.080, 243.920], ["M9", 251.480, 231.920], ["M9", 251.480, 237.920], ["M9", 251.480, 243.920], ["M9", 256.880, 231.920], ["M9", 256.880, 237.920], ["M9", 256.880, 243.920], ["M9", 46.280, 281.920], ["M9", 46.280, 287.920], ["M9", 46.280, 293.920], ["M9", 51.680, 281.920], ["M9", 51.680, 287.920], ["M9", 51.680, 293.920], ["M9", 57.080, 281.920], ["M9", 57.080, 287.920], ["M9", 57.080, 293.920], ["M9", 94.880, 281.920], ["M9", 94.880, 287.920], ["M9", 94.880, 293.920], ["M9", 100.280, 281.920], ["M9", 100.280, 287.920], ["M9", 100.280, 293.920], ["M9", 105.680, 281.920], ["M9", 105.680, 287.920], ["M9", 105.680, 293.920], ["M9", 148.880, 281.920], ["M9", 148.880, 287.920], ["M9", 148.880, 293.920], ["M9", 154.280, 281.920], ["M9", 154.280, 287.920], ["M9", 154.280, 293.920], ["M9", 159.680, 281.920], ["M9", 159.680, 287.920], ["M9", 159.680, 293.920], ["M9", 197.480, 281.920], ["M9", 197.480, 287.920], ["M9", 197.480, 293.920], ["M9", 202.880, 281.920], ["M9", 202.880, 287.920], ["M9", 202.880, 293.920], ["M9", 208.280, 281.920], ["M9", 208.280, 287.920], ["M9", 208.280, 293.920], ["M9", 246.080, 281.920], ["M9", 246.080, 287.920], ["M9", 246.080, 293.920], ["M9", 251.480, 281.920], ["M9", 251.480, 287.920], ["M9", 251.480, 293.920], ["M9", 256.880, 281.920], ["M9", 256.880, 287.920], ["M9", 256.880, 293.920], ["M9", 46.280, 331.920], ["M9", 46.280, 337.920], ["M9", 46.280, 343.920], ["M9", 51.680, 331.920], ["M9", 51.680, 337.920], ["M9", 51.680, 343.920], ["M9", 57.080, 331.920], ["M9", 57.080, 337.920], ["M9", 57.080, 343.920], ["M9", 94.880, 331.920], ["M9", 94.880, 337.920], ["M9", 94.880, 343.920], ["M9", 100.280, 331.920], ["M9", 100.280, 337.920], ["M9", 100.280, 343.920], ["M9", 105.680, 331.920], ["M9", 105.680, 337.920], ["M9", 105.680, 343.920], ["M9", 148.880, 331.920], ["M9", 148.880, 337.920], ["M9", 148.880, 343.920], ["M9", 154.280, 331.920], ["M9", 154.280, 337.920], ["M9", 154.280, 343.920], ["M9", 159.680, 331.920], ["M9", 159.680, 337.920], ["M9", 159.680, 343.920], ["M9", 197.480, 331.920], ["M9", 197.480, 337.920], ["M9", 197.480, 343.920], ["M9", 202.880, 331.920], ["M9", 202.880, 337.920], ["M9", 202.880, 343.920], ["M9", 208.280, 331.920], ["M9", 208.280, 337.920], ["M9", 208.280, 343.920], ["M9", 246.080, 331.920], ["M9", 246.080, 337.920], ["M9", 246.080, 343.920], ["M9", 251.480, 331.920], ["M9", 251.480, 337.920], ["M9", 251.480, 343.920], ["M9", 256.880, 331.920], ["M9", 256.880, 337.920], ["M9", 256.880, 343.920]]
+# Feed points like the tensor core's bumps at the alignment worst for each rail, as for release
+# 1.3's pair. make OUTLINE=long pair-bumps writes both lists from the routed pair's M9 straps
+# (scripts/pair_bump_sources.py).
+sources.VDD = [["M9", 21.980, 17.280], ["M9", 21.980, 23.280], ["M9", 21.980, 29.280], ["M9", 27.380, 17.280], ["M9", 27.380, 23.280], ["M9", 27.380, 29.280], ["M9", 32.780, 17.280], ["M9", 32.780, 23.280], ["M9", 32.780, 29.280], ["M9", 70.580, 17.280], ["M9", 70.580, 23.280], ["M9", 70.580, 29.280], ["M9", 75.980, 17.280], ["M9", 75.980, 23.280], ["M9", 75.980, 29.280], ["M9", 81.380, 17.280], ["M9", 81.380, 23.280], ["M9", 81.380, 29.280], ["M9", 119.180, 17.280], ["M9", 119.180, 23.280], ["M9", 119.180, 29.280], ["M9", 124.580, 17.280], ["M9", 124.580, 23.280], ["M9", 124.580, 29.280], ["M9", 129.980, 17.280], ["M9", 129.980, 23.280], ["M9", 129.980, 29.280], ["M9", 173.180, 17.280], ["M9", 173.180, 23.280], ["M9", 173.180, 29.280], ["M9", 178.580, 17.280], ["M9", 178.580, 23.280], ["M9", 178.580, 29.280], ["M9", 183.980, 17.280], ["M9", 183.980, 23.280], ["M9", 183.980, 29.280], ["M9", 221.780, 17.280], ["M9", 221.780, 23.280], ["M9", 221.780, 29.280], ["M9", 227.180, 17.280], ["M9", 227.180, 23.280], ["M9", 227.180, 29.280], ["M9", 232.580, 17.280], ["M9", 232.580, 23.280], ["M9", 232.580, 29.280], ["M9", 270.380, 17.280], ["M9", 270.380, 23.280], ["M9", 270.380, 29.280], ["M9", 275.780, 17.280], ["M9", 275.780, 23.280], ["M9", 275.780, 29.280], ["M9", 281.180, 17.280], ["M9", 281.180, 23.280], ["M9", 281.180, 29.280], ["M9", 21.980, 67.280], ["M9", 21.980, 73.280], ["M9", 21.980, 79.280], ["M9", 27.380, 67.280], ["M9", 27.380, 73.280], ["M9", 27.380, 79.280], ["M9", 32.780, 67.280], ["M9", 32.780, 73.280], ["M9", 32.780, 79.280], ["M9", 70.580, 67.280], ["M9", 70.580, 73.280], ["M9", 70.580, 79.280], ["M9", 75.980, 67.280], ["M9", 75.980, 73.280], ["M9", 75.980, 79.280], ["M9", 81.380, 67.280], ["M9", 81.380, 73.280], ["M9", 81.380, 79.280], ["M9", 119.180, 67.280], ["M9", 119.180, 73.280], ["M9", 119.180, 79.280], ["M9", 124.580, 67.280], ["M9", 124.580, 73.280], ["M9", 124.580, 79.280], ["M9", 129.980, 67.280], ["M9", 129.980, 73.280], ["M9", 129.980, 79.280], ["M9", 173.180, 67.280], ["M9", 173.180, 73.280], ["M9", 173.180, 79.280], ["M9", 178.580, 67.280], ["M9", 178.580, 73.280], ["M9", 178.580, 79.280], ["M9", 183.980, 67.280], ["M9", 183.980, 73.280], ["M9", 183.980, 79.280], ["M9", 221.780, 67.280], ["M9", 221.780, 73.280], ["M9", 221.780, 79.280], ["M9", 227.180, 67.280], ["M9", 227.180, 73.280], ["M9", 227.180, 79.280], ["M9", 232.580, 67.280], ["M9", 232.580, 73.280], ["M9", 232.580, 79.280], ["M9", 270.380, 67.280], ["M9", 270.380, 73.280], ["M9", 270.380, 79.280], ["M9", 275.780, 67.280], ["M9", 275.780, 73.280], ["M9", 275.780, 79.280], ["M9", 281.180, 67.280], ["M9", 281.180, 73.280], ["M9", 281.180, 79.280], ["M9", 21.980, 117.280], ["M9", 21.980, 123.280], ["M9", 21.980, 129.280], ["M9", 27.380, 117.280], ["M9", 27.380, 123.280], ["M9", 27.380, 129.280], ["M9", 32.780, 117.280], ["M9", 32.780, 123.280], ["M9", 32.780, 129.280], ["M9", 70.580, 117.280], ["M9", 70.580, 123.280], ["M9", 70.580, 129.280], ["M9", 75.980, 117.280], ["M9", 75.980, 123.280], ["M9", 75.980, 129.280], ["M9", 81.380, 117.280], ["M9", 81.380, 123.280], ["M9", 81.380, 129.280], ["M9", 119.180, 117.280], ["M9", 119.180, 123.280], ["M9", 119.180, 129.280], ["M9", 124.580, 117.280], ["M9", 124.580, 123.280], ["M9", 124.580, 129.280], ["M9", 129.980, 117.280], ["M9", 129.980, 123.280], ["M9", 129.980, 129.280], ["M9", 173.180, 117.280], ["M9", 173.180, 123.280], ["M9", 173.180, 129.280], ["M9", 178.580, 117.280], ["M9", 178.580, 123.280], ["M9", 178.580, 129.280], ["M9", 183.980, 117.280], ["M9", 183.980, 123.280], ["M9", 183.980, 129.280], ["M9", 221.780, 117.280], ["M9", 221.780, 123.280], ["M9", 221.780, 129.280], ["M9", 227.180, 117.280], ["M9", 227.180, 123.280], ["M9", 227.180, 129.280], ["M9", 232.580, 117.280], ["M9", 232.580, 123.280], ["M9", 232.580, 129.280], ["M9", 270.380, 117.280], ["M9", 270.380, 123.280], ["M9", 270.380, 129.280], ["M9", 275.780, 117.280], ["M9", 275.780, 123.280], ["M9", 275.780, 129.280], ["M9", 281.180, 117.280], ["M9", 281.180, 123.280], ["M9", 281.180, 129.280], ["M9", 21.980, 167.280], ["M9", 21.980, 173.280], ["M9", 21.980, 179.280], ["M9", 27.380, 167.280], ["M9", 27.380, 173.280], ["M9", 27.380, 179.280], ["M9", 32.780, 167.280], ["M9", 32.780, 173.280], ["M9", 32.780, 179.280], ["M9", 70.580, 167.280], ["M9", 70.580, 173.280], ["M9", 70.580, 179.280], ["M9", 75.980, 167.280], ["M9", 75.980, 173.280], ["M9", 75.980, 179.280], ["M9", 81.380, 167.280], ["M9", 81.380, 173.280], ["M9", 81.380, 179.280], ["M9", 119.180, 167.280], ["M9", 119.180, 173.280], ["M9", 119.180, 179.280], ["M9", 124.580, 167.280], ["M9", 124.580, 173.280], ["M9", 124.580, 179.280], ["M9", 129.980, 167.280], ["M9", 129.980, 173.280], ["M9", 129.980, 179.280], ["M9", 173.180, 167.280], ["M9", 173.180, 173.280], ["M9", 173.180, 179.280], ["M9", 178.580, 167.280], ["M9", 178.580, 173.280], ["M9", 178.580, 179.280], ["M9", 183.980, 167.280], ["M9", 183.980, 173.280], ["M9", 183.980, 179.280], ["M9", 221.780, 167.280], ["M9", 221.780, 173.280], ["M9", 221.780, 179.280], ["M9", 227.180, 167.280], ["M9", 227.180, 173.280], ["M9", 227.180, 179.280], ["M9", 232.580, 167.280], ["M9", 232.580, 173.280], ["M9", 232.580, 179.280], ["M9", 270.380, 167.280], ["M9", 270.380, 173.280], ["M9", 270.380, 179.280], ["M9", 275.780, 167.280], ["M9", 275.780, 173.280], ["M9", 275.780, 179.280], ["M9", 281.180, 167.280], ["M9", 281.180, 173.280], ["M9", 281.180, 179.280], ["M9", 21.980, 217.280], ["M9", 21.980, 223.280], ["M9", 21.980, 229.280], ["M9", 27.380, 217.280], ["M9", 27.380, 223.280], ["M9", 27.380, 229.280], ["M9", 32.780, 217.280], ["M9", 32.780, 223.280], ["M9", 32.780, 229.280], ["M9", 70.580, 217.280], ["M9", 70.580, 223.280], ["M9", 70.580, 229.280], ["M9", 75.980, 217.280], ["M9", 75.980, 223.280], ["M9", 75.980, 229.280], ["M9", 81.380, 217.280], ["M9", 81.380, 223.280], ["M9", 81.380, 229.280], ["M9", 119.180, 217.280], ["M9", 119.180, 223.280], ["M9", 119.180, 229.280], ["M9", 124.580, 217.280], ["M9", 124.580, 223.280], ["M9", 124.580, 229.280], ["M9", 129.980, 217.280], ["M9", 129.980, 223.280], ["M9", 129.980, 229.280], ["M9", 173.180, 217.280], ["M9", 173.180, 223.280], ["M9", 173.180, 229.280], ["M9", 178.580, 217.280], ["M9", 178.580, 223.280], ["M9", 178.580, 229.280], ["M9", 183.980, 217.280], ["M9", 183.980, 223.280], ["M9", 183.980, 229.280], ["M9", 221.780, 217.280], ["M9", 221.780, 223.280], ["M9", 221.780, 229.280], ["M9", 227.180, 217.280], ["M9", 227.180, 223.280], ["M9", 227.180, 229.280], ["M9", 232.580, 217.280], ["M9", 232.580, 223.280], ["M9", 232.580, 229.280], ["M9", 270.380, 217.280], ["M9", 270.380, 223.280], ["M9", 270.380, 229.280], ["M9", 275.780, 217.280], ["M9", 275.780, 223.280], ["M9", 275.780, 229.280], ["M9", 281.180, 217.280], ["M9", 281.180, 223.280], ["M9", 281.180, 229.280], ["M9", 21.980, 267.280], ["M9", 21.980, 273.280], ["M9", 21.980, 279.280], ["M9", 27.380, 267.280], ["M9", 27.380, 273.280], ["M9", 27.380, 279.280], ["M9", 32.780, 267.280], ["M9", 32.780, 273.280], ["M9", 32.780, 279.280], ["M9", 70.580, 267.280], ["M9", 70.580, 273.280], ["M9", 70.580, 279.280], ["M9", 75.980, 267.280], ["M9", 75.980, 273.280], ["M9", 75.980, 279.280], ["M9", 81.380, 267.280], ["M9", 81.380, 273.280], ["M9", 81.380, 279.280], ["M9", 119.180, 267.280], ["M9", 119.180, 273.280], ["M9", 119.180, 279.280], ["M9", 124.580, 267.280], ["M9", 124.580, 273.280], ["M9", 124.580, 279.280], ["M9", 129.980, 267.280], ["M9", 129.980, 273.280], ["M9", 129.980, 279.280], ["M9", 173.180, 267.280], ["M9", 173.180, 273.280], ["M9", 173.180, 279.280], ["M9", 178.580, 267.280], ["M9", 178.580, 273.280], ["M9", 178.580, 279.280], ["M9", 183.980, 267.280], ["M9", 183.980, 273.280], ["M9", 183.980, 279.280], ["M9", 221.780, 267.280], ["M9", 221.780, 273.280], ["M9", 221.780, 279.280], ["M9", 227.180, 267.280], ["M9", 227.180, 273.280], ["M9", 227.180, 279.280], ["M9", 232.580, 267.280], ["M9", 232.580, 273.280], ["M9", 232.580, 279.280], ["M9", 270.380, 267.280], ["M9", 270.380, 273.280], ["M9", 270.380, 279.280], ["M9", 275.780, 267.280], ["M9", 275.780, 273.280], ["M9", 275.780, 279.280], ["M9", 281.180, 267.280], ["M9", 281.180, 273.280], ["M9", 281.180, 279.280], ["M9", 21.980, 317.280], ["M9", 21.980, 323.280], ["M9", 21.980, 329.280], ["M9", 27.380, 317.280], ["M9", 27.380, 323.280], ["M9", 27.380, 329.280], ["M9", 32.780, 317.280], ["M9", 32.780, 323.280], ["M9", 32.780, 329.280], ["M9", 70.580, 317.280], ["M9", 70.580, 323.280], ["M9", 70.580, 329.280], ["M9", 75.980, 317.280], ["M9", 75.980, 323.280], ["M9", 75.980, 329.280], ["M9", 81.380, 317.280], ["M9", 81.380, 323.280], ["M9", 81.380, 329.280], ["M9", 119.180, 317.280], ["M9", 119.180, 323.280], ["M9", 119.180, 329.280], ["M9", 124.580, 317.280], ["M9", 124.580, 323.280], ["M9", 124.580, 329.280], ["M9", 129.980, 317.280], ["M9", 129.980, 323.280], ["M9", 129.980, 329.280], ["M9", 173.180, 317.280], ["M9", 173.180, 323.280], ["M9", 173.180, 329.280], ["M9", 178.580, 317.280], ["M9", 178.580, 323.280], ["M9", 178.580, 329.280], ["M9", 183.980, 317.280], ["M9", 183.980, 323.280], ["M9", 183.980, 329.280], ["M9", 221.780, 317.280], ["M9", 221.780, 323.280], ["M9", 221.780, 329.280], ["M9", 227.180, 317.280], ["M9", 227.180, 323.280], ["M9", 227.180, 329.280], ["M9", 232.580, 317.280], ["M9", 232.580, 323.280], ["M9", 232.580, 329.280], ["M9", 270.380, 317.280], ["M9", 270.380, 323.280], ["M9", 270.380, 329.280], ["M9", 275.780, 317.280], ["M9", 275.780, 323.280], ["M9", 275.780, 329.280], ["M9", 281.180, 317.280], ["M9", 281.180, 323.280], ["M9", 281.180, 329.280]]
+sources.VSS = [["M9", 19.280, 46.560], ["M9", 19.280, 52.560], ["M9", 19.280, 58.560], ["M9", 24.680, 46.560], ["M9", 24.680, 52.560], ["M9", 24.680, 58.560], ["M9", 30.080, 46.560], ["M9", 30.080, 52.560], ["M9", 30.080, 58.560], ["M9", 73.280, 46.560], ["M9", 73.280, 52.560], ["M9", 73.280, 58.560], ["M9", 78.680, 46.560], ["M9", 78.680, 52.560], ["M9", 78.680, 58.560], ["M9", 84.080, 46.560], ["M9", 84.080, 52.560], ["M9", 84.080, 58.560], ["M9", 121.880, 46.560], ["M9", 121.880, 52.560], ["M9", 121.880, 58.560], ["M9", 127.280, 46.560], ["M9", 127.280, 52.560], ["M9", 127.280, 58.560], ["M9", 132.680, 46.560], ["M9", 132.680, 52.560], ["M9", 132.680, 58.560], ["M9", 170.480, 46.560], ["M9", 170.480, 52.560], ["M9", 170.480, 58.560], ["M9", 175.880, 46.560], ["M9", 175.880, 52.560], ["M9", 175.880, 58.560], ["M9", 181.280, 46.560], ["M9", 181.280, 52.560], ["M9", 181.280, 58.560], ["M9", 219.080, 46.560], ["M9", 219.080, 52.560], ["M9", 219.080, 58.560], ["M9", 224.480, 46.560], ["M9", 224.480, 52.560], ["M9", 224.480, 58.560], ["M9", 229.880, 46.560], ["M9", 229.880, 52.560], ["M9", 229.880, 58.560], ["M9", 273.080, 46.560], ["M9", 273.080, 52.560], ["M9", 273.080, 58.560], ["M9", 278.480, 46.560], ["M9", 278.480, 52.560], ["M9", 278.480, 58.560], ["M9", 283.880, 46.560], ["M9", 283.880, 52.560], ["M9", 283.880, 58.560], ["M9", 19.280, 96.560], ["M9", 19.280, 102.560], ["M9", 19.280, 108.560], ["M9", 24.680, 96.560], ["M9", 24.680, 102.560], ["M9", 24.680, 108.560], ["M9", 30.080, 96.560], ["M9", 30.080, 102.560], ["M9", 30.080, 108.560], ["M9", 73.280, 96.560], ["M9", 73.280, 102.560], ["M9", 73.280, 108.560], ["M9", 78.680, 96.560], ["M9", 78.680, 102.560], ["M9", 78.680, 108.560], ["M9", 84.080, 96.560], ["M9", 84.080, 102.560], ["M9", 84.080, 108.560], ["M9", 121.880, 96.560], ["M9", 121.880, 102.560], ["M9", 121.880, 108.560], ["M9", 127.280, 96.560], ["M9", 127.280, 102.560], ["M9", 127.280, 108.560], ["M9", 132.680, 96.560], ["M9", 132.680, 102.560], ["M9", 132.680, 108.560], ["M9", 170.480, 96.560], ["M9", 170.480, 102.560], ["M9", 170.480, 108.560], ["M9", 175.880, 96.560], ["M9", 175.880, 102.560], ["M9", 175.880, 108.560], ["M9", 181.280, 96.560], ["M9", 181.280, 102.560], ["M9", 181.280, 108.560], ["M9", 219.080, 96.560], ["M9", 219.080, 102.560], ["M9", 219.080, 108.560], ["M9", 224.480, 96.560], ["M9", 224.480, 102.560], ["M9", 224.480, 108.560], ["M9", 229.880, 96.560], ["M9", 229.880, 102.560], ["M9", 229.880, 108.560], ["M9", 273.080, 96.560], ["M9", 273.080, 102.560], ["M9", 273.080, 108.560], ["M9", 278.480, 96.560], ["M9", 278.480, 102.560], ["M9", 278.480, 108.560], ["M9", 283.880, 96.560], ["M9", 283.880, 102.560], ["M9", 283.880, 108.560], ["M9", 19.280, 146.560], ["M9", 19.280, 152.560], ["M9", 19.280, 158.560], ["M9", 24.680, 146.560], ["M9", 24.680, 152.560], ["M9", 24.680, 158.560], ["M9", 30.080, 146.560], ["M9", 30.080, 152.560], ["M9", 30.080, 158.560], ["M9", 73.280, 146.560], ["M9", 73.280, 152.560], ["M9", 73.280, 158.560], ["M9", 78.680, 146.560], ["M9", 78.680, 152.560], ["M9", 78.680, 158.560], ["M9", 84.080, 146.560], ["M9", 84.080, 152.560], ["M9", 84.080, 158.560], ["M9", 121.880, 146.560], ["M9", 121.880, 152.560], ["M9", 121.880, 158.560], ["M9", 127.280, 146.560], ["M9", 127.280, 152.560], ["M9", 127.280, 158.560], ["M9", 132.680, 146.560], ["M9", 132.680, 152.560], ["M9", 132.680, 158.560], ["M9", 170.480, 146.560], ["M9", 170.480, 152.560], ["M9", 170.480, 158.560], ["M9", 175.880, 146.560], ["M9", 175.880, 152.560], ["M9", 175.880, 158.560], ["M9", 181.280, 146.560], ["M9", 181.280, 152.560], ["M9", 181.280, 158.560], ["M9", 219.080, 146.560], ["M9", 219.080, 152.560], ["M9", 219.080, 158.560], ["M9", 224.480, 146.560], ["M9", 224.480, 152.560], ["M9", 224.480, 158.560], ["M9", 229.880, 146.560], ["M9", 229.880, 152.560], ["M9", 229.880, 158.560], ["M9", 273.080, 146.560], ["M9", 273.080, 152.560], ["M9", 273.080, 158.560], ["M9", 278.480, 146.560], ["M9", 278.480, 152.560], ["M9", 278.480, 158.560], ["M9", 283.880, 146.560], ["M9", 283.880, 152.560], ["M9", 283.880, 158.560], ["M9", 19.280, 196.560], ["M9", 19.280, 202.560], ["M9", 19.280, 208.560], ["M9", 24.680, 196.560], ["M9", 24.680, 202.560], ["M9", 24.680, 208.560], ["M9", 30.080, 196.560], ["M9", 30.080, 202.560], ["M9", 30.080, 208.560], ["M9", 73.280, 196.560], ["M9", 73.280, 202.560], ["M9", 73.280, 208.560], ["M9", 78.680, 196.560], ["M9", 78.680, 202.560], ["M9", 78.680, 208.560], ["M9", 84.080, 196.560], ["M9", 84.080, 202.560], ["M9", 84.080, 208.560], ["M9", 121.880, 196.560], ["M9", 121.880, 202.560], ["M9", 121.880, 208.560], ["M9", 127.280, 196.560], ["M9", 127.280, 202.560], ["M9", 127.280, 208.560], ["M9", 132.680, 196.560], ["M9", 132.680, 202.560], ["M9", 132.680, 208.560], ["M9", 170.480, 196.560], ["M9", 170.480, 202.560], ["M9", 170.480, 208.560], ["M9", 175.880, 196.560], ["M9", 175.880, 202.560], ["M9", 175.880, 208.560], ["M9", 181.280, 196.560], ["M9", 181.280, 202.560], ["M9", 181.280, 208.560], ["M9", 219.080, 196.560], ["M9", 219.080, 202.560], ["M9", 219.080, 208.560], ["M9", 224.480, 196.560], ["M9", 224.480, 202.560], ["M9", 224.480, 208.560], ["M9", 229.880, 196.560], ["M9", 229.880, 202.560], ["M9", 229.880, 208.560], ["M9", 273.080, 196.560], ["M9", 273.080, 202.560], ["M9", 273.080, 208.560], ["M9", 278.480, 196.560], ["M9", 278.480, 202.560], ["M9", 278.480, 208.560], ["M9", 283.880, 196.560], ["M9", 283.880, 202.560], ["M9", 283.880, 208.560], ["M9", 19.280, 246.560], ["M9", 19.280, 252.560], ["M9", 19.280, 258.560], ["M9", 24.680, 246.560], ["M9", 24.680, 252.560], ["M9", 24.680, 258.560], ["M9", 30.080, 246.560], ["M9", 30.080, 252.560], ["M9", 30.080, 258.560], ["M9", 73.280, 246.560], ["M9", 73.280, 252.560], ["M9", 73.280, 258.560], ["M9", 78.680, 246.560], ["M9", 78.680, 252.560], ["M9", 78.680, 258.560], ["M9", 84.080, 246.560], ["M9", 84.080, 252.560], ["M9", 84.080, 258.560], ["M9", 121.880, 246.560], ["M9", 121.880, 252.560], ["M9", 121.880, 258.560], ["M9", 127.280, 246.560], ["M9", 127.280, 252.560], ["M9", 127.280, 258.560], ["M9", 132.680, 246.560], ["M9", 132.680, 252.560], ["M9", 132.680, 258.560], ["M9", 170.480, 246.560], ["M9", 170.480, 252.560], ["M9", 170.480, 258.560], ["M9", 175.880, 246.560], ["M9", 175.880, 252.560], ["M9", 175.880, 258.560], ["M9", 181.280, 246.560], ["M9", 181.280, 252.560], ["M9", 181.280, 258.560], ["M9", 219.080, 246.560], ["M9", 219.080, 252.560], ["M9", 219.080, 258.560], ["M9", 224.480, 246.560], ["M9", 224.480, 252.560], ["M9", 224.480, 258.560], ["M9", 229.880, 246.560], ["M9", 229.880, 252.560], ["M9", 229.880, 258.560], ["M9", 273.080, 246.560], ["M9", 273.080, 252.560], ["M9", 273.080, 258.560], ["M9", 278.480, 246.560], ["M9", 278.480, 252.560], ["M9", 278.480, 258.560], ["M9", 283.880, 246.560], ["M9", 283.880, 252.560], ["M9", 283.880, 258.560], ["M9", 19.280, 296.560], ["M9", 19.280, 302.560], ["M9", 19.280, 308.560], ["M9", 24.680, 296.560], ["M9", 24.680, 302.560], ["M9", 24.680, 308.560], ["M9", 30.080, 296.560], ["M9", 30.080, 302.560], ["M9", 30.080, 308.560], ["M9", 73.280, 296.560], ["M9", 73.280, 302.560], ["M9", 73.280, 308.560], ["M9", 78.680, 296.560], ["M9", 78.680, 302.560], ["M9", 78.680, 308.560], ["M9", 84.080, 296.560], ["M9", 84.080, 302.560], ["M9", 84.080, 308.560], ["M9", 121.880, 296.560], ["M9", 121.880, 302.560], ["M9", 121.880, 308.560], ["M9", 127.280, 296.560], ["M9", 127.280, 302.560], ["M9", 127.280, 308.560], ["M9", 132.680, 296.560], ["M9", 132.680, 302.560], ["M9", 132.680, 308.560], ["M9", 170.480, 296.560], ["M9", 170.480, 302.560], ["M9", 170.480, 308.560], ["M9", 175.880, 296.560], ["M9", 175.880, 302.560], ["M9", 175.880, 308.560], ["M9", 181.280, 296.560], ["M9", 181.280, 302.560], ["M9", 181.280, 308.560], ["M9", 219.080, 296.560], ["M9", 219.080, 302.560], ["M9", 219.080, 308.560], ["M9", 224.480, 296.560], ["M9", 224.480, 302.560], ["M9", 224.480, 308.560], ["M9", 229.880, 296.560], ["M9", 229.880, 302.560], ["M9", 229.880, 308.560], ["M9", 273.080, 296.560], ["M9", 273.080, 302.560], ["M9", 273.080, 308.560], ["M9", 278.480, 296.560], ["M9", 278.480, 302.560], ["M9", 278.480, 308.560], ["M9", 283.880, 296.560], ["M9", 283.880, 302.560], ["M9", 283.880, 308.560], ["M9", 19.280, 346.560], ["M9", 19.280, 352.560], ["M9", 19.280, 358.560], ["M9", 24.680, 346.560], ["M9", 24.680, 352.560], ["M9", 24.680, 358.560], ["M9", 30.080, 346.560], ["M9", 30.080, 352.560], ["M9", 30.080, 358.560], ["M9", 73.280, 346.560], ["M9", 73.280, 352.560], ["M9", 73.280, 358.560], ["M9", 78.680, 346.560], ["M9", 78.680, 352.560], ["M9", 78.680, 358.560], ["M9", 84.080, 346.560], ["M9", 84.080, 352.560], ["M9", 84.080, 358.560], ["M9", 121.880, 346.560], ["M9", 121.880, 352.560], ["M9", 121.880, 358.560], ["M9", 127.280, 346.560], ["M9", 127.280, 352.560], ["M9", 127.280, 358.560], ["M9", 132.680, 346.560], ["M9", 132.680, 352.560], ["M9", 132.680, 358.560], ["M9", 170.480, 346.560], ["M9", 170.480, 352.560], ["M9", 170.480, 358.560], ["M9", 175.880, 346.560], ["M9", 175.880, 352.560], ["M9", 175.880, 358.560], ["M9", 181.280, 346.560], ["M9", 181.280, 352.560], ["M9", 181.280, 358.560], ["M9", 219.080, 346.560], ["M9", 219.080, 352.560], ["M9", 219.080, 358.560], ["M9", 224.480, 346.560], ["M9", 224.480, 352.560], ["M9", 224.480, 358.560], ["M9", 229.880, 346.560], ["M9", 229.880, 352.560], ["M9", 229.880, 358.560], ["M9", 273.080, 346.560], ["M9", 273.080, 352.560], ["M9", 273.080, 358.560], ["M9", 278.480, 346.560], ["M9", 278.480, 352.560], ["M9", 278.480, 358.560], ["M9", 283.880, 346.560], ["M9", 283.880, 352.560], ["M9", 283.880, 358.560]]
