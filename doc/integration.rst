@@ -31,7 +31,7 @@ south  ``chain_out_*``, ``pt_out`` (1,310)     M5, M7       x and layer of the i
 west   ``act_*`` (258)                         M4           y = 1.7 to 48.8 um
 east   ``res_*``, ``axi_*``, clocks, resets,   M4           y = 3.1 to 142.5 um
        scan (265)
-top    ``VDD``, ``VSS``                        M8 straps    13 each, 10.8 um apart
+top    ``VDD``, ``VSS``                        M8 straps    26 each, 5.4 um apart
 =====  ======================================  ===========  ========================
 
 Each south pin has the same x, layer and width as its north counterpart, so
@@ -148,9 +148,9 @@ mode and the parent can leave the chains connected.
 Power
 =====
 
-The ``VDD`` and ``VSS`` pins of the block are 13 M8 straps each, 1.6 um wide and
-running east to west across the block. They repeat every 10.8 um, with VSS
-from y = 2.98 um and VDD from y = 6.18 um. The M9 grid of the parent must cross
+The ``VDD`` and ``VSS`` pins of the block are 26 M8 straps each, 1.7 um wide and
+running east to west across the block. They repeat every 5.4 um, with VSS
+from y = 2.93 um and VDD from y = 5.63 um (lower edges). The M9 grid of the parent must cross
 and join every strap. Signals use M1 to M7 only.
 
 Static IR drop is budgeted at 3% per rail in all, because the drops of the
@@ -160,8 +160,12 @@ carries the current of the whole column from the bumps. The pair checks the
 grid's share. It is fed at points spaced like the tensor core's bumps, 16 um
 pads in columns 50 um apart with VDD and VSS rows alternating every 25 um, so
 that each rail has a bump every 50 um both ways. Each pad feeds every M9
-strap of its net under it, at its centre and 6 um above and below. The
-parent grid must meet 2.0% with its own bumps and the power of the column.
+strap of its net under it, at its centre and 6 um above and below. Each rail
+is fed at the alignment of that array that is worst for it: the blocks'
+centre line midway between two columns, and one block's centre midway
+between two of the rail's rows. So the pair's figure holds for any alignment
+that a parent chooses, and the parent grid must meet 2.0% with its own bumps
+and the power of the column.
 
 
 Chain paths between neighbours
@@ -327,7 +331,7 @@ south  ``chain_out_*``, ``pt_out`` (1,312)     M5, M7       x and layer of the i
 west   ``act_*`` (258)                         M4           y = 20.1 to 69.9 um
 east   ``res_*``, ``axi_*``, clocks, resets,   M4           y = 90.3 to 176.8 um
        scan (265)
-top    ``VDD``, ``VSS``                        M8 straps    16 and 17, 10.8 um apart
+top    ``VDD``, ``VSS``                        M8 straps    32 and 33, 5.4 um apart
 =====  ======================================  ===========  ========================
 
 The clock, reset and scan enable pins stand at y = 109.7 to 112.3 um on the
@@ -357,13 +361,8 @@ every port in ``shift``     0.3378 to 4.2172    -0.2172 to 3.6622
 The bounds lie about 4 ps later than release 1.3's, since the derivative's
 trees are longer.
 
-The pair's drop of 1.80% of the 2.0% for the parent's grid assumes that a
-bump column runs over the blocks' centre line, as it does over release
-1.3's and the compact blocks with the same 50 um bump pitch. With the bump
-columns 22 um either side of that line instead, the same pair drops 2.21%
-(record 027), so a parent aligns its bumps with the column of long-token
-blocks or checks the drop for its own alignment. The layout runs and their figures are in record 027 of
-``runs/``.
+The layout runs and their figures are in record 027 of ``runs/``, and
+release 1.5's release run in record 028.
 
 Release 1.4: the compact derivative
 ===================================
@@ -387,7 +386,7 @@ south  ``chain_out_*``, ``pt_out`` (1,310)     M5, M7       x and layer of the i
 west   ``act_*`` (258)                         M4           y = 1.6 to 31.2 um
 east   ``res_*``, ``axi_*``, clocks, resets,   M4           y = 3.0 to 125.3 um
        scan (265)
-top    ``VDD``, ``VSS``                        M8 straps    12 each, 10.8 um apart
+top    ``VDD``, ``VSS``                        M8 straps    23 each, 5.4 um apart
 =====  ======================================  ===========  ========================
 
 The derivative's height is 2,655 M4 pitches and 472 rows, so the column keeps
@@ -434,7 +433,7 @@ every port in ``shift``     0.3180 to 4.2062    -0.2062 to 3.6820
 
 For a parent moving from release 1.3 to the derivative, the changes are the
 instance pitch (127.44 um), the pin positions on every edge (same order and
-layers), 12 in place of 13 M8 straps per net, the SRAM positions inside the
+layers), 23 in place of 26 M8 straps per net, the SRAM positions inside the
 block, and the pair's port bounds above, which are about 10 ps earlier
 because the derivative's trees are shorter. The figures of the derivative's
 release run, r11, are in record 026 of ``runs/``.

@@ -362,6 +362,14 @@ released as soon as W = 21, when the token's own first read can still follow
 the reads ahead directly. The bound holds for every length while ``res_ready``
 takes each result as it comes.
 
+The rule counts reads and not result slots, so the block misses the
+requirement's 28 cycles when results are held back. A last beat can then be
+taken while all four slots are held, and the token waits for a slot as long as
+``res_ready`` stays low. In the long-token bench's ``test=held_latency`` six
+back-to-back tokens of 416 elements arrive with ``res_ready`` low until 600
+cycles after the first beat, and the fifth token's first operand comes 481
+cycles after its last beat. This is a listed miss (README, Known limits).
+
 
 Number rules
 ============
@@ -875,7 +883,14 @@ their drops add. The block takes 1.0% and the grid that feeds it 2.0%. The
 parent's M9 grid takes the larger share because it carries the current of the
 whole column from its bumps. Each SRAM counts at 2.5 mW, so the seven macros
 draw 17.5 mW per block. The pair of abutted instances is fed at points spaced
-like the tensor core's bumps, so its figure stands for the parent.
+like the tensor core's bumps, so its figure stands for the parent. The parent
+may place its bumps anywhere against the column of blocks, so each rail of the
+pair is fed at the alignment that is worst for it, with the blocks' centre
+line midway between two bump columns and one block's centre midway between two
+of the rail's bump rows. The drop solver takes each block's current on its
+centre line, and the block's M8 pins carry it sideways to the bumps, so the
+pins are 1.7 um wide every 5.4 um, the most that the deck's spacing and width
+rules allow at that pitch.
 
 
 Floorplan
@@ -1598,7 +1613,7 @@ M1, M2  rails along the rows      0.018 um  every row     every row
 M5      straps, over the SRAMs    0.12 um   5.4 um        4.32 um
 M6      straps                    0.288 um  5.4 um        4.32 um
 M7      coarser straps            0.544 um  10.8 um       10.8 um
-M8      supply pins               1.6 um    10.8 um       10.8 um
+M8      supply pins               1.7 um    5.4 um        5.4 um
 ======  ========================  ========  ============  ============
 
 The logic keeps its power in less room. On the workload at TT at 833 ps it
