@@ -45,32 +45,32 @@ lib = { slow = "$block_views/oise_mxu_ss.lib", typical = "$block_views/oise_mxu_
 [[timing.port]]
 name = ["clk", "axi_clk", "rst_n", "scan_*"]
 modes = ["func"]
-input_ns = [0.3103, 0.6871]
-output_ns = [-0.2171, 0.1597]
+input_ns = [0.3042, 0.6818]
+output_ns = [-0.2118, 0.1658]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = ["chain_*", "pt_*"]
 modes = ["func"]
-input_ns = [0.3103, 0.5921]
-output_ns = [-0.2171, 0.0647]
+input_ns = [0.3042, 0.5868]
+output_ns = [-0.2118, 0.0708]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 2
 
 [[timing.port]]
 name = ["act_*", "res_*"]
 modes = ["func"]
-input_ns = [0.3103, 0.6871]
-output_ns = [-0.2171, 0.1597]
+input_ns = [0.3042, 0.6818]
+output_ns = [-0.2118, 0.1658]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = ["axi_*"]
 modes = ["func"]
-input_ns = [0.3282, 1.0634]
-output_ns = [-0.2184, 0.5168]
+input_ns = [0.3202, 1.0576]
+output_ns = [-0.2126, 0.5248]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3
 
@@ -79,8 +79,8 @@ load_ff = 3
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.3282, 4.2171]
-output_ns = [-0.2171, 3.6718]
+input_ns = [0.3202, 4.2118]
+output_ns = [-0.2118, 3.6798]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 

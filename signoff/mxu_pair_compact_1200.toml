@@ -48,32 +48,32 @@ lib = { slow = "$block_views/oise_mxu_ss.lib", typical = "$block_views/oise_mxu_
 [[timing.port]]
 name = ["clk", "axi_clk", "rst_n", "scan_*"]
 modes = ["func"]
-input_ns = [0.3009, 0.6762]
-output_ns = [-0.2062, 0.1691]
+input_ns = [0.3092, 0.6804]
+output_ns = [-0.2104, 0.1608]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = ["chain_*", "pt_*"]
 modes = ["func"]
-input_ns = [0.3009, 0.5812]
-output_ns = [-0.2062, 0.0741]
+input_ns = [0.3092, 0.5854]
+output_ns = [-0.2104, 0.0658]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 2
 
 [[timing.port]]
 name = ["act_*", "res_*"]
 modes = ["func"]
-input_ns = [0.3009, 0.6762]
-output_ns = [-0.2062, 0.1691]
+input_ns = [0.3092, 0.6804]
+output_ns = [-0.2104, 0.1608]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = ["axi_*"]
 modes = ["func"]
-input_ns = [0.3180, 1.0555]
-output_ns = [-0.2105, 0.5270]
+input_ns = [0.3273, 1.0613]
+output_ns = [-0.2163, 0.5177]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3
 
@@ -82,8 +82,8 @@ load_ff = 3
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.3180, 4.2062]
-output_ns = [-0.2062, 3.6820]
+input_ns = [0.3273, 4.2104]
+output_ns = [-0.2104, 3.6727]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 

@@ -53,32 +53,32 @@ lib = { slow = "$block_views/oise_mxu_long_ss.lib", typical = "$block_views/oise
 [[timing.port]]
 name = ["clk", "axi_clk", "rst_n", "scan_*"]
 modes = ["func"]
-input_ns = [0.3144, 0.6872]
-output_ns = [-0.2172, 0.1556]
+input_ns = [0.3223, 0.6914]
+output_ns = [-0.2214, 0.1477]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = ["chain_*", "pt_*"]
 modes = ["func"]
-input_ns = [0.3144, 0.5922]
-output_ns = [-0.2172, 0.0606]
+input_ns = [0.3223, 0.5964]
+output_ns = [-0.2214, 0.0527]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 2
 
 [[timing.port]]
 name = ["act_*", "res_*"]
 modes = ["func"]
-input_ns = [0.3144, 0.6872]
-output_ns = [-0.2172, 0.1556]
+input_ns = [0.3223, 0.6914]
+output_ns = [-0.2214, 0.1477]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = ["axi_*"]
 modes = ["func"]
-input_ns = [0.3378, 1.0694]
-output_ns = [-0.2244, 0.5072]
+input_ns = [0.3401, 1.0704]
+output_ns = [-0.2254, 0.5049]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 3
 
@@ -87,8 +87,8 @@ load_ff = 3
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [0.3378, 4.2172]
-output_ns = [-0.2172, 3.6622]
+input_ns = [0.3401, 4.2214]
+output_ns = [-0.2214, 3.6599]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
