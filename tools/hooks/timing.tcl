@@ -6,3 +6,4 @@
 # the core reset all carry one signal, and the OR gates that join them then
 # read up to 20 ps faster at FF.
 set_joint_inputs 0
+set ::timer_inputs_one_at_a_time 1
