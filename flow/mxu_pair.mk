@@ -214,11 +214,8 @@ $(PAIR_FLAT_DIR)/block-func-%.rpt: $(BLOCK_NETLIST) constraints/oise_mxu_func.sd
 # under a wrong instance path or left out, when the clock is tightened to
 # 400 ps, when the latency table no longer fits the blocks, when one
 # register's clock is stopped, and when the timer runs without its hook.
-# Without it the reset copies that meet in the OR gates ahead of
-# core_reset_seen are timed as switching together, and that path misses
-# hold at FF by about 10 ps. The long-token pair keeps +5.4 ps of hold at FF
-# without the hook, as with it, so that case can't fail there and runs on
-# the other outlines' pairs only.
+# Without the hook the reset copies that meet in the OR gates ahead of
+# core_reset_seen are timed as switching together.
 pair-flat-timing-fails: $(PAIR_FINAL)/final.v $(BLOCK_NETLIST) $(FLAT_TIMING_HOOK)
 	mkdir -p $(PAIR_FLAT_DIR)/fails
 	! $(call flat_timing,func,ss,$(PAIR_SDC),$(PAIR_FLAT_DIR)/fails/wrong_path.rpt,u_north u_middle)
@@ -234,11 +231,9 @@ pair-flat-timing-fails: $(PAIR_FINAL)/final.v $(BLOCK_NETLIST) $(FLAT_TIMING_HOO
 	  > $(PAIR_FLAT_DIR)/fails/stopped_clock.sdc
 	! $(call flat_timing,func,ff,$(PAIR_FLAT_DIR)/fails/stopped_clock.sdc,$(PAIR_FLAT_DIR)/fails/stopped_clock.rpt)
 	grep -q '^FAIL the constraints leave paths untimed: There is 1 unclocked register' $(PAIR_FLAT_DIR)/fails/stopped_clock.log
-ifneq ($(OUTLINE),long)
 	: > $(PAIR_FLAT_DIR)/fails/no_hook.tcl
 	! $(call flat_timing,func,ff,$(PAIR_SDC),$(PAIR_FLAT_DIR)/fails/joint_inputs.rpt,,,,$(PAIR_FLAT_DIR)/fails/no_hook.tcl)
-	grep -q '^FAIL hold func ff: .* over the whole pair, .*u_axi_regs\.core_reset_seen' $(PAIR_FLAT_DIR)/fails/joint_inputs.log
-endif
+	grep -q "^FAIL the timing hook leaves the timer taking a gate's inputs together" $(PAIR_FLAT_DIR)/fails/joint_inputs.log
 
 # The blocks' register latency behind the pair's clock tree, which the
 # pair's port budgets count from. Run it after a change of the block or of

@@ -76,8 +76,12 @@ if {$level eq "block"} {
   read_spef $pair_spef
 }
 
-# The layout tool's own timer settings, which make it time as sign-off does
+# The layout tool's own timer settings, which make it time as sign-off does.
+# The hook says so once it has the timer take a gate's inputs one at a time.
 source [input_file TIMING_HOOK]
+if {![info exists ::timer_inputs_one_at_a_time]} {
+  fail "the timing hook leaves the timer taking a gate's inputs together, where sign-off takes them one at a time"
+}
 
 # Every driver with a load must have its parasitics, or a block file went
 # to the wrong place or missed nets. Outputs that drive nothing (the spare
