@@ -1,5 +1,5 @@
 name,figure,value
-mxu_pair,cell_area_um2,263.985
+mxu_pair,cell_area_um2,264.044
 mxu_pair,core_area_um2,75126.4
 mxu_pair,die_area_um2,76321.8
 mxu_pair,excepted_endpoints,0
@@ -10,8 +10,8 @@ mxu_pair,power_mw,127.78
 mxu_pair,setup_slack_ns,0.109431
 mxu_pair,synth_cells,0
 mxu_pair,timed_endpoints,9812
-mxu_pair,wire_length_um,32925.9
-mxu_pair_1200,cell_area_um2,263.985
+mxu_pair,wire_length_um,32925.7
+mxu_pair_1200,cell_area_um2,264.044
 mxu_pair_1200,core_area_um2,75126.4
 mxu_pair_1200,die_area_um2,76321.8
 mxu_pair_1200,excepted_endpoints,0
@@ -22,8 +22,8 @@ mxu_pair_1200,power_mw,139.1
 mxu_pair_1200,setup_slack_ns,0.004431
 mxu_pair_1200,synth_cells,0
 mxu_pair_1200,timed_endpoints,9812
-mxu_pair_1200,wire_length_um,32925.9
-mxu_pair_compact_1200,cell_area_um2,263.985
+mxu_pair_1200,wire_length_um,32925.7
+mxu_pair_compact_1200,cell_area_um2,264.044
 mxu_pair_compact_1200,core_area_um2,59136.5
 mxu_pair_compact_1200,die_area_um2,60197.4
 mxu_pair_compact_1200,excepted_endpoints,0
@@ -31,11 +31,11 @@ mxu_pair_compact_1200,exceptions,5
 mxu_pair_compact_1200,hold_slack_ns,0.012197
 mxu_pair_compact_1200,period_ns,0.833
 mxu_pair_compact_1200,power_mw,139.629
-mxu_pair_compact_1200,setup_slack_ns,0.000943
+mxu_pair_compact_1200,setup_slack_ns,0.002444
 mxu_pair_compact_1200,synth_cells,0
 mxu_pair_compact_1200,timed_endpoints,9812
-mxu_pair_compact_1200,wire_length_um,32878.7
-mxu_pair_long,cell_area_um2,264.685
+mxu_pair_compact_1200,wire_length_um,32878.4
+mxu_pair_long,cell_area_um2,264.744
 mxu_pair_long,core_area_um2,112839
 mxu_pair_long,die_area_um2,114303
 mxu_pair_long,excepted_endpoints,0
@@ -43,10 +43,10 @@ mxu_pair_long,exceptions,5
 mxu_pair_long,hold_slack_ns,0.000507
 mxu_pair_long,period_ns,0.938
 mxu_pair_long,power_mw,128.385
-mxu_pair_long,setup_slack_ns,0.025088
+mxu_pair_long,setup_slack_ns,0.038299
 mxu_pair_long,synth_cells,0
 mxu_pair_long,timed_endpoints,9832
-mxu_pair_long,wire_length_um,33112.4
+mxu_pair_long,wire_length_um,33112.2
 oise_mxu,bench_quant_latency_cycles,23
 oise_mxu,bench_token_cycles,64
 oise_mxu,cell_area_um2,7685.76

@@ -73,6 +73,19 @@ foreach item [lsort -integer -index 0 $port_buffers] {
 }
 puts "place: [llength $port_buffers] port buffers placed by their pins"
 
+# Each block's act_valid runs through the deepest input logic of the
+# block, to act_ready's register, so its port buffer is one size up
+set valid_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach port {act_north_valid act_south_valid} {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set buffer [$iterm getInst]
+    if {[[$buffer getMaster] getName] eq $port_buffer} {
+      $buffer swapMaster $valid_buffer
+      puts "place: [$buffer getName] on $port is [$valid_buffer getName]"
+    }
+  }
+}
+
 # Clock buffers. Each clock port stands on the east edge where the
 # blocks meet, and one buffer beside it drives both block clock pins over
 # branches of equal length.
