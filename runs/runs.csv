@@ -59,3 +59,10 @@ t0,2026-12-21,"long-token derivative, placement at 6 threads (pins and band faul
 t1,2026-12-21,"long-token derivative to GDS at the release settings; floorplan check failed on a control spare group among 9 control cells in weight channel 0",+34.4,0,+6.5,0,0,"50,524",,027
 t2,2026-12-21,"spare anchors moved out of the channel; global routes overflowed by 20 at A0's and A1's pin face",,,,20,,,,027
 t3,2026-12-21,"5 um keep-out on A0's and A1's pin face, A2 and the weight row 2 um east; no overflow, closed at 938 ps; long-token pair laid out on it",+27.8,0,+7.3,0,0,"50,860","7,718",027
+i0,2026-12-22,"long-token pair of release 1.4's M8 pins at five bump alignments, scratch sign-off runs of power and drop with the blocks at 62.9 mW: VDD 1.80% centred with a column over the blocks, 2.33% at the worst alignment",,,,,,,,028
+i1,2026-12-22,"M8 pins 1.7 um every 5.4 um on the long-token block; global routing stopped on the log's words for an intermediate overflow, with no edge over all tracks",,,,,,,,028
+i2,2026-12-22,"M8 pins on all three outlines, routed; pair drop at the worst alignment 1.72/1.48% (release 1.3's pair at 833 ps), 1.59/1.96% (compact), 1.81/1.09% (long-token), VDD/VSS",+36.6,0,,0,0,,,028
+q1,2026-12-22,"record pass on 52d0428 at THREADS=8: the three outlines and their pairs, latency tables measured and settled, figures recorded (long-token block's figures)",+41.5,0,+4.5,0,0,,"7,648",028
+r12,2026-12-22,"release run on b9af576, stopped: rebuilt q1's files to the byte; the flat timing self-test without the timing hook no longer failed on two pairs",,,,,,,,028
+r13,2026-12-22,"release run on 31fc585, stopped: our flat timing of the compact pair at SS -0.7 ps on act_north_valid to act_ready's register; a block sign-off killed when memory ran out",,,,,,,,028
+r14,2026-12-22,"release run on f8b920c, clean checkout, empty build: 59 of 59 steps passed, SIGNOFF PASS on all eight configurations",+41.5,0,+4.5,0,0,"51,409","7,648",028
